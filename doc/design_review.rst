@@ -1,0 +1,233 @@
+============================
+Zipaquira-DINT design review
+============================
+
+The plan was reviewed against the statement of work before design work began, by reading concrete
+cases through it and recomputing its budgets. Only faults that could be shown with a failing case were
+kept. Findings R1 to R12 concern the plan as first written. R13 to R16 are later changes to the
+architecture, each with the case that required it. R17 to R20 come from a second reading of the plan
+and were fixed in the unit definitions that refine it.
+
+A finding is high when it loses or corrupts data in normal operation or misses a limit of the
+specification, medium when it fails only at a reset, a limit case or a timing margin, and low when its
+fix is local and the failing case is rare.
+
+The covering tests are runs of the self-checking testbench (workload, formats, direct, stalls, tables,
+tdi, resets, errors), the Murphi models of the TDI store (model/murphi/tdi_store.m) and of the frame
+slots with the bank write queues (model/murphi/slots.m), the exhaustive bank check
+(model/bank_check.py), and the placed and routed runs recorded in runs/.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - A DVB-S2X QPSK frame is not bit-interleaved, yet the column split sends lane 1 of cell 1
+       (codeword bit 3) to position 32,401. Groups 0 and 90 both come out wrong.
+     - high
+     - Direct mode in the crossbar. Lane j of cell t goes to position m x t + j, and all lanes feed
+       combiner 0.
+     - Testbench run direct, long and short QPSK frames checked against the model
+   * - R2
+     - DVB-S2X has no parity interleaver. For 8PSK rate 3/5 (q = 72) group 108 leaves as p0, p1, ...
+       where the circulant group of the decoder is p0, p72, p144, ... The group table cannot transpose
+       within the parity part.
+     - high
+     - None in the block, because the transpose needs up to 135 by 360 LLRs of storage per column.
+       The interface specification and the integration notes state that DVB-S2X parity leaves in
+       accumulator order and that the decoder applies its parity permutation.
+     - Testbench run formats, with an 8PSK frame whose checker expects parity in accumulator order
+   * - R3
+     - The TDI read rule fails at start-up and at wrap. At 1,024 rows output 0 needs input
+       -1,047,552. A ring of 2^19 slots overwrites a row-0 cell half-way through its delay. A
+       re-enable reads stale acknowledged slots, and an error response delivers garbage.
+     - high
+     - A ring of 2^20 slots. Reads only of slots written since the TDI started and acknowledged.
+       Earlier sources and error responses give slots with valid low, and their frames are dropped and
+       counted.
+     - tdi_store.m (start, wrap, re-enable, error responses). Testbench runs tdi (fill period, small
+       wrapping ring) and errors (injected SLVERR).
+   * - R4
+     - In a short frame at order 8, word 202 is split between column 0 (positions 2,020 to 2,024) and
+       column 1 (2,025 to 2,029). With a twist of 5 on column 1 both halves close at cell 2,024 in one
+       bank.
+     - low
+     - The bank port merges two masked writes to one address in one cycle.
+     - Bank check with same-word pairs. Testbench run formats, short frame at order 8 with that twist.
+   * - R5
+     - A reset of one TDI side breaks the buffers and bursts. rst_core_n alone returns the prefetch
+       read pointer from 36 to 0 while the write pointer stays at 40, and 36 cells are delivered
+       twice. rst_mem_n alone leaves a 16-beat burst after five beats, and the next burst completes
+       it.
+     - high
+     - The TDI is one reset unit. Either reset clears both sides and both buffer pointers. After a
+       core reset tdi_mem finishes the burst with WSTRB low and absorbs the outstanding responses
+       (refined by R20).
+     - Testbench run resets, rst_core_n and rst_mem_n alone in mid-burst with the TDI on and an access
+       in the first cycle after each. tdi_store.m.
+   * - R6
+     - One lost TDI input cell misaligns the deinterleaver for good. If AWREADY stays low for more
+       than 12 us or two cells arrive on consecutive cycles, each later cell takes the delay of a
+       neighbouring row.
+     - high
+     - A cell that cannot enter is counted and its slot is written with valid low, so only the
+       affected frames are lost. The integration notes give the longest AXI4 stall tolerated.
+     - Testbench runs stalls (AWREADY low past the buffer depth) and tdi (cells on consecutive
+       cycles), both checking that later frames are correct
+   * - R7
+     - Group tables follow frame order, not code rate. With rates A, B, A, B and a stall that drops
+       frame N+2, frame N+3 (rate B) drains through the table of rate A, and each later frame stays
+       one table behind. With one table, software cannot tell when a reload is safe.
+     - high
+     - Each table carries a code-rate tag written last. A frame takes the table whose tag matches, and
+       the east port stalls while none matches. A write to a table in use is refused with SLVERR, and
+       STATUS shows which table is free.
+     - Testbench run tables, with alternating rates, a long grp_ready stall, a dropped frame, the
+       reload stall with one table and a write to a table in use
+   * - R8
+     - A reset of one side of the 1:2 pair reaches the other untimed. rst_cfg_n clears the TDI enable
+       and depth at an arbitrary point of a clk_core cycle in mid-frame. A clk_cfg counter of a
+       clk_core drop level reads 4,050 for 8,100 drops.
+     - medium
+     - The clk_core and clk_cfg resets assert and release on clock edges. Formats and tables are held
+       in clk_core and are not touched by rst_cfg_n. The TDI takes its configuration at enable.
+       Counters of clk_core events run on clk_core.
+     - Testbench run resets, with rst_cfg_n alone in mid-frame (the frame completes unchanged) and a
+       drop counter check
+   * - R9
+     - In shift mode clk_scan spans three trees, but only clk_core and clk_cfg are balanced. The clk_mem
+       tree is about 1.6 ns against 2.95 ns for clk_core, so clk_scan has about 1.35 ns of skew, and a
+       chain that ends in clk_mem places scan_out about 1 ns from the mean.
+     - high
+     - clk_mem insertion is balanced to clk_core within 0.3 ns. Each chain starts and ends in the
+       clk_core tree, and the lockup latches stay.
+     - Clock-tree runs in runs/ (skew and insertion in both modes), shift-mode timing at sign-off,
+       scan flush simulation
+   * - R10
+     - A registered grp_ready cannot hold the output register. With grp_valid high and grp_ready low
+       in cycle n, the register still sees the ready of cycle n-1 and loads beat B, so beat A is lost.
+       With the other ordering beat A is delivered twice.
+     - high
+     - grp_ready enables the output register directly through a buffer tree (about 1.5 ns of a 5.9 ns
+       budget). A registered copy is used only upstream, behind the output FIFO.
+     - Testbench run stalls, with random and long grp_ready stalls and an exactly-once check of each
+       LLR, and an assertion that the output holds while stalled
+   * - R11
+     - clk_core insertion has no margin. The south pin, the 627 um channel and the tree to the spine
+       corners make about 3.69 mm, which gives about 2.95 ns with stock buffer spacing and 3.25 ns
+       behind a clock gate, against 3.0 ns.
+     - medium
+     - Insertion planned at about 2.2 ns with a trunk of sg13g2_buf_16 at about 600 um from the
+       south-centre pin.
+     - Insertion figures of the first clock-tree run and each later run in runs/
+   * - R12
+     - The write-combining buffer is read on clk_mem. 8.0 - 0.33 - 1.05 x 6.6 - 0.15 leaves about
+       0.6 ns, and a 1 mm load on B_DOUT uses it up.
+     - medium
+     - B_DOUT is captured in clk_mem registers at the buffer pins, and the buffers sit near the north
+       channel.
+     - Slow-corner timing of that path in the placed and routed runs in runs/
+
+Changes to the architecture
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R13
+     - The plan gives each bank one write queue. At the last cell of a frame each column closes its
+       partial word, and up to eight of these words can target one bank in one cycle, more than a
+       per-bank queue can take.
+     - high
+     - Each combiner holds a four-entry queue, and each bank port picks among the queue heads
+       for its bank, writes before reads. A merge of two masked writes pops both queues.
+     - Bank check (queue depth, writes ahead of the first beat). slots.m. Testbench run workload.
+   * - R14
+     - The plan keeps one skew set per mode but gives no way to choose a column layout per frame. A
+       stream that mixes two layouts, such as long 256QAM and short QPSK frames, cannot be written.
+     - medium
+     - Four write formats programmed by software, selected per frame by llr_mode[1:0]. Format
+       registers are refused while their format is enabled or in use.
+     - Testbench runs formats (layouts changing from frame to frame) and errors (refused writes,
+       disabled format)
+   * - R15
+     - The plan uses llr_mode both to select the column layout and as the table tag, without a field
+       layout, and the TDI has no way to mark row 0.
+     - medium
+     - llr_mode[1:0] is the format, [6:2] the code-rate identifier and [7] the TDI row-0 marker. The
+       frame tag is llr_mode[6:0] of the start cell.
+     - Testbench runs tables and tdi
+   * - R16
+     - A frame in natural order (DVB-S2X) needs an identity table, which takes one of the two tables.
+       A stream with natural-order frames and two code rates then needs three tables and stalls at
+       each change of rate.
+     - low
+     - Code-rate identifier 0 means the natural group order and needs no table.
+     - Testbench runs tables and workload
+
+Second reading of the plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R17
+     - The TDI cannot learn which row a cell belongs to. With 1,024 rows and 64QAM frames of 10,800
+       cells, a restart after rst_mem_n meets the stream at row 560, and frame starts do not mark
+       row 0 either. Every cell then takes the wrong delay.
+     - high
+     - Row-0 marker in llr_mode[7]. Cells are discarded until it arrives, and a marker on another row
+       is counted as a synchronisation error.
+     - Testbench runs tdi and resets. tdi_store.m.
+   * - R18
+     - One segment per column does not match the ATSC 3.0 type A block interleaver. At 256QAM in a
+       long frame part 1 has 7,920 rows and part 2 180 rows, so column 1 starts at 7,920 and not at
+       8,100.
+     - high
+     - A second segment per column (START2) with a separate skew, included in the bank check.
+     - Bank check (two-part layouts). Testbench run formats.
+   * - R19
+     - The DRAM ring can overwrite unread cells. With 16 rows and a ring of 256 slots, R(R - 1) = 240
+       leaves 16 slots of margin, and a 2 us read stall (about 42 cells) overwrites slots that have
+       not been read.
+     - high
+     - The ring holds at least R(R - 1) + 256 slots, and a write burst is held back while it would
+       overwrite an unread slot.
+     - tdi_store.m. Testbench runs tdi (small ring) and stalls (read stall).
+   * - R20
+     - rst_mem_n clears the counts that tdi_mem needs to finish its AXI4 transactions, so the drain of
+       R5 cannot work after a memory reset.
+     - high
+     - rst_mem_n always comes with a reset of the DRAM controller's AXI4 port and clears the counts.
+       The drain applies only after rst_core_n alone.
+     - Testbench run resets. tdi_store.m.
+
+Figures checked without a fault
+===============================
+
+The outline (3,702 by 2,468 um with 188 um channels), the pin counts per edge, the bank read slack
+(about 1.9 ns), the port budgets, the SRAM input hold (about one delay cell per pin, 2.8% of cell
+area), the AXI4 load (34%), the buffer cover of an AXI4 stall (about 12 us), the eight-cycle latency
+(six edges and two of margin), the IR drop and the cell count were recomputed without finding a fault.
+With zero twist, skew sets exist that keep the concurrent writes of each order in different banks at
+both frame sizes. These figures come from arithmetic and short scripts, not from runs of the design.

@@ -1,0 +1,934 @@
+===================
+Zipaquira-DINT plan
+===================
+
+Zipaquira-DINT is the soft-bit and time deinterleaver of the DVB-S2X and ATSC 3.0 demodulator. It sits
+between the soft demapper and the layered LDPC decoder and has one instance on the chip. It accepts one
+cell of two to eight 6-bit LLRs per clk_core cycle on its west edge. For ATSC 3.0 the cells can first
+pass through a convolutional time deinterleaver (TDI), whose store is external DRAM behind a 32-bit
+AXI4 master. The block then undoes the column-twist block interleave and the group-wise interleave and
+delivers each frame on its east edge as 360-LLR circulant groups, 40 LLRs per beat, in the
+parity-interleaved order that the decoder expects. A long frame of 64,800 LLRs leaves in 1,620 beats
+and a short frame of 16,200 LLRs in 405 beats.
+
+The block is one flat level, ``dint``, in IHP SG13G2 at 85 MHz. It contains eight single-port banks
+(RM_IHPSG13_1P_2048x64_c2_bm_bist), two two-port TDI buffers (RM_IHPSG13_2P_512x32_c2_bm_bist) and
+about 31,000 standard cells (estimate). A separate TDI partition would put two of the three clock trees
+inside a hard macro and make the clk_core to clk_cfg insertion match and the scan links between trees
+harder to close, so the block is implemented flat and signed off as one level.
+
+Data flow and units
+===================
+
+A cell is registered at the west port and, with the TDI on, is written to DRAM and read back in
+deinterleaved order before it enters frame tracking. The column crossbar hands each LLR of an accepted
+cell to the column that owns it, and the word combiner of each column gathers ten LLRs of consecutive
+codeword positions into a 60-bit word. Completed words wait in a four-entry queue per combiner until
+the bank port of their bank takes them. When the frame is complete, the read sequencer walks the output
+groups in the order given by a group table, reads four words per beat from four banks, and the beat
+aligner and output stage deliver the beat on the east port.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - clock
+     - function
+   * - cell_input
+     - clk_core
+     - West port register, choice between the port and the TDI stream, frame tracking, drops,
+       truncation and stray cells
+   * - tdi_core
+     - clk_core
+     - Packs cells into 64-bit slots in the write-combining buffer, row-0 synchronisation, unpacks
+       deinterleaved cells from the prefetch buffer, poisoned cells
+   * - tdi_mem
+     - clk_mem
+     - AXI4 master, write bursts from the write-combining buffer, overwrite guard, convolutional read
+       addresses, prefetch, reads only of acknowledged slots
+   * - format_table
+     - clk_core
+     - Four write formats programmed by software, one view for the write side and one for the read
+       side
+   * - column_crossbar
+     - clk_core
+     - Lane to column permutation, per-column position counters with twist and wrap, two-part column
+       layout, direct mode
+   * - word_combiner (x8)
+     - clk_core
+     - Gathers ten LLRs into a word with a per-LLR mask, closes partial words, holds a four-entry write
+       queue. Instance 0 also serves direct mode.
+   * - frame_slots
+     - clk_core
+     - Ownership of the two frame slots between the write and read sides
+   * - bank_port (x8)
+     - clk_core
+     - Picks one write among the queue heads for its bank or one beat read, merges two masked writes to
+       one address, command register, SRAM, read data capture at the pins
+   * - read_sequencer
+     - clk_core
+     - Table choice, output group order, bank and row of the four words of each beat, beat issue rule,
+       output credits
+   * - group_table
+     - clk_core
+     - GROUP_TABLES tables of 180 8-bit entries, each with a code-rate tag
+   * - beat_aligner
+     - clk_core
+     - Puts the four words of a beat in order from their rotated banks
+   * - output_stage
+     - clk_core
+     - Four-entry FIFO, output register held directly by grp_ready, group index and frame markers
+   * - cfg_slave
+     - clk_cfg
+     - AXI4-Lite slave
+   * - cfg_regs
+     - clk_cfg
+     - Configuration registers and the clk_cfg side of the access bridge to clk_core
+   * - core_regs
+     - clk_core
+     - Decodes core-domain addresses to the format and group table ports, status, event counters
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only through the wrappers
+bank_sram, tdi_buffer_sram, clock_gate, sync_cell and reset_sync.
+
+Write formats
+-------------
+
+The column layout of a frame is described by a write format. Software programs four formats
+(PROFILES) in format_table, and each frame selects one by llr_mode[1:0] at its start cell. A format
+register can only be written while its format is disabled.
+
+.. list-table:: Fields of a write format
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field
+     - meaning
+   * - enable
+     - Frames that select a disabled format are dropped.
+   * - direct
+     - The frame is not bit-interleaved (direct mode).
+   * - short
+     - Frame length 16,200 instead of 64,800.
+   * - order
+     - Modulation order m, 2 to 8.
+   * - lane_map
+     - Column c takes lane lane_map[c].
+   * - rows1, rows2
+     - Cells in part 1 and part 2 of the column layout (rows2 = 0 when there is no part 2).
+   * - end1
+     - Position at which part 1 ends, m x rows1. It can exceed the frame length.
+   * - first[c]
+     - First position written by column c, start1[c] plus its twist.
+   * - start1[c], start2[c]
+     - Start of the part-1 and part-2 segments of column c.
+   * - skew1[c], skew2[c]
+     - Bank rotation of rows that begin in the part-1 or part-2 segment of column c.
+
+The mode byte of a cell carries the format, the code rate and the TDI marker.
+
+.. list-table:: llr_mode
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - use
+   * - [1:0]
+     - Write format index
+   * - [6:2]
+     - Code-rate identifier. Rate 0 is the natural group order and needs no table.
+   * - [7]
+     - TDI row-0 marker, read only while the TDI is on
+
+The table tag of a frame is llr_mode[6:0] of its start cell.
+
+Storage
+=======
+
+Positions, words, rows and slots
+--------------------------------
+
+Storage follows codeword order. Word w of a frame holds the interleaved codeword positions 10w to
+10w+9, and the LLR at offset i lies in bits [6i+5:6i] of the 64-bit SRAM word. Bits 63:60 are not used
+and are written with mask 0. Hardware carries a position as ``{word[12:0], offset[3:0]}`` and not in
+linear form. A 360-LLR group is 36 words and a beat four words, so no beat needs an LLR shift.
+
+.. list-table:: Frame geometry
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - quantity
+     - long frame
+     - short frame
+   * - LLRs
+     - 64,800
+     - 16,200
+   * - words of ten LLRs
+     - 6,480
+     - 1,620
+   * - groups of 360 LLRs
+     - 180
+     - 45
+   * - beats (nine per group)
+     - 1,620
+     - 405
+   * - rows per slot (eight words per row)
+     - 810
+     - 203 (the last row half used)
+
+The row of word w in slot s is ``{s, w[12:3]}``, so slot 0 occupies rows 0 to 809 and slot 1 rows
+1,024 to 1,833. Long frames use 1,620 of the 2,048 rows of each bank. Two slots are used in turn, so
+one frame can be written while the previous one drains.
+
+Column layout
+-------------
+
+A bit-interleaved frame of order m has m columns. In part 1 (cells t < rows1) column c takes the LLR of
+lane lane_map[c] and writes the next position of its part-1 segment, which runs from start1[c] to the
+next segment start (end1 for the last column). It begins at first[c] and wraps from the segment end to
+start1[c], which implements the column twist. The DVB-S2 and DVB-S2X column layout has one part, with
+rows1 = ceil(N/m) and start1[c] = c x rows1.
+
+The ATSC 3.0 type A block interleaver has a second part when the number of groups G is not a multiple
+of m. Part 1 then has rows1 = floor(G/m) x 360 cells and part 2 has rows2 = (G mod m) x 360 / m cells.
+In part 2 (cells t >= rows1) column c writes start2[c] + (t - rows1) without twist, with
+start2[c] = end1 + c x rows2. For 256QAM in a long frame this gives rows1 = 7,920 and rows2 = 180, so
+column 1 starts at position 7,920, part 1 ends at 63,360, and the part-2 segments start at
+63,360 + 180c.
+
+When N is not a multiple of m (128APSK), end1 = m x rows1 exceeds N and the positions from N to end1
+are padding. They fall at the end of the last column and are dropped. A long 128APSK frame has
+rows1 = 9,258, end1 = 64,806 and six padding positions.
+
+A DVB-S2X QPSK frame is not bit-interleaved. In direct mode lane j of cell t goes to position
+m x t + j, all lanes go to combiner 0, and rows1 = N/m (rounded up). Combiner 0 then completes a word
+every five cycles, and consecutive words fall in consecutive banks.
+
+.. list-table:: Column layouts without twist
+   :header-rows: 1
+   :widths: 8 9 12 10 8 10 9 16 18
+
+   * - order
+     - frame
+     - layout
+     - rows1
+     - rows2
+     - end1
+     - padding
+     - start phase (start mod 10)
+     - most words closed in one cycle
+   * - 2
+     - long
+     - one part
+     - 32,400
+     - 0
+     - 64,800
+     - 0
+     - 0
+     - 2
+   * - 3
+     - long
+     - one part
+     - 21,600
+     - 0
+     - 64,800
+     - 0
+     - 0
+     - 3
+   * - 4
+     - long
+     - one part
+     - 16,200
+     - 0
+     - 64,800
+     - 0
+     - 0
+     - 4
+   * - 5
+     - long
+     - one part
+     - 12,960
+     - 0
+     - 64,800
+     - 0
+     - 0
+     - 5
+   * - 6
+     - long
+     - one part
+     - 10,800
+     - 0
+     - 64,800
+     - 0
+     - 0
+     - 6
+   * - 7
+     - long
+     - one part
+     - 9,258
+     - 0
+     - 64,806
+     - 6
+     - 0, 8, 6, 4, 2, 0, 8
+     - 2
+   * - 8
+     - long
+     - one part
+     - 8,100
+     - 0
+     - 64,800
+     - 0
+     - 0
+     - 8
+   * - 8
+     - long
+     - two parts
+     - 7,920
+     - 180
+     - 63,360
+     - 0
+     - 0
+     - 8
+   * - 2
+     - short
+     - one part
+     - 8,100
+     - 0
+     - 16,200
+     - 0
+     - 0
+     - 2
+   * - 2
+     - short
+     - two parts
+     - 7,920
+     - 180
+     - 15,840
+     - 0
+     - 0
+     - 2
+   * - 3
+     - short
+     - one part
+     - 5,400
+     - 0
+     - 16,200
+     - 0
+     - 0
+     - 3
+   * - 4
+     - short
+     - one part
+     - 4,050
+     - 0
+     - 16,200
+     - 0
+     - 0
+     - 4
+   * - 4
+     - short
+     - two parts
+     - 3,960
+     - 90
+     - 15,840
+     - 0
+     - 0
+     - 4
+   * - 5
+     - short
+     - one part
+     - 3,240
+     - 0
+     - 16,200
+     - 0
+     - 0
+     - 5
+   * - 6
+     - short
+     - one part
+     - 2,700
+     - 0
+     - 16,200
+     - 0
+     - 0
+     - 6
+   * - 6
+     - short
+     - two parts
+     - 2,520
+     - 180
+     - 15,120
+     - 0
+     - 0
+     - 6
+   * - 7
+     - short
+     - one part
+     - 2,315
+     - 0
+     - 16,205
+     - 5
+     - 0, 5, 0, 5, 0, 5, 0
+     - 4
+   * - 8
+     - short
+     - one part
+     - 2,025
+     - 0
+     - 16,200
+     - 0
+     - 0, 5, 0, 5, 0, 5, 0, 5
+     - 4
+   * - 8
+     - short
+     - two parts
+     - 1,800
+     - 225
+     - 14,400
+     - 0
+     - part 1: 0, part 2: 0, 5, 0, 5, 0, 5, 0, 5
+     - 8
+   * - 2
+     - long, short
+     - direct
+     - 32,400 or 8,100
+     - 0
+     - 64,800 or 16,200
+     - 0
+     - not applicable
+     - 1
+
+Columns whose segments start at the same phase close their words in the same cycle. The table leaves
+out the end-of-frame flush, in which each column closes a word in the last cycle. A segment whose
+start is not a multiple of ten shares its first word with the previous column, and that word is
+written as two masked halves.
+
+Bank mapping
+------------
+
+The bank of word w is ``(w mod 8 + skew[seg]) mod 8``, where seg is the segment that contains the first
+position of the row that holds the word (word w with its three low bits cleared, offset 0). That segment
+is the last one in codeword order whose start is at or before this position. Part-1 segments use skew1,
+part-2 segments use skew2, and direct mode uses skew1[0].
+
+All eight words of a row share one skew. Adding a constant modulo 8 permutes the values of w mod 8,
+so the rotation is a bijection within a row and the eight words of a row occupy all eight banks. A
+beat reads words 36g + 4j to 36g + 4j + 3. The first of these is a multiple of four, so the four words
+lie in one row and in the banks b0 to b0 + 3 modulo 8, with b0 = (w mod 8 + skew) mod 8. A beat
+therefore reads four different banks.
+
+The skew sets are chosen per format so that the words that close in the same cycle fall in different
+banks. For a layout whose columns start at phase 0 and have no twist, column c closes word
+floor(start1[c]/10) + k in cycle 10k + 9, and skew1[c] = (c - floor(start1[c]/10)) mod 8 puts that word
+in bank (k + c) mod 8, which differs for each column. A row that contains the start of a segment takes
+the skew of the earlier segment, so the first words of a column can meet a word of another column in one
+bank. A twist shifts the phase of its column. The skew sets of the testbench formats are
+found by a search over the word pairs that close in one cycle and are confirmed by the bank check.
+
+Write queues and arbitration
+----------------------------
+
+At one cell per cycle a column closes at most one word every ten cycles, and all columns together close
+at most 0.8 words per cycle. A beat per cycle reads four of the eight banks. Writes win over reads at
+each bank port, so a queue head waits only for another write to its bank in the same cycle. The
+end-of-frame flush is the exception. At the last cell each column closes its partial word, and up to
+eight of these words can target one bank. For this reason each combiner has a queue of its own
+(QUEUE_DEPTH = 4) and each bank port picks among all queue heads that target its bank. Two masked
+writes to one address in the same cycle are merged into one SRAM write that pops both queues. A word
+that finds its queue full is counted in QUEUE_OVERFLOW.
+
+The exhaustive bank check (model/bank_check.py) replays each layout at one cell per cycle while the
+previous frame drains at one beat per cycle, and reports the deepest queue and the writes ahead of the
+first beat of a frame.
+
+.. list-table:: Write-queue depth from the exhaustive bank check
+   :header-rows: 1
+   :widths: 12 18 22 22 26
+
+   * - order
+     - layout
+     - deepest queue, long frame
+     - deepest queue, short frame
+     - writes ahead of the first beat
+   * - 2
+     - one part, direct
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 3
+     - one part
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 4
+     - one part, two parts
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 5
+     - one part
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 6
+     - one part, two parts
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 7
+     - one part, padded
+     - see runs/
+     - see runs/
+     - see runs/
+   * - 8
+     - one part, two parts
+     - see runs/
+     - see runs/
+     - see runs/
+
+A frame of order m arrives in N/m cycles or more and drains in N/40 beats, so the drain takes at most
+a fifth of the arrival time of the next frame (1,620 beats against 8,100 cells for a long frame at
+order 8). This margin covers reads held back by writes, table waits and short grp_ready stalls. The
+share of west cells accepted in the workload run is measured in runs/.
+
+Read side
+=========
+
+A frame can be read once all its cells have been flushed into the queues. The read sequencer starts
+the oldest full slot and chooses its table. Rate 0 uses the natural group order. Any other rate uses a
+table whose tag is valid and equal to the frame tag, the lower index winning when both match. While no
+table matches, the east port stalls and TABLE_WAIT_CYCLES counts the cycles.
+
+Output group k is read from stored group g, the table entry k, in nine beats j = 0 to 8 of words
+36g + 4j to 36g + 4j + 3. A beat is issued only when all of the following hold:
+
+* The frame is complete.
+* No queue head of either slot targets one of the four banks of the beat.
+* No queued word in the slot of the frame targets one of those banks.
+* An output credit is free.
+
+The beat aligner puts the four words in order, so LLR i of the beat lies in grp_data[6i+5:6i]. The
+output stage holds a four-entry FIFO ahead of the output register, bypassed when empty. grp_ready
+enables the output register directly, because a registered ready would lose or repeat a beat.
+
+DVB-S2X has no parity interleaver, so its parity part leaves the block in accumulator order and the
+decoder applies the parity permutation. Doing it here would need a transpose of up to 135 by 360
+LLRs per column, for which the block has no memory.
+
+Latency
+-------
+
+The latency is counted in clk_core edges from the edge that captures the last cell of a frame to the
+edge at which its first east beat is valid, with the TDI bypassed and grp_ready high.
+
+.. list-table:: Latency pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - event
+   * - e0
+     - cell_input captures the last cell.
+   * - e1
+     - The crossbar and combiners take its LLRs, each column closes its partial word, and the words
+       enter the combiner queues.
+   * - e2
+     - Each bank port registers its command beside the SRAM. A port chooses between a write and the
+       read of the first beat in the cycle before this edge.
+   * - e3
+     - The SRAMs sample the read.
+   * - e4
+     - Read data is captured beside each bank.
+   * - e5
+     - The beat aligner registers the beat.
+   * - e6
+     - The output register loads the beat and grp_valid rises.
+
+The latency is six edges when the four banks of the first beat have no queued write. Each queued write
+ahead in one of those banks adds one edge, and the bound is eight. The latency of the workload run is
+measured in runs/.
+
+Time deinterleaver
+==================
+
+With CONTROL.tdi_enable set, each accepted west cell becomes one 64-bit slot. Slot i is written as two
+32-bit words, the low word first, at DRAM byte address TDI_BASE + 8 x (i mod ring). The ring holds
+2^TDI_RING slots (TDI_RING from 8 to 20), and TDI_BASE is aligned to the ring size in bytes. The
+convolutional deinterleaver has R = TDI_ROWS rows (1 to 1,024). Output n is slot
+s(n) = n - (R - 1 - (n mod R)) x R, so row r = n mod R is delayed by (R - 1 - r) x R slots and row
+R - 1 passes without delay. TDI_ROWS, TDI_BASE and TDI_RING are taken when the TDI is enabled and held
+until it stops.
+
+.. list-table:: TDI slot
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - content
+   * - [47:0]
+     - LLRs of the cell
+   * - [48]
+     - frame start
+   * - [55:49]
+     - llr_mode[6:0] (the row-0 marker is not stored)
+   * - [56]
+     - valid
+   * - [63:57]
+     - zero
+
+At one cell per four clk_core cycles the TDI carries 21.25 Mcell/s, which is 42.5 Mword/s in each
+direction, 34% of the 125 MHz AXI4 data channels. Each buffer holds 512 x 32 bits, which is 256 slots.
+The write-combining buffer therefore covers an AXI4 write stall of 256 / 21.25 Mcell/s, about 12 us.
+
+Synchronisation
+---------------
+
+After enable or a reset the TDI discards cells, counted in TDI_SYNC_DROPS, until a cell arrives with
+llr_mode[7] set. That cell becomes slot 0 on row 0. A later marker on a cell whose row is not 0 is
+counted in TDI_SYNC_ERRORS and is otherwise ignored. The marker is needed because frame starts do not
+mark row 0. With 1,024 rows and 64QAM frames of 10,800 cells, the second frame starts on row 560.
+
+Fill period and read rule
+-------------------------
+
+An output whose source slot s(n) is negative becomes a poisoned cell without a DRAM read. The first
+R(R - 1) outputs include such cells, so frames in this fill period are dropped and counted in
+BAD_FRAMES. At 1,024 rows the fill period is 1,047,552 cells, about 49.3 ms at one cell per four
+cycles. A read is issued only for a slot whose write response has been received. A read that returns
+an error response gives a poisoned cell, counted in TDI_READ_ERRORS.
+
+Ring size and overwrite guard
+-----------------------------
+
+Software chooses a power of two of at least R(R - 1) + 256 slots. Slot i then overwrites slot
+i - ring, whose last reader is output (i - ring) + R(R - 1) or earlier, at least 256 outputs before
+i. The read side can therefore lag the write side by one buffer depth before a write would destroy an
+unread slot.
+
+.. list-table:: Ring size
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - rows R
+     - R(R - 1) + 256
+     - ring slots
+     - DRAM
+   * - 16
+     - 496
+     - 2^9
+     - 4 KiB
+   * - 1,024
+     - 1,047,808
+     - 2^20
+     - 8 MiB
+
+A write burst that would still overwrite an unread slot is held back. The write-combining buffer then
+fills, and once it is full the next cells cannot enter.
+
+Lost cells
+----------
+
+A cell that cannot enter the write-combining buffer, because the buffer is full or because it follows
+the previous cell by less than four cycles, is counted in TDI_CELLS_LOST. Its slot is written with
+valid low, so the commutator stays aligned and only the frames that hold such a slot are dropped.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - clock
+     - pins
+     - period
+     - relation
+   * - clk_core
+     - clk_core
+     - 11.764 ns
+     - Main clock, half the 170 MS/s ADC clock
+   * - clk_cfg
+     - clk_cfg
+     - 23.528 ns
+     - Same source as clk_core, edge-aligned, synchronous 1:2, timed both ways
+   * - clk_mem
+     - clk_mem
+     - 8.0 ns
+     - From the DRAM controller, asynchronous to clk_core and clk_cfg
+   * - clk_scan
+     - clk_core, clk_cfg, clk_mem
+     - 40.0 ns
+     - Shift mode only, one clock on all three pins
+
+clk_cfg and clk_core are timed as one system. A path between them has one clk_core period in either
+direction. The clk_cfg registers that clk_core logic reads (CONTROL and the TDI registers) are read
+directly in clk_core without synchronizers.
+
+clk_mem logic exchanges data with clk_core through the two TDI buffers, whose Gray-coded pointers pass
+through sync_cell, and through synchronized control signals such as the TDI reset handshake. The
+crossing paths are bounded by a maximum delay of
+one clk_mem period (8.0 ns) that ignores clock latency, and their hold checks are cut.
+
+Setup uncertainty is 0.33 ns and hold uncertainty 0.05 ns on each clock in both modes. Clock gates are
+instantiated through clock_gate (sg13g2_slgcp_1) and are held open in shift mode.
+
+Clock insertion and skew
+------------------------
+
+The longest clk_core branch runs from the south-centre pin through the 627 um long channel between two banks
+and along the spine to its corners, about 3.69 mm. With stock buffer spacing this reaches about 2.95 ns,
+or about 3.25 ns behind a clock gate, against the 3.0 ns limit. The clk_core and clk_cfg trees are
+therefore driven from the south-centre pins through a trunk of sg13g2_buf_16 at about 600 um spacing
+into the spine, which gives about 2.2 ns (estimate).
+
+.. list-table:: Clock tree budgets
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - quantity
+     - limit
+     - plan
+     - measured
+   * - insertion delay, each clock
+     - 3.0 ns
+     - about 2.2 ns
+     - measured in runs/
+   * - skew within each clock
+     - 0.6 ns
+     - 0.6 ns
+     - measured in runs/
+   * - clk_core against clk_cfg insertion
+     - 0.3 ns
+     - 0.3 ns
+     - measured in runs/
+   * - clk_mem against clk_core insertion (for shift)
+     - 0.3 ns
+     - 0.3 ns
+     - measured in runs/
+
+In shift mode clk_scan drives all three trees as one clock. The clk_mem tree alone would be about
+1.6 ns against 2.95 ns for clk_core, so it is balanced to clk_core even though the functional clocks
+are asynchronous.
+
+Resets
+======
+
+Each domain has an active-low reset pin and a reset_sync. The clk_core and clk_cfg resets
+assert and release on clock edges, because the two domains are timed together and an asynchronous clear
+of one would reach the other untimed. The clk_mem reset asserts asynchronously and releases on the
+clock. In shift mode scan_mode holds each synchronizer output inactive.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - pin
+     - cleared
+     - unaffected
+   * - rst_cfg_n
+     - CONTROL, TDI_ROWS, TDI_BASE, TDI_RING and the AXI4-Lite slave
+     - Formats, tables, counters and the frames held in the banks
+   * - rst_core_n
+     - The clk_core side, so frames in flight are lost, slots become free, table tags become invalid,
+       formats are disabled and counters return to 0. The whole TDI is cleared.
+     - clk_cfg registers
+   * - rst_mem_n
+     - The clk_mem side and the whole TDI. The DRAM controller's AXI4 port is reset with it, so no
+       transaction survives.
+     - clk_cfg registers, formats, tables, frames held in the banks
+
+The TDI is one reset unit. Either rst_core_n or rst_mem_n clears both of its sides and both buffer
+pointers, and each side is released by the synchronizer of its domain. After rst_core_n alone, tdi_mem
+finishes a write burst in progress with WSTRB low and absorbs the outstanding responses before it idles.
+After rst_mem_n no such drain is needed, because the controller's port is reset as well.
+
+No port accepts a transfer while the logic behind it is in reset. grp_valid, the AXI4 valid and ready
+outputs and the AXI4-Lite ready and valid outputs stay low. West cells that arrive while clk_core is in
+reset are dropped. An AXI4-Lite access to a core-domain register while clk_core is in reset receives
+SLVERR, with read data 0.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is the measure of the placer, the area of standard cells and macros over the core area,
+taken on the netlist at floorplan before scan insertion, clock tree and repair. The core area is
+therefore (cell area + macro area) / 0.54 with a width-to-height ratio of 1.5.
+
+.. list-table:: Core outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - banks
+     - 8 x 784.48 x 626.7 um = 3.933 mm2
+   * - TDI buffers
+     - 2 x 685.49 x 219.77 um = 0.301 mm2
+   * - macros
+     - 4.234 mm2
+   * - standard cells
+     - 0.70 mm2 (estimate, measured in runs/)
+   * - core area at 54%
+     - 4.934 / 0.54 = 9.138 mm2
+   * - core at 1.5:1
+     - about 3,702 by 2,468 um
+
+The die area is fixed at RTL freeze from the measured cell area.
+
+Macro placement
+---------------
+
+The banks lie in two strips of four along the north and south core edges, flush with the edge. The
+north strip is placed in R0 and the south strip in MX, so the pin edge of each bank faces the central
+spine. Four banks are 3,138 um wide, which leaves three vertical channels of (3,702 - 3,138) / 3 =
+188 um between them. The spine between the strips is 2,468 - 2 x 626.7 = 1,215 um high.
+
+Metal1 to Metal4 are blocked over the banks and Metal5 runs horizontally there, so no signal crosses a
+strip from north to south. The channels carry the north and south pins. Soft blockages keep cells out
+of the channels except at their mouths.
+
+Data flows west to east along the spine. The input register and the clk_core side of the TDI lie at the
+west end, the crossbar and combiners west of centre, the bank ports in bands along both pin edges, the
+read sequencer, tables and aligner east of centre, and the output stage at the east edge. The two TDI
+buffers sit in the north-west of the spine near the north channel, so that the clk_mem registers at
+their pins lie near tdi_mem. Their pin edges must not face a bank pin edge across a band too narrow for
+both sets of interface cells.
+
+Pins
+----
+
+Pins on the north and south edges use the vertical layers Metal2 and Metal4 (0.48 um pitch, about 390
+tracks per layer in a 188 um channel). Pins on the west and east edges use Metal3 (0.42 um pitch) along
+the 1,215 um spine.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 10 34 38 10
+
+   * - edge
+     - place
+     - ports
+     - pins
+   * - west
+     - spine
+     - llr_data, llr_valid, llr_sof, llr_mode
+     - 58
+   * - east
+     - spine
+     - grp_data, grp_index, grp_first, grp_last, grp_valid, grp_ready
+     - 252
+   * - north
+     - westmost channel (between banks 0 and 1)
+     - axi\_ ports, clk_mem
+     - 175
+   * - south
+     - centre channel
+     - clk_core, clk_cfg, rst_core_n, rst_cfg_n, rst_mem_n
+     - 5
+   * - south
+     - channel west of centre
+     - cfg\_ ports, scan_en, scan_mode, scan_in, scan_out
+     - 124
+
+tdi_mem lies at the mouth of the north channel, with registered slices of the AXI4 channels there.
+
+Power grid
+----------
+
+The grid uses Metal5 horizontal and TopMetal1 vertical straps. Metal5 straps cross each macro to reach
+its Metal4 supply pins. TopMetal2 belongs to the chip, so the IR-drop analysis feeds the TopMetal1
+straps only where the chip's TopMetal2 straps would cross them. The static IR drop limit is 3% per
+rail (measured in runs/). Signals use Metal1 to Metal5.
+
+Timing budgets
+==============
+
+Each budget below is the period minus the port delay, the 0.33 ns setup uncertainty and, for SRAM
+outputs, the clock-to-output with 5% derate. Port delays are taken against the mean clock arrival.
+Inputs are driven by sg13g2_buf_2, outputs are loaded with 20 fF, and minimum delays are 0 ns.
+
+.. list-table:: Timing budgets at the slow corner
+   :header-rows: 1
+   :widths: 24 12 36 28
+
+   * - path
+     - clock
+     - arithmetic
+     - budget
+   * - bank read to capture register
+     - clk_core
+     - 11.764 - 0.33 - 1.05 x 9.0
+     - 1.98 ns, plus about 0.3 ns from the early SRAM clock tap
+   * - west input
+     - clk_core
+     - 11.764 - 4.4 - 0.33
+     - 7.0 ns to one register
+   * - east output
+     - clk_core
+     - 11.764 - 5.0 - 0.33
+     - 6.4 ns from the output register
+   * - grp_ready
+     - clk_core
+     - 11.764 - 5.5 - 0.33
+     - 5.9 ns to the output register enable, about 1.5 ns of it in the buffer tree
+   * - write-combining buffer read (B_DOUT)
+     - clk_mem
+     - 8.0 - 0.33 - 1.05 x 6.6 - 0.15 (capture setup)
+     - 0.6 ns, captured at the buffer pins
+   * - AXI4
+     - clk_mem
+     - 8.0 - 3.4 - 0.33
+     - 4.3 ns to registered slices at the north channel
+   * - AXI4-Lite
+     - clk_cfg
+     - 23.528 - 12.2 - 0.33
+     - 11.0 ns
+   * - scan ports, shift
+     - clk_scan
+     - 40.0 - 16.0 - 0.33
+     - 23.7 ns
+   * - scan ports, functional
+     - clk_core
+     - 11.764 - 4.4 - 0.33
+     - 7.0 ns
+   * - spine long haul
+     - clk_core
+     - 11.764 - 0.33
+     - one cycle for up to 3.2 mm with repeaters
+   * - clk_cfg to clk_core and back
+     - both
+     - one clk_core period
+     - 11.4 ns
+
+The SRAM clock pins are tapped about 0.3 ns ahead of the register mean, which helps the read path and
+the SRAM input hold. Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+uncertainty, must be within about 5% of the period (0.59 ns) before routing starts.
+
+Hold budget
+===========
+
+Hold repair cells must stay under 10% of the standard-cell area in both modes at all three corners. The
+expected causes are the SRAM inputs, the paths between clk_core and clk_cfg, port inputs with a 0 ns
+minimum delay, and scan links between trees.
+
+The SRAM input hold is 1.05 ns at the slow corner and 0.41 ns at the fast corner. About one delay cell
+per driven SRAM input is expected. The banks have 134 driven inputs each (11 address, 60 data, 60 mask
+and 3 enables), and the two buffers about 108 together, so about 1,180 cells of sg13g2_dlygate4sd3_1
+(16.3 um2) occupy about 19,300 um2, 2.8% of 0.70 mm2 (estimate). The hold-repair area by corner and
+cause is measured in runs/.
+
+Scan
+====
+
+Eight chains run from scan_in[7:0] to scan_out[7:0] on the south edge. In shift mode scan_mode holds the
+reset synchronizer outputs inactive and the clock gates open, and clk_scan at 25 MHz drives all three
+trees. Each chain starts and ends in the clk_core tree and passes through the other trees in turn, with
+a lockup latch (sg13g2_dllrq_1) wherever it passes from one tree to another. The latch holds the data
+for half a shift cycle, which gives the link between trees half a cycle of hold margin and saves hold
+buffers there. No chain ends on the first stage of
+a synchronizer. The scan ports are declared in the RTL with scan_out tied low and are stitched by the
+flow. Chain lengths are measured in runs/.

@@ -249,6 +249,28 @@ def conflict_weights(fmt, writes=None):
                 key = (a, b)
                 weights.setdefault(key, [0] * BANKS)
                 weights[key][difference] += weight
+
+    # the banks closed by cells 0 and 1 must lie four apart, or a first beat waiting on the
+    # previous frame's flush waits on both of them in turn
+    opening = [[], []]
+    for t, c, word, mask in writes:
+        if t < 2:
+            opening[t].append(word)
+    for w0 in opening[0]:
+        for w1 in opening[1]:
+            a = index[fmt.row_segment(w0)] if not fmt.direct else 0
+            b = index[fmt.row_segment(w1)] if not fmt.direct else 0
+            allowed = (w1 - w0 - 4) % BANKS
+            if a == b:
+                fixed += 0 if allowed == 0 else 64
+                continue
+            if a > b:
+                a, b = b, a
+                allowed = (-allowed) % BANKS
+            weights.setdefault((a, b), [0] * BANKS)
+            for difference in range(BANKS):
+                if difference != allowed:
+                    weights[(a, b)][difference] += 64
     return variables, weights, fixed
 
 

@@ -1,0 +1,215 @@
+module cell_input
+  import dint_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [LLR_BITS*LANES-1:0] llr_data,
+  input  logic llr_valid,
+  input  logic llr_sof,
+  input  logic [7:0] llr_mode,
+
+  output logic port_valid,
+  output logic port_sof,
+  output logic [7:0] port_mode,
+  output logic [LLR_BITS*LANES-1:0] port_data,
+
+  input  logic tdi_selected,
+  input  logic tdi_cell_valid,
+  input  logic tdi_cell_sof,
+  // the row-0 marker in bit 7 has no meaning after the time deinterleaver
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0] tdi_cell_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LLR_BITS*LANES-1:0] tdi_cell_data,
+  input  logic tdi_cell_poison,
+
+  output logic [PROFILE_BITS-1:0] write_profile,
+  input  logic wr_fmt_enable,
+  input  logic wr_fmt_short,
+  input  logic [14:0] wr_fmt_rows1,
+  input  logic [9:0] wr_fmt_rows2,
+
+  input  logic write_slot,
+  input  logic write_slot_free,
+  output logic write_accept,
+  output logic write_complete,
+  output logic write_abort,
+  output logic [TAG_BITS-1:0] write_tag,
+  output logic write_short,
+
+  output logic cell_write,
+  output logic cell_frame_start,
+  output logic cell_part2,
+  output logic cell_last_part1,
+  output logic cell_last,
+  output logic [LLR_BITS*LANES-1:0] cell_data,
+  output logic cell_slot,
+  output logic cell_abort,
+
+  output logic ev_frame_accepted,
+  output logic ev_frame_written,
+  output logic ev_drop_no_slot,
+  output logic ev_drop_format,
+  output logic ev_truncated,
+  output logic ev_stray_cell,
+  output logic ev_bad_frame
+);
+
+  logic cell_valid;
+  logic cell_sof;
+  logic cell_poison;
+  logic [TAG_BITS-1:0] cell_mode;
+
+  logic frame_counting;
+  logic frame_kept;
+  logic frame_dropping;
+  logic frame_poisoned;
+  logic frame_part2;
+  logic [PROFILE_BITS-1:0] frame_profile;
+  logic [14:0] cells_left;
+
+  logic starting;
+  logic continuing;
+  logic truncate;
+  logic accept;
+  logic kept;
+  logic frame_cell;
+  logic last_in_part;
+  logic has_part2;
+  logic [14:0] current_left;
+  logic poisoned;
+  logic finish;
+  logic bad;
+  logic stray;
+
+  // west port register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_sof <= 1'b0;
+      port_mode <= '0;
+    end else begin
+      port_valid <= llr_valid;
+      port_sof <= llr_sof;
+      port_mode <= llr_mode;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= llr_data;
+  end
+
+  // bypass or time deinterleaver stream
+  always_comb begin
+    if (tdi_selected) begin
+      cell_valid = tdi_cell_valid;
+      cell_sof = tdi_cell_sof;
+      cell_poison = tdi_cell_poison;
+      cell_mode = tdi_cell_mode[TAG_BITS-1:0];
+      cell_data = tdi_cell_data;
+    end else begin
+      cell_valid = port_valid;
+      cell_sof = port_sof;
+      cell_poison = 1'b0;
+      cell_mode = port_mode[TAG_BITS-1:0];
+      cell_data = port_data;
+    end
+  end
+
+  // an empty cell from the time deinterleaver carries no frame start, so it counts as a cell of
+  // the frame in progress
+  assign starting = cell_valid && cell_sof && !cell_poison;
+  assign continuing = cell_valid && !starting;
+
+  // frame start decision
+  assign write_profile = starting ? cell_mode[1:0] : frame_profile;
+  assign truncate = starting && frame_kept;
+  assign accept = starting && wr_fmt_enable && (write_slot_free || frame_kept);
+  assign kept = starting ? accept : frame_kept;
+
+  // a frame refused for want of a slot is still counted to its end, so that its cells are not
+  // taken as stray cells
+  assign frame_cell = (starting && wr_fmt_enable) || (continuing && frame_counting);
+  assign has_part2 = wr_fmt_rows2 != '0;
+  assign current_left = starting ? wr_fmt_rows1 - 15'd1 : cells_left;
+  assign last_in_part = starting ? wr_fmt_rows1 == 15'd1 : cells_left == '0;
+  assign cell_part2 = !starting && frame_part2;
+  assign cell_last_part1 = !cell_part2 && last_in_part;
+  assign cell_last = last_in_part && (cell_part2 || !has_part2);
+
+  // completion and discard
+  assign poisoned = (frame_poisoned && !starting) || cell_poison;
+  assign finish = frame_cell && kept && cell_last;
+  assign bad = finish && poisoned;
+  assign stray = continuing && !frame_counting && !frame_dropping;
+
+  // crossbar control
+  assign cell_write = frame_cell && kept && !bad;
+  assign cell_frame_start = accept;
+  assign cell_slot = write_slot;
+  assign cell_abort = truncate || bad;
+
+  // frame slot requests
+  assign write_accept = accept;
+  assign write_complete = finish && !poisoned;
+  assign write_abort = truncate || bad;
+  assign write_tag = cell_mode;
+  assign write_short = wr_fmt_short;
+
+  // frame tracking
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_counting <= 1'b0;
+      frame_kept <= 1'b0;
+      frame_dropping <= 1'b0;
+      frame_poisoned <= 1'b0;
+      frame_part2 <= 1'b0;
+      frame_profile <= '0;
+      cells_left <= '0;
+    end else begin
+      if (starting) begin
+        frame_dropping <= !wr_fmt_enable;
+        frame_profile <= cell_mode[1:0];
+      end
+
+      if (starting && !wr_fmt_enable) begin
+        frame_counting <= 1'b0;
+        frame_kept <= 1'b0;
+      end else if (frame_cell) begin
+        frame_counting <= !cell_last;
+        frame_kept <= kept && !cell_last;
+        frame_poisoned <= poisoned;
+        if (cell_last_part1) begin
+          frame_part2 <= 1'b1;
+          cells_left <= 15'(wr_fmt_rows2) - 15'd1;
+        end else begin
+          frame_part2 <= cell_part2;
+          cells_left <= current_left - 15'd1;
+        end
+      end
+    end
+  end
+
+  // event pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_frame_accepted <= 1'b0;
+      ev_frame_written <= 1'b0;
+      ev_drop_no_slot <= 1'b0;
+      ev_drop_format <= 1'b0;
+      ev_truncated <= 1'b0;
+      ev_stray_cell <= 1'b0;
+      ev_bad_frame <= 1'b0;
+    end else begin
+      ev_frame_accepted <= accept;
+      ev_frame_written <= write_complete;
+      ev_drop_no_slot <= starting && wr_fmt_enable && !accept;
+      ev_drop_format <= starting && !wr_fmt_enable;
+      ev_truncated <= truncate;
+      ev_stray_cell <= stray;
+      ev_bad_frame <= bad;
+    end
+  end
+
+endmodule

@@ -23,7 +23,6 @@ module cfg_regs #(
   input  logic        bridge_error,
   input  logic        core_active,
 
-  output logic        cfg_tdi_enable,
   output logic [10:0] cfg_tdi_rows,
   output logic [31:0] cfg_tdi_base,
   output logic [4:0]  cfg_tdi_ring_log2
@@ -64,7 +63,6 @@ module cfg_regs #(
                    && (GROUP_TABLES > 1 || !access_address[8])
                    && (access_address[7:0] < TABLE_ENTRIES || access_address[7:0] == TABLE_TAG_ENTRY);
   assign cfg_register = access_address == ADDRESS_ID
-                     || access_address == ADDRESS_CONTROL
                      || access_address == ADDRESS_TDI_ROWS
                      || access_address == ADDRESS_TDI_BASE
                      || access_address == ADDRESS_TDI_RING;
@@ -73,8 +71,9 @@ module cfg_regs #(
                        || (access_address >= ADDRESS_FIRST_COUNTER && access_address <= ADDRESS_LAST_COUNTER);
 
   // Writes to read-only core registers are refused here, so only reads and
-  // format or table writes cross to clk_core.
-  assign core_register = format_word || table_word || (core_read_only && !access_write);
+  // control, format or table writes cross to clk_core.
+  assign core_register = format_word || table_word || access_address == ADDRESS_CONTROL
+                      || (core_read_only && !access_write);
 
   // local registers
   always_comb begin
@@ -83,7 +82,6 @@ module cfg_regs #(
     if (cfg_register) begin
       case (access_address)
         ADDRESS_ID: local_read_data = IDENTIFIER;
-        ADDRESS_CONTROL: local_read_data = {31'd0, cfg_tdi_enable};
         ADDRESS_TDI_ROWS: local_read_data = {21'd0, cfg_tdi_rows};
         ADDRESS_TDI_BASE: local_read_data = cfg_tdi_base;
         ADDRESS_TDI_RING: local_read_data = {27'd0, cfg_tdi_ring_log2};
@@ -107,17 +105,11 @@ module cfg_regs #(
   // local register writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_tdi_enable <= 1'b0;
       cfg_tdi_rows <= 11'd1024;
       cfg_tdi_base <= 32'd0;
       cfg_tdi_ring_log2 <= 5'd20;
     end else if (local_done && access_write) begin
       case (access_address)
-        ADDRESS_CONTROL: begin
-          if (access_strobe[0]) begin
-            cfg_tdi_enable <= access_write_data[0];
-          end
-        end
         ADDRESS_TDI_ROWS: begin
           if (access_strobe[0]) begin
             cfg_tdi_rows[7:0] <= access_write_data[7:0];

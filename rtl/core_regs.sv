@@ -12,6 +12,8 @@ module core_regs (
   output logic        bridge_error,
   output logic        core_active,
 
+  output logic        cfg_tdi_enable,
+
   output logic        fmt_wr_valid,
   output logic [6:0]  fmt_wr_addr,
   output logic [31:0] fmt_wr_data,
@@ -55,11 +57,13 @@ module core_regs (
 );
 
   localparam int COUNTERS = 13;
+  localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
   localparam logic [9:0] ADDRESS_STATUS = 10'h002;
   localparam logic [9:0] ADDRESS_TABLE_TAGS = 10'h006;
   localparam logic [9:0] ADDRESS_FIRST_COUNTER = 10'h010;
 
   logic start;
+  logic control_word;
   logic format_word;
   logic table_word;
   logic counter_word;
@@ -86,6 +90,7 @@ module core_regs (
   assign start = core_active && bridge_request && !bridge_acknowledge;
 
   // address decode
+  assign control_word = bridge_address == ADDRESS_CONTROL;
   assign table_word = bridge_address[9];
   assign format_word = bridge_address[9:7] == 3'b001;
   assign counter_word = bridge_address[9:4] == ADDRESS_FIRST_COUNTER[9:4];
@@ -118,6 +123,8 @@ module core_regs (
       read_data = tbl_rd_data;
     end else if (format_word) begin
       read_data = fmt_rd_data;
+    end else if (control_word) begin
+      read_data = {31'd0, cfg_tdi_enable};
     end else if (bridge_address == ADDRESS_STATUS) begin
       read_data = status;
     end else if (bridge_address == ADDRESS_TABLE_TAGS) begin
@@ -136,9 +143,20 @@ module core_regs (
     end else if (start) begin
       bridge_acknowledge <= 1'b1;
       bridge_read_data <= bridge_write ? 32'd0 : read_data;
-      bridge_error <= bridge_write && !((format_word && !fmt_wr_refused) || (table_word && !tbl_wr_refused));
+      bridge_error <= bridge_write && !(control_word || (format_word && !fmt_wr_refused) || (table_word && !tbl_wr_refused));
     end else if (!bridge_request) begin
       bridge_acknowledge <= 1'b0;
+    end
+  end
+
+  // control register
+  // CONTROL lives in clk_core so that a configuration reset never stops a
+  // running time deinterleaver.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tdi_enable <= 1'b0;
+    end else if (start && bridge_write && control_word && bridge_strobe[0]) begin
+      cfg_tdi_enable <= bridge_write_data[0];
     end
   end
 

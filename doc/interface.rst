@@ -1,0 +1,542 @@
+Zipaquira-DINT interface specification
+======================================
+
+Zipaquira-DINT takes the soft bits of one demodulated cell per clk_core cycle on its west edge and
+delivers each forward error correction frame on its east edge as 360-LLR circulant groups, 40 LLRs per
+beat, in the order that the layered LDPC decoder reads. Between the two it can pass the cells through a
+convolutional time deinterleaver held in external DRAM. This document states what is seen at the ports
+and registers, fully enough to verify the block from it. The plan (doc/plan.rst) derives the sizes and
+describes the implementation.
+
+Terms
+-----
+
+LLR
+   A 6-bit two's complement log-likelihood ratio.
+Cell
+   Up to eight LLRs that arrive together on the west port.
+Frame
+   One LDPC codeword of N = 64,800 (long) or 16,200 (short) LLRs.
+Position
+   The index p of an LLR in the frame, 0 to N - 1, in the order the decoder expects before the group
+   table is applied. A position is also written as the pair (word, offset) = (p div 10, p mod 10).
+Group
+   360 consecutive positions, 36 words. A long frame has 180 groups and a short one 45.
+Beat
+   40 LLRs, four words. A group is nine beats.
+Format
+   A programmed description of how the LLRs of a cell map onto positions (one of four, chosen per
+   frame).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Relation
+     - Logic on it
+   * - ``clk_core``
+     - 85 MHz (11.764 ns)
+     - main clock
+     - west and east ports, write and read sides, formats, group tables, counters, core side of the
+       time deinterleaver
+   * - ``clk_cfg``
+     - 42.5 MHz (23.528 ns)
+     - same source as clk_core, rising edges aligned with every other clk_core rising edge
+     - AXI4-Lite slave and the configuration registers
+   * - ``clk_mem``
+     - 125 MHz (8.0 ns)
+     - asynchronous to both
+     - AXI4 master and the DRAM side of the time deinterleaver
+
+In scan shift one 25 MHz test clock drives all three clock pins.
+
+West port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``llr_valid``
+     - 1
+     - in
+     - a cell is present in this clk_core cycle
+   * - ``llr_data``
+     - 48
+     - in
+     - lane j of the cell at bits 6j+5 to 6j, j = 0 to 7; lanes at or above the format's order are
+       ignored
+   * - ``llr_sof``
+     - 1
+     - in
+     - the cell is the first of a frame
+   * - ``llr_mode``
+     - 8
+     - in
+     - bits 1:0 format index, bits 6:2 code-rate identifier, bit 7 time deinterleaver row-0 marker
+
+The west port has no ready signal. With the time deinterleaver off, one cell can be presented in every
+cycle at every order, including while the previous frame drains on the east port. With it on, the
+cells must be at least four cycles apart. ``llr_mode`` and ``llr_sof`` are read only when
+``llr_valid`` is high. The frame's tag is ``llr_mode[6:0]`` of its first cell and selects its group
+table. ``llr_mode[1:0]`` of the first cell selects the format, and the other cells' ``llr_mode`` is
+not read except for bit 7.
+
+Frame acceptance
+~~~~~~~~~~~~~~~~
+
+A cell with ``llr_sof`` high starts a frame. The frame is accepted when its format is enabled and one of
+the two frame slots is free. It is complete at its C-th cell, where C = ROWS1 + ROWS2 of its format.
+The following outcomes are counted in the registers of the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - the format of the first cell is not enabled
+     - the whole frame is discarded
+     - DROP_FORMAT
+   * - both frame slots are held (one being written and one waiting or being read)
+     - the whole frame is discarded; earlier frames are unaffected
+     - DROP_NO_SLOT
+   * - a cell with ``llr_sof`` arrives before the frame in progress is complete
+     - the frame in progress is discarded and the new cell starts a frame
+     - TRUNCATED
+   * - a cell with ``llr_sof`` low outside an accepted or discarded frame (for example after the C-th
+       cell)
+     - the cell is discarded
+     - STRAY_CELLS
+   * - the frame holds a cell that the time deinterleaver could not deliver
+     - the frame is discarded when it is complete
+     - BAD_FRAMES
+
+The cells of a discarded frame count once, as that frame's drop. A slot is held from a frame's first
+cell until its last beat has been read from the banks. With the decoder ready, a frame drains faster
+than the next one arrives at every order, so no frame is discarded for want of a slot.
+
+Write formats
+-------------
+
+Each of the four formats is a set of registers (`Register map`_). A format describes one bit
+interleaver layout. The order m (2 to 8) is the number of LLRs per cell. The frame is written by m
+columns, and column c takes lane LANE_MAP[c] of every cell.
+
+Part 1 covers cells 0 to ROWS1 - 1. Column c owns the segment of positions from START1[c] to the start
+of the next segment (START1[c + 1], or END1 for the last column). Its first LLR goes to FIRST[c], and
+each further LLR to the next position, wrapping from the end of the segment to START1[c]. FIRST[c]
+minus START1[c] is the column twist.
+
+Part 2 covers cells ROWS1 to ROWS1 + ROWS2 - 1 (none when ROWS2 is 0). Column c owns the segment from
+START2[c] to START2[c + 1] (N for the last column), and the LLR of cell ROWS1 + t goes to
+START2[c] + t.
+
+The segments must lie in ascending order with START1[0] = 0 and END1 = START2[0] when part 2 is used.
+Positions at or above N are padding (a 128APSK frame of 64,800 LLRs at order 7 has 9,258 cells and
+six padding LLRs) and are discarded.
+
+In direct mode (FORMAT.direct), for layouts that are not bit interleaved such as DVB-S2X QPSK, lane j
+of cell t goes to position m·t + j, and ROWS1 is N / m rounded up.
+
+The skew registers do not change the output. They choose the bank of each stored word, and a set that
+suits the layout keeps the write queues short and the latency within its bound (doc/plan.rst, section
+Bank mapping). A format whose registers break the ordering rules above gives an undefined output order
+but never stops the block.
+
+East port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``grp_valid``
+     - 1
+     - out
+     - a beat is presented
+   * - ``grp_ready``
+     - 1
+     - in
+     - the decoder takes the beat at this clk_core edge
+   * - ``grp_data``
+     - 240
+     - out
+     - LLR i of the beat at bits 6i+5 to 6i, i = 0 to 39
+   * - ``grp_index``
+     - 8
+     - out
+     - output group k of the beat, 0 to 179
+   * - ``grp_first``
+     - 1
+     - out
+     - first beat of a frame
+   * - ``grp_last``
+     - 1
+     - out
+     - last beat of a frame
+
+A beat is transferred at a clk_core edge at which ``grp_valid`` and ``grp_ready`` are both high. While
+``grp_valid`` is high and ``grp_ready`` low, every output holds its value. ``grp_valid`` does not wait
+for ``grp_ready``.
+
+Frames leave in the order in which they were completed. A frame of G groups (45 or 180) leaves as
+9G beats. Beat b of output group k carries, as LLR i, the LLR at position 360·T[k] + 40·b + i, where T
+is the frame's group table (`Group tables`_). Every LLR of an accepted frame is delivered exactly once.
+The block passes parity-interleaved order through unchanged. A DVB-S2X frame has no parity
+interleaver, so its parity part leaves in accumulator order and the decoder applies its own parity
+permutation.
+
+Latency
+~~~~~~~
+
+With the time deinterleaver bypassed, the previous frame fully delivered and ``grp_ready`` high, the
+first beat of a frame is valid at most eight clk_core edges after the edge that accepts the frame's
+last cell on the west port. With a skew set from the bank check, the first beat is valid at the sixth
+or seventh edge.
+
+Group tables
+------------
+
+A group table holds 180 entries T[k] and a tag. The block has GROUP_TABLES tables (parameter, 1 or 2,
+2 by default). A frame whose code-rate identifier (``llr_mode[6:2]``) is zero uses the natural order
+T[k] = k and needs no table. Any other frame needs a table whose tag is valid and equal to the frame's
+tag, chosen when the frame's first beat is about to be read, the lower-numbered table first. While no
+table matches, the east port holds that frame and every later one (``grp_valid`` stays low) and
+TABLE_WAIT_CYCLES counts the cycles. The matching table is then in use until the frame's last beat has
+been read.
+
+A table is loaded in three steps. Its tag register is written with the valid bit low, then the entries,
+then the tag register with the valid bit high and the tag. Writes that would change a table under a
+stored frame are refused (`Access outcomes`_). With two tables, software loads the next code rate's
+table while the previous frame drains, and a code-rate change costs no cycles. With one table, a frame
+of another code rate waits on the east port until the table has been reloaded.
+
+For a short frame only entries 0 to 44 are read. Entries must hold values below the frame's group
+count.
+
+Time deinterleaver
+------------------
+
+With CONTROL.tdi_enable set, the cells on the west port are in time-interleaved order and carry the
+frame start and format of their place in the deinterleaved stream. The block deinterleaves them with a
+convolutional deinterleaver of R = TDI_ROWS rows (1 to 1,024) and then treats them as if they had
+arrived on the west port in that order.
+
+Synchronisation
+~~~~~~~~~~~~~~~
+
+After the enable and after any reset of the time deinterleaver, cells are discarded and counted in
+TDI_SYNC_DROPS until a cell with ``llr_mode[7]`` high arrives. That cell is input cell 0 and lies on
+row 0, and input cell i lies on row i mod R. A later marked cell whose row is not 0 is counted in
+TDI_SYNC_ERRORS and does not move the rows.
+
+Deinterleaving rule
+~~~~~~~~~~~~~~~~~~~
+
+Output cell n is input cell s(n) = n - (R - 1 - (n mod R))·R. An output whose source s(n) is negative
+(before the synchronising cell) is delivered as an empty cell, and so is one whose DRAM read returned
+an error response (counted in TDI_READ_ERRORS). An empty cell counts as a cell of its frame, which is
+then discarded (BAD_FRAMES). An empty cell has no frame start, so cells that follow a lost frame start
+are stray cells until the next one.
+
+DRAM layout
+~~~~~~~~~~~
+
+Each input cell is stored as one 64-bit slot at byte address TDI_BASE + 8·(i mod 2^TDI_RING). The
+slot holds the LLRs in bits 47:0, the frame start in bit 48, ``llr_mode[6:0]`` in bits 55:49 and a
+valid bit in bit 56; bits 63:57 are zero. The low 32-bit word is at the lower address. The ring must
+hold at least R·(R - 1) + 256 slots (2^20 slots, 8 MiB, at R = 1,024).
+
+Losses and overload
+~~~~~~~~~~~~~~~~~~~
+
+A cell that cannot be stored, because it came less than four cycles after the previous cell or because
+the 256-slot write buffer is full, is counted in TDI_CELLS_LOST and its slot is written with the valid
+bit low, so that every later cell keeps its row. The write buffer fills when the AXI4 port is stalled
+for more than about 12 us, or when writes are held back. A write is held back while it would overwrite
+a slot that has not yet been read. Every empty slot delivered is counted in TDI_INVALID_SLOTS.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+Setting CONTROL.tdi_enable starts the time deinterleaver with the TDI_ROWS, TDI_BASE and TDI_RING
+values of that moment, which are held until it stops. Clearing it stops the time deinterleaver at
+once. The frame being assembled from deinterleaved cells is discarded at the next frame start on the
+west port, and the contents of the DRAM ring are not read again. Writes to TDI_ROWS, TDI_BASE and
+TDI_RING while the time deinterleaver runs take effect at the next enable.
+
+AXI4 master port
+----------------
+
+The port runs on clk_mem with 32-bit data and no ID signals, so every response returns in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals
+     - Use
+   * - write address
+     - ``axi_awaddr[31:0]``, ``axi_awlen[7:0]``, ``axi_awsize[2:0]``, ``axi_awburst[1:0]``,
+       ``axi_awvalid``, ``axi_awready``
+     - INCR bursts of up to 16 beats (8 slots) at consecutive ring addresses, size 4 bytes; a burst
+       never crosses the ring's end
+   * - write data
+     - ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wlast``, ``axi_wvalid``, ``axi_wready``
+     - slot words, low word first
+   * - write response
+     - ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
+     - a slot is readable once the response of its burst has arrived; an error response leaves the
+       slots of that burst unreadable, and they are delivered as empty cells
+   * - read address
+     - ``axi_araddr[31:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``,
+       ``axi_arvalid``, ``axi_arready``
+     - one slot per read: two beats, INCR, size 4 bytes
+   * - read data
+     - ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``
+     - an error response on either beat makes the cell empty
+
+``axi_bready`` is high whenever the port is out of reset. ``axi_rready`` is high while the prefetch
+buffer has room for the slot, which is reserved when the read is issued. At one cell every four clk_core
+cycles the port carries 42.5 Mword/s each way.
+
+AXI4-Lite slave port
+--------------------
+
+The port runs on clk_cfg with 12-bit byte addresses and 32-bit data: ``cfg_awaddr[11:0]``,
+``cfg_awvalid``, ``cfg_awready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_wvalid``,
+``cfg_wready``, ``cfg_bresp[1:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_araddr[11:0]``,
+``cfg_arvalid``, ``cfg_arready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``, ``cfg_rvalid``,
+``cfg_rready``. The slave serves one access at a time. Byte strobes are honoured, and address bits 1:0
+are ignored. Responses are OKAY (0), SLVERR (2) for a refused access and DECERR (3) for an address
+that holds no register. A refused or failed write leaves every register unchanged. A write starts
+when its address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
+rise one clk_cfg cycle after the request is seen. Values outside a field's stated range are stored as
+written.
+
+Register map
+------------
+
+Counters are 16 bits wide, stop at 65,535 and are cleared by rst_core_n. Positions are written as
+word in bits 12:0 and offset (0 to 9) in bits 19:16. Bits not listed read as zero and are ignored on
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x44494E54
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0 tdi_enable
+   * - 0x008
+     - STATUS
+     - RO
+     - 0 tdi_active, 1 tdi_synced, 3:2 slot being written, 5:4 slot complete, 7:6 slot being read,
+       9:8 table tag valid, 11:10 table in use, 15:12 format enabled, 19:16 format in use
+   * - 0x00C
+     - TDI_ROWS
+     - RW
+     - 10:0 rows R, 1 to 1,024
+   * - 0x010
+     - TDI_BASE
+     - RW
+     - 31:0 byte address of the ring, a multiple of 8·2^TDI_RING
+   * - 0x014
+     - TDI_RING
+     - RW
+     - 4:0 log2 of the ring's slot count, 8 to 20
+   * - 0x018
+     - TABLE_TAGS
+     - RO
+     - 6:0 tag of table 0, 14:8 tag of table 1
+   * - 0x040
+     - FRAMES_DELIVERED
+     - RO
+     - frames whose last beat has left the east port
+   * - 0x044
+     - DROP_NO_SLOT
+     - RO
+     - counter
+   * - 0x048
+     - DROP_FORMAT
+     - RO
+     - counter
+   * - 0x04C
+     - TRUNCATED
+     - RO
+     - counter
+   * - 0x050
+     - STRAY_CELLS
+     - RO
+     - counter
+   * - 0x054
+     - BAD_FRAMES
+     - RO
+     - counter
+   * - 0x058
+     - QUEUE_OVERFLOW
+     - RO
+     - words lost because a write queue was full (zero with a skew set from the bank check)
+   * - 0x05C
+     - TDI_CELLS_LOST
+     - RO
+     - counter
+   * - 0x060
+     - TDI_SYNC_DROPS
+     - RO
+     - counter
+   * - 0x064
+     - TDI_SYNC_ERRORS
+     - RO
+     - counter
+   * - 0x068
+     - TDI_READ_ERRORS
+     - RO
+     - counter
+   * - 0x06C
+     - TDI_INVALID_SLOTS
+     - RO
+     - counter
+   * - 0x070
+     - TABLE_WAIT_CYCLES
+     - RO
+     - counter
+   * - 0x200 + 0x80·f
+     - FORMAT[f]
+     - RW
+     - 0 enable, 1 direct, 2 short (N = 16,200), 7:4 order m, 31:8 LANE_MAP (3 bits per column c at
+       bits 8+3c to 10+3c)
+   * - 0x204 + 0x80·f
+     - ROWS[f]
+     - RW
+     - 14:0 ROWS1, 25:16 ROWS2
+   * - 0x208 + 0x80·f
+     - END1[f]
+     - RW
+     - position where part 1 ends (m·ROWS1, which may exceed N)
+   * - 0x20C + 0x80·f
+     - SKEW1[f]
+     - RW
+     - 3 bits per column c at bits 3c to 3c+2
+   * - 0x210 + 0x80·f
+     - SKEW2[f]
+     - RW
+     - as SKEW1, for part 2
+   * - 0x220 + 0x80·f + 4c
+     - FIRST[f][c]
+     - RW
+     - first position of column c
+   * - 0x240 + 0x80·f + 4c
+     - START1[f][c]
+     - RW
+     - start of column c's part-1 segment
+   * - 0x260 + 0x80·f + 4c
+     - START2[f][c]
+     - RW
+     - start of column c's part-2 segment
+   * - 0x800 + 0x400·t + 4k
+     - ENTRY[t][k]
+     - RW
+     - 7:0 stored group of output group k, k = 0 to 179
+   * - 0xB00 + 0x400·t
+     - TAG[t]
+     - RW
+     - 6:0 tag, 31 valid
+
+ID, TDI_ROWS, TDI_BASE and TDI_RING belong to the clk_cfg domain, and every other register to
+clk_core. Table
+t exists only for t below GROUP_TABLES. Every other address, and the words of a format or table area
+that no row above names, return DECERR.
+
+Access outcomes
+---------------
+
+Wherever two requests can meet on one register, table, slot or bank, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - a write to any FORMAT[f] register other than FORMAT while FORMAT[f].enable is set
+     - SLVERR
+   * - a write to FORMAT[f] that clears enable while a stored frame uses format f
+     - SLVERR; a format is in use from a frame's first cell until its last beat has been read
+   * - a write to FORMAT[f] that keeps enable set and changes other fields
+     - SLVERR
+   * - a write to ENTRY[t][k] while TAG[t].valid is set
+     - SLVERR
+   * - a write to TAG[t] while table t is in use (the tag is valid and equals the tag of a stored
+       frame, or a frame is being read with it)
+     - SLVERR
+   * - a write to an RO register
+     - SLVERR
+   * - an access to a clk_core register while rst_core_n holds clk_core in reset, or one in progress
+       when that reset comes
+     - SLVERR; a read returns zero
+   * - a write and a read presented in the same clk_cfg cycle
+     - the write is served first, so a read of the same register returns the new value
+   * - a frame start and a tag write for a table that matches the frame's tag, in the same cycle
+     - the frame start takes effect first, so the tag write is refused
+   * - two columns completing parts of one stored word in the same cycle
+     - both parts are written; the bank port merges them into one masked write
+   * - a write of a new frame and a read of the previous frame in one bank in the same cycle
+     - the write is done first and the read waits; the east port may pause but no cell is lost
+   * - a frame start while both slots are held
+     - the new frame is discarded (DROP_NO_SLOT)
+   * - a frame start while the previous frame waits for a table
+     - the new frame is written into the free slot, if any, and waits behind it
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. The clk_core and clk_cfg resets take effect and
+end at edges of their clocks, and the clk_mem reset takes effect at once and ends at a clk_mem edge. A
+reset returns only its own domain's registers, except that the time deinterleaver is one unit which
+either rst_core_n or rst_mem_n resets whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Own domain
+     - What the other domains see
+   * - ``rst_core_n``
+     - frames being written or read are lost, both slots free, table tags invalid, formats disabled,
+       CONTROL and counters zero; west cells are discarded and ``grp_valid`` is low during the reset
+     - AXI4-Lite accesses to clk_core registers end with SLVERR, and clk_cfg registers keep their
+       values. CONTROL is cleared, so the time deinterleaver stops. The AXI4 port completes a write
+       burst in progress with ``axi_wstrb`` low, takes every outstanding response, and then idles
+       until the time deinterleaver is enabled again
+   * - ``rst_cfg_n``
+     - TDI_ROWS, TDI_BASE and TDI_RING return to their reset values (1,024, 0 and 20) and the
+       AXI4-Lite slave idles, with no ready or valid high during the reset
+     - frames in flight complete unchanged. CONTROL, formats, tables and counters keep their values,
+       and a running time deinterleaver goes on with the settings it took when it started
+   * - ``rst_mem_n``
+     - the AXI4 port drops every transaction at once; the DRAM controller's AXI4 port must be reset
+       with it
+     - the time deinterleaver restarts and must resynchronise on a row-0 marker; the frame being
+       assembled from it is discarded; frames already complete are delivered
+
+The west port discards cells while clk_core is in reset. No port accepts a transfer while the logic
+behind it is in reset. Every port works normally from the first cycle after its domain's reset ends.

@@ -1,0 +1,64 @@
+source flow/kit.tcl
+source flow/$::env(DESIGN)_setup.tcl
+set out $::env(OUT)
+set_thread_count $::env(THREADS)
+
+# slow corner
+read_liberty $cell_lib(slow)
+foreach macro $macro_masters {
+  read_liberty [kit_view $macro lib slow]
+}
+
+# stage databases
+proc load_stage {stage} {
+  read_db $::out/$stage/$::design_name.odb
+  source $::kit_platform/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+  file mkdir $::out/$stage
+  write_db $::out/$stage/$::design_name.odb
+}
+
+# constraints
+# A pattern that matches nothing is only a warning in OpenSTA, so the output
+# of read_sdc is searched and the stage stops on it.
+proc read_constraints {mode} {
+  utl::teeStringBegin
+  read_sdc constraints/$::design_name\_$mode.sdc
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -inline {\[WARNING STA-\d+\][^\n]*not found[^\n]*} $log]
+  if {[llength $unmatched]} {
+    error "constraints/$::design_name\_$mode.sdc names objects that do not exist: $unmatched"
+  }
+}
+
+# clock port that drives a clock pin
+# Clock gates are followed through CLK and tree buffers or inverters through A.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}

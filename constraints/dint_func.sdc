@@ -14,7 +14,9 @@ set_clock_uncertainty -setup 0.33 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # functional mode
+# scan_mode low lets the reset synchronizers and clock gates work normally
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en low makes every scan flop capture its functional input
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
@@ -74,7 +76,11 @@ set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_m
 
 # reset pins
 # The resets are asynchronous to every clock and reach only reset
-# synchronizers, so each is bounded to its own clock's period and hold is cut.
+# synchronizers. Each gets an input delay on its own clock so that it is a
+# startpoint, its path is bounded to that clock's period and hold is cut.
+set_input_delay {*}$core_reference 0.0 [get_ports rst_core_n]
+set_input_delay {*}$cfg_reference 0.0 [get_ports rst_cfg_n]
+set_input_delay {*}$mem_reference 0.0 [get_ports rst_mem_n]
 set_max_delay -ignore_clock_latency 11.764 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 23.528 -from [get_ports rst_cfg_n]
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_mem_n]

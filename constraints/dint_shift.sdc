@@ -8,7 +8,9 @@ set_clock_uncertainty -setup 0.33 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # shift mode
+# scan_mode high holds the resets inactive and opens every clock gate
 set_case_analysis 1 [get_ports scan_mode]
+# scan_en high makes every scan flop shift from its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
@@ -23,10 +25,7 @@ set_load 0.020 [all_outputs]
 
 # every port against the tester
 set scan_reference [at_mean_arrival clk_scan]
-set clock_ports [get_ports {clk_core clk_cfg clk_mem}]
-set held_ports [get_ports {scan_mode scan_en}]
-set data_inputs [remove_from_collection [all_inputs] [add_to_collection $clock_ports $held_ports]]
-set_input_delay {*}$scan_reference -max 16.0 $data_inputs
-set_input_delay {*}$scan_reference -min 0.0 $data_inputs
+set_input_delay {*}$scan_reference -max 16.0 [all_inputs -no_clocks]
+set_input_delay {*}$scan_reference -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$scan_reference -max 16.0 [all_outputs]
 set_output_delay {*}$scan_reference -min 0.0 [all_outputs]

@@ -1,0 +1,94 @@
+THREADS ?= 8
+DESIGN ?= dint
+DESIGN_JSON ?= design.json
+OUT ?= build/$(DESIGN)
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+
+export DESIGN OUT THREADS PYTHON_EXE
+
+RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export RTL_FILES
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
+
+.PHONY: all synth floorplan scan pdn place check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
+
+all: place
+
+# stage inputs by content
+# A stamp changes only when the hash of its inputs changes, so a stage whose
+# inputs were rebuilt to the same content is not run again.
+$(OUT)/stamps/%: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/stamps/synth: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/$(DESIGN)_setup.tcl
+$(OUT)/stamps/floorplan: $(OUT)/synth/$(DESIGN).v $(COMMON) flow/floorplan.tcl flow/$(DESIGN)_floorplan.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/scan: $(OUT)/floorplan/$(DESIGN).odb $(COMMON) flow/scan_replace.tcl
+$(OUT)/stamps/pdn: $(OUT)/scan/$(DESIGN).odb $(COMMON) flow/pdn.tcl
+$(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+
+# synthesis
+synth: $(OUT)/synth/$(DESIGN).v
+
+$(OUT)/synth/$(DESIGN).v: $(OUT)/stamps/synth
+	@mkdir -p $(OUT)/synth
+	yosys -q -c flow/synth.tcl -l $(OUT)/synth/synth.log
+	@cat $(OUT)/synth/summary.txt
+
+# floorplan, scan flops, power grid, placement
+floorplan: $(OUT)/floorplan/$(DESIGN).odb
+scan: $(OUT)/scan/$(DESIGN).odb
+pdn: $(OUT)/pdn/$(DESIGN).odb
+place: $(OUT)/place/$(DESIGN).odb
+
+$(OUT)/floorplan/$(DESIGN).odb: $(OUT)/stamps/floorplan
+	@mkdir -p $(OUT)/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(OUT)/floorplan/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan/floorplan.log; exit 1; }
+
+$(OUT)/scan/$(DESIGN).odb: $(OUT)/stamps/scan
+	@mkdir -p $(OUT)/scan
+	$(OPENROAD) flow/scan_replace.tcl > $(OUT)/scan/scan.log 2>&1 || { tail -20 $(OUT)/scan/scan.log; exit 1; }
+
+$(OUT)/pdn/$(DESIGN).odb: $(OUT)/stamps/pdn
+	@mkdir -p $(OUT)/pdn
+	$(OPENROAD) flow/pdn.tcl > $(OUT)/pdn/pdn.log 2>&1 || { tail -20 $(OUT)/pdn/pdn.log; exit 1; }
+
+$(OUT)/place/$(DESIGN).odb: $(OUT)/stamps/place
+	@mkdir -p $(OUT)/place
+	$(OPENROAD) flow/place.tcl > $(OUT)/place/place.log 2>&1 || { tail -20 $(OUT)/place/place.log; exit 1; }
+	@cat $(OUT)/place/summary.txt
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(OUT)/place/$(DESIGN).odb
+	@mkdir -p $(OUT)/checks
+	@$(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/checks/floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(pass|fail|checks)|rror" $(OUT)/checks/floorplan.log; exit $$status
+
+# the check must refuse a utilization setting that differs from the target
+test-check-floorplan: $(OUT)/place/$(DESIGN).odb
+	@mkdir -p $(OUT)/checks
+	sed 's/^set core_utilization .*/set core_utilization 0.60/' flow/$(DESIGN)_setup.tcl > $(OUT)/checks/wrong_setup.tcl
+	@if SETUP=$(OUT)/checks/wrong_setup.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/checks/wrong_setup.log 2>&1; then \
+	  echo "check-floorplan accepted a utilization setting of 0.60"; exit 1; fi
+	@grep "^fail utilization setting" $(OUT)/checks/wrong_setup.log
+
+# constraints and taps before routing
+early: $(OUT)/place/$(DESIGN).odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/place/$(DESIGN).odb
+
+ci-bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci: ci-bench place check-floorplan test-check-floorplan early
+
+# protocol models
+model:
+	model/murphi/run.sh
+	$(PYTHON_EXE) model/bank_check.py
+
+clean-flow:
+	rm -rf $(OUT)/stamps $(OUT)/synth $(OUT)/floorplan $(OUT)/scan $(OUT)/pdn $(OUT)/place $(OUT)/checks

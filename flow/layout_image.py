@@ -19,6 +19,12 @@ layout.read(def_file, options)
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/sg13g2.lyp"))
-view.max_hier()
+view.set_config("text-visible", "false")
+view.set_config("cell-box-text-font", "0")
+view.set_config("cell-box-text-transform", "false")
+view.set_config("background-color", "#ffffff")
+view.set_config("cell-box-color", "#1f5fbf")
+view.min_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(image_file, 1600, 1100)

@@ -19,14 +19,26 @@ module beat_aligner
   output logic                          beat_last
 );
 
-  logic [BEAT_BITS-1:0] aligned;
+  logic [7*WORD_BITS-1:0] rotated_by_four;
+  logic [5*WORD_BITS-1:0] rotated_by_two;
+  logic [BEAT_BITS-1:0]   aligned;
 
-  // word i of the beat from bank (rotation + i) mod 8
+  // word i of the beat from bank (rotation + i) mod 8, in three shift steps
   always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      rotated_by_four[i*WORD_BITS +: WORD_BITS] = capture_rotation[2]
+        ? bank_read_data[((i + 4) % BANKS)*WORD_BITS +: WORD_BITS]
+        : bank_read_data[i*WORD_BITS +: WORD_BITS];
+    end
+    for (int i = 0; i < 5; i++) begin
+      rotated_by_two[i*WORD_BITS +: WORD_BITS] = capture_rotation[1]
+        ? rotated_by_four[(i + 2)*WORD_BITS +: WORD_BITS]
+        : rotated_by_four[i*WORD_BITS +: WORD_BITS];
+    end
     for (int i = 0; i < BEAT_WORDS; i++) begin
-      logic [BANK_BITS-1:0] bank;
-      bank = capture_rotation + BANK_BITS'(i);
-      aligned[i*WORD_BITS +: WORD_BITS] = bank_read_data[bank*WORD_BITS +: WORD_BITS];
+      aligned[i*WORD_BITS +: WORD_BITS] = capture_rotation[0]
+        ? rotated_by_two[(i + 1)*WORD_BITS +: WORD_BITS]
+        : rotated_by_two[i*WORD_BITS +: WORD_BITS];
     end
   end
 

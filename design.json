@@ -15,8 +15,6 @@
     "rtl/cell_input.sv",
     "rtl/column_crossbar.sv",
     "rtl/word_combiner.sv",
-    "rtl/tdi_core.sv",
-    "rtl/tdi_mem.sv",
     "rtl/bank_port.sv",
     "rtl/group_table.sv",
     "rtl/read_sequencer.sv",
@@ -26,28 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "clk_cfg", "period_ns": 23.528, "target_ns": 23.528},
-    {"port": "clk_mem", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk_core",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 23.528,
+      "target_ns": 23.528
+    },
+    {
+      "port": "clk_mem",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_mem_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mem_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dint_tb",
-    "files": ["tb/dint_tb.sv"],
-    "inc": ["tests/cases"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dint_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dint_model.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dint_setup.tcl", "sdc": ["constraints/dint_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dint_setup.tcl",
+    "sdc": [
+      "constraints/dint_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

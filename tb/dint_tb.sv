@@ -1,0 +1,1230 @@
+`timescale 1ns / 1ps
+
+module dint_tb;
+  import bench_pkg::*;
+
+  localparam int ITEM_FRAME = 0;
+  localparam int ITEM_STRAYS = 1;
+  localparam int ITEM_IDLE = 2;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  typedef struct {
+    int kind;
+    int frame;
+    int count;
+    int spacing;
+    logic [7:0] mode;
+  } west_item_t;
+
+  // clocks and resets
+  real core_period = 11.764;
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic clk_mem = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_mem_n = 1'b0;
+
+  // west port
+  logic [47:0] llr_data;
+  logic llr_valid;
+  logic llr_sof;
+  logic [7:0] llr_mode;
+
+  // east port
+  logic [239:0] grp_data;
+  logic [7:0] grp_index;
+  logic grp_first;
+  logic grp_last;
+  logic grp_valid;
+  logic grp_ready;
+
+  // dram port
+  logic [31:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [31:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_rvalid;
+  logic axi_rready;
+
+  // configuration port
+  logic [11:0] cfg_awaddr;
+  logic cfg_awvalid;
+  logic cfg_awready;
+  logic [31:0] cfg_wdata;
+  logic [3:0] cfg_wstrb;
+  logic cfg_wvalid;
+  logic cfg_wready;
+  logic [1:0] cfg_bresp;
+  logic cfg_bvalid;
+  logic cfg_bready;
+  logic [11:0] cfg_araddr;
+  logic cfg_arvalid;
+  logic cfg_arready;
+  logic [31:0] cfg_rdata;
+  logic [1:0] cfg_rresp;
+  logic cfg_rvalid;
+  logic cfg_rready;
+
+  // scan, held inactive
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+
+  dint dut (.*);
+
+  cfg_master cfg (.*);
+
+  dram_model dram (.*);
+
+  east_checker east (.*);
+
+  // clk_cfg rises with every other clk_core rising edge
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 11.764;
+    end
+    forever begin
+      #(core_period / 2.0);
+      clk_core = 1'b1;
+      clk_cfg = !clk_cfg;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // clk_mem starts at an unrelated phase
+  initial begin
+    #3.1;
+    forever begin
+      clk_mem = 1'b1;
+      #4.0;
+      clk_mem = 1'b0;
+      #4.0;
+    end
+  end
+
+  // west driver state
+  west_item_t west_items[$];
+  west_item_t item;
+  bit item_active;
+  int item_cell;
+  int item_wait;
+  bit tdi_stream;
+  int stream_spacing = 4;
+  int stream_wait;
+  bit stream_markers = 1'b1;
+  bit fast_request;
+  bit fast_next;
+  bit wrong_marker_request;
+  bit release_request;
+  logic [31:0] west_random = 32'h0BAD_F00D;
+
+  // east ready and test state
+  int ready_mode = READY_HIGH;
+  int ready_percent = 50;
+  logic [31:0] ready_random = 32'h1357_9BDF;
+  int profile_format[4];
+  longint watchdog_cycles = 400000;
+
+  function automatic logic [31:0] next_random(inout logic [31:0] state);
+    state = mix(state + 32'h9E37_79B9);
+    return state;
+  endfunction
+
+  function automatic void drive_idle();
+    llr_valid = 1'b0;
+    llr_sof = 1'b0;
+    llr_mode = 8'h00;
+    llr_data = noise(99991, core_edge);
+  endfunction
+
+  // bypass items
+  function automatic void item_step();
+    if (!item_active) begin
+      if (west_items.size() == 0) begin
+        drive_idle();
+        return;
+      end
+      item = west_items.pop_front();
+      item_active = 1'b1;
+      item_cell = 0;
+      item_wait = 0;
+    end
+    if (item_wait > 0) begin
+      item_wait--;
+      drive_idle();
+      return;
+    end
+
+    case (item.kind)
+      ITEM_FRAME: begin
+        int f;
+        f = item.frame;
+        llr_valid = 1'b1;
+        llr_sof = item_cell == 0;
+        llr_mode = {1'b0, 7'(frames[f].tag)};
+        if (item_cell < frames[f].cells) begin
+          llr_data = cell_data(frames[f].format, frames[f].number, item_cell);
+        end else begin
+          llr_data = noise(frames[f].number + 50000, longint'(item_cell));
+        end
+        if (item_cell == 0) begin
+          frames[f].first_cell_edge = core_edge + 1;
+        end
+        if (item_cell == frames[f].cells - 1) begin
+          frames[f].last_cell_edge = core_edge + 1;
+          frames[f].sent = 1'b1;
+        end
+      end
+      ITEM_STRAYS: begin
+        llr_valid = 1'b1;
+        llr_sof = 1'b0;
+        llr_mode = item.mode;
+        llr_data = noise(77777, core_edge);
+      end
+      default: begin
+        drive_idle();
+      end
+    endcase
+
+    item_cell++;
+    if (item_cell >= item.count) begin
+      item_active = 1'b0;
+    end else begin
+      item_wait = item.spacing - 1;
+    end
+  endfunction
+
+  // Arrival j carries original cell j - (j mod R) * R, as the convolutional interleaver sends it.
+  function automatic void stream_step();
+    longint arrival;
+    longint original;
+    logic [47:0] data;
+    logic sof;
+    logic [6:0] tag;
+    logic marker;
+    bit fast;
+    if (stream_wait > 0) begin
+      stream_wait--;
+      drive_idle();
+      return;
+    end
+    if (release_request) begin
+      if (!clk_cfg) begin
+        drive_idle();
+        return;
+      end
+      rst_core_n = 1'b1;
+      release_request = 1'b0;
+    end
+
+    arrival = arrival_count;
+    original = original_of_arrival(arrival);
+    if (original >= 0 && original_frame.exists(original)) begin
+      int f;
+      int t;
+      f = original_frame[original];
+      t = int'(original - frames[f].first_original);
+      data = cell_data(frames[f].format, frames[f].number, t);
+      sof = t == 0;
+      tag = 7'(frames[f].tag);
+      if (t == 0) begin
+        frames[f].first_cell_edge = core_edge + 1;
+      end
+      if (arrival == frames[f].high_arrival) begin
+        frames[f].sent = 1'b1;
+      end
+    end else begin
+      data = noise(424242, arrival);
+      sof = 1'b0;
+      tag = 7'(next_random(west_random));
+    end
+    marker = stream_markers && (arrival % longint'(tdi_rows) == 0);
+    if (wrong_marker_request && tdi_rows > 1 && arrival % longint'(tdi_rows) == 1) begin
+      marker = 1'b1;
+      wrong_marker_request = 1'b0;
+    end
+    fast = fast_next;
+    fast_next = 1'b0;
+
+    llr_valid = 1'b1;
+    llr_sof = sof;
+    llr_mode = {marker, tag};
+    llr_data = data;
+    arrival_slot[arrival] = {1'b1, tag, sof, data};
+    arrival_marker[arrival] = marker;
+    arrival_fast[arrival] = fast;
+    arrival_count++;
+
+    stream_wait = stream_spacing - 1;
+    if (fast_request && !fast) begin
+      fast_request = 1'b0;
+      fast_next = 1'b1;
+      stream_wait = 0;
+    end
+  endfunction
+
+  always begin
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    if (tdi_stream) begin
+      stream_step();
+    end else begin
+      item_step();
+    end
+  end
+
+  // east ready
+  always begin
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    case (ready_mode)
+      READY_HIGH: grp_ready = 1'b1;
+      READY_LOW: grp_ready = 1'b0;
+      default: grp_ready = int'(next_random(ready_random) % 100) < ready_percent;
+    endcase
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    forever begin
+      @(posedge clk_core);
+      if (core_edge > watchdog_cycles) begin
+        fail($sformatf("watchdog: the run did not finish within %0d clk_core cycles", watchdog_cycles));
+        report_frames();
+        finish_run();
+      end
+    end
+  end
+
+  // configuration accesses
+  task automatic sync_config();
+    while (cfg.completed < registers.posted) begin
+      @(posedge clk_cfg);
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hF);
+    registers.write(address, data, expected, strobe);
+    sync_config();
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data,
+                               input logic [1:0] expected = OKAY);
+    registers.read(address, expected);
+    sync_config();
+    data = cfg.last_read_data;
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask = 32'hFFFF_FFFF);
+    registers.check(address, expected, mask);
+    sync_config();
+  endtask
+
+  task automatic check_counter_at_least(input logic [11:0] address, input int minimum, input string name);
+
+    logic [31:0] data;
+    read_register(address, data);
+    if (int'(data) < minimum) begin
+      fail($sformatf("%s reads %0d, expected at least %0d", name, data, minimum));
+    end else begin
+      note($sformatf("%s = %0d", name, data));
+    end
+  endtask
+
+  task automatic load_format(input int profile, input int format, input bit zero_skew = 1'b0);
+    registers.format(profile, format, zero_skew);
+    profile_format[profile] = format;
+    sync_config();
+  endtask
+
+  task automatic load_table(input int table_number, input int tag, input int groups);
+    registers.group_table(table_number, tag, groups);
+    sync_config();
+  endtask
+
+  task automatic setup_tdi(input int rows, input int ring_log2, input logic [31:0] base);
+
+    tdi_rows = rows;
+    tdi_ring_log2 = ring_log2;
+    tdi_base = base;
+    write_register(ADDRESS_TDI_ROWS, 32'(rows));
+    write_register(ADDRESS_TDI_BASE, base);
+    write_register(ADDRESS_TDI_RING, 32'(ring_log2));
+  endtask
+
+  task automatic enable_tdi();
+
+    start_epoch(1'b0);
+    write_register(ADDRESS_CONTROL, 32'h1);
+  endtask
+
+  // west submissions
+  function automatic void queue_frame(input int index, input int count = -1, input int spacing = 1);
+    west_item_t entry;
+    entry.kind = ITEM_FRAME;
+    entry.frame = index;
+    entry.count = count < 0 ? frames[index].cells : count;
+    entry.spacing = spacing;
+    entry.mode = 8'h00;
+    west_items.push_back(entry);
+  endfunction
+
+  function automatic void queue_strays(input int count, input logic [7:0] mode = 8'h00);
+    west_item_t entry;
+    entry.kind = ITEM_STRAYS;
+    entry.frame = -1;
+    entry.count = count;
+    entry.spacing = 1;
+    entry.mode = mode;
+    west_items.push_back(entry);
+  endfunction
+
+  function automatic void queue_idle(input int count);
+    west_item_t entry;
+    entry.kind = ITEM_IDLE;
+    entry.frame = -1;
+    entry.count = count;
+    entry.spacing = 1;
+    entry.mode = 8'h00;
+    west_items.push_back(entry);
+  endfunction
+
+  // frame in the original stream
+  function automatic void append_stream_frame(input int index);
+    longint start;
+    longint low;
+    longint high;
+    start = original_next;
+    if (start < arrival_count + 1) begin
+      start = arrival_count + 1;
+    end
+    frames[index].through_tdi = 1'b1;
+    frames[index].first_original = start;
+    for (int t = 0; t < frames[index].cells; t++) begin
+      original_frame[start + longint'(t)] = index;
+    end
+    original_next = start + longint'(frames[index].cells);
+    low = arrival_of_original(start);
+    high = 0;
+    for (longint k = start; k < original_next; k++) begin
+      longint arrival;
+      arrival = arrival_of_original(k);
+      if (arrival < low) begin
+        low = arrival;
+      end
+      if (arrival > high) begin
+        high = arrival;
+      end
+    end
+    frames[index].low_arrival = low;
+    frames[index].high_arrival = high;
+    if (epoch_first_arrival < 0) begin
+      frames[index].state = PENDING;
+    end else if (low < epoch_first_arrival) begin
+      frames[index].state = ABSENT;
+    end
+  endfunction
+
+  // unsent stream frames become filler
+  function automatic void withdraw_stream_frames();
+    foreach (frames[i]) begin
+      if (frames[i].through_tdi && !frames[i].delivered) begin
+        for (longint k = frames[i].first_original; k < frames[i].first_original + longint'(frames[i].cells); k++) begin
+          if (arrival_of_original(k) >= arrival_count) begin
+            original_frame.delete(k);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // waiting
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_delivered(input int index);
+
+    while (!frames[index].delivered && frames[index].state != ABSENT) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_west_idle();
+
+    while (west_items.size() > 0 || item_active) begin
+      @(posedge clk_core);
+    end
+    @(posedge clk_core);
+  endtask
+
+  task automatic wait_all_delivered();
+
+    while (pending_required() > 0) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_cell(input int index, input int cell_number);
+
+    while (frames[index].first_cell_edge < 0 || core_edge < frames[index].first_cell_edge + longint'(cell_number)) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_arrival(input longint arrival);
+
+    while (arrival_count < arrival) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // results
+  function automatic void report_frames();
+    foreach (frames[i]) begin
+      if (!frames[i].delivered && frames[i].state != ABSENT) begin
+        $display("  frame %0d (format %s, tag %0d): state %0d, sent %0b, not delivered", i,
+                 format_names[frames[i].format], frames[i].tag, frames[i].state, frames[i].sent);
+      end
+    end
+  endfunction
+
+  task automatic check_end_counters();
+
+    logic [31:0] data;
+    read_register(ADDRESS_FRAMES_DELIVERED, data);
+    if (data != 32'(delivered_since_reset % 65536)) begin
+      fail($sformatf("FRAMES_DELIVERED reads %0d, the east port delivered %0d", data, delivered_since_reset));
+    end
+    check_register(ADDRESS_QUEUE_OVERFLOW, 32'h0);
+  endtask
+
+  task automatic finish_run();
+
+    if (pending_required() > 0) begin
+      fail($sformatf("%0d required frames were not delivered", pending_required()));
+      report_frames();
+    end
+    $display("frames delivered %0d, beats %0d, errors %0d", delivered_count, east.beats_transferred, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // reset and start-up
+  task automatic start_up();
+    decode_layouts();
+    for (int tag = 0; tag < 128; tag++) begin
+      tag_natural[tag] = 1'b1;
+    end
+    tdi_rows = 1;
+    tdi_ring_log2 = 0;
+    tdi_base = 32'h0;
+    epoch_first_arrival = -1;
+    old_first_arrival = -1;
+    llr_valid = 1'b0;
+    llr_sof = 1'b0;
+    llr_mode = 8'h00;
+    llr_data = '0;
+    grp_ready = 1'b0;
+    repeat (6) @(posedge clk_core);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b1;
+    rst_core_n = 1'b1;
+    @(posedge clk_mem);
+    #(DRIVE_DELAY);
+    rst_mem_n = 1'b1;
+    wait_cycles(8);
+    check_register(ADDRESS_ID, ID_VALUE);
+  endtask
+
+  function automatic int seed_value();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    return seed;
+  endfunction
+
+  // sustained workload
+  task automatic test_workload();
+    int frame_formats[$] = '{7, 8, 9, 10, 11, 12, 13, 15, 16, 9};
+    int tags[$];
+    int offered;
+    int accepted;
+    longint worst;
+    int measured;
+    watchdog_cycles = 120000;
+
+    define_table(make_tag(5, 3), 45, 11);
+    define_table(make_tag(6, 3), 180, 12);
+    load_table(0, make_tag(5, 3), 45);
+    load_table(1, make_tag(6, 3), 180);
+    foreach (frame_formats[i]) begin
+      tags.push_back(make_tag(0, i % 4));
+    end
+    tags[3] = make_tag(5, 3);
+    tags[7] = make_tag(6, 3);
+    for (int p = 0; p < 4; p++) begin
+      load_format(p, frame_formats[p]);
+    end
+    ready_mode = READY_HIGH;
+
+    foreach (frame_formats[i]) begin
+      int index;
+      if (i >= 4) begin
+        wait_delivered(i - 4);
+        load_format(i % 4, frame_formats[i]);
+      end
+      index = new_frame(frame_formats[i], tags[i]);
+      queue_frame(index);
+    end
+    wait_all_delivered();
+
+    // acceptance during the drain
+    offered = 0;
+    accepted = 0;
+    worst = -1;
+    measured = 0;
+    for (int i = 1; i < frames.size(); i++) begin
+      longint overlap;
+      if (!frames[i - 1].delivered) begin
+        continue;
+      end
+      overlap = frames[i - 1].last_beat_edge - frames[i].first_cell_edge + 1;
+      if (overlap > longint'(frames[i].cells)) begin
+        overlap = longint'(frames[i].cells);
+      end
+      if (overlap > 0) begin
+        offered += int'(overlap);
+        if (frames[i].delivered) begin
+          accepted += int'(overlap);
+        end
+      end
+    end
+
+    // latency after a drained frame
+    foreach (frames[i]) begin
+      longint latency;
+      if (!frames[i].delivered || frames[i].first_valid_edge < 0) begin
+        continue;
+      end
+      if (i > 0 && frames[i - 1].last_beat_edge >= frames[i].last_cell_edge) begin
+        continue;
+      end
+      latency = frames[i].first_valid_edge - frames[i].last_cell_edge;
+      note($sformatf("frame %0d (format %s): latency %0d cycles", i, format_names[frames[i].format], latency));
+      measured++;
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+
+    if (offered == 0) begin
+      fail("no cell was offered while a previous frame drained");
+    end else begin
+      $display("FIGURE west_accept_pct %0.2f", 100.0 * real'(accepted) / real'(offered));
+      if (accepted != offered) begin
+        fail($sformatf("west port accepted %0d of %0d cells offered while the previous frame drained", accepted, offered));
+      end
+    end
+    if (measured == 0) begin
+      fail("no frame latency could be measured");
+    end else begin
+      $display("FIGURE frame_latency_cycles %0d", worst);
+      if (worst > 8) begin
+        fail($sformatf("frame latency of %0d cycles exceeds 8", worst));
+      end
+    end
+    check_end_counters();
+  endtask
+
+  // formats with permuted tables
+  task automatic run_format_list(input int list[$]);
+    int indexes[$];
+    foreach (list[i]) begin
+      int tag;
+      int index;
+      int profile;
+      profile = i % 4;
+      tag = make_tag(1 + i % 31, profile);
+      define_table(tag, layouts[list[i]].is_short ? 45 : 180, 100 + i);
+      if (i >= 2) begin
+        wait_delivered(indexes[i - 2]);
+      end
+      load_table(i % 2, tag, layouts[list[i]].is_short ? 45 : 180);
+      load_format(profile, list[i]);
+      index = new_frame(list[i], tag);
+      indexes.push_back(index);
+      queue_frame(index);
+    end
+    wait_all_delivered();
+    check_end_counters();
+  endtask
+
+  task automatic test_formats_long();
+
+    int list[$];
+    watchdog_cycles = 240000;
+    ready_mode = READY_HIGH;
+    list = '{0, 15, 1, 17, 2, 20, 3, 19, 4, 22, 5, 6};
+    run_format_list(list);
+  endtask
+
+  task automatic test_formats_short();
+
+    int list[$];
+    watchdog_cycles = 120000;
+    ready_mode = READY_HIGH;
+    list = '{7, 16, 8, 18, 9, 21, 10, 23, 11, 24, 12, 25, 13, 26};
+    run_format_list(list);
+  endtask
+
+  // direct mode and parity order
+  task automatic test_direct();
+    int index;
+    int identity_tag;
+    watchdog_cycles = 120000;
+    ready_mode = READY_HIGH;
+    identity_tag = make_tag(9, 2);
+    define_identity(identity_tag);
+    load_table(0, identity_tag, 180);
+    load_format(0, 27);
+    load_format(1, 28);
+    load_format(2, 14);
+
+    index = new_frame(27, make_tag(0, 0));
+    queue_frame(index);
+    index = new_frame(28, make_tag(0, 1));
+    queue_frame(index);
+
+    // The DVB-S2X 8PSK parity part leaves in accumulator order, so group k holds positions 360k to 360k + 359.
+    index = new_frame(14, make_tag(0, 2));
+    queue_frame(index);
+    index = new_frame(14, identity_tag);
+    queue_frame(index);
+    wait_all_delivered();
+    check_end_counters();
+  endtask
+
+  // random and long east stalls
+  task automatic test_stalls();
+    int frame_formats[$] = '{0, 1, 2, 3, 0, 1, 3, 2, 0, 3, 1, 2};
+    int stall_tag;
+    int indexes[$];
+    bit stalls_done;
+    watchdog_cycles = 200000;
+    ready_random = mix(32'(seed_value()));
+    stall_tag = make_tag(3, 1);
+    define_table(stall_tag, 45, 7);
+    load_table(0, stall_tag, 45);
+    load_format(0, 13);
+    load_format(1, 9);
+    load_format(2, 11);
+    load_format(3, 16);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+
+    fork
+      begin
+        while (!stalls_done) begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 20 + int'(next_random(ready_random) % 70);
+          wait_cycles(400 + int'(next_random(ready_random) % 800));
+          ready_mode = READY_LOW;
+          wait_cycles(100 + int'(next_random(ready_random) % 1200));
+        end
+      end
+      begin
+        foreach (frame_formats[i]) begin
+          int index;
+          int profile;
+          profile = frame_formats[i];
+          if (i >= 2) begin
+            wait_delivered(indexes[i - 2]);
+          end
+          index = new_frame(profile_format[profile], profile == 1 ? stall_tag : make_tag(0, profile));
+          indexes.push_back(index);
+          queue_frame(index);
+        end
+        wait_all_delivered();
+        stalls_done = 1'b1;
+      end
+    join
+    ready_mode = READY_HIGH;
+    check_end_counters();
+  endtask
+
+  // group tables chosen by tag
+  task automatic test_tables();
+    int tag_a;
+    int tag_b;
+    int tag_c;
+    int f[$];
+    logic [31:0] data;
+    watchdog_cycles = 150000;
+    tag_a = make_tag(1, 0);
+    tag_b = make_tag(2, 0);
+    tag_c = make_tag(3, 0);
+    define_table(tag_a, 45, 21);
+    define_table(tag_b, 45, 22);
+    define_table(tag_c, 45, 23);
+    load_format(0, 13);
+    load_table(0, tag_a, 45);
+    load_table(1, tag_b, 45);
+
+    // Both slots are held while the east port stalls, so the third frame is dropped.
+    ready_mode = READY_LOW;
+    f.push_back(new_frame(13, tag_a));
+    f.push_back(new_frame(13, tag_b));
+    f.push_back(new_frame(13, tag_a));
+    queue_frame(f[0]);
+    queue_frame(f[1]);
+    queue_frame(f[2]);
+    frames[f[2]].state = ABSENT;
+    wait_west_idle();
+
+    // tables in use refuse writes
+    write_register(table_address(0, 5), 32'h3, SLVERR);
+    write_register(table_address(1, TAG_ENTRY), 32'h8000_0000 | 32'(tag_c), SLVERR);
+    write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+    check_register(table_address(0, 5), 32'(tag_table[tag_a][5]), 32'hFF);
+    check_register(ADDRESS_TABLE_TAGS, 32'(tag_a) | (32'(tag_b) << 8), 32'h7F7F);
+    check_register(ADDRESS_STATUS, 32'h0000_0F00, 32'h0000_0F00);
+    check_register(ADDRESS_DROP_NO_SLOT, 32'h1);
+
+    // rates follow their tags
+    ready_mode = READY_HIGH;
+    wait_delivered(f[0]);
+    f.push_back(new_frame(13, tag_b));
+    f.push_back(new_frame(13, tag_a));
+    f.push_back(new_frame(13, tag_b));
+    queue_frame(f[3]);
+    queue_frame(f[4]);
+    queue_frame(f[5]);
+
+    // table reload during a drain
+    wait_delivered(f[4]);
+    load_table(0, tag_c, 45);
+    f.push_back(new_frame(13, tag_c));
+    queue_frame(f[6]);
+    wait_all_delivered();
+    check_register(ADDRESS_TABLE_WAIT_CYCLES, 32'h0);
+    check_register(ADDRESS_STRAY_CELLS, 32'h0);
+
+    // single table reload
+    write_register(table_address(1, TAG_ENTRY), 32'h0);
+    load_table(0, tag_a, 45);
+    f.push_back(new_frame(13, tag_a));
+    f.push_back(new_frame(13, tag_b));
+    queue_frame(f[7]);
+    queue_frame(f[8]);
+    wait_delivered(f[7]);
+    wait_west_idle();
+    wait_cycles(50);
+    if (frames[f[8]].delivered) begin
+      fail("frame of rate b was delivered before its table was loaded");
+    end
+    read_register(ADDRESS_STATUS, data);
+    if (data[10]) begin
+      fail("table 0 still shows in use after its frame left");
+    end
+    load_table(0, tag_b, 45);
+    wait_delivered(f[8]);
+    wait_cycles(20);
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, data);
+    if (data == 0) begin
+      fail("TABLE_WAIT_CYCLES did not count the reload stall");
+    end else begin
+      note($sformatf("TABLE_WAIT_CYCLES = %0d", data));
+    end
+    load_table(0, tag_a, 45);
+    f.push_back(new_frame(13, tag_a));
+    queue_frame(f[9]);
+    wait_all_delivered();
+    check_end_counters();
+  endtask
+
+  // time deinterleaver stream
+  task automatic test_tdi_stream();
+    int index;
+    int stream_frames[$];
+    watchdog_cycles = 120000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+    load_format(2, 16);
+    define_table(make_tag(4, 1), 45, 31);
+    load_table(0, make_tag(4, 1), 45);
+
+    // bypass frame first
+    index = new_frame(13, make_tag(0, 0));
+    queue_frame(index);
+    wait_all_delivered();
+
+    // running stream, then the enable
+    setup_tdi(8, 9, 32'h0004_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(200);
+    enable_tdi();
+    stream_frames.push_back(new_frame(13, make_tag(0, 0)));
+    append_stream_frame(stream_frames[0]);
+    stream_frames.push_back(new_frame(11, make_tag(4, 1)));
+    append_stream_frame(stream_frames[1]);
+    stream_frames.push_back(new_frame(16, make_tag(0, 2)));
+    append_stream_frame(stream_frames[2]);
+    stream_frames.push_back(new_frame(13, make_tag(0, 0)));
+    append_stream_frame(stream_frames[3]);
+    stream_frames.push_back(new_frame(11, make_tag(4, 1)));
+    append_stream_frame(stream_frames[4]);
+
+    // fast cells and stray marker
+    wait_arrival(frames[stream_frames[2]].low_arrival + 700);
+    fast_request = 1'b1;
+    wait_arrival(frames[stream_frames[2]].low_arrival + 1500);
+    fast_request = 1'b1;
+    wait_arrival(frames[stream_frames[3]].low_arrival + 300);
+    wrong_marker_request = 1'b1;
+    wait_all_delivered();
+
+    check_register(ADDRESS_STATUS, 32'h3, 32'h3);
+    check_register(ADDRESS_TDI_CELLS_LOST, 32'd2);
+    check_register(ADDRESS_TDI_SYNC_ERRORS, 32'd1);
+    check_counter_at_least(ADDRESS_TDI_SYNC_DROPS, 1, "TDI_SYNC_DROPS");
+    check_counter_at_least(ADDRESS_BAD_FRAMES, 1, "BAD_FRAMES");
+    check_counter_at_least(ADDRESS_TDI_INVALID_SLOTS, 1, "TDI_INVALID_SLOTS");
+    if (lost_slots != 2) begin
+      fail($sformatf("%0d slots were written with valid low, expected 2", lost_slots));
+    end
+    if (!frames[stream_frames[1]].delivered || !frames[stream_frames[4]].delivered) begin
+      fail("frames after the lost cells were not delivered");
+    end
+    check_end_counters();
+  endtask
+
+  // time deinterleaver faults
+  task automatic test_tdi_faults();
+    int stream_frames[$];
+    logic [31:0] data;
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+    setup_tdi(4, 9, 32'h0010_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    for (int i = 0; i < 6; i++) begin
+      stream_frames.push_back(new_frame(i % 2 == 0 ? 13 : 11, make_tag(0, i % 2)));
+      append_stream_frame(stream_frames[i]);
+    end
+
+    // read error burst
+    wait_arrival(frames[stream_frames[1]].low_arrival + 900);
+    dram.read_errors_armed = 1;
+
+    // write address stall, about 30 us
+    wait_arrival(frames[stream_frames[3]].low_arrival + 400);
+    losses_allowed = 1'b1;
+    dram.hold_write_address = 1'b1;
+    wait_cycles(2500);
+    dram.hold_write_address = 1'b0;
+    wait_cycles(3000);
+    losses_allowed = 1'b0;
+    wait_all_delivered();
+
+    if (read_error_slots == 0) begin
+      fail("no read error was injected");
+    end
+    if (lost_slots == 0) begin
+      fail("the write address stall lost no cell");
+    end
+    check_counter_at_least(ADDRESS_TDI_READ_ERRORS, 1, "TDI_READ_ERRORS");
+    read_register(ADDRESS_TDI_CELLS_LOST, data);
+    if (int'(data) != lost_slots) begin
+      fail($sformatf("TDI_CELLS_LOST reads %0d, %0d slots were written with valid low", data, lost_slots));
+    end
+    if (!frames[stream_frames[5]].delivered) begin
+      fail("the frame after the stall was not delivered");
+    end
+    check_end_counters();
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic test_resets();
+    int index;
+    int stream_frames[$];
+    logic [31:0] data;
+    logic [1:0] response;
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+
+    // clk_cfg reset mid-frame
+    write_register(ADDRESS_TDI_ROWS, 32'd4);
+    write_register(ADDRESS_TDI_BASE, 32'h0020_0000);
+    write_register(ADDRESS_TDI_RING, 32'd9);
+    queue_strays(37);
+    index = new_frame(13, make_tag(0, 0));
+    queue_frame(index);
+    wait_cell(index, 1000);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b1;
+    registers.check(ADDRESS_ID, ID_VALUE);
+    sync_config();
+    wait_all_delivered();
+    check_register(ADDRESS_STRAY_CELLS, 32'd37);
+    check_register(ADDRESS_TDI_ROWS, 32'h0);
+    check_register(ADDRESS_TDI_BASE, 32'h0);
+    check_register(ADDRESS_TDI_RING, 32'h0);
+    check_register(ADDRESS_CONTROL, 32'h0);
+    check_register(ADDRESS_STATUS, 32'h0000_3000, 32'h0000_F000);
+
+    // clk_core reset with stream
+    setup_tdi(4, 9, 32'h0020_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    for (int i = 0; i < 3; i++) begin
+      stream_frames.push_back(new_frame(13, make_tag(0, 0)));
+      append_stream_frame(stream_frames[i]);
+    end
+    wait_delivered(stream_frames[1]);
+    wait_arrival(frames[stream_frames[2]].low_arrival + 1000);
+    ready_mode = READY_LOW;
+    wait_cycles(3);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    start_epoch(1'b1);
+    withdraw_stream_frames();
+    foreach (frames[i]) begin
+      if (!frames[i].delivered) begin
+        frames[i].state = ABSENT;
+      end
+    end
+    delivered_since_reset = 0;
+    wait_cycles(4);
+    read_register(ADDRESS_FRAMES_DELIVERED, data, SLVERR);
+    if (data != 32'h0) begin
+      fail($sformatf("read during the clk_core reset returned %h", data));
+    end
+    wait_cycles(20);
+    release_request = 1'b1;
+    while (!rst_core_n) begin
+      @(posedge clk_core or posedge rst_core_n);
+    end
+    registers.post(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, ADDRESS_STATUS, 1'b0, OKAY, OKAY, 1'b0, 32'h0, 32'h0);
+    sync_config();
+    data = cfg.last_read_data;
+    response = cfg.last_read_response;
+    if (response == SLVERR) begin
+      if (data != 32'h0) begin
+        fail($sformatf("refused read after the clk_core reset returned %h", data));
+      end
+      note("first access after the clk_core reset was refused");
+    end else if (response != OKAY || (data & 32'h000F_FFFC) != 32'h0) begin
+      fail($sformatf("first read of STATUS after the clk_core reset returned %h with response %0d", data, response));
+    end
+    ready_mode = READY_HIGH;
+    check_register(ADDRESS_FRAMES_DELIVERED, 32'h0);
+    check_register(ADDRESS_TRUNCATED, 32'h0);
+    check_register(ADDRESS_TABLE_TAGS, 32'h0);
+    check_register(ADDRESS_CONTROL, 32'h1);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    load_format(0, 13);
+    load_format(1, 11);
+    wait_cycles(200);
+    for (int i = 0; i < 2; i++) begin
+      stream_frames.push_back(new_frame(i == 0 ? 11 : 13, make_tag(0, i == 0 ? 1 : 0)));
+      append_stream_frame(stream_frames[stream_frames.size() - 1]);
+    end
+    wait_all_delivered();
+
+    // clk_mem reset mid-traffic
+    for (int i = 0; i < 3; i++) begin
+      stream_frames.push_back(new_frame(13, make_tag(0, 0)));
+      append_stream_frame(stream_frames[stream_frames.size() - 1]);
+    end
+    wait_delivered(stream_frames[stream_frames.size() - 3]);
+    wait_arrival(frames[stream_frames[stream_frames.size() - 2]].low_arrival + 900);
+    @(posedge clk_mem);
+    #3.3;
+    rst_mem_n = 1'b0;
+    start_epoch(1'b0);
+    repeat (6) @(posedge clk_mem);
+    #(DRIVE_DELAY);
+    rst_mem_n = 1'b1;
+    wait_all_delivered();
+    if (!frames[stream_frames[stream_frames.size() - 1]].delivered) begin
+      fail("the frame after the clk_mem reset was not delivered");
+    end
+    check_end_counters();
+  endtask
+
+  // drops and refusals
+  task automatic test_errors();
+    int index;
+    int f[$];
+    int strays;
+    logic [31:0] data;
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 9);
+    define_table(make_tag(7, 0), 45, 41);
+    load_table(0, make_tag(7, 0), 45);
+    strays = 0;
+
+    // strays, disabled format, truncation
+    queue_strays(5);
+    strays += 5;
+    index = new_frame(13, make_tag(0, 2));
+    frames[index].state = ABSENT;
+    queue_frame(index);
+    index = new_frame(13, make_tag(0, 0));
+    frames[index].state = ABSENT;
+    queue_frame(index, 600);
+    f.push_back(new_frame(13, make_tag(7, 0)));
+    queue_frame(f[0]);
+
+    // extra cells after completion
+    f.push_back(new_frame(9, make_tag(0, 1)));
+    queue_frame(f[1], frames[f[1]].cells + 7);
+    strays += 7;
+    wait_all_delivered();
+    check_register(ADDRESS_DROP_FORMAT, 32'd1);
+    check_register(ADDRESS_TRUNCATED, 32'd1);
+    check_register(ADDRESS_STRAY_CELLS, 32'(strays));
+
+    // both slots held
+    ready_mode = READY_LOW;
+    f.push_back(new_frame(13, make_tag(7, 0)));
+    f.push_back(new_frame(9, make_tag(0, 1)));
+    index = new_frame(13, make_tag(0, 0));
+    frames[index].state = ABSENT;
+    queue_frame(f[2]);
+    queue_frame(f[3]);
+    queue_frame(index);
+    wait_west_idle();
+    write_register(format_address(0, WORD_FORMAT), 32'h0, SLVERR);
+    write_register(format_address(1, WORD_ROWS), 32'h0000_0100, SLVERR);
+    write_register(format_address(1, WORD_FORMAT), format_words[11][WORD_FORMAT], SLVERR);
+    write_register(table_address(0, 3), 32'h1, SLVERR);
+    write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+    check_register(format_address(1, WORD_ROWS), format_words[9][WORD_ROWS]);
+    check_register(format_address(1, WORD_FORMAT), format_words[9][WORD_FORMAT]);
+    check_register(ADDRESS_STATUS, 32'h0003_3000, 32'h000F_F000);
+    ready_mode = READY_HIGH;
+    wait_all_delivered();
+    check_register(ADDRESS_DROP_NO_SLOT, 32'd1);
+
+    // format change between frames
+    load_format(1, 11);
+    f.push_back(new_frame(11, make_tag(0, 1)));
+    queue_frame(f[4]);
+
+    // Zero skews add queue pressure but must not change the output.
+    load_format(2, 13, 1'b1);
+    f.push_back(new_frame(13, make_tag(0, 2)));
+    queue_frame(f[5]);
+    load_format(3, 0, 1'b1);
+    f.push_back(new_frame(0, make_tag(0, 3)));
+    queue_frame(f[6]);
+    wait_all_delivered();
+
+    // read-only and unmapped
+    write_register(ADDRESS_ID, 32'h0, SLVERR);
+    write_register(ADDRESS_STATUS, 32'h0, SLVERR);
+    write_register(ADDRESS_TABLE_TAGS, 32'h0, SLVERR);
+    write_register(ADDRESS_FRAMES_DELIVERED, 32'h0, SLVERR);
+    check_register(ADDRESS_ID, ID_VALUE);
+    read_register(12'h01C, data, DECERR);
+    read_register(12'h100, data, DECERR);
+    write_register(12'h100, 32'h1, DECERR);
+    read_register(format_address(0, 5), data, DECERR);
+    write_register(table_address(0, 180), 32'h1, DECERR);
+    read_register(12'hFFC, data, DECERR);
+
+    // The write is served first when both come in one cycle.
+    registers.post(1'b1, ADDRESS_TDI_ROWS, 32'h155, 4'hF, 1'b1, ADDRESS_TDI_ROWS, 1'b1, OKAY, OKAY, 1'b1, 32'h155,
+                   32'hFFFF_FFFF);
+    write_register(format_address(2, WORD_FORMAT), 32'h0);
+    registers.post(1'b1, format_address(2, WORD_SKEW1), 32'h00AB_CDEF, 4'hF, 1'b1, format_address(2, WORD_SKEW1),
+                   1'b1, OKAY, OKAY, 1'b1, 32'h00AB_CDEF, 32'hFFFF_FFFF);
+    sync_config();
+
+    // byte strobes
+    write_register(ADDRESS_TDI_BASE, 32'h1122_3344);
+    write_register(ADDRESS_TDI_BASE, 32'hAABB_CCDD, OKAY, 4'b0101);
+    check_register(ADDRESS_TDI_BASE, 32'h11BB_33DD);
+    write_register(format_address(2, WORD_FIRST), 32'h0005_1234);
+    write_register(format_address(2, WORD_FIRST), 32'h0009_0AAA, OKAY, 4'b0100);
+    check_register(format_address(2, WORD_FIRST), 32'h0009_1234);
+
+    check_register(ADDRESS_STRAY_CELLS, 32'(strays));
+    check_register(ADDRESS_BAD_FRAMES, 32'h0);
+    check_end_counters();
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    test_name = name;
+    start_up();
+    case (name)
+      "workload": test_workload();
+      "formats_long": test_formats_long();
+      "formats_short": test_formats_short();
+      "direct": test_direct();
+      "stalls": test_stalls();
+      "tables": test_tables();
+      "tdi_stream": test_tdi_stream();
+      "tdi_faults": test_tdi_faults();
+      "resets": test_resets();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,335 @@
+`timescale 1ns / 1ps
+
+module dram_model (
+  input logic clk_mem,
+  input logic rst_mem_n,
+  input logic [31:0] axi_awaddr,
+  input logic [7:0] axi_awlen,
+  input logic [2:0] axi_awsize,
+  input logic [1:0] axi_awburst,
+  input logic axi_awvalid,
+  output logic axi_awready,
+  input logic [31:0] axi_wdata,
+  input logic [3:0] axi_wstrb,
+  input logic axi_wlast,
+  input logic axi_wvalid,
+  output logic axi_wready,
+  output logic [1:0] axi_bresp,
+  output logic axi_bvalid,
+  input logic axi_bready,
+  input logic [31:0] axi_araddr,
+  input logic [7:0] axi_arlen,
+  input logic [2:0] axi_arsize,
+  input logic [1:0] axi_arburst,
+  input logic axi_arvalid,
+  output logic axi_arready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0] axi_rresp,
+  output logic axi_rlast,
+  output logic axi_rvalid,
+  input logic axi_rready
+);
+  import bench_pkg::*;
+
+  typedef struct {
+    logic [31:0] address;
+    int beats;
+    int done;
+    longint ready_edge;
+    bit error;
+  } burst_t;
+
+  typedef struct {
+    logic [31:0] slots[$];
+    longint ready_edge;
+  } response_t;
+
+  // controls set by the test
+  bit hold_write_address;
+  int read_errors_armed;
+  int ready_percent = 80;
+  int latency_limit = 12;
+
+  logic [31:0] memory[logic [31:0]];
+  longint slot_arrival[logic [31:0]];
+  bit slot_acknowledged[logic [31:0]];
+  bit slot_unread[logic [31:0]];
+  int slot_epoch[logic [31:0]];
+
+  burst_t write_bursts[$];
+  burst_t read_bursts[$];
+  response_t responses[$];
+  logic [31:0] burst_slots[$];
+  logic [31:0] low_word;
+  logic [31:0] low_address;
+  bit low_valid;
+
+  logic [31:0] random_state = 32'h1234_5678;
+  longint mem_edge;
+  longint reset_start = -100;
+  logic reset_level = 1'b1;
+  int writes_seen;
+  bit response_taken;
+  bit read_taken;
+  int reads_seen;
+
+  // previous cycle
+  logic previous_awvalid;
+  logic previous_awready;
+  logic [41:0] previous_aw;
+  logic previous_wvalid;
+  logic previous_wready;
+  logic [36:0] previous_w;
+  logic previous_arvalid;
+  logic previous_arready;
+  logic [41:0] previous_ar;
+
+  function automatic bit chance(input int percent);
+    random_state = mix(random_state + 32'h6D2B79F5);
+    return int'(random_state % 100) < percent;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    random_state = mix(random_state + 32'h6D2B79F5);
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic void check_burst(input string channel, input logic [31:0] address, input logic [7:0] length,
+                                      input logic [2:0] size, input logic [1:0] burst);
+    longint ring_bytes;
+    longint first;
+    longint last;
+    if (size != 3'd2 || burst != 2'd1) begin
+      fail($sformatf("%s burst at %h with size %0d and type %0d, expected 4-byte INCR", channel, address, size, burst));
+    end
+    if (address[1:0] != 2'd0) begin
+      fail($sformatf("%s burst at unaligned address %h", channel, address));
+    end
+    if (int'(address[11:0]) + 4 * (int'(length) + 1) > 4096) begin
+      fail($sformatf("%s burst at %h of %0d beats crosses a 4 KiB boundary", channel, address, int'(length) + 1));
+    end
+    ring_bytes = longint'(8) << tdi_ring_log2;
+    first = longint'(address) - longint'(tdi_base);
+    last = first + 4 * (longint'(length) + 1);
+    if (first < 0 || last > ring_bytes) begin
+      fail($sformatf("%s burst at %h of %0d beats leaves the ring at %h", channel, address, int'(length) + 1, tdi_base));
+    end
+  endfunction
+
+  function automatic void clear_transactions();
+    write_bursts.delete();
+    read_bursts.delete();
+    responses.delete();
+    burst_slots.delete();
+    low_valid = 1'b0;
+    axi_awready = 1'b0;
+    axi_wready = 1'b0;
+    axi_bvalid = 1'b0;
+    axi_bresp = 2'd0;
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rdata = '0;
+    axi_rresp = 2'd0;
+    axi_rlast = 1'b0;
+  endfunction
+
+  initial begin
+    clear_transactions();
+  end
+
+  // controller port reset
+  always @(negedge rst_mem_n) begin
+    clear_transactions();
+  end
+
+  // one write beat
+  function automatic void write_beat();
+    logic [31:0] address;
+    address = write_bursts[0].address + 32'(4 * write_bursts[0].done);
+    if (axi_wlast != (write_bursts[0].done == write_bursts[0].beats - 1)) begin
+      fail($sformatf("axi_wlast %0b at beat %0d of a %0d-beat burst", axi_wlast, write_bursts[0].done, write_bursts[0].beats));
+    end
+    write_bursts[0].done++;
+    if (axi_wstrb == 4'hF) begin
+      memory[address] = axi_wdata;
+      if (address[2] == 1'b0) begin
+        low_word = axi_wdata;
+        low_address = address;
+        low_valid = 1'b1;
+      end else if (low_valid && low_address == address - 32'd4) begin
+        longint arrival;
+        logic [63:0] slot;
+        slot = {axi_wdata, low_word};
+        if (slot_epoch.exists(low_address) && slot_epoch[low_address] == epoch_count
+            && slot_unread[low_address]) begin
+          fail($sformatf("slot at %h overwritten before it was read", low_address));
+        end
+        slot_written(low_address, slot, arrival);
+        slot_arrival[low_address] = arrival;
+        slot_acknowledged[low_address] = 1'b0;
+        slot_unread[low_address] = slot[56];
+        slot_epoch[low_address] = epoch_count;
+        burst_slots.push_back(low_address);
+        low_valid = 1'b0;
+      end else begin
+        fail($sformatf("high word of a slot written at %h without its low word", address));
+      end
+    end else if (axi_wstrb != 4'h0) begin
+      fail($sformatf("write beat at %h with partial strobes %b", address, axi_wstrb));
+    end else begin
+      low_valid = 1'b0;
+    end
+    if (write_bursts[0].done == write_bursts[0].beats) begin
+      response_t response;
+      response.slots = burst_slots;
+      response.ready_edge = mem_edge + longint'(pick(1, latency_limit));
+      responses.push_back(response);
+      burst_slots.delete();
+      void'(write_bursts.pop_front());
+    end
+  endfunction
+
+  // one read request
+  function automatic void read_request();
+    burst_t burst;
+    check_burst("read", axi_araddr, axi_arlen, axi_arsize, axi_arburst);
+    burst.address = axi_araddr;
+    burst.beats = int'(axi_arlen) + 1;
+    burst.done = 0;
+    burst.ready_edge = mem_edge + longint'(pick(2, latency_limit));
+    burst.error = 1'b0;
+    if (read_errors_armed > 0) begin
+      burst.error = 1'b1;
+      read_errors_armed--;
+    end
+    reads_seen++;
+    for (int beat = 0; beat < burst.beats; beat += 2) begin
+      logic [31:0] address;
+      address = axi_araddr + 32'(4 * beat);
+      if (!slot_epoch.exists(address)) begin
+        fail($sformatf("read of slot %h, which was never written", address));
+        continue;
+      end
+      if (!slot_acknowledged[address]) begin
+        fail($sformatf("read of slot %h before its write response", address));
+      end
+      if (epoch_first_arrival >= 0 && slot_epoch[address] != epoch_count) begin
+        fail($sformatf("read of slot %h, which was written before the time deinterleaver restarted", address));
+      end
+      slot_unread[address] = 1'b0;
+      if (burst.error) begin
+        slot_read_error(slot_arrival[address]);
+      end
+    end
+    read_bursts.push_back(burst);
+  endfunction
+
+  always @(posedge clk_mem) begin
+    mem_edge++;
+    response_taken = axi_bvalid && axi_bready;
+    read_taken = axi_rvalid && axi_rready;
+
+    // master idles in reset
+    if (!rst_mem_n) begin
+      if (reset_level) begin
+        reset_start = mem_edge;
+      end
+      if (mem_edge - reset_start > 1 && (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready)) begin
+        fail("AXI4 valid or ready high while clk_mem is in reset");
+      end
+    end
+    reset_level = rst_mem_n;
+
+    if (rst_mem_n) begin
+      // payload holds until taken
+      if (previous_awvalid && !previous_awready
+          && (!axi_awvalid || previous_aw != {axi_awaddr, axi_awlen, axi_awsize[0], axi_awburst[0]})) begin
+        fail("write address changed or withdrawn before axi_awready");
+      end
+      if (previous_wvalid && !previous_wready
+          && (!axi_wvalid || previous_w != {axi_wdata, axi_wstrb, axi_wlast})) begin
+        fail("write data changed or withdrawn before axi_wready");
+      end
+      if (previous_arvalid && !previous_arready
+          && (!axi_arvalid || previous_ar != {axi_araddr, axi_arlen, axi_arsize[0], axi_arburst[0]})) begin
+        fail("read address changed or withdrawn before axi_arready");
+      end
+
+      // Reads are checked before responses taken at the same edge, so a read issued
+      // together with its slot's write response fails.
+      if (axi_arvalid && axi_arready) begin
+        read_request();
+      end
+      if (axi_awvalid && axi_awready) begin
+        burst_t burst;
+        check_burst("write", axi_awaddr, axi_awlen, axi_awsize, axi_awburst);
+        burst.address = axi_awaddr;
+        burst.beats = int'(axi_awlen) + 1;
+        burst.done = 0;
+        burst.ready_edge = 0;
+        burst.error = 1'b0;
+        write_bursts.push_back(burst);
+        writes_seen++;
+      end
+      if (axi_wvalid && axi_wready) begin
+        write_beat();
+      end
+      if (axi_bvalid && axi_bready) begin
+        foreach (responses[0].slots[i]) begin
+          slot_acknowledged[responses[0].slots[i]] = 1'b1;
+        end
+        void'(responses.pop_front());
+      end
+      if (axi_rvalid && axi_rready) begin
+        read_bursts[0].done++;
+        if (read_bursts[0].done == read_bursts[0].beats) begin
+          void'(read_bursts.pop_front());
+        end
+      end
+    end
+
+    previous_awvalid = axi_awvalid;
+    previous_awready = axi_awready;
+    previous_aw = {axi_awaddr, axi_awlen, axi_awsize[0], axi_awburst[0]};
+    previous_wvalid = axi_wvalid;
+    previous_wready = axi_wready;
+    previous_w = {axi_wdata, axi_wstrb, axi_wlast};
+    previous_arvalid = axi_arvalid;
+    previous_arready = axi_arready;
+    previous_ar = {axi_araddr, axi_arlen, axi_arsize[0], axi_arburst[0]};
+    if (!rst_mem_n) begin
+      previous_awvalid = 1'b0;
+      previous_wvalid = 1'b0;
+      previous_arvalid = 1'b0;
+    end
+
+    #(DRIVE_DELAY);
+    if (!rst_mem_n) begin
+      clear_transactions();
+    end else begin
+      // next outputs
+      axi_awready = !hold_write_address && write_bursts.size() < 4 && chance(ready_percent);
+      axi_wready = write_bursts.size() > 0 && chance(ready_percent);
+      axi_arready = read_bursts.size() < 4 && chance(ready_percent);
+      if (!axi_bvalid || response_taken) begin
+        axi_bvalid = 1'b0;
+        if (responses.size() > 0 && responses[0].ready_edge <= mem_edge && chance(ready_percent)) begin
+          axi_bvalid = 1'b1;
+          axi_bresp = OKAY;
+        end
+      end
+      if (!axi_rvalid || read_taken) begin
+        axi_rvalid = 1'b0;
+        if (read_bursts.size() > 0 && read_bursts[0].ready_edge <= mem_edge && chance(ready_percent)) begin
+          logic [31:0] address;
+          address = read_bursts[0].address + 32'(4 * read_bursts[0].done);
+          axi_rvalid = 1'b1;
+          axi_rdata = memory.exists(address) ? memory[address] : 32'h0;
+          axi_rresp = read_bursts[0].error ? SLVERR : OKAY;
+          axi_rlast = read_bursts[0].done == read_bursts[0].beats - 1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -48,6 +48,7 @@ module group_table
   logic [TAG_BITS-1:0]      tags [GROUP_TABLES];
   logic [GROUP_TABLES-1:0]  tags_valid;
   logic [GROUP_TABLES-1:0]  in_use;
+  logic [GROUP_TABLES-1:0]  storage_clock;
   logic [GROUP_TABLES-1:0]  storage_write;
 
   // address decode
@@ -98,29 +99,25 @@ module group_table
     end
   end
 
-  // entry storage, one gated clock per entry
-  // A gate per entry replaces the hold multiplexer of every storage flop.
+  // entry storage, one gated clock per table
   for (genvar t = 0; t < GROUP_TABLES; t++) begin : storage
     logic [GROUP_BITS-1:0] entries [GROUPS_LONG];
 
     assign storage_write[t] = entry_write && (32'(write_table) == t) && !tags_valid[t] && tbl_wr_strb[0];
 
-    for (genvar k = 0; k < GROUPS_LONG; k++) begin : entry
-      logic                  entry_clock;
-      logic [GROUP_BITS-1:0] value;
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (storage_write[t]),
+      .test_enable (scan_mode),
+      .gated_clk   (storage_clock[t])
+    );
 
-      clock_gate gate (
-        .clk         (clk),
-        .enable      (storage_write[t] && (write_entry == 8'(k))),
-        .test_enable (scan_mode),
-        .gated_clk   (entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        value <= tbl_wr_data[GROUP_BITS-1:0];
+    always_ff @(posedge storage_clock[t]) begin
+      for (int k = 0; k < GROUPS_LONG; k++) begin
+        if (storage_write[t] && (write_entry == 8'(k))) begin
+          entries[k] <= tbl_wr_data[GROUP_BITS-1:0];
+        end
       end
-
-      assign entries[k] = value;
     end
 
     assign walk_entry[t] = entries[table_read_entry];

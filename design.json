@@ -60,6 +60,10 @@
   "bench": {
     "top": "dint_tb",
     "files": [
+      "tb/bench_pkg.sv",
+      "tb/cfg_master.sv",
+      "tb/dram_model.sv",
+      "tb/east_checker.sv",
       "tb/dint_tb.sv"
     ],
     "inc": [

@@ -20,6 +20,9 @@ module bank_port
 );
 
   logic [COLUMNS-1:0]   target;
+  logic                 head_present;
+  logic                 write_owed;
+  logic                 write_now;
   logic [COLUMNS-1:0]   priority_mask;
   logic [COLUMNS-1:0]   upper_target;
   logic [COLUMNS-1:0]   candidates;
@@ -49,7 +52,22 @@ module bank_port
     end
   end
 
-  assign write_busy = |target;
+  assign head_present = |target;
+
+  // reads win, but never twice in a row over a waiting head
+  // Reads first keeps the drain at one beat per cycle while the next frame is
+  // written. A head that lost to a read wins the next cycle, so it waits at
+  // most one cycle per word and the write queues stay short.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_owed <= 1'b0;
+    end else begin
+      write_owed <= head_present && read_request;
+    end
+  end
+
+  assign write_busy = head_present && write_owed;
+  assign write_now = head_present && !read_request;
 
   // rotating priority among combiners
   assign upper_target = target & priority_mask;
@@ -68,7 +86,7 @@ module bank_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       priority_mask <= '1;
-    end else if (write_busy) begin
+    end else if (write_now) begin
       priority_mask <= above_winner;
     end
   end
@@ -87,7 +105,7 @@ module bank_port
     end
   end
 
-  assign wq_pop = same_row;
+  assign wq_pop = same_row & {COLUMNS{write_now}};
 
   always_comb begin
     merged_data = '0;
@@ -109,13 +127,13 @@ module bank_port
       command_enable <= 1'b0;
       command_write <= 1'b0;
     end else begin
-      command_enable <= write_busy || read_request;
-      command_write <= write_busy;
+      command_enable <= write_now || read_request;
+      command_write <= write_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_busy) begin
+    if (write_now) begin
       command_address <= winner_row;
       command_data <= merged_data;
       command_mask <= merged_mask;
@@ -148,8 +166,8 @@ module bank_port
     read_data <= sram_read_data[WORD_BITS-1:0];
   end
 
-  // A read is never requested while a head targets this bank. The reset only
-  // disables the check.
+  // A read is never requested while a waiting head is owed the bank. The reset
+  // only disables the check.
   /* verilator lint_off SYNCASYNCNET */
   read_not_under_write: assert property (@(posedge clk) disable iff (!rst_n) !(read_request && write_busy));
   /* verilator lint_on SYNCASYNCNET */

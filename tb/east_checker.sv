@@ -21,6 +21,7 @@ module east_checker (
   longint reset_start = -100;
   logic reset_level = 1'b1;
   longint beats_transferred;
+  longint last_valid_edge = -1;
 
   logic [239:0] held_data;
   logic [7:0] held_index;
@@ -195,6 +196,9 @@ module east_checker (
       pending_first_valid = core_edge - 1;
     end
 
+    if (grp_valid) begin
+      last_valid_edge = core_edge;
+    end
     if (rst_core_n && grp_valid && grp_ready) begin
       beats_transferred++;
       check_beat();

@@ -743,7 +743,7 @@ module dint_tb;
     int list[$];
     watchdog_cycles = 240000;
     ready_mode = READY_HIGH;
-    list = '{0, 2, 3, 17, 20, 15, 22};
+    list = '{0, 15, 1, 17, 2, 20, 3, 19, 4, 22, 5, 6};
     run_format_list(list);
   endtask
 
@@ -752,7 +752,7 @@ module dint_tb;
     int list[$];
     watchdog_cycles = 120000;
     ready_mode = READY_HIGH;
-    list = '{7, 8, 18, 10, 11, 12, 16, 21, 23, 26};
+    list = '{7, 16, 8, 18, 9, 21, 10, 23, 11, 24, 12, 25, 13, 26};
     run_format_list(list);
   endtask
 
@@ -764,7 +764,9 @@ module dint_tb;
     ready_mode = READY_HIGH;
     identity_tag = make_tag(9, 1);
     define_identity(identity_tag);
+    define_identity(make_tag(9, 2));
     load_table(0, identity_tag, 180);
+    load_table(1, make_tag(9, 2), 180);
     load_format(0, 27);
     load_format(1, 28);
     load_format(2, 14);
@@ -777,13 +779,15 @@ module dint_tb;
     // The DVB-S2X 8PSK parity part leaves in accumulator order, so group k holds positions 360k to 360k + 359.
     index = new_frame(14, make_tag(0, 2));
     queue_frame(index);
+    index = new_frame(14, make_tag(9, 2));
+    queue_frame(index);
     wait_all_delivered();
     check_end_counters();
   endtask
 
   // random and long east stalls
   task automatic test_stalls();
-    int frame_formats[$] = '{0, 1, 2, 3, 0, 3, 1, 2};
+    int frame_formats[$] = '{0, 1, 2, 3, 0, 3, 1, 2, 3, 0, 2, 1};
     int stall_tag;
     int indexes[$];
     bit stalls_done;
@@ -795,7 +799,7 @@ module dint_tb;
     load_format(0, 13);
     load_format(1, 9);
     load_format(2, 11);
-    load_format(3, 16);
+    load_format(3, 6);
     ready_mode = READY_RANDOM;
     ready_percent = 50;
 
@@ -915,6 +919,23 @@ module dint_tb;
     load_table(0, tag_a, 45);
     f.push_back(new_frame(13, tag_a));
     queue_frame(f[9]);
+    wait_all_delivered();
+
+    // Back-to-back rates a, b, a with one table. The table is reloaded as soon as the frame ahead has left,
+    // before the third frame is stored, because a stored frame of rate a would hold the table in use.
+    f.push_back(new_frame(13, tag_a));
+    f.push_back(new_frame(13, tag_b));
+    f.push_back(new_frame(13, tag_a));
+    queue_frame(f[10]);
+    queue_frame(f[11]);
+    queue_frame(f[12]);
+    wait_delivered(f[10]);
+    load_table(0, tag_b, 45);
+    if (frames[f[12]].first_cell_edge >= 0) begin
+      fail("the third frame started before the table reload finished");
+    end
+    wait_delivered(f[11]);
+    load_table(0, tag_a, 45);
     wait_all_delivered();
     check_end_counters();
   endtask

@@ -25,6 +25,8 @@ module cell_input
   input  logic tdi_cell_poison,
 
   output logic [PROFILE_BITS-1:0] write_profile,
+  output logic next_start,
+  output logic [PROFILE_BITS-1:0] start_profile,
   input  logic wr_fmt_enable,
   input  logic wr_fmt_short,
   input  logic [14:0] wr_fmt_rows1,
@@ -56,8 +58,13 @@ module cell_input
   output logic ev_bad_frame
 );
 
+  logic tdi_valid;
+  logic tdi_poison;
+  logic [TAG_BITS-1:0] tdi_mode;
+  logic [LLR_BITS*LANES-1:0] tdi_data;
+  logic stream_tdi;
+
   logic cell_valid;
-  logic cell_sof;
   logic cell_poison;
   logic [TAG_BITS-1:0] cell_mode;
 
@@ -66,7 +73,9 @@ module cell_input
   logic frame_dropping;
   logic frame_poisoned;
   logic frame_part2;
-  logic [PROFILE_BITS-1:0] frame_profile;
+  logic frame_single_part;
+  logic left_zero;
+  logic final_part;
   logic [14:0] cells_left;
 
   logic starting;
@@ -100,30 +109,62 @@ module cell_input
     port_data <= llr_data;
   end
 
+  // time deinterleaver cell register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tdi_valid <= 1'b0;
+      tdi_poison <= 1'b0;
+      tdi_mode <= '0;
+    end else begin
+      tdi_valid <= tdi_cell_valid;
+      tdi_poison <= tdi_cell_poison;
+      tdi_mode <= tdi_cell_mode[TAG_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tdi_data <= tdi_cell_data;
+  end
+
+  // the next cell's frame start and format are registered with the cell, so the format fields
+  // settle early in the cycle that writes it. An empty cell from the time deinterleaver never
+  // starts a frame.
+  assign next_start = tdi_selected ? tdi_cell_valid && tdi_cell_sof && !tdi_cell_poison
+                                   : llr_valid && llr_sof;
+  assign start_profile = tdi_selected ? tdi_cell_mode[1:0] : llr_mode[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_tdi <= 1'b0;
+      starting <= 1'b0;
+      write_profile <= '0;
+    end else begin
+      stream_tdi <= tdi_selected;
+      starting <= next_start;
+      if (next_start) begin
+        write_profile <= start_profile;
+      end
+    end
+  end
+
   // bypass or time deinterleaver stream
   always_comb begin
-    if (tdi_selected) begin
-      cell_valid = tdi_cell_valid;
-      cell_sof = tdi_cell_sof;
-      cell_poison = tdi_cell_poison;
-      cell_mode = tdi_cell_mode[TAG_BITS-1:0];
-      cell_data = tdi_cell_data;
+    if (stream_tdi) begin
+      cell_valid = tdi_valid;
+      cell_poison = tdi_poison;
+      cell_mode = tdi_mode;
+      cell_data = tdi_data;
     end else begin
       cell_valid = port_valid;
-      cell_sof = port_sof;
       cell_poison = 1'b0;
       cell_mode = port_mode[TAG_BITS-1:0];
       cell_data = port_data;
     end
   end
 
-  // an empty cell from the time deinterleaver carries no frame start, so it counts as a cell of
-  // the frame in progress
-  assign starting = cell_valid && cell_sof && !cell_poison;
   assign continuing = cell_valid && !starting;
 
   // frame start decision
-  assign write_profile = starting ? cell_mode[1:0] : frame_profile;
   assign truncate = starting && frame_kept;
   assign accept = starting && wr_fmt_enable && (write_slot_free || frame_kept);
   assign kept = starting ? accept : frame_kept;
@@ -133,20 +174,23 @@ module cell_input
   assign frame_cell = (starting && wr_fmt_enable) || (continuing && frame_counting);
   assign has_part2 = wr_fmt_rows2 != '0;
   assign current_left = starting ? wr_fmt_rows1 - 15'd1 : cells_left;
-  assign last_in_part = starting ? wr_fmt_rows1 == 15'd1 : cells_left == '0;
+  assign last_in_part = starting ? wr_fmt_rows1 == 15'd1 : left_zero;
   assign cell_part2 = !starting && frame_part2;
+  assign final_part = starting ? !has_part2 : frame_part2 || frame_single_part;
   assign cell_last_part1 = !cell_part2 && last_in_part;
-  assign cell_last = last_in_part && (cell_part2 || !has_part2);
+  assign cell_last = last_in_part && final_part;
 
-  // completion and discard
+  // a frame start is never an empty cell, so a bad frame is found from registers alone and the
+  // cancel of its queued words comes early in the cycle
   assign poisoned = (frame_poisoned && !starting) || cell_poison;
   assign finish = frame_cell && kept && cell_last;
-  assign bad = finish && poisoned;
+  assign bad = continuing && frame_kept && left_zero && (frame_part2 || frame_single_part)
+               && (frame_poisoned || cell_poison);
   assign stray = continuing && !frame_counting && !frame_dropping;
 
   // crossbar control
   assign cell_write = frame_cell && kept && !bad;
-  assign cell_frame_start = accept;
+  assign cell_frame_start = starting;
   assign cell_slot = write_slot;
   assign cell_abort = truncate || bad;
 
@@ -165,12 +209,13 @@ module cell_input
       frame_dropping <= 1'b0;
       frame_poisoned <= 1'b0;
       frame_part2 <= 1'b0;
-      frame_profile <= '0;
+      frame_single_part <= 1'b0;
       cells_left <= '0;
+      left_zero <= 1'b0;
     end else begin
       if (starting) begin
         frame_dropping <= !wr_fmt_enable;
-        frame_profile <= cell_mode[1:0];
+        frame_single_part <= !has_part2;
       end
 
       if (starting && !wr_fmt_enable) begin
@@ -183,9 +228,11 @@ module cell_input
         if (cell_last_part1) begin
           frame_part2 <= 1'b1;
           cells_left <= 15'(wr_fmt_rows2) - 15'd1;
+          left_zero <= wr_fmt_rows2 == 10'd1;
         end else begin
           frame_part2 <= cell_part2;
           cells_left <= current_left - 15'd1;
+          left_zero <= current_left == 15'd1;
         end
       end
     end

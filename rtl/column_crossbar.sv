@@ -12,6 +12,9 @@ module column_crossbar
   input  logic [LLR_BITS*LANES-1:0] cell_data,
   input  logic cell_slot,
   input  logic cell_abort,
+  input  logic next_start,
+  input  logic start_fmt_direct,
+  input  logic [POS_BITS*COLUMNS-1:0] start_fmt_first,
 
   input  logic wr_fmt_direct,
   input  logic wr_fmt_short,
@@ -20,7 +23,7 @@ module column_crossbar
   input  logic [POS_BITS-1:0] wr_fmt_end1,
   input  logic [BANK_BITS*COLUMNS-1:0] wr_fmt_skew1,
   input  logic [BANK_BITS*COLUMNS-1:0] wr_fmt_skew2,
-  input  logic [POS_BITS*COLUMNS-1:0] wr_fmt_first,
+  input  logic [(WORD_INDEX_BITS-3)*COLUMNS-1:0] wr_fmt_first_row,
   input  logic [POS_BITS*COLUMNS-1:0] wr_fmt_start1,
   input  logic [POS_BITS*COLUMNS-1:0] wr_fmt_start2,
 
@@ -53,10 +56,11 @@ module column_crossbar
     logic [POS_BITS-1:0] position;
     logic [BANK_BITS-1:0] row_skew;
 
-    logic [POS_BITS-1:0] first;
+    logic [WORD_INDEX_BITS-4:0] first_row;
     logic [POS_BITS-1:0] start1;
     logic [POS_BITS-1:0] start2;
-    logic [POS_BITS-1:0] segment_end;
+    logic [POS_BITS-1:0] next_start1;
+    logic last_column;
     logic [BANK_BITS-1:0] skew1;
     logic [BANK_BITS-1:0] skew2;
     logic [BANK_BITS-1:0] previous_skew1;
@@ -71,7 +75,7 @@ module column_crossbar
     logic [BANK_BITS-1:0] current_skew;
     logic [WORD_INDEX_BITS-1:0] word;
     logic [3:0] offset;
-    logic [WORD_INDEX_BITS-1:0] word_plus;
+    logic [WORD_INDEX_BITS-1:0] following_word;
     logic [POS_BITS-1:0] step;
     logic step_row_start;
     logic [4:0] offset_sum;
@@ -89,7 +93,7 @@ module column_crossbar
     logic [BANK_BITS-1:0] direct_skew;
 
     // format fields of this column
-    assign first = wr_fmt_first[POS_BITS*c +: POS_BITS];
+    assign first_row = wr_fmt_first_row[(WORD_INDEX_BITS-3)*c +: WORD_INDEX_BITS-3];
     assign start1 = wr_fmt_start1[POS_BITS*c +: POS_BITS];
     assign start2 = wr_fmt_start2[POS_BITS*c +: POS_BITS];
     assign skew1 = wr_fmt_skew1[BANK_BITS*c +: BANK_BITS];
@@ -97,48 +101,49 @@ module column_crossbar
     assign direct_skew = wr_fmt_skew1[BANK_BITS-1:0];
 
     if (c + 1 < COLUMNS) begin : next_segment
-      assign segment_end = c + 1 < int'(wr_fmt_order) ? wr_fmt_start1[POS_BITS*(c+1) +: POS_BITS]
-                                                      : wr_fmt_end1;
+      assign next_start1 = wr_fmt_start1[POS_BITS*(c+1) +: POS_BITS];
+      assign last_column = c + 1 >= int'(wr_fmt_order);
     end else begin : last_segment
-      assign segment_end = wr_fmt_end1;
+      assign next_start1 = wr_fmt_end1;
+      assign last_column = 1'b1;
     end
 
-    // skew of the row that holds a segment start: that row begins in the previous segment unless
-    // the start is row aligned; every segment is assumed longer than one row of 80 positions
+    // a row that holds a segment start begins in the previous segment unless the start is row
+    // aligned. Every segment must be longer than one row (80 positions).
     assign previous_skew1 = wr_fmt_skew1[BANK_BITS*PREVIOUS +: BANK_BITS];
     assign previous_skew2 = c == 0 ? last_skew1 : wr_fmt_skew2[BANK_BITS*PREVIOUS +: BANK_BITS];
     assign start1_skew = start1[6:0] == '0 ? skew1 : previous_skew1;
     assign start2_skew = start2[6:0] == '0 ? skew2 : previous_skew2;
-    assign first_skew = first[16:7] == start1[16:7] ? start1_skew : skew1;
+    assign first_skew = first_row == start1[16:7] ? start1_skew : skew1;
 
     // current position
     assign direct_column = wr_fmt_direct && c == 0;
     assign active = cell_write && (wr_fmt_direct ? c == 0 : c < int'(wr_fmt_order));
 
+    // the position register already holds the first position when a frame starts
     always_comb begin
+      current = position;
       if (!cell_frame_start) begin
-        current = position;
         current_skew = row_skew;
       end else if (direct_column) begin
-        current = '0;
         current_skew = direct_skew;
       end else begin
-        current = first;
         current_skew = first_skew;
       end
     end
 
     assign word = current[POS_BITS-1:4];
     assign offset = current[3:0];
-    assign word_plus = word + 1'b1;
+    assign following_word = word + 1'b1;
 
     // one position on, or the order's count of positions on in direct mode
-    assign step = offset == 4'd9 ? {word_plus, 4'd0} : {word, offset + 4'd1};
+    assign step = offset == 4'd9 ? {following_word, 4'd0} : {word, offset + 4'd1};
     assign step_row_start = step[6:0] == '0;
     assign offset_sum = {1'b0, offset} + {1'b0, wr_fmt_order};
     assign direct_carry = offset_sum >= 5'd10;
-    assign direct_step = direct_carry ? {word_plus, 4'(offset_sum - 5'd10)} : {word, offset_sum[3:0]};
-    assign segment_last = !cell_part2 && step == segment_end;
+    assign direct_step = direct_carry ? {following_word, 4'(offset_sum - 5'd10)} : {word, offset_sum[3:0]};
+    // both segment ends are compared, so the order only picks a result
+    assign segment_last = !cell_part2 && (last_column ? step == wr_fmt_end1 : step == next_start1);
 
     // lanes into the combiner
     assign lane_llr = cell_data[LLR_BITS*wr_fmt_lane_map[3*c +: 3] +: LLR_BITS];
@@ -163,7 +168,7 @@ module column_crossbar
     end
 
     assign bank = word[BANK_BITS-1:0] + current_skew;
-    assign next_bank = word_plus[BANK_BITS-1:0] + direct_skew;
+    assign next_bank = following_word[BANK_BITS-1:0] + direct_skew;
 
     word_combiner #(
       .LANE_INPUTS(LANE_INPUTS)
@@ -178,10 +183,10 @@ module column_crossbar
       .in_close(close),
       .in_bank(bank),
       .in_row({cell_slot, word[WORD_INDEX_BITS-1:3]}),
-      .in_next_drop(word_plus >= frame_words),
+      .in_next_drop(following_word >= frame_words),
       .in_next_close(next_close),
       .in_next_bank(next_bank),
-      .in_next_row({cell_slot, word_plus[WORD_INDEX_BITS-1:3]}),
+      .in_next_row({cell_slot, following_word[WORD_INDEX_BITS-1:3]}),
       .cancel(cell_abort),
       .cancel_slot(cell_slot),
       .wq_valid(wq_valid[c]),
@@ -194,11 +199,15 @@ module column_crossbar
       .queue_overflow(overflow[c])
     );
 
-    // next position: part-2 jump, wrap at the segment end, or step
+    // next position: frame start, part-2 jump, wrap at the segment end, or step. A frame start
+    // takes the position register from the cell that precedes it, because that cell either ends
+    // its frame or is discarded with it.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         position <= '0;
         row_skew <= '0;
+      end else if (next_start) begin
+        position <= start_fmt_direct ? '0 : start_fmt_first[POS_BITS*c +: POS_BITS];
       end else if (active) begin
         if (direct_column) begin
           position <= direct_step;

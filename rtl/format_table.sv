@@ -27,9 +27,13 @@ module format_table
   output logic [POS_BITS-1:0] wr_fmt_end1,
   output logic [BANK_BITS*COLUMNS-1:0] wr_fmt_skew1,
   output logic [BANK_BITS*COLUMNS-1:0] wr_fmt_skew2,
-  output logic [POS_BITS*COLUMNS-1:0] wr_fmt_first,
+  output logic [(WORD_INDEX_BITS-3)*COLUMNS-1:0] wr_fmt_first_row,
   output logic [POS_BITS*COLUMNS-1:0] wr_fmt_start1,
   output logic [POS_BITS*COLUMNS-1:0] wr_fmt_start2,
+
+  input  logic [PROFILE_BITS-1:0] start_profile,
+  output logic start_fmt_direct,
+  output logic [POS_BITS*COLUMNS-1:0] start_fmt_first,
 
   input  logic [PROFILE_BITS-1:0] read_profile,
   output logic rd_fmt_direct,
@@ -64,22 +68,22 @@ module format_table
   logic [POS_BITS-1:0] start1 [PROFILES][COLUMNS];
   logic [POS_BITS-1:0] start2 [PROFILES][COLUMNS];
 
-  logic [PROFILE_BITS-1:0] wr_profile;
-  logic [4:0] wr_word;
+  logic [PROFILE_BITS-1:0] access_profile;
+  logic [4:0] access_word;
   logic clears_enable;
   logic write_accepted;
   logic [PROFILES-1:0] store_enable;
   logic [PROFILES-1:0] store_clock;
 
   // write decode and refusal
-  assign wr_profile = fmt_wr_addr[6:5];
-  assign wr_word = fmt_wr_addr[4:0];
-  assign clears_enable = wr_word == WORD_FORMAT && fmt_wr_strb[0] && !fmt_wr_data[0];
+  assign access_profile = fmt_wr_addr[6:5];
+  assign access_word = fmt_wr_addr[4:0];
+  assign clears_enable = access_word == WORD_FORMAT && fmt_wr_strb[0] && !fmt_wr_data[0];
 
   // an enabled format takes only a FORMAT write that clears enable, and only while no stored
   // frame uses it
-  assign fmt_wr_refused = fmt_wr_valid && enable[wr_profile]
-                          && (!clears_enable || format_in_use[wr_profile]);
+  assign fmt_wr_refused = fmt_wr_valid && enable[access_profile]
+                          && (!clears_enable || format_in_use[access_profile]);
 
   assign write_accepted = fmt_wr_valid && !fmt_wr_refused;
   assign format_enabled = enable;
@@ -88,8 +92,8 @@ module format_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= '0;
-    end else if (write_accepted && wr_word == WORD_FORMAT && fmt_wr_strb[0]) begin
-      enable[wr_profile] <= fmt_wr_data[0];
+    end else if (write_accepted && access_word == WORD_FORMAT && fmt_wr_strb[0]) begin
+      enable[access_profile] <= fmt_wr_data[0];
     end
   end
 
@@ -105,7 +109,7 @@ module format_table
     logic [BANK_BITS*COLUMNS-1:0] stored_skew1;
     logic [BANK_BITS*COLUMNS-1:0] stored_skew2;
 
-    assign store_enable[p] = write_accepted && wr_profile == p;
+    assign store_enable[p] = write_accepted && access_profile == p;
 
     clock_gate store_gate (
       .clk(clk),
@@ -115,7 +119,7 @@ module format_table
     );
 
     always_ff @(posedge store_clock[p]) begin
-      case (wr_word)
+      case (access_word)
         WORD_FORMAT: begin
           if (fmt_wr_strb[0]) begin
             stored_direct <= fmt_wr_data[1];
@@ -169,17 +173,17 @@ module format_table
       logic [POS_BITS-1:0] stored_start2;
 
       always_ff @(posedge store_clock[p]) begin
-        if (wr_word == {BLOCK_FIRST, 3'(c)}) begin
+        if (access_word == {BLOCK_FIRST, 3'(c)}) begin
           if (fmt_wr_strb[0]) stored_first[11:4] <= fmt_wr_data[7:0];
           if (fmt_wr_strb[1]) stored_first[16:12] <= fmt_wr_data[12:8];
           if (fmt_wr_strb[2]) stored_first[3:0] <= fmt_wr_data[19:16];
         end
-        if (wr_word == {BLOCK_START1, 3'(c)}) begin
+        if (access_word == {BLOCK_START1, 3'(c)}) begin
           if (fmt_wr_strb[0]) stored_start1[11:4] <= fmt_wr_data[7:0];
           if (fmt_wr_strb[1]) stored_start1[16:12] <= fmt_wr_data[12:8];
           if (fmt_wr_strb[2]) stored_start1[3:0] <= fmt_wr_data[19:16];
         end
-        if (wr_word == {BLOCK_START2, 3'(c)}) begin
+        if (access_word == {BLOCK_START2, 3'(c)}) begin
           if (fmt_wr_strb[0]) stored_start2[11:4] <= fmt_wr_data[7:0];
           if (fmt_wr_strb[1]) stored_start2[16:12] <= fmt_wr_data[12:8];
           if (fmt_wr_strb[2]) stored_start2[3:0] <= fmt_wr_data[19:16];
@@ -193,45 +197,45 @@ module format_table
   end
 
   // register read back
-  logic [PROFILE_BITS-1:0] rd_profile;
-  logic [2:0] rd_column;
-  logic [POS_BITS-1:0] rd_position;
+  logic [PROFILE_BITS-1:0] readback_profile;
+  logic [2:0] readback_column;
+  logic [POS_BITS-1:0] readback_position;
 
-  assign rd_profile = fmt_rd_addr[6:5];
-  assign rd_column = fmt_rd_addr[2:0];
+  assign readback_profile = fmt_rd_addr[6:5];
+  assign readback_column = fmt_rd_addr[2:0];
 
   always_comb begin
     case (fmt_rd_addr[4:3])
-      BLOCK_FIRST: rd_position = first[rd_profile][rd_column];
-      BLOCK_START1: rd_position = start1[rd_profile][rd_column];
-      default: rd_position = start2[rd_profile][rd_column];
+      BLOCK_FIRST: readback_position = first[readback_profile][readback_column];
+      BLOCK_START1: readback_position = start1[readback_profile][readback_column];
+      default: readback_position = start2[readback_profile][readback_column];
     endcase
   end
 
   always_comb begin
     fmt_rd_data = '0;
     if (fmt_rd_addr[4:3] != 2'd0) begin
-      fmt_rd_data[12:0] = rd_position[16:4];
-      fmt_rd_data[19:16] = rd_position[3:0];
+      fmt_rd_data[12:0] = readback_position[16:4];
+      fmt_rd_data[19:16] = readback_position[3:0];
     end else begin
       case (fmt_rd_addr[4:0])
         WORD_FORMAT: begin
-          fmt_rd_data[0] = enable[rd_profile];
-          fmt_rd_data[1] = direct[rd_profile];
-          fmt_rd_data[2] = short_frame[rd_profile];
-          fmt_rd_data[7:4] = order[rd_profile];
-          fmt_rd_data[31:8] = lane_map[rd_profile];
+          fmt_rd_data[0] = enable[readback_profile];
+          fmt_rd_data[1] = direct[readback_profile];
+          fmt_rd_data[2] = short_frame[readback_profile];
+          fmt_rd_data[7:4] = order[readback_profile];
+          fmt_rd_data[31:8] = lane_map[readback_profile];
         end
         WORD_ROWS: begin
-          fmt_rd_data[14:0] = rows1[rd_profile];
-          fmt_rd_data[25:16] = rows2[rd_profile];
+          fmt_rd_data[14:0] = rows1[readback_profile];
+          fmt_rd_data[25:16] = rows2[readback_profile];
         end
         WORD_END1: begin
-          fmt_rd_data[12:0] = end1[rd_profile][16:4];
-          fmt_rd_data[19:16] = end1[rd_profile][3:0];
+          fmt_rd_data[12:0] = end1[readback_profile][16:4];
+          fmt_rd_data[19:16] = end1[readback_profile][3:0];
         end
-        WORD_SKEW1: fmt_rd_data[23:0] = skew1[rd_profile];
-        WORD_SKEW2: fmt_rd_data[23:0] = skew2[rd_profile];
+        WORD_SKEW1: fmt_rd_data[23:0] = skew1[readback_profile];
+        WORD_SKEW2: fmt_rd_data[23:0] = skew2[readback_profile];
         default: begin
         end
       endcase
@@ -250,6 +254,9 @@ module format_table
   assign wr_fmt_skew1 = skew1[write_profile];
   assign wr_fmt_skew2 = skew2[write_profile];
 
+  // start view, for the position registers ahead of a frame's first cell
+  assign start_fmt_direct = direct[start_profile];
+
   // reader view
   assign rd_fmt_direct = direct[read_profile];
   assign rd_fmt_order = order[read_profile];
@@ -258,7 +265,8 @@ module format_table
   assign rd_fmt_skew2 = skew2[read_profile];
 
   for (genvar c = 0; c < COLUMNS; c++) begin : view
-    assign wr_fmt_first[POS_BITS*c +: POS_BITS] = first[write_profile][c];
+    assign wr_fmt_first_row[(WORD_INDEX_BITS-3)*c +: WORD_INDEX_BITS-3] = first[write_profile][c][POS_BITS-1:7];
+    assign start_fmt_first[POS_BITS*c +: POS_BITS] = first[start_profile][c];
     assign wr_fmt_start1[POS_BITS*c +: POS_BITS] = start1[write_profile][c];
     assign wr_fmt_start2[POS_BITS*c +: POS_BITS] = start2[write_profile][c];
     assign rd_fmt_start1[POS_BITS*c +: POS_BITS] = start1[read_profile][c];

@@ -39,8 +39,6 @@ module word_combiner
     logic [WORD_BITS-1:0] data;
   } queue_entry_t;
 
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 2);
-
   logic [LLR_BITS-1:0] spread [WORD_LLRS];
   logic [WORD_LLRS-1:0] hit;
   logic [WORD_LLRS-1:0] to_current;
@@ -59,19 +57,23 @@ module word_combiner
 
   queue_entry_t entry [QUEUE_DEPTH];
   queue_entry_t entry_next [QUEUE_DEPTH];
-  queue_entry_t shifted [QUEUE_DEPTH];
+  queue_entry_t entry_after [QUEUE_DEPTH];
   queue_entry_t current_entry;
   queue_entry_t next_entry;
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [QUEUE_DEPTH-1:0] entry_valid_next;
-  logic [QUEUE_DEPTH-1:0] shifted_valid;
+  logic [QUEUE_DEPTH-1:0] cancelled;
+  logic [QUEUE_DEPTH-1:0] kept_hold;
+  logic [QUEUE_DEPTH-1:0] kept_pop;
   logic [QUEUE_DEPTH-1:0] kept;
+  logic [QUEUE_DEPTH-1:0] kept_before;
+  logic [QUEUE_DEPTH-1:0] kept_before_two;
+  logic [QUEUE_DEPTH-1:0] first_free;
+  logic [QUEUE_DEPTH-1:0] second_free;
   logic pop;
-  logic [COUNT_BITS-1:0] first_index;
-  logic [COUNT_BITS-1:0] second_index;
   logic overflow;
 
-  // llr of each word offset, lane (offset - in_offset) mod 10
+  // lane for each word offset
   always_comb begin
     for (int i = 0; i < WORD_LLRS; i++) begin
       int distance;
@@ -109,13 +111,16 @@ module word_combiner
   assign push_current = in_valid && in_close && current_mask != '0;
   assign push_next = in_valid && in_next_close && to_next != '0;
 
+  // offsets keep the cell's llr whichever word they belong to, so the data path does not wait
+  // for the close decision
   always_comb begin
+    for (int i = 0; i < WORD_LLRS; i++) begin
+      word_data_next[LLR_BITS*i +: LLR_BITS] = hit[i] ? spread[i] : word_data[LLR_BITS*i +: LLR_BITS];
+    end
     if (in_valid && in_close) begin
       word_mask_next = in_next_close ? '0 : to_next;
-      word_data_next = next_data;
     end else begin
       word_mask_next = current_mask;
-      word_data_next = current_data;
     end
   end
 
@@ -135,45 +140,53 @@ module word_combiner
   assign current_entry = '{bank: in_bank, row: in_row, mask: current_mask, data: current_data};
   assign next_entry = '{bank: in_next_bank, row: in_next_row, mask: to_next, data: next_data};
 
-  // queue: entry 0 is the head, pop shifts, cancelled entries are always the newest ones
+  // cancelled entries are always the newest, so the kept entries stay at the front of the queue
   assign pop = wq_pop && entry_valid[0];
 
   always_comb begin
-    int count;
-    count = 0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (pop && i + 1 < QUEUE_DEPTH) begin
-        shifted[i] = entry[i+1];
-        shifted_valid[i] = entry_valid[i+1];
-      end else begin
-        shifted[i] = entry[i];
-        shifted_valid[i] = entry_valid[i] && !pop;
-      end
-      kept[i] = shifted_valid[i] && !(cancel && shifted[i].row[ROW_BITS-1] == cancel_slot);
-      count += int'(kept[i]);
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+      entry_after[i] = entry[i+1];
     end
-    first_index = COUNT_BITS'(count);
-    second_index = COUNT_BITS'(count) + COUNT_BITS'(push_current);
+    entry_after[QUEUE_DEPTH-1] = entry[QUEUE_DEPTH-1];
   end
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push_current && first_index == COUNT_BITS'(i)) begin
+      cancelled[i] = cancel && entry[i].row[ROW_BITS-1] == cancel_slot;
+      kept_hold[i] = entry_valid[i] && !cancelled[i];
+    end
+    kept_pop = {1'b0, kept_hold[QUEUE_DEPTH-1:1]};
+    kept = pop ? kept_pop : kept_hold;
+    kept_before = {kept[QUEUE_DEPTH-2:0], 1'b1};
+    kept_before_two = {kept[QUEUE_DEPTH-3:0], 2'b11};
+  end
+
+  // free entries always load the closed words, so only the valid bits wait for the close
+  // decision. A next word is never pushed alone, because it exists only when the current word
+  // reaches offset 9.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      first_free[i] = !kept[i] && kept_before[i];
+      second_free[i] = !kept_before[i] && kept_before_two[i];
+
+      if (pop && kept_pop[i]) begin
+        entry_next[i] = entry_after[i];
+      end else if (!pop && kept_hold[i]) begin
+        entry_next[i] = entry[i];
+      end else if (first_free[i]) begin
         entry_next[i] = current_entry;
-        entry_valid_next[i] = 1'b1;
-      end else if (push_next && second_index == COUNT_BITS'(i)) begin
-        entry_next[i] = next_entry;
-        entry_valid_next[i] = 1'b1;
       end else begin
-        entry_next[i] = shifted[i];
-        entry_valid_next[i] = kept[i];
+        entry_next[i] = next_entry;
       end
+
+      entry_valid_next[i] = kept[i] || (push_current && first_free[i])
+                            || (push_current && push_next && second_free[i]);
     end
   end
 
   // a word that finds the queue full is dropped and counted
-  assign overflow = (push_current && first_index >= COUNT_BITS'(QUEUE_DEPTH))
-                    || (push_next && second_index >= COUNT_BITS'(QUEUE_DEPTH));
+  assign overflow = (push_current && kept[QUEUE_DEPTH-1])
+                    || (push_current && push_next && kept[QUEUE_DEPTH-2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

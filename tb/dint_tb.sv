@@ -317,7 +317,12 @@ module dint_tb;
       if (core_edge > watchdog_cycles) begin
         fail($sformatf("watchdog: the run did not finish within %0d clk_core cycles", watchdog_cycles));
         report_frames();
-        report_registers();
+
+        // the register dump is cut short when the AXI4-Lite port no longer answers
+        fork
+          report_registers();
+          wait_cycles(3000);
+        join_any
         finish_run();
       end
     end

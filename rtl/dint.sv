@@ -293,6 +293,8 @@ module dint
   logic                      tdi_cell_poison;
 
   logic [PROFILE_BITS-1:0]   write_profile;
+  logic                      next_start;
+  logic [PROFILE_BITS-1:0]   start_profile;
   logic                      write_slot;
   logic                      write_slot_free;
   logic                      write_accept;
@@ -320,7 +322,9 @@ module dint
   logic [POS_BITS-1:0]                wr_fmt_end1;
   logic [BANK_BITS*COLUMNS-1:0]       wr_fmt_skew1;
   logic [BANK_BITS*COLUMNS-1:0]       wr_fmt_skew2;
-  logic [POS_BITS*COLUMNS-1:0]        wr_fmt_first;
+  logic [(WORD_INDEX_BITS-3)*COLUMNS-1:0] wr_fmt_first_row;
+  logic                               start_fmt_direct;
+  logic [POS_BITS*COLUMNS-1:0]        start_fmt_first;
   logic [POS_BITS*COLUMNS-1:0]        wr_fmt_start1;
   logic [POS_BITS*COLUMNS-1:0]        wr_fmt_start2;
 
@@ -342,6 +346,8 @@ module dint
     .tdi_cell_data(tdi_cell_data),
     .tdi_cell_poison(tdi_cell_poison),
     .write_profile(write_profile),
+    .next_start(next_start),
+    .start_profile(start_profile),
     .wr_fmt_enable(wr_fmt_enable),
     .wr_fmt_short(wr_fmt_short),
     .wr_fmt_rows1(wr_fmt_rows1),
@@ -404,9 +410,12 @@ module dint
     .wr_fmt_end1(wr_fmt_end1),
     .wr_fmt_skew1(wr_fmt_skew1),
     .wr_fmt_skew2(wr_fmt_skew2),
-    .wr_fmt_first(wr_fmt_first),
+    .wr_fmt_first_row(wr_fmt_first_row),
     .wr_fmt_start1(wr_fmt_start1),
     .wr_fmt_start2(wr_fmt_start2),
+    .start_profile(start_profile),
+    .start_fmt_direct(start_fmt_direct),
+    .start_fmt_first(start_fmt_first),
     .read_profile(read_profile),
     .rd_fmt_direct(rd_fmt_direct),
     .rd_fmt_order(rd_fmt_order),
@@ -474,6 +483,9 @@ module dint
     .cell_data(cell_data),
     .cell_slot(cell_slot),
     .cell_abort(cell_abort),
+    .next_start(next_start),
+    .start_fmt_direct(start_fmt_direct),
+    .start_fmt_first(start_fmt_first),
     .wr_fmt_direct(wr_fmt_direct),
     .wr_fmt_short(wr_fmt_short),
     .wr_fmt_order(wr_fmt_order),
@@ -481,7 +493,7 @@ module dint
     .wr_fmt_end1(wr_fmt_end1),
     .wr_fmt_skew1(wr_fmt_skew1),
     .wr_fmt_skew2(wr_fmt_skew2),
-    .wr_fmt_first(wr_fmt_first),
+    .wr_fmt_first_row(wr_fmt_first_row),
     .wr_fmt_start1(wr_fmt_start1),
     .wr_fmt_start2(wr_fmt_start2),
     .wq_valid(wq_valid),

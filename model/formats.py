@@ -195,7 +195,7 @@ def column_positions(fmt, t):
 
 
 def word_writes(fmt):
-    # per combiner, (cell index, word, mask) of every word it closes, in order
+    # (cell index, combiner, word, mask) of every word closed, in cell order
     streams = {}
     for t in range(fmt.cells):
         for c, lane, p in column_positions(fmt, t):
@@ -217,7 +217,8 @@ def word_writes(fmt):
 
 
 def skew_variables(fmt):
-    return [(1, c) for c in range(fmt.order)] + ([(2, c) for c in range(fmt.order)] if fmt.rows2 else [])
+    part2 = [(2, c) for c in range(fmt.order)] if fmt.rows2 else []
+    return [(1, c) for c in range(fmt.order)] + part2
 
 
 def conflict_weights(fmt, writes=None):
@@ -320,15 +321,8 @@ def find_skews(fmt, writes=None, budget=200000):
     return skew1, skew2, best["cost"] + fixed
 
 
-# chosen by the bank check where the pairwise search alone is not enough
-SKEW_OVERRIDES = {}
-
-
 def assign_skews(formats, verbose=False):
     for fmt in formats:
-        if fmt.name in SKEW_OVERRIDES:
-            fmt.skew1, fmt.skew2 = [list(v) for v in SKEW_OVERRIDES[fmt.name]]
-            continue
         fmt.skew1, fmt.skew2, cost = find_skews(fmt)
         if verbose:
             print(f"{fmt.name:32s} skew1 {fmt.skew1[:fmt.order]} skew2 {fmt.skew2[:fmt.order]} "

@@ -68,8 +68,10 @@ module frame_slots
       state_next[s] = state[s];
 
       if (write_pointer == 1'(s)) begin
-        if (write_accept) begin
-          state_next[s] = write_complete ? FULL : WRITING;
+        if (write_accept && write_complete) begin
+          state_next[s] = FULL;
+        end else if (write_accept) begin
+          state_next[s] = WRITING;
         end else if (write_abort) begin
           state_next[s] = FREE;
         end else if (write_complete) begin

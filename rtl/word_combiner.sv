@@ -32,12 +32,12 @@ module word_combiner
   output logic queue_overflow
 );
 
-  typedef struct packed {
-    logic [BANK_BITS-1:0] bank;
-    logic [ROW_BITS-1:0] row;
-    logic [WORD_LLRS-1:0] mask;
-    logic [WORD_BITS-1:0] data;
-  } queue_entry_t;
+  // queue entry {bank, row, mask, data}
+  localparam int MASK_LOW = WORD_BITS;
+  localparam int ROW_LOW = MASK_LOW + WORD_LLRS;
+  localparam int BANK_LOW = ROW_LOW + ROW_BITS;
+  localparam int SLOT_BIT = BANK_LOW - 1;
+  localparam int ENTRY_BITS = BANK_LOW + BANK_BITS;
 
   logic [LLR_BITS-1:0] spread [WORD_LLRS];
   logic [WORD_LLRS-1:0] hit;
@@ -55,11 +55,11 @@ module word_combiner
   logic [WORD_BITS-1:0] word_data_next;
   logic [WORD_LLRS-1:0] word_mask_next;
 
-  queue_entry_t entry [QUEUE_DEPTH];
-  queue_entry_t entry_next [QUEUE_DEPTH];
-  queue_entry_t entry_after [QUEUE_DEPTH];
-  queue_entry_t current_entry;
-  queue_entry_t next_entry;
+  logic [ENTRY_BITS-1:0] entry [QUEUE_DEPTH];
+  logic [ENTRY_BITS-1:0] entry_next [QUEUE_DEPTH];
+  logic [ENTRY_BITS-1:0] entry_after [QUEUE_DEPTH];
+  logic [ENTRY_BITS-1:0] current_entry;
+  logic [ENTRY_BITS-1:0] next_entry;
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [QUEUE_DEPTH-1:0] entry_valid_next;
   logic [QUEUE_DEPTH-1:0] cancelled;
@@ -137,8 +137,8 @@ module word_combiner
   end
 
   // closed words
-  assign current_entry = '{bank: in_bank, row: in_row, mask: current_mask, data: current_data};
-  assign next_entry = '{bank: in_next_bank, row: in_next_row, mask: to_next, data: next_data};
+  assign current_entry = {in_bank, in_row, current_mask, current_data};
+  assign next_entry = {in_next_bank, in_next_row, to_next, next_data};
 
   // cancelled entries are always the newest, so the kept entries stay at the front of the queue
   assign pop = wq_pop && entry_valid[0];
@@ -152,7 +152,7 @@ module word_combiner
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      cancelled[i] = cancel && entry[i].row[ROW_BITS-1] == cancel_slot;
+      cancelled[i] = cancel && entry[i][SLOT_BIT] == cancel_slot;
       kept_hold[i] = entry_valid[i] && !cancelled[i];
     end
     kept_pop = {1'b0, kept_hold[QUEUE_DEPTH-1:1]};
@@ -206,17 +206,17 @@ module word_combiner
 
   // queue head
   assign wq_valid = entry_valid[0];
-  assign wq_bank = entry[0].bank;
-  assign wq_row = entry[0].row;
-  assign wq_data = entry[0].data;
-  assign wq_mask = entry[0].mask;
+  assign wq_bank = entry[0][BANK_LOW +: BANK_BITS];
+  assign wq_row = entry[0][ROW_LOW +: ROW_BITS];
+  assign wq_data = entry[0][WORD_BITS-1:0];
+  assign wq_mask = entry[0][MASK_LOW +: WORD_LLRS];
 
   // banks with a queued word, per slot
   always_comb begin
     slot_bank_pending = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (entry_valid[i]) begin
-        slot_bank_pending[{entry[i].row[ROW_BITS-1], entry[i].bank}] = 1'b1;
+        slot_bank_pending[{entry[i][SLOT_BIT], entry[i][BANK_LOW +: BANK_BITS]}] = 1'b1;
       end
     end
   end

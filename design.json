@@ -74,8 +74,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=formats_long",
+      "+test=formats_short",
+      "+test=direct",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=tables",
+      "+test=tdi_stream",
+      "+test=tdi_faults",
+      "+test=resets",
+      "+test=errors"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dint_model.py",

@@ -213,8 +213,13 @@ A group table holds 180 entries T[k] and a tag. The block has GROUP_TABLES table
 T[k] = k and needs no table. Any other frame needs a table whose tag is valid and equal to the frame's
 tag, chosen when the frame's first beat is about to be read, the lower-numbered table first. While no
 table matches, the east port holds that frame and every later one (``grp_valid`` stays low) and
-TABLE_WAIT_CYCLES counts the cycles. The matching table is then in use until the frame's last beat has
-been read.
+TABLE_WAIT_CYCLES counts the cycles.
+
+A table is in use while its tag is valid and equals the tag of the next frame to be read (the oldest
+frame held in a slot, from its first cell on), and while a frame is being read with it. A later frame
+with the same tag does not hold the table. With one table and frames of rates A, B, A in a row,
+software can therefore reload the table for B as soon as the first A frame has been read, and the
+second A frame then waits on the east port until the table is loaded for A again.
 
 A table is loaded in three steps. Its tag register is written with the valid bit low, then the entries,
 then the tag register with the valid bit high and the tag. Writes that would change a table under a
@@ -485,8 +490,7 @@ Wherever two requests can meet on one register, table, slot or bank, the outcome
      - SLVERR
    * - a write to ENTRY[t][k] while TAG[t].valid is set
      - SLVERR
-   * - a write to TAG[t] while table t is in use (the tag is valid and equals the tag of a stored
-       frame, or a frame is being read with it)
+   * - a write to TAG[t] while table t is in use (`Group tables`_)
      - SLVERR
    * - a write to an RO register
      - SLVERR
@@ -495,7 +499,8 @@ Wherever two requests can meet on one register, table, slot or bank, the outcome
      - SLVERR; a read returns zero
    * - a write and a read presented in the same clk_cfg cycle
      - the write is served first, so a read of the same register returns the new value
-   * - a frame start and a tag write for a table that matches the frame's tag, in the same cycle
+   * - a frame start that makes a frame the next to be read and a tag write for a table that
+       matches its tag, in the same cycle
      - the frame start takes effect first, so the tag write is refused
    * - two columns completing parts of one stored word in the same cycle
      - both parts are written; the bank port merges them into one masked write

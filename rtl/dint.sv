@@ -603,6 +603,7 @@ module dint
     .tbl_rd_data(tbl_rd_data),
     .stored_tag_valid(stored_tag_valid),
     .stored_tag(stored_tag),
+    .read_frame_slot(read_frame_slot),
     .reading_valid(reading_valid),
     .reading_table(reading_table),
     .table_read_select(table_read_select),

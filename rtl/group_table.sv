@@ -20,6 +20,7 @@ module group_table
 
   input  logic [1:0]                    stored_tag_valid,
   input  logic [2*TAG_BITS-1:0]         stored_tag,
+  input  logic                          read_frame_slot,
 
   input  logic                          reading_valid,
   input  logic                          reading_table,
@@ -58,13 +59,16 @@ module group_table
   assign entry_write = write_mapped && (write_entry < 8'(GROUPS_LONG));
   assign tag_write = write_mapped && (write_entry == TAG_ENTRY);
 
-  // in use by a stored frame or by the read walk
+  // in use by the next frame to be read or by the read walk
+  // Only the frame at the head of the read order holds a table. A later frame
+  // that also matches must not hold it, or with one table a frame of another
+  // rate stored between them could never get its table loaded.
   always_comb begin
     for (int t = 0; t < GROUP_TABLES; t++) begin
-      logic stored_match;
-      stored_match = (stored_tag_valid[0] && (stored_tag[0 +: TAG_BITS] == tags[t]))
-                  || (stored_tag_valid[1] && (stored_tag[TAG_BITS +: TAG_BITS] == tags[t]));
-      in_use[t] = tags_valid[t] && (stored_match || (reading_valid && (32'(reading_table) == t)));
+      logic head_match;
+      head_match = stored_tag_valid[read_frame_slot]
+                && (stored_tag[read_frame_slot*TAG_BITS +: TAG_BITS] == tags[t]);
+      in_use[t] = tags_valid[t] && (head_match || (reading_valid && (32'(reading_table) == t)));
     end
   end
 

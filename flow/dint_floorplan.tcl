@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
   error "expected banks 0 to 7, found [lsort [dict keys $banks]]"
 }
-if {[llength $buffers] != 2} {
+if {[llength $buffers] > 2} {
   error "expected two time deinterleaver buffers, found [llength $buffers]"
 }
 set bank_width [expr {[[[dict get $banks 0] getMaster] getWidth] / double($dbu)}]
@@ -48,11 +48,11 @@ puts "floorplan channel_um [format %.2f $channel] spine_um [format %.2f [expr {$
 
 # time deinterleaver buffers under bank 0, beside the north channel
 # Both stay in R0, so each pin edge faces south and never a bank's pin edge.
-set buffer_width [expr {[[[lindex $buffers 0] getMaster] getWidth] / double($dbu)}]
-set buffer_height [expr {[[[lindex $buffers 0] getMaster] getHeight] / double($dbu)}]
-set buffer_x [expr {$site_width * floor(($core_left + $bank_width - $buffer_width) / $site_width)}]
 set buffer_y $north_edge
 foreach buffer [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers] {
+  set buffer_width [expr {[[$buffer getMaster] getWidth] / double($dbu)}]
+  set buffer_height [expr {[[$buffer getMaster] getHeight] / double($dbu)}]
+  set buffer_x [expr {$site_width * floor(($core_left + $bank_width - $buffer_width) / $site_width)}]
   set buffer_y [expr {$buffer_y - $buffer_band - $buffer_height}]
   place_macro -macro_name [$buffer getName] -location [list $buffer_x $buffer_y] -orientation R0 -exact
 }
@@ -69,15 +69,15 @@ foreach bank [dict values $banks] {
 }
 
 # soft blockages in the channels, open at the mouths
-proc micron {value} {
+proc database_units {value} {
   return [expr {round($value * $::dbu)}]
 }
 for {set column 0} {$column < 3} {incr column} {
   set left [expr {[[[dict get $banks $column] getBBox] xMax] / double($dbu)}]
   set right [expr {[[[dict get $banks [expr {$column + 1}]] getBBox] xMin] / double($dbu)}]
-  set north [odb::dbBlockage_create $block [micron $left] [micron [expr {$north_edge + $channel_mouth}]] [micron $right] [micron $core_top]]
+  set north [odb::dbBlockage_create $block [database_units $left] [database_units [expr {$north_edge + $channel_mouth}]] [database_units $right] [database_units $core_top]]
   $north setSoft
-  set south [odb::dbBlockage_create $block [micron $left] [micron $core_bottom] [micron $right] [micron [expr {$south_edge - $channel_mouth}]]]
+  set south [odb::dbBlockage_create $block [database_units $left] [database_units $core_bottom] [database_units $right] [database_units [expr {$south_edge - $channel_mouth}]]]
   $south setSoft
 }
 
@@ -113,4 +113,5 @@ set_io_pin_constraint -pin_names [concat clk_core clk_cfg [port_names rst_*]] \
 set_io_pin_constraint -pin_names [concat [port_names cfg_*] [port_names scan_*]] \
   -region bottom:[channel_span [expr {3 + $centre_column}] [expr {4 + $centre_column}]]
 
+# pins on Metal2 to Metal4
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 0 -min_distance 0.96

@@ -29,8 +29,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # core from utilization and aspect, on the site grid
-set site_width 0.48
-set row_height 3.78
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]

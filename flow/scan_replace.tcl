@@ -2,8 +2,9 @@ source flow/common.tcl
 load_stage floorplan
 
 # scan twin of each flop master
-# The swap is done here, before the power grid, because the kit's scan
-# replacement crashes once the grid exists and adds no lockup latches.
+# The swap is done here, before the power grid, because OpenROAD's own scan
+# replacement crashes on this kit once the grid exists, and its chains have no
+# lockup latches.
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

@@ -1,6 +1,9 @@
 include = "signoff/dint.limits.toml"
 design = "design.json"
 
+# clk_cfg comes from the same source as clk_core at half its rate, edge-aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
 [files]
 synth = "build/dint/synth/dint.v"
 odb = "build/dint/final/dint.odb"
@@ -35,3 +38,15 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_mem_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and reaches only its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_mem_n"]
+modes = ["shift"]
+reason = "scan_mode holds every synchronized reset inactive while shifting"

@@ -139,7 +139,8 @@ Part 2 covers cells ROWS1 to ROWS1 + ROWS2 - 1 (none when ROWS2 is 0). Column c 
 START2[c] to START2[c + 1] (N for the last column), and the LLR of cell ROWS1 + t goes to
 START2[c] + t.
 
-The segments must lie in ascending order with START1[0] = 0 and END1 = START2[0] when part 2 is used.
+The segments must lie in ascending order with START1[0] = 0 and END1 = START2[0] when part 2 is used,
+and every segment must be longer than 80 positions (one row of eight words).
 Positions at or above N are padding (a 128APSK frame of 64,800 LLRs at order 7 has 9,258 cells and
 six padding LLRs) and are discarded.
 

@@ -1,7 +1,7 @@
 module dint
   import dint_pkg::*;
 #(
-  parameter int GROUP_TABLES = 2
+  parameter int GROUP_TABLES = 1
 ) (
   input  logic                      clk_core,
   input  logic                      clk_cfg,

@@ -2,25 +2,31 @@ const
   SLOTS: 2;
   BANKS: 2;
   COLUMNS: 2;
+  -- two entries overflow once reads win: a head that loses to a read and then to the other
+  -- combiner's head on its owed cycle meets a third word from the next frame's first cell
   QUEUE_DEPTH: 2;
   WORDS: 4;
   ROWS: 4;
   LAYOUTS: 4;
   OUTPUT_FIFO_DEPTH: 1;
 
-  -- a credit returns when its beat enters the output register, so a beat held there by
-  -- grp_ready low is covered by no credit and the fifo must hold every credit outstanding
-  CREDITS: OUTPUT_FIFO_DEPTH;
+  -- a credit returns when its beat enters the output register, so one credit more than the
+  -- fifo holds is safe only because the beat aligner keeps a beat while the fifo is full
+  CREDITS: OUTPUT_FIFO_DEPTH + 1;
 
   -- a discarded frame leaves words in the queues that would write into the next owner
   CANCEL_BAD_FRAME: true;
+
+  -- a direct frame that closes a word on every cell keeps its one combiner's queue growing
+  -- while reads take its banks; it stands for direct mode at order 6 or more
+  DIRECT_EVERY_CELL: false;
 
   NO_WORD: WORDS;
   FRAME_IDS: 3;
 
   -- longest wait of a beat that has a credit but finds its bank busy, and of a queue head
   READ_WAIT_LIMIT: 2;
-  WRITE_WAIT_LIMIT: 1;
+  WRITE_WAIT_LIMIT: 3;
 
 type
   slot_t: 0..SLOTS - 1;
@@ -97,6 +103,7 @@ var
   queue: array [column_t] of array [0..QUEUE_DEPTH - 1] of entry_t;
   queue_count: array [column_t] of count_t;
   priority: array [bank_t] of column_t;
+  write_owed: array [bank_t] of boolean;
   write_command: array [bank_t] of write_command_t;
   memory: array [bank_t] of array [row_t] of array [half_t] of generation_t;
 
@@ -125,7 +132,7 @@ var
 -- 0: two columns of four cells, no twist, equal skews (both columns hit one bank)
 -- 1: two columns of four cells, column 1 twisted by one, skews 0 and 1
 -- 2: two columns of three cells, column 1 twisted by one, so word 1 closes in both at t = 2
--- 3: direct mode, one word per cell into combiner 0
+-- 3: direct mode into combiner 0, one word every second cell (or every cell)
 
 function cells(layout: layout_t): cell_t;
 begin
@@ -139,6 +146,9 @@ function frame_words(layout: layout_t): cell_t;
 begin
   if layout = 2 then
     return 3;
+  end;
+  if layout = 3 & !DIRECT_EVERY_CELL then
+    return 2;
   end;
   return 4;
 end;
@@ -161,7 +171,8 @@ begin
     if column = 1 & cell = 1 then return 2; end;
     if column = 1 & cell = 2 then return 1; end;
   case 3:
-    if column = 0 then return cell; end;
+    if column = 0 & DIRECT_EVERY_CELL then return cell; end;
+    if column = 0 & cell % 2 = 1 then return cell / 2; end;
   end;
   return NO_WORD;
 end;
@@ -261,6 +272,9 @@ begin
       end;
     end;
     queue_count[column] := kept;
+    if kept = 0 then
+      write_wait[column] := 0;
+    end;
   end;
 end;
 
@@ -348,6 +362,7 @@ begin
   end;
   for bank: bank_t do
     priority[bank] := 0;
+    write_owed[bank] := false;
     undefine write_command[bank];
     write_command[bank].valid := false;
   end;
@@ -390,7 +405,9 @@ var
   next_write: array [bank_t] of write_command_t;
   winner: column_t;
   other: column_t;
-  requests: 0..COLUMNS;
+  head_present: array [bank_t] of boolean;
+  write_busy: array [bank_t] of boolean;
+  read_request: array [bank_t] of boolean;
   issue: boolean;
   starting: boolean;
   slot: slot_t;
@@ -406,53 +423,17 @@ var
   next_entry: beat_t;
   next_sampled: beat_t;
 begin
-  -- bank arbitration on the registered queue heads
-  for column: column_t do
-    granted[column] := false;
-  end;
+  -- owed banks on the registered queue heads
   for b: bank_t do
-    undefine next_write[b];
-    next_write[b].valid := false;
-    requests := 0;
-    for column: column_t do
-      if queue_count[column] > 0 then
-        if queue[column][0].bank = b then
-          requests := requests + 1;
-        end;
-      end;
-    end;
-    if requests > 0 then
-      winner := priority[b];
-      if queue_count[winner] = 0 then
-        winner := 1 - priority[b];
-      elsif queue[winner][0].bank != b then
-        winner := 1 - priority[b];
-      end;
-      other := 1 - winner;
-      granted[winner] := true;
-      next_write[b].valid := true;
-      next_write[b].row := row_of(queue[winner][0].slot, queue[winner][0].word);
-      next_write[b].mask := queue[winner][0].mask;
-      next_write[b].slot := queue[winner][0].slot;
-      next_write[b].generation := queue[winner][0].generation;
-
-      -- a second head on the same row is the other half of the same word
-      if requests = 2 then
-        if queue[other][0].slot = queue[winner][0].slot & queue[other][0].word = queue[winner][0].word then
-          assert queue[other][0].generation = queue[winner][0].generation "merge across frames";
-          granted[other] := true;
-          next_write[b].mask := mask_union(next_write[b].mask, queue[other][0].mask);
-        end;
-      end;
-      priority[b] := other;
-    end;
+    head_present[b] := head_targets(b);
+    write_busy[b] := head_present[b] & write_owed[b];
+    read_request[b] := false;
   end;
 
-  -- read issue on the same registered state
+  -- read issue: reads win a bank, except one owed to a head that lost to a read last cycle,
+  -- and wait for every queued word of their own slot
   issue := false;
-  -- a start cell on every cycle can hold a read back for as long as it lasts, because writes
-  -- win and each truncated frame may close a word; those cycles are not counted
-  if (!reading & !(slots[read_pointer].state = FULL & table_ready)) | (cell_kind = 2 & writing) then
+  if !reading & !(slots[read_pointer].state = FULL & table_ready) then
     read_wait := 0;
   end;
   starting := false;
@@ -473,16 +454,15 @@ begin
       beat.index := read_beat;
     end;
     bank := bank_of(slots[slot].layout, word);
-    if (credits > 0 | credit_return) & (head_targets(bank) | slot_bank_pending(slot, bank)) then
+    if (credits > 0 | credit_return) & (write_busy[bank] | slot_bank_pending(slot, bank)) then
       assert read_wait < READ_WAIT_LIMIT "beat starved by writes";
-      if !(cell_kind = 2 & writing) then
-        read_wait := read_wait + 1;
-      end;
+      read_wait := read_wait + 1;
     else
       read_wait := 0;
     end;
-    if !head_targets(bank) & !slot_bank_pending(slot, bank) & (credits > 0 | credit_return) then
+    if !write_busy[bank] & !slot_bank_pending(slot, bank) & (credits > 0 | credit_return) then
       issue := true;
+      read_request[bank] := true;
       beat.valid := true;
       beat.frame := slots[slot].frame;
       beat.last := beat.index = frame_words(slots[slot].layout) - 1;
@@ -492,8 +472,43 @@ begin
       next_read.slot := slot;
       next_read.generation := slots[slot].generation;
       next_read.beat := beat;
-      assert !next_write[bank].valid "read and write on one bank";
     end;
+  end;
+
+  -- bank arbitration: a head writes when no read takes its bank
+  for column: column_t do
+    granted[column] := false;
+  end;
+  for b: bank_t do
+    undefine next_write[b];
+    next_write[b].valid := false;
+    if head_present[b] & !read_request[b] then
+      winner := priority[b];
+      if queue_count[winner] = 0 then
+        winner := 1 - priority[b];
+      elsif queue[winner][0].bank != b then
+        winner := 1 - priority[b];
+      end;
+      other := 1 - winner;
+      granted[winner] := true;
+      next_write[b].valid := true;
+      next_write[b].row := row_of(queue[winner][0].slot, queue[winner][0].word);
+      next_write[b].mask := queue[winner][0].mask;
+      next_write[b].slot := queue[winner][0].slot;
+      next_write[b].generation := queue[winner][0].generation;
+
+      -- a second head on the same row is the other half of the same word
+      if queue_count[other] > 0 then
+        if queue[other][0].bank = b & queue[other][0].slot = queue[winner][0].slot
+           & queue[other][0].word = queue[winner][0].word then
+          assert queue[other][0].generation = queue[winner][0].generation "merge across frames";
+          granted[other] := true;
+          next_write[b].mask := mask_union(next_write[b].mask, queue[other][0].mask);
+        end;
+      end;
+      priority[b] := other;
+    end;
+    write_owed[b] := head_present[b] & read_request[b];
   end;
 
   -- sram writes at this edge
@@ -543,7 +558,6 @@ begin
 
   -- output fifo, bypassed when empty, and the output register
   fifo_empty := fifo_count = 0;
-  assert !aligned.valid | fifo_count < OUTPUT_FIFO_DEPTH "beat arrives at a full output fifo";
   push := aligned.valid & fifo_count < OUTPUT_FIFO_DEPTH;
   load := !output.valid | grp_ready;
   available := !fifo_empty | push;
@@ -583,8 +597,15 @@ begin
   end;
   credit_return := pop;
 
+  -- beat aligner, which keeps its beat while the fifo is full
+  assert !captured.valid | !aligned.valid | push "beat overwritten in the aligner";
+  if captured.valid then
+    aligned := captured;
+  elsif push then
+    aligned := empty_beat();
+  end;
+
   -- read pipeline and bank command registers
-  aligned := captured;
   captured := sampled;
   sampled := next_sampled;
   read_command := next_read;

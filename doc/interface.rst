@@ -145,7 +145,9 @@ Positions at or above N are padding (a 128APSK frame of 64,800 LLRs at order 7 h
 six padding LLRs) and are discarded.
 
 In direct mode (FORMAT.direct), for layouts that are not bit interleaved such as DVB-S2X QPSK, lane j
-of cell t goes to position m·t + j, and ROWS1 is N / m rounded up.
+of cell t goes to position m·t + j, and ROWS1 is N / m rounded up. Direct mode is specified for
+orders up to 4. At higher orders one word fills in less than three cycles and a cell can be lost,
+which QUEUE_OVERFLOW counts.
 
 The skew registers do not change the output. They choose the bank of each stored word, and a set that
 suits the layout keeps the write queues short and the latency within its bound (doc/plan.rst, section

@@ -70,6 +70,8 @@ package bench_pkg;
     int end1;
     int segment_end[8];
     int start2[8];
+    int skew1[8];
+    int skew2[8];
   } layout_t;
 
   typedef struct {
@@ -117,6 +119,7 @@ package bench_pkg;
   int next_frame_number;
   int delivered_count;
   int delivered_since_reset;
+  int group_tables;
   logic [7:0] tag_table[128][180];
   bit tag_natural[128];
 
@@ -204,6 +207,8 @@ package bench_pkg;
     for (int f = 0; f < format_count; f++) begin
       layout_t layout;
       logic [23:0] lane_map;
+      logic [23:0] skew1;
+      logic [23:0] skew2;
       layout.order = format_order(f);
       layout.length = format_length(f);
       layout.rows1 = format_rows1(f);
@@ -213,11 +218,15 @@ package bench_pkg;
       layout.is_short = format_short(f);
       layout.end1 = position_of(format_end1(f));
       lane_map = format_lane_map(f);
+      skew1 = format_skew1(f);
+      skew2 = format_skew2(f);
       for (int c = 0; c < columns; c++) begin
         layout.lane[c] = int'(lane_map[3*c +: 3]);
         layout.first[c] = position_of(format_first(f, c));
         layout.start1[c] = position_of(format_start1(f, c));
         layout.start2[c] = position_of(format_start2(f, c));
+        layout.skew1[c] = int'(skew1[3*c +: 3]);
+        layout.skew2[c] = int'(skew2[3*c +: 3]);
       end
       for (int c = 0; c < 8; c++) begin
         layout.segment_end[c] = (c == layout.order - 1) ? layout.end1 : layout.start1[c + 1];
@@ -231,6 +240,29 @@ package bench_pkg;
         format_words[f][word] = format_register(f, word);
       end
     end
+  endfunction
+
+  // bank of a stored word
+  function automatic int word_bank(input int format, input int word);
+    layout_t layout;
+    int row_position;
+    int skew;
+    layout = layouts[format];
+    row_position = (word / 8) * 80;
+    skew = layout.skew1[0];
+    if (!layout.direct) begin
+      for (int c = 0; c < layout.order; c++) begin
+        if (layout.start1[c] <= row_position) begin
+          skew = layout.skew1[c];
+        end
+      end
+      for (int c = 0; c < layout.order; c++) begin
+        if (layout.rows2 > 0 && layout.start2[c] <= row_position) begin
+          skew = layout.skew2[c];
+        end
+      end
+    end
+    return (word % 8 + skew) % 8;
   endfunction
 
   // transmitted cell t
@@ -302,6 +334,19 @@ package bench_pkg;
       tag_table[tag][k] = 8'(order[k]);
     end
     tag_natural[tag] = 1'b0;
+  endfunction
+
+  // table whose output group 0 is a given stored group
+  function automatic void define_table_starting(input int tag, input int groups, input int seed, input int first);
+    logic [7:0] swap;
+    define_table(tag, groups, seed);
+    for (int k = 0; k < groups; k++) begin
+      if (int'(tag_table[tag][k]) == first) begin
+        swap = tag_table[tag][0];
+        tag_table[tag][0] = tag_table[tag][k];
+        tag_table[tag][k] = swap;
+      end
+    end
   endfunction
 
   function automatic void define_identity(input int tag);

@@ -10,6 +10,7 @@ module dint_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_DROP = 3;
 
   typedef struct {
     int kind;
@@ -147,6 +148,12 @@ module dint_tb;
   int ready_mode = READY_HIGH;
   int ready_percent = 50;
   logic [31:0] ready_random = 32'h1357_9BDF;
+  int drop_beats;
+  int drop_cycles;
+  int drop_taken;
+  int drop_remaining;
+  bit drop_started;
+  logic valid_seen;
   int profile_format[4];
   longint watchdog_cycles = 400000;
 
@@ -301,13 +308,45 @@ module dint_tb;
   // east ready
   always begin
     @(posedge clk_core);
+    valid_seen = grp_valid;
     #(DRIVE_DELAY);
     case (ready_mode)
       READY_HIGH: grp_ready = 1'b1;
       READY_LOW: grp_ready = 1'b0;
+      READY_DROP: drop_step();
       default: grp_ready = int'(next_random(ready_random) % 100) < ready_percent;
     endcase
   end
+
+  // Ready stays high until drop_beats beats have been taken, then falls for drop_cycles cycles.
+  function automatic void drop_step();
+    if (!drop_started) begin
+      if (valid_seen && grp_ready) begin
+        drop_taken++;
+      end
+      if (drop_taken < drop_beats) begin
+        grp_ready = 1'b1;
+        return;
+      end
+      drop_started = 1'b1;
+      drop_remaining = drop_cycles;
+    end
+    if (drop_remaining > 0) begin
+      grp_ready = 1'b0;
+      drop_remaining--;
+    end else begin
+      grp_ready = 1'b1;
+      ready_mode = READY_HIGH;
+    end
+  endfunction
+
+  function automatic void arm_drop(input int beats, input int cycles);
+    drop_beats = beats;
+    drop_cycles = cycles;
+    drop_taken = 0;
+    drop_started = 1'b0;
+    ready_mode = READY_DROP;
+  endfunction
 
   // watchdog
   initial begin
@@ -611,6 +650,20 @@ module dint_tb;
     rst_mem_n = 1'b1;
     wait_cycles(8);
     check_register(ADDRESS_ID, ID_VALUE);
+
+    // table count
+    registers.post(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, table_address(1, TAG_ENTRY), 1'b0, OKAY, OKAY, 1'b0, 32'h0,
+                   32'h0);
+    sync_config();
+    case (cfg.last_read_response)
+      DECERR: group_tables = 1;
+      OKAY: group_tables = 2;
+      default: begin
+        fail($sformatf("read of TAG[1] answered %0d", cfg.last_read_response));
+        group_tables = 1;
+      end
+    endcase
+    note($sformatf("%0d group table(s)", group_tables));
   endtask
 
   function automatic int seed_value();
@@ -634,7 +687,9 @@ module dint_tb;
     define_table(make_tag(5, 3), 45, 11);
     define_table(make_tag(6, 3), 180, 12);
     load_table(0, make_tag(5, 3), 45);
-    load_table(1, make_tag(6, 3), 180);
+    if (group_tables > 1) begin
+      load_table(1, make_tag(6, 3), 180);
+    end
     foreach (frame_formats[i]) begin
       tags.push_back(make_tag(0, i % 4));
     end
@@ -650,6 +705,12 @@ module dint_tb;
       if (i >= 4) begin
         wait_delivered(i - 4);
         load_format(i % 4, frame_formats[i]);
+      end
+
+      // With one table the long frame's table is loaded once the short frame of rate 5 has left,
+      // while the frames between them are still being written.
+      if (i == 7 && group_tables == 1) begin
+        load_table(0, make_tag(6, 3), 180);
       end
       index = new_frame(frame_formats[i], tags[i]);
       queue_frame(index);
@@ -733,11 +794,19 @@ module dint_tb;
       if (i >= 2) begin
         wait_delivered(indexes[i - 2]);
       end
-      load_table(i % 2, tag, layouts[list[i]].is_short ? 45 : 180);
+      if (group_tables > 1 || i == 0) begin
+        load_table(i % group_tables, tag, layouts[list[i]].is_short ? 45 : 180);
+      end
       load_format(profile, list[i]);
       index = new_frame(list[i], tag);
       indexes.push_back(index);
       queue_frame(index);
+
+      // one table, reloaded once the frame ahead has been read, so each frame waits for its table
+      if (group_tables == 1 && i > 0) begin
+        wait_delivered(indexes[i - 1]);
+        load_table(0, tag, layouts[list[i]].is_short ? 45 : 180);
+      end
     end
     wait_all_delivered();
     check_end_counters();
@@ -750,6 +819,55 @@ module dint_tb;
     ready_mode = READY_HIGH;
     list = '{0, 15, 1, 17, 2, 20, 3, 19, 4, 22, 5, 6};
     run_format_list(list);
+    test_wrapped_first_beat();
+  endtask
+
+  // The first beat of output group 0 reads banks 7, 0, 1 and 2, so its read wraps the bank numbers.
+  task automatic test_wrapped_first_beat();
+    int format;
+    int tag;
+    int stored;
+    int pair[$];
+    format = 19;
+    tag = make_tag(30, 0);
+    stored = -1;
+    for (int g = 0; g < 180; g++) begin
+      if (stored < 0 && word_bank(format, 36 * g) == 7) begin
+        stored = g;
+      end
+    end
+    if (stored < 0) begin
+      fail($sformatf("no group of format %s starts in bank 7", format_names[format]));
+      return;
+    end
+    note($sformatf("format %s: stored group %0d starts in banks %0d, %0d, %0d, %0d", format_names[format], stored,
+                   word_bank(format, 36 * stored), word_bank(format, 36 * stored + 1),
+                   word_bank(format, 36 * stored + 2), word_bank(format, 36 * stored + 3)));
+    define_table_starting(tag, 180, 77, stored);
+    load_table(0, tag, 180);
+    load_format(0, format);
+
+    // two frames back to back
+    pair.push_back(new_frame(format, tag));
+    pair.push_back(new_frame(format, tag));
+    queue_frame(pair[0]);
+    queue_frame(pair[1]);
+    wait_all_delivered();
+
+    foreach (pair[i]) begin
+      longint latency;
+      if (!frames[pair[i]].delivered) begin
+        continue;
+      end
+      latency = frames[pair[i]].first_valid_edge - frames[pair[i]].last_cell_edge;
+      note($sformatf("frame %0d (format %s, first stored group %0d): latency %0d cycles", pair[i],
+                     format_names[format], stored, latency));
+      if (latency > 8) begin
+        fail($sformatf("frame %0d (format %s, first beat in banks 7, 0, 1, 2): latency of %0d cycles exceeds 8",
+                       pair[i], format_names[format], latency));
+      end
+    end
+    check_end_counters();
   endtask
 
   task automatic test_formats_short();
@@ -771,7 +889,9 @@ module dint_tb;
     define_identity(identity_tag);
     define_identity(make_tag(9, 2));
     load_table(0, identity_tag, 180);
-    load_table(1, make_tag(9, 2), 180);
+    if (group_tables > 1) begin
+      load_table(1, make_tag(9, 2), 180);
+    end
     load_format(0, 27);
     load_format(1, 28);
     load_format(2, 14);
@@ -786,6 +906,10 @@ module dint_tb;
     queue_frame(index);
     index = new_frame(14, make_tag(9, 2));
     queue_frame(index);
+    if (group_tables == 1) begin
+      wait_delivered(index - 2);
+      load_table(0, make_tag(9, 2), 180);
+    end
     wait_all_delivered();
     check_end_counters();
   endtask
@@ -805,6 +929,24 @@ module dint_tb;
     load_format(1, 9);
     load_format(2, 11);
     load_format(3, 6);
+
+    // long frames, ready falling just after the first beats
+    for (int i = 0; i < 2; i++) begin
+      int index;
+      int beats;
+      int cycles;
+      beats = 1 + i;
+      cycles = seed_value() == 1 ? 8 + 5 * i : 9 + 15 * i;
+      arm_drop(beats, cycles);
+      index = new_frame(6, make_tag(0, 3));
+      queue_frame(index);
+      wait_delivered(index);
+      if (!drop_started) begin
+        fail($sformatf("frame %0d: grp_ready was never dropped", index));
+      end
+      note($sformatf("frame %0d (format %s): grp_ready low for %0d cycles after %0d beat(s)", index,
+                     format_names[6], cycles, beats));
+    end
     ready_mode = READY_RANDOM;
     ready_percent = 50;
 
@@ -843,8 +985,6 @@ module dint_tb;
     int tag_a;
     int tag_b;
     int tag_c;
-    int f[$];
-    logic [31:0] data;
     watchdog_cycles = 150000;
     tag_a = make_tag(1, 0);
     tag_b = make_tag(2, 0);
@@ -853,6 +993,17 @@ module dint_tb;
     define_table(tag_b, 45, 22);
     define_table(tag_c, 45, 23);
     load_format(0, 13);
+    if (group_tables > 1) begin
+      test_two_tables(tag_a, tag_b, tag_c);
+      write_register(table_address(1, TAG_ENTRY), 32'h0);
+    end
+    test_one_table(tag_a, tag_b, tag_c);
+    check_end_counters();
+  endtask
+
+  // alternating rates with two tables
+  task automatic test_two_tables(input int tag_a, input int tag_b, input int tag_c);
+    int f[$];
     load_table(0, tag_a, 45);
     load_table(1, tag_b, 45);
 
@@ -867,13 +1018,15 @@ module dint_tb;
     frames[f[2]].state = ABSENT;
     wait_west_idle();
 
-    // tables in use refuse writes
+    // Only the frame being read holds its table. The stored frame of rate b is not the next to be
+    // read, so rewriting table 1's tag with its own value is accepted.
     write_register(table_address(0, 5), 32'h3, SLVERR);
-    write_register(table_address(1, TAG_ENTRY), 32'h8000_0000 | 32'(tag_c), SLVERR);
     write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+    write_register(table_address(1, 5), 32'h3, SLVERR);
+    write_register(table_address(1, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b));
     check_register(table_address(0, 5), 32'(tag_table[tag_a][5]), 32'hFF);
     check_register(ADDRESS_TABLE_TAGS, 32'(tag_a) | (32'(tag_b) << 8), 32'h7F7F);
-    check_register(ADDRESS_STATUS, 32'h0000_0F00, 32'h0000_0F00);
+    check_register(ADDRESS_STATUS, 32'h0000_0700, 32'h0000_0F00);
     check_register(ADDRESS_DROP_NO_SLOT, 32'h1);
 
     // rates follow their tags
@@ -894,55 +1047,112 @@ module dint_tb;
     wait_all_delivered();
     check_register(ADDRESS_TABLE_WAIT_CYCLES, 32'h0);
     check_register(ADDRESS_STRAY_CELLS, 32'h0);
+  endtask
 
-    // single table reload
-    write_register(table_address(1, TAG_ENTRY), 32'h0);
+  // grp_valid must stay low while the frame ahead waits for its table
+  task automatic expect_table_wait(input int index, input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk_core);
+      if (grp_valid) begin
+        fail($sformatf("grp_valid high while frame %0d waits for its table", index));
+        break;
+      end
+    end
+    if (frames[index].delivered) begin
+      fail($sformatf("frame %0d was delivered before its table was loaded", index));
+    end
+  endtask
+
+  // one table
+  task automatic test_one_table(input int tag_a, input int tag_b, input int tag_c);
+    int f[$];
+    int dropped;
+    int drops_before;
+    logic [31:0] data;
+    logic [31:0] waits;
+    read_register(ADDRESS_DROP_NO_SLOT, data);
+    drops_before = int'(data);
+    load_table(0, tag_a, 45);
+
+    // A long stall holds both slots, so the third frame is dropped.
+    ready_mode = READY_LOW;
+    f.push_back(new_frame(13, tag_a));
+    f.push_back(new_frame(13, tag_b));
+    dropped = new_frame(13, tag_a);
+    frames[dropped].state = ABSENT;
+    queue_frame(f[0]);
+    queue_frame(f[1]);
+    queue_frame(dropped);
+    wait_west_idle();
+
+    // table in use refuses writes
+    write_register(table_address(0, 5), 32'h3, SLVERR);
+    write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+    write_register(table_address(0, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b), SLVERR);
+    check_register(table_address(0, TAG_ENTRY), 32'h8000_0000 | 32'(tag_a));
+    check_register(table_address(0, 5), 32'(tag_table[tag_a][5]), 32'hFF);
+    check_register(ADDRESS_TABLE_TAGS, 32'(tag_a), 32'h7F);
+    check_register(ADDRESS_STATUS, 32'h0000_0500, 32'h0000_0500);
+    check_register(ADDRESS_DROP_NO_SLOT, 32'(drops_before + 1));
+    if (group_tables == 1) begin
+      read_register(table_address(1, TAG_ENTRY), data, DECERR);
+      write_register(table_address(1, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b), DECERR);
+      write_register(table_address(1, 0), 32'h1, DECERR);
+      check_register(ADDRESS_TABLE_TAGS, 32'h0, 32'h7F00);
+    end
+
+    // reload stall
+    ready_mode = READY_HIGH;
+    wait_delivered(f[0]);
+    wait_cycles(10);
+    check_register(ADDRESS_STATUS, 32'h0000_0100, 32'h0000_0500);
+    expect_table_wait(f[1], 100);
+    load_table(0, tag_b, 45);
+    wait_delivered(f[1]);
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, waits);
+    if (waits == 0) begin
+      fail("TABLE_WAIT_CYCLES did not count the reload stall");
+    end else begin
+      note($sformatf("TABLE_WAIT_CYCLES = %0d", waits));
+    end
+
+    // Rates a, b, a back to back. The table is reloaded for b once the first a frame has been read,
+    // while the second a frame is being written: only the next frame to be read holds a table.
     load_table(0, tag_a, 45);
     f.push_back(new_frame(13, tag_a));
     f.push_back(new_frame(13, tag_b));
-    queue_frame(f[7]);
-    queue_frame(f[8]);
-    wait_delivered(f[7]);
-    wait_west_idle();
-    wait_cycles(50);
-    if (frames[f[8]].delivered) begin
-      fail("frame of rate b was delivered before its table was loaded");
-    end
-    read_register(ADDRESS_STATUS, data);
-    if (data[10]) begin
-      fail("table 0 still shows in use after its frame left");
-    end
+    f.push_back(new_frame(13, tag_a));
+    queue_frame(f[2]);
+    queue_frame(f[3]);
+    queue_frame(f[4]);
+    wait_delivered(f[2]);
+    wait_cell(f[4], 1);
+    check_register(ADDRESS_STATUS, 32'h0000_0100, 32'h0000_0500);
+
+    // the frame of rate b holds the table while it is read
+    ready_mode = READY_LOW;
     load_table(0, tag_b, 45);
-    wait_delivered(f[8]);
+    wait_cycles(60);
+    write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+    write_register(table_address(0, 7), 32'h1, SLVERR);
+    check_register(ADDRESS_STATUS, 32'h0000_0500, 32'h0000_0500);
+    ready_mode = READY_HIGH;
+    wait_delivered(f[3]);
+
+    // the second frame of rate a waits until the table is loaded for a again
+    wait_west_idle();
     wait_cycles(20);
+    check_register(ADDRESS_STATUS, 32'h0000_0100, 32'h0000_0500);
+    expect_table_wait(f[4], 200);
+    load_table(0, tag_a, 45);
+    wait_all_delivered();
     read_register(ADDRESS_TABLE_WAIT_CYCLES, data);
-    if (data == 0) begin
-      fail("TABLE_WAIT_CYCLES did not count the reload stall");
+    if (data <= waits) begin
+      fail($sformatf("TABLE_WAIT_CYCLES read %0d before and %0d after two more reload stalls", waits, data));
     end else begin
       note($sformatf("TABLE_WAIT_CYCLES = %0d", data));
     end
-    load_table(0, tag_a, 45);
-    f.push_back(new_frame(13, tag_a));
-    queue_frame(f[9]);
-    wait_all_delivered();
-
-    // Back-to-back rates a, b, a with one table. The table is reloaded as soon as the frame ahead has left,
-    // before the third frame is stored, because a stored frame of rate a would hold the table in use.
-    f.push_back(new_frame(13, tag_a));
-    f.push_back(new_frame(13, tag_b));
-    f.push_back(new_frame(13, tag_a));
-    queue_frame(f[10]);
-    queue_frame(f[11]);
-    queue_frame(f[12]);
-    wait_delivered(f[10]);
-    load_table(0, tag_b, 45);
-    if (frames[f[12]].first_cell_edge >= 0) begin
-      fail("the third frame started before the table reload finished");
-    end
-    wait_delivered(f[11]);
-    load_table(0, tag_a, 45);
-    wait_all_delivered();
-    check_end_counters();
+    check_register(ADDRESS_STRAY_CELLS, 32'h0);
   endtask
 
   // time deinterleaver stream
@@ -1012,6 +1222,7 @@ module dint_tb;
     tdi_stream = 1'b1;
     wait_cycles(40);
     enable_tdi();
+    test_poisoned_then_good();
     for (int i = 0; i < 5; i++) begin
       stream_frames.push_back(new_frame(i % 2 == 0 ? 13 : 11, make_tag(0, i % 2)));
       append_stream_frame(stream_frames[i]);
@@ -1048,6 +1259,51 @@ module dint_tb;
     check_end_counters();
   endtask
 
+  // The last cell of a frame is lost and the next frame, of another layout, starts at the following cell.
+  task automatic test_poisoned_then_good();
+    int poisoned;
+    int good;
+    longint last_original;
+    longint target;
+    int limit;
+    limit = 0;
+    while (epoch_first_arrival < 0 && limit < 20000) begin
+      @(posedge clk_core);
+      limit++;
+    end
+    if (epoch_first_arrival < 0) begin
+      fail("the time deinterleaver never wrote its first slot");
+      return;
+    end
+    poisoned = new_frame(13, make_tag(0, 0));
+    append_stream_frame(poisoned);
+    good = new_frame(11, make_tag(0, 1));
+    append_stream_frame(good);
+    last_original = frames[poisoned].first_original + longint'(frames[poisoned].cells) - 1;
+    target = arrival_of_original(last_original);
+    wait_arrival(target - 1);
+    fast_request = 1'b1;
+    wait_delivered(good);
+    if (!arrival_fast.exists(target) || !arrival_fast[target]) begin
+      fail($sformatf("arrival %0d, the last cell of frame %0d, was not sent early", target, poisoned));
+    end
+    if (frames[poisoned].state != ABSENT || frames[poisoned].delivered) begin
+      fail($sformatf("frame %0d holds a lost cell but was not discarded", poisoned));
+    end
+    if (!frames[good].delivered) begin
+      fail($sformatf("frame %0d (format %s) after the frame with a lost cell was not delivered", good,
+                     format_names[frames[good].format]));
+    end
+    check_register(ADDRESS_BAD_FRAMES, 32'd1);
+    check_register(ADDRESS_TDI_CELLS_LOST, 32'd1);
+  endtask
+
+  task automatic check_tdi_reset_values();
+    check_register(ADDRESS_TDI_ROWS, 32'd1024);
+    check_register(ADDRESS_TDI_BASE, 32'h0);
+    check_register(ADDRESS_TDI_RING, 32'd20);
+  endtask
+
   // each reset alone in mid-traffic
   task automatic test_resets();
     int index;
@@ -1056,6 +1312,7 @@ module dint_tb;
     logic [1:0] response;
     watchdog_cycles = 150000;
     ready_mode = READY_HIGH;
+    check_tdi_reset_values();
     load_format(0, 13);
     load_format(1, 11);
 
@@ -1077,9 +1334,7 @@ module dint_tb;
     sync_config();
     wait_all_delivered();
     check_register(ADDRESS_STRAY_CELLS, 32'd37);
-    check_register(ADDRESS_TDI_ROWS, 32'h0);
-    check_register(ADDRESS_TDI_BASE, 32'h0);
-    check_register(ADDRESS_TDI_RING, 32'h0);
+    check_tdi_reset_values();
     check_register(ADDRESS_CONTROL, 32'h0);
     check_register(ADDRESS_STATUS, 32'h0000_3000, 32'h0000_F000);
 
@@ -1164,6 +1419,47 @@ module dint_tb;
     check_end_counters();
   endtask
 
+  // Single start cells follow a long frame while it drains. Each one either truncates the frame begun
+  // by the one before or is dropped for want of a slot, and the draining frame loses no beat.
+  task automatic test_starts_during_drain();
+    int draining;
+    int after;
+    int starts;
+    logic [31:0] truncated_before;
+    logic [31:0] drops_before;
+    logic [31:0] truncated;
+    logic [31:0] drops;
+    starts = 20;
+    read_register(ADDRESS_TRUNCATED, truncated_before);
+    read_register(ADDRESS_DROP_NO_SLOT, drops_before);
+    load_format(3, 19);
+    draining = new_frame(19, make_tag(0, 3));
+    queue_frame(draining);
+    queue_idle(8);
+    for (int i = 0; i < starts; i++) begin
+      int index;
+      index = new_frame(19, make_tag(0, 3));
+      frames[index].state = ABSENT;
+      queue_frame(index, 1);
+    end
+    queue_idle(16);
+    after = new_frame(19, make_tag(0, 3));
+    queue_frame(after);
+    wait_all_delivered();
+    if (!frames[draining].delivered) begin
+      fail($sformatf("frame %0d (format %s) was not delivered after start cells arrived during its drain", draining,
+                     format_names[19]));
+    end
+    read_register(ADDRESS_TRUNCATED, truncated);
+    read_register(ADDRESS_DROP_NO_SLOT, drops);
+    note($sformatf("%0d start cells during a drain: TRUNCATED rose by %0d, DROP_NO_SLOT by %0d", starts,
+                   truncated - truncated_before, drops - drops_before));
+    if (int'(truncated - truncated_before) + int'(drops - drops_before) != starts) begin
+      fail($sformatf("%0d start cells during a drain raised TRUNCATED by %0d and DROP_NO_SLOT by %0d", starts,
+                     truncated - truncated_before, drops - drops_before));
+    end
+  endtask
+
   // drops and refusals
   task automatic test_errors();
     int index;
@@ -1234,6 +1530,7 @@ module dint_tb;
     f.push_back(new_frame(7, make_tag(0, 3)));
     queue_frame(f[6]);
     wait_all_delivered();
+    test_starts_during_drain();
 
     // read-only and unmapped
     write_register(ADDRESS_ID, 32'h0, SLVERR);

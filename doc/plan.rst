@@ -72,7 +72,7 @@ aligner and output stage deliver the beat on the east port.
        output credits
    * - group_table
      - clk_core
-     - GROUP_TABLES tables of 180 8-bit entries, each with a code-rate tag
+     - GROUP_TABLES tables of 180 8-bit entries, each with a code-rate tag (one table as shipped)
    * - beat_aligner
      - clk_core
      - Puts the four words of a beat in order from their rotated banks
@@ -430,62 +430,59 @@ Write queues and arbitration
 ----------------------------
 
 At one cell per cycle a column closes at most one word every ten cycles, and all columns together close
-at most 0.8 words per cycle. A beat per cycle reads four of the eight banks. Writes win over reads at
-each bank port, so a queue head waits only for another write to its bank in the same cycle. The
-end-of-frame flush is the exception. At the last cell each column closes its partial word, and up to
-eight of these words can target one bank. For this reason each combiner has a queue of its own
-(QUEUE_DEPTH = 4) and each bank port picks among all queue heads that target its bank. Two masked
-writes to one address in the same cycle are merged into one SRAM write that pops both queues. A word
-that finds its queue full is counted in QUEUE_OVERFLOW.
+at most 0.8 words per cycle. A beat per cycle reads four of the eight banks. At the last cell of a frame
+each column closes its partial word, and in the worst case several of these words target one bank. For
+this reason each combiner has a queue of its own (QUEUE_DEPTH = 4) and each bank port picks among all
+queue heads that target its bank, with a rotating priority. Masked writes to one address in the same
+cycle are merged into one SRAM write that pops every queue involved. A word that finds its queue full is
+counted in QUEUE_OVERFLOW.
 
-The exhaustive bank check (model/bank_check.py) replays each layout at one cell per cycle while the
-previous frame drains at one beat per cycle, and reports the deepest queue and the writes ahead of the
-first beat of a frame.
+Reads win over queue heads at each bank port, but a head that lost to a read is owed the bank in the next
+cycle, and the read sequencer issues no beat that needs an owed bank. A head therefore waits at most one
+cycle for a read, and the drain of a frame is held back only by those owed cycles. Writes winning every
+time was tried first. A long order-8 frame then drained at 0.68 beats per cycle while short order-8
+frames arrived behind it, and a frame was lost for want of a slot (the workload run of the testbench,
+recorded in runs/).
 
-.. list-table:: Write-queue depth from the exhaustive bank check
+The exhaustive bank check (model/bank_check.py) simulates every layout of the testbench formats, three
+frames in a row with the natural and a shuffled group order, at one cell per cycle while the previous
+frame drains, with the arbitration, merging and output credits of the RTL. It also runs every ordered
+pair of layouts across a frame boundary (841 pairs).
+
+.. list-table:: Bank check of the testbench formats (``python3 model/bank_check.py``)
    :header-rows: 1
-   :widths: 12 18 22 22 26
+   :widths: 34 14 18 16 18
 
-   * - order
-     - layout
-     - deepest queue, long frame
-     - deepest queue, short frame
-     - writes ahead of the first beat
-   * - 2
-     - one part, direct
-     - see runs/
-     - see runs/
-     - see runs/
-   * - 3
-     - one part
-     - see runs/
-     - see runs/
-     - see runs/
-   * - 4
-     - one part, two parts
-     - see runs/
-     - see runs/
-     - see runs/
-   * - 5
-     - one part
-     - see runs/
-     - see runs/
-     - see runs/
-   * - 6
-     - one part, two parts
-     - see runs/
-     - see runs/
-     - see runs/
-   * - 7
-     - one part, padded
-     - see runs/
-     - see runs/
-     - see runs/
-   * - 8
-     - one part, two parts
-     - see runs/
-     - see runs/
-     - see runs/
+   * - layouts
+     - deepest queue
+     - latency (edges)
+     - drain rate (beats per cycle)
+     - longest read stall (cycles)
+   * - long, orders 2 to 8 (column, twist, two-part, reversed, padded)
+     - 1
+     - 7
+     - 0.964 to 0.996
+     - 60
+   * - short, orders 2 to 8 (column, twist, two-part, split word, padded)
+     - 1
+     - 7
+     - 0.962 to 1.000
+     - 16
+   * - direct, long and short, order 2
+     - 1
+     - 6 to 7
+     - 0.993 to 0.995
+     - 8
+   * - all 841 ordered pairs at a frame boundary
+     - 1
+     - 7
+     - 0.957 or more
+     - not reported
+
+The pairs leave at least 330 cycles between the end of a drain and the next frame's need for the slot
+(long order 5 followed by long order 8). In direct mode above order 4 one combiner closes a word in
+under three cycles and its queue overflows, so direct mode is specified up to order 4. With all skews
+equal (``--bad``) the check fails, at a latency of 11 for the long order-5 layout.
 
 A frame of order m arrives in N/m cycles or more and drains in N/40 beats, so the drain takes at most
 a fifth of the arrival time of the next frame (1,620 beats against 8,100 cells for a long frame at
@@ -498,15 +495,19 @@ Read side
 A frame can be read once all its cells have been flushed into the queues. The read sequencer starts
 the oldest full slot and chooses its table. Rate 0 uses the natural group order. Any other rate uses a
 table whose tag is valid and equal to the frame tag, the lower index winning when both match. While no
-table matches, the east port stalls and TABLE_WAIT_CYCLES counts the cycles.
+table matches, the east port stalls and TABLE_WAIT_CYCLES counts the cycles. A table is held only by the
+next frame to be read and by the frame being read, never by a later frame. With one table and rates
+A, B, A in a row, a hold by the second A frame would leave the reload for B refused while B waits for
+it, and the east port would stop for good.
 
 Output group k is read from stored group g, the table entry k, in nine beats j = 0 to 8 of words
 36g + 4j to 36g + 4j + 3. A beat is issued only when all of the following hold:
 
 * The frame is complete.
-* No queue head of either slot targets one of the four banks of the beat.
+* None of the four banks of the beat is owed to a queue head that lost to a read in the previous cycle.
 * No queued word in the slot of the frame targets one of those banks.
-* An output credit is free.
+* An output credit is free. The sequencer holds five, one for each entry of the output FIFO and one
+  for the beat aligner, which holds its beat while the FIFO is full.
 
 The beat aligner puts the four words in order, so LLR i of the beat lies in grp_data[6i+5:6i]. The
 output stage holds a four-entry FIFO ahead of the output register, bypassed when empty. grp_ready

@@ -15,6 +15,9 @@
     "rtl/cell_input.sv",
     "rtl/column_crossbar.sv",
     "rtl/word_combiner.sv",
+    "rtl/tdi_pointer_view.sv",
+    "rtl/tdi_core.sv",
+    "rtl/tdi_mem.sv",
     "rtl/bank_port.sv",
     "rtl/group_table.sv",
     "rtl/read_sequencer.sv",

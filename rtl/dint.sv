@@ -659,35 +659,140 @@ module dint
   );
 
   // time deinterleaver
-  // held idle until the time deinterleaver is connected
-  assign tdi_selected = 1'b0;
-  assign tdi_cell_valid = 1'b0;
-  assign tdi_cell_sof = 1'b0;
-  assign tdi_cell_mode = '0;
-  assign tdi_cell_data = '0;
-  assign tdi_cell_poison = 1'b0;
-  assign tdi_active = 1'b0;
-  assign tdi_synced = 1'b0;
-  assign ev_tdi_cell_lost = 1'b0;
-  assign ev_tdi_sync_drop = 1'b0;
-  assign ev_tdi_sync_error = 1'b0;
-  assign ev_tdi_read_error = 1'b0;
-  assign ev_tdi_invalid_slot = 1'b0;
-  assign axi_awaddr = '0;
-  assign axi_awlen = '0;
-  assign axi_awsize = '0;
-  assign axi_awburst = '0;
-  assign axi_awvalid = 1'b0;
-  assign axi_wdata = '0;
-  assign axi_wstrb = '0;
-  assign axi_wlast = 1'b0;
-  assign axi_wvalid = 1'b0;
-  assign axi_bready = 1'b0;
-  assign axi_araddr = '0;
-  assign axi_arlen = '0;
-  assign axi_arsize = '0;
-  assign axi_arburst = '0;
-  assign axi_arvalid = 1'b0;
-  assign axi_rready = 1'b0;
+  logic        tdi_core_release;
+  logic [10:0] tdi_shadow_rows;
+  logic [31:0] tdi_shadow_base;
+  logic [4:0]  tdi_shadow_ring_log2;
+  logic        tdi_mem_done;
+  logic        tdi_mem_lost;
+  logic [8:0]  tdi_combine_write_gray;
+  logic [8:0]  tdi_combine_read_gray;
+  logic [8:0]  tdi_prefetch_read_gray;
+  logic [8:0]  tdi_prefetch_write_gray;
+
+  logic        combine_write_enable;
+  logic [8:0]  combine_write_address;
+  logic [31:0] combine_write_data;
+  logic        combine_read_enable;
+  logic [8:0]  combine_read_address;
+  logic [31:0] combine_read_data;
+  logic        prefetch_write_enable;
+  logic [8:0]  prefetch_write_address;
+  logic [31:0] prefetch_write_data;
+  logic        prefetch_read_enable;
+  logic [8:0]  prefetch_read_address;
+  logic [31:0] prefetch_read_data;
+
+  tdi_core deinterleaver_core (
+    .clk(clk_core),
+    .rst_n(rst_core_sync_n),
+    .cfg_tdi_enable(cfg_tdi_enable),
+    .cfg_tdi_rows(cfg_tdi_rows),
+    .cfg_tdi_base(cfg_tdi_base),
+    .cfg_tdi_ring_log2(cfg_tdi_ring_log2),
+    .port_valid(port_valid),
+    .port_sof(port_sof),
+    .port_mode(port_mode),
+    .port_data(port_data),
+    .tdi_selected(tdi_selected),
+    .tdi_cell_valid(tdi_cell_valid),
+    .tdi_cell_sof(tdi_cell_sof),
+    .tdi_cell_mode(tdi_cell_mode),
+    .tdi_cell_data(tdi_cell_data),
+    .tdi_cell_poison(tdi_cell_poison),
+    .tdi_active(tdi_active),
+    .tdi_synced(tdi_synced),
+    .ev_tdi_cell_lost(ev_tdi_cell_lost),
+    .ev_tdi_sync_drop(ev_tdi_sync_drop),
+    .ev_tdi_sync_error(ev_tdi_sync_error),
+    .ev_tdi_read_error(ev_tdi_read_error),
+    .ev_tdi_invalid_slot(ev_tdi_invalid_slot),
+    .core_release(tdi_core_release),
+    .shadow_rows(tdi_shadow_rows),
+    .shadow_base(tdi_shadow_base),
+    .shadow_ring_log2(tdi_shadow_ring_log2),
+    .mem_done(tdi_mem_done),
+    .mem_lost(tdi_mem_lost),
+    .combine_write_gray(tdi_combine_write_gray),
+    .combine_read_gray(tdi_combine_read_gray),
+    .prefetch_read_gray(tdi_prefetch_read_gray),
+    .prefetch_write_gray(tdi_prefetch_write_gray),
+    .combine_write_enable(combine_write_enable),
+    .combine_write_address(combine_write_address),
+    .combine_write_data(combine_write_data),
+    .prefetch_read_enable(prefetch_read_enable),
+    .prefetch_read_address(prefetch_read_address),
+    .prefetch_read_data(prefetch_read_data)
+  );
+
+  tdi_mem deinterleaver_memory (
+    .clk(clk_mem),
+    .rst_n(rst_mem_sync_n),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .core_release(tdi_core_release),
+    .shadow_rows(tdi_shadow_rows),
+    .shadow_base(tdi_shadow_base),
+    .shadow_ring_log2(tdi_shadow_ring_log2),
+    .mem_done(tdi_mem_done),
+    .mem_lost(tdi_mem_lost),
+    .combine_write_gray(tdi_combine_write_gray),
+    .combine_read_gray(tdi_combine_read_gray),
+    .prefetch_read_gray(tdi_prefetch_read_gray),
+    .prefetch_write_gray(tdi_prefetch_write_gray),
+    .combine_read_enable(combine_read_enable),
+    .combine_read_address(combine_read_address),
+    .combine_read_data(combine_read_data),
+    .prefetch_write_enable(prefetch_write_enable),
+    .prefetch_write_address(prefetch_write_address),
+    .prefetch_write_data(prefetch_write_data)
+  );
+
+  // write-combining buffer, written on clk_core
+  tdi_buffer_sram combine_buffer (
+    .write_clk(clk_core),
+    .write_enable(combine_write_enable),
+    .write_address(combine_write_address),
+    .write_data(combine_write_data),
+    .read_clk(clk_mem),
+    .read_enable(combine_read_enable),
+    .read_address(combine_read_address),
+    .read_data(combine_read_data)
+  );
+
+  // prefetch buffer, written on clk_mem
+  tdi_buffer_sram prefetch_buffer (
+    .write_clk(clk_mem),
+    .write_enable(prefetch_write_enable),
+    .write_address(prefetch_write_address),
+    .write_data(prefetch_write_data),
+    .read_clk(clk_core),
+    .read_enable(prefetch_read_enable),
+    .read_address(prefetch_read_address),
+    .read_data(prefetch_read_data)
+  );
 
 endmodule

@@ -373,10 +373,11 @@ module tdi_mem (
   assign axi_awburst = 2'd1;
 
   // write beats
-  // After a request from the core side the burst in progress ends with its strobes low.
+  // From the cycle a request from the core side is seen, every beat not yet presented goes out
+  // with its strobes low, so the burst in progress ends without writing more slots.
   assign words_held = queue_count + 3'(axi_wvalid) + 3'(issued_valid) + 3'(capture_valid);
   assign beat_issue = burst_left != '0 && words_held <= 3'd4 && (state == MEM_RUN || state == MEM_DRAIN);
-  assign beat_strobe = state == MEM_RUN;
+  assign beat_strobe = running;
   assign combine_read_enable = beat_issue && beat_strobe;
   assign combine_read_address = {combine_read[7:0], beat_high};
 
@@ -433,11 +434,11 @@ module tdi_mem (
         if (queue_count != '0) begin
           axi_wvalid <= 1'b1;
           axi_wlast <= queue_last[queue_head];
-          axi_wstrb <= {4{queue_strobe[queue_head]}};
+          axi_wstrb <= {4{queue_strobe[queue_head] && running}};
         end else if (capture_valid) begin
           axi_wvalid <= 1'b1;
           axi_wlast <= capture_last;
-          axi_wstrb <= {4{capture_strobe}};
+          axi_wstrb <= {4{capture_strobe && running}};
         end else begin
           axi_wvalid <= 1'b0;
         end

@@ -148,13 +148,13 @@ package bench_pkg;
 
     errors++;
     if (errors <= 40) begin
-      $display("ERROR at %0t ns, core edge %0d: %s", $realtime, core_edge, message);
+      $display("ERROR at %0.1f ns, core edge %0d: %s", $realtime, core_edge, message);
     end
   endfunction
 
   function automatic void note(input string message);
 
-    $display("NOTE at %0t ns: %s", $realtime, message);
+    $display("NOTE at %0.1f ns: %s", $realtime, message);
   endfunction
 
   // position encodings
@@ -487,6 +487,8 @@ package bench_pkg;
           && (data[56] == 1'b0 || data == 64'(arrival_slot[old_arrival]))) begin
         old_next_slot++;
         arrival = old_arrival;
+        note($sformatf("slot of arrival %0d of the stream before the restart written at %h after the restart at arrival %0d",
+                       old_arrival, address, epoch_reset_arrival));
         if (data[56] == 1'b0) begin
           note_lost(old_arrival);
         end

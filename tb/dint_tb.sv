@@ -1353,6 +1353,7 @@ module dint_tb;
     wait_cycles(3);
     #(DRIVE_DELAY);
     rst_core_n = 1'b0;
+    note($sformatf("rst_core_n asserted at arrival %0d", arrival_count));
     start_epoch(1'b1);
     withdraw_stream_frames();
     foreach (frames[i]) begin

@@ -169,6 +169,11 @@ module dram_model (
         slot_acknowledged[low_address] = 1'b0;
         slot_unread[low_address] = slot[56];
         slot_epoch[low_address] = epoch_count;
+
+        // A slot that the stream before a restart writes late is never read, so the new stream may overwrite it.
+        if (arrival >= 0 && (epoch_first_arrival < 0 || arrival < epoch_first_arrival)) begin
+          slot_epoch[low_address] = epoch_count - 1;
+        end
         burst_slots.push_back(low_address);
         low_valid = 1'b0;
       end else begin

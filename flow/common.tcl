@@ -35,10 +35,11 @@ proc read_constraints {mode} {
 
   # scan controls free in the flow
   # Held at a constant, scan_en and scan_mode would get no buffer tree from
-  # repair_design and shift paths no repair, so the flow times them as inputs.
+  # repair_design and shift paths no repair, so the flow times them as inputs
+  # arriving with the clock edge; shift mode leaves their trees 24 ns.
   set scan_controls [get_ports {scan_en scan_mode}]
   unset_case_analysis $scan_controls
-  set_input_delay -clock [lindex [all_clocks] 0] 4.4 $scan_controls
+  set_input_delay -clock [lindex [all_clocks] 0] 0.0 $scan_controls
 }
 
 # clock port that drives a clock pin

@@ -29,6 +29,10 @@ repair_design
 
 # legal placement
 detailed_placement
+
+# setup repair on the legal placement
+repair_timing -setup
+detailed_placement
 global_connect
 
 # reports and checks

@@ -1207,7 +1207,58 @@ module dint_tb;
     if (!frames[stream_frames[1]].delivered || !frames[stream_frames[3]].delivered) begin
       fail("frames after the lost cells were not delivered");
     end
+    test_tdi_settings();
     check_end_counters();
+  endtask
+
+  // settings changed while the time deinterleaver runs, then a restart with new settings
+  task automatic test_tdi_settings();
+    int index;
+    int pair[$];
+
+    // written settings wait for the next enable
+    write_register(ADDRESS_TDI_ROWS, 32'd5);
+    write_register(ADDRESS_TDI_BASE, 32'h0050_0000);
+    write_register(ADDRESS_TDI_RING, 32'd12);
+    index = new_frame(11, make_tag(4, 1));
+    append_stream_frame(index);
+
+    // configuration reset while the stream runs
+    wait_arrival(frames[index].low_arrival + 500);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b1;
+    check_tdi_reset_values();
+    check_register(ADDRESS_CONTROL, 32'h1);
+    wait_delivered(index);
+    if (!frames[index].delivered) begin
+      fail($sformatf("frame %0d through the time deinterleaver was lost to a settings write or a clk_cfg reset", index));
+    end
+
+    // disable, then enable with 16 rows at another base
+    wait_all_delivered();
+    tdi_stream = 1'b0;
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(300);
+    check_register(ADDRESS_STATUS, 32'h0, 32'h1);
+    setup_tdi(16, 10, 32'h0030_0000);
+    enable_tdi();
+    tdi_stream = 1'b1;
+    wait_cycles(100);
+    pair.push_back(new_frame(16, make_tag(0, 2)));
+    append_stream_frame(pair[0]);
+    pair.push_back(new_frame(13, make_tag(0, 0)));
+    append_stream_frame(pair[1]);
+    wait_all_delivered();
+    foreach (pair[i]) begin
+      if (!frames[pair[i]].delivered) begin
+        fail($sformatf("frame %0d (format %s) after the restart with 16 rows was not delivered", pair[i],
+                       format_names[frames[pair[i]].format]));
+      end
+    end
   endtask
 
   // time deinterleaver faults
@@ -1306,6 +1357,8 @@ module dint_tb;
 
   // each reset alone in mid-traffic
   task automatic test_resets();
+    int writes_before;
+    int reads_before;
     int index;
     int stream_frames[$];
     logic [31:0] data;
@@ -1368,6 +1421,8 @@ module dint_tb;
       fail($sformatf("read during the clk_core reset returned %h", data));
     end
     wait_cycles(20);
+    writes_before = dram.writes_seen;
+    reads_before = dram.reads_seen;
     release_request = 1'b1;
     while (!rst_core_n) begin
       @(posedge clk_core or posedge rst_core_n);
@@ -1389,6 +1444,13 @@ module dint_tb;
     check_register(ADDRESS_TRUNCATED, 32'h0);
     check_register(ADDRESS_TABLE_TAGS, 32'h0);
     check_register(ADDRESS_CONTROL, 32'h0);
+
+    // the AXI4 port idles until the time deinterleaver is enabled again
+    wait_cycles(100);
+    if (dram.writes_seen != writes_before || dram.reads_seen != reads_before) begin
+      fail($sformatf("AXI4 port issued %0d write and %0d read bursts after the clk_core reset, before the enable",
+                     dram.writes_seen - writes_before, dram.reads_seen - reads_before));
+    end
     write_register(ADDRESS_CONTROL, 32'h1);
     load_format(0, 13);
     load_format(1, 11);

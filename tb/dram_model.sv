@@ -218,7 +218,8 @@ module dram_model (
       if (!slot_acknowledged[address]) begin
         fail($sformatf("read of slot %h before its write response", address));
       end
-      if (epoch_first_arrival >= 0 && slot_epoch[address] != epoch_count) begin
+      // Reads already on their way when a restart reaches the port are allowed for 300 ns.
+      if (slot_epoch[address] != epoch_count && (epoch_first_arrival >= 0 || $realtime - epoch_start_time > 300.0)) begin
         fail($sformatf("read of slot %h, which was written before the time deinterleaver restarted", address));
       end
       slot_unread[address] = 1'b0;

@@ -305,8 +305,10 @@ The port runs on clk_mem with 32-bit data and no ID signals, so every response r
      - slot words, low word first
    * - write response
      - ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
-     - a slot is readable once the response of its burst has arrived; an error response leaves the
-       slots of that burst unreadable, and they are delivered as empty cells
+     - a slot is readable once the response of its burst has arrived. An error response makes the
+       slots of that burst unreadable, and they are delivered as empty cells. The unreadable slots
+       are held as one range, so a second error response before the first range has been read
+       extends it over the slots written between the two bursts
    * - read address
      - ``axi_araddr[31:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``,
        ``axi_arvalid``, ``axi_arready``
@@ -315,8 +317,12 @@ The port runs on clk_mem with 32-bit data and no ID signals, so every response r
      - ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``
      - an error response on either beat makes the cell empty
 
-``axi_bready`` is high whenever the port is out of reset. ``axi_rready`` is high while the prefetch
-buffer has room for the slot, which is reserved when the read is issued. At one cell every four clk_core
+``axi_bready`` and ``axi_rready`` are high whenever the port is out of reset, because room in the
+prefetch buffer is reserved when a read is issued. Write bursts cover eight aligned slots, or fewer
+once the oldest waiting slot is 64 clk_mem cycles old. A lost cell's slot is written with its high
+word only, which holds the cleared valid bit. Each read fetches one slot, so the DRAM controller must
+sustain a read every 5.9 clk_mem cycles (one cell every four clk_core cycles) with the reads it
+accepts outstanding. At one cell every four clk_core
 cycles the port carries 42.5 Mword/s each way.
 
 AXI4-Lite slave port

@@ -141,8 +141,10 @@ package bench_pkg;
   longint old_first_arrival;
   longint old_next_slot;
   bit losses_allowed;
+  longint losses_allowed_before = -1;
   int lost_slots;
   int read_error_slots;
+  int write_error_slots;
   int epoch_count;
 
   function automatic void fail(input string message);
@@ -548,10 +550,18 @@ package bench_pkg;
   function automatic void note_lost(input longint arrival);
 
     lost_slots++;
-    if (!arrival_fast[arrival] && !losses_allowed) begin
+    if (!arrival_fast[arrival] && !losses_allowed && arrival >= losses_allowed_before) begin
       fail($sformatf("arrival %0d was stored with valid low although nothing forced a loss", arrival));
     end
     mark_absent(frame_of_arrival(arrival), $sformatf("its cell at arrival %0d was lost", arrival));
+  endfunction
+
+  // slot whose write response was an error
+  function automatic void slot_write_error(input longint arrival);
+    write_error_slots++;
+    if (arrival >= 0) begin
+      mark_absent(frame_of_arrival(arrival), $sformatf("the write of its cell at arrival %0d failed", arrival));
+    end
   endfunction
 
   // slot read with an error

@@ -614,6 +614,9 @@ module dint_tb;
       fail($sformatf("%0d required frames were not delivered", pending_required()));
       report_frames();
     end
+    if (dram.low_word_slots > 0) begin
+      fail($sformatf("%0d slots with valid low were written with their low word", dram.low_word_slots));
+    end
     $display("frames delivered %0d, beats %0d, last grp_valid at edge %0d, errors %0d", delivered_count,
              east.beats_transferred, east.last_valid_edge, errors);
     if (errors == 0) begin
@@ -1283,6 +1286,10 @@ module dint_tb;
     wait_arrival(frames[stream_frames[1]].low_arrival + 900);
     dram.read_errors_armed = 1;
 
+    // write error response
+    wait_arrival(frames[stream_frames[2]].low_arrival + 900);
+    dram.write_errors_armed = 1;
+
     // write address stall, about 30 us
     wait_arrival(frames[stream_frames[3]].low_arrival + 400);
     losses_allowed = 1'b1;
@@ -1296,6 +1303,9 @@ module dint_tb;
     if (read_error_slots == 0) begin
       fail("no read error was injected");
     end
+    if (write_error_slots == 0) begin
+      fail("no write error was injected");
+    end
     if (lost_slots == 0) begin
       fail("the write address stall lost no cell");
     end
@@ -1307,7 +1317,39 @@ module dint_tb;
     if (!frames[stream_frames[4]].delivered) begin
       fail("the frame after the stall was not delivered");
     end
+    test_read_stall();
     check_end_counters();
+  endtask
+
+  // While reads stall, writes reach slots not yet read and must be held back until the write buffer fills.
+  // Cells go on being lost after the stall until the reads have caught up, and a lost slot is written
+  // only then, so losses are allowed by arrival up to the last frame rather than by time.
+  task automatic test_read_stall();
+    int stream_frames[$];
+    int lost_before;
+    logic [31:0] data;
+    lost_before = lost_slots;
+    for (int i = 0; i < 3; i++) begin
+      stream_frames.push_back(new_frame(i == 1 ? 11 : 13, make_tag(0, i == 1 ? 1 : 0)));
+      append_stream_frame(stream_frames[i]);
+    end
+    losses_allowed_before = frames[stream_frames[2]].low_arrival;
+    wait_arrival(frames[stream_frames[0]].low_arrival + 300);
+    dram.hold_read_address = 1'b1;
+    wait_cycles(5000);
+    dram.hold_read_address = 1'b0;
+    wait_all_delivered();
+    note($sformatf("read address stall of 5000 cycles: %0d slots written with valid low", lost_slots - lost_before));
+    if (lost_slots == lost_before) begin
+      fail("the read address stall lost no cell, so the overwrite guard was not reached");
+    end
+    read_register(ADDRESS_TDI_CELLS_LOST, data);
+    if (int'(data) != lost_slots) begin
+      fail($sformatf("TDI_CELLS_LOST reads %0d, %0d slots were written with valid low", data, lost_slots));
+    end
+    if (!frames[stream_frames[2]].delivered) begin
+      fail($sformatf("frame %0d after the read address stall was not delivered", stream_frames[2]));
+    end
   endtask
 
   // The last cell of a frame is lost and the next frame, of another layout, starts at the following cell.

@@ -42,11 +42,14 @@ module dram_model (
   typedef struct {
     logic [31:0] slots[$];
     longint ready_edge;
+    bit error;
   } response_t;
 
   // controls set by the test
   bit hold_write_address;
+  bit hold_read_address;
   int read_errors_armed;
+  int write_errors_armed;
   int ready_percent = 80;
   int latency_limit = 12;
 
@@ -54,6 +57,7 @@ module dram_model (
   longint slot_arrival[logic [31:0]];
   bit slot_acknowledged[logic [31:0]];
   bit slot_unread[logic [31:0]];
+  bit slot_failed[logic [31:0]];
   int slot_epoch[logic [31:0]];
 
   burst_t write_bursts[$];
@@ -63,6 +67,10 @@ module dram_model (
   logic [31:0] low_word;
   logic [31:0] low_address;
   bit low_valid;
+  bit low_skipped;
+  longint reset_edge = -100;
+  int ready_errors;
+  int low_word_slots;
 
   logic [31:0] random_state = 32'h1234_5678;
   longint mem_edge;
@@ -122,6 +130,7 @@ module dram_model (
     responses.delete();
     burst_slots.delete();
     low_valid = 1'b0;
+    low_skipped = 1'b0;
     axi_awready = 1'b0;
     axi_wready = 1'b0;
     axi_bvalid = 1'b0;
@@ -150,32 +159,29 @@ module dram_model (
       fail($sformatf("axi_wlast %0b at beat %0d of a %0d-beat burst", axi_wlast, write_bursts[0].done, write_bursts[0].beats));
     end
     write_bursts[0].done++;
+
+    // A lost cell's slot is written with its high word only, which holds the cleared valid bit.
     if (axi_wstrb == 4'hF) begin
       memory[address] = axi_wdata;
       if (address[2] == 1'b0) begin
         low_word = axi_wdata;
         low_address = address;
         low_valid = 1'b1;
+        low_skipped = 1'b0;
       end else if (low_valid && low_address == address - 32'd4) begin
-        longint arrival;
-        logic [63:0] slot;
-        slot = {axi_wdata, low_word};
-        if (slot_epoch.exists(low_address) && slot_epoch[low_address] == epoch_count
-            && slot_unread[low_address]) begin
-          fail($sformatf("slot at %h overwritten before it was read", low_address));
+        if (axi_wdata[24] == 1'b0) begin
+          low_word_slots++;
+          if (low_word_slots <= 2) begin
+            fail($sformatf("slot at %h with valid low written with its low word, expected the high word only",
+                           low_address));
+          end
         end
-        slot_written(low_address, slot, arrival);
-        slot_arrival[low_address] = arrival;
-        slot_acknowledged[low_address] = 1'b0;
-        slot_unread[low_address] = slot[56];
-        slot_epoch[low_address] = epoch_count;
-
-        // A slot that the stream before a restart writes late is never read, so the new stream may overwrite it.
-        if (arrival >= 0 && (epoch_first_arrival < 0 || arrival < epoch_first_arrival)) begin
-          slot_epoch[low_address] = epoch_count - 1;
+        store_slot(low_address, {axi_wdata, low_word});
+      end else if (low_skipped && low_address == address - 32'd4) begin
+        if (axi_wdata[24] == 1'b1) begin
+          fail($sformatf("slot at %h with valid high written without its low word", low_address));
         end
-        burst_slots.push_back(low_address);
-        low_valid = 1'b0;
+        store_slot(low_address, {axi_wdata, 32'h0});
       end else begin
         fail($sformatf("high word of a slot written at %h without its low word", address));
       end
@@ -183,10 +189,17 @@ module dram_model (
       fail($sformatf("write beat at %h with partial strobes %b", address, axi_wstrb));
     end else begin
       low_valid = 1'b0;
+      low_skipped = address[2] == 1'b0;
+      low_address = address;
     end
     if (write_bursts[0].done == write_bursts[0].beats) begin
       response_t response;
       response.slots = burst_slots;
+      response.error = 1'b0;
+      if (write_errors_armed > 0) begin
+        response.error = 1'b1;
+        write_errors_armed--;
+      end
       response.ready_edge = mem_edge + longint'(pick(1, latency_limit));
       responses.push_back(response);
       burst_slots.delete();
@@ -194,10 +207,35 @@ module dram_model (
     end
   endfunction
 
+  // one slot complete
+  function automatic void store_slot(input logic [31:0] address, input logic [63:0] slot);
+    longint arrival;
+    if (slot_epoch.exists(address) && slot_epoch[address] == epoch_count && slot_unread[address]) begin
+      fail($sformatf("slot at %h overwritten before it was read", address));
+    end
+    slot_written(address, slot, arrival);
+    slot_arrival[address] = arrival;
+    slot_acknowledged[address] = 1'b0;
+    slot_failed[address] = 1'b0;
+    slot_unread[address] = slot[56];
+    slot_epoch[address] = epoch_count;
+
+    // A slot that the stream before a restart writes late is never read, so the new stream may overwrite it.
+    if (arrival >= 0 && (epoch_first_arrival < 0 || arrival < epoch_first_arrival)) begin
+      slot_epoch[address] = epoch_count - 1;
+    end
+    burst_slots.push_back(address);
+    low_valid = 1'b0;
+    low_skipped = 1'b0;
+  endfunction
+
   // one read request
   function automatic void read_request();
     burst_t burst;
     check_burst("read", axi_araddr, axi_arlen, axi_arsize, axi_arburst);
+    if (axi_arlen != 8'd1) begin
+      fail($sformatf("read burst at %h of %0d beats, expected one slot of two beats", axi_araddr, int'(axi_arlen) + 1));
+    end
     burst.address = axi_araddr;
     burst.beats = int'(axi_arlen) + 1;
     burst.done = 0;
@@ -214,6 +252,9 @@ module dram_model (
       if (!slot_epoch.exists(address)) begin
         fail($sformatf("read of slot %h, which was never written", address));
         continue;
+      end
+      if (slot_failed[address]) begin
+        fail($sformatf("read of slot %h, whose write response was an error", address));
       end
       if (!slot_acknowledged[address]) begin
         fail($sformatf("read of slot %h before its write response", address));
@@ -246,6 +287,16 @@ module dram_model (
     end
     reset_level = rst_mem_n;
 
+    // response channels always ready
+    if (!rst_mem_n) begin
+      reset_edge = mem_edge;
+    end else if (mem_edge - reset_edge > 4 && (!axi_bready || !axi_rready)) begin
+      ready_errors++;
+      if (ready_errors <= 3) begin
+        fail($sformatf("axi_bready %0b and axi_rready %0b while the port is out of reset", axi_bready, axi_rready));
+      end
+    end
+
     if (rst_mem_n) begin
       // payload holds until taken
       if (previous_awvalid && !previous_awready
@@ -269,6 +320,14 @@ module dram_model (
       if (axi_awvalid && axi_awready) begin
         burst_t burst;
         check_burst("write", axi_awaddr, axi_awlen, axi_awsize, axi_awburst);
+        if (int'(axi_awaddr[5:0]) + 4 * (int'(axi_awlen) + 1) > 64) begin
+          fail($sformatf("write burst at %h of %0d beats leaves its eight aligned slots", axi_awaddr,
+                         int'(axi_awlen) + 1));
+        end
+        if (axi_awlen > 8'd15 || axi_awlen[0] != 1'b1) begin
+          fail($sformatf("write burst at %h of %0d beats, expected whole slots and 16 beats at most", axi_awaddr,
+                         int'(axi_awlen) + 1));
+        end
         burst.address = axi_awaddr;
         burst.beats = int'(axi_awlen) + 1;
         burst.done = 0;
@@ -283,6 +342,11 @@ module dram_model (
       if (axi_bvalid && axi_bready) begin
         foreach (responses[0].slots[i]) begin
           slot_acknowledged[responses[0].slots[i]] = 1'b1;
+          if (responses[0].error) begin
+            slot_failed[responses[0].slots[i]] = 1'b1;
+            slot_unread[responses[0].slots[i]] = 1'b0;
+            slot_write_error(slot_arrival[responses[0].slots[i]]);
+          end
         end
         void'(responses.pop_front());
       end
@@ -316,12 +380,12 @@ module dram_model (
       // next outputs
       axi_awready = !hold_write_address && write_bursts.size() < 4 && chance(ready_percent);
       axi_wready = write_bursts.size() > 0 && chance(ready_percent);
-      axi_arready = read_bursts.size() < 4 && chance(ready_percent);
+      axi_arready = !hold_read_address && read_bursts.size() < 4 && chance(ready_percent);
       if (!axi_bvalid || response_taken) begin
         axi_bvalid = 1'b0;
         if (responses.size() > 0 && responses[0].ready_edge <= mem_edge && chance(ready_percent)) begin
           axi_bvalid = 1'b1;
-          axi_bresp = OKAY;
+          axi_bresp = responses[0].error ? SLVERR : OKAY;
         end
       end
       if (!axi_rvalid || read_taken) begin

@@ -1,0 +1,970 @@
+-- The ring holds the longest delay plus one burst, the smallest size at which
+-- a write burst can meet a pending read of the slot it overwrites.
+const
+  ROWS: 2;
+  DELAY: 2;
+  RING: 4;
+  BURST: 2;
+  BUFFER: 2;
+  WRITES: 2;
+  READS: 1;
+  BEATS: 1;
+  COUNT: 8;
+  EVENTS: 2;
+
+type
+  count_t: 0..COUNT-1;
+  address_t: 0..RING-1;
+  pointer_t: 0..2*BUFFER-1;
+  length_t: 1..BURST;
+  fill_t: 0..ROWS-1;
+
+  -- tag and fresh are bookkeeping of the checker, not hardware
+  slot_t: record
+    tag: count_t;
+    fresh: boolean;
+  end;
+
+  cause_t: enum {DATA, BEFORE_START, READ_ERROR, WRITE_ERROR};
+
+  entry_t: record
+    slot: slot_t;
+    poison: boolean;
+    cause: cause_t;
+    output: count_t;
+  end;
+
+  stored_t: record
+    slot: slot_t;
+    unread: boolean;
+  end;
+
+  write_address_t: record
+    address: address_t;
+    length: length_t;
+  end;
+
+  write_beat_t: record
+    slot: slot_t;
+    strobe: boolean;
+    last: boolean;
+  end;
+
+  read_beat_t: record
+    slot: slot_t;
+    failed: boolean;
+  end;
+
+  -- A pointer that is cleared changes several bits at once, so its synchronized view can
+  -- show any value for a few cycles. The view has one register stage more than the flag
+  -- that changes with the clear, so no such value shows before that flag has been seen
+  -- (hidden). A clear by the handshake has settled when the flag falls again, a clear by
+  -- a memory side reset when the lost flag falls.
+  jump_t: enum {STEADY, SETTLING, ANY};
+
+  view_t: record
+    value: pointer_t;
+    jump: jump_t;
+    hidden: boolean;
+  end;
+
+  core_state_t: enum {CORE_REQUEST, CORE_RETRY, CORE_RELEASE, CORE_OFF, CORE_SYNC, CORE_RUN};
+  mem_state_t: enum {MEM_RUN, MEM_DRAIN, MEM_DONE, MEM_LOST};
+
+var
+  -- software
+  enable: boolean;
+  quiet: boolean;
+  events: 0..EVENTS;
+
+  -- core side
+  core_state: core_state_t;
+  request: boolean;
+  shadow_enable: boolean;
+  done_view: boolean;
+  lost_view: boolean;
+  combine: array [0..BUFFER-1] of slot_t;
+  combine_write: pointer_t;
+  combine_read_view: view_t;
+  prefetch_read: pointer_t;
+  prefetch_write_view: view_t;
+  next_slot: count_t;
+  expected_output: count_t;
+  expected_fill: fill_t;
+
+  -- memory side
+  mem_state: mem_state_t;
+  done: boolean;
+  lost: boolean;
+  request_view: boolean;
+  armed: boolean;
+  combine_write_view: view_t;
+  combine_read: pointer_t;
+  prefetch: array [0..BUFFER-1] of entry_t;
+  prefetch_write: pointer_t;
+  prefetch_read_view: view_t;
+  next_write: count_t;
+  burst_left: 0..BURST;
+  pending: array [0..WRITES-1] of length_t;
+  pending_count: 0..WRITES;
+  acknowledged: count_t;
+  error_valid: boolean;
+  error_first: count_t;
+  error_last: count_t;
+  next_output: count_t;
+  fill: fill_t;
+  reads: 0..READS;
+  completed: count_t;
+
+  -- axi channels
+  aw: array [0..WRITES-1] of write_address_t;
+  aw_count: 0..WRITES;
+  w: array [0..BEATS-1] of write_beat_t;
+  w_count: 0..BEATS;
+  b: array [0..WRITES-1] of boolean;
+  b_count: 0..WRITES;
+  ar: array [0..READS-1] of address_t;
+  ar_count: 0..READS;
+  r: array [0..READS-1] of read_beat_t;
+  r_count: 0..READS;
+
+  -- dram controller
+  current_valid: boolean;
+  current_first: address_t;
+  current_address: address_t;
+  current_length: length_t;
+  current_left: length_t;
+  dram: array [address_t] of stored_t;
+  write_error_seen: boolean;
+
+function wrap(x: 0..4*COUNT): count_t;
+begin
+  return x % COUNT;
+end;
+
+function later(a: count_t; b: count_t): boolean;
+var d: count_t;
+begin
+  d := (a + COUNT - b) % COUNT;
+  return d > 0 & d < COUNT / 2;
+end;
+
+function before_start(n: count_t; f: fill_t): boolean;
+begin
+  return f + n % ROWS < ROWS - 1;
+end;
+
+function source(n: count_t): count_t;
+begin
+  return (n + COUNT - (ROWS - 1 - n % ROWS) * ROWS) % COUNT;
+end;
+
+function used(write: pointer_t; read: pointer_t): 0..2*BUFFER-1;
+begin
+  return (write + 2*BUFFER - read) % (2*BUFFER);
+end;
+
+-- checker bookkeeping: everything stored before a clear is stale
+procedure stale(var slot: slot_t);
+begin
+  slot.tag := 0;
+  slot.fresh := false;
+end;
+
+procedure invalidate();
+begin
+  undefine combine;
+  undefine prefetch;
+  for i: 0..BEATS-1 do
+    if i < w_count & w[i].strobe then
+      stale(w[i].slot);
+    end;
+  end;
+  for i: 0..READS-1 do
+    if i < r_count & !r[i].failed then
+      stale(r[i].slot);
+    end;
+  end;
+  for a: address_t do
+    stale(dram[a].slot);
+    dram[a].unread := false;
+  end;
+  write_error_seen := false;
+end;
+
+procedure settle(var view: view_t; kind: jump_t; actual: pointer_t);
+begin
+  if view.jump = kind then
+    view.value := actual;
+    view.jump := STEADY;
+    view.hidden := false;
+  end;
+end;
+
+procedure jump(var view: view_t; changed: boolean; kind: jump_t; flag_seen: boolean);
+begin
+  if changed then
+    if view.jump = STEADY then
+      view.hidden := !flag_seen;
+    else
+      view.hidden := view.hidden & !flag_seen;
+    end;
+    view.jump := kind;
+  end;
+end;
+
+-- a synchronizer reset to zero refills from a pointer that moves in single steps, so it shows no other value
+procedure restart(var view: view_t; actual: pointer_t);
+begin
+  view.value := 0;
+  view.hidden := false;
+  if actual != 0 then
+    view.jump := SETTLING;
+  else
+    view.jump := STEADY;
+  end;
+end;
+
+-- core side clear, entered with the request raised
+procedure core_clear();
+begin
+  shadow_enable := enable;
+  request := true;
+  core_state := CORE_REQUEST;
+  jump(combine_write_view, combine_write != 0, SETTLING, request_view);
+  jump(prefetch_read_view, prefetch_read != 0, SETTLING, request_view);
+  combine_write := 0;
+  prefetch_read := 0;
+  next_slot := 0;
+  expected_output := 0;
+  expected_fill := 0;
+  invalidate();
+end;
+
+procedure mem_clear(kind: jump_t; flag_seen: boolean);
+begin
+  jump(combine_read_view, combine_read != 0, kind, flag_seen);
+  jump(prefetch_write_view, prefetch_write != 0, kind, flag_seen);
+  combine_read := 0;
+  prefetch_write := 0;
+  next_write := 0;
+  acknowledged := 0;
+  completed := 0;
+  next_output := 0;
+  fill := 0;
+  error_valid := false;
+  undefine error_first;
+  undefine error_last;
+end;
+
+procedure core_reset();
+begin
+  core_clear();
+  shadow_enable := false;
+  done_view := false;
+  lost_view := false;
+  restart(combine_read_view, combine_read);
+  restart(prefetch_write_view, prefetch_write);
+end;
+
+-- the dram controller's port is reset with the memory side
+procedure mem_reset();
+begin
+  mem_clear(ANY, lost_view);
+  mem_state := MEM_LOST;
+  lost := true;
+  done := false;
+  request_view := true;
+  armed := false;
+  restart(combine_write_view, combine_write);
+  restart(prefetch_read_view, prefetch_read);
+  burst_left := 0;
+  undefine pending;
+  pending_count := 0;
+  reads := 0;
+  undefine aw;
+  aw_count := 0;
+  undefine w;
+  w_count := 0;
+  undefine b;
+  b_count := 0;
+  undefine ar;
+  ar_count := 0;
+  undefine r;
+  r_count := 0;
+  current_valid := false;
+  undefine current_first;
+  undefine current_address;
+  undefine current_length;
+  undefine current_left;
+  for a: address_t do
+    stale(dram[a].slot);
+    dram[a].unread := false;
+  end;
+end;
+
+function stopping(): boolean;
+begin
+  return !enable | lost_view;
+end;
+
+function mem_running(): boolean;
+begin
+  return mem_state = MEM_RUN & !request_view;
+end;
+
+startstate
+begin
+  enable := false;
+  quiet := false;
+  events := 0;
+  undefine combine;
+  undefine prefetch;
+  combine_write := 0;
+  prefetch_read := 0;
+  combine_read := 0;
+  prefetch_write := 0;
+  combine_read_view.value := 0;
+  combine_read_view.jump := STEADY;
+  combine_read_view.hidden := false;
+  prefetch_write_view.value := 0;
+  prefetch_write_view.jump := STEADY;
+  prefetch_write_view.hidden := false;
+  combine_write_view.value := 0;
+  combine_write_view.jump := STEADY;
+  combine_write_view.hidden := false;
+  prefetch_read_view.value := 0;
+  prefetch_read_view.jump := STEADY;
+  prefetch_read_view.hidden := false;
+  done_view := false;
+  lost_view := false;
+  request_view := false;
+  for a: address_t do
+    stale(dram[a].slot);
+    dram[a].unread := false;
+  end;
+  mem_reset();
+  core_reset();
+end;
+
+-- software and resets
+rule "software enables"
+  !quiet & !enable
+==>
+begin
+  enable := true;
+end;
+
+-- Resets and disables are limited in number to bound the run time. A write error is
+-- checked only in a run without them.
+rule "software disables"
+  !quiet & enable & events < EVENTS
+==>
+begin
+  enable := false;
+  events := events + 1;
+end;
+
+rule "core reset alone"
+  !quiet & events < EVENTS
+==>
+begin
+  core_reset();
+  events := events + 1;
+end;
+
+rule "memory reset alone"
+  !quiet & events < EVENTS
+==>
+begin
+  mem_reset();
+  events := events + 1;
+end;
+
+-- from here on only the design moves, so any state without a move is a deadlock
+rule "inputs stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+
+-- A memory side reset while the core side is off is answered at the next start. Inputs
+-- may resume once everything has drained, so that a drained state is not a deadlock.
+rule "drained"
+  quiet & !done
+  & (core_state = CORE_OFF & (mem_state = MEM_RUN | mem_state = MEM_LOST)
+     | mem_state = MEM_RUN & (core_state = CORE_SYNC | core_state = CORE_RUN & expected_output = next_slot))
+==>
+begin
+  quiet := false;
+end;
+
+-- core side handshake
+rule "core starts"
+  core_state = CORE_OFF & enable
+==>
+begin
+  core_clear();
+end;
+
+rule "core stops"
+  (core_state = CORE_SYNC | core_state = CORE_RUN) & stopping()
+==>
+begin
+  core_clear();
+end;
+
+-- the answer comes at least two synchronizer delays after the request, so the
+-- memory side saw the cleared core pointers before it answered
+rule "core sees clear done"
+  core_state = CORE_REQUEST & done_view & !lost_view
+  & combine_write_view.jump = STEADY & prefetch_read_view.jump = STEADY
+==>
+begin
+  request := false;
+  core_state := CORE_RELEASE;
+end;
+
+-- a memory side reset answers only a request that rises after it, so the request is
+-- dropped for longer than the memory side takes to see it, and each level lasts
+-- longer than the core pointers take to settle
+rule "core retries after a memory reset"
+  core_state = CORE_REQUEST & lost_view
+  & combine_write_view.jump = STEADY & prefetch_read_view.jump = STEADY
+==>
+begin
+  request := false;
+  core_state := CORE_RETRY;
+end;
+
+rule "core requests again"
+  core_state = CORE_RETRY & !request_view
+==>
+begin
+  request := true;
+  core_state := CORE_REQUEST;
+end;
+
+-- The release comes back a round trip after the answer, when the cleared memory
+-- pointers have settled. Only a memory side reset since then can leave a view unsettled,
+-- and that one shows no other value before the lost flag stops the core side.
+rule "core sees release done"
+  core_state = CORE_RELEASE & !done_view
+==>
+begin
+  if !(combine_read_view.jump = ANY & (combine_read_view.hidden | lost_view)) then
+    settle(combine_read_view, combine_read_view.jump, combine_read);
+  end;
+  if !(prefetch_write_view.jump = ANY & (prefetch_write_view.hidden | lost_view)) then
+    settle(prefetch_write_view, prefetch_write_view.jump, prefetch_write);
+  end;
+  if shadow_enable then
+    core_state := CORE_SYNC;
+  else
+    core_state := CORE_OFF;
+  end;
+end;
+
+-- core side cells
+rule "row 0 marker"
+  !quiet & core_state = CORE_SYNC & !stopping()
+  & used(combine_write, combine_read_view.value) < BUFFER
+==>
+begin
+  combine[combine_write % BUFFER].tag := next_slot;
+  combine[combine_write % BUFFER].fresh := true;
+  combine_write := (combine_write + 1) % (2*BUFFER);
+  next_slot := wrap(next_slot + 1);
+  core_state := CORE_RUN;
+end;
+
+-- a lost cell enters as a slot with its valid bit low, which the store treats like any other slot
+rule "cell enters"
+  !quiet & core_state = CORE_RUN & !stopping()
+  & used(combine_write, combine_read_view.value) < BUFFER
+==>
+begin
+  combine[combine_write % BUFFER].tag := next_slot;
+  combine[combine_write % BUFFER].fresh := true;
+  combine_write := (combine_write + 1) % (2*BUFFER);
+  next_slot := wrap(next_slot + 1);
+end;
+
+rule "cell leaves"
+  core_state = CORE_RUN & !stopping()
+  & prefetch_write_view.value != prefetch_read
+==>
+var
+  e: entry_t;
+  s: count_t;
+  early: boolean;
+begin
+  e := prefetch[prefetch_read % BUFFER];
+  early := before_start(expected_output, expected_fill);
+  s := source(expected_output);
+  assert e.output = expected_output "output out of order";
+  if e.poison then
+    if e.cause = BEFORE_START then
+      assert early "poisoned output whose source was written";
+    elsif e.cause = WRITE_ERROR then
+      assert write_error_seen "write error poison without a write error";
+    end;
+  else
+    assert !early "data for a source before the stream start";
+    assert e.slot.fresh "stale slot delivered";
+    assert e.slot.tag = s "wrong slot delivered";
+  end;
+  undefine prefetch[prefetch_read % BUFFER];
+  prefetch_read := (prefetch_read + 1) % (2*BUFFER);
+  if expected_output % ROWS = ROWS - 1 & expected_fill < ROWS - 1 then
+    expected_fill := expected_fill + 1;
+  end;
+  expected_output := wrap(expected_output + 1);
+end;
+
+-- synchronizers into clk_core
+rule "core samples done"
+  done_view != done
+==>
+begin
+  done_view := done;
+  if done then
+    combine_read_view.hidden := false;
+    prefetch_write_view.hidden := false;
+  else
+    settle(combine_read_view, SETTLING, combine_read);
+    settle(prefetch_write_view, SETTLING, prefetch_write);
+  end;
+end;
+
+rule "core samples lost"
+  lost_view != lost
+==>
+begin
+  lost_view := lost;
+  if lost then
+    combine_read_view.hidden := false;
+    prefetch_write_view.hidden := false;
+    if core_state = CORE_SYNC | core_state = CORE_RUN then
+      core_clear();
+    end;
+  else
+    settle(combine_read_view, ANY, combine_read);
+    settle(prefetch_write_view, ANY, prefetch_write);
+  end;
+end;
+
+rule "core samples combine read"
+  combine_read_view.jump = STEADY & combine_read_view.value != combine_read
+==>
+begin
+  combine_read_view.value := (combine_read_view.value + 1) % (2*BUFFER);
+end;
+
+rule "core samples prefetch write"
+  prefetch_write_view.jump = STEADY & prefetch_write_view.value != prefetch_write
+==>
+begin
+  prefetch_write_view.value := (prefetch_write_view.value + 1) % (2*BUFFER);
+end;
+
+ruleset x: pointer_t do
+  rule "core samples cleared combine read"
+    combine_read_view.jump != STEADY
+    & (!combine_read_view.hidden | x = combine_read & core_state != CORE_SYNC & core_state != CORE_RUN)
+  ==>
+  begin
+    combine_read_view.value := x;
+    if x = combine_read then
+      combine_read_view.jump := STEADY;
+      combine_read_view.hidden := false;
+    end;
+  end;
+
+  rule "core samples cleared prefetch write"
+    prefetch_write_view.jump != STEADY
+    & (!prefetch_write_view.hidden | x = prefetch_write & core_state != CORE_SYNC & core_state != CORE_RUN)
+  ==>
+  begin
+    prefetch_write_view.value := x;
+    if x = prefetch_write then
+      prefetch_write_view.jump := STEADY;
+      prefetch_write_view.hidden := false;
+    end;
+  end;
+end;
+
+-- memory side handshake
+rule "memory drained"
+  mem_state = MEM_DRAIN & burst_left = 0 & pending_count = 0 & reads = 0
+==>
+begin
+  mem_clear(SETTLING, done_view);
+  done := true;
+  mem_state := MEM_DONE;
+end;
+
+-- the answer comes at least four cycles after the reset, so the cleared pointers have settled
+rule "memory answers after its reset"
+  mem_state = MEM_LOST & armed & request_view
+==>
+begin
+  settle(combine_read_view, ANY, combine_read);
+  settle(prefetch_write_view, ANY, prefetch_write);
+  mem_clear(SETTLING, done_view);
+  lost := false;
+  armed := false;
+  done := true;
+  mem_state := MEM_DONE;
+end;
+
+rule "memory sees release"
+  mem_state = MEM_DONE & !request_view
+==>
+begin
+  settle(combine_write_view, combine_write_view.jump, combine_write);
+  settle(prefetch_read_view, prefetch_read_view.jump, prefetch_read);
+  done := false;
+  mem_state := MEM_RUN;
+end;
+
+-- write bursts, aligned so that none crosses the ring end
+function burst_length(): 0..BURST;
+var
+  length: 0..BURST;
+begin
+  length := BURST - next_write % BURST;
+  if used(combine_write_view.value, combine_read) < length then
+    length := used(combine_write_view.value, combine_read);
+  end;
+  return length;
+end;
+
+-- a burst waits until the oldest slot it overwrites has been read back
+function ring_free(length: 0..BURST): boolean;
+begin
+  return wrap(next_write + length + DELAY + COUNT - completed) <= RING;
+end;
+
+rule "write address"
+  mem_running() & burst_left = 0 & pending_count < WRITES & aw_count < WRITES
+  & burst_length() > 0 & ring_free(burst_length())
+==>
+var
+  length: length_t;
+begin
+  length := burst_length();
+  aw[aw_count].address := next_write % RING;
+  aw[aw_count].length := length;
+  aw_count := aw_count + 1;
+  pending[pending_count] := length;
+  pending_count := pending_count + 1;
+  burst_left := length;
+  next_write := wrap(next_write + length);
+end;
+
+rule "write data"
+  burst_left > 0 & w_count < BEATS & (mem_state = MEM_RUN | mem_state = MEM_DRAIN)
+==>
+begin
+  if mem_state = MEM_RUN then
+    if isundefined(combine[combine_read % BUFFER].fresh) then
+      stale(w[w_count].slot);
+    else
+      w[w_count].slot := combine[combine_read % BUFFER];
+    end;
+    w[w_count].strobe := true;
+    undefine combine[combine_read % BUFFER];
+    combine_read := (combine_read + 1) % (2*BUFFER);
+  else
+    w[w_count].strobe := false;
+  end;
+  w[w_count].last := burst_left = 1;
+  w_count := w_count + 1;
+  burst_left := burst_left - 1;
+end;
+
+rule "write response"
+  b_count > 0
+==>
+var
+  length: length_t;
+begin
+  if mem_state = MEM_DONE | mem_state = MEM_LOST | pending_count = 0 then
+    error "write response without a write";
+  end;
+  length := pending[0];
+  for i: 0..WRITES-1 do
+    if i + 1 < pending_count then
+      pending[i] := pending[i+1];
+    else
+      undefine pending[i];
+    end;
+  end;
+  pending_count := pending_count - 1;
+  if mem_state = MEM_RUN then
+    if b[0] then
+      if !error_valid then
+        error_first := acknowledged;
+      end;
+      error_valid := true;
+      error_last := wrap(acknowledged + length - 1);
+      write_error_seen := true;
+    end;
+    acknowledged := wrap(acknowledged + length);
+  end;
+  for i: 0..WRITES-1 do
+    if i + 1 < b_count then
+      b[i] := b[i+1];
+    else
+      undefine b[i];
+    end;
+  end;
+  b_count := b_count - 1;
+end;
+
+-- reads in output order
+function output_free(): boolean;
+begin
+  return used(prefetch_write, prefetch_read_view.value) + reads < BUFFER;
+end;
+
+function in_error(s: count_t): boolean;
+begin
+  return error_valid & !later(error_first, s) & !later(s, error_last);
+end;
+
+procedure next_output_advance();
+begin
+  if next_output % ROWS = ROWS - 1 & fill < ROWS - 1 then
+    fill := fill + 1;
+  end;
+  next_output := wrap(next_output + 1);
+
+  -- slots older than the longest delay are never read again
+  if error_valid & later(wrap(next_output + COUNT - DELAY), error_last) then
+    error_valid := false;
+    undefine error_first;
+    undefine error_last;
+  elsif error_valid & later(wrap(next_output + COUNT - DELAY), error_first) then
+    error_first := wrap(next_output + COUNT - DELAY);
+  end;
+end;
+
+rule "poisoned output"
+  mem_running() & later(acknowledged, next_output) & output_free() & reads = 0
+  & (before_start(next_output, fill) | in_error(source(next_output)))
+==>
+begin
+  undefine prefetch[prefetch_write % BUFFER];
+  prefetch[prefetch_write % BUFFER].poison := true;
+  if before_start(next_output, fill) then
+    prefetch[prefetch_write % BUFFER].cause := BEFORE_START;
+  else
+    prefetch[prefetch_write % BUFFER].cause := WRITE_ERROR;
+    dram[source(next_output) % RING].unread := false;
+  end;
+  prefetch[prefetch_write % BUFFER].output := completed;
+  prefetch_write := (prefetch_write + 1) % (2*BUFFER);
+  completed := wrap(completed + 1);
+  next_output_advance();
+end;
+
+rule "read address"
+  mem_running() & later(acknowledged, next_output) & output_free()
+  & reads < READS & ar_count < READS
+  & !before_start(next_output, fill) & !in_error(source(next_output))
+==>
+begin
+  ar[ar_count] := source(next_output) % RING;
+  ar_count := ar_count + 1;
+  reads := reads + 1;
+  next_output_advance();
+end;
+
+rule "read data"
+  r_count > 0
+==>
+begin
+  if mem_state = MEM_DONE | mem_state = MEM_LOST | reads = 0 then
+    error "read data without a read";
+  end;
+  reads := reads - 1;
+  if mem_state = MEM_RUN then
+    undefine prefetch[prefetch_write % BUFFER];
+    if r[0].failed then
+      prefetch[prefetch_write % BUFFER].poison := true;
+      prefetch[prefetch_write % BUFFER].cause := READ_ERROR;
+    else
+      prefetch[prefetch_write % BUFFER].slot := r[0].slot;
+      prefetch[prefetch_write % BUFFER].poison := false;
+      prefetch[prefetch_write % BUFFER].cause := DATA;
+    end;
+    prefetch[prefetch_write % BUFFER].output := completed;
+    prefetch_write := (prefetch_write + 1) % (2*BUFFER);
+    completed := wrap(completed + 1);
+  end;
+  for i: 0..READS-1 do
+    if i + 1 < r_count then
+      r[i] := r[i+1];
+    else
+      undefine r[i];
+    end;
+  end;
+  r_count := r_count - 1;
+end;
+
+-- The request synchronizer into clk_mem resets to requesting, so a request older than
+-- a memory side reset is never answered.
+rule "memory samples request"
+  request_view != request
+==>
+begin
+  request_view := request;
+  if request then
+    combine_write_view.hidden := false;
+    prefetch_read_view.hidden := false;
+    if mem_state = MEM_RUN then
+      mem_state := MEM_DRAIN;
+    end;
+  else
+    settle(combine_write_view, SETTLING, combine_write);
+    settle(prefetch_read_view, SETTLING, prefetch_read);
+    if mem_state = MEM_LOST then
+      armed := true;
+    end;
+  end;
+end;
+
+rule "memory samples combine write"
+  combine_write_view.jump = STEADY & combine_write_view.value != combine_write
+==>
+begin
+  combine_write_view.value := (combine_write_view.value + 1) % (2*BUFFER);
+end;
+
+rule "memory samples prefetch read"
+  prefetch_read_view.jump = STEADY & prefetch_read_view.value != prefetch_read
+==>
+begin
+  prefetch_read_view.value := (prefetch_read_view.value + 1) % (2*BUFFER);
+end;
+
+ruleset x: pointer_t do
+  rule "memory samples cleared combine write"
+    combine_write_view.jump != STEADY
+    & (!combine_write_view.hidden | x = combine_write & mem_state != MEM_RUN)
+  ==>
+  begin
+    combine_write_view.value := x;
+    if x = combine_write then
+      combine_write_view.jump := STEADY;
+      combine_write_view.hidden := false;
+    end;
+  end;
+
+  rule "memory samples cleared prefetch read"
+    prefetch_read_view.jump != STEADY
+    & (!prefetch_read_view.hidden | x = prefetch_read & mem_state != MEM_RUN)
+  ==>
+  begin
+    prefetch_read_view.value := x;
+    if x = prefetch_read then
+      prefetch_read_view.jump := STEADY;
+      prefetch_read_view.hidden := false;
+    end;
+  end;
+end;
+
+-- dram controller
+rule "controller takes write address"
+  aw_count > 0 & !current_valid
+==>
+begin
+  current_valid := true;
+  current_first := aw[0].address;
+  current_address := aw[0].address;
+  current_length := aw[0].length;
+  current_left := aw[0].length;
+  for i: 0..WRITES-1 do
+    if i + 1 < aw_count then
+      aw[i] := aw[i+1];
+    else
+      undefine aw[i];
+    end;
+  end;
+  aw_count := aw_count - 1;
+end;
+
+ruleset failed: boolean do
+  rule "controller takes write beat"
+    w_count > 0 & current_valid
+    & (current_left > 1 & !failed | current_left = 1 & b_count < WRITES & (!failed | events = 0))
+  ==>
+  begin
+    if w[0].last != (current_left = 1) then
+      error "write beat count differs from the burst length";
+    end;
+    if w[0].strobe then
+      if dram[current_address].unread then
+        error "unread slot overwritten";
+      end;
+      dram[current_address].slot := w[0].slot;
+      dram[current_address].unread := w[0].slot.fresh;
+    end;
+    if current_left = 1 then
+      if failed then
+        for k: 0..BURST-1 do
+          if k < current_length then
+            stale(dram[(current_first + k) % RING].slot);
+            dram[(current_first + k) % RING].unread := false;
+          end;
+        end;
+      end;
+      b[b_count] := failed;
+      b_count := b_count + 1;
+      if failed then
+        events := EVENTS;
+      end;
+      current_valid := false;
+      undefine current_first;
+      undefine current_address;
+      undefine current_length;
+      undefine current_left;
+    else
+      current_address := (current_address + 1) % RING;
+      current_left := current_left - 1;
+    end;
+    for i: 0..BEATS-1 do
+      if i + 1 < w_count then
+        w[i] := w[i+1];
+      else
+        undefine w[i];
+      end;
+    end;
+    w_count := w_count - 1;
+  end;
+
+  rule "controller takes read address"
+    ar_count > 0 & r_count < READS
+  ==>
+  begin
+    if failed then
+      undefine r[r_count].slot;
+    else
+      r[r_count].slot := dram[ar[0]].slot;
+    end;
+    r[r_count].failed := failed;
+    r_count := r_count + 1;
+    dram[ar[0]].unread := false;
+    for i: 0..READS-1 do
+      if i + 1 < ar_count then
+        ar[i] := ar[i+1];
+      else
+        undefine ar[i];
+      end;
+    end;
+    ar_count := ar_count - 1;
+  end;
+end;

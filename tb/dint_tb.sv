@@ -1521,7 +1521,77 @@ module dint_tb;
     if (!frames[stream_frames[stream_frames.size() - 1]].delivered) begin
       fail("the frame after the clk_mem reset was not delivered");
     end
+    test_mem_reset_while_off();
+    test_overlapping_resets();
     check_end_counters();
+  endtask
+
+  // clk_mem reset while the time deinterleaver is off, answered at the next enable
+  task automatic test_mem_reset_while_off();
+    int index;
+    wait_all_delivered();
+    tdi_stream = 1'b0;
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(200);
+    @(posedge clk_mem);
+    #3.3;
+    rst_mem_n = 1'b0;
+    repeat (6) @(posedge clk_mem);
+    #(DRIVE_DELAY);
+    rst_mem_n = 1'b1;
+    wait_cycles(50);
+    enable_tdi();
+    tdi_stream = 1'b1;
+    wait_cycles(100);
+    index = new_frame(11, make_tag(0, 1));
+    append_stream_frame(index);
+    wait_all_delivered();
+    if (!frames[index].delivered) begin
+      fail($sformatf("frame %0d after a clk_mem reset while the time deinterleaver was off was not delivered", index));
+    end
+  endtask
+
+  // A clk_mem reset during the clear that a clk_core reset starts makes the core side ask again.
+  task automatic test_overlapping_resets();
+    int index;
+    index = new_frame(13, make_tag(0, 0));
+    append_stream_frame(index);
+    wait_arrival(frames[index].low_arrival + 600);
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    note($sformatf("rst_core_n asserted at arrival %0d, rst_mem_n follows", arrival_count));
+    start_epoch(1'b1);
+    withdraw_stream_frames();
+    foreach (frames[i]) begin
+      if (!frames[i].delivered) begin
+        frames[i].state = ABSENT;
+      end
+    end
+    delivered_since_reset = 0;
+    wait_cycles(3);
+    @(posedge clk_mem);
+    #3.3;
+    rst_mem_n = 1'b0;
+    repeat (6) @(posedge clk_mem);
+    #(DRIVE_DELAY);
+    rst_mem_n = 1'b1;
+    wait_cycles(20);
+    release_request = 1'b1;
+    while (!rst_core_n) begin
+      @(posedge clk_core or posedge rst_core_n);
+    end
+    check_register(ADDRESS_CONTROL, 32'h0);
+    load_format(0, 13);
+    load_format(1, 11);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    wait_cycles(200);
+    index = new_frame(11, make_tag(0, 1));
+    append_stream_frame(index);
+    wait_all_delivered();
+    if (!frames[index].delivered) begin
+      fail($sformatf("frame %0d after a clk_core reset overlapped by a clk_mem reset was not delivered", index));
+    end
   endtask
 
   // Single start cells follow a long frame while it drains. Each one either truncates the frame begun

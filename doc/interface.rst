@@ -319,8 +319,8 @@ The port runs on clk_mem with 32-bit data and no ID signals, so every response r
 
 ``axi_bready`` and ``axi_rready`` are high whenever the port is out of reset, because room in the
 prefetch buffer is reserved when a read is issued. Write bursts cover eight aligned slots, or fewer
-once the oldest waiting slot is 64 clk_mem cycles old. A lost cell's slot is written with its high
-word only, which holds the cleared valid bit. Each read fetches one slot, so the DRAM controller must
+once the oldest waiting slot is 64 clk_mem cycles old. A lost cell's slot is written whole, with
+zero data and the valid bit low. Each read fetches one slot, so the DRAM controller must
 sustain a read every 5.9 clk_mem cycles (one cell every four clk_core cycles) with the reads it
 accepts outstanding. At one cell every four clk_core
 cycles the port carries 42.5 Mword/s each way.

@@ -230,8 +230,8 @@ module tdi_core
   assign sync_error = port_valid && running && marker && row != '0;
 
   // A slot takes two buffer writes, the low word in the cycle the cell is taken and the high word
-  // in the next. A lost cell writes only the high word, which holds the valid bit, in a later free
-  // cycle, so its low word keeps older data.
+  // in the next. A lost cell's slot is written in a later free cycle pair, with zero data and the
+  // valid bit low.
   always_comb begin
     combine_write_enable = 1'b0;
     combine_write_address = {fill_pointer[7:0], 1'b1};
@@ -245,6 +245,7 @@ module tdi_core
       combine_write_data = port_data[31:0];
     end else if (deficit_write) begin
       combine_write_enable = 1'b1;
+      combine_write_address = {fill_pointer[7:0], 1'b0};
     end
   end
 
@@ -270,8 +271,8 @@ module tdi_core
       end
 
       deficit <= deficit + 20'(lose) - 20'(deficit_write);
-      high_pending <= accept;
-      if (high_pending || deficit_write) begin
+      high_pending <= accept || deficit_write;
+      if (high_pending) begin
         fill_pointer <= fill_pointer + 9'd1;
       end
     end
@@ -280,6 +281,8 @@ module tdi_core
   always_ff @(posedge clk) begin
     if (accept) begin
       high_word <= {7'd0, 1'b1, port_mode[6:0], port_sof, port_data[47:32]};
+    end else if (deficit_write) begin
+      high_word <= '0;
     end
   end
 

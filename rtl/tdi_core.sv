@@ -225,7 +225,10 @@ module tdi_core
   assign room = fill_used < 9'd256;
   assign accept = taking && gap_ok && deficit == '0 && room;
   assign lose = taking && !accept;
-  assign deficit_write = running && !high_pending && deficit != '0 && room;
+  // A lost slot's high word goes in the cycle after its low word, which must
+  // not be a cycle in which a cell can be accepted.
+  assign deficit_write = running && !high_pending && deficit != '0 && room
+                         && (port_valid || since_cell < 3'd3);
   assign sync_drop = port_valid && !stopping && state == CORE_SYNC && !marker;
   assign sync_error = port_valid && running && marker && row != '0;
 

@@ -312,8 +312,18 @@ module tdi_mem (
   assign aw_issue = running && burst_left == '0 && !axi_awvalid && pending_count != 3'(PENDING_DEPTH)
                     && (full_burst || timed_out) && $signed(lead) <= $signed(lead_limit);
 
-  assign response = axi_bvalid && axi_bready;
-  assign response_error = axi_bresp[1];
+  // write response slice
+  // The response goes through a register ahead of the counters, because the
+  // 3.4 ns input budget leaves too little of the clk_mem cycle for them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      response <= axi_bvalid && axi_bready;
+      response_error <= axi_bresp[1];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,22 +1,17 @@
 import os
-import sys
 
-import klayout.db as db
-import klayout.lay as lay
-
-def_file, image_file = sys.argv[1], sys.argv[2]
-lef_files = sys.argv[3:]
+import pya
 
 # lef views and def
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = lef_files
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_fills = False
-layout = db.Layout()
+layout = pya.Layout()
 layout.read(def_file, options)
 
 # view with the kit's layer colours
-view = lay.LayoutView()
+view = pya.LayoutView()
 view.show_layout(layout, False)
 view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/sg13g2.lyp"))
 view.set_config("text-visible", "false")

@@ -63,5 +63,5 @@ proc report_stage {stage} {
   foreach macro $::macro_masters {
     lappend lefs [kit_view $macro lef]
   }
-  exec $::env(PYTHON_EXE) flow/layout_image.py $folder/$::design_name.def $folder/layout.png {*}$lefs
+  exec klayout -zz -r flow/layout_image.py -rd def_file=$folder/$::design_name.def -rd image_file=$folder/layout.png -rd lefs=[join $lefs]
 }

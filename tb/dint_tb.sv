@@ -614,8 +614,8 @@ module dint_tb;
       fail($sformatf("%0d required frames were not delivered", pending_required()));
       report_frames();
     end
-    if (dram.low_word_slots > 0) begin
-      fail($sformatf("%0d slots with valid low were written with their low word", dram.low_word_slots));
+    if (dram.lost_data_slots > 0) begin
+      fail($sformatf("%0d slots with valid low were written with data", dram.lost_data_slots));
     end
     $display("frames delivered %0d, beats %0d, last grp_valid at edge %0d, errors %0d", delivered_count,
              east.beats_transferred, east.last_valid_edge, errors);

@@ -67,10 +67,9 @@ module dram_model (
   logic [31:0] low_word;
   logic [31:0] low_address;
   bit low_valid;
-  bit low_skipped;
   longint reset_edge = -100;
   int ready_errors;
-  int low_word_slots;
+  int lost_data_slots;
 
   logic [31:0] random_state = 32'h1234_5678;
   longint mem_edge;
@@ -130,7 +129,6 @@ module dram_model (
     responses.delete();
     burst_slots.delete();
     low_valid = 1'b0;
-    low_skipped = 1'b0;
     axi_awready = 1'b0;
     axi_wready = 1'b0;
     axi_bvalid = 1'b0;
@@ -160,28 +158,22 @@ module dram_model (
     end
     write_bursts[0].done++;
 
-    // A lost cell's slot is written with its high word only, which holds the cleared valid bit.
+    // A lost cell's slot is written whole, with zero data and the valid bit low.
     if (axi_wstrb == 4'hF) begin
       memory[address] = axi_wdata;
       if (address[2] == 1'b0) begin
         low_word = axi_wdata;
         low_address = address;
         low_valid = 1'b1;
-        low_skipped = 1'b0;
       end else if (low_valid && low_address == address - 32'd4) begin
-        if (axi_wdata[24] == 1'b0) begin
-          low_word_slots++;
-          if (low_word_slots <= 2) begin
-            fail($sformatf("slot at %h with valid low written with its low word, expected the high word only",
-                           low_address));
+        if (axi_wdata[24] == 1'b0 && {axi_wdata[15:0], low_word} != 48'h0) begin
+          lost_data_slots++;
+          if (lost_data_slots <= 2) begin
+            fail($sformatf("slot at %h with valid low holds data %h, expected zero", low_address,
+                           {axi_wdata[15:0], low_word}));
           end
         end
         store_slot(low_address, {axi_wdata, low_word});
-      end else if (low_skipped && low_address == address - 32'd4) begin
-        if (axi_wdata[24] == 1'b1) begin
-          fail($sformatf("slot at %h with valid high written without its low word", low_address));
-        end
-        store_slot(low_address, {axi_wdata, 32'h0});
       end else begin
         fail($sformatf("high word of a slot written at %h without its low word", address));
       end
@@ -189,8 +181,6 @@ module dram_model (
       fail($sformatf("write beat at %h with partial strobes %b", address, axi_wstrb));
     end else begin
       low_valid = 1'b0;
-      low_skipped = address[2] == 1'b0;
-      low_address = address;
     end
     if (write_bursts[0].done == write_bursts[0].beats) begin
       response_t response;
@@ -226,7 +216,6 @@ module dram_model (
     end
     burst_slots.push_back(address);
     low_valid = 1'b0;
-    low_skipped = 1'b0;
   endfunction
 
   // one read request

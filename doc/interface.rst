@@ -212,7 +212,7 @@ Group tables
 ------------
 
 A group table holds 180 entries T[k] and a tag. The block has GROUP_TABLES tables (parameter, 1 or 2,
-2 by default). A frame whose code-rate identifier (``llr_mode[6:2]``) is zero uses the natural order
+1 as shipped). A frame whose code-rate identifier (``llr_mode[6:2]``) is zero uses the natural order
 T[k] = k and needs no table. Any other frame needs a table whose tag is valid and equal to the frame's
 tag, chosen when the frame's first beat is about to be read, the lower-numbered table first. While no
 table matches, the east port holds that frame and every later one (``grp_valid`` stays low) and

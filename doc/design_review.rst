@@ -6,7 +6,8 @@ The plan was reviewed against the statement of work before design work began, by
 cases through it and recomputing its budgets. Only faults that could be shown with a failing case were
 kept. Findings R1 to R12 concern the plan as first written. R13 to R16 are later changes to the
 architecture, each with the case that required it. R17 to R20 come from a second reading of the plan
-and were fixed in the unit definitions that refine it.
+and were fixed in the unit definitions that refine it. R21 to R26 were found by the first runs of the
+design, the testbench, the models and the flow, and changed the architecture or its limits.
 
 A finding is high when it loses or corrupts data in normal operation or misses a limit of the
 specification, medium when it fails only at a reset, a limit case or a timing margin, and low when its
@@ -222,12 +223,67 @@ Second reading of the plan
        The drain applies only after rst_core_n alone.
      - Testbench run resets. tdi_store.m.
 
+Findings from the first runs
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R21
+     - With writes winning every bank, a long order-8 frame drained at 0.68 beats per cycle while
+       short order-8 frames arrived behind it, so the third frame found no free slot and 12.3% of
+       the offered cells were lost.
+     - high
+     - Reads win at each bank, and a queue head that lost to a read is owed the bank in the next
+       cycle. The drain rate is at least 0.957 for every pair of layouts.
+     - Testbench run workload (100% accepted). Bank check (all ordered pairs). slots.m.
+   * - R22
+     - With one table and rates A, B, A in a row, the second A frame held the table, the reload for
+       B was refused, and B waited on the east port for good.
+     - high
+     - A table is held only by the next frame to be read and by the frame being read.
+     - Testbench run tables (one-table case A, B, A).
+   * - R23
+     - In direct mode at order 6 and 8, one combiner closes a word in under three cycles while reads
+       take its banks, and its queue grows to 48 entries and more.
+     - medium
+     - Direct mode is specified up to order 4, the highest any standard needs being 2.
+     - Bank check (direct layouts). Testbench run direct.
+   * - R24
+     - A lost cell's slot was written to DRAM with a stale low word, because only the high word
+       went into the write-combining buffer while the memory side sent both beats.
+     - low
+     - The slot of a lost cell is written whole, with zero data and the valid bit low.
+     - Testbench runs tdi_stream and tdi_faults (DRAM model checks every slot).
+   * - R25
+     - The plan estimated about 31,000 cells. The first synthesis gave 79,212 logic cells with two
+       tables and 70,214 with one, without the time deinterleaver, and 78,209 with it and one table.
+       The four write formats, the eight four-entry write queues, the output FIFO and the group
+       tables account for most of it.
+     - medium
+     - One group table is shipped (nearest to the estimate), which the statement of work allows.
+       The other sizes follow from the function and stay. The die follows the measured area.
+     - Synthesis runs recorded in runs/.
+   * - R26
+     - Five output credits returned when a beat enters the output register let a sixth beat reach
+       a full output FIFO while the output register is held.
+     - high
+     - The beat aligner holds its beat while the FIFO is full, so the five credits cover the four
+       FIFO entries and the aligner register. An assertion checks that no beat is overwritten.
+     - slots.m. Testbench runs stalls.
+
 Figures checked without a fault
 ===============================
 
 The outline (3,702 by 2,468 um with 188 um channels), the pin counts per edge, the bank read slack
 (about 1.9 ns), the port budgets, the SRAM input hold (about one delay cell per pin, 2.8% of cell
 area), the AXI4 load (34%), the buffer cover of an AXI4 stall (about 12 us), the eight-cycle latency
-(six edges and two of margin), the IR drop and the cell count were recomputed without finding a fault.
+(six edges and two of margin) and the IR drop were recomputed without finding a fault.
 With zero twist, skew sets exist that keep the concurrent writes of each order in different banks at
 both frame sizes. These figures come from arithmetic and short scripts, not from runs of the design.

@@ -1,10 +1,19 @@
+-- Left out: six of the eight combiners and banks, beats of four words (a beat here is one word
+-- in one bank), frames of more than four cells and words, the spacing of ten cells between the
+-- words of one column (here a column closes a word every one or two cells, which loads the
+-- queues harder than the rtl can), the group table contents beyond the natural and reversed
+-- order, the read sequencer's early walk and its flush, the time deinterleaver (a poisoned
+-- cell comes only on direct frames), resets, and an output fifo deeper than one entry with its
+-- credits (one fifo entry and two credits here against four and five).
+
 const
   SLOTS: 2;
   BANKS: 2;
   COLUMNS: 2;
-  -- two entries overflow once reads win: a head that loses to a read and then to the other
+
+  -- the rtl's depth; with two entries a head that loses to a read and then to the other
   -- combiner's head on its owed cycle meets a third word from the next frame's first cell
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 4;
   WORDS: 4;
   ROWS: 4;
   LAYOUTS: 4;
@@ -22,7 +31,11 @@ const
   DIRECT_EVERY_CELL: false;
 
   NO_WORD: WORDS;
-  FRAME_IDS: 3;
+
+  -- frames are numbered from the next one to be delivered, so the numbers shift down when a
+  -- frame leaves; the output register and two credits can hold the beats of two short frames
+  -- whose slots are already free, and each slot holds one more
+  FRAME_IDS: 4;
 
   -- longest wait of a beat that has a credit but finds its bank busy, and of a queue head
   READ_WAIT_LIMIT: 2;
@@ -42,6 +55,7 @@ type
   cell_t: 0..WORDS;
   generation_t: 0..1;
   frame_id_t: 0..FRAME_IDS - 1;
+  frame_count_t: 0..FRAME_IDS;
   count_t: 0..QUEUE_DEPTH;
   fifo_count_t: 0..OUTPUT_FIFO_DEPTH;
   credit_t: 0..CREDITS;
@@ -96,7 +110,7 @@ var
   write_poison: boolean;
   write_cell: cell_t;
   write_pointer: slot_t;
-  completed: frame_id_t;
+  completed: frame_count_t;
   slots: array [slot_t] of slot_info_t;
 
   -- combiner queues and bank ports
@@ -121,7 +135,6 @@ var
   fifo: array [0..OUTPUT_FIFO_DEPTH - 1] of beat_t;
   fifo_count: fifo_count_t;
   output: beat_t;
-  expected_frame: frame_id_t;
   expected_index: word_t;
 
   -- progress
@@ -333,6 +346,54 @@ begin
   return false;
 end;
 
+function slot_referenced(slot: slot_t): boolean;
+begin
+  for column: column_t do
+    for i := 0 to QUEUE_DEPTH - 1 do
+      if i < queue_count[column] then
+        if queue[column][i].slot = slot then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for b: bank_t do
+    if write_command[b].valid & write_command[b].slot = slot then
+      return true;
+    end;
+  end;
+  return read_command.valid & read_command.slot = slot;
+end;
+
+procedure shift_beat(var beat: beat_t);
+begin
+  if beat.valid then
+    assert beat.frame > 0 "frame order";
+    beat.frame := beat.frame - 1;
+  end;
+end;
+
+procedure shift_frames();
+begin
+  completed := completed - 1;
+  for slot: slot_t do
+    if slots[slot].state = FULL | slots[slot].state = READING then
+      assert slots[slot].frame > 0 "frame order";
+      slots[slot].frame := slots[slot].frame - 1;
+    end;
+  end;
+  if read_command.valid then
+    shift_beat(read_command.beat);
+  end;
+  shift_beat(sampled);
+  shift_beat(captured);
+  shift_beat(aligned);
+  for i := 0 to OUTPUT_FIFO_DEPTH - 1 do
+    shift_beat(fifo[i]);
+  end;
+  shift_beat(output);
+end;
+
 function empty_beat(): beat_t;
 var beat: beat_t;
 begin
@@ -382,7 +443,6 @@ begin
   end;
   fifo_count := 0;
   output := empty_beat();
-  expected_frame := 0;
   expected_index := 0;
   read_wait := 0;
   for column: column_t do
@@ -422,7 +482,10 @@ var
   fifo_empty: boolean;
   next_entry: beat_t;
   next_sampled: beat_t;
+  delivered: boolean;
 begin
+  delivered := false;
+
   -- owed banks on the registered queue heads
   for b: bank_t do
     head_present[b] := head_targets(b);
@@ -546,10 +609,10 @@ begin
 
   -- east transfer
   if output.valid & grp_ready then
-    assert output.frame = expected_frame "frame order";
+    assert output.frame = 0 "frame order";
     assert output.index = expected_index "beat order";
     if output.last then
-      expected_frame := (expected_frame + 1) % FRAME_IDS;
+      delivered := true;
       expected_index := 0;
     else
       expected_index := expected_index + 1;
@@ -655,8 +718,9 @@ begin
         slots[write_slot].state := FULL;
         slots[write_slot].layout := write_layout;
         slots[write_slot].table := write_table;
+        assert completed < FRAME_IDS "too many frames in flight";
         slots[write_slot].frame := completed;
-        completed := (completed + 1) % FRAME_IDS;
+        completed := completed + 1;
         write_pointer := 1 - write_pointer;
       end;
     end;
@@ -690,6 +754,18 @@ begin
       undefine read_beat;
     else
       read_beat := read_beat + 1;
+    end;
+  end;
+
+  if delivered then
+    shift_frames();
+  end;
+
+  -- a free slot that nothing refers to has no generation of its own
+  for s: slot_t do
+    if slots[s].state = FREE & !slot_referenced(s) then
+      slots[s].generation := 0;
+      forget_slot(s);
     end;
   end;
 end;

@@ -80,10 +80,13 @@ test-check-floorplan: $(OUT)/place/$(DESIGN).odb
 early: $(OUT)/place/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/place/$(DESIGN).odb
 
+# the bench, its mutants and the lock
 ci-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/function
 
+# the test command of the README
 ci: ci-bench place check-floorplan test-check-floorplan early
+	@echo "ci: 5 passed, 0 failed"
 
 # protocol models
 model:

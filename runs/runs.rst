@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.33 ns setup uncertainty, estimated from placement with ideal
+clocks, so hold figures before the clock tree are only indicative. Global routing, detailed routing
+and DRC have not been run. The commit is the last one in the tree the run was built from; P1 and P3
+also held uncommitted edits of the units that were committed shortly after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_core / clk_cfg / clk_mem (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - P1
+     - c72ae13
+     - placement, RTL without the time deinterleaver, two tables
+     - -1.202 / +2.962 / none
+     - -277.278
+     - -0.590 (SRAM inputs)
+     - not run
+     - not run
+     - 1,579,366
+   * - P2
+     - 83532f2
+     - placement with setup repair on the legal placement, same RTL
+     - +0.006 / +2.186 / none
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - 1,411,669
+   * - P3
+     - 777e02e
+     - placement, full RTL with the time deinterleaver, one table
+     - +0.010 / +2.859 / -0.620
+     - -26.468 (clk_mem)
+     - not recorded
+     - not run
+     - not run
+     - 1,558,334
+   * - P4
+     - c491d81
+     - placement, write response registered in tdi_mem
+     - +0.018 / +2.849 / +0.280
+     - 0
+     - -0.552 (SRAM inputs)
+     - not run
+     - not run
+     - 1,542,848
+
+Other decisive runs: the sizing synthesis (record size.rst), the workload run under writes-first
+arbitration (record drain.rst), and the clk_mem input path of P3 (record clk_mem_input.rst).
+P1 and P2 are described in queue_pop.rst.

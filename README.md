@@ -9,15 +9,38 @@ flat block in IHP SG13G2 with eight 2048x64 single-port banks and two 512x32 two
 
 ![placed layout](runs/layout.png)
 
-LAYOUT_CAPTION
+The placed block (run P4 of [runs/runs.rst](runs/runs.rst)): the eight banks in two strips along the
+north and south edges with their pins facing the spine, the two time deinterleaver buffers in the
+north-west beside the north channel, and the logic in the spine. The block is not routed yet.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures from placement are estimates with ideal clocks and placement parasitics. Bench figures
+come from `signoff run --only lock,design,bench` on the commit named.
+
+| target | limit | measured | source |
+| --- | --- | --- | --- |
+| setup, slow corner, 85 MHz, 0.33 ns uncertainty | slack >= 0 on clk_core, clk_cfg, clk_mem | +0.018, +2.849, +0.280 ns at placement (estimate) | run P4, c491d81 |
+| hold in both modes at three corners, repair cells < 10% of cell area | met | not run (no clock tree yet) | |
+| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | not run (no clock tree yet) | |
+| frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, c491d81 |
+| west cells accepted while the previous frame drains | 100% | 100% | bench workload, c491d81 |
+| static IR drop per rail | 3% | not run | |
+| utilization at floorplan | 54% | 53.98% | run P4 |
+| outline | 1.5:1, wide west to east | 3,884 x 2,597 um (1.496:1) | run P4 |
+| size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis, c491d81 |
+| bench | every run passes | 11 of 11 runs pass | c491d81 |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 17 of 20 (85%) | c491d81 |
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. The RTL of every unit, the testbench, the reference model, the
+protocol models, the constraints of both modes and the flow through placement are complete at full
+size. Placement meets setup on all three clocks and the floorplan and scan check passes. The flow
+does not yet build the clock trees, hold repair, routing, GDS or the hand-off views, so every sign-off
+check that needs the final layout is open and listed in [signoff/pending](signoff/pending). The size
+is 2.5 times the plan's estimate (design review R25). The RTL is not frozen.
 
 ## Use
 

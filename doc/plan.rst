@@ -13,7 +13,7 @@ and a short frame of 16,200 LLRs in 405 beats.
 
 The block is one flat level, ``dint``, in IHP SG13G2 at 85 MHz. It contains eight single-port banks
 (RM_IHPSG13_1P_2048x64_c2_bm_bist), two two-port TDI buffers (RM_IHPSG13_2P_512x32_c2_bm_bist) and
-about 31,000 standard cells (estimate). A separate TDI partition would put two of the three clock trees
+78,179 standard cells as synthesized (the plan estimated 31,000; runs/size.rst). A separate TDI partition would put two of the three clock trees
 inside a hard macro and make the clk_core to clk_cfg insertion match and the scan links between trees
 harder to close, so the block is implemented flat and signed off as one level.
 
@@ -771,14 +771,19 @@ therefore (cell area + macro area) / 0.54 with a width-to-height ratio of 1.5.
      - 2 x 685.49 x 219.77 um = 0.301 mm2
    * - macros
      - 4.234 mm2
-   * - standard cells
-     - 0.70 mm2 (estimate, measured in runs/)
+   * - standard cells, planned
+     - 0.70 mm2 (estimate), giving 4.934 / 0.54 = 9.138 mm2 and about 3,702 by 2,468 um
+   * - standard cells, synthesized
+     - 1.141 mm2 (78,179 logic cells, synthesis of commit c491d81, runs/size.rst)
    * - core area at 54%
-     - 4.934 / 0.54 = 9.138 mm2
+     - 5.375 / 0.54 = 9.947 mm2
    * - core at 1.5:1
-     - about 3,702 by 2,468 um
+     - 3,864.00 by 2,574.18 um (run P4), die 3,884.16 by 2,596.86 um
 
-The die area is fixed at RTL freeze from the measured cell area.
+The floorplan script computes the core from the synthesized cell area at every run, so the outline
+follows the RTL until RTL freeze fixes it. With the measured area, the three channels between banks
+are 241.9 um wide and the spine is 1,320.8 um high (run P4), wider than the 188 um and 1,215 um
+derived below from the planned area.
 
 Macro placement
 ---------------

@@ -56,6 +56,14 @@ package bench_pkg;
   localparam int BEATS_PER_GROUP = 9;
   localparam real DRIVE_DELAY = 1.0;
 
+  // direct formats of the bench
+  localparam int DIRECT_FORMATS = 4;
+  localparam int ALL_FORMATS = FORMAT_COUNT + DIRECT_FORMATS;
+  localparam int DIRECT_LONG_ORDER3 = FORMAT_COUNT;
+  localparam int DIRECT_LONG_ORDER4 = FORMAT_COUNT + 1;
+  localparam int DIRECT_SHORT_ORDER3 = FORMAT_COUNT + 2;
+  localparam int DIRECT_SHORT_ORDER4 = FORMAT_COUNT + 3;
+
   typedef struct {
     int order;
     int length;
@@ -112,9 +120,9 @@ package bench_pkg;
   int errors;
   longint core_edge;
   string test_name;
-  layout_t layouts[FORMAT_COUNT];
-  logic [31:0] format_words[FORMAT_COUNT][32];
-  string format_names[FORMAT_COUNT];
+  layout_t layouts[ALL_FORMATS];
+  logic [31:0] format_words[ALL_FORMATS][32];
+  string format_names[ALL_FORMATS];
   frame_t frames[$];
   int next_frame_number;
   int delivered_count;
@@ -243,6 +251,47 @@ package bench_pkg;
         format_words[f][word] = format_register(f, word);
       end
     end
+    add_direct_format(DIRECT_LONG_ORDER3, 3, 1'b0, 5);
+    add_direct_format(DIRECT_LONG_ORDER4, 4, 1'b0, 2);
+    add_direct_format(DIRECT_SHORT_ORDER3, 3, 1'b1, 7);
+    add_direct_format(DIRECT_SHORT_ORDER4, 4, 1'b1, 0);
+  endfunction
+
+  // direct format registers
+  function automatic void add_direct_format(input int index, input int order, input bit is_short, input int skew);
+    layout_t layout;
+    logic [23:0] lane_map;
+    layout.order = order;
+    layout.length = is_short ? 16200 : 64800;
+    layout.rows1 = (layout.length + order - 1) / order;
+    layout.rows2 = 0;
+    layout.cells = layout.rows1;
+    layout.direct = 1'b1;
+    layout.is_short = is_short;
+    layout.end1 = order * layout.rows1;
+    lane_map = '0;
+    for (int c = 0; c < 8; c++) begin
+      layout.lane[c] = c;
+      layout.first[c] = 0;
+      layout.start1[c] = 0;
+      layout.start2[c] = 0;
+      layout.skew1[c] = c == 0 ? skew : 0;
+      layout.skew2[c] = 0;
+      layout.segment_end[c] = 0;
+      lane_map[3*c +: 3] = 3'(c);
+    end
+    layouts[index] = layout;
+    format_names[index] = $sformatf("direct_long_order%0d", order);
+    if (is_short) begin
+      format_names[index] = $sformatf("direct_short_order%0d", order);
+    end
+    for (int word = 0; word < 32; word++) begin
+      format_words[index][word] = 32'h0;
+    end
+    format_words[index][WORD_FORMAT] = {lane_map, 4'(order), 1'b0, is_short, 1'b1, 1'b1};
+    format_words[index][WORD_ROWS] = 32'(layout.rows1);
+    format_words[index][WORD_END1] = encode_position(layout.end1);
+    format_words[index][WORD_SKEW1] = 32'(skew);
   endfunction
 
   // bank of a stored word

@@ -367,6 +367,13 @@ module dint_tb;
     end
   end
 
+  // scan_out tied low
+  always @(posedge clk_core) begin
+    if (scan_out !== 8'h00 && errors < 40) begin
+      fail($sformatf("scan_out reads %h", scan_out));
+    end
+  end
+
   // configuration accesses
   task automatic sync_config();
     while (cfg.completed < registers.posted) begin
@@ -886,7 +893,7 @@ module dint_tb;
   task automatic test_direct();
     int index;
     int identity_tag;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     ready_mode = READY_HIGH;
     identity_tag = make_tag(9, 1);
     define_identity(identity_tag);
@@ -913,6 +920,21 @@ module dint_tb;
       wait_delivered(index - 2);
       load_table(0, make_tag(9, 2), 180);
     end
+    wait_all_delivered();
+
+    // direct mode at orders 3 and 4, back to back
+    load_format(0, DIRECT_LONG_ORDER3);
+    load_format(1, DIRECT_LONG_ORDER4);
+    load_format(2, DIRECT_SHORT_ORDER3);
+    load_format(3, DIRECT_SHORT_ORDER4);
+    for (int profile = 0; profile < 4; profile++) begin
+      index = new_frame(profile_format[profile], make_tag(0, profile));
+      queue_frame(index);
+    end
+    index = new_frame(DIRECT_SHORT_ORDER3, make_tag(9, 2));
+    queue_frame(index);
+    index = new_frame(DIRECT_SHORT_ORDER4, make_tag(0, 3));
+    queue_frame(index);
     wait_all_delivered();
     check_end_counters();
   endtask
@@ -1155,7 +1177,47 @@ module dint_tb;
     end else begin
       note($sformatf("TABLE_WAIT_CYCLES = %0d", data));
     end
+    test_table_held_while_written(tag_a, tag_b);
     check_register(ADDRESS_STRAY_CELLS, 32'h0);
+  endtask
+
+  // table held from the first cell
+  task automatic test_table_held_while_written(input int tag_a, input int tag_b);
+    int index;
+    wait_all_delivered();
+
+    // A natural-order frame between the rounds moves the first frame of the second round to the
+    // other slot.
+    for (int round = 0; round < 2; round++) begin
+      check_register(ADDRESS_STATUS, 32'h0000_0100, 32'h000F_0F00);
+
+      // Cells come one per four cycles, so the accesses below find the frame still being written.
+      index = new_frame(13, tag_a);
+      queue_frame(index, -1, 4);
+      wait_cell(index, 200);
+      check_register(ADDRESS_STATUS, 32'h0001_0500, 32'h000F_0F00);
+      write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+      write_register(table_address(0, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b), SLVERR);
+      check_register(table_address(0, TAG_ENTRY), 32'h8000_0000 | 32'(tag_a));
+      wait_delivered(index);
+
+      // a frame of another tag leaves the table free for its reload
+      index = new_frame(13, tag_b);
+      queue_frame(index, -1, 4);
+      wait_cell(index, 200);
+      check_register(ADDRESS_STATUS, 32'h0001_0100, 32'h000F_0F00);
+      load_table(0, tag_b, 45);
+      check_register(ADDRESS_STATUS, 32'h0001_0500, 32'h000F_0F00);
+      write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+      if (frames[index].delivered || !item_active) begin
+        fail($sformatf("frame %0d was complete before its table was reloaded", index));
+      end
+      wait_delivered(index);
+      load_table(0, tag_a, 45);
+      index = new_frame(13, make_tag(0, 0));
+      queue_frame(index);
+      wait_delivered(index);
+    end
   endtask
 
   // time deinterleaver stream
@@ -1523,7 +1585,110 @@ module dint_tb;
     end
     test_mem_reset_while_off();
     test_overlapping_resets();
+    test_core_reset_while_dropping();
+    test_scan_mode_holds_resets();
     check_end_counters();
+  endtask
+
+  // clk_core reset during a dropped frame
+  task automatic test_core_reset_while_dropping();
+    int index;
+    wait_all_delivered();
+    tdi_stream = 1'b0;
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(200);
+    index = new_frame(13, make_tag(0, 2));
+    frames[index].state = ABSENT;
+    queue_frame(index, 300);
+    wait_west_idle();
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    delivered_since_reset = 0;
+    wait_cycles(8);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+
+    // The west port drops the cell sampled at the second edge with the pin high, so the strays start
+    // at the third.
+    repeat (2) @(posedge clk_core);
+    queue_strays(25);
+    wait_west_idle();
+    check_register(ADDRESS_STRAY_CELLS, 32'd25);
+    check_register(ADDRESS_DROP_FORMAT, 32'd0);
+
+    // the same after a drop for want of a slot
+    load_format(0, 13);
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 2; i++) begin
+      index = new_frame(13, make_tag(0, 0));
+      frames[index].state = ABSENT;
+      queue_frame(index);
+    end
+    index = new_frame(13, make_tag(0, 0));
+    frames[index].state = ABSENT;
+    queue_frame(index, 300);
+    wait_west_idle();
+    check_register(ADDRESS_DROP_NO_SLOT, 32'd1);
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    delivered_since_reset = 0;
+    wait_cycles(8);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+    ready_mode = READY_HIGH;
+    repeat (2) @(posedge clk_core);
+    queue_strays(11);
+    wait_west_idle();
+    check_register(ADDRESS_STRAY_CELLS, 32'd11);
+    check_register(ADDRESS_DROP_NO_SLOT, 32'd0);
+  endtask
+
+  // scan mode
+  task automatic test_scan_mode_holds_resets();
+    int index;
+    load_format(0, 13);
+    write_register(ADDRESS_TDI_ROWS, 32'd8);
+    wait_cycles(10);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+
+    // Open clock gates let a write to one format's ROWS reach the ROWS of every format.
+    write_register(format_address(2, WORD_ROWS), 32'h0123_0456);
+    for (int profile = 0; profile < 4; profile++) begin
+      check_register(format_address(profile, WORD_ROWS), 32'h0123_0456);
+    end
+
+    // resets held inactive
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_mem_n = 1'b0;
+    wait_cycles(12);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    rst_mem_n = 1'b1;
+    wait_cycles(4);
+    check_register(ADDRESS_TDI_ROWS, 32'd8);
+    check_register(ADDRESS_STRAY_CELLS, 32'd11);
+    check_register(format_address(0, WORD_FORMAT), format_words[13][WORD_FORMAT]);
+    check_register(format_address(3, WORD_ROWS), 32'h0123_0456);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
+    wait_cycles(8);
+
+    // functional again after a reload
+    load_format(0, 13);
+    index = new_frame(13, make_tag(0, 0));
+    queue_frame(index);
+    wait_all_delivered();
+    if (!frames[index].delivered) begin
+      fail($sformatf("frame %0d after scan_mode was high was not delivered", index));
+    end
+    write_register(ADDRESS_TDI_ROWS, 32'd1024);
   endtask
 
   // clk_mem reset while the time deinterleaver is off, answered at the next enable
@@ -1635,6 +1800,50 @@ module dint_tb;
     end
   endtask
 
+  // single-byte writes to a format
+  task automatic check_format_strobes(input int profile);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    first_value = 32'h5A3C_96E4;
+    second_value = 32'hA5C3_691A;
+    for (int word = 0; word < 32; word++) begin
+      logic [31:0] mask;
+      logic [31:0] expected;
+      if (word >= 5 && word < WORD_FIRST) begin
+        continue;
+      end
+      case (word)
+        WORD_FORMAT: mask = 32'hFFFF_FFF7;
+        WORD_ROWS: mask = 32'h03FF_7FFF;
+        WORD_SKEW1, WORD_SKEW2: mask = 32'h00FF_FFFF;
+        default: mask = 32'h000F_1FFF;
+      endcase
+      write_register(format_address(profile, word), first_value);
+      check_register(format_address(profile, word), first_value & mask);
+      expected = first_value;
+      for (int b = 0; b < 4; b++) begin
+        write_register(format_address(profile, word), second_value, OKAY, 4'(1 << b));
+        expected[8*b +: 8] = second_value[8*b +: 8];
+        check_register(format_address(profile, word), expected & mask);
+      end
+    end
+  endtask
+
+  // byte strobes on a table's tag and entries
+  task automatic check_table_strobes();
+    write_register(table_address(0, TAG_ENTRY), 32'h0);
+    write_register(table_address(0, TAG_ENTRY), 32'hFFFF_FF55, OKAY, 4'b0001);
+    check_register(table_address(0, TAG_ENTRY), 32'h0000_0055);
+    write_register(table_address(0, 3), 32'h0000_0011);
+    write_register(table_address(0, 3), 32'h1234_5677, OKAY, 4'b1110);
+    check_register(table_address(0, 3), 32'h0000_0011);
+    write_register(table_address(0, 3), 32'h1234_5677, OKAY, 4'b0001);
+    check_register(table_address(0, 3), 32'h0000_0077);
+    write_register(table_address(0, TAG_ENTRY), 32'h8000_0000, OKAY, 4'b1000);
+    check_register(table_address(0, TAG_ENTRY), 32'h8000_0055);
+    check_register(ADDRESS_TABLE_TAGS, 32'h0000_0055, 32'h0000_007F);
+  endtask
+
   // drops and refusals
   task automatic test_errors();
     int index;
@@ -1735,6 +1944,11 @@ module dint_tb;
     write_register(format_address(2, WORD_FIRST), 32'h0005_1234);
     write_register(format_address(2, WORD_FIRST), 32'h0009_0AAA, OKAY, 4'b0100);
     check_register(format_address(2, WORD_FIRST), 32'h0009_1234);
+    for (int profile = 0; profile < 4; profile++) begin
+      write_register(format_address(profile, WORD_FORMAT), 32'h0);
+      check_format_strobes(profile);
+    end
+    check_table_strobes();
 
     check_register(ADDRESS_STRAY_CELLS, 32'(strays));
     check_register(ADDRESS_BAD_FRAMES, 32'h0);

@@ -3,6 +3,7 @@
 module dram_model (
   input logic clk_mem,
   input logic rst_mem_n,
+  input logic scan_mode,
   input logic [31:0] axi_awaddr,
   input logic [7:0] axi_awlen,
   input logic [2:0] axi_awsize,
@@ -266,7 +267,8 @@ module dram_model (
     read_taken = axi_rvalid && axi_rready;
 
     // master idles in reset
-    if (!rst_mem_n) begin
+    // reset held inactive in scan mode
+    if (!rst_mem_n && !scan_mode) begin
       if (reset_level) begin
         reset_start = mem_edge;
       end
@@ -277,7 +279,7 @@ module dram_model (
     reset_level = rst_mem_n;
 
     // response channels always ready
-    if (!rst_mem_n) begin
+    if (!rst_mem_n && !scan_mode) begin
       reset_edge = mem_edge;
     end else if (mem_edge - reset_edge > 4 && (!axi_bready || !axi_rready)) begin
       ready_errors++;

@@ -58,7 +58,11 @@ package bench_pkg;
 
   // direct formats of the bench
   localparam int DIRECT_FORMATS = 4;
-  localparam int ALL_FORMATS = FORMAT_COUNT + DIRECT_FORMATS;
+  localparam int ALL_FORMATS = FORMAT_COUNT + DIRECT_FORMATS + 4;
+  localparam int CUT_SHORT_ORDER8 = FORMAT_COUNT + DIRECT_FORMATS;
+  localparam int JOIN_SHORT_ORDER2 = FORMAT_COUNT + DIRECT_FORMATS + 1;
+  localparam int CUT_SHORT_ORDER4 = FORMAT_COUNT + DIRECT_FORMATS + 2;
+  localparam int JOIN_SHORT_ORDER8 = FORMAT_COUNT + DIRECT_FORMATS + 3;
   localparam int DIRECT_LONG_ORDER3 = FORMAT_COUNT;
   localparam int DIRECT_LONG_ORDER4 = FORMAT_COUNT + 1;
   localparam int DIRECT_SHORT_ORDER3 = FORMAT_COUNT + 2;
@@ -255,6 +259,82 @@ package bench_pkg;
     add_direct_format(DIRECT_LONG_ORDER4, 4, 1'b0, 2);
     add_direct_format(DIRECT_SHORT_ORDER3, 3, 1'b1, 7);
     add_direct_format(DIRECT_SHORT_ORDER4, 4, 1'b1, 0);
+    add_cut_formats();
+  endfunction
+
+  // whole word of a segment in one bank
+  function automatic int word_in_segment(input int start, input int segment_end, input int phase);
+    int word;
+    word = (start + 9) / 10;
+    while (word % 8 != phase || 10 * word + 9 >= segment_end) begin
+      word++;
+    end
+    return word;
+  endfunction
+
+  // Every column of the cut layout closes its first word in bank 0 at the tenth cell, so the words
+  // wait for the bank, and column 3 closes word W. The joining layout writes position 10W + 9 from
+  // another column with its first cell, which a late write of the cut word W would overwrite.
+  function automatic void add_cut_formats();
+    int first[8];
+    int word;
+    for (int c = 0; c < 8; c++) begin
+      first[c] = 10 * word_in_segment(2025 * c, 2025 * (c + 1), 0);
+    end
+    add_column_format(CUT_SHORT_ORDER8, 8, first);
+    word = first[3] / 10;
+    first[0] = 10 * word + 9;
+    first[1] = 8100;
+    add_column_format(JOIN_SHORT_ORDER2, 2, first);
+    for (int c = 0; c < 4; c++) begin
+      first[c] = 10 * word_in_segment(4050 * c, 4050 * (c + 1), 0);
+    end
+    word = first[3] / 10;
+    add_column_format(CUT_SHORT_ORDER4, 4, first);
+    for (int c = 0; c < 8; c++) begin
+      first[c] = 2025 * c;
+    end
+    first[6] = 10 * word + 9;
+    add_column_format(JOIN_SHORT_ORDER8, 8, first);
+  endfunction
+
+  // short layout without skew
+  function automatic void add_column_format(input int index, input int order, input int first[8]);
+    layout_t layout;
+    logic [23:0] lane_map;
+    layout.order = order;
+    layout.length = 16200;
+    layout.rows1 = 16200 / order;
+    layout.rows2 = 0;
+    layout.cells = layout.rows1;
+    layout.direct = 1'b0;
+    layout.is_short = 1'b1;
+    layout.end1 = 16200;
+    lane_map = '0;
+    for (int c = 0; c < 8; c++) begin
+      layout.lane[c] = c;
+      layout.start1[c] = c < order ? c * layout.rows1 : 0;
+      layout.first[c] = c < order ? first[c] : 0;
+      layout.start2[c] = 0;
+      layout.skew1[c] = 0;
+      layout.skew2[c] = 0;
+      lane_map[3*c +: 3] = 3'(c);
+    end
+    for (int c = 0; c < 8; c++) begin
+      layout.segment_end[c] = (c == order - 1) ? layout.end1 : layout.start1[c + 1];
+    end
+    layouts[index] = layout;
+    format_names[index] = $sformatf("cut_pair_short_order%0d", order);
+    for (int word = 0; word < 32; word++) begin
+      format_words[index][word] = 32'h0;
+    end
+    format_words[index][WORD_FORMAT] = {lane_map, 4'(order), 1'b0, 1'b1, 1'b0, 1'b1};
+    format_words[index][WORD_ROWS] = 32'(layout.rows1);
+    format_words[index][WORD_END1] = encode_position(layout.end1);
+    for (int c = 0; c < order; c++) begin
+      format_words[index][WORD_FIRST + c] = encode_position(layout.first[c]);
+      format_words[index][WORD_START1 + c] = encode_position(layout.start1[c]);
+    end
   endfunction
 
   // direct format registers

@@ -1952,7 +1952,33 @@ module dint_tb;
 
     check_register(ADDRESS_STRAY_CELLS, 32'(strays));
     check_register(ADDRESS_BAD_FRAMES, 32'h0);
+    test_cut_words(CUT_SHORT_ORDER8, JOIN_SHORT_ORDER2);
+    test_cut_words(CUT_SHORT_ORDER4, JOIN_SHORT_ORDER8);
     check_end_counters();
+  endtask
+
+  // A frame cut after ten cells leaves queued words for its slot, and the frame that cuts it takes
+  // the same slot because a stalled frame holds the other one.
+  task automatic test_cut_words(input int cut_format, input int join_format);
+    int held;
+    int cut;
+    int joining;
+    load_format(0, 13);
+    load_format(1, cut_format);
+    load_format(2, join_format);
+    ready_mode = READY_LOW;
+    held = new_frame(13, make_tag(0, 0));
+    queue_frame(held);
+    queue_idle(20);
+    cut = new_frame(cut_format, make_tag(0, 1));
+    frames[cut].state = ABSENT;
+    queue_frame(cut, 10);
+    joining = new_frame(join_format, make_tag(0, 2));
+    queue_frame(joining);
+    wait_west_idle();
+    wait_cycles(20);
+    ready_mode = READY_HIGH;
+    wait_all_delivered();
   endtask
 
   initial begin

@@ -218,8 +218,9 @@ tag, chosen when the frame's first beat is about to be read, the lower-numbered 
 table matches, the east port holds that frame and every later one (``grp_valid`` stays low) and
 TABLE_WAIT_CYCLES counts the cycles.
 
-A table is in use while its tag is valid and equals the tag of the next frame to be read (the oldest
-frame held in a slot, from its first cell on), and while a frame is being read with it. A later frame
+A table is in use while its tag is valid and equals the tag of the next frame to be read, and while a
+frame is being read with it. The next frame to be read is the frame held in the slot after the one
+being read, or the oldest frame held when none is being read, from its first cell on. A later frame
 with the same tag does not hold the table. With one table and frames of rates A, B, A in a row,
 software can therefore reload the table for B as soon as the first A frame has been read, and the
 second A frame then waits on the east port until the table is loaded for A again.
@@ -552,5 +553,8 @@ either rst_core_n or rst_mem_n resets whole.
      - the time deinterleaver restarts and must resynchronise on a row-0 marker; the frame being
        assembled from it is discarded; frames already complete are delivered
 
-The west port discards cells while clk_core is in reset. No port accepts a transfer while the logic
-behind it is in reset. Every port works normally from the first cycle after its domain's reset ends.
+A domain's reset ends at the second rising edge of its clock after the reset pin rises, because each
+domain's reset passes through a two-stage synchronizer. A transfer presented at that edge or earlier
+is not accepted, and one presented at the third edge is. The west port discards cells while clk_core
+is in reset. No port accepts a transfer while the logic behind it is in reset. Every port works
+normally from the first cycle after its domain's reset ends.

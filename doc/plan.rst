@@ -935,6 +935,11 @@ reset synchronizer outputs inactive and the clock gates open, and clk_scan at 25
 trees. Each chain starts and ends in the clk_core tree and passes through the other trees in turn, with
 a lockup latch (sg13g2_dllrq_1) wherever it passes from one tree to another. The latch holds the data
 for half a shift cycle, which gives the link between trees half a cycle of hold margin and saves hold
-buffers there. No chain ends on the first stage of
-a synchronizer. The scan ports are declared in the RTL with scan_out tied low and are stitched by the
-flow. Chain lengths are measured in runs/.
+buffers there. No chain ends on the first stage of a synchronizer. The scan ports are declared in
+the RTL with scan_out tied low and are stitched by the flow. The eight chains hold 1,468 to 1,471
+flops each, 11,751 in all, with three lockup latches per chain (run P4).
+
+While scan_mode is high, every storage register behind a clock gate loads on each clock edge what its
+write port presents, whatever the address. A write to one format's ROWS register, for example,
+reaches ROWS of all four formats, and no reset pin reaches the registers. Functional operation
+with scan_mode high is therefore not defined, and the testbench checks only these two effects.

@@ -31,7 +31,7 @@ come from `signoff run --only lock,design,bench` on the commit named.
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis, c491d81 |
 | bench | every run passes | 11 of 11 runs pass | c491d81 |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81 |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 17 of 20 (85%) | c491d81 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors in [runs/mutants.rst](runs/mutants.rst) | e15e0bc |
 
 ## Status
 

@@ -13,8 +13,8 @@ A finding is high when it loses or corrupts data in normal operation or misses a
 specification, medium when it fails only at a reset, a limit case or a timing margin, and low when its
 fix is local and the failing case is rare.
 
-The covering tests are runs of the self-checking testbench (workload, formats, direct, stalls, tables,
-tdi, resets, errors), the Murphi models of the TDI store (model/murphi/tdi_store.m) and of the frame
+The covering tests are runs of the self-checking testbench (workload, formats_long, formats_short,
+direct, stalls, tables, tdi_stream, tdi_faults, resets, errors), the Murphi models of the TDI store (model/murphi/tdi_store.m) and of the frame
 slots with the bank write queues (model/murphi/slots.m), the exhaustive bank check
 (model/bank_check.py), and the placed and routed runs recorded in runs/.
 
@@ -45,7 +45,7 @@ Findings on the plan
      - None in the block, because the transpose needs up to 135 by 360 LLRs of storage per column.
        The interface specification and the integration notes state that DVB-S2X parity leaves in
        accumulator order and that the decoder applies its parity permutation.
-     - Testbench run formats, with an 8PSK frame whose checker expects parity in accumulator order
+     - Testbench run direct, with an 8PSK frame whose checker expects parity in accumulator order
    * - R3
      - The TDI read rule fails at start-up and at wrap. At 1,024 rows output 0 needs input
        -1,047,552. A ring of 2^19 slots overwrites a row-0 cell half-way through its delay. A
@@ -54,15 +54,15 @@ Findings on the plan
      - A ring of 2^20 slots. Reads only of slots written since the TDI started and acknowledged.
        Earlier sources and error responses give slots with valid low, and their frames are dropped and
        counted.
-     - tdi_store.m (start, wrap, re-enable, error responses). Testbench runs tdi (fill period, small
-       wrapping ring) and errors (injected SLVERR).
+     - tdi_store.m (start, wrap, re-enable, error responses). Testbench runs tdi_stream (fill period,
+       small wrapping ring) and tdi_faults (read and write error responses).
    * - R4
      - In a short frame at order 8, word 202 is split between column 0 (positions 2,020 to 2,024) and
        column 1 (2,025 to 2,029). With a twist of 5 on column 1 both halves close at cell 2,024 in one
        bank.
      - low
      - The bank port merges two masked writes to one address in one cycle.
-     - Bank check with same-word pairs. Testbench run formats, short frame at order 8 with that twist.
+     - Bank check with same-word pairs. Testbench run formats_short, short frame at order 8 with that twist.
    * - R5
      - A reset of one TDI side breaks the buffers and bursts. rst_core_n alone returns the prefetch
        read pointer from 36 to 0 while the write pointer stays at 40, and 36 cells are delivered
@@ -81,8 +81,8 @@ Findings on the plan
      - high
      - A cell that cannot enter is counted and its slot is written with valid low, so only the
        affected frames are lost. The integration notes give the longest AXI4 stall tolerated.
-     - Testbench runs stalls (AWREADY low past the buffer depth) and tdi (cells on consecutive
-       cycles), both checking that later frames are correct
+     - Testbench runs tdi_faults (AWREADY low past the buffer depth) and tdi_stream (cells on
+       consecutive cycles), both checking that later frames are correct
    * - R7
      - Group tables follow frame order, not code rate. With rates A, B, A, B and a stall that drops
        frame N+2, frame N+3 (rate B) drains through the table of rate A, and each later frame stays
@@ -163,7 +163,7 @@ Changes to the architecture
      - medium
      - Four write formats programmed by software, selected per frame by llr_mode[1:0]. Format
        registers are refused while their format is enabled or in use.
-     - Testbench runs formats (layouts changing from frame to frame) and errors (refused writes,
+     - Testbench runs formats_long and formats_short (layouts changing from frame to frame) and errors (refused writes,
        disabled format)
    * - R15
      - The plan uses llr_mode both to select the column layout and as the table tag, without a field
@@ -171,7 +171,7 @@ Changes to the architecture
      - medium
      - llr_mode[1:0] is the format, [6:2] the code-rate identifier and [7] the TDI row-0 marker. The
        frame tag is llr_mode[6:0] of the start cell.
-     - Testbench runs tables and tdi
+     - Testbench runs tables and tdi_stream
    * - R16
      - A frame in natural order (DVB-S2X) needs an identity table, which takes one of the two tables.
        A stream with natural-order frames and two code rates then needs three tables and stalls at
@@ -199,14 +199,14 @@ Second reading of the plan
      - high
      - Row-0 marker in llr_mode[7]. Cells are discarded until it arrives, and a marker on another row
        is counted as a synchronisation error.
-     - Testbench runs tdi and resets. tdi_store.m.
+     - Testbench runs tdi_stream and resets. tdi_store.m.
    * - R18
      - One segment per column does not match the ATSC 3.0 type A block interleaver. At 256QAM in a
        long frame part 1 has 7,920 rows and part 2 180 rows, so column 1 starts at 7,920 and not at
        8,100.
      - high
      - A second segment per column (START2) with a separate skew, included in the bank check.
-     - Bank check (two-part layouts). Testbench run formats.
+     - Bank check (two-part layouts). Testbench runs formats_long and formats_short.
    * - R19
      - The DRAM ring can overwrite unread cells. With 16 rows and a ring of 256 slots, R(R - 1) = 240
        leaves 16 slots of margin, and a 2 us read stall (about 42 cells) overwrites slots that have
@@ -214,7 +214,8 @@ Second reading of the plan
      - high
      - The ring holds at least R(R - 1) + 256 slots, and a write burst is held back while it would
        overwrite an unread slot.
-     - tdi_store.m. Testbench runs tdi (small ring) and stalls (read stall).
+     - tdi_store.m. Testbench runs tdi_stream (small ring) and tdi_faults (read stall reaching the
+       overwrite guard).
    * - R20
      - rst_mem_n clears the counts that tdi_mem needs to finish its AXI4 transactions, so the drain of
        R5 cannot work after a memory reset.

@@ -14,9 +14,10 @@ specification, medium when it fails only at a reset, a limit case or a timing ma
 fix is local and the failing case is rare.
 
 The covering tests are runs of the self-checking testbench (workload, formats_long, formats_short,
-direct, stalls, tables, tdi_stream, tdi_faults, resets, errors), the Murphi models of the TDI store (model/murphi/tdi_store.m) and of the frame
-slots with the bank write queues (model/murphi/slots.m), the exhaustive bank check
-(model/bank_check.py), and the placed and routed runs recorded in runs/.
+direct, stalls, tables, tdi_stream, tdi_faults, resets, errors), the Murphi models of the TDI store
+(model/murphi/tdi_store.m) and of the frame slots with the bank write queues
+(model/murphi/slots.m), the exhaustive bank check (model/bank_check.py), and the runs recorded in
+runs/.
 
 Findings on the plan
 ====================

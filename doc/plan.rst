@@ -943,3 +943,54 @@ While scan_mode is high, every storage register behind a clock gate loads on eac
 write port presents, whatever the address. A write to one format's ROWS register, for example,
 reaches ROWS of all four formats, and no reset pin reaches the registers. Functional operation
 with scan_mode high is therefore not defined, and the testbench checks only these two effects.
+
+Verification
+============
+
+The interface specification (doc/interface.rst) and the reference model (model/dint_model.py) came
+before the RTL. The self-checking testbench (tb/) was written from the specification. It builds every
+frame from codeword positions by the format rules, drives the west port, and checks every LLR of every
+east beat, exactly once and in order, against the group table. An AXI4 DRAM model behind the master
+port checks each slot write and read of the time deinterleaver.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - workload
+     - sustained frames of every order with the time deinterleaver bypassed and grp_ready high. It
+       prints the accepted share of west cells and the worst frame latency, and gives the activity for
+       power.
+   * - formats_long, formats_short
+     - every layout of tests/cases/formats.svh at both frame sizes, twists, two-part layouts, padding,
+       permuted tables, a first beat whose banks wrap
+   * - direct
+     - DVB-S2X QPSK direct mode at both sizes, direct mode at orders 3 and 4, and an 8PSK frame whose
+       parity leaves in accumulator order
+   * - stalls (two seeds)
+     - random and long grp_ready stalls, with the output held while grp_valid is high and grp_ready
+       low
+   * - tables
+     - table tags and waits, the one-table reload stall, rates A, B, A with one table, refusals
+   * - tdi_stream, tdi_faults
+     - the time deinterleaver from a running stream with the row-0 marker through its fill period, a
+       small ring that wraps, settings held while running, fast cells, AWREADY and read stalls, read
+       and write error responses
+   * - resets
+     - each reset alone in mid-traffic with an access in the first cycle after it, overlapping resets,
+       scan_mode high
+   * - errors
+     - truncation, stray cells, dropped frames, refused and unmapped accesses, single-byte writes
+
+The two Murphi models run by ``make model`` check the protocols at their smallest colliding size.
+model/murphi/tdi_store.m covers the store and its AXI4 messages with 2 rows, a 4-slot ring, bursts of
+two slots, two write bursts and one read outstanding. It leaves out the two beats of a slot, counters
+wider than 3 bits, more than two resets or disables in a run, overlapping write-error ranges, cell
+spacing and the settings shadow. model/murphi/slots.m covers frame-slot ownership with the write
+queues at the RTL's depth of four, two combiners and two banks, and the output credits. It leaves out
+six of the eight combiners and banks, beats of four words, frames of more than four words, the
+ten-cell spacing of one column's words (so its queues are loaded harder than the RTL's), table
+contents other than natural and reversed order, the time deinterleaver and resets. Each model must
+finish within five minutes.

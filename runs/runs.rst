@@ -58,4 +58,5 @@ also held uncommitted edits of the units that were committed shortly after.
 
 Other decisive runs: the sizing synthesis (record size.rst), the workload run under writes-first
 arbitration (record drain.rst), and the clk_mem input path of P3 (record clk_mem_input.rst).
-P1 and P2 are described in queue_pop.rst.
+P1 and P2 are described in queue_pop.rst. The protocol models and the bank check are in models.rst,
+and the mutation runs in mutants.rst.

@@ -16,21 +16,23 @@ north-west beside the north channel, and the logic in the spine. The block is no
 ## Targets and results
 
 Figures from placement are estimates with ideal clocks and placement parasitics. Bench figures
-come from `signoff run --only lock,design,bench` on the commit named.
+come from `signoff run --only lock,design,bench,coverage,mutants` on the commit named; `make ci` on
+a clean clone of 03b6b2b passed in 25 minutes on 8 threads.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | setup, slow corner, 85 MHz, 0.33 ns uncertainty | slack >= 0 on clk_core, clk_cfg, clk_mem | +0.018, +2.849, +0.280 ns at placement (estimate) | run P4, c491d81 |
 | hold in both modes at three corners, repair cells < 10% of cell area | met | not run (no clock tree yet) | |
 | clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | not run (no clock tree yet) | |
-| frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, c491d81 |
-| west cells accepted while the previous frame drains | 100% | 100% | bench workload, c491d81 |
+| frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, 03b6b2b |
+| west cells accepted while the previous frame drains | 100% | 100% | bench workload, 03b6b2b |
 | static IR drop per rail | 3% | not run | |
 | utilization at floorplan | 54% | 53.98% | run P4 |
 | outline | 1.5:1, wide west to east | 3,884 x 2,597 um (1.496:1) | run P4 |
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis, c491d81 |
-| bench | every run passes | 11 of 11 runs pass | c491d81 |
+| bench | every run passes | 11 of 11 runs pass | 03b6b2b |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81 |
+| protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors in [runs/mutants.rst](runs/mutants.rst) | e15e0bc |
 
 ## Status

@@ -13,7 +13,7 @@ export RTL_FILES
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
 
-.PHONY: all synth floorplan scan pdn place check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
 
 all: place
 
@@ -30,6 +30,7 @@ $(OUT)/stamps/floorplan: $(OUT)/synth/$(DESIGN).v $(COMMON) flow/floorplan.tcl f
 $(OUT)/stamps/scan: $(OUT)/floorplan/$(DESIGN).odb $(COMMON) flow/scan_replace.tcl
 $(OUT)/stamps/pdn: $(OUT)/scan/$(DESIGN).odb $(COMMON) flow/pdn.tcl
 $(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis
 synth: $(OUT)/synth/$(DESIGN).v
@@ -61,6 +62,14 @@ $(OUT)/place/$(DESIGN).odb: $(OUT)/stamps/place
 	@mkdir -p $(OUT)/place
 	$(OPENROAD) flow/place.tcl > $(OUT)/place/place.log 2>&1 || { tail -20 $(OUT)/place/place.log; exit 1; }
 	@cat $(OUT)/place/summary.txt
+
+# clock trees
+cts: $(OUT)/cts/$(DESIGN).odb
+
+$(OUT)/cts/$(DESIGN).odb: $(OUT)/stamps/cts
+	@mkdir -p $(OUT)/cts
+	$(OPENROAD) flow/cts.tcl > $(OUT)/cts/cts.log 2>&1 || { tail -20 $(OUT)/cts/cts.log; exit 1; }
+	@cat $(OUT)/cts/summary.txt $(OUT)/cts/clocks.txt
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(OUT)/place/$(DESIGN).odb

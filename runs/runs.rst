@@ -55,6 +55,16 @@ also held uncommitted edits of the units that were committed shortly after.
      - not run
      - not run
      - 1,542,848
+   * - C5
+     - 0ac9a65
+     - clock trees on the P4 placement, setup and hold repair at the slow corner (record Clock trees
+       C1 to C5)
+     - +0.019 / +2.449 / +0.406
+     - 0
+     - +0.031 (slow corner only, 126 hold buffers)
+     - not run
+     - not run
+     - 1,653,706
 
 Other decisive runs: the sizing synthesis (record size.rst), the workload run under writes-first
 arbitration (record drain.rst), and the clk_mem input path of P3 (record clk_mem_input.rst).

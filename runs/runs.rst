@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow or of a check that decided something. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.33 ns setup uncertainty, estimated from placement with ideal
-clocks, so hold figures before the clock tree are only indicative. Global routing, detailed routing
+(1.08 V, 125 C) with 5% derates and 0.33 ns setup uncertainty and parasitics estimated from
+placement. Rows P1 to P4 have ideal clocks, so their hold figures are only indicative, and row C5 has
+the built clock trees. Global routing, detailed routing
 and DRC have not been run. The commit is the last one in the tree the run was built from; P1 and P3
 also held uncommitted edits of the units that were committed shortly after.
 

@@ -22,8 +22,8 @@ a clean clone of 03b6b2b passed in 25 minutes on 8 threads.
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | setup, slow corner, 85 MHz, 0.33 ns uncertainty | slack >= 0 on clk_core, clk_cfg, clk_mem | +0.018, +2.849, +0.280 ns at placement (estimate) | run P4, c491d81 |
-| hold in both modes at three corners, repair cells < 10% of cell area | met | not run (no clock tree yet) | |
-| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | not run (no clock tree yet) | |
+| hold in both modes at three corners, repair cells < 10% of cell area | met | slow corner only after the clock tree: +0.031 ns with 126 hold buffers; fast and typical corners and shift mode not run | run C5 |
+| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | clk_core 0.578 / 2.715 ns, clk_cfg 0.114 / 2.459 ns, clk_mem 0.183 / 2.512 ns; clk_cfg and clk_mem means 0.056 and 0.057 ns from clk_core's (slow corner, placement parasitics, outside CI) | `make cts`, run C5 in [runs/cts.rst](runs/cts.rst) |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, 03b6b2b |
 | west cells accepted while the previous frame drains | 100% | 100% | bench workload, 03b6b2b |
 | static IR drop per rail | 3% | not run | |
@@ -40,8 +40,9 @@ a clean clone of 03b6b2b passed in 25 minutes on 8 threads.
 The block is **not signed off**. The RTL of every unit, the testbench, the reference model, the
 protocol models, the constraints of both modes and the flow through placement are complete at full
 size. Placement meets setup on all three clocks and the floorplan and scan check passes. The flow
-does not yet build the clock trees, hold repair, routing, GDS or the hand-off views, so every sign-off
-check that needs the final layout is open and listed in [signoff/pending](signoff/pending). The size
+runs a clock tree stage outside CI (`make cts`, with setup met and the tree limits met at the slow
+corner) but does not yet route or build the GDS or the hand-off views, so every sign-off check that
+needs the final layout is open and listed in [signoff/pending](signoff/pending). The size
 is 2.5 times the plan's estimate (design review R25). The RTL is not frozen.
 
 ## Use

@@ -15,7 +15,8 @@ north-west beside the north channel, and the logic in the spine. The block is no
 
 ## Targets and results
 
-Figures from placement are estimates with ideal clocks and placement parasitics. Bench figures
+Figures from placement and from the clock tree trial are estimates with placement parasitics, and
+the placement figures also have ideal clocks. Bench figures
 come from `signoff run --only lock,design,bench,coverage,mutants` on the commit named; `make ci` on
 a clean clone of 03b6b2b passed in 25 minutes on 8 threads.
 
@@ -49,11 +50,11 @@ is 2.5 times the plan's estimate (design review R25). The RTL is not frozen.
 
 The project needs the installed tools of the machine: Yosys (with read_slang), OpenROAD, Verilator,
 Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in `$PDK_ROOT`, and the sign-off
-command `signoff`, which judges every result. rumur (Debian package) is needed only for `make model`.
+command `signoff`, which judges every result. `make model` also needs rumur (`apt-get install rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
 | `make model` | the Murphi models of the time deinterleaver store and of the frame slots, and the exhaustive bank check |
 | `make place` | the flow through placement into `build/dint/` |
 

@@ -99,6 +99,7 @@ ci: ci-bench place check-floorplan test-check-floorplan early
 
 # protocol models
 model:
+	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	model/murphi/run.sh
 	$(PYTHON_EXE) model/bank_check.py
 

@@ -35,7 +35,8 @@ foreach inst [$floorplan_block getInsts] {
 }
 set core [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
-verdict [expr {abs($utilization - 54.0) <= 1.0}] "utilization at floorplan" "[format %.2f $utilization]% against 54% within one point"
+set planned [expr {100.0 * $core_utilization}]
+verdict [expr {abs($utilization - $planned) <= 1.0}] "utilization at floorplan" "[format %.2f $utilization]% against the setting of [format %.2f $planned]% within one point"
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect - 1.5) <= 0.01}] "core aspect" [format %.3f $aspect]
 

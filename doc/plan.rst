@@ -666,10 +666,15 @@ clk_cfg and clk_core are timed as one system. A path between them has one clk_co
 direction. The clk_cfg registers that clk_core logic reads (CONTROL and the TDI registers) are read
 directly in clk_core without synchronizers.
 
-clk_mem logic exchanges data with clk_core through the two TDI buffers, whose Gray-coded pointers pass
-through sync_cell, and through synchronized control signals such as the TDI reset handshake. The
-crossing paths are bounded by a maximum delay of
-one clk_mem period (8.0 ns) that ignores clock latency, and their hold checks are cut.
+clk_mem logic exchanges data with clk_core through the time deinterleaver alone. Cells cross inside
+the two TDI buffers, each written on one clock and read on the other, and the write and read pointer
+of each buffer pass Gray-coded through sync_cell. The start and reset handshake crosses as three
+levels, the request of tdi_core and the done and lost flags of tdi_mem, each through sync_cell. The
+TDI settings cross as held data. tdi_core loads its copy of TDI_ROWS, TDI_BASE and TDI_RING as it
+raises the request, and tdi_mem loads that copy only after the synchronized request has risen, so
+the copy has been stable for at least two clk_mem cycles. The crossing paths are bounded by a
+maximum delay of one clk_mem period (8.0 ns) that ignores clock latency, and their hold checks are
+cut.
 
 Setup uncertainty is 0.33 ns and hold uncertainty 0.05 ns on each clock in both modes. Clock gates are
 instantiated through clock_gate (sg13g2_slgcp_1) and are held open in shift mode.

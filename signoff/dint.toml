@@ -4,9 +4,13 @@ design = "design.json"
 # clk_cfg comes from the same source as clk_core at half its rate, edge-aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# -D stage=place judges an earlier database of the flow
+[vars]
+stage = "final"
+
 [files]
 synth = "build/dint/synth/dint.v"
-odb = "build/dint/final/dint.odb"
+odb = "build/dint/$stage/dint.odb"
 gds = "build/dint/final/dint.gds"
 
 [[mode]]
@@ -39,14 +43,43 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awsize", "axi_awburst"]
+reason = "fixed fields of the AXI4 master: INCR bursts of 4-byte beats, and each read fetches one slot in two beats"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "bit 1 of a response marks an error, and the block treats SLVERR and DECERR alike"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read is two beats long, so the master counts them"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers are 32 bits wide and byte lanes come from cfg_wstrb, so the low address bits are not decoded"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_mem_n"]
-modes = ["func"]
 reason = "each reset pin is asynchronous and reaches only its domain's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "rst_mem_n"]
-modes = ["shift"]
-reason = "scan_mode holds every synchronized reset inactive while shifting"
+scheme = "synchroniser"
+from = ["deinterleaver_core.combine_write_gray", "deinterleaver_core.prefetch_read_gray", "deinterleaver_memory.combine_read_gray", "deinterleaver_memory.prefetch_write_gray"]
+reason = "Gray-coded pointers of the two time deinterleaver buffers, registered in their own domain and taken through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["deinterleaver_core.request", "deinterleaver_memory.mem_done", "deinterleaver_memory.mem_lost"]
+reason = "levels of the time deinterleaver start and reset handshake, each held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["deinterleaver_core.shadow_rows", "deinterleaver_core.shadow_base", "deinterleaver_core.shadow_ring_log2"]
+to = ["deinterleaver_memory.rows", "deinterleaver_memory.base", "deinterleaver_memory.ring_log2", "deinterleaver_memory.multiplicand", "deinterleaver_memory.multiplier"]
+reason = "the settings shadow is loaded as the request rises and holds while it is up, and tdi_mem loads it only after the synchronized request has risen"

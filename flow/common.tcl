@@ -3,10 +3,27 @@ source flow/$::env(DESIGN)_setup.tcl
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
 
-# slow corner
-read_liberty $cell_lib(slow)
-foreach macro $macro_masters {
-  read_liberty [kit_view $macro lib slow]
+# corners
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# repair sees the slow and fast corners together, and a view is written with
+# one corner loaded.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $cell_lib($corner)
+    foreach macro $macro_masters {
+      read_liberty -corner $corner [kit_view $macro lib $corner]
+    }
+  }
+} else {
+  read_liberty $cell_lib($corners)
+  foreach macro $macro_masters {
+    read_liberty [kit_view $macro lib $corners]
+  }
 }
 
 # stage databases
@@ -37,9 +54,15 @@ proc read_constraints {mode} {
   # Held at a constant, scan_en and scan_mode would get no buffer tree from
   # repair_design and shift paths no repair, so the flow times them as inputs
   # arriving with the clock edge; shift mode leaves their trees 24 ns.
+  # Once the tree is built they count from the register mean, as the port
+  # budgets do.
   set scan_controls [get_ports {scan_en scan_mode}]
   unset_case_analysis $scan_controls
-  set_input_delay -clock [lindex [all_clocks] 0] 0.0 $scan_controls
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}[at_mean_arrival clk_core] 0.0 $scan_controls
+  } else {
+    set_input_delay -clock clk_core 0.0 $scan_controls
+  }
 }
 
 # clock port that drives a clock pin

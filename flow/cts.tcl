@@ -41,8 +41,8 @@ proc tree_buffers {port {through_gates 1}} {
 # mean register arrival
 proc register_mean {clock} {
   set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    lappend arrivals [lindex [dict values $corners] 0]
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend arrivals [lindex [dict values $by_corner] 0]
   }
   return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
@@ -157,14 +157,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # port budgets against the built tree
-# The flow times the scan controls from the clock edge, so after the tree
-# they count from the register mean like the other inputs.
 set ::clock_tree_built 1
 read_constraints func
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
-# setup and hold repair, slow corner
+# setup and hold repair, slow and fast corners
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin_ns -verbose
 detailed_placement
@@ -182,8 +179,8 @@ set figures [open $out/cts/clocks.txt w]
 set core_mean [register_mean clk_core]
 foreach clock {clk_core clk_cfg clk_mem} {
   set arrivals {}
-  dict for {pin corners} [dict get $latencies $clock] {
-    lappend arrivals [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  dict for {pin by_corner} [dict get $latencies $clock] {
+    lappend arrivals [sta::time_sta_ui [lindex [dict values $by_corner] 0]]
   }
   set arrivals [lsort -real $arrivals]
   set minimum [lindex $arrivals 0]

@@ -1,0 +1,23 @@
+# routing layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# global routing capacity
+# Metal2 carries most pin access, so it gives up the most tracks to the
+# detailed router; the upper layers keep nearly all of theirs.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# repair after global routing
+set setup_margin_ns 0.05
+set hold_margin_ns 0.03
+
+# antenna repair
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# fill cells, no decoupling cells
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
+# detailed routing
+set route_end_iteration 64

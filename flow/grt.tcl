@@ -1,0 +1,47 @@
+source flow/common.tcl
+source flow/$design_name\_route.tcl
+load_stage cts
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+source flow/reports.tcl
+file mkdir $out/grt
+
+# global routing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/grt/congestion.rpt -verbose
+
+# electrical repair on routed parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt/congestion_design.rpt
+
+# setup and hold, slow and fast corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ns -verbose
+repair_timing -hold -hold_margin $hold_margin_ns -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt/congestion_timing.rpt
+
+# antennas
+# The kit's SRAM views carry antenna areas, so the macros' pins are repaired
+# like any other gate.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $out/grt/antennas.txt
+
+# fill ahead of detailed routing
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+save_stage grt
+write_guides $out/grt/$design_name.guide
+report_stage grt

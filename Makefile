@@ -11,9 +11,10 @@ RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(ope
 export RTL_FILES
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+TWO_CORNERS := CORNERS="slow fast"
 COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
 
-.PHONY: all synth floorplan scan pdn place cts check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final layout views check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
 
 all: place
 
@@ -31,6 +32,10 @@ $(OUT)/stamps/scan: $(OUT)/floorplan/$(DESIGN).odb $(COMMON) flow/scan_replace.t
 $(OUT)/stamps/pdn: $(OUT)/scan/$(DESIGN).odb $(COMMON) flow/pdn.tcl
 $(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN).spef $(COMMON) flow/eco.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis
 synth: $(OUT)/synth/$(DESIGN).v
@@ -68,8 +73,63 @@ cts: $(OUT)/cts/$(DESIGN).odb
 
 $(OUT)/cts/$(DESIGN).odb: $(OUT)/stamps/cts
 	@mkdir -p $(OUT)/cts
-	$(OPENROAD) flow/cts.tcl > $(OUT)/cts/cts.log 2>&1 || { tail -20 $(OUT)/cts/cts.log; exit 1; }
+	$(TWO_CORNERS) $(OPENROAD) flow/cts.tcl > $(OUT)/cts/cts.log 2>&1 || { tail -20 $(OUT)/cts/cts.log; exit 1; }
 	@cat $(OUT)/cts/summary.txt $(OUT)/cts/clocks.txt
+
+# global and detailed routing
+# From the clock tree on, repair sees the slow and fast corners together.
+grt: $(OUT)/grt/$(DESIGN).odb
+route: $(OUT)/route/$(DESIGN).odb
+eco: $(OUT)/eco/$(DESIGN).odb
+final: $(OUT)/final/$(DESIGN).gds
+layout: $(OUT)/final/$(DESIGN).spef
+
+$(OUT)/grt/$(DESIGN).odb: $(OUT)/stamps/grt
+	@mkdir -p $(OUT)/grt
+	$(TWO_CORNERS) $(OPENROAD) flow/grt.tcl > $(OUT)/grt/grt.log 2>&1 || { tail -20 $(OUT)/grt/grt.log; exit 1; }
+	@cat $(OUT)/grt/summary.txt
+
+$(OUT)/route/$(DESIGN).odb: $(OUT)/stamps/route
+	@mkdir -p $(OUT)/route
+	$(TWO_CORNERS) $(OPENROAD) flow/route.tcl > $(OUT)/route/route.log 2>&1 || { tail -20 $(OUT)/route/route.log; exit 1; }
+
+# routed parasitics and slack, nominal extraction
+$(OUT)/route/$(DESIGN).spef: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
+	STAGE=route $(TWO_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/route/extract.log 2>&1 || { tail -20 $(OUT)/route/extract.log; exit 1; }
+	@cat $(OUT)/route/slack.txt
+
+# last violations, repaired on the routed database
+$(OUT)/eco/$(DESIGN).odb: $(OUT)/stamps/eco
+	@mkdir -p $(OUT)/eco
+	$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl > $(OUT)/eco/eco.log 2>&1 || { tail -20 $(OUT)/eco/eco.log; exit 1; }
+	@cat $(OUT)/eco/summary.txt
+
+# final database, netlist, DEF and GDS
+$(OUT)/final/$(DESIGN).gds: $(OUT)/stamps/final
+	@mkdir -p $(OUT)/final
+	$(TWO_CORNERS) $(OPENROAD) flow/final.tcl > $(OUT)/final/final.log 2>&1 || { tail -20 $(OUT)/final/final.log; exit 1; }
+
+$(OUT)/final/$(DESIGN).spef: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
+	STAGE=final $(TWO_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/final/extract.log 2>&1 || { tail -20 $(OUT)/final/extract.log; exit 1; }
+	@cat $(OUT)/final/slack.txt
+
+# hand-off views, one corner to a session
+# With several corners loaded, the fast model takes the slow corner's clock
+# to output and hides hold misses at the top.
+views: $(OUT)/views/$(DESIGN)_fast.lib
+
+$(OUT)/views/$(DESIGN)_slow.lib: $(OUT)/final/$(DESIGN).gds flow/views.tcl
+	@mkdir -p $(OUT)/views
+	CORNERS=slow $(OPENROAD) flow/views.tcl > $(OUT)/views/slow.log 2>&1 || { tail -20 $(OUT)/views/slow.log; exit 1; }
+	for mode in func shift; do \
+	  MODE=$$mode CORNERS=slow $(OPENROAD) flow/sdc_view.tcl > $(OUT)/views/sdc_$$mode.log 2>&1 || { tail -20 $(OUT)/views/sdc_$$mode.log; exit 1; }; \
+	done
+
+$(OUT)/views/$(DESIGN)_typical.lib: $(OUT)/views/$(DESIGN)_slow.lib
+	CORNERS=typical $(OPENROAD) flow/views.tcl > $(OUT)/views/typical.log 2>&1 || { tail -20 $(OUT)/views/typical.log; exit 1; }
+
+$(OUT)/views/$(DESIGN)_fast.lib: $(OUT)/views/$(DESIGN)_typical.lib
+	CORNERS=fast $(OPENROAD) flow/views.tcl > $(OUT)/views/fast.log 2>&1 || { tail -20 $(OUT)/views/fast.log; exit 1; }
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(OUT)/place/$(DESIGN).odb

@@ -57,11 +57,15 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
   report_design_area
 
-  # layout picture
-  write_def $folder/$::design_name.def
+  layout_image $folder $folder/$::design_name.def
+}
+
+# layout picture from a DEF
+proc layout_image {folder def} {
+  write_def $def
   set lefs [list $::tech_lef $::cell_lef]
   foreach macro $::macro_masters {
     lappend lefs [kit_view $macro lef]
   }
-  exec klayout -zz -r flow/layout_image.py -rd def_file=$folder/$::design_name.def -rd image_file=$folder/layout.png -rd lefs=[join $lefs]
+  exec klayout -zz -r flow/layout_image.py -rd def_file=$def -rd image_file=$folder/layout.png -rd lefs=[join $lefs]
 }

@@ -1,0 +1,81 @@
+source flow/common.tcl
+source flow/$design_name\_route.tcl
+source flow/$design_name\_eco.tcl
+load_stage route
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+file mkdir $out/eco
+
+# routed parasitics from the extraction stage
+foreach corner $corners {
+  read_spef -corner $corner $out/route/$design_name.spef
+}
+
+# misses on the routed database
+set setup_before [sta::time_sta_ui [worst_slack -max]]
+set hold_before [sta::time_sta_ui [worst_slack -min]]
+set log [open $out/eco/summary.txt w]
+puts $log "before setup_wns_ns [format %.3f $setup_before] hold_wns_ns [format %.3f $hold_before]"
+if {$setup_before >= $eco_setup_margin_ns && $hold_before >= $eco_hold_margin_ns} {
+  puts $log "no round needed"
+  close $log
+  file copy -force $out/route/$design_name.odb $out/eco/$design_name.odb
+  return
+}
+
+# cells as routed
+# Every cell is locked, so that detailed placement moves only the ones that a
+# repair adds or resizes.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# repair round
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin_ns -hold -hold_margin $eco_hold_margin_ns -verbose
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of the nets that changed
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out/eco/congestion.rpt
+detailed_route -output_drc $out/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+filler_placement $fill_cells
+global_connect
+puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets]"
+
+close $log
+save_stage eco

@@ -1,0 +1,27 @@
+source flow/common.tcl
+set stage $::env(STAGE)
+load_stage $stage
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+
+# nominal extraction
+# The database is not written again, since extraction drops the router's
+# patches from it.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+write_spef $out/$stage/$design_name.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/$stage/$design_name.spef
+}
+
+# worst slack by corner
+set figures [open $out/$stage/slack.txt w]
+foreach corner $corners {
+  puts $figures [format "%s setup_wns_ns %.3f hold_wns_ns %.3f" $corner \
+    [sta::time_sta_ui [worst_slack -max -corner $corner]] [sta::time_sta_ui [worst_slack -min -corner $corner]]]
+}
+close $figures
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $out/$stage/timing_setup.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $out/$stage/timing_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$stage/electrical.txt

@@ -29,9 +29,13 @@ result.dbu = layout.dbu
 top = result.create_cell(design_name)
 top.copy_tree(layout.cell(design_name))
 
+# placed masters without a layout
+# Only the cells that the DEF places are judged, since the SRAM layouts hold
+# empty leaf cells of their own.
 errors = 0
+placed = {result.cell(index).name for index in top.each_child_cell()}
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.name in placed and not cell.name.startswith("VIA_") and cell.is_empty():
         print(f"error: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != design_name and cell.parent_cells() == 0:

@@ -367,9 +367,11 @@ module dint_tb;
     end
   end
 
-  // scan_out tied low
+  // scan_out known
+  // The RTL ties scan_out low, but in a stitched netlist each bit is the last
+  // register of a chain, so only an unknown value is an error.
   always @(posedge clk_core) begin
-    if (scan_out !== 8'h00 && errors < 40) begin
+    if ($isunknown(scan_out) && errors < 40) begin
       fail($sformatf("scan_out reads %h", scan_out));
     end
   end

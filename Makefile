@@ -35,7 +35,7 @@ $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESI
 $(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/eco: $(OUT)/route/$(DESIGN).spef $(COMMON) flow/eco.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis
 synth: $(OUT)/synth/$(DESIGN).v

@@ -37,7 +37,6 @@ foreach inst [$block getInsts] {
 }
 
 # repair round
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin_ns -hold -hold_margin $eco_hold_margin_ns -verbose
 set touched {}
@@ -73,7 +72,6 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $out/eco/congestion.rpt
 detailed_route -output_drc $out/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-filler_placement $fill_cells
 global_connect
 puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets]"
 

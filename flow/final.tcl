@@ -6,9 +6,14 @@ set_propagated_clock [all_clocks]
 source flow/reports.tcl
 file mkdir $out/final
 
+# fill cells, no decoupling cells
+source flow/$design_name\_route.tcl
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # database, netlist, DEF and picture
 # These are written before extraction, which drops the router's patches.
-global_connect
 save_stage final
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {

@@ -11,18 +11,20 @@ if {![grt::have_routes]} {
   error "the global routing stage saved no routes"
 }
 
+# fill out until the final stage
+# Once the router has run in a session it follows every instance, and
+# removing the fill for antenna diodes then ran over 20 minutes without
+# ending, so the fill comes out first and goes back in a later session.
+remove_fillers
+
 # detailed routing
 detailed_route -output_drc $out/route/drc.rpt -output_maze $out/route/maze.log \
   -droute_end_iter $route_end_iteration -verbose 1
 
 # antennas left after routing
-# Fill cells leave diodes no room, so they come out for a round and go back
-# before the router runs again.
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas]} break
-  remove_fillers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-  filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $out/route/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }

@@ -14,7 +14,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TWO_CORNERS := CORNERS="slow fast"
 COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final layout views check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final layout views signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
 
 all: place
 
@@ -131,6 +131,46 @@ $(OUT)/views/$(DESIGN)_typical.lib: $(OUT)/views/$(DESIGN)_slow.lib
 $(OUT)/views/$(DESIGN)_fast.lib: $(OUT)/views/$(DESIGN)_typical.lib
 	CORNERS=fast $(OPENROAD) flow/views.tcl > $(OUT)/views/fast.log 2>&1 || { tail -20 $(OUT)/views/fast.log; exit 1; }
 
+# sign-off
+# The command judges build/dint/final, then the project's own checks run on
+# the same layout. Its verdict stands first; the checks run whatever it was.
+signoff: layout views
+	@mkdir -p $(OUT)/signoff
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full > $(OUT)/signoff/full.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/full.log || { echo "signoff gave no verdict, see $(OUT)/signoff/full.log"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# own checks on the final layout
+CHECKS_OUT ?= $(OUT)/checks
+FINAL_NETLIST ?= $(OUT)/final/$(DESIGN).v
+FINAL_DB ?= $(OUT)/final/$(DESIGN).odb
+
+signoff-checks:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	OUT=$(CHECKS_OUT) scripts/scan_flush.sh $(FINAL_NETLIST) || status=1; \
+	OUT=$(CHECKS_OUT) scripts/xcheck.sh $(FINAL_NETLIST) || status=1; \
+	for check in clock_figures hold_report; do \
+	  DATABASE=$(FINAL_DB) OUT=$(CHECKS_OUT) $(OPENROAD) scripts/$$check.tcl > $(CHECKS_OUT)/$$check.log 2>&1 || status=1; \
+	  grep -E "^(pass|fail) $$check " $(CHECKS_OUT)/$$check.log || { echo "fail $$check no verdict, see $(CHECKS_OUT)/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# each own check must fail on a bad input
+test-signoff-checks:
+	@mkdir -p $(CHECKS_OUT)/bad
+	sed '0,/\.SCD([^)]*)/s//.SCD(1\x27b0)/' $(FINAL_NETLIST) > $(CHECKS_OUT)/bad/scan_cut.v
+	@if OUT=$(CHECKS_OUT)/bad scripts/scan_flush.sh $(CHECKS_OUT)/bad/scan_cut.v; then echo "scan_flush passed a cut chain"; exit 1; fi
+	perl -0pe 's/(\\east\.grp_valid\$$_DFF\w*\s+\((?:(?!\);).)*?\.RESET_B\()[^)]*\)/$${1}1\x27b1)/s' $(FINAL_NETLIST) > $(CHECKS_OUT)/bad/unreset.v
+	@if OUT=$(CHECKS_OUT)/bad scripts/xcheck.sh $(CHECKS_OUT)/bad/unreset.v; then echo "xcheck passed an unreset grp_valid"; exit 1; fi
+	@grep "^unknown grp_valid " $(CHECKS_OUT)/bad/xcheck.txt
+	@if DATABASE=$(OUT)/place/$(DESIGN).odb PARASITICS=placement MODES=func CORNERS=slow OUT=$(CHECKS_OUT)/bad $(OPENROAD) scripts/clock_figures.tcl > $(CHECKS_OUT)/bad/clock_figures.log 2>&1; then echo "clock_figures passed the placed database"; exit 1; fi
+	@grep "^fail clock_figures " $(CHECKS_OUT)/bad/clock_figures.log
+	@if DATABASE=$(FINAL_DB) HOLD_LIMIT_PCT=0.01 MODES=func CORNERS=fast OUT=$(CHECKS_OUT)/bad $(OPENROAD) scripts/hold_report.tcl > $(CHECKS_OUT)/bad/hold_report.log 2>&1; then echo "hold_report passed a limit of 0.01%"; exit 1; fi
+	@grep "^fail hold_report " $(CHECKS_OUT)/bad/hold_report.log
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(OUT)/place/$(DESIGN).odb
 	@mkdir -p $(OUT)/checks
@@ -144,6 +184,7 @@ test-check-floorplan: $(OUT)/place/$(DESIGN).odb
 	@if SETUP=$(OUT)/checks/wrong_setup.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/checks/wrong_setup.log 2>&1; then \
 	  echo "check-floorplan accepted a utilization setting of 0.60"; exit 1; fi
 	@grep "^fail utilization setting" $(OUT)/checks/wrong_setup.log
+	@grep "^fail utilization at floorplan" $(OUT)/checks/wrong_setup.log
 
 # constraints and taps before routing
 early: $(OUT)/place/$(DESIGN).odb

@@ -4,6 +4,7 @@ DESIGN_JSON ?= design.json
 OUT ?= build/$(DESIGN)
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
 
 export DESIGN OUT THREADS PYTHON_EXE
 
@@ -137,7 +138,7 @@ $(OUT)/views/$(DESIGN)_fast.lib: $(OUT)/views/$(DESIGN)_typical.lib
 signoff: layout views
 	@mkdir -p $(OUT)/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full > $(OUT)/signoff/full.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/full.log || { echo "signoff gave no verdict, see $(OUT)/signoff/full.log"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status

@@ -1,6 +1,9 @@
 include = "signoff/dint.limits.toml"
 design = "design.json"
 
+# a flat block of 110,000 cells on a 10 mm2 die; every tool gets four times its time-out
+patience = 4
+
 # clk_cfg comes from the same source as clk_core at half its rate, edge-aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 

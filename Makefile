@@ -135,7 +135,7 @@ $(OUT)/views/$(DESIGN)_fast.lib: $(OUT)/views/$(DESIGN)_typical.lib
 # sign-off
 # The command judges build/dint/final, then the project's own checks run on
 # the same layout. Its verdict stands first; the checks run whatever it was.
-signoff: layout views
+signoff: layout
 	@mkdir -p $(OUT)/signoff
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 || status=1; \

@@ -35,7 +35,7 @@ $(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/scan
 $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN).spef $(COMMON) flow/eco.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_fast.spef $(COMMON) flow/eco.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis
@@ -83,7 +83,7 @@ grt: $(OUT)/grt/$(DESIGN).odb
 route: $(OUT)/route/$(DESIGN).odb
 eco: $(OUT)/eco/$(DESIGN).odb
 final: $(OUT)/final/$(DESIGN).gds
-layout: $(OUT)/final/$(DESIGN).spef
+layout: $(OUT)/final/$(DESIGN)_slow.spef
 
 $(OUT)/grt/$(DESIGN).odb: $(OUT)/stamps/grt
 	@mkdir -p $(OUT)/grt
@@ -95,7 +95,7 @@ $(OUT)/route/$(DESIGN).odb: $(OUT)/stamps/route
 	$(TWO_CORNERS) $(OPENROAD) flow/route.tcl > $(OUT)/route/route.log 2>&1 || { tail -20 $(OUT)/route/route.log; exit 1; }
 
 # routed parasitics and slack, nominal extraction
-$(OUT)/route/$(DESIGN).spef: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
+$(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_fast.spef &: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
 	STAGE=route $(TWO_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/route/extract.log 2>&1 || { tail -20 $(OUT)/route/extract.log; exit 1; }
 	@cat $(OUT)/route/slack.txt
 
@@ -110,7 +110,7 @@ $(OUT)/final/$(DESIGN).gds: $(OUT)/stamps/final
 	@mkdir -p $(OUT)/final
 	$(TWO_CORNERS) $(OPENROAD) flow/final.tcl > $(OUT)/final/final.log 2>&1 || { tail -20 $(OUT)/final/final.log; exit 1; }
 
-$(OUT)/final/$(DESIGN).spef: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
+$(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_fast.spef &: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
 	STAGE=final $(TWO_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/final/extract.log 2>&1 || { tail -20 $(OUT)/final/extract.log; exit 1; }
 	@cat $(OUT)/final/slack.txt
 

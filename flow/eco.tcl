@@ -10,12 +10,12 @@ file mkdir $out/eco
 
 # routed parasitics from the extraction stage
 foreach corner $corners {
-  read_spef -corner $corner $out/route/$design_name.spef
+  read_spef -corner $corner $out/route/${design_name}_$corner.spef
 }
 
 # misses on the routed database
-set setup_before [sta::time_sta_ui [worst_slack -max]]
-set hold_before [sta::time_sta_ui [worst_slack -min]]
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
 set log [open $out/eco/summary.txt w]
 puts $log "before setup_wns_ns [format %.3f $setup_before] hold_wns_ns [format %.3f $hold_before]"
 if {$setup_before >= $eco_setup_margin_ns && $hold_before >= $eco_hold_margin_ns} {
@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 
 # repair round
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin_ns -hold -hold_margin $eco_hold_margin_ns -verbose
+repair_timing -setup -setup_margin $eco_setup_margin_ns -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -999,3 +999,11 @@ six of the eight combiners and banks, beats of four words, frames of more than f
 ten-cell spacing of one column's words (so its queues are loaded harder than the RTL's), table
 contents other than natural and reversed order, the time deinterleaver and resets. Each model must
 finish within five minutes.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c491d81, the last commit that changed rtl/ or design.json. Every later
+change to the RTL must name in its commit message the report, review finding or failing test that
+calls for it. The first full pass through routing and sign-off (runs/routing.rst) needed no RTL
+change. The testbench, the constraints and the flow are not frozen.

@@ -2,11 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of a check that decided something. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.33 ns setup uncertainty and parasitics estimated from
-placement. Rows P1 to P4 have ideal clocks, so their hold figures are only indicative, and row C5 has
-the built clock trees. Global routing, detailed routing
-and DRC have not been run. The commit is the last one in the tree the run was built from; P1 and P3
-also held uncommitted edits of the units that were committed shortly after.
+(1.08 V, 125 C) with 5% derates and 0.33 ns setup uncertainty, with parasitics estimated from
+placement up to row C6 and from global routing in row G1. Rows P1 to P4 have ideal clocks, so their
+hold figures are only indicative. The commit is the last one in the tree the run was built from; P1
+and P3 also held uncommitted edits of the units that were committed shortly after.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +65,56 @@ also held uncommitted edits of the units that were committed shortly after.
      - not run
      - not run
      - 1,653,706
+
+   * - C6
+     - 0437aba
+     - clock trees on the P4 placement (rebuilt to the same figures), repair at the slow and fast
+       corners (record First pass to GDS)
+     - +0.019 / +2.449 / +0.407
+     - 0
+     - +0.030 (slow and fast, 349 hold buffers)
+     - not run
+     - not run
+     - 1,656,718
+   * - G1
+     - 0437aba
+     - global routing with repair, antenna diodes and fill
+     - +0.064 / +3.551 / +0.102
+     - 0
+     - +0.030 (127 more hold buffers)
+     - 0
+     - not run
+     - 1,662,143
+   * - R1
+     - 0437aba
+     - detailed routing with the fill in place; stopped while removing the fill for diodes, not saved
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router violations, 32 antenna
+     - not read
+   * - R2
+     - 0ee3975
+     - detailed routing with the fill out, two antenna rounds (61 diodes)
+     - -1.236 (worst of all clocks, slow extraction scaled 1.11)
+     - not read
+     - -0.078 (fast)
+     - 0
+     - 0 router violations, 0 antenna
+     - not read
+   * - F1
+     - 6f58197
+     - ECO round (69 resized cells, 33 hold buffers, 318 nets rerouted), fill, final database and GDS
+     - -0.089 (worst of all clocks); sign-off -0.151
+     - not read
+     - -0.008 (fast)
+     - 0
+     - 0 router violations, 6 antenna (sign-off); deck not run when recorded
+     - not read
+
+Rows C6 to F1 have built clock trees, and from R2 on the slack comes from extracted parasitics
+(record First pass to GDS, with the sign-off run in signoff.rst).
 
 Other decisive runs: the sizing synthesis (record size.rst), the workload run under writes-first
 arbitration (record drain.rst), and the clk_mem input path of P3 (record clk_mem_input.rst).

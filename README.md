@@ -7,44 +7,52 @@ in external DRAM behind an AXI4 master, undoes the column-twist block interleave
 interleave, and delivers each frame on its east edge as 360-LLR groups, 40 LLRs per beat. It is one
 flat block in IHP SG13G2 with eight 2048x64 single-port banks and two 512x32 two-port buffers.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The placed block (run P4 of [runs/runs.rst](runs/runs.rst)): the eight banks in two strips along the
-north and south edges with their pins facing the spine, the two time deinterleaver buffers in the
-north-west beside the north channel, and the logic in the spine. The block is not routed yet.
+The routed block (run F1 of [runs/routing.rst](runs/routing.rst)): the eight banks in two strips
+along the north and south edges with their pins facing the spine, the two time deinterleaver buffers
+in the north-west beside the north channel, and the logic and its routing in the spine.
 
 ## Targets and results
 
-Figures from placement and from the clock tree trial are estimates with placement parasitics, and
-the placement figures also have ideal clocks. Bench figures
-come from `signoff run --only lock,design,bench,coverage,mutants` on the commit named; `make ci` on
-a clean clone of 03b6b2b passed in 25 minutes on 8 threads.
+Layout figures come from the first pass to GDS (runs C6, G1, R2 and F1 in
+[runs/routing.rst](runs/routing.rst)), built by `make signoff` with the flow of commit 6f58197 on
+the RTL frozen at c491d81. Where the sign-off run had given a figure when this was written, it is
+named; other slack is the flow's own, from the platform's nominal extraction scaled by 1.11 (slow)
+and 0.89 (fast). The sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner, 85 MHz, 0.33 ns uncertainty | slack >= 0 on clk_core, clk_cfg, clk_mem | +0.018, +2.849, +0.280 ns at placement (estimate) | run P4, c491d81 |
-| hold in both modes at three corners, repair cells < 10% of cell area | met | slow corner only after the clock tree: +0.031 ns with 126 hold buffers; fast and typical corners and shift mode not run | run C5 |
-| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | clk_core 0.578 / 2.715 ns, clk_cfg 0.114 / 2.459 ns, clk_mem 0.183 / 2.512 ns; clk_cfg and clk_mem means 0.056 and 0.057 ns from clk_core's (slow corner, placement parasitics, outside CI) | `make cts`, run C5 in [runs/cts.rst](runs/cts.rst) |
-| frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, 03b6b2b |
-| west cells accepted while the previous frame drains | 100% | 100% | bench workload, 03b6b2b |
-| static IR drop per rail | 3% | not run | |
-| utilization at floorplan | 54% | 53.98% | run P4 |
-| outline | 1.5:1, wide west to east | 3,884 x 2,597 um (1.496:1) | run P4 |
-| size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis, c491d81 |
-| bench | every run passes | 11 of 11 runs pass | 03b6b2b |
-| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81 |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: -0.151 ns slow (sign-off), +1.812 ns typical (sign-off), +2.802 ns fast (flow); shift: +17.951 ns typical (sign-off) | run F1 |
+| hold | slack >= 0 in both modes at every corner | func: +0.077 ns slow, +0.042 ns typical (sign-off), -0.008 ns fast (flow, bank 6 A_BM[11]); shift: +0.042 ns typical (sign-off) | run F1 |
+| hold repair cells | < 10% of cell area | 349 + 127 + 33 hold buffers; 5,699 um2 or 0.34% after the clock tree | runs C6, G1, F1; hold report |
+| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | worst 0.398 ns (shift, slow) / 1.529 ns (func, slow, clk_mem) / 0.162 ns (shift, slow), extracted | own clock figure check on run F1 |
+| frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, sign-off run |
+| west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run |
+| static IR drop per rail | 3% | not judged when this was written | sign-off run of F1 |
+| utilization at floorplan | 54% | 53.98% (cells 1,141,274 um2, macros 4,234,369 um2) | floorplan stage |
+| outline | 1.5:1, wide west to east | die 3,884.16 x 2,596.86 um, core 3,864.00 x 2,574.18 um (1.50:1) | floorplan stage |
+| size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis |
+| routing | no overflow, no DRC marker, no antenna violation | no overflow (G1), 0 router violations (R2, F1), 6 antenna violations after the ECO round | runs G1, R2, F1 |
+| bench | every run passes | 11 of 11 runs pass, on RTL and on the synthesized and final netlists | sign-off run |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off run |
 | protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors in [runs/mutants.rst](runs/mutants.rst) | e15e0bc |
 
 ## Status
 
-The block is **not signed off**. The RTL of every unit, the testbench, the reference model, the
-protocol models, the constraints of both modes and the flow through placement are complete at full
-size. Placement meets setup on all three clocks and the floorplan and scan check passes. The flow
-runs a clock tree stage outside CI (`make cts`, with setup met and the tree limits met at the slow
-corner) but does not yet route or build the GDS or the hand-off views, so every sign-off check that
-needs the final layout is open and listed in [signoff/pending](signoff/pending). The size
-is 2.5 times the plan's estimate (design review R25). The RTL is not frozen.
+The block is **not signed off**. The flow now runs from synthesis to GDS and the hand-off views, and
+`make signoff` runs the sign-off command and the project's own checks on the result. The first
+complete run left the misses listed in [signoff/pending](signoff/pending), each with its figure and
+cause, and recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is frozen at commit c491d81
+(doc/plan.rst, RTL freeze): every later RTL change must name the report, review finding or failing
+test that calls for it. The size is 2.5 times the plan's estimate (design review R25).
+
+The project's own checks stand in for what the command does not measure: a scan shift simulation
+through all eight chains of the final netlist, a four-state reset simulation in Icarus, the clock
+skew, insertion and clk_core to clk_cfg figures in both modes, the hold buffer report by corner and
+cause, and the floorplan and scan check in CI. `make test-signoff-checks` shows each of the first
+four failing on a bad input.
 
 ## Use
 
@@ -57,6 +65,11 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
 | `make model` | the Murphi models of the time deinterleaver store and of the frame slots, and the exhaustive bank check |
 | `make place` | the flow through placement into `build/dint/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, an ECO round on the extracted routed database, and the final database, netlist and GDS |
+| `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
+| `make signoff` | `make layout`, the whole sign-off run (`signoff run signoff/dint.toml`) and the own checks (`make signoff-checks`); hours on 8 threads |
+| `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
+| `make test-signoff-checks` | each own check run on a bad input, where it must fail |
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports and registers),
 [doc/plan.rst](doc/plan.rst) (the plan with floorplan and clocking) and

@@ -33,9 +33,16 @@ Checks that had ended
    FAIL  crossings    6 of 7 items passed, 950 s
            fail pending/*: nothing fails under the pending row dint:crossings: remove the row
    PASS  mutants      2 of 2 items passed, 1767 s
+   FAIL  grid         7 of 8 items passed, 2296 s
+           fail pending/*: nothing fails under the pending row dint:grid: remove the row
+   FAIL  rtl          6 of 7 items passed, 2563 s
+           fail pending/*: nothing fails under the pending row dint:rtl: remove the row
+           note: compared only with scan_en = 0
+   FAIL  placement    3 of 4 items passed, 2564 s
+           fail pending/*: nothing fails under the pending row dint:placement: remove the row
 
-Structure, equiv, gatesim and crossings failed only on their pending rows, which were written before
-the final database existed, and the rows are now removed. gatesim passes every run on the
+Structure, equiv, gatesim, crossings, grid, rtl and placement failed only on their pending rows,
+which were written before the final database existed, and the rows are now removed. gatesim passes every run on the
 synthesized and the final netlist from three random starts and from all ones, after the testbench's
 scan_out check was changed to accept the stitched chains (runs/routing.rst gives the cause).
 
@@ -87,6 +94,15 @@ Own checks
         scan_out[3] scan_out[2] scan_out[1]) in 148 samples
    pass clock_figures worst skew 0.398 ns (shift slow clk_scan), insertion 1.529 ns (func slow
         clk_mem), pair 0.162 ns (shift slow clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+
+   pass hold_report 553 hold buffers, 9030.5 um2, 0.54% of 1664003 um2 of standard cells against
+        10% (by binding corner: slow 1551.3, fast 7479.1 um2; by cause: sram_input 5895.1,
+        clk_core/clk_cfg 32.7, port_input 767.5, scan_within_tree 2286.2, other 49.0 um2)
+
+`make test-signoff-checks` then ran each of the four on its bad input, and each failed as it must:
+a chain cut at its first scan input (chain 7 broken, 10,280 of 11,751 flops shifted), grp_valid's
+register with its reset tied off (grp_valid unknown from 441 ns), the placed database without clock
+trees (skew 63.1 ns) and a limit of 0.01% on the hold buffer area.
 
 Seven chains end on registers that have no reset (for example banks[0].port.read_data[5]), so in the
 four-state simulation their scan_out bits stay unknown after reset while scan_mode is low. The

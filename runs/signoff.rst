@@ -66,11 +66,21 @@ Worst slack in the reports that existed when this record was written (ns):
    * - func, typical
      - +1.812
      - +0.042
+   * - func, fast
+     - +2.741
+     - +0.010
    * - shift, typical
      - +17.951
      - +0.042
+   * - shift, fast
+     - +18.662
+     - +0.010
+   * - shift, slow
+     - not yet reported
+     - not yet reported
 
-The setup miss runs from slave.access_address[6] (clk_cfg) to core_registers.bridge_read_data[4]
+Sign-off's fast corner meets hold where the flow's own extraction read -0.008 ns at bank 6's
+A_BM[11]. The setup miss runs from slave.access_address[6] (clk_cfg) to core_registers.bridge_read_data[4]
 (clk_core), the bridge read path that the flow's own extraction gave as -0.081 ns. The functional
 slow corner also reports 37 slew, 60 capacitance and 29 fanout violations:
 

@@ -40,9 +40,14 @@ Checks that had ended
            note: compared only with scan_en = 0
    FAIL  placement    3 of 4 items passed, 2564 s
            fail pending/*: nothing fails under the pending row dint:placement: remove the row
+   FAIL  power        5 of 6 items passed, 3052 s
+           fail pending/*: nothing fails under the pending row dint:power: remove the row
+           note: activity comes from a run without cell delays, so glitch power is left out
 
-Structure, equiv, gatesim, crossings, grid, rtl and placement failed only on their pending rows,
-which were written before the final database existed, and the rows are now removed. gatesim passes every run on the
+Structure, equiv, gatesim, crossings, grid, rtl, placement and power failed only on their pending
+rows, which were written before the final database existed, and the rows are now removed. The power
+check's instance table (power/instances.tsv) sums to 77.8 mW on the workload run at the typical
+corner, 10.2 mW of it in the ten SRAMs; the check's own power figure was not yet in its report. gatesim passes every run on the
 synthesized and the final netlist from three random starts and from all ones, after the testbench's
 scan_out check was changed to accept the stitched chains (runs/routing.rst gives the cause).
 

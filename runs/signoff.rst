@@ -43,9 +43,19 @@ Checks that had ended
    FAIL  power        5 of 6 items passed, 3052 s
            fail pending/*: nothing fails under the pending row dint:power: remove the row
            note: activity comes from a run without cell delays, so glitch power is left out
+   FAIL  parasitics   3 of 4 items passed, 3666 s
+           fail pending/*: nothing fails under the pending row dint:parasitics: remove the row
+   OPEN  slack        41 of 42 items passed, 3676 s
+           fail setup/func/slow_1p08V_125C: -0.15107 ns (at least 0),
+           slave.access_address[6]$_DFFE_PN0P_/Q to core_registers.bridge_read_data[4]$_DFFE_PN0P_/D;
+           18 of 24708 endpoints miss, by 0.7381 ns in all
+   FAIL  corners      12 of 13 items passed, 3678 s
+           fail pending/*: nothing fails under the pending row dint:corners: remove the row
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times
+           1.12 and 0.88
 
-Structure, equiv, gatesim, crossings, grid, rtl, placement and power failed only on their pending
-rows, which were written before the final database existed, and the rows are now removed. The power
+Structure, equiv, gatesim, crossings, grid, rtl, placement, power, parasitics and corners failed
+only on their pending rows, which were written before the final database existed, and the rows are now removed. The power
 check's instance table (power/instances.tsv) sums to 77.8 mW on the workload run at the typical
 corner, 10.2 mW of it in the ten SRAMs; the check's own power figure was not yet in its report. gatesim passes every run on the
 synthesized and the final netlist from three random starts and from all ones, after the testbench's
@@ -54,10 +64,11 @@ scan_out check was changed to accept the stitched chains (runs/routing.rst gives
 The six antenna violations are on nets that the ECO round rerouted to its new hold buffers
 (hold59485 to hold59519). The round has no antenna repair after its reroute.
 
-Timing, as far as it had run
-----------------------------
+Timing
+------
 
-Worst slack in the reports that existed when this record was written (ns):
+Worst slack by mode and corner (ns). The slack check fails only on functional setup at the slow
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +92,8 @@ Worst slack in the reports that existed when this record was written (ns):
      - +18.662
      - +0.010
    * - shift, slow
-     - not yet reported
-     - not yet reported
+     - +16.658
+     - +0.077
 
 Sign-off's fast corner meets hold where the flow's own extraction read -0.008 ns at bank 6's
 A_BM[11]. The setup miss runs from slave.access_address[6] (clk_cfg) to core_registers.bridge_read_data[4]

@@ -23,8 +23,8 @@ and 0.89 (fast). The sign-off run is recorded in [runs/signoff.rst](runs/signoff
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: -0.151 ns slow, +1.812 ns typical, +2.741 ns fast; shift: +17.951 ns typical, +18.662 ns fast, slow not reported when this was written (sign-off) | run F1 |
-| hold | slack >= 0 in both modes at every corner | func: +0.077 ns slow, +0.042 ns typical, +0.010 ns fast; shift: +0.042 ns typical, +0.010 ns fast, slow not reported when this was written (sign-off) | run F1 |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: -0.151 ns slow (18 endpoints, clk_cfg to clk_core), +1.812 ns typical, +2.741 ns fast; shift: +16.658 ns slow, +17.951 ns typical, +18.662 ns fast (sign-off) | run F1 |
+| hold | slack >= 0 in both modes at every corner | func: +0.077 ns slow, +0.042 ns typical, +0.010 ns fast; shift: +0.077 ns slow, +0.042 ns typical, +0.010 ns fast (sign-off) | run F1 |
 | hold repair cells | < 10% of cell area | 553 hold buffers, 9,031 um2, 0.54% (SRAM inputs 5,895, scan links within a tree 2,286, port inputs 768, other 49, clk_core to clk_cfg 33 um2) | own hold report on run F1 |
 | clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | worst 0.398 ns (shift, slow) / 1.529 ns (func, slow, clk_mem) / 0.162 ns (shift, slow), extracted | own clock figure check on run F1 |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, sign-off run |

@@ -17,9 +17,8 @@ in the north-west beside the north channel, and the logic and its routing in the
 
 Layout figures come from the first pass to GDS (runs C6, G1, R2 and F1 in
 [runs/routing.rst](runs/routing.rst)), built by `make signoff` with the flow of commit 6f58197 on
-the RTL frozen at c491d81. Where the sign-off run had given a figure when this was written, it is
-named; other slack is the flow's own, from the platform's nominal extraction scaled by 1.11 (slow)
-and 0.89 (fast). The sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst).
+the RTL frozen at c491d81. Slack is the sign-off run's, with its own extraction of the final
+database. The sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -35,7 +34,7 @@ and 0.89 (fast). The sign-off run is recorded in [runs/signoff.rst](runs/signoff
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis |
 | routing | no overflow, no DRC marker, no antenna violation | no overflow (G1), 0 router violations (R2, F1), 6 antenna violations after the ECO round | runs G1, R2, F1 |
 | bench | every run passes | 11 of 11 runs pass, on RTL and on the synthesized and final netlists | sign-off run |
-| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off run |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81; the sign-off run passes it again |
 | protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors in [runs/mutants.rst](runs/mutants.rst) | e15e0bc |
 

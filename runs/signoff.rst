@@ -4,9 +4,9 @@ First sign-off run
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` built the layout of run F1 (runs/routing.rst) and
 started the whole sign-off run on it at 14:38 with `-j 8`, with the hand-off views written beside it
 by `make views THREADS=4`. The project's own checks ran at the same time on the same final
-database and netlist (`make signoff-checks`). This record was written while the run was still in
-timing, so the layout and deck checks, power, IR drop and the record are not judged here, and
-runs/signoff.csv does not exist yet.
+database and netlist (`make signoff-checks`). This record was written while the run was still going:
+drc, routing, macros, clocks, electrical, sdc, constrained and exceptions had not ended, so they are
+not judged here, and runs/signoff.csv does not exist yet.
 
 Checks that had ended
 ---------------------
@@ -53,11 +53,21 @@ Checks that had ended
            fail pending/*: nothing fails under the pending row dint:corners: remove the row
            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times
            1.12 and 0.88
+   FAIL  ir           2 of 3 items passed, 3883 s
+           fail pending/*: nothing fails under the pending row dint:ir: remove the row
+           note: static, with ideal supplies: VDD over its 51 pin shapes on TopMetal1; VSS over its
+           51 pin shapes on TopMetal1
+   FAIL  lvs          11 of 12 items passed, 4157 s
+           fail pending/*: nothing fails under the pending row dint:lvs: remove the row
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+           RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
 
-Structure, equiv, gatesim, crossings, grid, rtl, placement, power, parasitics and corners failed
-only on their pending rows, which were written before the final database existed, and the rows are now removed. The power
+Structure, equiv, gatesim, crossings, grid, rtl, placement, power, parasitics, corners, ir and lvs
+failed only on their pending rows, which were written before the final database existed, and the rows are now removed. The power
 check's instance table (power/instances.tsv) sums to 77.8 mW on the workload run at the typical
-corner, 10.2 mW of it in the ten SRAMs; the check's own power figure was not yet in its report. gatesim passes every run on the
+corner, 10.2 mW of it in the ten SRAMs; the check's own power figure was not yet in its report.
+The static drop at that power is 0.08% on VDD (1.01 mV) and 0.06% on VSS (0.75 mV), fed over the
+TopMetal1 straps. gatesim passes every run on the
 synthesized and the final netlist from three random starts and from all ones, after the testbench's
 scan_out check was changed to accept the stitched chains (runs/routing.rst gives the cause).
 

@@ -28,7 +28,7 @@ database. The sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst).
 | clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | worst 0.398 ns (shift, slow) / 1.529 ns (func, slow, clk_mem) / 0.162 ns (shift, slow), extracted | own clock figure check on run F1 |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, sign-off run |
 | west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run |
-| static IR drop per rail | 3% | not judged when this was written | sign-off run of F1 |
+| static IR drop per rail | 3% | 0.08% VDD, 0.06% VSS, fed over the TopMetal1 straps | sign-off run of F1 |
 | utilization at floorplan | 54% | 53.98% (cells 1,141,274 um2, macros 4,234,369 um2) | floorplan stage |
 | outline | 1.5:1, wide west to east | die 3,884.16 x 2,596.86 um, core 3,864.00 x 2,574.18 um (1.50:1) | floorplan stage |
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis |

@@ -11,6 +11,12 @@ related_clocks = [["clk_core", "clk_cfg"]]
 [vars]
 stage = "final"
 
+# The kit's extra rules run flat and single-threaded over the whole 10 mm2
+# core (several hours here); a release of over 10,000 cells leaves them out
+# too. The main rules run in full.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/dint/synth/dint.v"
 odb = "build/dint/$stage/dint.odb"

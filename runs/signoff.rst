@@ -1,84 +1,235 @@
-First sign-off run
+Sign-off run of F1
 ==================
 
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` built the layout of run F1 (runs/routing.rst) and
-started the whole sign-off run on it at 14:38 with `-j 8`, with the hand-off views written beside it
-by `make views THREADS=4`. The project's own checks ran at the same time on the same final
-database and netlist (`make signoff-checks`). This record was written while the run was still going:
-drc, routing, macros, clocks, electrical, sdc, constrained and exceptions had not ended, so they are
-not judged here, and runs/signoff.csv does not exist yet.
+`make signoff THREADS=6 SIGNOFF_ARGS=--record` found every stage of run F1 (runs/routing.rst) up to
+date by its inputs' content, so it ran only the whole sign-off command (`signoff run
+signoff/dint.toml -j 6 --record`) on the final database of F1 and then the project's own checks on
+the same database and netlist. It is the first complete sign-off run of the block: every check
+ended, and the run wrote runs/signoff.csv. It took 111 minutes (6,669 s for the last check, ir).
 
-Checks that had ended
----------------------
+The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
+of a design over 10,000 cells does; an earlier attempt with them had not ended after 75 minutes,
+since they run flat on one thread over the 10 mm2 core. The main rules (590) ran in full. The
+density rules were not run: the layout has no metal fill yet.
+
+The tool's lines
+----------------
+
+Lines are wrapped at 100 characters and the build folder is shortened; nothing else is changed.
 
 ::
 
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 24 s
-   PASS  bench        16 of 16 items passed, 54 s
-   PASS  coverage     3 of 3 items passed, 81 s
-   FAIL  structure    7 of 8 items passed, 89 s
-           fail pending/*: nothing fails under the pending row dint:structure: remove the row
-   FAIL  equiv        6 of 7 items passed, 233 s
-           fail pending/*: nothing fails under the pending row dint:equiv: remove the row
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 108 s
+           note: latches that are listed: 24
+           note: constant outputs that are listed: 18
+           note: unread inputs that are listed: 7
+   PASS  coverage     3 of 3 items passed, 190 s
+   PASS  bench        16 of 16 items passed, 226 s
+   PASS  equiv        6 of 6 items passed, 251 s
            note: compared only with scan_en = 0
-   OPEN  antenna      0 of 1 items passed, 614 s
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  grid         7 of 7 items passed, 688 s
+   PASS  placement    3 of 3 items passed, 740 s
+   PASS  gatesim      22 of 22 items passed, 1342 s
+   OPEN  antenna      0 of 1 items passed, 1597 s
            fail nets: 6 nets break an antenna rule: banks[5].port.command_data[33] on Metal4 at
-           hold59519/A (ratio 838.69, at most 200.00), banks[6].port.command_data[36] on Metal4 at
-           hold59504/A (ratio 393.76, at most 200.00), banks[6].port.command_mask[0] on Metal3 at
-           hold59485/A (ratio 216.94, at most 200.00) and 3 more
-   FAIL  gatesim      22 of 23 items passed, 835 s
-           fail pending/*: nothing fails under the pending row dint:gatesim: remove the row
-   FAIL  crossings    6 of 7 items passed, 950 s
-           fail pending/*: nothing fails under the pending row dint:crossings: remove the row
-   PASS  mutants      2 of 2 items passed, 1767 s
-   FAIL  grid         7 of 8 items passed, 2296 s
-           fail pending/*: nothing fails under the pending row dint:grid: remove the row
-   FAIL  rtl          6 of 7 items passed, 2563 s
-           fail pending/*: nothing fails under the pending row dint:rtl: remove the row
+             hold59519/A (ratio 838.69, at most 200.00), banks[6].port.command_data[36] on Metal4 at
+             hold59504/A (ratio 393.76, at most 200.00), banks[6].port.command_mask[0] on Metal3 at
+             hold59485/A (ratio 216.94, at most 200.00) and 3 more; see
+             build/dint/signoff/full/antenna/antenna.rpt [open: 6 nets break the antenna rule after
+             the ECO round, worst banks[5].port.command_data[33] on Metal4 at hold59519/A (ratio
+             838.69 against 200); the round's reroute has no antenna repair yet]
+   PASS  mutants      2 of 2 items passed, 4552 s
+           note: survivor 9 (all): rtl/cfg_slave.sv:110: slave.cfg_rresp is never reset
+           note: survivor 105 (control): rtl/read_sequencer.sv:71: 'read_frame_slot ==
+             active_slot' inverted, in the logic of sequencer.frame_present
+   FAIL  routing      6 of 7 items passed, 4813 s
+           fail pending/*: nothing fails under the pending row dint:routing: remove the row
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   FAIL  macros       11 of 12 items passed, 4813 s
+           fail pending/*: nothing fails under the pending row dint:macros: remove the row
+   PASS  rtl          6 of 6 items passed, 4813 s
            note: compared only with scan_en = 0
-   FAIL  placement    3 of 4 items passed, 2564 s
-           fail pending/*: nothing fails under the pending row dint:placement: remove the row
-   FAIL  power        5 of 6 items passed, 3052 s
-           fail pending/*: nothing fails under the pending row dint:power: remove the row
-           note: activity comes from a run without cell delays, so glitch power is left out
-   FAIL  parasitics   3 of 4 items passed, 3666 s
-           fail pending/*: nothing fails under the pending row dint:parasitics: remove the row
-   OPEN  slack        41 of 42 items passed, 3676 s
-           fail setup/func/slow_1p08V_125C: -0.15107 ns (at least 0),
-           slave.access_address[6]$_DFFE_PN0P_/Q to core_registers.bridge_read_data[4]$_DFFE_PN0P_/D;
-           18 of 24708 endpoints miss, by 0.7381 ns in all
-   FAIL  corners      12 of 13 items passed, 3678 s
-           fail pending/*: nothing fails under the pending row dint:corners: remove the row
-           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times
-           1.12 and 0.88
-   FAIL  ir           2 of 3 items passed, 3883 s
-           fail pending/*: nothing fails under the pending row dint:ir: remove the row
-           note: static, with ideal supplies: VDD over its 51 pin shapes on TopMetal1; VSS over its
-           51 pin shapes on TopMetal1
-   FAIL  lvs          11 of 12 items passed, 4157 s
-           fail pending/*: nothing fails under the pending row dint:lvs: remove the row
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  lvs          11 of 11 items passed, 4948 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
-           RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  parasitics   3 of 3 items passed, 5074 s
+   OPEN  electrical   7 of 19 items passed, 5074 s
+           fail slew/func/slow_1p08V_125C: 36 pins over; worst banks[0].port.sram.macro/A_MEN
+             1.338 ns (at most 0.5952), combine_buffer.macro/A_DIN[14] 1.051 ns (at most 0.5952)
+             [open: func slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN
+             at 1.338 ns against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving
+             461 fF against 300 fF, and place41413 with fanout 18; repair_design does not run after
+             global routing's last change nor in the ECO round]
+           fail capacitance/func/slow_1p08V_125C: 59 pins over; worst
+             deinterleaver_memory.capture_data[2]$_DFF_P_/Q 461.2 fF (at most 300),
+             deinterleaver_memory.capture_data[10]$_DFF_P_/Q 457.7 fF (at most 300) [open: func
+             slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at 1.338 ns
+             against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving 461 fF
+             against 300 fF, and place41413 with fanout 18; repair_design does not run after global
+             routing's last change nor in the ECO round]
+           fail slew/func/typ_1p20V_25C: 3 pins over; worst banks[0].port.sram.macro/A_MEN 0.8002
+             ns (at most 0.476), combine_buffer.macro/A_DIN[14] 0.6285 ns (at most 0.476) [open:
+             func slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at
+             1.338 ns against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving
+             461 fF against 300 fF, and place41413 with fanout 18; repair_design does not run after
+             global routing's last change nor in the ECO round]
+           fail capacitance/func/typ_1p20V_25C: 39 pins over; worst
+             deinterleaver_memory.capture_data[2]$_DFF_P_/Q 412.8 fF (at most 300),
+             deinterleaver_memory.capture_data[10]$_DFF_P_/Q 409.7 fF (at most 300) [open: func
+             slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at 1.338 ns
+             against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving 461 fF
+             against 300 fF, and place41413 with fanout 18; repair_design does not run after global
+             routing's last change nor in the ECO round]
+           fail slew/func/fast_1p32V_m40C: 1 pins over; worst banks[0].port.sram.macro/A_MEN
+             0.4875 ns (at most 0.38) [open: func slow: 37 slew, 60 capacitance and 29 fanout
+             violations, worst bank 0 A_MEN at 1.338 ns against the SRAM's 0.595 ns,
+             deinterleaver_memory.capture_data[2] Q driving 461 fF against 300 fF, and place41413
+             with fanout 18; repair_design does not run after global routing's last change nor in
+             the ECO round]
+           fail capacitance/func/fast_1p32V_m40C: 17 pins over; worst
+             deinterleaver_memory.capture_data[2]$_DFF_P_/Q 364.4 fF (at most 300),
+             deinterleaver_memory.capture_data[10]$_DFF_P_/Q 361.7 fF (at most 300) [open: func
+             slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at 1.338 ns
+             against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving 461 fF
+             against 300 fF, and place41413 with fanout 18; repair_design does not run after global
+             routing's last change nor in the ECO round]
+           fail slew/shift/slow_1p08V_125C: 36 pins over; worst banks[0].port.sram.macro/A_MEN
+             1.338 ns (at most 0.5952), combine_buffer.macro/A_DIN[14] 1.051 ns (at most 0.5952)
+             [open: func slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN
+             at 1.338 ns against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving
+             461 fF against 300 fF, and place41413 with fanout 18; repair_design does not run after
+             global routing's last change nor in the ECO round]
+           fail capacitance/shift/slow_1p08V_125C: 59 pins over; worst
+             deinterleaver_memory.capture_data[2]$_DFF_P_/Q 461.2 fF (at most 300),
+             deinterleaver_memory.capture_data[10]$_DFF_P_/Q 457.7 fF (at most 300) [open: func
+             slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at 1.338 ns
+             against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving 461 fF
+             against 300 fF, and place41413 with fanout 18; repair_design does not run after global
+             routing's last change nor in the ECO round]
+           fail slew/shift/typ_1p20V_25C: 3 pins over; worst banks[0].port.sram.macro/A_MEN 0.8002
+             ns (at most 0.476), combine_buffer.macro/A_DIN[14] 0.6285 ns (at most 0.476) [open:
+             func slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at
+             1.338 ns against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving
+             461 fF against 300 fF, and place41413 with fanout 18; repair_design does not run after
+             global routing's last change nor in the ECO round]
+           fail capacitance/shift/typ_1p20V_25C: 39 pins over; worst
+             deinterleaver_memory.capture_data[2]$_DFF_P_/Q 412.8 fF (at most 300),
+             deinterleaver_memory.capture_data[10]$_DFF_P_/Q 409.7 fF (at most 300) [open: func
+             slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at 1.338 ns
+             against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving 461 fF
+             against 300 fF, and place41413 with fanout 18; repair_design does not run after global
+             routing's last change nor in the ECO round]
+           fail slew/shift/fast_1p32V_m40C: 1 pins over; worst banks[0].port.sram.macro/A_MEN
+             0.4875 ns (at most 0.38) [open: func slow: 37 slew, 60 capacitance and 29 fanout
+             violations, worst bank 0 A_MEN at 1.338 ns against the SRAM's 0.595 ns,
+             deinterleaver_memory.capture_data[2] Q driving 461 fF against 300 fF, and place41413
+             with fanout 18; repair_design does not run after global routing's last change nor in
+             the ECO round]
+           fail capacitance/shift/fast_1p32V_m40C: 17 pins over; worst
+             deinterleaver_memory.capture_data[2]$_DFF_P_/Q 364.4 fF (at most 300),
+             deinterleaver_memory.capture_data[10]$_DFF_P_/Q 361.7 fF (at most 300) [open: func
+             slow: 37 slew, 60 capacitance and 29 fanout violations, worst bank 0 A_MEN at 1.338 ns
+             against the SRAM's 0.595 ns, deinterleaver_memory.capture_data[2] Q driving 461 fF
+             against 300 fF, and place41413 with fanout 18; repair_design does not run after global
+             routing's last change nor in the ECO round]
+           note: antenna diodes count as capacitance, and not as fanout
+   OPEN  slack        41 of 42 items passed, 5088 s
+           fail setup/func/slow_1p08V_125C: -0.15107 ns (at least 0),
+             slave.access_address[6]$_DFFE_PN0P_/Q to
+             core_registers.bridge_read_data[4]$_DFFE_PN0P_/D; 18 of 24708 endpoints miss, by 0.7381
+             ns in all [open: func slow setup -0.151 ns, 18 of 24,708 endpoints missing by 0.738 ns
+             in all (worst slave.access_address[6] to core_registers.bridge_read_data[4], clk_cfg to
+             clk_core); every other mode and corner meets setup and hold; the ECO round's reroute
+             undid part of its repair and no second round was run]
+           note: the worst paths are in build/dint/signoff/full/timing/MODE/CORNER/setup.rpt and
+             hold.rpt
+   PASS  corners      12 of 12 items passed, 5090 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times
+             1.12 and 0.88
+   PASS  crossings    6 of 6 items passed, 5301 s
+           note: declared related, and left to timing where the SDC times them together: clk_core,
+             clk_cfg
+           note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated clocks,
+             are not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a
+             [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to
+             the bench
+   PASS  power        5 of 5 items passed, 5850 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   FAIL  exceptions   3 of 4 items passed, 6206 s
+           fail pending/*: nothing fails under the pending row dint:exceptions: remove the row
+   FAIL  clocks       16 of 17 items passed, 6206 s
+           fail pending/*: nothing fails under the pending row dint:clocks: remove the row
+   FAIL  constrained  19 of 20 items passed, 6206 s
+           fail pending/*: nothing fails under the pending row dint:constrained: remove the row
+   FAIL  sdc          22 of 23 items passed, 6208 s
+           fail pending/*: nothing fails under the pending row dint:sdc: remove the row
+   FAIL  drc          3 of 4 items passed, 6222 s
+           fail pending/*: nothing fails under the pending row dint:drc: remove the row
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of
+             over 10,000 cells
+           note: density was not checked
+   PASS  ir           2 of 2 items passed, 6669 s
+           note: static, with ideal supplies: VDD over its 51 pin shapes on TopMetal1; VSS over
+             its 51 pin shapes on TopMetal1
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row dint:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dint (not signed off): 19 passed; failed: macros, routing, drc, clocks, sdc,
+     constrained, exceptions, record; open: antenna, slack, electrical; not applicable: frozen,
+     rebuilt, levels, faults
 
-Structure, equiv, gatesim, crossings, grid, rtl, placement, power, parasitics, corners, ir and lvs
-failed only on their pending rows, which were written before the final database existed, and the rows are now removed. The power
-check's instance table (power/instances.tsv) sums to 77.8 mW on the workload run at the typical
-corner, 10.2 mW of it in the ten SRAMs; the check's own power figure was not yet in its report.
-The static drop at that power is 0.08% on VDD (1.01 mV) and 0.06% on VSS (0.75 mV), fed over the
-TopMetal1 straps. gatesim passes every run on the
-synthesized and the final netlist from three random starts and from all ones, after the testbench's
-scan_out check was changed to accept the stitched chains (runs/routing.rst gives the cause).
+Verdict by class
+----------------
 
-The six antenna violations are on nets that the ECO round rerouted to its new hold buffers
-(hold59485 to hold59519). The round has no antenna repair after its reroute.
+The verdict is SIGNOFF FAIL. Eight checks failed only because their pending rows, written before the
+final database existed, named misses that the run did not find: macros, routing, drc, clocks, sdc,
+constrained, exceptions and record. Those rows are now removed. What remains open:
+
+- Timing, slack: functional setup at the slow corner, -0.151 ns at 18 of 24,708 endpoints (TNS
+  -0.738 ns), on the clk_cfg to clk_core bridge read data. Every other mode and corner meets setup
+  and hold; worst hold is +0.010 ns at the fast corner.
+- Timing, electrical: in both modes alike, 36, 3 and 1 slew violations and 59, 39 and 17
+  capacitance violations at the slow, typical and fast corners. The worst slew is bank 0's A_MEN at
+  1.338 ns against the SRAM's 0.595 ns; the worst load is
+  deinterleaver_memory.capture_data[2]'s Q at 461 fF against 300 fF. Fanout passes (at most 8).
+- Layout, antenna: 6 nets that the ECO round rerouted to its hold buffers, worst ratio 838.69
+  against 200.
+- Own checks: xcheck (below).
+
+Passed: lock, design, size, structure, coverage, bench, equiv, grid, placement, gatesim, mutants,
+rtl, lvs, parasitics, corners, crossings, power, ir and goals; and, once their stale rows are taken
+away, macros, routing (0 router violations, no opens or shorts, 8,864,717 um of signal wire),
+drc (0 markers from the main rules), clocks (clock pin slew at most 64.9 ps, port register skew at
+most 0.314 ns against 0.5 ns), sdc, constrained (52,053 timed endpoints, none unconstrained) and
+exceptions (12, each with its reason, 258 excepted endpoints). Not applicable: frozen, rebuilt,
+levels and faults.
+
+Power at the typical corner on the bench's workload is 77.8 mW: internal 62.1, switching 15.7 and
+leakage 0.04 mW; 33.4 mW of it in the clock network. The static IR drop at that power is 0.084% on
+VDD (1.01 mV at clkbuf_3_3_0_clk_mem) and 0.063% on VSS, with the supplies ideal at the TopMetal1
+pin shapes.
 
 Timing
 ------
 
-Worst slack by mode and corner (ns). The slack check fails only on functional setup at the slow
-corner:
+Worst slack by mode and corner (ns), from the run's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -95,29 +246,20 @@ corner:
    * - func, fast
      - +2.741
      - +0.010
+   * - shift, slow
+     - +16.658
+     - +0.077
    * - shift, typical
      - +17.951
      - +0.042
    * - shift, fast
      - +18.662
      - +0.010
-   * - shift, slow
-     - +16.658
-     - +0.077
 
-Sign-off's fast corner meets hold where the flow's own extraction read -0.008 ns at bank 6's
-A_BM[11]. The setup miss runs from slave.access_address[6] (clk_cfg) to core_registers.bridge_read_data[4]
-(clk_core), the bridge read path that the flow's own extraction gave as -0.081 ns. The functional
-slow corner also reports 37 slew, 60 capacitance and 29 fanout violations:
-
-::
-
-   banks[0].port.sram.macro/A_MEN          0.595200    1.338212   -0.743012 (VIOLATED)
-   deinterleaver_memory.capture_data[2]$_DFF_P_/Q  300.000000  461.163116 -161.163101 (VIOLATED)
-   place41413/X                              8     18    -10 (VIOLATED)
-
-The SRAM inputs allow 0.595 ns of slew. The flow runs repair_design after placement and after
-global routing only, so nets that detailed routing and the ECO round lengthened keep their drivers.
+The setup miss runs from slave.access_address[6] (clk_cfg) to core_registers.bridge_read_data[4]
+(clk_core). On the flow's own extraction the same path shows where the time goes: a sg13g2_nor2_2
+drives 348 fF at a 2.23 ns slew (1.72 ns of delay) and a sg13g2_o21ai_1 drives 136 fF at 2.03 ns
+(1.64 ns). Both are under the kit's 2.51 ns slew limit, so repair_design left them alone.
 
 Own checks
 ----------
@@ -130,24 +272,12 @@ Own checks
         scan_out[3] scan_out[2] scan_out[1]) in 148 samples
    pass clock_figures worst skew 0.398 ns (shift slow clk_scan), insertion 1.529 ns (func slow
         clk_mem), pair 0.162 ns (shift slow clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
-
    pass hold_report 553 hold buffers, 9030.5 um2, 0.54% of 1664003 um2 of standard cells against
         10% (by binding corner: slow 1551.3, fast 7479.1 um2; by cause: sram_input 5895.1,
         clk_core/clk_cfg 32.7, port_input 767.5, scan_within_tree 2286.2, other 49.0 um2)
 
-`make test-signoff-checks` then ran each of the four on its bad input, and each failed as it must:
-a chain cut at its first scan input (chain 7 broken, 10,280 of 11,751 flops shifted), grp_valid's
-register with its reset tied off (grp_valid unknown from 441 ns), the placed database without clock
-trees (skew 63.1 ns) and a limit of 0.01% on the hold buffer area.
-
-Seven chains end on registers that have no reset (for example banks[0].port.read_data[5]), so in the
-four-state simulation their scan_out bits stay unknown after reset while scan_mode is low. The
-synthesized netlist, where scan_out is tied low, passes the same check. The fix is in scan
-stitching, which must end each chain on a reset register, and needs placement to run again.
-
-Next work
----------
-
-In order: an antenna round and repair_design after the ECO reroute, a second ECO round for the
-remaining setup and hold misses, chains ending on reset registers, and a complete sign-off run
-with --record.
+The xcheck miss: seven chains end on registers that have no reset (for example
+banks[0].port.read_data[5]), so in the four-state simulation their scan_out bits stay unknown after
+reset while scan_mode is low. The synthesized netlist, where scan_out is tied low, passes the same
+check. `make test-signoff-checks` ran each of the four own checks on its bad input in the earlier,
+incomplete run on the same database, and each failed as it must.

@@ -32,7 +32,7 @@ database. The sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst).
 | utilization at floorplan | 54% | 53.98% (cells 1,141,274 um2, macros 4,234,369 um2) | floorplan stage |
 | outline | 1.5:1, wide west to east | die 3,884.16 x 2,596.86 um, core 3,864.00 x 2,574.18 um (1.50:1) | floorplan stage |
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis |
-| routing | no overflow, no DRC marker, no antenna violation | no overflow (G1), 0 router violations (R2, F1), 6 antenna violations after the ECO round | runs G1, R2, F1 |
+| routing | no overflow, no DRC marker, no antenna violation | no overflow (G1), 0 router violations (R2, F1), 0 DRC markers from the kit's main rules (extra and density rules not run), 6 antenna violations after the ECO round | runs G1, R2, F1; sign-off run of F1 |
 | bench | every run passes | 11 of 11 runs pass, on RTL and on the synthesized and final netlists | sign-off run |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81; the sign-off run passes it again |
 | protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) |

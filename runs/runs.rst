@@ -110,7 +110,7 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not read
      - -0.008 (fast)
      - 0
-     - 0 router violations, 6 antenna (sign-off); deck not run when recorded
+     - 0 router violations, 6 antenna, 0 markers from the kit's main rules (sign-off)
      - not read
 
 Rows C6 to F1 have built clock trees, and from R2 on the slack comes from extracted parasitics

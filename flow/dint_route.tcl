@@ -11,6 +11,14 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin_ns 0.05
 set hold_margin_ns 0.03
 
+# electrical repair margins, in percent of each pin's limit
+# Detailed routes came out longer than global routes on some nets: bank 0's
+# A_MEN read 1.34 ns of slew on the routed database of run F1 against the
+# SRAM's 0.595 ns, and a nor4_1 drove 77 fF at 2.04 ns ahead of the worst
+# setup path. Repair aims below the limits to leave room for that.
+set repair_slew_margin 30
+set repair_cap_margin 30
+
 # antenna repair
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5

@@ -11,12 +11,6 @@ if {![grt::have_routes]} {
   error "the global routing stage saved no routes"
 }
 
-# fill out until the final stage
-# Once the router has run in a session it follows every instance, and
-# removing the fill for antenna diodes then ran over 20 minutes without
-# ending, so the fill comes out first and goes back in a later session.
-remove_fillers
-
 # detailed routing
 detailed_route -output_drc $out/route/drc.rpt -output_maze $out/route/maze.log \
   -droute_end_iter $route_end_iteration -verbose 1

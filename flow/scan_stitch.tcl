@@ -39,6 +39,22 @@ dict for {root insts} $trees {
   }
 }
 
+# registers with a reset
+# A flop without a reset has its RESET_B tied high. Its output is unknown
+# until the first capture, so none may end a chain: scan_out would then be
+# unknown after reset in functional mode.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [llength [$net getBTerms]]
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # groups by location
 proc split_by_x {insts count} {
   set items {}
@@ -93,12 +109,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [serpentine [lindex $mem_groups $chain]] \
     [lrange $core $half end]]
 
-  # last flop clear of synchronizer first stages
+  # last flop: reset, and clear of synchronizer first stages
   for {set index [expr {[llength $order] - 1}]} {$index >= $half} {incr index -1} {
-    if {![dict exists $first_stages [[lindex $order $index] getName]]} break
+    set candidate [lindex $order $index]
+    if {![dict exists $first_stages [$candidate getName]] && [has_reset $candidate]} break
   }
   if {$index < $half} {
-    error "chain $chain has no clk_core flop that may end it"
+    error "chain $chain has no reset clk_core flop that may end it"
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 

@@ -113,3 +113,73 @@ flow's own extraction:
 The setup miss is a combiner entry to another combiner entry (-0.089 ns) and the clk_cfg to clk_core
 bridge read data (-0.081 ns). The hold miss is a bank mask input, A_BM[11] of bank 6, at the fast
 corner (-0.008 ns). A second ECO round was not run.
+
+Second pass, runs P5 to F2
+==========================
+
+The sign-off run of F1 (signoff.rst) left four kinds of miss that the flow caused: seven scan chains
+ending on registers without a reset, 130 slew, capacitance and fanout misses on the routed database
+that no repair saw, six antenna violations on the ECO round's new nets, and functional setup at the
+slow corner. The flow of commit 70a266d changes four things and ran again from placement on 8
+threads (`make layout THREADS=8`, 16:21 to 19:56, with a CI run sharing the machine during the ECO
+round):
+
+- Scan stitching ends each chain on a register whose reset pin is not tied off, as well as clear of
+  a synchronizer's first stage. The chains still hold 1,468 to 1,471 flops with three lockup latches
+  each, and each now ends on a reset register (for example deinterleaver_core.prefetch_read[3] and
+  banks[0].port.command_enable).
+- repair_design after global routing and in the ECO round aims 30% under each pin's slew and
+  capacitance limit (`-slew_margin 30 -cap_margin 30`), and runs a second time after setup repair,
+  whose buffer removal had left fanouts of up to 15.
+- The ECO round always runs, with repair_design before and after its setup repair, a setup target of
+  +0.1 ns (F1's flow extraction read 0.062 ns better than sign-off), and up to three antenna rounds
+  after its reroute.
+- Fill goes in only at the final stage; global routing no longer places it.
+
+Placement, clock trees and global routing, runs P5, C7 and G2
+-------------------------------------------------------------
+
+Placement (P5) gave 106,461 cells, 1,542,928 um2 of standard cells, 58.08% utilization and
++0.018 ns on clk_core. The clock trees (C7) came out as in C6: clk_core insertion 2.137 to 2.715 ns
+(skew 0.578 ns), clk_cfg and clk_mem means 0.056 and 0.057 ns from clk_core's, 348 hold buffers.
+Global routing (G2) again had no overflow, with the same layer usage as G1 to within 0.1%. Its
+repair inserted 184 buffers and resized 8 cells for capacitance, resized 14 cells for setup and
+inserted 172 hold buffers; slack was +0.051, +3.408 and +0.110 ns on clk_core, clk_cfg and clk_mem.
+The flow's electrical report after global routing listed 20 misses, all fanout.
+
+Detailed routing and ECO round, runs R3 and F2
+----------------------------------------------
+
+R3 routed without violations after 30,045 at the first iteration, then put in 58 and 1 antenna
+diodes in two rounds, ending with none; it took 91 minutes. The scaled extraction of R3 read
+-1.443 ns setup and -0.133 ns hold at the slow corner, -0.094 ns hold at the fast corner, and 91
+electrical misses. The worst setup path again runs through a small gate driving a long net
+(sg13g2_nand4_1, 112 fF at 2.01 ns), and the worst hold is at bank 2's A_DIN[22], where a buffer
+that repair_design added for the wire's length speeds the data past the SRAM's 1 ns hold time.
+
+The ECO round on the extracted parasitics inserted 188 buffers and resized 38 cells for slew,
+capacitance and fanout, resized 77 cells for setup (ending at +0.111 ns as the round saw it) and
+inserted 79 hold buffers (ending at +0.011 ns). It rerouted 816 nets, then repaired antennas in two
+rounds (70 diodes, then 1) and ended with no router violation and no antenna violation:
+
+::
+
+   before setup_wns_ns -1.443 hold_wns_ns -0.133
+   changed_cells 380 rerouted_nets 816 antenna_rounds 2
+
+The final stage placed 1,076,034 fill cells and wrote the GDS. The flow's extraction of the final
+database reads:
+
+::
+
+   slow setup_wns_ns -0.757 hold_wns_ns 0.099
+   fast setup_wns_ns 2.821 hold_wns_ns 0.005
+
+with 12 electrical misses left at the slow corner (4 slews at SRAM inputs up to 0.64 ns against
+0.595 ns, 5 fanouts up to 13 and 3 loads up to 0.32 pF against 0.30 pF), against 130 after F1's
+round. Setup got worse than the round's own figure because its repair_design built buffer trees on
+new nets that had no parasitics yet (EST-0027: wire load models instead): the worst path starts at
+sequencer.beat_row[10], whose Q drives 188 fF, and passes four sg13g2_buf_1 from that repair
+(fanout59754, load_slew59733 and two from placement) each driving 90 to 120 fF, 3.2 ns in all.
+Those buffers want global-route parasitics for their new nets before they are sized, and a second
+round after extraction; neither was run in this pass.

@@ -112,9 +112,54 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 router violations, 6 antenna, 0 markers from the kit's main rules (sign-off)
      - not read
+   * - P5
+     - 70a266d
+     - placement with chains ending on reset registers (106,461 cells, 58.08%)
+     - +0.018 / +2.849 / +0.280
+     - 0
+     - not read
+     - not run
+     - not run
+     - 1,542,928
+   * - C7
+     - 70a266d
+     - clock trees, repair at slow and fast (348 hold buffers)
+     - +0.016 / +2.449 / +0.407
+     - 0
+     - not read
+     - not run
+     - not run
+     - 1,656,781
+   * - G2
+     - 70a266d
+     - global routing with repair_design at a 30% margin before and after setup repair
+     - +0.051 / +3.408 / +0.110
+     - 0
+     - not read
+     - 0
+     - not run
+     - 1,666,240
+   * - R3
+     - 70a266d
+     - detailed routing, two antenna rounds (59 diodes)
+     - -1.443 (worst of all clocks, slow extraction scaled 1.11)
+     - not read
+     - -0.133 (slow), -0.094 (fast)
+     - 0
+     - 0 router violations, 0 antenna
+     - not read
+   * - F2
+     - 70a266d
+     - ECO round with repair_design (188 buffers), 77 resized cells, 79 hold buffers, 816 nets rerouted, two antenna rounds (71 diodes); fill, final database and GDS
+     - -0.757 (worst of all clocks)
+     - not read
+     - +0.005 (fast)
+     - 0
+     - 0 router violations, 0 antenna (flow)
+     - not read
 
-Rows C6 to F1 have built clock trees, and from R2 on the slack comes from extracted parasitics
-(record First pass to GDS, with the sign-off run in signoff.rst).
+Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
+(records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).
 
 Other decisive runs: the sizing synthesis (record size.rst), the workload run under writes-first
 arbitration (record drain.rst), and the clk_mem input path of P3 (record clk_mem_input.rst).

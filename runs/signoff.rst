@@ -1,19 +1,222 @@
-Sign-off run of F1
-==================
+Sign-off runs
+=============
+
+Two complete runs of the whole sign-off command, each started by `make signoff
+SIGNOFF_ARGS=--record` on the final database of one pass of the flow (runs/routing.rst). The newer
+run, of F2, wrote the runs/signoff.csv of this commit.
+
+Run of F2
+---------
+
+`make signoff THREADS=10 SIGNOFF_ARGS=--record` on the flow of commit 70a266d found every stage of
+F2 up to date by its inputs' content and ran the whole sign-off command (`-j 10`) on its final
+database from 19:59; the last check, drc, ended after 5,901 s. The project's own checks ran beside
+it on the same database and netlist (`make signoff-checks THREADS=3
+CHECKS_OUT=build/dint/checks_par`), and `make test-signoff-checks` on the same netlist then failed
+each of the four on its bad input, as it must. The verdict is SIGNOFF OPEN: 27 checks pass, and
+slack and electrical are open.
+
+The tool's lines (F2)
+~~~~~~~~~~~~~~~~~~~~~
+
+Lines are wrapped at 100 characters, the build folder is shortened, and the pending list's reason,
+which the tool repeats after each open item, is cut to a reference; nothing else is changed.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  bench        16 of 16 items passed, 65 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 102 s
+           note: latches that are listed: 24
+           note: constant outputs that are listed: 18
+           note: unread inputs that are listed: 7
+   PASS  equiv        6 of 6 items passed, 204 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  placement    3 of 3 items passed, 485 s
+   PASS  gatesim      22 of 22 items passed, 707 s
+   PASS  rtl          6 of 6 items passed, 981 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  mutants      2 of 2 items passed, 986 s
+           note: survivor 9 (all): rtl/cfg_slave.sv:110: slave.cfg_rresp is never reset
+           note: survivor 105 (control): rtl/read_sequencer.sv:71: 'read_frame_slot ==
+             active_slot' inverted, in the logic of sequencer.frame_present
+   PASS  crossings    6 of 6 items passed, 1305 s
+           note: declared related, and left to timing where the SDC times them together: clk_core,
+             clk_cfg
+           note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated clocks,
+             are not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a
+             [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to
+             the bench
+   PASS  power        5 of 5 items passed, 2770 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  grid         7 of 7 items passed, 2842 s
+   PASS  antenna      1 of 1 items passed, 3207 s
+   PASS  parasitics   3 of 3 items passed, 3873 s
+   OPEN  electrical   15 of 19 items passed, 3874 s
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst banks[6].port.sram.macro/A_ADDR[9]
+             0.6465 ns (at most 0.5952), prefetch_buffer.macro/A_ADDR[0] 0.6265 ns (at most 0.5952)
+             [open: run F2's own extraction at the slow corner leaves 4 slew violations at SRAM
+             inputs (worst banks[6] A_ADDR[9] at 0.64 ns against 0.595 ns), 5 fanout violations on
+             the ECO round's new buffers (up to 13 against 8) and 3 capacitance violations of up to
+             0.32 pF against 0.30 pF]
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout59823/X 320.2 fF (at
+             most 300), combine_buffer.macro/B_DOUT[22] 69.02 fF (at most 64) [open: run F2's own
+             extraction at the slow corner leaves 4 slew violations at SRAM inputs (worst banks[6]
+             A_ADDR[9] at 0.64 ns against 0.595 ns), 5 fanout violations on the ECO round's new
+             buffers (up to 13 against 8) and 3 capacitance violations of up to 0.32 pF against 0.30
+             pF]
+           fail slew/shift/slow_1p08V_125C: 4 pins over; worst banks[6].port.sram.macro/A_ADDR[9]
+             0.6465 ns (at most 0.5952), prefetch_buffer.macro/A_ADDR[0] 0.6265 ns (at most 0.5952)
+             [open: run F2's own extraction at the slow corner leaves 4 slew violations at SRAM
+             inputs (worst banks[6] A_ADDR[9] at 0.64 ns against 0.595 ns), 5 fanout violations on
+             the ECO round's new buffers (up to 13 against 8) and 3 capacitance violations of up to
+             0.32 pF against 0.30 pF]
+           fail capacitance/shift/slow_1p08V_125C: 3 pins over; worst fanout59823/X 320.2 fF (at
+             most 300), combine_buffer.macro/B_DOUT[22] 69.02 fF (at most 64) [open: run F2's own
+             extraction at the slow corner leaves 4 slew violations at SRAM inputs (worst banks[6]
+             A_ADDR[9] at 0.64 ns against 0.595 ns), 5 fanout violations on the ECO round's new
+             buffers (up to 13 against 8) and 3 capacitance violations of up to 0.32 pF against 0.30
+             pF]
+           note: antenna diodes count as capacitance, and not as fanout
+   OPEN  slack        40 of 42 items passed, 3884 s
+           fail setup/func/slow_1p08V_125C: -0.80488 ns (at least 0),
+             sequencer.beat_row[10]$_DFFE_PP_/Q to
+             columns.column[1].combiner.entry[1][3]$_DFFE_PP_/D; 85 of 24708 endpoints miss, by
+             14.27 ns in all [open: func slow setup misses after the ECO round of run F2: the flow's
+             own extraction reads -0.757 ns (sequencer.beat_row[10] to a combiner entry), since the
+             round's repair_design built buffer trees on new nets without parasitics and their
+             routed wires came out long]
+           fail hold/shift/fast_1p32V_m40C: -0.006666 ns (at least 0),
+             deinterleaver_memory.mem_done$_DFFE_PN0P_/Q to
+             deinterleaver_core.flag_sync.first_stage[0]$_DFF_PN0_/D; 3 of 24708 endpoints miss, by
+             0.01099 ns in all [open: func slow setup misses after the ECO round of run F2: the
+             flow's own extraction reads -0.757 ns (sequencer.beat_row[10] to a combiner entry),
+             since the round's repair_design built buffer trees on new nets without parasitics and
+             their routed wires came out long]
+           note: the worst paths are in build/dint/signoff/full/timing/MODE/CORNER/setup.rpt and
+             hold.rpt
+   PASS  corners      12 of 12 items passed, 3888 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times
+             1.12 and 0.88
+   PASS  ir           2 of 2 items passed, 4094 s
+           note: static, with ideal supplies: VDD over its 51 pin shapes on TopMetal1; VSS over
+             its 51 pin shapes on TopMetal1
+   PASS  lvs          11 of 11 items passed, 4426 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  exceptions   3 of 3 items passed, 4693 s
+   PASS  clocks       16 of 16 items passed, 4694 s
+   PASS  constrained  19 of 19 items passed, 4694 s
+   PASS  sdc          22 of 22 items passed, 4695 s
+   PASS  routing      6 of 6 items passed, 4865 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   PASS  macros       11 of 11 items passed, 4874 s
+   PASS  drc          3 of 3 items passed, 5901 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of
+             over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dint (not signed off): 27 passed; open: slack, electrical; not applicable: frozen,
+     rebuilt, levels, faults, record
+
+Open items (F2)
+~~~~~~~~~~~~~~~
+
+- Timing, slack: functional setup at the slow corner is -0.805 ns at 85 of 24,708 endpoints (TNS
+  -14.27 ns), from sequencer.beat_row[10] to columns.column[1].combiner.entry[1][3]. The path passes
+  buffers that the ECO round's repair_design added on nets with no parasitics yet; after routing,
+  each sg13g2_buf_1 of them drives 90 to 120 fF (runs/routing.rst, Second pass). Hold in shift mode
+  at the fast corner is -0.007 ns at 3 endpoints, from deinterleaver_memory.mem_done into
+  deinterleaver_core.flag_sync. Functional mode treats that path as a crossing, and the flow repairs
+  hold with the functional constraints alone.
+- Timing, electrical: at the slow corner, in both modes, 4 slews at SRAM inputs (worst bank 6's
+  A_ADDR[9] at 0.647 ns against 0.595 ns) and 3 loads (worst fanout59823 at 320 fF against 300 fF).
+  The typical and fast corners and all fanouts pass. F1 had 36 slews and 59 loads over at the slow
+  corner.
+
+Everything else passes, with the layout checks all clean: antenna, routing (0 router violations, no
+opens or shorts, 8,884,564 um of signal wire), drc (0 markers from 590 main rules), lvs, macros,
+grid and ir. The static IR drop is 0.084% on VDD (1.0 mV) and 0.063% on VSS (0.75 mV), with the
+supplies ideal at the TopMetal1 pin shapes. Power at the typical corner on the bench's workload is
+77.8 mW, 33.4 mW of it in the clock network.
+
+Worst slack by mode and corner (ns), from the run's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - func, slow
+     - -0.805
+     - +0.100
+   * - func, typical
+     - +1.918
+     - +0.060
+   * - func, fast
+     - +2.729
+     - +0.025
+   * - shift, slow
+     - +16.790
+     - +0.100
+   * - shift, typical
+     - +17.903
+     - +0.060
+   * - shift, fast
+     - +18.574
+     - -0.007
+
+Own checks (F2)
+~~~~~~~~~~~~~~~
+
+::
+
+   pass scan_flush 8 chains of 1468 to 1471 flops, 11751 of 11751 scan flops, at least 10856 bits
+        out intact on each
+   pass xcheck 0 of 22 control outputs unknown after reset in 148 samples
+   pass clock_figures worst skew 0.398 ns (shift slow clk_scan), insertion 1.529 ns (func slow
+        clk_mem), pair 0.162 ns (shift slow clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+   pass hold_report 643 hold buffers, 10500.2 um2, 0.63% of 1670059 um2 of standard cells against
+        10% (by binding corner: slow 1567.7, fast 8932.5 um2; by cause: sram_input 7266.8,
+        clk_core/clk_cfg 32.7, port_input 767.5, scan_within_tree 2286.2, other 147.0 um2)
+
+All four pass. The chains now end on reset registers, so no scan_out bit is unknown after reset.
+
+Run of F1
+---------
 
 `make signoff THREADS=6 SIGNOFF_ARGS=--record` found every stage of run F1 (runs/routing.rst) up to
 date by its inputs' content, so it ran only the whole sign-off command (`signoff run
 signoff/dint.toml -j 6 --record`) on the final database of F1 and then the project's own checks on
 the same database and netlist. It is the first complete sign-off run of the block: every check
-ended, and the run wrote runs/signoff.csv. It took 111 minutes (6,669 s for the last check, ir).
+ended, and the run wrote runs/signoff.csv (since replaced by the run of F2). It took 111 minutes
+(6,669 s for the last check, ir).
 
 The configuration leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release
 of a design over 10,000 cells does; an earlier attempt with them had not ended after 75 minutes,
 since they run flat on one thread over the 10 mm2 core. The main rules (590) ran in full. The
 density rules were not run: the layout has no metal fill yet.
 
-The tool's lines
-----------------
+The tool's lines (F1)
+~~~~~~~~~~~~~~~~~~~~~
 
 Lines are wrapped at 100 characters and the build folder is shortened; nothing else is changed.
 
@@ -195,8 +398,8 @@ Lines are wrapped at 100 characters and the build folder is shortened; nothing e
      constrained, exceptions, record; open: antenna, slack, electrical; not applicable: frozen,
      rebuilt, levels, faults
 
-Verdict by class
-----------------
+Verdict by class (F1)
+~~~~~~~~~~~~~~~~~~~~~
 
 The verdict is SIGNOFF FAIL. Eight checks failed only because their pending rows, written before the
 final database existed, named misses that the run did not find: macros, routing, drc, clocks, sdc,
@@ -226,8 +429,8 @@ leakage 0.04 mW; 33.4 mW of it in the clock network. The static IR drop at that 
 VDD (1.01 mV at clkbuf_3_3_0_clk_mem) and 0.063% on VSS, with the supplies ideal at the TopMetal1
 pin shapes.
 
-Timing
-------
+Timing (F1)
+~~~~~~~~~~~
 
 Worst slack by mode and corner (ns), from the run's own extraction:
 
@@ -261,8 +464,8 @@ The setup miss runs from slave.access_address[6] (clk_cfg) to core_registers.bri
 drives 348 fF at a 2.23 ns slew (1.72 ns of delay) and a sg13g2_o21ai_1 drives 136 fF at 2.03 ns
 (1.64 ns). Both are under the kit's 2.51 ns slew limit, so repair_design left them alone.
 
-Own checks
-----------
+Own checks (F1)
+~~~~~~~~~~~~~~~
 
 ::
 

@@ -9,30 +9,32 @@ flat block in IHP SG13G2 with eight 2048x64 single-port banks and two 512x32 two
 
 ![routed layout](runs/layout.png)
 
-The routed block (run F1 of [runs/routing.rst](runs/routing.rst)): the eight banks in two strips
+The routed block (run F2 of [runs/routing.rst](runs/routing.rst)): the eight banks in two strips
 along the north and south edges with their pins facing the spine, the two time deinterleaver buffers
 in the north-west beside the north channel, and the logic and its routing in the spine.
 
 ## Targets and results
 
-Layout figures come from the first pass to GDS (runs C6, G1, R2 and F1 in
-[runs/routing.rst](runs/routing.rst)), built by `make signoff` with the flow of commit 6f58197 on
+Layout figures come from the second pass to GDS (runs P5, C7, G2, R3 and F2 in
+[runs/routing.rst](runs/routing.rst)), built by `make signoff` with the flow of commit 70a266d on
 the RTL frozen at c491d81. Slack is the sign-off run's, with its own extraction of the final
-database. The sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst).
+database. Both complete sign-off runs, of F2 and of the first pass F1, are recorded in
+[runs/signoff.rst](runs/signoff.rst); runs/signoff.csv holds the figures of the run of F2.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: -0.151 ns slow (18 endpoints, clk_cfg to clk_core), +1.812 ns typical, +2.741 ns fast; shift: +16.658 ns slow, +17.951 ns typical, +18.662 ns fast (sign-off) | run F1 |
-| hold | slack >= 0 in both modes at every corner | func: +0.077 ns slow, +0.042 ns typical, +0.010 ns fast; shift: +0.077 ns slow, +0.042 ns typical, +0.010 ns fast (sign-off) | run F1 |
-| hold repair cells | < 10% of cell area | 553 hold buffers, 9,031 um2, 0.54% (SRAM inputs 5,895, scan links within a tree 2,286, port inputs 768, other 49, clk_core to clk_cfg 33 um2) | own hold report on run F1 |
-| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | worst 0.398 ns (shift, slow) / 1.529 ns (func, slow, clk_mem) / 0.162 ns (shift, slow), extracted | own clock figure check on run F1 |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: -0.805 ns slow (85 endpoints, TNS -14.27 ns), +1.918 ns typical, +2.729 ns fast; shift: +16.790 ns slow, +17.903 ns typical, +18.574 ns fast (sign-off). F1 had -0.151 ns at func slow | run F2 |
+| hold | slack >= 0 in both modes at every corner | func: +0.100 ns slow, +0.060 ns typical, +0.025 ns fast; shift: +0.100 ns slow, +0.060 ns typical, -0.007 ns fast (3 endpoints, mem_done into a synchronizer, timed only in shift mode) (sign-off) | run F2 |
+| hold repair cells | < 10% of cell area | 643 hold buffers, 10,500 um2, 0.63% (SRAM inputs 7,267, scan links within a tree 2,286, port inputs 768, other 147, clk_core to clk_cfg 33 um2) | own hold report on run F2 |
+| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | worst 0.398 ns (shift, slow) / 1.529 ns (func, slow, clk_mem) / 0.162 ns (shift, slow), extracted | own clock figure check on run F2 |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, sign-off run |
 | west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run |
-| static IR drop per rail | 3% | 0.08% VDD, 0.06% VSS, fed over the TopMetal1 straps | sign-off run of F1 |
+| static IR drop per rail | 3% | 0.084% VDD, 0.063% VSS, fed over the TopMetal1 straps | sign-off run of F2 |
 | utilization at floorplan | 54% | 53.98% (cells 1,141,274 um2, macros 4,234,369 um2) | floorplan stage |
 | outline | 1.5:1, wide west to east | die 3,884.16 x 2,596.86 um, core 3,864.00 x 2,574.18 um (1.50:1) | floorplan stage |
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis |
-| routing | no overflow, no DRC marker, no antenna violation | no overflow (G1), 0 router violations (R2, F1), 0 DRC markers from the kit's main rules (extra and density rules not run), 6 antenna violations after the ECO round | runs G1, R2, F1; sign-off run of F1 |
+| routing | no overflow, no DRC marker, no antenna violation | no overflow (G2), 0 router violations (R3, F2), 0 DRC markers from the kit's 590 main rules (extra and density rules not run), no antenna violation | runs G2, R3, F2; sign-off run of F2 |
+| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | slow corner, both modes: 4 slews at SRAM inputs (worst 0.647 ns against 0.595 ns) and 3 loads (worst 320 fF against 300 fF); typical and fast corners and all fanouts pass (F1: 36 slews and 59 loads at the slow corner) | sign-off run of F2 |
 | bench | every run passes | 11 of 11 runs pass, on RTL and on the synthesized and final netlists | sign-off run |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81; the sign-off run passes it again |
 | protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) |
@@ -40,12 +42,26 @@ database. The sign-off run is recorded in [runs/signoff.rst](runs/signoff.rst).
 
 ## Status
 
-The block is **not signed off**. The flow now runs from synthesis to GDS and the hand-off views, and
-`make signoff` runs the sign-off command and the project's own checks on the result. The first
-complete run left the misses listed in [signoff/pending](signoff/pending), each with its figure and
-cause, and recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is frozen at commit c491d81
+The block is **not signed off**. The flow runs from synthesis to GDS and the hand-off views, and
+`make signoff` runs the sign-off command and the project's own checks on the result. Its complete run
+on the second pass (F2) leaves two sign-off checks open, each listed in
+[signoff/pending](signoff/pending) with its figure and cause: slack (functional setup at the slow
+corner, -0.805 ns, and three shift-mode hold misses of at most 7 ps at the fast corner) and
+electrical (4 slew and 3 capacitance misses at the slow corner). The first pass (F1) had met setup
+within 0.151 ns but left 36 slew and 59 capacitance misses at the slow corner, 6 antenna violations
+and unknown scan outputs after reset; F2 clears the last two and most of the first, and its ECO round's new buffers cost the setup.
+Both runs are recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is frozen at commit c491d81
 (doc/plan.rst, RTL freeze): every later RTL change must name the report, review finding or failing
 test that calls for it. The size is 2.5 times the plan's estimate (design review R25).
+
+One clock tree target of the plan is missed and no check judges it: the SRAM clock pins lead their
+register mean by about 0.3 ns only at banks 1 and 2 and at two of the buffer pins, and the others lie
+between -0.13 and +0.11 ns (runs/cts.rst).
+
+Sign-off runs leave out the kit's extra DRC rules (`[decks] extra_rules = false` in
+signoff/dint.toml), as a release of a design of over 10,000 cells does: they run flat on one thread
+over the 10 mm2 core and had not ended after 75 minutes. The density rules are not run either, since
+the layout has no metal fill yet.
 
 The project's own checks stand in for what the command does not measure: a scan shift simulation
 through all eight chains of the final netlist, a four-state reset simulation in Icarus, the clock

@@ -90,3 +90,11 @@ min = 100.0
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max = 8
+
+# outline at RTL freeze: standard cells of the frozen netlist (1,141,274 um2)
+# and the ten SRAMs (4,234,369 um2) at 54% utilization of a 1.5:1 core,
+# die about 10.09 mm2; the bounds are 55% and 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9910000
+max = 10280000

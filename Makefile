@@ -31,7 +31,7 @@ $(OUT)/stamps/synth: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flo
 $(OUT)/stamps/floorplan: $(OUT)/synth/$(DESIGN).v $(COMMON) flow/floorplan.tcl flow/$(DESIGN)_floorplan.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/scan: $(OUT)/floorplan/$(DESIGN).odb $(COMMON) flow/scan_replace.tcl
 $(OUT)/stamps/pdn: $(OUT)/scan/$(DESIGN).odb $(COMMON) flow/pdn.tcl
-$(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/$(DESIGN)_regions.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
@@ -114,23 +114,8 @@ $(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_fast.spef &: $(OUT)/fina
 	STAGE=final $(TWO_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/final/extract.log 2>&1 || { tail -20 $(OUT)/final/extract.log; exit 1; }
 	@cat $(OUT)/final/slack.txt
 
-# hand-off views, one corner to a session
-# With several corners loaded, the fast model takes the slow corner's clock
-# to output and hides hold misses at the top.
-views: $(OUT)/views/$(DESIGN)_fast.lib
-
-$(OUT)/views/$(DESIGN)_slow.lib: $(OUT)/final/$(DESIGN).gds flow/views.tcl
-	@mkdir -p $(OUT)/views
-	CORNERS=slow $(OPENROAD) flow/views.tcl > $(OUT)/views/slow.log 2>&1 || { tail -20 $(OUT)/views/slow.log; exit 1; }
-	for mode in func shift; do \
-	  MODE=$$mode CORNERS=slow $(OPENROAD) flow/sdc_view.tcl > $(OUT)/views/sdc_$$mode.log 2>&1 || { tail -20 $(OUT)/views/sdc_$$mode.log; exit 1; }; \
-	done
-
-$(OUT)/views/$(DESIGN)_typical.lib: $(OUT)/views/$(DESIGN)_slow.lib
-	CORNERS=typical $(OPENROAD) flow/views.tcl > $(OUT)/views/typical.log 2>&1 || { tail -20 $(OUT)/views/typical.log; exit 1; }
-
-$(OUT)/views/$(DESIGN)_fast.lib: $(OUT)/views/$(DESIGN)_typical.lib
-	CORNERS=fast $(OPENROAD) flow/views.tcl > $(OUT)/views/fast.log 2>&1 || { tail -20 $(OUT)/views/fast.log; exit 1; }
+# hand-off views
+include flow/views.mk
 
 # sign-off
 # The command judges build/dint/final, then the project's own checks run on

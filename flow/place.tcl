@@ -3,6 +3,9 @@ load_stage pdn
 read_constraints func
 file mkdir $out/place
 
+# unit regions
+source flow/$design_name\_regions.tcl
+
 # global placement
 # Timing-driven mode reweights nets by slack from the placer's own estimate;
 # routability mode is left off because the spine is sparse.

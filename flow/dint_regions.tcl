@@ -1,0 +1,1 @@
+# Units are placed freely for now.

@@ -255,8 +255,9 @@ Findings from the first runs
      - In direct mode at order 6 and 8, one combiner closes a word in under three cycles while reads
        take its banks, and its queue grows to 48 entries and more.
      - medium
-     - Direct mode is specified up to order 4, the highest any standard needs being 2.
-     - Bank check (direct layouts). Testbench run direct.
+     - Direct mode is specified up to order 4, the highest any standard needs being 2. A FORMAT
+       write that enables direct mode above order 4 is refused with SLVERR.
+     - Bank check (direct layouts). Testbench runs direct and errors (the refused write).
    * - R24
      - A lost cell's slot was written to DRAM with a stale low word, because only the high word
        went into the write-combining buffer while the memory side sent both beats.

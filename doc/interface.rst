@@ -146,8 +146,9 @@ six padding LLRs) and are discarded.
 
 In direct mode (FORMAT.direct), for layouts that are not bit interleaved such as DVB-S2X QPSK, lane j
 of cell t goes to position m·t + j, and ROWS1 is N / m rounded up. Direct mode is specified for
-orders up to 4. At higher orders one word fills in less than three cycles and a cell can be lost,
-which QUEUE_OVERFLOW counts.
+orders up to 4, because at higher orders one word fills in less than three cycles and the write queue
+of its combiner overflows. A FORMAT write that sets enable together with direct and an order above 4
+is therefore refused (`Access outcomes`_).
 
 The skew registers do not change the output. They choose the bank of each stored word, and a set that
 suits the layout keeps the write queues short and the latency within its bound (doc/plan.rst, section
@@ -498,6 +499,8 @@ Wherever two requests can meet on one register, table, slot or bank, the outcome
      - SLVERR; a format is in use from a frame's first cell until its last beat has been read
    * - a write to FORMAT[f] that keeps enable set and changes other fields
      - SLVERR
+   * - a write to FORMAT[f] that sets enable and direct with an order above 4
+     - SLVERR. Direct mode with an order above 4 can still be stored while enable stays clear.
    * - a write to ENTRY[t][k] while TAG[t].valid is set
      - SLVERR
    * - a write to TAG[t] while table t is in use (`Group tables`_)

@@ -71,6 +71,7 @@ module format_table
   logic [PROFILE_BITS-1:0] access_profile;
   logic [4:0] access_word;
   logic clears_enable;
+  logic enables_wide_direct;
   logic write_accepted;
   logic [PROFILES-1:0] store_enable;
   logic [PROFILES-1:0] store_clock;
@@ -80,10 +81,17 @@ module format_table
   assign access_word = fmt_wr_addr[4:0];
   assign clears_enable = access_word == WORD_FORMAT && fmt_wr_strb[0] && !fmt_wr_data[0];
 
+  // Direct mode above order 4 is refused as the format is enabled, because one combiner then
+  // closes a word in under three cycles and its queue overflows. Enable, direct and order share
+  // byte 0, so the written value is the one that counts.
+  assign enables_wide_direct = access_word == WORD_FORMAT && fmt_wr_strb[0] && fmt_wr_data[0]
+                               && fmt_wr_data[1] && fmt_wr_data[7:4] > 4'd4;
+
   // an enabled format takes only a FORMAT write that clears enable, and only while no stored
   // frame uses it
-  assign fmt_wr_refused = fmt_wr_valid && enable[access_profile]
-                          && (!clears_enable || format_in_use[access_profile]);
+  assign fmt_wr_refused = fmt_wr_valid
+                          && (enables_wide_direct
+                              || (enable[access_profile] && (!clears_enable || format_in_use[access_profile])));
 
   assign write_accepted = fmt_wr_valid && !fmt_wr_refused;
   assign format_enabled = enable;

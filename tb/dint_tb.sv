@@ -1939,6 +1939,20 @@ module dint_tb;
                    1'b1, OKAY, OKAY, 1'b1, 32'h00AB_CDEF, 32'hFFFF_FFFF);
     sync_config();
 
+    // direct mode above order 4 (design review R23)
+    write_register(format_address(2, WORD_FORMAT), 32'h0000_0053, SLVERR);
+    write_register(format_address(2, WORD_FORMAT), 32'h0000_0083, SLVERR);
+    write_register(format_address(2, WORD_FORMAT), 32'h0000_00F3, SLVERR);
+    check_register(format_address(2, WORD_FORMAT), 32'h0);
+    check_register(ADDRESS_STATUS, 32'h0, 32'h0000_4000);
+    write_register(format_address(2, WORD_FORMAT), 32'h0000_0062);
+    check_register(format_address(2, WORD_FORMAT), 32'h0000_0062);
+    write_register(format_address(2, WORD_FORMAT), 32'h0000_0063, SLVERR, 4'b0001);
+    write_register(format_address(2, WORD_FORMAT), 32'h0000_0043);
+    check_register(format_address(2, WORD_FORMAT), 32'h0000_0043);
+    check_register(ADDRESS_STATUS, 32'h0000_4000, 32'h0000_4000);
+    write_register(format_address(2, WORD_FORMAT), 32'h0);
+
     // byte strobes
     write_register(ADDRESS_TDI_BASE, 32'h1122_3344);
     write_register(ADDRESS_TDI_BASE, 32'hAABB_CCDD, OKAY, 4'b0101);

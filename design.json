@@ -86,6 +86,7 @@
       "+test=tables",
       "+test=tdi_stream",
       "+test=tdi_faults",
+      "+test=tdi_latency",
       "+test=resets",
       "+test=errors"
     ],

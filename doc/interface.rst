@@ -324,8 +324,15 @@ prefetch buffer is reserved when a read is issued. Write bursts cover eight alig
 once the oldest waiting slot is 64 clk_mem cycles old. A lost cell's slot is written whole, with
 zero data and the valid bit low. Each read fetches one slot, so the DRAM controller must
 sustain a read every 5.9 clk_mem cycles (one cell every four clk_core cycles) with the reads it
-accepts outstanding. At one cell every four clk_core
-cycles the port carries 42.5 Mword/s each way.
+accepts outstanding. At one cell every four clk_core cycles the port carries 42.5 Mword/s each way.
+
+The block keeps up to 256 reads in flight, one for each slot of the prefetch buffer. At a read
+latency of L clk_mem cycles the controller must accept about L / 5.9 + 2 reads outstanding, which is
+24 at 1 us (125 cycles). With that many accepted, the block tolerates a read latency of up to 2.0 us
+(250 cycles) at 16 rows in the smallest ring. In the fill period an empty cell is placed only once
+every earlier read has returned, so each row cycle waits one read latency. Beyond 2.0 us these waits
+put the read side further behind the write side than the spare room of the ring allows, writes are
+held back, and cells are lost (runs/tdi_read_latency.rst).
 
 AXI4-Lite slave port
 --------------------

@@ -1455,6 +1455,61 @@ module dint_tb;
     check_register(ADDRESS_TDI_CELLS_LOST, 32'd1);
   endtask
 
+  // A fixed DRAM read latency, 1 us by default, with a controller that accepts 24 reads. Every cell
+  // must arrive, through the fill period and two frames after it. The plusargs set other
+  // latencies, controller depths and row counts for the measurement in runs/.
+  task automatic test_tdi_latency();
+    int latency;
+    int depth;
+    int rows;
+    int ring_log2;
+    int stream_frames[$];
+    watchdog_cycles = 120000;
+    ready_mode = READY_HIGH;
+    if (!$value$plusargs("read_latency=%d", latency)) begin
+      latency = 125;
+    end
+    if (!$value$plusargs("read_depth=%d", depth)) begin
+      depth = 24;
+    end
+    dram.read_latency = latency;
+    dram.read_depth = depth;
+    dram.ready_percent = 100;
+    load_format(0, 13);
+    load_format(1, 11);
+
+    // smallest ring for the rows, so the overwrite guard has its least room
+    if (!$value$plusargs("rows=%d", rows)) begin
+      rows = 16;
+    end
+    ring_log2 = 8;
+    while ((1 << ring_log2) < rows * (rows - 1) + 256) begin
+      ring_log2++;
+    end
+    setup_tdi(rows, ring_log2, 32'h0020_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    while (epoch_first_arrival < 0 && core_edge < watchdog_cycles) begin
+      @(posedge clk_core);
+    end
+    for (int i = 0; i < 2; i++) begin
+      stream_frames.push_back(new_frame(i == 0 ? 13 : 11, make_tag(0, i)));
+      append_stream_frame(stream_frames[i]);
+    end
+    wait_all_delivered();
+
+    note($sformatf("read latency %0d clk_mem cycles, %0d reads accepted, at most %0d reads in flight, %0d slots lost",
+                   latency, depth, dram.reads_in_flight_peak, lost_slots));
+    check_register(ADDRESS_TDI_CELLS_LOST, 32'h0);
+    foreach (stream_frames[i]) begin
+      if (!frames[stream_frames[i]].delivered) begin
+        fail($sformatf("frame %0d through the time deinterleaver was not delivered at a read latency of %0d cycles",
+                       stream_frames[i], latency));
+      end
+    end
+  endtask
+
   task automatic check_tdi_reset_values();
     check_register(ADDRESS_TDI_ROWS, 32'd1024);
     check_register(ADDRESS_TDI_BASE, 32'h0);
@@ -2013,6 +2068,7 @@ module dint_tb;
       "tables": test_tables();
       "tdi_stream": test_tdi_stream();
       "tdi_faults": test_tdi_faults();
+      "tdi_latency": test_tdi_latency();
       "resets": test_resets();
       "errors": test_errors();
       default: fail($sformatf("unknown test %s", name));

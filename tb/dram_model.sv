@@ -53,6 +53,9 @@ module dram_model (
   int write_errors_armed;
   int ready_percent = 80;
   int latency_limit = 12;
+  int read_latency;
+  int read_depth = 4;
+  int reads_in_flight_peak;
 
   logic [31:0] memory[logic [31:0]];
   longint slot_arrival[logic [31:0]];
@@ -229,7 +232,7 @@ module dram_model (
     burst.address = axi_araddr;
     burst.beats = int'(axi_arlen) + 1;
     burst.done = 0;
-    burst.ready_edge = mem_edge + longint'(pick(2, latency_limit));
+    burst.ready_edge = mem_edge + longint'(read_latency > 0 ? read_latency : pick(2, latency_limit));
     burst.error = 1'b0;
     if (read_errors_armed > 0) begin
       burst.error = 1'b1;
@@ -259,6 +262,9 @@ module dram_model (
       end
     end
     read_bursts.push_back(burst);
+    if (read_bursts.size() > reads_in_flight_peak) begin
+      reads_in_flight_peak = read_bursts.size();
+    end
   endfunction
 
   always @(posedge clk_mem) begin
@@ -371,7 +377,7 @@ module dram_model (
       // next outputs
       axi_awready = !hold_write_address && write_bursts.size() < 4 && chance(ready_percent);
       axi_wready = write_bursts.size() > 0 && chance(ready_percent);
-      axi_arready = !hold_read_address && read_bursts.size() < 4 && chance(ready_percent);
+      axi_arready = !hold_read_address && read_bursts.size() < read_depth && chance(ready_percent);
       if (!axi_bvalid || response_taken) begin
         axi_bvalid = 1'b0;
         if (responses.size() > 0 && responses[0].ready_edge <= mem_edge && chance(ready_percent)) begin

@@ -6,7 +6,8 @@ The plan was reviewed against the statement of work before design work began, by
 cases through it and recomputing its budgets. Only faults that could be shown with a failing case were
 kept. Findings R1 to R12 concern the plan as first written. R13 to R16 are later changes to the
 architecture, each with the case that required it. R17 to R20 come from a second reading of the plan
-and were fixed in the unit definitions that refine it. R21 to R26 were found by the first runs of the
+and were fixed in the unit definitions that refine it. R27 and R28 are two more cases of that reading,
+worked through the design as built, which holds in both. R21 to R26 were found by the first runs of the
 design, the testbench, the models and the flow, and changed the architecture or its limits.
 
 A finding is high when it loses or corrupts data in normal operation or misses a limit of the
@@ -224,6 +225,33 @@ Second reading of the plan
      - rst_mem_n always comes with a reset of the DRAM controller's AXI4 port and clears the counts.
        The drain applies only after rst_core_n alone.
      - Testbench run resets. tdi_store.m.
+   * - R27
+     - A table keeps its old valid tag while it is overwritten. Table 1 holds tag B and is free.
+       Software loads rate C into it and has written entries 0 to 89 while the tag, written last,
+       still reads B. A frame of rate B then becomes ready to drain, matches table 1, and is read
+       with a table that is half C and half B.
+     - high
+     - None needed. An entry write is refused with SLVERR while the table's tag is valid, so a load
+       must first write the tag with the valid bit low, and a table without a valid tag matches no
+       frame. The frame of rate B waits on the east port until the whole table is loaded and its
+       tag written again. The shipped block has one table, and the same holds for it.
+     - Testbench run tables: entries 0 to 89 of rate C written under the valid tag B of the last
+       table are refused and the frame of rate B reads the whole table, and with the tag
+       invalidated and 90 entries of C written, the frame of rate B waits until the table is whole.
+   * - R28
+     - A stored frame is read with another bank skew than it was written with. Frame 1 (256QAM) is
+       written to slot 0 with skew1[1] = 3. rst_cfg_n is pulsed during it and the skews return to 0,
+       frame 2 starts in the cycle after frame 1's last cell with skew 0, and frame 1 drains with
+       skew 0, so the words of column 1 come from the wrong banks. A skew write between the two
+       frames fails in the same way.
+     - high
+     - None needed. The skews are fields of a write format, held in clk_core and not cleared by
+       rst_cfg_n. A format is in use from a frame's first cell until its last beat has been read,
+       and in that time every write to its skew registers, and the write that would disable it, is
+       refused with SLVERR.
+     - Testbench run resets: a clk_cfg reset during a long two-part 256QAM frame, refused writes to
+       both skew words before and after the next frame starts, a next frame of zero skews in the
+       cycle after the last cell, and both frames checked beat by beat.
 
 Findings from the first runs
 ============================

@@ -209,6 +209,10 @@ first beat of a frame is valid at most eight clk_core edges after the edge that 
 last cell on the west port. With a skew set from the bank check, the first beat is valid at the sixth
 or seventh edge.
 
+A frame that is complete and has its table before the previous frame's last beat leaves follows that
+beat without an idle cycle. Its first beat is valid at the edge after the previous last beat is
+transferred, provided grp_ready is high and no frame is being written.
+
 Group tables
 ------------
 

@@ -21,9 +21,23 @@ words wait for a bank and overwritten through another column by the frame that t
 single-byte writes to every format word, and direct mode at orders 3 and 4. The run after them
 (commit e15e0bc) caught 29 of 30 and 19 of 20. Two survivors remain:
 
-* Survivor 9 changes cfg_rresp only while cfg_rvalid is low. The interface specification gives no
-  value to a response signal while its valid is low, so no test can see it.
-* Survivor 105 inverts a slot compare in the read sequencer's frame-present logic. No case tried at
-  the ports (a frame being written in either slot with none stored, a frame read while the next is
-  written, the latency of every workload frame) shows a difference. Whether the compare is redundant
-  has not been analysed.
+* Survivor 9 changes cfg_rresp only while cfg_rvalid is low. The AXI4-Lite slave drives
+  cfg_rvalid low from reset, and the AMBA AXI and ACE Protocol Specification lets every other signal
+  take any value during and after reset (section A3.1.2, Reset) and makes the payload of a channel
+  valid only while its VALID is high (section A3.2.1, Handshake process). A master therefore never
+  samples cfg_rresp while the mutant differs, the interface specification gives the signal no value
+  there, and the register needs no reset. No test is written for it.
+* Survivor 105 inverts the compare of the slot at the head of the read order with the slot being
+  read, in the read sequencer's frame-present term. It is not redundant. With the compare inverted,
+  the frame behind the one being read is not seen until the read is done, so its walk starts late and
+  a stored frame leaves six edges after the previous one instead of in the next cycle. The errors
+  run now stores two frames with grp_ready low and checks that the second one's first beat is valid
+  at the edge after the first one's last beat, as the interface specification states (East port,
+  Latency). A Verilator build of the bench with the compare inverted by hand fails there:
+
+  ::
+
+     ERROR at 1072165.1 ns, core edge 91139: frame 39 was valid at edge 90694, after frame 38 left at edge 90688
+
+  and the unchanged RTL passes it (``frame 39 followed frame 38 without an idle cycle``). No
+  equivalence check was run, because the test shows a difference at the ports.

@@ -1180,7 +1180,57 @@ module dint_tb;
       note($sformatf("TABLE_WAIT_CYCLES = %0d", data));
     end
     test_table_held_while_written(tag_a, tag_b);
+    test_half_loaded_table();
     check_register(ADDRESS_STRAY_CELLS, 32'h0);
+  endtask
+
+  // A table keeps a valid tag only while it is whole. Entry writes under a valid tag are refused, so
+  // a frame of the old rate still reads its own table. Once the tag is invalidated, a table loaded
+  // half way with another rate matches no frame, and the east port waits for the whole table.
+  task automatic test_half_loaded_table();
+    int table_number;
+    int tag_b;
+    int tag_c;
+    int index;
+    logic [31:0] waits;
+    logic [31:0] data;
+    table_number = group_tables - 1;
+    tag_b = make_tag(11, 1);
+    tag_c = make_tag(12, 1);
+    define_table(tag_b, 180, 61);
+    define_table(tag_c, 180, 62);
+    load_format(1, 6);
+    wait_all_delivered();
+    load_table(table_number, tag_b, 180);
+
+    // entries 0 to 89 of rate c while the tag still reads b
+    for (int k = 0; k < 90; k++) begin
+      registers.write(table_address(table_number, k), 32'(tag_table[tag_c][k]), SLVERR);
+    end
+    sync_config();
+    check_register(table_address(table_number, 0), 32'(tag_table[tag_b][0]));
+    check_register(table_address(table_number, 89), 32'(tag_table[tag_b][89]));
+    index = new_frame(6, tag_b);
+    queue_frame(index);
+    wait_delivered(index);
+
+    // invalidated and half loaded with rate c
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, waits);
+    write_register(table_address(table_number, TAG_ENTRY), 32'(tag_b));
+    for (int k = 0; k < 90; k++) begin
+      registers.write(table_address(table_number, k), 32'(tag_table[tag_c][k]));
+    end
+    sync_config();
+    index = new_frame(6, tag_b);
+    queue_frame(index);
+    wait_west_idle();
+    expect_table_wait(index, 300);
+    load_table(table_number, tag_b, 180);
+    wait_delivered(index);
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, data);
+    if (data <= waits) begin
+      fail("TABLE_WAIT_CYCLES did not count the wait for a half-loaded table");
+    end
   endtask
 
   // table held from the first cell
@@ -1644,7 +1694,48 @@ module dint_tb;
     test_overlapping_resets();
     test_core_reset_while_dropping();
     test_scan_mode_holds_resets();
+    test_skew_held();
     check_end_counters();
+  endtask
+
+  // A stored frame is read with the skew set it was written with. Its format stays in use until its
+  // last beat has been read, so a clk_cfg reset leaves the skews alone and writes to them are refused,
+  // while the next frame starts in the cycle after its last cell with a format of zero skews.
+  task automatic test_skew_held();
+    int held;
+    int next;
+    load_format(0, 22);
+    load_format(1, 22, 1'b1);
+    ready_mode = READY_LOW;
+    held = new_frame(22, make_tag(0, 0));
+    next = new_frame(22, make_tag(0, 1));
+    queue_frame(held);
+    queue_frame(next);
+    wait_cell(held, 3000);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b1;
+    check_tdi_reset_values();
+    write_register(format_address(0, WORD_SKEW1), 32'h0, SLVERR);
+    write_register(format_address(0, WORD_FORMAT), 32'h0, SLVERR);
+    check_register(format_address(0, WORD_SKEW1), format_words[22][WORD_SKEW1]);
+    wait_west_idle();
+    if (frames[next].first_cell_edge != frames[held].last_cell_edge + 1) begin
+      fail($sformatf("frame %0d started at edge %0d, not in the cycle after the last cell of frame %0d", next,
+                     frames[next].first_cell_edge, held));
+    end
+    write_register(format_address(0, WORD_SKEW1), 32'h0, SLVERR);
+    write_register(format_address(0, WORD_SKEW2), 32'h0, SLVERR);
+    check_register(format_address(0, WORD_SKEW2), format_words[22][WORD_SKEW2]);
+    check_register(ADDRESS_STATUS, 32'h0003_0000, 32'h000F_0000);
+    ready_mode = READY_HIGH;
+    wait_all_delivered();
+    if (!frames[held].delivered || !frames[next].delivered) begin
+      fail($sformatf("frames %0d and %0d around the clk_cfg reset were not both delivered", held, next));
+    end
   endtask
 
   // clk_core reset during a dropped frame
@@ -2025,7 +2116,31 @@ module dint_tb;
     check_register(ADDRESS_BAD_FRAMES, 32'h0);
     test_cut_words(CUT_SHORT_ORDER8, JOIN_SHORT_ORDER2);
     test_cut_words(CUT_SHORT_ORDER4, JOIN_SHORT_ORDER8);
+    test_stored_frames_back_to_back();
     check_end_counters();
+  endtask
+
+  // Two stored frames leave without an idle cycle between them once grp_ready rises, because the
+  // second frame's walk starts while the first is still being read.
+  task automatic test_stored_frames_back_to_back();
+    int pair[$];
+    load_format(0, 13);
+    load_format(1, 9);
+    ready_mode = READY_LOW;
+    pair.push_back(new_frame(13, make_tag(0, 0)));
+    pair.push_back(new_frame(9, make_tag(0, 1)));
+    queue_frame(pair[0]);
+    queue_frame(pair[1]);
+    wait_west_idle();
+    wait_cycles(20);
+    ready_mode = READY_HIGH;
+    wait_all_delivered();
+    if (frames[pair[1]].first_valid_edge != frames[pair[0]].last_beat_edge + 1) begin
+      fail($sformatf("frame %0d was valid at edge %0d, after frame %0d left at edge %0d", pair[1],
+                     frames[pair[1]].first_valid_edge, pair[0], frames[pair[0]].last_beat_edge));
+    end else begin
+      note($sformatf("frame %0d followed frame %0d without an idle cycle", pair[1], pair[0]));
+    end
   endtask
 
   // A frame cut after ten cells leaves queued words for its slot, and the frame that cuts it takes

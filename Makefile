@@ -13,6 +13,7 @@ export RTL_FILES
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TWO_CORNERS := CORNERS="slow fast"
+THREE_CORNERS := CORNERS="slow typical fast"
 COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
 
 .PHONY: all synth floorplan scan pdn place cts grt route eco final layout views signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
@@ -35,7 +36,7 @@ $(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/$(DE
 $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_fast.spef $(COMMON) flow/eco.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/route/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis
@@ -94,24 +95,38 @@ $(OUT)/route/$(DESIGN).odb: $(OUT)/stamps/route
 	@mkdir -p $(OUT)/route
 	$(TWO_CORNERS) $(OPENROAD) flow/route.tcl > $(OUT)/route/route.log 2>&1 || { tail -20 $(OUT)/route/route.log; exit 1; }
 
-# routed parasitics and slack, nominal extraction
-$(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_fast.spef &: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
-	STAGE=route $(TWO_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/route/extract.log 2>&1 || { tail -20 $(OUT)/route/extract.log; exit 1; }
+# routed parasitics and slack, scaled as sign-off scales them
+$(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/route/$(DESIGN)_fast.spef &: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
+	STAGE=route $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/route/extract.log 2>&1 || { tail -20 $(OUT)/route/extract.log; exit 1; }
 	@cat $(OUT)/route/slack.txt
 
 # last violations, repaired on the routed database
+# Rounds of repair, reroute and extraction repeat until the flow's extraction
+# meets the targets of flow/$(DESIGN)_eco.tcl, a round gains nothing or the
+# round limit is reached; eco/rounds.txt keeps each round's figures.
 $(OUT)/eco/$(DESIGN).odb: $(OUT)/stamps/eco
+	@rm -rf $(OUT)/eco
 	@mkdir -p $(OUT)/eco
-	$(TWO_CORNERS) $(OPENROAD) flow/eco.tcl > $(OUT)/eco/eco.log 2>&1 || { tail -20 $(OUT)/eco/eco.log; exit 1; }
-	@cat $(OUT)/eco/summary.txt
+	@previous=route; round=1; \
+	while :; do \
+	  PREVIOUS=$$previous ROUND=$$round $(THREE_CORNERS) $(OPENROAD) flow/eco.tcl > $(OUT)/eco/round$$round.log 2>&1 || { tail -20 $(OUT)/eco/round$$round.log; exit 1; }; \
+	  if [ -f $(OUT)/eco/round$$round/stop ]; then break; fi; \
+	  STAGE=eco/round$$round $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/eco/round$$round/extract.log 2>&1 || { tail -20 $(OUT)/eco/round$$round/extract.log; exit 1; }; \
+	  cat $(OUT)/eco/round$$round/summary.txt $(OUT)/eco/round$$round/slack.txt; \
+	  previous=eco/round$$round; round=$$((round + 1)); \
+	done; \
+	read database reason < $(OUT)/eco/round$$round/stop; \
+	echo "ECO rounds end before round $$round ($$reason), keeping $$database"; \
+	cat $(OUT)/eco/rounds.txt; \
+	cp $(OUT)/$$database/$(DESIGN).odb $(OUT)/eco/$(DESIGN).odb
 
 # final database, netlist, DEF and GDS
 $(OUT)/final/$(DESIGN).gds: $(OUT)/stamps/final
 	@mkdir -p $(OUT)/final
 	$(TWO_CORNERS) $(OPENROAD) flow/final.tcl > $(OUT)/final/final.log 2>&1 || { tail -20 $(OUT)/final/final.log; exit 1; }
 
-$(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_fast.spef &: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
-	STAGE=final $(TWO_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/final/extract.log 2>&1 || { tail -20 $(OUT)/final/extract.log; exit 1; }
+$(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_typical.spef $(OUT)/final/$(DESIGN)_fast.spef &: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
+	STAGE=final $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/final/extract.log 2>&1 || { tail -20 $(OUT)/final/extract.log; exit 1; }
 	@cat $(OUT)/final/slack.txt
 
 # hand-off views

@@ -30,6 +30,7 @@ if {[llength $corners] > 1} {
 proc load_stage {stage} {
   read_db $::out/$stage/$::design_name.odb
   source $::kit_platform/setRC.tcl
+  source flow/$::design_name\_rc.tcl
   set_dont_use $::dont_use_cells
 }
 
@@ -62,6 +63,22 @@ proc read_constraints {mode} {
     set_input_delay {*}[at_mean_arrival clk_core] 0.0 $scan_controls
   } else {
     set_input_delay -clock clk_core 0.0 $scan_controls
+  }
+
+  # shift-mode hold in the functional session
+  # Sign-off times the shift mode on its own, where every crossing is a
+  # single-clock path. Once the trees stand, the flow adds the scan clock on
+  # all three clock pins, exclusive with the functional clocks, so that hold
+  # repair sees those paths too (run F2 missed shift hold at the fast corner
+  # on mem_done into a synchronizer by 7 ps).
+  if {$mode eq "func" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_clock -name clk_scan -period 40.0 -add [get_ports {clk_core clk_cfg clk_mem}]
+    set_clock_groups -physically_exclusive -group clk_scan -group {clk_core clk_cfg clk_mem}
+    set_clock_uncertainty -setup 0.33 [get_clocks clk_scan]
+    set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+    set_propagated_clock [get_clocks clk_scan]
+    set_false_path -setup -from [get_clocks clk_scan]
+    set_false_path -setup -to [get_clocks clk_scan]
   }
 }
 

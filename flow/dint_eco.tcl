@@ -1,11 +1,13 @@
-# patches applied to a copy of the frozen RTL
-set eco_patches [lsort [glob -nocomplain eco/*.patch]]
-
 # targets of a round
 # Setup aims 0.1 ns above zero: in run F1 the flow's extraction read the
 # worst setup path 0.062 ns better than sign-off's (-0.089 against -0.151).
 set eco_setup_margin_ns 0.1
 set eco_hold_margin_ns 0.01
 
-# cells that a round may add
-set eco_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
+# end of the loop
+# The loop stops once the flow's own extraction meets these, after a round
+# that gains nothing, or after the round limit. Each round reroutes its
+# nets and takes 30 to 60 minutes.
+set eco_setup_target_ns 0.03
+set eco_hold_target_ns 0.005
+set eco_round_limit 3

@@ -3,7 +3,20 @@ set design_name dint
 # synthesis
 set synthesis_period_ps 11764
 set synthesis_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*}
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# weak drivers
+# Four p-channel devices in series give sg13g2_nor4_1 and sg13g2_nor4_2 a rise
+# transition of about 26 ns/pF at the slow corner, four times a nand2_1, and
+# the worst routed paths of runs R3 and F1 ran through them. Synthesis builds
+# such functions from two-input gates instead. sg13g2_nand4_1 (6 ns/pF, like a
+# buf_1) and the other single-strength gates stay, since repair buffers their
+# long nets.
+lappend synthesis_dont_use sg13g2_nor4_1 sg13g2_nor4_2
+
+# cells that placement, the tree and repair may not use
+# sg13g2_buf_1 is left out of repair: the ECO round of run F2 built fanout and
+# wire buffers of it that drove 90 to 320 fF over up to 1.3 mm.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # macros
 set bank_master RM_IHPSG13_1P_2048x64_c2_bm_bist
@@ -37,3 +50,16 @@ set scan_lockup_master sg13g2_dllrq_1
 
 # placement
 set place_density 0.60
+
+# longest wire that repair leaves unbuffered
+# A repair buffer (sg13g2_buf_2, 6.3 ns/pF) drives 400 um of signal wire, about
+# 80 fF with the pins, at about 0.5 ns of slew at the slow corner, inside the
+# SRAM inputs' 0.595 ns. Longer nets get repeaters before routing, so that the
+# weak single-strength gates never see a spine-length load.
+set repair_max_wire_length 400
+
+# cells at the SRAM pins
+# Every SRAM signal input is driven by a buffer placed at its pin, and every
+# SRAM output that feeds one register has that register moved to its pin, so
+# the SRAM's own slew and load limits hold whatever the rest of the net does.
+set macro_pin_buffer sg13g2_buf_4

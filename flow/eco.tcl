@@ -1,26 +1,59 @@
 source flow/common.tcl
 source flow/$design_name\_route.tcl
 source flow/$design_name\_eco.tcl
-load_stage route
+set previous $::env(PREVIOUS)
+set round $::env(ROUND)
+load_stage $previous
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-file mkdir $out/eco
+set folder $out/eco/round$round
+file mkdir $folder
 
-# routed parasitics from the extraction stage
+# routed parasitics of the previous database
 foreach corner $corners {
-  read_spef -corner $corner $out/route/${design_name}_$corner.spef
+  read_spef -corner $corner $out/$previous/${design_name}_$corner.spef
 }
 
-# misses on the routed database
-set setup_before [worst_slack -max]
-set hold_before [worst_slack -min]
-set log [open $out/eco/summary.txt w]
-puts $log "before setup_wns_ns [format %.3f $setup_before] hold_wns_ns [format %.3f $hold_before]"
+# figures of the previous database
+# Hold includes the scan clock that read_constraints adds, so shift-mode hold
+# is judged with the functional paths.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set figures [format "%s setup_wns_ns %.3f hold_wns_ns %.3f electrical %d" $previous $setup $hold $electrical]
+set rounds [open $out/eco/rounds.txt a]
+puts $rounds $figures
+close $rounds
 
-# The round always runs: slew, capacitance and fanout are first judged on
-# routed parasitics here, and run F1 had 130 electrical misses at this point.
+# end of the loop
+# A round gains when it raises either worst slack by 5 ps or removes an
+# electrical miss. Without a gain the database before it is kept.
+proc stop_loop {folder database reason} {
+  set stop [open $folder/stop w]
+  puts $stop "$database $reason"
+  close $stop
+  exit 0
+}
+if {$setup >= $eco_setup_target_ns && $hold >= $eco_hold_target_ns && $electrical == 0} {
+  stop_loop $folder $previous clean
+}
+if {[file exists $out/eco/figures_before.txt]} {
+  set file [open $out/eco/figures_before.txt]
+  lassign [string trim [read $file]] before_database before_setup before_hold before_electrical
+  close $file
+  set gain [expr {$setup > $before_setup + 0.005 || $hold > $before_hold + 0.005 || $electrical < $before_electrical}]
+  if {!$gain} {
+    stop_loop $folder $before_database "no gain"
+  }
+}
+if {$round > $eco_round_limit} {
+  stop_loop $folder $previous "round limit"
+}
+set file [open $out/eco/figures_before.txt w]
+puts $file "$previous $setup $hold $electrical"
+close $file
 
 # cells as routed
 # Every cell is locked, so that detailed placement moves only the ones that a
@@ -33,20 +66,42 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair round
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin_ns -verbose
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    lappend touched $inst
+proc release_changed {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name] || [dict get $::masters $name] ne [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+      lappend changed $inst
+    }
   }
+  return $changed
 }
+
+# repair on routed parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin_ns -verbose
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
+release_changed
+detailed_placement
+global_route -end_incremental -congestion_report_file $folder/congestion.rpt
+
+# new nets sized on their global routes
+# Nets that the repair made have no extracted parasitics, and in run F2 the
+# buffers sized on them drove up to 320 fF once routed. Their global routes
+# now give them parasitics, and the electrical repair runs once more.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set touched [release_changed]
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -70,26 +125,26 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $out/eco/congestion.rpt
-detailed_route -output_drc $out/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+global_route -end_incremental -congestion_report_file $folder/congestion_design.rpt
+detailed_route -output_drc $folder/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # antennas on the rerouted nets
-# In run F1 the round's new hold buffers left six nets over the ratio, since
-# the round had no repair of its own.
 set diode_rounds 0
-for {set round 0} {$round < 3} {incr round} {
+for {set pass 0} {$pass < 3} {incr pass} {
   if {![check_antennas]} break
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   global_connect
-  detailed_route -output_drc $out/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $folder/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   incr diode_rounds
 }
-check_antennas -report_file $out/eco/antennas.txt
+check_antennas -report_file $folder/antennas.txt
 if {![design_is_routed]} {
-  error "nets left unrouted after the ECO round"
+  error "nets left unrouted in ECO round $round"
 }
 global_connect
-puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds"
 
+set log [open $folder/summary.txt w]
+puts $log "before $figures"
+puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds"
 close $log
-save_stage eco
+save_stage eco/round$round

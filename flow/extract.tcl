@@ -6,8 +6,8 @@ read_constraints func
 set_propagated_clock [all_clocks]
 
 # extraction scaled to each corner
-# The platform's rules are nominal, so the slow corner takes 11% more
-# resistance and capacitance and the fast corner 11% less, as sign-off does.
+# The kit's rules are nominal. As in sign-off, the slow corner takes 12% more
+# capacitance and the fast corner 12% less, and resistance stays nominal.
 # The database is not written again, since extraction drops the router's
 # patches from it.
 define_process_corner -ext_model_index 0 nominal
@@ -15,9 +15,9 @@ extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
 write_spef $out/$stage/$design_name.spef
 set scale 1.0
 foreach corner $corners {
-  set target [dict get {slow 1.11 typical 1.0 fast 0.89} $corner]
+  set target [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
   set step [expr {$target / $scale}]
-  adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+  adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
   set scale $target
   write_spef $out/$stage/${design_name}_$corner.spef
   read_spef -corner $corner $out/$stage/${design_name}_$corner.spef

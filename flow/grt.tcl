@@ -17,7 +17,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/grt/congest
 
 # electrical repair on routed parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt/congestion_design.rpt
@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ns -verbose
 # Buffer removal in setup repair left fanouts of up to 15 against the
 # kit's 8 in run F1, so the electrical repair runs again ahead of hold.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin_ns -verbose
 global_route -start_incremental
 detailed_placement

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/reports.tcl
 load_stage pdn
 read_constraints func
 file mkdir $out/place
@@ -26,9 +27,46 @@ foreach port {scan_en scan_mode} {
 # scan chains by location
 source flow/scan_stitch.tcl
 
+# cells at the SRAM pins
+# Tie-offs and clock pins are left as they are; the clock pins join the
+# register tree after it is built.
+set block [ord::get_db_block]
+set pin_buffers 0
+set pin_registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {_CLK$} $pin]} continue
+    set box [$iterm getBBox]
+    set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      insert_buffer -buffer_cell $macro_pin_buffer -load_pins [sta::find_pin [$inst getName]/$pin] \
+        -location $location -buffer_name macro_pin_buffer$pin_buffers
+      incr pin_buffers
+    } elseif {[$iterm isOutputSignal]} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} continue
+      set register [[lindex $loads 0] getInst]
+      if {![[$register getMaster] isSequential]} continue
+      $register setLocation [$box xCenter] [$box yCenter]
+      incr pin_registers
+    }
+  }
+}
+puts "macro pins: $pin_buffers input buffers, $pin_registers output registers moved"
+
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $repair_max_wire_length
 
 # legal placement
 detailed_placement
@@ -39,7 +77,6 @@ detailed_placement
 global_connect
 
 # reports and checks
-source flow/reports.tcl
 report_stage place
 source flow/checks.tcl
 save_stage place

@@ -49,6 +49,7 @@ proc report_stage {stage} {
     puts $summary "${name}_wns_ns [format %.3f [sta::time_sta_ui $worst_slack]]"
     puts $summary "${name}_tns_ns [format %.3f [sta::time_sta_ui $total]]"
   }
+  puts $summary "hold_wns_ns [format %.3f [worst_slack -min]]"
   close $summary
 
   # paths and electrical limits

@@ -8,7 +8,10 @@ set clock_layers Metal3-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # repair after global routing
-set setup_margin_ns 0.05
+# With the fitted layer RC the global-route estimate of run G2 read its worst
+# endpoints within 0.2 ns of the extraction on average, but single paths
+# still missed by up to 0.5 ns, so setup repair aims 0.2 ns above zero.
+set setup_margin_ns 0.2
 set hold_margin_ns 0.03
 
 # electrical repair margins, in percent of each pin's limit

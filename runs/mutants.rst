@@ -41,3 +41,15 @@ single-byte writes to every format word, and direct mode at orders 3 and 4. The 
 
   and the unchanged RTL passes it (``frame 39 followed frame 38 without an idle cycle``). No
   equivalence check was run, because the test shows a difference at the ports.
+
+The run on commit 5a83c05 (``signoff run signoff/dint.toml --only design,bench,coverage,mutants``,
+677 s for the mutants on five threads) caught 29 of 30 and 20 of 20. The draw moved with the new
+tests, and the slot compare is now mutant 106:
+
+::
+
+   106,control,caught,test=errors,"rtl/read_sequencer.sv:71: 'read_frame_slot == active_slot' inverted, in the logic of sequencer.frame_present"
+   9,all,survived,,rtl/cfg_slave.sv:110: slave.cfg_rresp is never reset
+
+Survivor 9 is the only one left. Mutant 96 of the control draw (the clear condition of a prefetch
+read stage in tdi_core) was proved to change no output and was replaced.

@@ -978,16 +978,21 @@ port checks each slot write and read of the time deinterleaver.
      - random and long grp_ready stalls, with the output held while grp_valid is high and grp_ready
        low
    * - tables
-     - table tags and waits, the one-table reload stall, rates A, B, A with one table, refusals
+     - table tags and waits, the one-table reload stall, rates A, B, A with one table, refusals, a
+       half-loaded table
    * - tdi_stream, tdi_faults
      - the time deinterleaver from a running stream with the row-0 marker through its fill period, a
        small ring that wraps, settings held while running, fast cells, AWREADY and read stalls, read
        and write error responses
+   * - tdi_latency
+     - the time deinterleaver at 16 rows in the smallest ring, with a fixed DRAM read latency of 1 us
+       and 24 reads accepted, through the fill period with no cell lost
    * - resets
      - each reset alone in mid-traffic with an access in the first cycle after it, overlapping resets,
-       scan_mode high
+       scan_mode high, a skew set held through a clk_cfg reset
    * - errors
-     - truncation, stray cells, dropped frames, refused and unmapped accesses, single-byte writes
+     - truncation, stray cells, dropped frames, refused and unmapped accesses, single-byte writes,
+       direct mode above order 4 refused, two stored frames leaving back to back
 
 The two Murphi models run by ``make model`` check the protocols at their smallest colliding size.
 model/murphi/tdi_store.m covers the store and its AXI4 messages with 2 rows, a 4-slot ring, bursts of
@@ -1006,4 +1011,6 @@ RTL freeze
 The RTL is frozen at commit c491d81, the last commit that changed rtl/ or design.json. Every later
 change to the RTL must name in its commit message the report, review finding or failing test that
 calls for it. The first full pass through routing and sign-off (runs/routing.rst) needed no RTL
-change. The testbench, the constraints and the flow are not frozen.
+change. Commit 8c64ac2 changed rtl/format_table.sv for design review R23, so that a format write
+that enables direct mode above order 4 is refused. The testbench, the constraints and the flow are
+not frozen.

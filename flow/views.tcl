@@ -1,36 +1,142 @@
 source flow/common.tcl
 set corner $corners
+set mode $::env(MODE)
 load_stage final
 set views $out/views
 file mkdir $views
 
-# extraction scaled to the corner
-# The platform's rules are nominal, so the slow view takes 11% more
-# resistance and capacitance and the fast view 11% less.
-set scale [dict get {slow 1.11 typical 1.0 fast 0.89} $corner]
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-write_spef $views/${design_name}_$corner.spef
+# parasitics of the flow's final extraction
 read_spef $views/${design_name}_$corner.spef
 
-# timing model
-# The model is written from the functional constraints without the port
-# drivers, which would otherwise count into every arc.
-set sdc [open constraints/$design_name\_func.sdc]
+# constraints of the mode
+# The timing model is written without the port drivers, which would otherwise
+# count into every arc. They are put back for the clock figures.
+set sdc [open constraints/${design_name}_$mode.sdc]
 set text [read $sdc]
 close $sdc
-set model_sdc [open $views/${design_name}_model.sdc w]
-puts $model_sdc [regsub -all -line {^set_driving_cell .*$} $text ""]
-close $model_sdc
+set drivers [regexp -all -inline -line {^set_driving_cell .*$} $text]
+set model_sdc $views/${mode}_${corner}_model.sdc
+set file [open $model_sdc w]
+puts $file [regsub -all -line {^set_driving_cell .*$} $text ""]
+close $file
 set ::clock_tree_built 1
-read_sdc $views/${design_name}_model.sdc
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design_name}_$corner $views/${design_name}_$corner.lib
 
-# corner-independent views, once
-if {$corner eq "slow"} {
+# timing model, functional mode
+# write_timing_model gives the summed instance area without a semicolon, so
+# the die area is put in its place. It also lists the supplies as signal
+# inputs, which become pg_pin groups with a voltage map.
+if {$mode eq "func"} {
+  set liberty $views/${design_name}_$corner.lib
+  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $liberty
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die_area [expr {double([$die dx]) * [$die dy] / $units / $units}]
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  regsub -line {^(\s*area :).*$} $text [format {\1 %.3f;} $die_area] text
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set group "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}"
+    if {![regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text $group text]} {
+      error "$liberty lists no $supply pin"
+    }
+  }
+  regsub -line {^(\s*nom_voltage\s*:\s*([0-9.]+);)$} $text "\\1\n  voltage_map (VDD, \\2);\n  voltage_map (VSS, 0.0);" text
+  set file [open $liberty w]
+  puts -nonewline $file $text
+  close $file
+}
+foreach driver $drivers {
+  eval $driver
+}
+
+# clock insertion by pin
+# Each register's arrival is taken midway between its early and late edge,
+# the reference of the port budgets, and grouped by the clock pin behind it.
+proc arrival {pin side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\(clock (prop|ideal)\)} [$path tag]]} continue
+    set time [$path arrival]
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Arrivals exist only once the timing is updated.
+worst_slack -max
+set clock_pins [all_registers -edge_triggered -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set clock_pins [lsort -unique $clock_pins]
+set sinks [dict create]
+foreach pin $clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set early [arrival $pin min]
+  set late [arrival $pin max]
+  if {$early eq "" || $late eq ""} continue
+  set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "register"}]
+  set port [clock_root $iterm]
+  dict lappend sinks "$port $kind" [sta::time_sta_ui [expr {($early + $late) / 2.0}]]
+}
+set figures [open $views/clocks_${mode}_$corner.txt w]
+foreach key [lsort [dict keys $sinks]] {
+  set times [lsort -real [dict get $sinks $key]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $figures [format "%s %s %s %s sinks %d min %.3f mean %.3f max %.3f" $mode $corner {*}$key \
+    [llength $times] [lindex $times 0] $mean [lindex $times end]]
+}
+
+# port groups
+proc slack_of {paths} {
+  if {![llength $paths]} {
+    return none
+  }
+  return [format %.3f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+foreach {pattern direction} {
+  llr_* input grp_ready input grp_* output axi_* input axi_* output cfg_* input cfg_* output
+  scan_in input scan_out output rst_* input
+} {
+  set ports [get_ports $pattern -filter "direction == $direction"]
+  set ends [expr {$direction eq "input" ? "-from" : "-to"}]
+  set row "$mode $corner port $pattern $direction"
+  foreach {side check} {max setup min hold} {
+    set worst [find_timing_paths $ends $ports -path_delay $side -group_path_count 1]
+    append row " $check " [slack_of $worst]
+  }
+  puts $figures $row
+}
+
+# clk_core and clk_cfg paths
+# Their worst slack is the skew between the two clock pins that the block
+# can take.
+if {$mode eq "func"} {
+  foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+    foreach {side check} {max setup min hold} {
+      set worst [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -group_path_count 1]
+      puts $figures "$mode $corner pair $from $to $check slack [slack_of $worst]"
+    }
+  }
+}
+close $figures
+
+# abstract, once
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
-  file copy -force $out/final/$design_name.v $views/$design_name.v
-  file copy -force $out/final/$design_name.gds $views/$design_name.gds
 }

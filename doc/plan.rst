@@ -847,6 +847,16 @@ the 1,215 um spine.
 
 tdi_mem lies at the mouth of the north channel, with registered slices of the AXI4 channels there.
 
+SRAM pin cells
+--------------
+
+Every SRAM signal input is driven by an sg13g2_buf_4 placed at its pin, and every SRAM output that
+feeds a single register has that register placed at its pin. The SRAM's own limits (0.595 ns of input
+slew and 64 fF on an output at the slow corner) then depend only on a few micrometres of wire,
+whatever the length of the net behind the buffer. The input buffers also add about 0.1 ns to each SRAM
+input's hold path at the fast corner, which takes the place of part of the hold repair. Tie-offs and
+the clock pins are left out.
+
 Power grid
 ----------
 
@@ -919,6 +929,24 @@ The SRAM clock pins are tapped about 0.3 ns ahead of the register mean, which he
 the SRAM input hold. Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within about 5% of the period (0.59 ns) before routing starts.
 
+Parasitic estimates
+-------------------
+
+Placement and global routing estimate wires with layer resistance and capacitance fitted to the
+routed extraction at the slow corner (flow/dint_rc.tcl, made by scripts/fit_parasitics.py, recorded
+in runs/parasitics.rst). The kit's platform values read the weak-driver paths of the spine about
+1.5 ns too optimistic, and the fitted values bring the worst endpoints within about 0.2 ns of the
+extraction on average. The flow's own extraction scales capacitance by 1.12 at the slow corner and
+0.88 at the fast corner and keeps resistance nominal, as sign-off does.
+
+Long nets and weak drivers
+--------------------------
+
+Repair buffers every signal wire longer than 400 um. A repair buffer (sg13g2_buf_2) drives 400 um of
+wire at about 0.5 ns of slew at the slow corner, so no gate sees a spine-length load. Synthesis may not
+use sg13g2_nor4_1 and sg13g2_nor4_2, whose four series p-channel devices rise at about 26 ns/pF, and
+repair may not use sg13g2_buf_1. The reasons per cell are kept in the flow's setup file.
+
 Hold budget
 ===========
 
@@ -931,6 +959,11 @@ per driven SRAM input is expected. The banks have 134 driven inputs each (11 add
 and 3 enables), and the two buffers about 108 together, so about 1,180 cells of sg13g2_dlygate4sd3_1
 (16.3 um2) occupy about 19,300 um2, 2.8% of 0.70 mm2 (estimate). The hold-repair area by corner and
 cause is measured in runs/.
+
+Hold is repaired for both modes together. Once the clock trees are built, the flow's sessions add the
+scan clock on all three clock pins, physically exclusive with the functional clocks and timed for hold
+only, so that repair also sees the crossings and scan links that are single-clock paths while
+shifting. The routed database is repaired at the slow, typical and fast corners.
 
 Scan
 ====

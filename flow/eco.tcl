@@ -21,7 +21,13 @@ foreach corner $corners {
 # is judged with the functional paths.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+# sta::max_fanout_violation_count crashes in this OpenROAD, so fanout misses
+# are counted in the report.
+report_check_types -max_fanout -violators > $folder/fanout.txt
+set file [open $folder/fanout.txt]
+set fanout [regexp -all {VIOLATED} [read $file]]
+close $file
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout}]
 set figures [format "%s setup_wns_ns %.3f hold_wns_ns %.3f electrical %d" $previous $setup $hold $electrical]
 set rounds [open $out/eco/rounds.txt a]
 puts $rounds $figures

@@ -717,6 +717,17 @@ In shift mode clk_scan drives all three trees as one clock. The clk_mem tree alo
 1.6 ns against 2.95 ns for clk_core, so it is balanced to clk_core even though the functional clocks
 are asynchronous.
 
+The SRAM clock pins are sinks of their clock's tree. The clock tree stage joins each of them to the
+nearest leaf net, or to a net above it within 400 um, whose arrival lies closest to 0.3 ns before the
+register mean, but no lead is required. On run F2, with the flow's extraction, the pins lead their
+register mean by -0.07 to +0.42 ns at the slow corner, and every SRAM read path meets setup. The
+thinnest is bank 4 at +0.076 ns, which leads by 0.12 ns. A full 0.3 ns lead at every pin would remove
+an estimated 137 hold buffers at SRAM inputs (2,237 um2, 0.13% of the standard-cell area) and would
+change no failing path. The eight pins that lag would each need a clock buffer of their own above the
+leaf level, which loads the nets that feed the registers and brings the clk_core skew close to its
+limit. The bank read path is therefore budgeted without a lead, and its setup slack and the SRAM input
+hold are judged by sign-off (runs/sram_clock.rst).
+
 Resets
 ======
 
@@ -883,7 +894,7 @@ Inputs are driven by sg13g2_buf_2, outputs are loaded with 20 fF, and minimum de
    * - bank read to capture register
      - clk_core
      - 11.764 - 0.33 - 1.05 x 9.0
-     - 1.98 ns, plus about 0.3 ns from the early SRAM clock tap
+     - 1.98 ns
    * - west input
      - clk_core
      - 11.764 - 4.4 - 0.33
@@ -925,8 +936,7 @@ Inputs are driven by sg13g2_buf_2, outputs are loaded with 20 fF, and minimum de
      - one clk_core period
      - 11.4 ns
 
-The SRAM clock pins are tapped about 0.3 ns ahead of the register mean, which helps the read path and
-the SRAM input hold. Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty, must be within about 5% of the period (0.59 ns) before routing starts.
 
 Parasitic estimates

@@ -9,7 +9,7 @@ proc setting {name default} {
 set database [setting DATABASE build/dint/final/dint.odb]
 set out [setting OUT build/dint/checks]
 set modes [setting MODES {func shift}]
-set corners [setting CORNERS {slow fast}]
+set corners [setting CORNERS {slow typical fast}]
 set threads [setting THREADS 4]
 set limit_pct [setting HOLD_LIMIT_PCT 10]
 set pattern [setting HOLD_PATTERN hold*]
@@ -43,12 +43,16 @@ if {![info exists ::env(HOLD_SESSION)]} {
   # binding corner and cause of each buffer: the session with the least slack
   set cell_area 0.0
   set buffers [dict create]
+  set parasitics [dict create]
   foreach {mode corner table} $sessions {
     set file [open $table]
     foreach line [split [string trim [read $file]] \n] {
       switch [lindex $line 0] {
         cells {
           set cell_area [lindex $line 2]
+        }
+        parasitics {
+          dict set parasitics $mode,$corner [lrange $line 1 end]
         }
         buffer {
           set fields [lrange $line 1 end]
@@ -82,12 +86,14 @@ if {![info exists ::env(HOLD_SESSION)]} {
     fail "no standard-cell area in the session tables"
   }
 
-  # area by corner and cause
+  # count and area by corner and cause
   set listing [open $out/hold/buffers.txt w]
+  set count [dict create]
   set area [dict create]
   set total 0.0
   dict for {name fields} $buffers {
     set key [list [dict get $fields corner] [dict get $fields cause]]
+    dict incr count $key
     dict set area $key [expr {([dict exists $area $key] ? [dict get $area $key] : 0.0) + [dict get $fields area]}]
     set total [expr {$total + [dict get $fields area]}]
     set slacks [lmap corner $corners {dict get $fields slack_$corner}]
@@ -97,32 +103,46 @@ if {![info exists ::env(HOLD_SESSION)]} {
 
   set report [open $out/hold_report.txt w]
   puts $report "database $database"
+  foreach {mode corner table} $sessions {
+    puts $report "parasitics $mode $corner [dict get $parasitics $mode,$corner]"
+  }
   puts $report "standard_cell_area_um2 [format %.1f $cell_area]"
-  set columns "%-18s[string repeat { %12s} [expr {[llength $corners] + 1}]]"
-  puts $report [format $columns cause {*}[lmap corner [concat $corners none] {string cat ${corner}_um2}]]
+  puts $report "buffers by binding corner and cause, count and um2"
+  set columns [concat $corners none total]
+  puts $report [format "%-18s[string repeat { %16s} [llength $columns]]" cause {*}$columns]
   set by_corner [dict create]
   set by_cause {}
-  foreach cause $causes {
+  foreach cause [concat $causes total] {
     set row {}
-    set cause_total 0.0
+    set cause_count 0
+    set cause_area 0.0
     foreach corner [concat $corners none] {
-      set value [expr {[dict exists $area [list $corner $cause]] ? [dict get $area [list $corner $cause]] : 0.0}]
-      lappend row [format %.1f $value]
-      if {![dict exists $by_corner $corner]} {
-        dict set by_corner $corner 0.0
+      if {$cause eq "total"} {
+        lassign [dict get $by_corner $corner] cell_count cell_sum
+      } else {
+        set key [list $corner $cause]
+        set cell_count [expr {[dict exists $count $key] ? [dict get $count $key] : 0}]
+        set cell_sum [expr {[dict exists $area $key] ? [dict get $area $key] : 0.0}]
+        if {![dict exists $by_corner $corner]} {
+          dict set by_corner $corner {0 0.0}
+        }
+        lassign [dict get $by_corner $corner] corner_count corner_area
+        dict set by_corner $corner [list [expr {$corner_count + $cell_count}] [expr {$corner_area + $cell_sum}]]
       }
-      dict set by_corner $corner [expr {[dict get $by_corner $corner] + $value}]
-      set cause_total [expr {$cause_total + $value}]
+      lappend row [format "%5d %10.1f" $cell_count $cell_sum]
+      incr cause_count $cell_count
+      set cause_area [expr {$cause_area + $cell_sum}]
     }
-    puts $report [format $columns $cause {*}$row]
-    if {$cause_total > 0} {
-      lappend by_cause "$cause [format %.1f $cause_total]"
+    lappend row [format "%5d %10.1f" $cause_count $cause_area]
+    puts $report [format "%-18s[string repeat { %16s} [llength $columns]]" $cause {*}$row]
+    if {$cause ne "total" && $cause_count > 0} {
+      lappend by_cause [format "%s %d, %.1f" $cause $cause_count $cause_area]
     }
   }
   set percent [expr {100.0 * $total / $cell_area}]
   puts $report [format "total %.1f um2 in %d buffers, %.2f%% of the standard-cell area" $total [dict size $buffers] $percent]
-  set corner_text [join [lmap corner $corners {format "%s %.1f" $corner [dict get $by_corner $corner]}] ", "]
-  set detail [format "%d hold buffers, %.1f um2, %.2f%% of %.0f um2 of standard cells against %s%% (by binding corner: %s um2; by cause: %s um2)" \
+  set corner_text [join [lmap corner $corners {format "%s %d, %.1f" $corner {*}[dict get $by_corner $corner]}] "; "]
+  set detail [format "%d hold buffers, %.1f um2, %.2f%% of %.0f um2 of standard cells against %s%% (buffers and um2 by binding corner: %s; by cause: %s)" \
     [dict size $buffers] $total $percent $cell_area $limit_pct $corner_text [join $by_cause ", "]]
   if {$percent > $limit_pct} {
     set line "fail hold_report $detail"
@@ -147,27 +167,23 @@ read_db $database
 set block [ord::get_db_block]
 
 # parasitics
-# The platform's extraction rules are nominal, so the slow corner takes 11%
-# more resistance and capacitance and the fast corner 11% less, as the flow's
-# views do.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
+# The flow's final extraction lies beside the database, one file per corner,
+# and its nominal file serves the typical corner.
+set spef [file dirname $database]/${design_name}_$corner.spef
+if {$corner eq "typical" && ![file exists $spef]} {
+  set spef [file dirname $database]/$design_name.spef
 }
 if {[info exists ::env(SPEF_DIR)]} {
-  read_spef $::env(SPEF_DIR)/$corner.spef
+  set spef $::env(SPEF_DIR)/$corner.spef
+  read_spef $spef
 } elseif {[setting PARASITICS extracted] eq "placement"} {
   source $kit_platform/setRC.tcl
   estimate_parasitics -placement
-} elseif {$routed == 0} {
-  error "$database has no routed net to extract; PARASITICS=placement gives an estimate"
+  set spef "placement estimate"
+} elseif {![file exists $spef]} {
+  error "no extraction $spef beside $database; PARASITICS=placement gives an estimate"
 } else {
-  set scale [dict get {slow 1.11 typical 1.0 fast 0.89} $corner]
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  read_spef $spef
 }
 
 set ::clock_tree_built 1
@@ -218,6 +234,7 @@ foreach inst [$block getInsts] {
 # hold buffers by their worst path
 set table [open $out/hold/${mode}_$corner.txt.part w]
 puts $table "cells area [format %.3f $cell_area]"
+puts $table "parasitics $spef"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]

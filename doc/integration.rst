@@ -440,10 +440,12 @@ port and Time deinterleaver.
    * - read rate
      - one read of one slot every 5.9 clk_mem cycles, sustained
    * - reads in flight
-     - up to 256, one for each free slot of the prefetch buffer
+     - up to 256 issued by the block, one for each free slot of the prefetch buffer; the controller
+       must accept about L / 5.9 + 2 outstanding at a read latency of L clk_mem cycles, 24 at 1 us
    * - read latency tolerated
-     - 5.9 clk_mem cycles for every read that the controller accepts outstanding, so about 12 us
-       with 256
+     - up to 2.0 us (250 clk_mem cycles) at 16 rows in the smallest ring with the reads accepted,
+       measured by the bench run tdi_latency (runs/tdi_read_latency.rst); 1 us (125 cycles) is assumed
+       for a controller under load that the block shares with other masters
    * - write stall tolerated
      - about 12 us, the 256 slots of the write buffer
    * - ordering

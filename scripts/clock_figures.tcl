@@ -132,9 +132,11 @@ read_db $database
 set block [ord::get_db_block]
 
 # parasitics
-# The platform's extraction rules are nominal, so the slow corner takes 11%
-# more resistance and capacitance and the fast corner 11% less, as the flow's
-# views do.
+# The kit's extraction rules are nominal, so the slow corner takes 12% more
+# capacitance and the fast corner 12% less, with resistance nominal, as
+# sign-off does. The extraction is written out and read back, because the
+# timer does not take parasitics from extract_parasitics by itself: without
+# that step the clock nets read no wire delay and insertion about 0.8 ns short.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -146,16 +148,20 @@ if {[info exists ::env(SPEF_DIR)]} {
   set parasitics "$::env(SPEF_DIR)/$corner.spef"
 } elseif {[setting PARASITICS extracted] eq "placement"} {
   source $kit_platform/setRC.tcl
+  source flow/[setting DESIGN dint]_rc.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
 } elseif {$routed == 0} {
   error "$database has no routed net to extract; PARASITICS=placement gives an estimate"
 } else {
-  set scale [dict get {slow 1.11 typical 1.0 fast 0.89} $corner]
+  set scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-  set parasitics "extracted, scaled by $scale"
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  set spef [file join $out clock_figures_${mode}_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted, capacitance scaled by $scale"
 }
 
 # constraints against the built tree

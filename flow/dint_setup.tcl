@@ -63,3 +63,10 @@ set repair_max_wire_length 400
 # SRAM output that feeds one register has that register moved to its pin, so
 # the SRAM's own slew and load limits hold whatever the rest of the net does.
 set macro_pin_buffer sg13g2_buf_4
+set macro_pin_clearance 60.0
+
+# setup target at placement
+# With the fitted parasitics the global-route estimate of run G2 missed
+# single worst endpoints of the extraction by up to 0.5 ns, and the clock
+# tree takes part of the slack again, so placement repairs to 0.3 ns.
+set place_setup_margin_ns 0.3

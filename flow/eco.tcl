@@ -12,6 +12,16 @@ set folder $out/eco/round$round
 file mkdir $folder
 
 # routed parasitics of the previous database
+# Global routes give the estimate for any net that a repair makes or
+# changes, since in run F2 the buffers sized on nets without parasitics drove
+# up to 320 fF once routed. The extraction then replaces the estimate on
+# every routed net.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner $out/$previous/${design_name}_$corner.spef
 }
@@ -87,26 +97,10 @@ proc release_changed {} {
 }
 
 # repair on routed parasitics
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ns -verbose
 repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
-release_changed
-detailed_placement
-global_route -end_incremental -congestion_report_file $folder/congestion.rpt
-
-# new nets sized on their global routes
-# Nets that the repair made have no extracted parasitics, and in run F2 the
-# buffers sized on them drove up to 320 fF once routed. Their global routes
-# now give them parasitics, and the electrical repair runs once more.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set touched [release_changed]
 detailed_placement
 foreach inst [$block getInsts] {
@@ -131,7 +125,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $folder/congestion_design.rpt
+global_route -end_incremental -congestion_report_file $folder/congestion.rpt
 detailed_route -output_drc $folder/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # antennas on the rerouted nets

@@ -29,17 +29,47 @@ source flow/scan_stitch.tcl
 
 # cells at the SRAM pins
 # Tie-offs and clock pins are left as they are; the clock pins join the
-# register tree after it is built.
+# register tree after it is built. A pin edge that faces another macro
+# across a narrow band (bank 0 over the write-combining buffer, and that
+# buffer over the prefetch buffer) is left out too: in run G3 the cells
+# moved into those 40 um bands sent their nets over the macros, and global
+# routing ended with 5,231 overflows there.
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+proc faces_macro {inst box} {
+  set reach [expr {int($::macro_pin_clearance * $::dbu)}]
+  set outline [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set edges [lsort -integer -index 0 [list \
+    [list [expr {$y - [$outline yMin]}] 0 -1] [list [expr {[$outline yMax] - $y}] 0 1] \
+    [list [expr {$x - [$outline xMin]}] -1 0] [list [expr {[$outline xMax] - $x}] 1 0]]]
+  lassign [lindex $edges 0] distance step_x step_y
+  set x [expr {$x + $step_x * $reach}]
+  set y [expr {$y + $step_y * $reach}]
+  foreach other $::macros {
+    set bounds [$other getBBox]
+    if {$other ne $inst && $x >= [$bounds xMin] && $x <= [$bounds xMax] && $y >= [$bounds yMin] && $y <= [$bounds yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 set pin_buffers 0
 set pin_registers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+foreach inst $macros {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {_CLK$} $pin]} continue
     set box [$iterm getBBox]
+    if {[faces_macro $inst $box]} continue
     set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
     if {[$iterm isInputSignal]} {
       set driver [$net getFirstOutput]
@@ -72,7 +102,7 @@ repair_design -max_wire_length $repair_max_wire_length
 detailed_placement
 
 # setup repair on the legal placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin_ns
 detailed_placement
 global_connect
 

@@ -1,0 +1,90 @@
+Closure pass
+============
+
+The sign-off run of F2 left two checks open: functional setup at the slow corner (-0.805 ns at 85
+endpoints) with one shift-mode hold miss at the fast corner (-0.007 ns), and 4 slew and 3
+capacitance misses at SRAM pins and on one fanout buffer. The misses fall into seven classes. Each
+is traced to its cause below, and every fix that could be justified went into one flow, first run as
+P6 on the RTL of commit 8c64ac2 (the R23 refusal, the only RTL change after the freeze).
+
+Estimate against extraction
+---------------------------
+
+Global routing of G2 read +0.051 ns on clk_core, and the extraction of its detailed route R3 read
+-1.443 ns. The platform's layer values behind estimate_parasitics were 1.5 to 5.8 times too resistive
+per unit length, ten times too light per via, and Metal5 capacitance was 2.6 times too small, on the
+layer that carries 45% of the wire of the heavy nets. The layer RC is now fitted to the extraction of
+R3 (parasitics.rst, flow/dint_rc.tcl), which brings the global-route estimate of the 20 worst
+endpoints of R3 and F2's worst within 0.2 ns of the extraction at 19 of 21 (mean +0.024 ns, against
++1.554 ns before). The flow's extraction now scales as sign-off does (capacitance by 1.12 and 0.88,
+resistance nominal), which reads R3 at -1.510 ns where the old 1.11 scaling on both read -1.443 ns.
+
+Weak drivers on long nets
+-------------------------
+
+The worst routed paths of R3 and F1 ran through single-strength gates and sg13g2_buf_1 driving 77 to
+192 fF at 2.0 ns of slew. Synthesis no longer uses sg13g2_nor4_1 and sg13g2_nor4_2 (26 ns/pF of rise
+transition at the slow corner), repair no longer uses sg13g2_buf_1, and repair_design buffers every
+wire over 400 um. The reasons per cell are in flow/dint_setup.tcl. Synthesis gave 77,845 logic cells
+and 1,139,212 um2 against 78,179 and 1,141,274 um2 before. At placement the rule buffered 4,225 long
+wires with 8,207 buffers, which is most of the 14% of standard-cell area that P6 placed above P5.
+
+The ECO round
+-------------
+
+F2's round sized buffer trees on nets that had no parasitics (EST-0027), and its buf_1 buffers then
+drove 90 to 320 fF. The round is now a loop driven by make: each round opens the previous database,
+starts an incremental global route, estimates every net from global routes and then reads the
+extraction over every routed net, so that nets the repair makes or changes are sized on global-route
+parasitics. It repairs slew, capacitance and fanout, setup, electrical limits again and hold at the
+slow, typical and fast corners, reroutes the changed nets, repairs antennas and is extracted again.
+The loop stops when the flow's extraction meets setup (+0.03 ns), hold (+0.005 ns) and every
+electrical limit, after a round that gains nothing, or after three rounds. Each round's figures go
+to eco/rounds.txt.
+
+The spine path
+--------------
+
+The path of F2's worst endpoints is a one-cycle loop through the read sequencer, the bank ports and
+the combiner queues (spine.rst). Unit fences could not hold it, because global placement charges each
+fence with the area of the channel blockages. A fifth queue entry in word_combiner would take the pop
+out of the entry shift and gained 1.6 ns on that loop at placement, but it adds 5.9% of area, moves
+the worst path to its own head multiplexer and changes the outline, so it was not taken. With the
+fitted estimate the placement now sees the loop at its routed weight, and placement repairs setup to
++0.3 ns (plan.rst, Timing budgets).
+
+Hold in every mode
+------------------
+
+The shift-mode miss of F2 (mem_done into a synchronizer) is a crossing that only shift mode times.
+Once the trees are built, the flow's sessions add the scan clock on all three clock pins, physically
+exclusive with the functional clocks and timed for hold only, so that every hold repair also sees the
+paths that are single-clock while shifting. read_constraints has timed scan_en and scan_mode from the
+register mean since commit 1084742, and the clock tree step holds no workaround for them.
+
+Electrical limits at SRAM pins
+------------------------------
+
+Bank 6's A_ADDR[9] and the prefetch buffer's A_ADDR[0] were driven by ECO wire buffers of
+sg13g2_buf_1 290 and 390 um away, and the write-combining buffer's A_DIN[7] by a buffer 354 um away.
+B_DOUT[21] and [22] went to capture registers that the placer had put 170 um east of their pins, and
+fanout59823 was a buf_1 from the ECO round that drove 12 loads over 1.3 mm. Every SRAM input is now
+driven by an sg13g2_buf_4 at its pin and every single-register SRAM output has its register moved to
+the pin, after global placement. Where a pin edge faces another macro across a narrow band, the cells
+are left out (run G3 below).
+
+SRAM clock pins
+---------------
+
+Measured on F2, a 0.3 ns lead at every SRAM clock pin would free an estimated 137 hold buffers
+(0.13% of cell area) and change no failing path, while a tap of its own per lagging pin brings
+clk_core skew near its limit. The plan now budgets the bank read path without a lead (sram_clock.rst).
+
+Own clock figures
+-----------------
+
+The own clock figure check extracted parasitics but never read them into the timer, so F2's figures
+(0.398 ns skew, 1.529 ns insertion) had no wire delay. Read back and scaled as sign-off scales them,
+F2 gives 0.542 ns skew, 2.423 ns insertion and 0.214 ns between clk_core and clk_cfg, against sign-off's
+0.541 ns skew. The own hold report had the same fault and reads the flow's extraction now
+(hold_report.rst).

@@ -25,8 +25,8 @@ database. Both complete sign-off runs, of F2 and of the first pass F1, are recor
 | --- | --- | --- | --- |
 | setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: -0.805 ns slow (85 endpoints, TNS -14.27 ns), +1.918 ns typical, +2.729 ns fast; shift: +16.790 ns slow, +17.903 ns typical, +18.574 ns fast (sign-off). F1 had -0.151 ns at func slow | run F2 |
 | hold | slack >= 0 in both modes at every corner | func: +0.100 ns slow, +0.060 ns typical, +0.025 ns fast; shift: +0.100 ns slow, +0.060 ns typical, -0.007 ns fast (3 endpoints, mem_done into a synchronizer, timed only in shift mode) (sign-off) | run F2 |
-| hold repair cells | < 10% of cell area | 643 hold buffers, 10,500 um2, 0.63% (SRAM inputs 7,267, scan links within a tree 2,286, port inputs 768, other 147, clk_core to clk_cfg 33 um2) | own hold report on run F2 |
-| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | worst 0.398 ns (shift, slow) / 1.529 ns (func, slow, clk_mem) / 0.162 ns (shift, slow), extracted | own clock figure check on run F2 |
+| hold repair cells | < 10% of cell area | 643 hold buffers, 10,500 um2, 0.63%, all bound at the fast corner (SRAM inputs 7,006, scan links within a tree 2,286, port inputs 768, other 408, clk_core to clk_cfg 33 um2) | own hold report on run F2 ([runs/hold_report.rst](runs/hold_report.rst)) |
+| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | worst 0.542 ns / 2.423 ns / 0.214 ns (func, slow, clk_core), extracted and scaled as sign-off scales it; sign-off read 0.541 ns of skew. The figures first recorded for F2 (0.398, 1.529, 0.162 ns) had no wire delay ([runs/closure.rst](runs/closure.rst)) | own clock figure check on run F2 |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | bench workload, sign-off run |
 | west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run |
 | static IR drop per rail | 3% | 0.084% VDD, 0.063% VSS, fed over the TopMetal1 straps | sign-off run of F2 |
@@ -35,10 +35,10 @@ database. Both complete sign-off runs, of F2 and of the first pass F1, are recor
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,179 logic cells, 1.141 mm2 | synthesis |
 | routing | no overflow, no DRC marker, no antenna violation | no overflow (G2), 0 router violations (R3, F2), 0 DRC markers from the kit's 590 main rules (extra and density rules not run), no antenna violation | runs G2, R3, F2; sign-off run of F2 |
 | slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | slow corner, both modes: 4 slews at SRAM inputs (worst 0.647 ns against 0.595 ns) and 3 loads (worst 320 fF against 300 fF); typical and fast corners and all fanouts pass (F1: 36 slews and 59 loads at the slow corner) | sign-off run of F2 |
-| bench | every run passes | 11 of 11 runs pass, on RTL and on the synthesized and final netlists | sign-off run |
-| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | c491d81; the sign-off run passes it again |
+| bench | every run passes | 12 of 12 runs pass on RTL (5a83c05); 11 of 11 on RTL and on the synthesized and final netlists in the sign-off run of F2 | `signoff run --only bench`, sign-off run |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 5a83c05 |
 | protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors in [runs/mutants.rst](runs/mutants.rst) | e15e0bc |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor in [runs/mutants.rst](runs/mutants.rst) | 5a83c05 |
 
 ## Status
 
@@ -54,9 +54,9 @@ Both runs are recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is froze
 (doc/plan.rst, RTL freeze): every later RTL change must name the report, review finding or failing
 test that calls for it. The size is 2.5 times the plan's estimate (design review R25).
 
-One clock tree target of the plan is missed and no check judges it: the SRAM clock pins lead their
-register mean by about 0.3 ns only at banks 1 and 2 and at two of the buffer pins, and the others lie
-between -0.13 and +0.11 ns (runs/cts.rst).
+The SRAM clock pins lead their register mean by -0.07 to +0.42 ns at the slow corner of F2. Every
+SRAM read path meets setup with it, and the plan no longer sets a lead target
+([runs/sram_clock.rst](runs/sram_clock.rst)).
 
 Sign-off runs leave out the kit's extra DRC rules (`[decks] extra_rules = false` in
 signoff/dint.toml), as a release of a design of over 10,000 cells does: they run flat on one thread
@@ -85,6 +85,7 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make signoff` | `make layout`, the whole sign-off run (`signoff run signoff/dint.toml`) and the own checks (`make signoff-checks`); hours on 8 threads |
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
 | `make test-signoff-checks` | each own check run on a bad input, where it must fail |
+| `make check-views`, `make test-check-views` | hold the views' pins, outline and SDCs to the netlist and final DEF, and show the check failing on a LEF without llr_valid and an SDC naming llr_ready |
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports and registers),
 [doc/plan.rst](doc/plan.rst) (the plan with floorplan and clocking) and

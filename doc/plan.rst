@@ -936,8 +936,11 @@ Inputs are driven by sg13g2_buf_2, outputs are loaded with 20 fF, and minimum de
      - one clk_core period
      - 11.4 ns
 
-Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
-uncertainty, must be within about 5% of the period (0.59 ns) before routing starts.
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV, uncertainty and the fitted
+parasitic estimates below, must leave at least +0.3 ns of setup slack on every clk_core endpoint, and
+placement repairs to that target. The fitted global-route estimate still missed single worst endpoints
+of the extraction by up to 0.5 ns, and the clock trees take part of the slack back, so a placement
+that only meets zero leaves the routed database short.
 
 Parasitic estimates
 -------------------

@@ -30,7 +30,10 @@ set core_aspect 1.5
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 10.0
-set buffer_band 40.0
+# The write-combining buffer's pins face the band above the prefetch buffer.
+# At 40 um that band ended global routing of run G4 with 226 overflows, all
+# in it and over the two buffers' edges.
+set buffer_band 60.0
 set channel_mouth 120.0
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layers_horizontal {Metal3}

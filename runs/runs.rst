@@ -157,6 +157,54 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 router violations, 0 antenna (flow)
      - not read
+   * - P6
+     - 722b58b
+     - closure flow on the RTL of 8c64ac2 (fitted RC, pin cells, wires over 400 um buffered, no buf_1
+       or nor4), 8 threads from synthesis (record closure.rst)
+     - +0.023 / +3.309 / +0.442
+     - 0
+     - -0.518 (ideal clocks)
+     - not run
+     - not run
+     - 1,764,511
+   * - C8
+     - 722b58b
+     - clock trees on P6, with the scan clock in the hold repair
+     - +0.001 / +3.064 / +0.154
+     - 0
+     - +0.030 (273 hold buffers)
+     - not run
+     - not run
+     - 1,879,007
+   * - G3
+     - b283f40
+     - global routing on C8; stopped with GRT-0116 after 68 extra iterations, overflow over the two
+       time deinterleaver buffers
+     - not read
+     - not read
+     - not read
+     - 5,231
+     - not run
+     - not read
+   * - P7
+     - 7d40cc5
+     - placement with no pin cells in the bands between facing macros, setup repaired to +0.3 ns, 12
+       threads from synthesis (the same netlist as P6)
+     - +0.335 / +3.309 / +0.341
+     - 0
+     - -0.518 (ideal clocks)
+     - not run
+     - not run
+     - 1,760,768
+   * - C9
+     - 7d40cc5
+     - clock trees on P7
+     - +0.104 / +3.058 / +0.164
+     - 0
+     - +0.031
+     - not run
+     - not run
+     - 1,876,088
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

@@ -97,9 +97,11 @@ proc release_changed {} {
 }
 
 # repair on routed parasitics
-repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# Long wires are left as routed: on R3 the 400 um rule of the earlier stages
+# rebuffered 787 routed nets in one round, a reroute of most of the block.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ns -verbose
-repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
 set touched [release_changed]
 detailed_placement

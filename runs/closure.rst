@@ -88,3 +88,92 @@ The own clock figure check extracted parasitics but never read them into the tim
 F2 gives 0.542 ns skew, 2.423 ns insertion and 0.214 ns between clk_core and clk_cfg, against sign-off's
 0.541 ns skew. The own hold report had the same fault and reads the flow's extraction now
 (hold_report.rst).
+
+Runs of the closure flow
+------------------------
+
+P6 ran the closure flow of commit 722b58b from synthesis on 8 threads (RTL of 8c64ac2). Synthesis gave
+77,845 logic cells. Placement put 1,180 buffers at SRAM inputs and moved 443 registers to SRAM outputs,
+and repair_design buffered 4,225 long wires with 8,207 buffers; clk_core placed at +0.023 ns with the
+fitted estimate and 1,764,511 um2 of standard cells (P5: +0.018 ns with the platform's estimate,
+1,542,928 um2). The clock trees (C8) came out at clk_core insertion 2.406 to 2.826 ns (skew 0.420 ns)
+with 273 hold buffers, including the scan clock's paths, and clk_core at +0.001 ns.
+
+Global routing of C8 (G3) stopped after 68 extra iterations:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          4192089       1291736           30.81%            15 / 10 / 5231
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A separate global route of C8 with its congestion report put 13,932 of 14,068 overflows on gcells of
+zero capacity over the two time deinterleaver buffers (x 109 to 794 um, y 1,439 to 1,919 um). The
+nets there were ordinary logic nets (260), the write-combining buffer's pin nets (94), pin buffer
+nets (51) and bank 0's (13): the pin cells of bank 0 and of the write-combining buffer had been moved
+into the 40 um bands where those pin edges face the next macro, and their nets left the bands over
+the macros. P7 leaves out pin cells where a pin edge faces another macro within 60 um, which kept
+1,009 input buffers and 364 registers, and placement repairs setup to +0.3 ns. P7 placed clk_core at
++0.335 ns with 1,760,768 um2, and the trees (C9) left +0.104 ns and hold +0.031 ns.
+
+Global routing of C9 (G4) ended with 226 overflows after 100 iterations, all between y 1,620 and
+1,720 um over x 300 to 800 um: the band between the prefetch buffer's top edge and the pin edge of the
+write-combining buffer, which carries that buffer's pin nets and bank 0's read data. G2 had routed the
+same band clean after 13 iterations with fewer cells in it. P8 widens the band to 60 um and runs from
+synthesis on 12 threads with the flow of commit fe5abf1.
+
+A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
+read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction
+stage had, so the extraction replaces the global-route estimate on every routed net. Its setup repair
+took the worst endpoint from -1.138 to +0.045 ns against its 0.1 ns target with 44 resized cells and 3
+buffers. The second electrical repair then rebuffered 763 routed long wires under the 400 um rule
+(767 buffers in 787 nets), and detailed routing of the round was stopped at 60% of its first pass
+with 21,248 violations. The round now leaves routed long wires alone (commit 2cf1343).
+
+.. list-table:: Closure runs
+   :header-rows: 1
+
+   * - run
+     - clk_core WNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - cell area (um2)
+   * - P5 (F2's placement)
+     - +0.018 (platform estimate)
+     - ideal clocks
+     - not run
+     - 1,542,928
+   * - P6
+     - +0.023 (fitted estimate)
+     - ideal clocks
+     - not run
+     - 1,764,511
+   * - C8
+     - +0.001
+     - +0.030
+     - not run
+     - 1,879,007
+   * - G3
+     - not read
+     - not read
+     - 5,231
+     - not read
+   * - P7
+     - +0.335
+     - ideal clocks
+     - not run
+     - 1,760,768
+   * - C9
+     - +0.104
+     - +0.031
+     - not run
+     - 1,876,088
+   * - G4
+     - not read
+     - not read
+     - 226
+     - not read
+
+Not run yet on the closure flow: detailed routing, the ECO loop beyond its first repair, the final
+stage, the own checks and the sign-off command. The figures of the classes above therefore stand
+against F2 until a pass of the closure flow is routed and signed off.

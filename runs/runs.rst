@@ -205,6 +205,26 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not run
      - not run
      - 1,876,088
+   * - G4
+     - 7d40cc5
+     - global routing on C9; stopped with GRT-0116 after 100 extra iterations, overflow in the band
+       between the two time deinterleaver buffers
+     - not read
+     - not read
+     - not read
+     - 226
+     - not run
+     - not read
+   * - E1
+     - 7d40cc5
+     - trial ECO round on the R3 database, 4 threads: extraction figures read back, setup repaired to
+       +0.045 ns against its target, then 787 routed nets rebuffered; stopped in detailed routing
+     - -1.510 before the round (worst of all clocks)
+     - not read
+     - -0.131 before the round
+     - not run
+     - 21,248 at 60% of the first pass, stopped
+     - not read
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

@@ -52,7 +52,18 @@ within 0.151 ns but left 36 slew and 59 capacitance misses at the slow corner, 6
 and unknown scan outputs after reset; F2 clears the last two and most of the first, and its ECO round's new buffers cost the setup.
 Both runs are recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is frozen at commit c491d81
 (doc/plan.rst, RTL freeze): every later RTL change must name the report, review finding or failing
-test that calls for it. The size is 2.5 times the plan's estimate (design review R25).
+test that calls for it. The only one since, commit 8c64ac2, refuses direct mode above order 4
+(design review R23). The size is 2.5 times the plan's estimate (design review R25).
+
+The flow has since been changed at the cause of each of F2's misses
+([runs/closure.rst](runs/closure.rst)): the parasitic estimate is fitted to the routed extraction
+([runs/parasitics.rst](runs/parasitics.rst)), the flow's extraction scales as sign-off does, weak
+drivers and long wires are settled in the setup file, SRAM pins get their own buffers and registers,
+placement repairs setup to +0.3 ns, hold repair sees the shift mode, and the ECO round is a loop of
+repair, reroute and extraction. Its first passes reached global routing: P7 placed clk_core at
++0.335 ns and the clock trees left +0.104 ns, but global routing overflowed in the band between the
+two time deinterleaver buffers (runs G3 and G4). The pass with that band widened (P8) had not been
+routed when this README was written, so the figures above are still F2's.
 
 The SRAM clock pins lead their register mean by -0.07 to +0.42 ns at the slow corner of F2. Every
 SRAM read path meets setup with it, and the plan no longer sets a lead target
@@ -80,7 +91,7 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
 | `make model` | the Murphi models of the time deinterleaver store and of the frame slots, and the exhaustive bank check |
 | `make place` | the flow through placement into `build/dint/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, an ECO round on the extracted routed database, and the final database, netlist and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the ECO loop on the extracted routed database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
 | `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
 | `make signoff` | `make layout`, the whole sign-off run (`signoff run signoff/dint.toml`) and the own checks (`make signoff-checks`); hours on 8 threads |
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |

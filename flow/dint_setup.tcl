@@ -66,7 +66,10 @@ set repair_max_wire_length 400
 # SRAM output that feeds one register has that register moved to its pin, so
 # the SRAM's own slew and load limits hold whatever the rest of the net does.
 set macro_pin_buffer sg13g2_buf_4
-set macro_pin_clearance 60.0
+# A pin edge with another macro within this distance in front of it gets no
+# pin cells, as a band under 100 um has no room for both sets of interface
+# cells.
+set macro_pin_clearance 100.0
 
 # setup target at placement
 # With the fitted parasitics the global-route estimate of run G2 missed

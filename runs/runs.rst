@@ -225,6 +225,26 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not run
      - 21,248 at 60% of the first pass, stopped
      - not read
+   * - P8
+     - fe5abf1
+     - placement with the band between the buffers widened to 60 um; stopped in the clock tree step,
+       since the 60 um look-ahead for facing macros left no pin out
+     - +0.301 / +3.349 / not read
+     - 0
+     - ideal clocks
+     - not run
+     - not run
+     - 1,769,287
+   * - P9
+     - 945411e
+     - placement with the 60 um band and a 100 um look-ahead (1,009 pin buffers, 382 registers moved),
+       12 threads from synthesis
+     - +0.301 / +3.349 / +0.369
+     - 0
+     - -0.508 (ideal clocks)
+     - not run
+     - not run
+     - 1,765,413
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

@@ -119,8 +119,13 @@ the macros. P7 leaves out pin cells where a pin edge faces another macro within 
 Global routing of C9 (G4) ended with 226 overflows after 100 iterations, all between y 1,620 and
 1,720 um over x 300 to 800 um: the band between the prefetch buffer's top edge and the pin edge of the
 write-combining buffer, which carries that buffer's pin nets and bank 0's read data. G2 had routed the
-same band clean after 13 iterations with fewer cells in it. P8 widens the band to 60 um and runs from
-synthesis on 12 threads with the flow of commit fe5abf1.
+same band clean after 13 iterations with fewer cells in it. P8 widened the band to 60 um, but its
+look-ahead of 60 um for a facing macro fell just outside the facing buffer, so every pin got its cells
+again; it was stopped in the clock tree step. P9 looks 100 um ahead, the band that the plan gives two
+sets of interface cells, and runs from synthesis on 12 threads with the flow of commit 945411e (the
+ECO round of 2cf1343). It placed clk_core at +0.301 ns with 1,765,413 um2, and its trees (C10) left
++0.146 ns, hold +0.030 ns, clk_core insertion 2.412 to 2.846 ns and skew 0.434 ns at placement
+parasitics.
 
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction
@@ -173,6 +178,16 @@ with 21,248 violations. The round now leaves routed long wires alone (commit 2cf
      - not read
      - 226
      - not read
+   * - P9
+     - +0.301
+     - ideal clocks
+     - not run
+     - 1,765,413
+   * - C10
+     - +0.146
+     - +0.030
+     - not run
+     - 1,878,886
 
 Not run yet on the closure flow: detailed routing, the ECO loop beyond its first repair, the final
 stage, the own checks and the sign-off command. The figures of the classes above therefore stand

@@ -245,6 +245,15 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not run
      - not run
      - 1,765,413
+   * - C10
+     - 945411e
+     - clock trees on P9
+     - +0.146 / +3.124 / +0.276
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - 1,878,886
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

@@ -125,7 +125,16 @@ again; it was stopped in the clock tree step. P9 looks 100 um ahead, the band th
 sets of interface cells, and runs from synthesis on 12 threads with the flow of commit 945411e (the
 ECO round of 2cf1343). It placed clk_core at +0.301 ns with 1,765,413 um2, and its trees (C10) left
 +0.146 ns, hold +0.030 ns, clk_core insertion 2.412 to 2.846 ns and skew 0.434 ns at placement
-parasitics.
+parasitics. Global routing of C10 (G5) ended without overflow after 12 extra iterations:
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Metal2          501514        242000           48.25%             0 /  0 /  0
+   Metal3          908508        414312           45.60%             0 /  0 /  0
+   Metal4         1230096        276310           22.46%             0 /  0 /  0
+   Metal5         1555637        317653           20.42%             0 /  0 /  0
+   Total          4195755       1250275           29.80%             0 /  0 /  0
 
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction
@@ -188,6 +197,11 @@ with 21,248 violations. The round now leaves routed long wires alone (commit 2cf
      - +0.030
      - not run
      - 1,878,886
+   * - G5 (global route)
+     - repair running at the time of this record
+     - repair running
+     - 0
+     - not read
 
 Not run yet on the closure flow: detailed routing, the ECO loop beyond its first repair, the final
 stage, the own checks and the sign-off command. The figures of the classes above therefore stand

@@ -60,10 +60,11 @@ The flow has since been changed at the cause of each of F2's misses
 ([runs/parasitics.rst](runs/parasitics.rst)), the flow's extraction scales as sign-off does, weak
 drivers and long wires are settled in the setup file, SRAM pins get their own buffers and registers,
 placement repairs setup to +0.3 ns, hold repair sees the shift mode, and the ECO round is a loop of
-repair, reroute and extraction. Its first passes reached global routing: P7 placed clk_core at
-+0.335 ns and the clock trees left +0.104 ns, but global routing overflowed in the band between the
-two time deinterleaver buffers (runs G3 and G4). The pass with that band widened (P8) had not been
-routed when this README was written, so the figures above are still F2's.
+repair, reroute and extraction. P7 placed clk_core at +0.335 ns, but global routing overflowed in
+the band between the two time deinterleaver buffers (runs G3 and G4). With that band widened to
+60 um, P9 placed clk_core at +0.301 ns, its clock trees left +0.146 ns and hold +0.030 ns, and its
+global routing (G5) ended without overflow. No pass of the changed flow had been routed in detail
+when this README was written, so the figures above are still F2's.
 
 The SRAM clock pins lead their register mean by -0.07 to +0.42 ns at the slow corner of F2. Every
 SRAM read path meets setup with it, and the plan no longer sets a lead target

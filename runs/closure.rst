@@ -142,7 +142,11 @@ stage had, so the extraction replaces the global-route estimate on every routed 
 took the worst endpoint from -1.138 to +0.045 ns against its 0.1 ns target with 44 resized cells and 3
 buffers. The second electrical repair then rebuffered 763 routed long wires under the 400 um rule
 (767 buffers in 787 nets), and detailed routing of the round was stopped at 60% of its first pass
-with 21,248 violations. The round now leaves routed long wires alone (commit 2cf1343).
+with 21,248 violations. The round now leaves routed long wires alone (commit 2cf1343). A second
+trial (E2) with that round, on 3 threads, repaired setup to its target with 64 resized cells and one
+buffer, repaired 30 nets for slew and capacitance and inserted 29 hold buffers. The first pass of its
+reroute ended with 0 violations. It was stopped during its antenna reroute, so its extraction and a
+second round were never read, and the loop has not yet run end to end.
 
 .. list-table:: Closure runs
    :header-rows: 1

@@ -254,6 +254,17 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not run
      - not run
      - 1,878,886
+   * - E2
+     - 2cf1343
+     - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one
+       buffer, 30 nets repaired, 29 hold buffers; reroute's first pass clean; stopped in its antenna
+       reroute
+     - -1.510 before the round (worst of all clocks)
+     - not read
+     - -0.131 before the round
+     - not run
+     - 0 after the first pass of the reroute
+     - not read
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

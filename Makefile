@@ -16,7 +16,7 @@ TWO_CORNERS := CORNERS="slow fast"
 THREE_CORNERS := CORNERS="slow typical fast"
 COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final layout views signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route eco final layout views pictures signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
 
 all: place
 
@@ -131,6 +131,22 @@ $(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_typical.spef $(OUT)/fina
 
 # hand-off views
 include flow/views.mk
+
+# pictures of a pass for its record: cell placement with the units coloured,
+# and the global-routing congestion map (the grt database routed again, since
+# a stage database keeps no global routes; the router's map is read from its
+# heat map, which needs the GUI build, run offscreen)
+SRAM_LEFS := $(shell ls $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef 2>/dev/null)
+CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+pictures: $(OUT)/final/$(DESIGN).gds $(OUT)/grt/$(DESIGN).odb
+	@mkdir -p $(OUT)/pictures
+	klayout -zz -r scripts/unit_picture.py -rd def_file=$(OUT)/final/$(DESIGN).def \
+	  -rd lefs="$(CELL_LEF) $(SRAM_LEFS)" -rd image_file=$(OUT)/pictures/units.png > $(OUT)/pictures/units.txt
+	MAP_CSV=$(OUT)/pictures/congestion.csv QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) \
+	  scripts/congestion_map.tcl > $(OUT)/pictures/congestion.log 2>&1 || { tail -20 $(OUT)/pictures/congestion.log; exit 1; }
+	klayout -zz -r scripts/congestion_map.py -rd csv_file=$(OUT)/pictures/congestion.csv -rd def_file=$(OUT)/final/$(DESIGN).def \
+	  -rd lefs="$(SRAM_LEFS)" -rd image_file=$(OUT)/pictures/congestion.png | tee $(OUT)/pictures/congestion.txt
 
 # sign-off
 # The command judges build/dint/final, then the project's own checks run on

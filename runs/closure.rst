@@ -136,6 +136,16 @@ parasitics. Global routing of C10 (G5) ended without overflow after 12 extra ite
    Metal5         1555637        317653           20.42%             0 /  0 /  0
    Total          4195755       1250275           29.80%             0 /  0 /  0
 
+Its repair ran 1 h 35 min on 12 threads (the stage's whole run, 04:18 to 05:53 on 21 December). The
+electrical repair buffered 927 long wires with 1,063 buffers. Setup repair on the fitted estimate
+found 1,028 endpoints under its 0.2 ns target and took the worst from -0.674 to +0.045 ns with 155
+resized cells and 34 buffers; the electrical and hold repairs and the incremental reroute after it
+left clk_core at -0.077 ns (TNS -0.160 ns), 1,918,828 um2 and 118,645 cells (61.87% of the core).
+Hold ends at -0.035 ns at the fast corner on bank 0's A_ADDR[10], whose address runs from its port
+register through seven wire buffers (six sg13g2_buf_8, one sg13g2_buf_16), and -0.033 ns on clk_scan
+paths into the time deinterleaver's Gray pointers. One slew (bank 0 A_CLK, 0.39 against 0.38 ns) and
+the clk_cfg root buffer's fanout of 16 remain. The routed database goes to the ECO loop with these.
+
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction
 stage had, so the extraction replaces the global-route estimate on every routed net. Its setup repair
@@ -202,10 +212,10 @@ second round were never read, and the loop has not yet run end to end.
      - not run
      - 1,878,886
    * - G5 (global route)
-     - repair running at the time of this record
-     - repair running
+     - -0.077
+     - -0.035
      - 0
-     - not read
+     - 1,918,828
 
 Not run yet on the closure flow: detailed routing, the ECO loop beyond its first repair, the final
 stage, the own checks and the sign-off command. The figures of the classes above therefore stand

@@ -254,6 +254,17 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not run
      - not run
      - 1,878,886
+   * - G5
+     - 945411e
+     - global routing of C10 with repair on the fitted estimate: setup repair from -0.674 to +0.045 ns
+       (155 resized, 34 buffers), then electrical and hold repair; 1 slew miss (bank 0 A_CLK, 0.39
+       against 0.38 ns) and the clk_cfg root buffer's fanout of 16 left
+     - -0.077 / +2.879 / +0.230
+     - -0.160
+     - -0.035 (bank 0 A_ADDR[10], fast corner)
+     - 0
+     - not run
+     - 1,918,828
    * - E2
      - 2cf1343
      - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one

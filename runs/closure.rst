@@ -144,7 +144,7 @@ left clk_core at -0.077 ns (TNS -0.160 ns), 1,918,828 um2 and 118,645 cells (61.
 Hold ends at -0.035 ns at the fast corner on bank 0's A_ADDR[10], whose address runs from its port
 register through seven wire buffers (six sg13g2_buf_8, one sg13g2_buf_16), and -0.033 ns on clk_scan
 paths into the time deinterleaver's Gray pointers. One slew (bank 0 A_CLK, 0.39 against 0.38 ns) and
-the clk_cfg root buffer's fanout of 16 remain. The routed database goes to the ECO loop with these.
+the clk_cfg root buffer's fanout of 16 remain. Detailed routing started on this database.
 
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction

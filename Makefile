@@ -1,4 +1,6 @@
-THREADS ?= 8
+# A pass repeats exactly only at a fixed thread count: the closure passes
+# from P7 on ran with 12.
+THREADS ?= 12
 DESIGN ?= dint
 DESIGN_JSON ?= design.json
 OUT ?= build/$(DESIGN)

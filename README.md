@@ -94,10 +94,14 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make place` | the flow through placement into `build/dint/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the ECO loop on the extracted routed database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
 | `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
-| `make signoff` | `make layout`, the whole sign-off run (`signoff run signoff/dint.toml`) and the own checks (`make signoff-checks`); hours on 8 threads |
+| `make signoff` | `make layout`, the whole sign-off run (`signoff run signoff/dint.toml`) and the own checks (`make signoff-checks`); about 7 hours from an empty build/ on 12 threads |
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
+| `make pictures` | the unit-coloured placement and the global-routing congestion map of the pass in `build/dint/pictures/` |
 | `make test-signoff-checks` | each own check run on a bad input, where it must fail |
 | `make check-views`, `make test-check-views` | hold the views' pins, outline and SDCs to the netlist and final DEF, and show the check failing on a LEF without llr_valid and an SDC naming llr_ready |
+
+A pass repeats exactly only at a fixed thread count. `THREADS` defaults to 12, the count that the
+closure passes ran with; `make ci` runs with 8.
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports and registers),
 [doc/plan.rst](doc/plan.rst) (the plan with floorplan and clocking) and

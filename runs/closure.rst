@@ -146,6 +146,21 @@ register through seven wire buffers (six sg13g2_buf_8, one sg13g2_buf_16), and -
 paths into the time deinterleaver's Gray pointers. One slew (bank 0 A_CLK, 0.39 against 0.38 ns) and
 the clk_cfg root buffer's fanout of 16 remain. Detailed routing started on this database.
 
+Detailed routing of G5 (R4) took 1 h 18 min on 12 threads and ended with no router violation. Its
+three antenna rounds inserted 20 and then 1 diode and left no violation. The flow's extraction (three
+corners, capacitance scaled by 1.12 and 0.88 as sign-off scales it, resistance nominal) reads:
+
+::
+
+   slow setup_wns_ns -0.117 hold_wns_ns 0.019
+   typical setup_wns_ns 2.206 hold_wns_ns 0.024
+   fast setup_wns_ns 2.918 hold_wns_ns -0.002
+
+Global routing read -0.077 ns on clk_core for the same database: the fitted estimate is now 0.04 ns
+from the extraction, where G2 and R3 lay 1.56 ns apart. Two electrical misses remain: one load (a
+combiner entry register's output, 0.31 against 0.30 pF) and the clk_cfg root buffer's fanout. The
+ECO loop starts from these figures.
+
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction
 stage had, so the extraction replaces the global-route estimate on every routed net. Its setup repair

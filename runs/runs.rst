@@ -265,6 +265,17 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - not run
      - 1,918,828
+   * - R4
+     - 945411e
+     - detailed routing of G5, three antenna rounds (21 diodes), extracted at three corners with
+       capacitance scaled 1.12 and 0.88; 1 load miss (0.31 against 0.30 pF) and the clk_cfg root's
+       fanout of 16 left
+     - -0.117 (worst of all clocks)
+     - not read
+     - -0.002 (fast corner)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 1,918,828 (G5)
    * - E2
      - 2cf1343
      - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one

@@ -146,8 +146,8 @@ register through seven wire buffers (six sg13g2_buf_8, one sg13g2_buf_16), and -
 paths into the time deinterleaver's Gray pointers. One slew (bank 0 A_CLK, 0.39 against 0.38 ns) and
 the clk_cfg root buffer's fanout of 16 remain. Detailed routing started on this database.
 
-Detailed routing of G5 (R4) took 1 h 18 min on 12 threads and ended with no router violation. Its
-three antenna rounds inserted 20 and then 1 diode and left no violation. The flow's extraction (three
+Detailed routing of G5 (R4) took 1 h 18 min on 12 threads and ended with no router violation. Two
+antenna repair rounds, each followed by a reroute, inserted 20 and then 1 diode and left no violation. The flow's extraction (three
 corners, capacitance scaled by 1.12 and 0.88 as sign-off scales it, resistance nominal) reads:
 
 ::

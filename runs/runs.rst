@@ -267,7 +267,7 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 1,918,828
    * - R4
      - 945411e
-     - detailed routing of G5, three antenna rounds (21 diodes), extracted at three corners with
+     - detailed routing of G5, two antenna repair rounds (21 diodes), extracted at three corners with
        capacitance scaled 1.12 and 0.88; 1 load miss (0.31 against 0.30 pF) and the clk_cfg root's
        fanout of 16 left
      - -0.117 (worst of all clocks)

@@ -38,7 +38,7 @@ $(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/$(DE
 $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/route/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/route/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/clock_fanout.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis

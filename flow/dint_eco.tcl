@@ -11,3 +11,9 @@ set eco_hold_margin_ns 0.01
 set eco_setup_target_ns 0.03
 set eco_hold_target_ns 0.005
 set eco_round_limit 3
+
+# clock nets
+# The kit's Liberty limits every output to a fanout of 8, clock nets too; a
+# clock driver over it is cloned at the start of each round
+# (flow/clock_fanout.tcl).
+set clock_fanout_limit 8

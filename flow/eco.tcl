@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/$design_name\_route.tcl
 source flow/$design_name\_eco.tcl
+source flow/clock_fanout.tcl
 set previous $::env(PREVIOUS)
 set round $::env(ROUND)
 load_stage $previous
@@ -96,6 +97,10 @@ proc release_changed {} {
   return $changed
 }
 
+# clock nets over the fanout limit, ahead of the repairs so that they time
+# the tree as it will be routed
+set split_insts [split_clock_fanout $clock_fanout_limit]
+
 # repair on routed parasitics
 # Long wires are left as routed: on R3 the 400 um rule of the earlier stages
 # rebuffered 787 routed nets in one round, a reroute of most of the block.
@@ -104,6 +109,11 @@ repair_timing -setup -setup_margin $eco_setup_margin_ns -verbose
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
 set touched [release_changed]
+foreach inst $split_insts {
+  if {[lsearch -exact $touched $inst] < 0} {
+    lappend touched $inst
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -147,6 +157,6 @@ global_connect
 
 set log [open $folder/summary.txt w]
 puts $log "before $figures"
-puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds"
+puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds clock_split_cells [llength $split_insts]"
 close $log
 save_stage eco/round$round

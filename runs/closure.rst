@@ -161,6 +161,41 @@ from the extraction, where G2 and R3 lay 1.56 ns apart. Two electrical misses re
 combiner entry register's output, 0.31 against 0.30 pF) and the clk_cfg root buffer's fanout. The
 ECO loop starts from these figures.
 
+The first ECO round on R4 (E3) repaired 3 slews and 3 loads (one resize, two buffers), took the 12
+endpoints under its 0.1 ns target to +0.100 ns on its estimate (four resizes, one buffer, two pin
+swaps) and added 4 hold buffers; the reroute of 32 nets ended clean without an antenna round. Its
+extraction read:
+
+::
+
+   slow setup_wns_ns 0.011 hold_wns_ns 0.019
+   typical setup_wns_ns 2.206 hold_wns_ns 0.031
+   fast setup_wns_ns 2.918 hold_wns_ns 0.011
+
+``signoff run --only slack,electrical -D stage=eco/round1`` (520 s on 3 jobs) judged that database
+with its own extraction. Every one of the 42 slack items passed, in both modes at all three corners:
+functional setup +0.011 ns at the slow corner (columns.column[5].combiner.entry[0][81] to
+columns.column[6].combiner.entry[1][79]), functional hold +0.011 ns at the fast corner, shift hold
++0.011 ns at the fast and typical corners, and shift setup +16.88 ns. The flow's extraction and
+sign-off agreed to the picosecond on setup. The electrical check failed on one item in each mode and
+corner: clkbuf_0_clk_cfg drove 16 loads against the kit's fanout limit of 8. No slew or load miss was
+left.
+
+Clock fanout
+------------
+
+Cause: the tree builder buffers a branch point of its H-tree only where the segment reaches the
+buffer distance (300 um). In P9 the 147 clk_cfg registers lie in a strip about 140 um wide and 665 um
+tall, so the first three levels of that tree got no buffer, and the root buffer drove the 16
+sg13g2_buf_16 of level 4 directly. F2's strip was 465 x 520 um and its tree was buffered at every
+level. Repair commands leave clock nets alone, so the flow's repairs could not see it. Fix: at the
+start of each ECO round, flow/clock_fanout.tcl clones any clock driver over the fanout limit. The
+clone sits beside the driver on the same input net and takes a group of the loads split by position
+along their longer spread, so the tree keeps its depth and the clone's half sees half the load. The
+loop from R4 was stopped in its second round and run again from its first round with the split
+(commit 548aba2). On E3's database the split gives clkbuf_0_clk_cfg the 8 southern level-4 buffers
+and its clone, placed 15 um away, the 8 northern ones.
+
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction
 stage had, so the extraction replaces the global-route estimate on every routed net. Its setup repair

@@ -276,6 +276,18 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 router violations, 0 antenna violations
      - 1,918,828 (G5)
+   * - E3
+     - 945411e
+     - first ECO round on R4 (12 changed cells, 32 rerouted nets, 4 hold buffers), extracted; judged
+       by ``signoff run --only slack,electrical``: every slack item passes in both modes at all three
+       corners, electrical open only on the clk_cfg root's fanout of 16; the loop was stopped in its
+       second round to add the clock driver split (548aba2)
+     - +0.011 (flow and sign-off alike)
+     - 0
+     - +0.011 (func fast; sign-off)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - not read
    * - E2
      - 2cf1343
      - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one

@@ -97,10 +97,6 @@ proc release_changed {} {
   return $changed
 }
 
-# clock nets over the fanout limit, ahead of the repairs so that they time
-# the tree as it will be routed
-set split_insts [split_clock_fanout $clock_fanout_limit]
-
 # repair on routed parasitics
 # Long wires are left as routed: on R3 the 400 um rule of the earlier stages
 # rebuffered 787 routed nets in one round, a reroute of most of the block.
@@ -108,6 +104,12 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ns -verbose
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin_ns -verbose
+
+# clock nets over the fanout limit
+# The split comes after the repairs: an edit made outside the repair commands
+# leaves the read extraction inconsistent for them (EST-0104). The next round
+# times the split tree from its extraction.
+set split_insts [split_clock_fanout $clock_fanout_limit]
 set touched [release_changed]
 foreach inst $split_insts {
   if {[lsearch -exact $touched $inst] < 0} {

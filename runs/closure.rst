@@ -188,13 +188,16 @@ Cause: the tree builder buffers a branch point of its H-tree only where the segm
 buffer distance (300 um). In P9 the 147 clk_cfg registers lie in a strip about 140 um wide and 665 um
 tall, so the first three levels of that tree got no buffer, and the root buffer drove the 16
 sg13g2_buf_16 of level 4 directly. F2's strip was 465 x 520 um and its tree was buffered at every
-level. Repair commands leave clock nets alone, so the flow's repairs could not see it. Fix: at the
-start of each ECO round, flow/clock_fanout.tcl clones any clock driver over the fanout limit. The
-clone sits beside the driver on the same input net and takes a group of the loads split by position
-along their longer spread, so the tree keeps its depth and the clone's half sees half the load. The
-loop from R4 was stopped in its second round and run again from its first round with the split
-(commit 548aba2). On E3's database the split gives clkbuf_0_clk_cfg the 8 southern level-4 buffers
-and its clone, placed 15 um away, the 8 northern ones.
+level. Repair commands leave clock nets alone, so the flow's repairs could not see it. Fix: in each
+ECO round, after the repairs, flow/clock_fanout.tcl clones any clock driver over the fanout limit.
+The clone sits beside the driver on the same input net and takes a group of the loads split by
+position along their longer spread, so the tree keeps its depth and each driver sees half the load.
+Its nets are rerouted with the round's other changes, and the next round times the split tree from
+the extraction. The loop from R4 was stopped in its second round and run again from its first round
+with the split. The first try (548aba2) split ahead of the repairs, and repair_design stopped on
+the read extraction that the edit had left inconsistent (EST-0104); the split now follows the repairs
+(c4c1109). On E3's database the split gives clkbuf_0_clk_cfg the 8 southern level-4 buffers and its
+clone, placed 15 um away, the 8 northern ones.
 
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction

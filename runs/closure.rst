@@ -273,3 +273,26 @@ second round were never read, and the loop has not yet run end to end.
 Not run yet on the closure flow: detailed routing, the ECO loop beyond its first repair, the final
 stage, the own checks and the sign-off command. The figures of the classes above therefore stand
 against F2 until a pass of the closure flow is routed and signed off.
+
+Pictures of P9
+--------------
+
+.. image:: p9_units.png
+
+Cell placement of G5 alone, drawn by ``scripts/unit_picture.py`` from the DEF of the global-routing
+stage (the ECO rounds move only their new and resized cells): the registers of each unit in their
+own colour, logic grey, macros as outlines. The west interface (blue) and the time deinterleaver's
+memory side (cyan) sit beside the two buffers in the north-west; the combiners (red) fill the
+north-centre of the spine with the bank ports (green) along both bank edges and in a ring between
+the combiners; the format and table units (olive, pink) lie south of them; and the east aligner
+(brown) holds the east end, so data runs west to east along the spine.
+
+.. image:: p9_congestion.png
+
+Global-routing congestion of G5 (``make pictures``: the grt database routed again with the flow's
+layers and adjustments, and the router's heat map of all layers drawn by
+``scripts/congestion_map.py``; gcells over the macros are left out and drawn grey). Of the 112,286
+gcells outside the macros, 21.2% lie under 50%, 31.6% at 50 to 70%, 22.9% at 70 to 80%, 15.1% at 80
+to 90%, 7.5% at 90 to 100% and 1.8% at 100% or more of the map's scale. The router itself counted
+no overflow in G5. The most crowded gcells lie in the combiners' area north-east of centre, and in
+the vertical channel west of the second bank column, which carries the buffers' and bank 0's nets.

@@ -199,6 +199,60 @@ the read extraction that the edit had left inconsistent (EST-0104); the split no
 (c4c1109). On E3's database the split gives clkbuf_0_clk_cfg the 8 southern level-4 buffers and its
 clone, placed 15 um away, the 8 northern ones.
 
+The loop run again from R4 (commit c4c1109) made round 1 (E4) as before: 3 slews and 3 loads
+repaired, 12 setup endpoints repaired on the estimate, 4 hold buffers, and then the split, which the
+placer legalized 15 um from the root. 14 cells changed and 35 nets were rerouted without an antenna
+round. Its extraction read setup +0.002 ns at the slow corner and hold +0.011 ns at the fast corner,
+with no electrical miss. Round 2 (E5) found only that one endpoint under its 0.1 ns target, swapped
+one gate's pins, which the estimate read as +0.100 ns, and was extracted again at +0.002 ns: no gain,
+so the loop kept E4. E4's worst setup reads 9 ps below E3's (+0.011 ns); both worst paths end at
+column 6's combiner entry in clk_core, which the split does not clock, which points to the
+rerouted wires rather than the split (not traced further).
+
+``signoff run --only slack,electrical -D stage=eco/round1`` on E4 (528 s on 3 jobs) passed every
+slack and electrical item in both modes at all three corners:
+
+.. list-table:: Sign-off slack of E4 in ns (worst item of each mode and corner)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - +0.002 (columns.column[4].combiner.entry_valid[0] to column[6].combiner.entry[1][79])
+     - +0.086 (bank 6 A_DIN[13])
+   * - func
+     - typical
+     - +2.153
+     - +0.041 (bank 6 A_DIN[1])
+   * - func
+     - fast
+     - +2.952
+     - +0.011 (bank 6 A_ADDR[0])
+   * - shift
+     - slow
+     - +16.846
+     - +0.019 (prefetch_write_gray[2] into its synchronizer)
+   * - shift
+     - typical
+     - +17.937
+     - +0.011 (the same path)
+   * - shift
+     - fast
+     - +18.530
+     - +0.011 (bank 6 A_ADDR[0])
+
+Electrical, worst item per kind at the slow corner: slew bank 0 A_CLK 0.482 ns (limit 0.595 ns),
+capacitance bank 4 A_DOUT[54] 51.0 fF (limit 64 fF), fanout 8 (limit 8); at the fast corner bank 0
+A_CLK reads 0.353 ns against its 0.38 ns limit. The only failures were the two rows of the pending
+list, which no longer had a miss under them, so both rows were removed.
+
+The flow's own setup target (+0.03 ns) is not met: the loop ends on no gain at +0.002 ns. Setup
+repair at the round reads a changed net from global routes, and on this path it read a pin swap as
+worth 0.098 ns that the extraction did not confirm.
+
 A trial ECO round (E1) on the routed database of R3, on 4 threads, checked the loop's first half. It
 read -1.510 ns setup, -0.131 ns hold and 96 electrical misses from the extraction, as the extraction
 stage had, so the extraction replaces the global-route estimate on every routed net. Its setup repair
@@ -270,9 +324,10 @@ second round were never read, and the loop has not yet run end to end.
      - 0
      - 1,918,828
 
-Not run yet on the closure flow: detailed routing, the ECO loop beyond its first repair, the final
-stage, the own checks and the sign-off command. The figures of the classes above therefore stand
-against F2 until a pass of the closure flow is routed and signed off.
+Not run yet on the closure pass P9: the complete sign-off run of its final database (the checks
+beyond slack and electrical: DRC, LVS, antennas, IR drop, gate-level simulation and the rest), the
+own checks on it, and the final-netlist latency. The complete run of F2 stays the last full
+sign-off record.
 
 Pictures of P9
 --------------

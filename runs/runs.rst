@@ -288,6 +288,27 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 router violations, 0 antenna violations
      - not read
+   * - E4
+     - c4c1109
+     - ECO loop from R4 again, round 1 with the clock driver split (14 changed cells, 35 rerouted nets,
+       clkbuf_0_clk_cfg cloned); judged by ``signoff run --only slack,electrical``: every slack and
+       electrical item passes in both modes at all three corners
+     - +0.002 (flow), +0.0018 (sign-off)
+     - 0
+     - +0.011 (func fast; flow and sign-off)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - not read
+   * - E5
+     - c4c1109
+     - ECO round 2: one pin swap, reroute and extraction unchanged at +0.002 ns; the loop stops on no
+       gain and keeps E4's database
+     - +0.002
+     - 0
+     - +0.011
+     - 0
+     - not read
+     - not read
    * - E2
      - 2cf1343
      - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one

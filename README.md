@@ -43,28 +43,34 @@ database. Both complete sign-off runs, of F2 and of the first pass F1, are recor
 ## Status
 
 The block is **not signed off**. The flow runs from synthesis to GDS and the hand-off views, and
-`make signoff` runs the sign-off command and the project's own checks on the result. Its complete run
-on the second pass (F2) leaves two sign-off checks open, each listed in
-[signoff/pending](signoff/pending) with its figure and cause: slack (functional setup at the slow
-corner, -0.805 ns, and three shift-mode hold misses of at most 7 ps at the fast corner) and
-electrical (4 slew and 3 capacitance misses at the slow corner). The first pass (F1) had met setup
-within 0.151 ns but left 36 slew and 59 capacitance misses at the slow corner, 6 antenna violations
-and unknown scan outputs after reset; F2 clears the last two and most of the first, and its ECO round's new buffers cost the setup.
-Both runs are recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is frozen at commit c491d81
-(doc/plan.rst, RTL freeze): every later RTL change must name the report, review finding or failing
-test that calls for it. The only one since, commit 8c64ac2, refuses direct mode above order 4
-(design review R23). The size is 2.5 times the plan's estimate (design review R25).
+`make signoff` runs the sign-off command and the project's own checks on the result. The last
+complete sign-off run is that of the second pass F2 (flow of 70a266d), SIGNOFF OPEN on slack
+(functional setup at the slow corner -0.805 ns, shift-mode hold at the fast corner -0.007 ns) and
+electrical (4 slew and 3 capacitance misses at the slow corner); the targets table above still gives
+its figures. Both complete runs, of F1 and F2, are recorded in [runs/signoff.rst](runs/signoff.rst).
+The RTL is frozen at commit c491d81 (doc/plan.rst, RTL freeze): every later RTL change must name the
+report, review finding or failing test that calls for it. The only one since, commit 8c64ac2,
+refuses direct mode above order 4 (design review R23). The size is 2.5 times the plan's estimate
+(design review R25).
 
 The flow has since been changed at the cause of each of F2's misses
 ([runs/closure.rst](runs/closure.rst)): the parasitic estimate is fitted to the routed extraction
 ([runs/parasitics.rst](runs/parasitics.rst)), the flow's extraction scales as sign-off does, weak
 drivers and long wires are settled in the setup file, SRAM pins get their own buffers and registers,
-placement repairs setup to +0.3 ns, hold repair sees the shift mode, and the ECO round is a loop of
-repair, reroute and extraction. P7 placed clk_core at +0.335 ns, but global routing overflowed in
-the band between the two time deinterleaver buffers (runs G3 and G4). With that band widened to
-60 um, P9 placed clk_core at +0.301 ns, its clock trees left +0.146 ns and hold +0.030 ns, and its
-global routing (G5) ended without overflow. No pass of the changed flow had been routed in detail
-when this README was written, so the figures above are still F2's.
+placement repairs setup to +0.3 ns, hold repair sees the shift mode, the ECO round is a loop of
+repair, reroute and extraction, and the ECO loop clones any clock driver over the fanout limit. Its
+pass P9 (12 threads, flow of c4c1109 from the clock trees on, RTL of 8c64ac2) placed clk_core at
++0.301 ns, routed globally without overflow at -0.077 ns (G5), and routed in detail with no router
+or antenna violation (R4, extracted at -0.117 ns setup and -0.002 ns hold). Its ECO loop ended after
+one round that counts (E4). On E4's database, `signoff run --only slack,electrical` passes every
+slack and electrical item in both modes at all three corners: functional setup +0.002 ns at the slow
+corner, hold +0.011 ns at the fast corner, no slew, load or fanout miss. signoff/pending is empty
+since. Not yet run on P9: the complete sign-off run (DRC, LVS, antennas, IR drop, gate-level
+simulation and the other checks), the own checks and the final-netlist latency. The flow's own ECO
+setup target of +0.03 ns is not met (the loop ends on no gain at +0.002 ns).
+
+A checkout of c4c1109's tree with an empty build/ reproduced P9 byte for byte through the clock
+trees (same netlist and clock-tree database) on 12 threads.
 
 The SRAM clock pins lead their register mean by -0.07 to +0.42 ns at the slow corner of F2. Every
 SRAM read path meets setup with it, and the plan no longer sets a lead target

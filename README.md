@@ -59,7 +59,7 @@ The flow has since been changed at the cause of each of F2's misses
 drivers and long wires are settled in the setup file, SRAM pins get their own buffers and registers,
 placement repairs setup to +0.3 ns, hold repair sees the shift mode, the ECO round is a loop of
 repair, reroute and extraction, and the ECO loop clones any clock driver over the fanout limit. Its
-pass P9 (12 threads, flow of c4c1109 from the clock trees on, RTL of 8c64ac2) placed clk_core at
+pass P9 (12 threads, flow of c4c1109, RTL of 8c64ac2) placed clk_core at
 +0.301 ns, routed globally without overflow at -0.077 ns (G5), and routed in detail with no router
 or antenna violation (R4, extracted at -0.117 ns setup and -0.002 ns hold). Its ECO loop ended after
 one round that counts (E4). On E4's database, `signoff run --only slack,electrical` passes every

@@ -7,11 +7,13 @@ in external DRAM behind an AXI4 master, undoes the column-twist block interleave
 interleave, and delivers each frame on its east edge as 360-LLR groups, 40 LLRs per beat. It is one
 flat block in IHP SG13G2 with eight 2048x64 single-port banks and two 512x32 two-port buffers.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/p9_layout.png)
 
-The routed block (run F2 of [runs/routing.rst](runs/routing.rst)): the eight banks in two strips
-along the north and south edges with their pins facing the spine, the two time deinterleaver buffers
-in the north-west beside the north channel, and the logic and its routing in the spine.
+The final layout of the closure pass P9 ([runs/closure.rst](runs/closure.rst)): the eight banks in
+two strips along the north and south edges with their pins facing the spine, the two time
+deinterleaver buffers in the north-west beside the north channel, and the logic and its routing in
+the spine. The layout of F2, the last pass with a complete sign-off run, is
+[runs/layout.png](runs/layout.png).
 
 ## Targets and results
 

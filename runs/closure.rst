@@ -324,10 +324,18 @@ second round were never read, and the loop has not yet run end to end.
      - 0
      - 1,918,828
 
+The final stage of P9 (fill cells and GDS on E4's database) was extracted by the flow at the same
+figures as E4 (slow setup +0.002 ns, fast hold +0.011 ns). On its final database and netlist:
+``signoff run --only slack,electrical,gatesim`` passed gatesim (24 of 24 items, 706 s); every
+gate-level run of the final netlist reports a frame latency of 7 cycles, as the RTL does. Its slack
+and electrical checks had not ended when this record was written. The own checks scan_flush (8
+chains of 1,468 to 1,471 flops, all 11,751 scan flops) and xcheck (0 of 22 control outputs unknown
+after reset) passed on the final netlist; clock_figures and hold_report had not ended.
+
 Not run yet on the closure pass P9: the complete sign-off run of its final database (the checks
 beyond slack and electrical: DRC, LVS, antennas, IR drop, gate-level simulation and the rest), the
-own checks on it, and the final-netlist latency. The complete run of F2 stays the last full
-sign-off record.
+clock figure and hold report checks on it. The complete run of F2 stays the last full sign-off
+record.
 
 Pictures of P9
 --------------

@@ -67,8 +67,10 @@ or antenna violation (R4, extracted at -0.117 ns setup and -0.002 ns hold). Its 
 one round that counts (E4). On E4's database, `signoff run --only slack,electrical` passes every
 slack and electrical item in both modes at all three corners: functional setup +0.002 ns at the slow
 corner, hold +0.011 ns at the fast corner, no slew, load or fanout miss. signoff/pending is empty
-since. Not yet run on P9: the complete sign-off run (DRC, LVS, antennas, IR drop, gate-level
-simulation and the other checks), the own checks and the final-netlist latency. The flow's own ECO
+since. On P9's final netlist, sign-off's gate-level simulation passes all 24 runs with a frame
+latency of 7 cycles, and the own scan flush and reset checks pass. Not yet run on P9: the complete
+sign-off run (DRC, LVS, antennas, IR drop and the other checks) and the own clock figure and hold
+report checks. The flow's own ECO
 setup target of +0.03 ns is not met (the loop ends on no gain at +0.002 ns).
 
 A checkout of c4c1109's tree with an empty build/ reproduced P9 byte for byte through the clock

@@ -309,6 +309,16 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - not read
      - not read
+   * - F3
+     - c4c1109
+     - final stage of P9 on E4's database (fill, GDS), extracted by the flow; sign-off gatesim passes
+       on its netlist (latency 7 cycles); its sign-off slack and complete run not yet recorded
+     - +0.002 (flow)
+     - 0
+     - +0.011 (flow, fast corner)
+     - 0
+     - not read
+     - not read
    * - E2
      - 2cf1343
      - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one

@@ -18,7 +18,7 @@ TWO_CORNERS := CORNERS="slow fast"
 THREE_CORNERS := CORNERS="slow typical fast"
 COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route eco final layout views pictures signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route clock eco final layout views pictures signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
 
 all: place
 
@@ -38,7 +38,8 @@ $(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/$(DE
 $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/eco: $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/route/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/clock_fanout.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/clock: $(OUT)/route/$(DESIGN).odb $(OUT)/route/$(DESIGN)_slow.spef $(COMMON) flow/clock_eco.tcl flow/$(DESIGN)_clock_eco.tcl flow/$(DESIGN)_clock.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco: $(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/clock_fanout.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis
@@ -84,6 +85,7 @@ $(OUT)/cts/$(DESIGN).odb: $(OUT)/stamps/cts
 # From the clock tree on, repair sees the slow and fast corners together.
 grt: $(OUT)/grt/$(DESIGN).odb
 route: $(OUT)/route/$(DESIGN).odb
+clock: $(OUT)/clock/$(DESIGN).odb
 eco: $(OUT)/eco/$(DESIGN).odb
 final: $(OUT)/final/$(DESIGN).gds
 layout: $(OUT)/final/$(DESIGN)_slow.spef
@@ -102,6 +104,19 @@ $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/rout
 	STAGE=route $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/route/extract.log 2>&1 || { tail -20 $(OUT)/route/extract.log; exit 1; }
 	@cat $(OUT)/route/slack.txt
 
+# clock ECO on the routed database: a buffer at each clock pin, delays on
+# early sinks and the root delay cells matched again, judged at the slow
+# corner (flow/clock_eco.tcl)
+$(OUT)/clock/$(DESIGN).odb: $(OUT)/stamps/clock
+	@rm -rf $(OUT)/clock
+	@mkdir -p $(OUT)/clock
+	CORNERS=slow $(OPENROAD) flow/clock_eco.tcl > $(OUT)/clock/clock.log 2>&1 || { tail -20 $(OUT)/clock/clock.log; exit 1; }
+	@cat $(OUT)/clock/figures.txt
+
+$(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef &: $(OUT)/clock/$(DESIGN).odb flow/extract.tcl
+	STAGE=clock $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/clock/extract.log 2>&1 || { tail -20 $(OUT)/clock/extract.log; exit 1; }
+	@cat $(OUT)/clock/slack.txt
+
 # last violations, repaired on the routed database
 # Rounds of repair, reroute and extraction repeat until the flow's extraction
 # meets the targets of flow/$(DESIGN)_eco.tcl, a round gains nothing or the
@@ -109,7 +124,7 @@ $(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/rout
 $(OUT)/eco/$(DESIGN).odb: $(OUT)/stamps/eco
 	@rm -rf $(OUT)/eco
 	@mkdir -p $(OUT)/eco
-	@previous=route; round=1; \
+	@previous=clock; round=1; \
 	while :; do \
 	  PREVIOUS=$$previous ROUND=$$round $(THREE_CORNERS) $(OPENROAD) flow/eco.tcl > $(OUT)/eco/round$$round.log 2>&1 || { tail -20 $(OUT)/eco/round$$round.log; exit 1; }; \
 	  if [ -f $(OUT)/eco/round$$round/stop ]; then break; fi; \

@@ -717,6 +717,16 @@ In shift mode clk_scan drives all three trees as one clock. The clk_mem tree alo
 1.6 ns against 2.95 ns for clk_core, so it is balanced to clk_core even though the functional clocks
 are asynchronous.
 
+Each clock pin drives only an sg13g2_buf_16 at the core edge beside it, and that buffer drives the
+wire to the tree root at the centre of the registers. The constraints model the chip's driver as
+sg13g2_buf_2. Without the pin buffers, in pass P9, the clk_core pin drove 328 fF to roots up to
+1.3 mm away: 0.81 ns in the pin alone at 1.04 ns of slew. The own clock check on the final database
+then read clk_core at 3.019 ns insertion, 0.604 ns skew and 0.307 ns from clk_cfg at the slow
+corner. The clock ECO stage (flow/clock_eco.tcl) adds the pin buffers on the routed database. It also
+delays, by a buffer on the clock pin, the few sinks that arrive more than 0.5 ns before their clock's
+latest: lockup latches and single registers on gated branches. Last, it resizes the root delay cells
+of clk_cfg and clk_mem to bring their means back to clk_core's (runs/closure.rst, Clock figures).
+
 The SRAM clock pins are sinks of their clock's tree. The clock tree stage joins each of them to the
 nearest leaf net, or to a net above it within 400 um, whose arrival lies closest to 0.3 ns before the
 register mean, but no lead is required. On run F2, with the flow's extraction, the pins lead their

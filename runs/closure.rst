@@ -332,10 +332,84 @@ and electrical checks had not ended when this record was written. The own checks
 chains of 1,468 to 1,471 flops, all 11,751 scan flops) and xcheck (0 of 22 control outputs unknown
 after reset) passed on the final netlist; clock_figures and hold_report had not ended.
 
-Not run yet on the closure pass P9: the complete sign-off run of its final database (the checks
-beyond slack and electrical: DRC, LVS, antennas, IR drop, gate-level simulation and the rest), the
-clock figure and hold report checks on it. The complete run of F2 stays the last full sign-off
-record.
+The complete sign-off run of F3 (signoff.rst) reads SIGNOFF PASS: all 29 checks in both modes at
+all three corners, with the figures of E4. The own clock figure check on the same database fails.
+
+Clock figures
+-------------
+
+The own clock check on F3 read, at the slow corner, clk_core at 3.019 ns insertion and 0.604 ns skew,
+its register mean 0.307 ns after clk_cfg's, and 0.740 ns of skew over all three trees in shift mode,
+against 3.0, 0.6 and 0.3 ns. The fast corner passed.
+
+Cause: each clock pin drove the wire to its tree root, which the tree builder places at the centre of
+its registers, and the constraints give the pin the chip's driver, sg13g2_buf_2. In the sign-off
+timing of E4, clk_core's pin drives 328 fF to the register root 1.3 mm north and to the SRAM tree's
+first buffer: 0.81 ns in the pin at 1.04 ns of slew, and 0.37 ns in the root buffer on that slew.
+clk_cfg's pin drives 264 fF (0.61 ns) and clk_mem's 140 fF (0.35 ns). The trees were matched at the
+clock tree stage on placement parasitics, where clk_core's pin wire weighs less. The earliest sinks
+were two lockup latches and five registers on clock-gated branches of one or two sinks, up to 0.6 ns
+before the latest leaf.
+
+Fix: the clock ECO stage (flow/clock_eco.tcl, commit 2decac1) runs on the routed database before the
+ECO loop. It puts an sg13g2_buf_16 at the core edge beside each clock pin and lets it drive the old
+wire, gives each sink more than 0.5 ns ahead of its clock's latest an sg13g2_buf_2 on its clock pin,
+and resizes the root delay cells of clk_cfg and clk_mem among buf_4 and the three delay cells so that
+their means come closest to clk_core's. It judges the edits on a prediction: the extraction of the
+routed database plus the change that global-route parasitics read for them. The ECO loop that follows
+repairs the timing that the new arrivals move. The fix belongs in the clock tree stage, where the
+trees would be matched with the pin buffers in place; there it would run the whole pass again from
+the trees.
+
+K1, the stage on the routed database of P10 (a clean checkout at 2decac1, equal to P9 through
+detailed routing), on 12 threads: 3 pin buffers, 6 sink delays (2 lockup latches, 4 registers on
+gated branches), clk_cfg_delay1 and 2 from buf_4 to dlygate4sd2_1, clk_mem_delay0 from dlygate4sd3_1
+to dlygate4sd2_1; 12 cells changed, 22 nets rerouted, no antenna round. Figures at the slow corner,
+register arrivals in ns:
+
+.. list-table:: Clock figures before and after the clock ECO (slow corner)
+   :header-rows: 1
+
+   * - figure
+     - R4, extracted
+     - K1, predicted
+     - K1, own check on its extraction
+   * - clk_core min / mean / max
+     - 2.415 / 2.703 / 3.019
+     - 1.774 / 1.959 / 2.283
+     - 1.924 / 2.113 / 2.439
+   * - clk_cfg mean
+     - 2.442
+     - 1.983
+     - 2.256
+   * - clk_mem mean
+     - 2.498
+     - 1.828
+     - 1.980
+   * - clk_core skew
+     - 0.604
+     - 0.509
+     - 0.515
+   * - clk_core / clk_cfg means apart
+     - 0.261
+     - 0.024
+     - 0.143
+   * - three means apart (shift)
+     - 0.261
+     - 0.154
+     - 0.276
+   * - skew over all trees (shift)
+     - not read
+     - not read
+     - 0.552
+
+The fast corner reads clk_core 0.867 to 1.170 ns and the three means 0.151 ns apart on K1. The
+prediction was 0.15 to 0.27 ns early on every mean: global-route parasitics overstate the pin wires
+that the buffers took off (clk_core read 2.909 ns on them against 2.703 ns extracted, clk_cfg 2.807
+against 2.442 ns), so the change they read is larger than the extraction's. The means of the three
+trees end 0.276 ns apart in shift mode, inside the 0.3 ns limit by 24 ps, where the prediction gave
+0.154 ns. After K1 the flow's extraction reads setup -0.116 ns at the slow corner and hold -0.022 ns
+at the fast corner (R4: -0.117 and -0.002 ns); the ECO loop starts from there.
 
 Pictures of P9
 --------------

@@ -311,11 +311,24 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not read
    * - F3
      - c4c1109
-     - final stage of P9 on E4's database (fill, GDS), extracted by the flow; sign-off gatesim passes
-       on its netlist (latency 7 cycles); its sign-off slack and complete run not yet recorded
-     - +0.002 (flow)
+     - final stage of P9 on E4's database (fill, GDS); complete sign-off run SIGNOFF PASS, 29 of 29
+       checks (signoff.rst); own clock check fails: clk_core 3.019 ns insertion, 0.604 ns skew,
+       0.307 ns from clk_cfg at the slow corner
+     - +0.0018 (sign-off)
      - 0
-     - +0.011 (flow, fast corner)
+     - +0.011 (func fast, sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,919,130
+   * - K1
+     - 2decac1
+     - clock ECO on the routed database of P10, a clean checkout equal to P9 through detailed routing:
+       pin buffers on the three clocks, 6 sink delays, 3 root delay cells resized (closure.rst, Clock
+       figures); own clock check on its extraction: clk_core 2.439 ns insertion, 0.515 ns skew, three
+       means 0.276 ns apart
+     - -0.116 (flow)
+     - not read
+     - -0.022 (flow, fast corner)
      - 0
      - not read
      - not read

@@ -1,16 +1,16 @@
 name,figure,value
 dint,bench_frame_latency_cycles,7
 dint,bench_west_accept_pct,100
-dint,cell_area_um2,1.67006e+06
-dint,core_area_um2,9.94663e+06
-dint,die_area_um2,1.00866e+07
+dint,cell_area_um2,1.91913e+06
+dint,core_area_um2,9.9454e+06
+dint,die_area_um2,1.00854e+07
 dint,excepted_endpoints,258
 dint,exceptions,12
-dint,hold_slack_ns,-0.006666
+dint,hold_slack_ns,0.011184
 dint,max_delays_ns,43.292
 dint,period_ns,11.764
-dint,power_mw,77.812
-dint,setup_slack_ns,-0.804878
-dint,synth_cells,78601
+dint,power_mw,79.4359
+dint,setup_slack_ns,0.001782
+dint,synth_cells,78267
 dint,timed_endpoints,52053
-dint,wire_length_um,8.88456e+06
+dint,wire_length_um,9.16684e+06

@@ -1,9 +1,162 @@
 Sign-off runs
 =============
 
-Two complete runs of the whole sign-off command, each started by `make signoff
-SIGNOFF_ARGS=--record` on the final database of one pass of the flow (runs/routing.rst). The newer
-run, of F2, wrote the runs/signoff.csv of this commit.
+Three complete runs of the whole sign-off command, each started by `make signoff
+SIGNOFF_ARGS=--record` on the final database of one pass of the flow (runs/routing.rst,
+runs/closure.rst). The newest run, of F3 (the final stage of the closure pass P9), wrote the
+runs/signoff.csv of this commit.
+
+Run of F3 (pass P9)
+-------------------
+
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` on the flow of commit c4c1109 (RTL of 8c64ac2) ran
+the whole sign-off command (`-j 12`) on the final database of P9 from 10:53 on 21 December; the last
+check, drc, ended after 6,750 s. The stamps of the earlier stages had been written by a build with
+another output path, so make would have run the flow again from the floorplan. The floorplan, scan
+and power grid stages did run again and gave databases equal byte for byte to those of a clean
+checkout of the same commit. That checkout also gave equal placement, clock tree and detailed
+routing databases; its global-routing database differs from this build's in content, which was not
+examined. The later stamps were rewritten to the relative path after their hashes were checked
+against the files, and make then found every stage up to date. The verdict is **SIGNOFF PASS**: all
+29 checks pass, in both modes at all three corners, with the die area inside its goal. The project's
+own clock figure check fails on the same database (below), so `make signoff` ends with an error.
+
+The tool's lines (F3)
+~~~~~~~~~~~~~~~~~~~~~
+
+Lines are wrapped at 100 characters; nothing else is changed.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  bench        17 of 17 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  structure    7 of 7 items passed, 130 s
+           note: latches that are listed: 24
+           note: constant outputs that are listed: 18
+           note: unread inputs that are listed: 7
+   PASS  equiv        6 of 6 items passed, 360 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  crossings    6 of 6 items passed, 462 s
+           note: declared related, and left to timing where the SDC times them together: clk_core,
+             clk_cfg
+           note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated clocks, are
+             not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a
+             [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the
+             bench
+   PASS  antenna      1 of 1 items passed, 632 s
+   PASS  gatesim      24 of 24 items passed, 928 s
+   PASS  grid         7 of 7 items passed, 969 s
+   PASS  placement    3 of 3 items passed, 984 s
+   PASS  mutants      2 of 2 items passed, 996 s
+           note: survivor 9 (all): rtl/cfg_slave.sv:110: slave.cfg_rresp is never reset
+   PASS  parasitics   3 of 3 items passed, 2454 s
+   PASS  electrical   19 of 19 items passed, 2671 s
+   PASS  macros       11 of 11 items passed, 2730 s
+   PASS  slack        42 of 42 items passed, 2739 s
+   PASS  corners      12 of 12 items passed, 2761 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times
+             1.12 and 0.88
+   PASS  exceptions   3 of 3 items passed, 3225 s
+   PASS  constrained  19 of 19 items passed, 3227 s
+   PASS  clocks       16 of 16 items passed, 3228 s
+   PASS  sdc          22 of 22 items passed, 3234 s
+   PASS  power        5 of 5 items passed, 3250 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  rtl          6 of 6 items passed, 3409 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  ir           2 of 2 items passed, 4256 s
+           note: static, with ideal supplies: VDD over its 51 pin shapes on TopMetal1; VSS over its
+             51 pin shapes on TopMetal1
+   PASS  routing      6 of 6 items passed, 4779 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   PASS  lvs          11 of 11 items passed, 5019 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 6750 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over
+             10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack by mode and corner (ns), from the run's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - func, slow
+     - +0.002 (columns.column[4].combiner.entry_valid[0] to column[6].combiner.entry[1][79])
+     - +0.086 (bank 6 A_DIN[13])
+   * - func, typical
+     - +2.153
+     - +0.041
+   * - func, fast
+     - +2.952
+     - +0.011 (bank 6 A_ADDR[0])
+   * - shift, slow
+     - +16.846
+     - +0.019 (prefetch_write_gray[2] into its synchronizer)
+   * - shift, typical
+     - +17.937
+     - +0.011
+   * - shift, fast
+     - +18.530
+     - +0.011 (bank 6 A_ADDR[0])
+
+The layout checks are all clean: antenna, routing (no opens or shorts, 9,166,840 um of signal
+wire), drc (0 markers from the kit's main rules; extra rules and density not run), lvs (SRAMs as
+black boxes), macros and grid. The static IR drop is 0.080% on VDD (0.96 mV at
+clkbuf_3_7_0_clk_mem) and 0.078% on VSS (0.94 mV), with the supplies ideal at the 51 TopMetal1 pin
+shapes of each net. Power at the typical corner on the bench's workload is 79.4 mW: 63.5 mW
+internal, 15.9 mW switching, 0.04 mW leakage; 33.5 mW of it in the clock network and 10.2 mW in the
+SRAMs. Die 10,085,400 um2, core 9,945,400 um2, standard cells 1,919,130 um2. Gate-level simulation
+of the final netlist passes all 24 runs, with a frame latency of 7 cycles.
+
+Own checks (F3)
+~~~~~~~~~~~~~~~
+
+::
+
+   pass scan_flush 8 chains of 1468 to 1471 flops, 11751 of 11751 scan flops, at least 10856 bits
+        out intact on each
+   pass xcheck 0 of 22 control outputs unknown after reset in 148 samples
+   fail clock_figures skew 0.604 ns on func slow clk_core, insertion 3.019 ns on func slow
+        clk_core, pair 0.307 ns on func slow clk_core/clk_cfg, skew 0.740 ns on shift slow clk_scan
+        and 2 more; worst skew 0.740 ns (shift slow clk_scan), insertion 3.019 ns (func slow
+        clk_core), pair 0.307 ns (func slow clk_core/clk_cfg) against 0.6, 3.0 and 0.3 ns
+   pass hold_report 355 hold buffers, 5797.1 um2, 0.30% of 1919125 um2 of standard cells against
+        10% (buffers and um2 by binding corner: slow 0, 0.0; typical 0, 0.0; fast 355, 5797.1; by
+        cause: sram_input 251, 4098.8, port_input 36, 587.9, scan_within_tree 58, 947.1, other 10,
+        163.3)
+
+The clock figures miss all three limits at the slow corner. clk_core's registers are clocked 2.415 to
+3.019 ns after the pin (mean 2.703 ns), clk_cfg's 2.279 to 2.436 ns (mean 2.396 ns) and clk_mem's
+2.405 to 2.570 ns. The cause: each clock pin drives the wire to its tree root at the centre of its
+registers, and the constraints give the pin the chip's driver, sg13g2_buf_2. On clk_core that is 328
+fF, 0.81 ns in the pin alone at 1.04 ns of slew, and the root buffer then takes 0.37 ns more on that
+slew. The earliest sinks are two lockup latches and single registers on clock-gated branches. The
+fix is the clock ECO stage (runs/closure.rst, Clock figures). This run stays the record of P9, and
+sign-off of the pass with that stage replaces it.
 
 Run of F2
 ---------

@@ -8,14 +8,13 @@ decoder on its east edge, with the DRAM controller's AXI4 port on its north edge
 bus, resets and scan on its south edge. The behaviour at the ports and registers is specified in the
 Zipaquira-DINT interface specification, and the implementation in the Zipaquira-DINT plan.
 
-Every figure below names the run that produced it. F2 is the second pass of the flow to GDS (flow of
-commit 70a266d on the RTL frozen at c491d81). The views of F2 are the files that ``make views``
-wrote from the final database of F2 and from the flow's final extraction, which scales resistance
-and capacitance by 1.11 at the slow corner and 0.89 at the fast corner. The sign-off run of F2 is
-the complete run of the sign-off command on that database, with its own extraction (capacitance by
-1.12 and 0.88). The block is not signed off. In the sign-off run of F2, functional setup at the slow
-corner misses by 0.805 ns inside the block, shift-mode hold at the fast corner misses by 7 ps, and
-four slews and three loads exceed their limits at the slow corner.
+Every figure below names the run that produced it. F4 is the final stage of P10, the released pass
+of the flow (flow of commit c3788a6 on the RTL of 8c64ac2, built from an empty build/ at 12 threads;
+run record Closure pass, section The final pass P10). The views of F4 are the files that ``make
+views`` wrote from the final database of F4 and from the flow's final extraction, which scales
+capacitance by 1.12 at the slow corner and 0.88 at the fast corner, as the sign-off command does.
+The sign-off run of F4 is the complete run of the sign-off command on that database, with its own
+extraction. It reads SIGNOFF PASS in both modes at all three corners.
 
 Hand-off views
 ==============
@@ -49,35 +48,36 @@ Hand-off views
 
 The check compares the pins and directions of the LEF and of each Liberty file with the netlist's
 ports, the LEF outline with the die area of the final DEF, and reads each SDC against the netlist,
-where a pattern that matches nothing fails. On the views of F2 it passes with 614 ports.
+where a pattern that matches nothing fails. On the views of F4 it passes with 614 ports.
 
 Outline and pins
 ================
 
-.. list-table:: Outline (F2)
+.. list-table:: Outline (F4)
    :header-rows: 1
    :widths: 40 60
 
    * - quantity
      - value
    * - die
-     - 3,884.16 by 2,596.86 um, origin at the lower left corner
+     - 3,883.68 by 2,596.86 um (10.085 mm2), origin at the lower left corner
    * - core
-     - 3,864.00 by 2,574.18 um, from (10.08, 11.34) to (3,874.08, 2,585.52)
+     - 3,863.52 by 2,574.18 um, from (10.08, 11.34) to (3,873.60, 2,585.52)
    * - banks, north strip
-     - four 784.48 by 626.70 um macros from y = 1,958.82 um, x from 10.08, 1,036.48, 2,062.88 and
-       3,089.60 um
+     - four 784.48 by 626.70 um macros from y = 1,958.82 um, x from 10.08, 1,036.00, 2,061.92 and
+       3,089.12 um
    * - banks, south strip
      - the same four positions from y = 11.34 um, mirrored so that the pins face the spine
    * - channels between banks
-     - 241.92 um wide, at x = 794.56, 1,820.96 and 2,847.36 um
+     - 241.44, 241.44 and 242.72 um wide, from x = 794.56, 1,820.48 and 2,846.40 um
    * - time deinterleaver buffers
-     - two 685.49 by 219.77 um macros at (108.96, 1,439.28) and (108.96, 1,699.05)
+     - two 685.49 by 219.77 um macros at (108.96, 1,399.28) and (108.96, 1,679.05), 60 um apart
 
-Every pin is a 0.20 by 0.72 um rectangle that touches the die edge. The west and east pins lie on
+Every pin is a 0.20 by 0.72 um rectangle that touches the die edge. The pins by edge below and the
+supply straps are printed by ``scripts/pin_table.py`` from ``dint.lef`` of the views. The west and east pins lie on
 the spine between the bank strips and the north and south pins in the channels.
 
-.. list-table:: Pins by edge (F2)
+.. list-table:: Pins by edge (views of F4)
    :header-rows: 1
    :widths: 10 36 8 16 30
 
@@ -123,12 +123,13 @@ Supply
 ======
 
 The block has one supply pair. Its pins are 51 VDD and 51 VSS straps on TopMetal1, 3.2 um wide,
-running north to south from y = 11.12 to 2,586.15 um. The straps of one net repeat every 75.6 um and
+running north to south, VDD from y = 11.12 to 2,586.15 um and VSS from y = 10.71 to 2,585.74 um
+(views of F4). The straps of one net repeat every 75.6 um and
 the two nets alternate 37.8 um apart, with the first VSS strap at x = 27.38 um and the first VDD strap
 at x = 65.18 um (left edges). The chip must connect every strap from its TopMetal2 straps through
 TopVia2.
 
-.. list-table:: Supply figures (sign-off run of F2)
+.. list-table:: Supply figures (sign-off run of F4)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -136,11 +137,12 @@ TopVia2.
      - static IR drop
      - power, typical corner, bench workload
    * - VDD
-     - 0.084% (1.0 mV), at clkbuf_3_3_0_clk_mem
-     - 77.8 mW in total, about 65 mA at 1.2 V, of it 33.4 mW in the clock network and 10.2 mW in
+     - 0.080% (0.96 mV), worst at (1,025.5, 1,973.2) um, in the channel between the north banks
+       0 and 1, near the spine
+     - 79.5 mW in total, about 66 mA at 1.2 V, of it 33.6 mW in the clock network and 10.2 mW in
        the SRAMs
    * - VSS
-     - 0.063% (0.75 mV), at clkload73
+     - 0.078% (0.94 mV), worst at (3,873.4, 1,115.1) um, at the east core edge
      - returns the VDD current
 
 The drop was computed with every TopMetal1 strap held ideal along its length. The drop that the
@@ -161,7 +163,7 @@ Three parts of the physical sign-off are left to the chip.
      - The block GDS holds no fill, and its density rules were not run. The density windows straddle
        the block edge, so fill is placed and checked over the whole chip.
    * - the kit's extra DRC rules
-     - The sign-off run of F2 ran the kit's 590 main rules with no marker, but not the extra rules,
+     - The sign-off run of F4 ran the kit's main rules with no marker, but not the extra rules,
        which run flat on one thread and had not ended after 75 minutes on the 10 mm2 core. The chip
        must run them on its final GDS.
    * - LVS inside the SRAMs
@@ -172,7 +174,7 @@ Three parts of the physical sign-off are left to the chip.
 Clocks
 ======
 
-.. list-table:: Clock pins
+.. list-table:: Clock pins (pin capacitance from the slow Liberty view of F4)
    :header-rows: 1
    :widths: 14 14 16 56
 
@@ -182,29 +184,33 @@ Clocks
      - relation
    * - ``clk_core``
      - 85 MHz
-     - 57 fF
+     - 19.1 fF
      - Main clock, half the 170 MS/s ADC clock
    * - ``clk_cfg``
      - 42.5 MHz
-     - 204 fF
+     - 18.7 fF
      - Same source as clk_core, rising edges aligned with every other clk_core rising edge
    * - ``clk_mem``
      - 125 MHz
-     - 118 fF
+     - 19.8 fF
      - From the DRAM controller, asynchronous to the other two
    * - all three
      - 25 MHz
      - as above
      - One test clock on all three pins in shift mode
 
+Each clock pin drives one sg13g2_buf_16 at the core edge beside it, which drives the wire to the
+root of its tree, so the pin capacitance is that buffer's input and a short wire.
+
 The insertion delay below runs from the clock pin to the register clock pins, with the pin driven by
 sg13g2_buf_2 as the constraints assume, and each register's arrival taken midway between its early
 and late edge. Its mean is the reference of every port delay in the SDC views, so the SoC clock unit
 must deliver the clock to the block's pin earlier by that mean than to the registers of the
 neighbouring block. The Liberty views give the tree delay from an ideal edge at the pin, for a
-driver of the chip's own.
+driver of the chip's own. The tables of this section and of Interface budgets are printed by
+``scripts/integration_tables.py`` from ``clocks.txt`` of the views.
 
-.. list-table:: Insertion delay in ns, mean (least to greatest) over the register clock pins (views of F2)
+.. list-table:: Insertion delay in ns, mean (least to greatest) over the register clock pins (views of F4)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -213,27 +219,29 @@ driver of the chip's own.
      - typical
      - fast
    * - ``clk_core``
-     - 2.169 (1.896 to 2.455)
-     - 1.389 (1.210 to 1.593)
-     - 0.892 (0.761 to 1.028)
+     - 2.113 (1.924 to 2.441)
+     - 1.347 (1.212 to 1.571)
+     - 0.981 (0.867 to 1.171)
    * - ``clk_cfg``
-     - 2.376 (2.361 to 2.409)
-     - 1.475 (1.463 to 1.497)
-     - 0.930 (0.920 to 0.943)
+     - 2.204 (2.164 to 2.238)
+     - 1.414 (1.373 to 1.442)
+     - 1.009 (0.969 to 1.035)
    * - ``clk_mem``
-     - 2.157 (2.119 to 2.347)
-     - 1.339 (1.312 to 1.474)
-     - 0.861 (0.845 to 0.944)
+     - 1.980 (1.888 to 2.053)
+     - 1.255 (1.199 to 1.313)
+     - 0.875 (0.841 to 0.930)
 
 The shift mode gives the same figures on each pin, since the same trees are timed. The ten clk_core
-SRAM clock pins are reached earlier than the registers (mean 2.031 ns at the slow corner), as are the
-two clk_mem SRAM clock pins (1.973 ns).
+SRAM clock pins are reached earlier than the registers (mean 1.936 ns at the slow corner), as are the
+two clk_mem SRAM clock pins (1.886 ns). The register means of the three trees lie within 0.224 ns of
+each other at the slow corner, 0.159 ns at the typical and 0.134 ns at the fast corner (views of
+F4).
 
 clk_core and clk_cfg are timed as one system without synchronizers, so their pins must be driven from
 one source with the common edges aligned. The worst paths between the two clocks, with both pins
 driven by sg13g2_buf_2, limit the skew that the two pins can take.
 
-.. list-table:: Worst slack in ns between clk_core and clk_cfg (views of F2)
+.. list-table:: Worst slack in ns between clk_core and clk_cfg (views of F4)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -242,17 +250,17 @@ driven by sg13g2_buf_2, limit the skew that the two pins can take.
      - typical
      - fast
    * - clk_core to clk_cfg, setup / hold
-     - +2.667 / +0.485
-     - +3.785 / +0.319
-     - +4.541 / +0.203
+     - +3.008 / +0.469
+     - +4.042 / +0.270
+     - +4.514 / +0.183
    * - clk_cfg to clk_core, setup / hold
-     - +0.219 / +0.834
-     - +4.827 / +0.428
-     - +7.639 / +0.228
+     - +1.991 / +0.706
+     - +6.082 / +0.391
+     - +7.986 / +0.195
 
 A clk_cfg edge that arrives later than the clk_core edge eats clk_cfg to clk_core setup and
-clk_core to clk_cfg hold, so clk_cfg may lag clk_core at the pins by at most 0.203 ns. An early
-clk_cfg edge eats the other two, so it may lead by at most 0.228 ns. Both limits bind at the fast
+clk_core to clk_cfg hold, so clk_cfg may lag clk_core at the pins by at most 0.183 ns. An early
+clk_cfg edge eats the other two, so it may lead by at most 0.195 ns. Both limits bind at the fast
 corner.
 
 clk_mem has no phase relation to the other clocks. Data crosses to clk_core only inside the two time
@@ -262,12 +270,10 @@ crossing path to 8.0 ns without clock latency and cut its hold check. The chip n
 between clk_mem and the other clocks in the functional mode.
 
 In shift mode one 25 MHz tester clock drives all three pins. The three trees are balanced to each
-other inside the block (means within 0.219 ns at the slow corner and 0.069 ns at the fast corner,
-views of F2), and the chains cross between trees only through lockup latches. The functional
-crossings between trees are timed in shift mode as paths of one clock, and the worst of them
-(mem_done into a clk_core synchronizer) missed hold at the fast corner by 7 ps in the sign-off run of
-F2. The three pins must therefore get the tester clock from one source with matched arrival at the
-block.
+other inside the block, and the chains cross between trees only through lockup latches. The
+functional crossings between trees are timed in shift mode as paths of one clock and meet hold at
+every corner in the sign-off run of F4. The three pins must therefore get the tester clock from one
+source with matched arrival at the block.
 
 Resets and modes
 ================
@@ -307,7 +313,8 @@ open, so no reset pin reaches the registers and functional operation is not defi
 a timed mode.
 
 The block has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` with 1,468 to 1,471 flops
-each, 11,751 in all (F2). Each chain starts and ends in the clk_core tree and ends on a register
+each, 11,751 in all (the scan flush check on the final netlist of F4, which shifts a pattern
+through every chain). Each chain starts and ends in the clk_core tree and ends on a register
 with a reset, so ``scan_out`` is known after reset. It passes through the clk_cfg and clk_mem trees
 with a lockup latch (sg13g2_dllrq_1) wherever it changes tree, three per chain.
 
@@ -319,7 +326,7 @@ express as a reference register. Every input is assumed to be driven by sg13g2_b
 output to carry 20 fF, and every minimum delay is 0 ns. The constraints are constraints/dint_func.sdc
 and constraints/dint_shift.sdc, and the views hold the same figures resolved against the trees.
 
-.. list-table:: Port budgets and worst slack in ns (views of F2)
+.. list-table:: Port budgets and worst slack in ns over the three corners (views of F4)
    :header-rows: 1
    :widths: 20 8 12 16 11 11 11 11
 
@@ -335,87 +342,89 @@ and constraints/dint_shift.sdc, and the views hold the same figures resolved aga
      - 58
      - clk_core
      - 4.4
-     - +0.441
-     - +0.060
-     - +17.096
-     - +0.053
+     - +1.085
+     - +0.041
+     - +17.732
+     - +0.033
    * - ``grp_ready``, input
      - 1
      - clk_core
      - 5.5
-     - +2.033
-     - +0.121
-     - +19.788
-     - +0.115
+     - +1.954
+     - +0.327
+     - +19.701
+     - +0.320
    * - ``grp_*``, outputs
      - 251
      - clk_core
      - 5.0
-     - +4.480
-     - +0.208
-     - +21.697
-     - +0.215
+     - +4.726
+     - +0.233
+     - +21.952
+     - +0.241
    * - ``axi_*``, inputs
      - 42
      - clk_mem
      - 3.4
-     - +0.334
-     - +0.056
-     - +19.740
-     - +0.079
+     - +0.790
+     - +0.094
+     - +20.061
+     - +0.187
    * - ``axi_*``, outputs
      - 132
      - clk_mem
      - 3.4
-     - +2.003
-     - +0.273
-     - +21.396
-     - +0.250
+     - +2.723
+     - +0.296
+     - +22.253
+     - +0.204
    * - ``cfg_*``, inputs
      - 65
      - clk_cfg
      - 12.2
-     - +5.800
-     - +0.140
-     - +18.707
-     - +0.098
+     - +5.830
+     - +0.156
+     - +18.613
+     - +0.119
    * - ``cfg_*``, outputs
      - 41
      - clk_cfg
      - 12.2
-     - +8.969
-     - +0.273
-     - +21.406
-     - +0.315
+     - +9.106
+     - +0.341
+     - +21.667
+     - +0.378
    * - ``scan_in``
      - 8
      - clk_core
      - 4.4
-     - +4.947
-     - +0.053
-     - +21.602
-     - +0.046
+     - +4.549
+     - +0.157
+     - +21.195
+     - +0.149
    * - ``scan_out``
      - 8
      - clk_core
      - 4.4
-     - +4.776
-     - +0.417
-     - +21.393
-     - +0.424
+     - +3.808
+     - +0.578
+     - +20.434
+     - +0.586
    * - ``rst_*``
      - 3
      - own clock
      - one period, hold cut
-     - +4.640
+     - +4.537
      - cut
-     - +22.409
-     - +0.195
+     - +21.999
+     - +0.428
 
 Setup is worst at the slow corner and hold at the fast corner in every group. In shift mode every
-input and output has 16.0 ns against the tester clock. The west and AXI4 inputs close with the least
-margin, 0.441 and 0.334 ns at the slow corner, so the demapper and the DRAM controller must keep
-their outputs within the stated delays. ``grp_ready`` reaches the output register through a buffer
+input and output has 16.0 ns against the tester clock. The AXI4 and west inputs close with the least
+setup margin, 0.790 and 1.085 ns at the slow corner, so the DRAM controller and the demapper must
+keep their outputs within the stated delays. The west inputs have the least hold margin, 0.041 ns
+in the functional mode and 0.033 ns in shift mode at the fast corner, against their 0 ns minimum
+delay. ``grp_ready`` reaches the output register through a buffer
 tree inside the block, so the decoder may drive it combinationally within its 5.5 ns.
 
 DRAM and AXI4
@@ -512,7 +521,7 @@ layout. The following writes are refused with SLVERR and change nothing.
    * - FORMAT[f] keeping enable and changing a field
      - always
    * - FORMAT[f] setting enable and direct with an order above 4
-     - always (RTL after c491d81, so not in F2)
+     - always (design review R23)
    * - ENTRY[t][k]
      - TAG[t].valid is set
    * - TAG[t]

@@ -411,6 +411,76 @@ trees end 0.276 ns apart in shift mode, inside the 0.3 ns limit by 24 ps, where 
 0.154 ns. After K1 the flow's extraction reads setup -0.116 ns at the slow corner and hold -0.022 ns
 at the fast corner (R4: -0.117 and -0.002 ns); the ECO loop starts from there.
 
+The final pass P10
+------------------
+
+P10 is the pass that is released. A clean checkout of commit c3788a6, whose flow is that of 2decac1
+with the clock ECO stage (RTL of 8c64ac2), ran ``make signoff THREADS=12 SIGNOFF_ARGS=--record``
+with an empty build/ from 14:21 on 21 December. The flow reached its final extraction at 19:30,
+5 h 9 min later, and its sign-off run ended at 21:02 with SIGNOFF PASS (signoff.rst):
+
+.. list-table:: Stages of P10 (12 threads, end times on 21 December)
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - synthesis to power grid
+     - 14:23
+     - 77,845 logic cells, 78,267 cells, 1,139,212 um2
+   * - placement (P9's figures)
+     - 14:45
+     - clk_core +0.301 ns with ideal clocks, 1,765,413 um2
+   * - clock trees (C10's)
+     - 14:56
+     - clk_core insertion 2.412 to 2.846 ns, setup +0.146 ns, hold +0.030 ns
+   * - global routing with repair (G5's)
+     - 16:26
+     - no overflow, clk_core -0.077 ns, hold -0.035 ns, 1,918,828 um2
+   * - detailed routing (R4's)
+     - 17:47
+     - no router violation; flow extraction setup -0.117 ns (slow), hold -0.002 ns (fast)
+   * - clock ECO (K1's)
+     - 18:15
+     - 12 cells changed, 22 nets rerouted; setup -0.116 ns, hold -0.022 ns
+   * - ECO loop, round 1 (E6)
+     - 18:47
+     - 20 cells changed (10 hold buffers, 2 clock driver clones), 47 nets rerouted, no antenna
+       round; setup +0.001 ns, hold +0.011 ns, no electrical miss
+   * - ECO loop, round 2 (E7)
+     - 19:21
+     - no change; the loop stops on no gain and keeps round 1
+   * - final stage and extraction (F4)
+     - 19:30
+     - 1,007,963 fill cells, GDS; slow +0.001 / +0.086 ns, typical +2.232 / +0.031 ns, fast
+       +2.934 / +0.011 ns (setup / hold)
+
+Every stage through detailed routing gave the figures of P9, and the clock ECO gave K1's edits and
+figures, so the pass repeats from an empty build/ at 12 threads. The sign-off run of F4 is in
+signoff.rst and its worst paths in p10_paths.rst.
+
+The own checks pass on the final database of F4. The clock figures at the slow corner: clk_core
+1.924 to 2.441 ns (skew 0.517 ns), the clk_core and clk_cfg means 0.096 ns apart, and in shift mode
+0.553 ns of skew over the three trees with their means 0.229 ns apart, against 0.6, 3.0 and 0.3 ns.
+K1's own check read the means 0.276 ns apart in shift mode; after the ECO loop, whose round E6 also
+clones the clk_cfg root driver, clk_cfg's mean reads 2.209 ns against K1's 2.256 ns (not traced
+further). Hold buffers: 361, 5,895.1 um2,
+0.31% of the standard-cell area (hold_report.rst). Every class of the closure is closed on F4.
+
+Pictures of P10
+---------------
+
+.. image:: p10_layout.png
+
+The final layout of F4, drawn by the final stage (flow/layout_image.py).
+
+.. image:: p10_units.png
+
+Cell placement of F4 alone, drawn by ``make pictures`` (``scripts/unit_picture.py``) from the final
+DEF, in the colours of the P9 picture below: the units lie as in P9, since P10 repeats P9 through
+detailed routing and the later stages add only their few cells. The global-routing congestion map of
+P10 is not drawn yet; P10's global routing equals G5's figures, whose map is below.
+
 Pictures of P9
 --------------
 

@@ -1,5 +1,73 @@
-Hold buffer report, run F2
-==========================
+Hold buffer report
+==================
+
+Run F4, the released pass
+-------------------------
+
+The report below was written by scripts/hold_report.tcl on the final database of F4, the final
+stage of P10 (flow of commit c3788a6, RTL of 8c64ac2; closure.rst, The final pass P10), by the own
+checks of that build:
+
+::
+
+   make signoff-checks THREADS=2 CHECKS_OUT=build/dint/checks_f4
+
+It ran one session for each mode (func, shift) and corner (slow, typical, fast), each reading the
+flow's final extraction of F4 for its corner, which scales capacitance by 1.12 at the slow and 0.88
+at the fast corner as the sign-off command does. A buffer is bound to the session in which its worst
+path has the least hold slack, and takes that path's cause.
+
+::
+
+   standard_cell_area_um2 1919412.0
+   buffers by binding corner and cause, count and um2
+   cause                          slow          typical             fast             none            total
+   sram_input             0        0.0     0        0.0   251     4098.8     0        0.0   251     4098.8
+   clk_core/clk_cfg       0        0.0     0        0.0     0        0.0     0        0.0     0        0.0
+   port_input             0        0.0     0        0.0    36      587.9     0        0.0    36      587.9
+   scan_between_trees     0        0.0     0        0.0     0        0.0     0        0.0     0        0.0
+   scan_within_tree       0        0.0     0        0.0    58      947.1     0        0.0    58      947.1
+   other                  0        0.0     0        0.0    16      261.3     0        0.0    16      261.3
+   unconstrained          0        0.0     0        0.0     0        0.0     0        0.0     0        0.0
+   total                  0        0.0     0        0.0   361     5895.1     0        0.0   361     5895.1
+   total 5895.1 um2 in 361 buffers, 0.31% of the standard-cell area
+   pass hold_report 361 hold buffers, 5895.1 um2, 0.31% of 1919412 um2 of standard cells against
+        10% (buffers and um2 by binding corner: slow 0, 0.0; typical 0, 0.0; fast 361, 5895.1; by
+        cause: sram_input 251, 4098.8, port_input 36, 587.9, scan_within_tree 58, 947.1, other 16,
+        261.3)
+
+Every hold buffer is a sg13g2_dlygate4sd3_1 of 16.33 um2, and every one binds at the fast corner,
+where the least slack through a buffer is +0.053 ns (+0.148 ns at typical, +0.292 ns at slow). The
+budget is 10% of the standard-cell area, and the buffers take 0.31%.
+
+By cause:
+
+- SRAM inputs, 251 buffers and 4,098.8 um2: 195 at data inputs, 35 at address inputs, 8 at bit
+  masks, one each at a memory enable and a read enable of the banks, and 11 at the B_ADDR inputs of
+  the two time deinterleaver buffers. The plan expected about one per driven SRAM input (about
+  1,180).
+- Scan links within a tree, 58 buffers and 947.1 um2.
+- Port inputs, 36 buffers and 587.9 um2, all at llr_data inputs with their 0 ns minimum delay.
+- Other, 16 buffers and 261.3 um2: the Gray pointers of the two time deinterleaver buffers and the
+  mem_done flag, from their clk_mem registers into the first stage of their clk_core
+  synchronizers. In the functional mode these crossings are asynchronous and their hold check is
+  cut; in shift mode one clock drives both trees, so they are timed as paths of one clock and need
+  the buffers (the functional sessions see 345 of the 361 buffers).
+- clk_core and clk_cfg paths and scan links between trees, none: the lockup latches give the links
+  between trees half a shift cycle.
+
+The failing case that the Makefile's test-signoff-checks runs (HOLD_LIMIT_PCT=0.01, functional mode
+at the fast corner) failed as it must on the final database of F4 (``make test-signoff-checks
+THREADS=2 CHECKS_OUT=build/dint/checks_f4``):
+
+::
+
+   fail hold_report 361 hold buffers, 5895.1 um2, 0.31% of 1919412 um2 of standard cells against
+        0.01% (buffers and um2 by binding corner: fast 345, 5633.8; by cause: sram_input 251,
+        4098.8, port_input 36, 587.9, scan_within_tree 58, 947.1, unconstrained 16, 261.3)
+
+Earlier record: run F2
+----------------------
 
 The report below was written by scripts/hold_report.tcl on the final database of run F2 (flow of
 commit 70a266d, RTL of c491d81, runs/routing.rst), taken from a copy of its final folder:

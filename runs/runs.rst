@@ -332,6 +332,38 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - not read
      - not read
+   * - E6
+     - c3788a6
+     - P10 from an empty build/ (equal to P9 through detailed routing, clock ECO as K1); ECO loop
+       round 1 on the clock ECO's database: 20 changed cells (10 hold buffers, 2 clock driver
+       clones), 47 rerouted nets, no antenna round (closure.rst, The final pass P10)
+     - +0.001 (flow)
+     - 0
+     - +0.011 (fast corner, flow)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - not read
+   * - E7
+     - c3788a6
+     - ECO loop round 2: no change; the loop stops on no gain and keeps E6
+     - +0.001 (flow)
+     - 0
+     - +0.011 (flow)
+     - 0
+     - not read
+     - not read
+   * - F4
+     - c3788a6
+     - final stage of P10 on E6's database (fill, GDS); complete sign-off run with --record
+       (signoff.rst): SIGNOFF PASS, 28 checks pass and lock N/A (no lock folder beside the checkout);
+       own checks pass: clock skew 0.553 ns, insertion 2.441 ns, means 0.229 ns apart; hold buffers
+       0.31%
+     - +0.0014 (sign-off)
+     - 0
+     - +0.011 (func fast, sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,919,412
    * - E2
      - 2cf1343
      - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one

@@ -1,10 +1,158 @@
 Sign-off runs
 =============
 
-Three complete runs of the whole sign-off command, each started by `make signoff
+Four complete runs of the whole sign-off command, each started by `make signoff
 SIGNOFF_ARGS=--record` on the final database of one pass of the flow (runs/routing.rst,
-runs/closure.rst). The newest run, of F3 (the final stage of the closure pass P9), wrote the
+runs/closure.rst). The newest run, of F4 (the final stage of P10, the released pass), wrote the
 runs/signoff.csv of this commit.
+
+Run of F4 (pass P10)
+--------------------
+
+A clean checkout of commit c3788a6 with an empty build/ ran `make signoff THREADS=12
+SIGNOFF_ARGS=--record` from 14:21 on 21 December (closure.rst, The final pass P10). The flow ended at
+19:30 and the whole sign-off command (`-j 12`) ran on the final database after it; the last check,
+drc, ended after 5,481 s, at 21:02. The checkout had no lock folder beside it, so the lock check had
+nothing to compare and reads N/A. The verdict is **SIGNOFF PASS**: all 28 checks that apply pass, in
+both modes at all three corners, with the die area inside its goal.
+
+The tool's lines (F4)
+~~~~~~~~~~~~~~~~~~~~~
+
+Lines are wrapped at 100 characters, and the lock line's path is shown as <lock folder>; nothing
+else is changed.
+
+::
+
+   N/A   lock         there is no <lock folder>, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  bench        17 of 17 items passed, 67 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 105 s
+           note: latches that are listed: 24
+           note: constant outputs that are listed: 18
+           note: unread inputs that are listed: 7
+   PASS  equiv        6 of 6 items passed, 274 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4]
+             and 3 more
+   PASS  antenna      1 of 1 items passed, 413 s
+   PASS  placement    3 of 3 items passed, 583 s
+   PASS  crossings    6 of 6 items passed, 622 s
+           note: declared related, and left to timing where the SDC times them together: clk_core,
+             clk_cfg
+           note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated clocks, are
+             not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a
+             [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the
+             bench
+   PASS  gatesim      24 of 24 items passed, 730 s
+   PASS  mutants      2 of 2 items passed, 887 s
+           note: survivor 9 (all): rtl/cfg_slave.sv:110: slave.cfg_rresp is never reset
+   PASS  grid         7 of 7 items passed, 2157 s
+   PASS  power        5 of 5 items passed, 2536 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  macros       11 of 11 items passed, 2594 s
+   PASS  rtl          6 of 6 items passed, 2602 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4]
+             and 3 more
+   PASS  parasitics   3 of 3 items passed, 2781 s
+   PASS  electrical   19 of 19 items passed, 2782 s
+   PASS  slack        42 of 42 items passed, 2791 s
+   PASS  corners      12 of 12 items passed, 2793 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12
+             and 0.88
+   PASS  exceptions   3 of 3 items passed, 3169 s
+   PASS  clocks       16 of 16 items passed, 3169 s
+   PASS  constrained  19 of 19 items passed, 3169 s
+   PASS  sdc          22 of 22 items passed, 3171 s
+   PASS  ir           2 of 2 items passed, 3377 s
+           note: static, with ideal supplies: VDD over its 51 pin shapes on TopMetal1; VSS over its 51
+             pin shapes on TopMetal1
+   PASS  routing      6 of 6 items passed, 4008 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   PASS  lvs          11 of 11 items passed, 4088 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 5481 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over
+             10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dint: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Worst slack by mode and corner (ns), from the run's own extraction (worst paths in
+p10_paths.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - func, slow
+     - +0.0014 (columns.column[5].combiner.entry[0][81] to column[6].combiner.entry[1][79])
+     - +0.0858 (bank 6 A_DIN[13])
+   * - func, typical
+     - +2.1817 (axi_wready to deinterleaver_memory.axi_wdata[2])
+     - +0.0409 (bank 6 A_DIN[1])
+   * - func, fast
+     - +2.9684 (axi_wready to deinterleaver_memory.queue_data[1][28])
+     - +0.0112 (bank 6 A_ADDR[0])
+   * - shift, slow
+     - +17.1265 (scan_lockup_7_0 to slave.access_write_data[12])
+     - +0.0857 (bank 6 A_DIN[13])
+   * - shift, typical
+     - +18.0816
+     - +0.0408 (bank 6 A_DIN[1])
+   * - shift, fast
+     - +18.6320
+     - +0.0112 (bank 6 A_ADDR[0])
+
+The layout checks are all clean: antenna, routing (0 router violations, 9,167,064 um of signal
+wire), drc (0 markers from the kit's main rules; extra rules and density not run), lvs (SRAMs as
+black boxes), macros and grid. The static IR drop is 0.080% on VDD (0.96 mV) and 0.078% on VSS
+(0.94 mV), with the supplies ideal at the 51 TopMetal1 pin shapes of each net. Power at the typical
+corner on the bench's workload is 79.5 mW: 63.5 mW internal, 16.0 mW switching, 0.04 mW leakage;
+33.6 mW of it in the clock network and 10.2 mW in the SRAMs. Die 10,085,373 um2, core 9,945,396 um2,
+standard cells 1,919,412 um2. Gate-level simulation of the final netlist passes all 24 runs, with a
+frame latency of 7 cycles. Against the record of F3, setup moved from +0.0018 to +0.0014 ns, power
+from 79.4 to 79.5 mW and the cell area by 282 um2.
+
+Own checks (F4)
+~~~~~~~~~~~~~~~
+
+The own checks ran on the same final database and netlist with ``make signoff-checks THREADS=2
+CHECKS_OUT=build/dint/checks_f4``, beside the sign-off run:
+
+::
+
+   pass scan_flush 8 chains of 1468 to 1471 flops, 11751 of 11751 scan flops, at least 10856 bits
+        out intact on each
+   pass xcheck 0 of 22 control outputs unknown after reset in 148 samples
+   pass clock_figures worst skew 0.553 ns (shift slow clk_scan), insertion 2.441 ns (func slow
+        clk_core), pair 0.229 ns (shift slow clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+   pass hold_report 361 hold buffers, 5895.1 um2, 0.31% of 1919412 um2 of standard cells against
+        10% (buffers and um2 by binding corner: slow 0, 0.0; typical 0, 0.0; fast 361, 5895.1; by
+        cause: sram_input 251, 4098.8, port_input 36, 587.9, scan_within_tree 58, 947.1, other 16,
+        261.3)
+
+All four pass. At the slow corner clk_core's registers are clocked 1.924 to 2.441 ns after the pin
+(mean 2.113 ns, skew 0.517 ns), clk_cfg's 2.164 to 2.307 ns (mean 2.209 ns) and clk_mem's 1.888 to
+2.053 ns (mean 1.980 ns); the clk_core and clk_cfg means lie 0.096 ns apart. In shift mode the
+three trees together span 0.553 ns, with their means 0.229 ns apart. The fast corner reads clk_core
+0.867 to 1.171 ns and the three means 0.136 ns apart. The hold report is in hold_report.rst.
 
 Run of F3 (pass P9)
 -------------------

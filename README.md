@@ -7,53 +7,52 @@ in external DRAM behind an AXI4 master, undoes the column-twist block interleave
 interleave, and delivers each frame on its east edge as 360-LLR groups, 40 LLRs per beat. It is one
 flat block in IHP SG13G2 with eight 2048x64 single-port banks and two 512x32 two-port buffers.
 
-![routed layout](runs/p9_layout.png)
+![routed layout](runs/p10_layout.png)
 
-The final layout of the closure pass P9 ([runs/closure.rst](runs/closure.rst)): the eight banks in
-two strips along the north and south edges with their pins facing the spine, the two time
-deinterleaver buffers in the north-west beside the north channel, and the logic and its routing in
-the spine. The layout of F2, an earlier pass, is [runs/layout.png](runs/layout.png).
+The final layout of the released pass P10 ([runs/closure.rst](runs/closure.rst), section The final
+pass P10): the eight banks in two strips along the north and south edges with their pins facing the
+spine, the two time deinterleaver buffers in the north-west beside the north channel, and the logic
+and its routing in the spine. Layouts of earlier passes are in runs/p9_layout.png (P9) and
+runs/layout.png (F2).
 
 ## Targets and results
 
-Layout figures come from the final stage F3 of the closure pass P9 (flow of commit c4c1109, RTL of
-8c64ac2, 12 threads; [runs/closure.rst](runs/closure.rst)), built by `make signoff
-SIGNOFF_ARGS=--record`. Slack is the sign-off run's, with its own extraction of the final database.
-The complete sign-off runs of F1, F2 and F3 are recorded in [runs/signoff.rst](runs/signoff.rst);
-runs/signoff.csv holds the figures of the run of F3.
+Release 1.0 is P10 ([doc/release.rst](doc/release.rst)). Layout figures come from its final stage
+F4 (flow of commit c3788a6, RTL of 8c64ac2, 12 threads), built in a clean checkout with an empty
+build/ by `make signoff THREADS=12 SIGNOFF_ARGS=--record`. Slack is the sign-off run's, with its own
+extraction of the final database. runs/signoff.csv holds the figures of that run; the complete
+sign-off runs of F1 to F4 are recorded in [runs/signoff.rst](runs/signoff.rst).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.002 ns slow, +2.153 ns typical, +2.952 ns fast; shift: +16.846 ns slow, +17.937 ns typical, +18.530 ns fast (sign-off) | run F3 |
-| hold | slack >= 0 in both modes at every corner | func: +0.086 ns slow, +0.041 ns typical, +0.011 ns fast; shift: +0.019 ns slow, +0.011 ns typical, +0.011 ns fast (sign-off) | run F3 |
-| hold repair cells | < 10% of cell area | 355 hold buffers, 5,797 um2, 0.30%, all bound at the fast corner (SRAM inputs 4,099, scan links within a tree 947, port inputs 588, other 163 um2) | own hold report on run F3 ([runs/hold_report.rst](runs/hold_report.rst)) |
-| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | **missed on F3** at the slow corner: clk_core skew 0.604 ns, insertion 3.019 ns, 0.307 ns between the clk_core and clk_cfg means, and 0.740 ns of skew over the three trees in shift mode. The fast corner passes. After the clock ECO stage (run K1, not yet signed off): 0.515 ns, 2.439 ns, 0.143 ns, and 0.552 ns in shift mode with the three means 0.276 ns apart | own clock figure check on runs F3 and K1 |
-| frame latency, TDI bypassed | at most 8 cycles | 7 cycles on the RTL and on the final netlist | bench workload, sign-off run of F3 (gate-level simulation) |
-| west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run of F3 |
-| static IR drop per rail | 3% | 0.080% VDD, 0.078% VSS, fed over the TopMetal1 straps | sign-off run of F3 |
-| die area | 9.91 to 10.28 mm2 (goal) | 10.085 mm2: die 3,883.68 x 2,596.86 um, core 9.945 mm2 | sign-off run of F3 |
-| utilization at floorplan | 54% | 54.0% (cells 1,139,461 um2, macros 4,234,369 um2, core 3,863.52 x 2,574.18 um); 61.9% of the core with the macros after global routing with repair | floorplan stage of P9, run G5 |
-| size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,267 synthesized cells | sign-off run of F3 |
-| routing | no overflow, no DRC marker, no antenna violation | no overflow (G5), 0 router violations (R4), 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation | runs G5, R4; sign-off run of F3 |
-| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | all pass in both modes at all three corners; worst slew bank 0 A_CLK 0.353 ns against 0.38 ns at the fast corner | sign-off run of F3 |
-| bench | every run passes | 17 of 17 bench items and 24 of 24 gate-level runs | sign-off run of F3 |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.001 ns slow, +2.182 ns typical, +2.968 ns fast; shift: +17.127 ns slow, +18.082 ns typical, +18.632 ns fast | sign-off run of F4 |
+| hold | slack >= 0 in both modes at every corner | func: +0.086 ns slow, +0.041 ns typical, +0.011 ns fast; shift: +0.086 ns slow, +0.041 ns typical, +0.011 ns fast | sign-off run of F4 |
+| hold repair cells | < 10% of cell area | 361 hold buffers, 5,895 um2, 0.31%, all bound at the fast corner (SRAM inputs 4,099, scan links within a tree 947, port inputs 588, clk_mem to clk_core crossings timed in shift mode 261 um2) | own hold report on F4 ([runs/hold_report.rst](runs/hold_report.rst)) |
+| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | met at every corner in both modes: worst skew 0.553 ns over the three trees in shift mode (clk_core alone 0.517 ns), worst insertion 2.441 ns (clk_core), clk_core and clk_cfg means 0.096 ns apart, and the three means 0.229 ns apart in shift mode, all at the slow corner | own clock figure check on F4 |
+| frame latency, TDI bypassed | at most 8 cycles | 7 cycles on the RTL and on the final netlist | bench workload; gate-level simulation of the final netlist in the sign-off run of F4 |
+| west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run of F4 |
+| static IR drop per rail | 3% | 0.080% VDD (0.96 mV), 0.078% VSS (0.94 mV), static, with the TopMetal1 straps held ideal | sign-off run of F4 |
+| die area | 9.91 to 10.28 mm2 (goal) | 10.085 mm2: die 3,883.68 x 2,596.86 um, core 9.945 mm2 | sign-off run of F4 |
+| utilization at floorplan | 54% | 54.0% (cells 1,139,212 um2, macros 4,234,369 um2, core 3,863.52 x 2,574.18 um); 61.9% of the core with the macros after global routing with repair | floorplan and global-routing stages of P10 |
+| size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,267 synthesized cells | sign-off run of F4 |
+| routing | no overflow, no DRC marker, no antenna violation | no overflow (global routing of P10), 0 router violations, 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation | global routing and detailed routing of P10; sign-off run of F4 |
+| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | all pass in both modes at all three corners; worst slew bank 0 A_CLK 0.353 ns against 0.38 ns at the fast corner | sign-off run of F4 |
+| bench | every run passes | 17 of 17 bench items and 24 of 24 gate-level runs | sign-off run of F4 |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 5a83c05 |
 | protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor in [runs/mutants.rst](runs/mutants.rst) | 5a83c05 |
 
 ## Status
 
-The block is **not signed off**. The sign-off command reads SIGNOFF PASS on F3, the final stage of
-the closure pass P9: all 29 checks pass in both modes at all three corners, with the die area inside
-its goal ([runs/signoff.rst](runs/signoff.rst)). The project's own clock figure check fails on the
-same database, at the slow corner only. The cause is that each clock pin drove the wire to its tree
-root from the chip's driver: 328 fF and 0.81 ns on clk_core. The flow now has a clock ECO stage
-between detailed routing and the ECO loop (`make clock`, flow/clock_eco.tcl). It buffers each clock
-pin, delays the few sinks that arrive far ahead of the rest, and matches the clk_cfg and clk_mem
-roots to clk_core again. Its first run K1 brings every clock figure inside its limit; the closest
-is the spread of the three tree means in shift mode, 0.276 ns against 0.3 ns. The pass with that
-stage, P10, is a clean checkout of commit 2decac1 that reproduced P9 byte for byte through detailed
-routing; its ECO loop, final stage and sign-off run are not yet recorded. signoff/pending is empty.
+The sign-off command reads **SIGNOFF PASS** on F4, the final stage of the released pass P10: all 28
+checks that apply pass in both modes at all three corners, with the die area inside its goal
+([runs/signoff.rst](runs/signoff.rst)). The lock check read N/A in that run, since the checkout had
+no lock folder beside it; CI compares the lock on every landing. The project's own checks pass on
+the same database: the scan flush through all eight chains, the four-state reset check, the clock
+figures and the hold report ([runs/closure.rst](runs/closure.rst), section The final pass P10).
+signoff/pending is empty. The views of F4 are built and pass the views check. The release run (the
+same checkout running `make signoff` without `--record`, so that the record check compares it with
+runs/signoff.csv) and doc/release.rst are not yet done.
 
 The RTL is frozen at commit c491d81 (doc/plan.rst, RTL freeze): every later RTL change must name the
 report, review finding or failing test that calls for it. The only one since, commit 8c64ac2,
@@ -69,9 +68,12 @@ The closure flow was changed at the cause of each miss of F2
 - placement repairs setup to +0.3 ns;
 - hold repair sees the shift mode;
 - the ECO round is a loop of repair, reroute and extraction;
-- the ECO loop clones any clock driver over the fanout limit.
+- the ECO loop clones any clock driver over the fanout limit;
+- a clock ECO stage after detailed routing buffers each clock pin, delays the few sinks far ahead of
+  the rest and matches the clk_cfg and clk_mem roots to clk_core again.
 
-The flow's own ECO setup target of +0.03 ns is not met on P9 (the loop ends on no gain at +0.002 ns).
+The flow's own ECO setup target of +0.03 ns is not met on P10: the loop ends on no gain at +0.001 ns
+on the flow's extraction.
 
 The SRAM clock pins lead their register mean by -0.07 to +0.42 ns at the slow corner of F2. Every
 SRAM read path meets setup with it, and the plan no longer sets a lead target
@@ -80,13 +82,13 @@ SRAM read path meets setup with it, and the plan no longer sets a lead target
 Sign-off runs leave out the kit's extra DRC rules (`[decks] extra_rules = false` in
 signoff/dint.toml), as a release of a design of over 10,000 cells does: they run flat on one thread
 over the 10 mm2 core and had not ended after 75 minutes. The density rules are not run either, since
-the layout has no metal fill yet.
+the layout has no metal fill. Both are left to the chip (doc/integration.rst, Supply).
 
 The project's own checks stand in for what the command does not measure: a scan shift simulation
 through all eight chains of the final netlist, a four-state reset simulation in Icarus, the clock
 skew, insertion and clk_core to clk_cfg figures in both modes, the hold buffer report by corner and
 cause, and the floorplan and scan check in CI. `make test-signoff-checks` shows each of the first
-four failing on a bad input. The views check (`make check-views`) passes on the views of F3 and
+four failing on a bad input. The views check (`make check-views`) passes on the views of F4 and
 fails on its two bad inputs (`make test-check-views`).
 
 ## Use

@@ -478,8 +478,17 @@ The final layout of F4, drawn by the final stage (flow/layout_image.py).
 
 Cell placement of F4 alone, drawn by ``make pictures`` (``scripts/unit_picture.py``) from the final
 DEF, in the colours of the P9 picture below: the units lie as in P9, since P10 repeats P9 through
-detailed routing and the later stages add only their few cells. The global-routing congestion map of
-P10 is not drawn yet; P10's global routing equals G5's figures, whose map is below.
+detailed routing and the later stages add only their few cells.
+
+.. image:: p10_congestion.png
+
+Global-routing congestion of P10 (``make pictures`` on 2 threads: the grt database of P10 routed
+again with the flow's layers and adjustments, the router's heat map of all layers drawn by
+``scripts/congestion_map.py``; gcells over the macros left out and drawn grey). Of the 112,286 gcells
+outside the macros, 21.2% lie under 50%, 31.6% at 50 to 70%, 22.9% at 70 to 80%, 15.1% at 80 to 90%,
+7.5% at 90 to 100% and 1.8% at 100% or more of the map's scale, the shares of G5. The router itself
+counted no overflow in P10's global routing. The most crowded gcells lie in the combiners' area
+north-east of centre and in the vertical channel west of the second bank column.
 
 Pictures of P9
 --------------

@@ -486,7 +486,8 @@ Global-routing congestion of P10 (``make pictures`` on 2 threads: the grt databa
 again with the flow's layers and adjustments, the router's heat map of all layers drawn by
 ``scripts/congestion_map.py``; gcells over the macros left out and drawn grey). Of the 112,286 gcells
 outside the macros, 21.2% lie under 50%, 31.6% at 50 to 70%, 22.9% at 70 to 80%, 15.1% at 80 to 90%,
-7.5% at 90 to 100% and 1.8% at 100% or more of the map's scale, the shares of G5. The router itself
+7.5% at 90 to 100% and 1.8% at 100% or more of the map's scale; the picture is equal byte for
+byte to that of P9's G5 below. The router itself
 counted no overflow in P10's global routing. The most crowded gcells lie in the combiners' area
 north-east of centre and in the vertical channel west of the second bank column.
 

@@ -32,7 +32,9 @@ Hand-off views
      - Final layout with the kit's standard-cell and SRAM layouts merged in. It holds no metal fill.
    * - ``dint.lef``
      - Abstract with the signal pins, the VDD and VSS pins on TopMetal1, and obstructions on Metal1 to
-       TopMetal1 over the whole outline
+       TopMetal1 over the whole outline. Each signal pin gives the gate area (ANTENNAGATEAREA) and
+       the diffusion area (ANTENNADIFFAREA) of the cell and SRAM pins that its net joins inside the
+       block, summed from the kit's LEFs; the partial metal area of the block's own wire is not given.
    * - ``dint.v``
      - Final netlist without fill cells and without supply ports
    * - ``dint_slow.lib``, ``dint_typical.lib``, ``dint_fast.lib``
@@ -48,7 +50,16 @@ Hand-off views
 
 The check compares the pins and directions of the LEF and of each Liberty file with the netlist's
 ports, the LEF outline with the die area of the final DEF, and reads each SDC against the netlist,
-where a pattern that matches nothing fails. On the views of F4 it passes with 614 ports.
+where a pattern that matches nothing fails. It also fails a LEF pin whose net joins a cell input
+inside the block and that gives no gate area, or that a cell drives and that gives no diffusion
+area. On the views of F4 it passes with 614 ports: 175 input pins give a gate area and no diffusion
+area (no antenna diode sits on an input net), the 432 outputs give their drivers' diffusion area,
+and the seven inputs that the block does not read (axi_bresp[0], axi_rresp[0], axi_rlast and bits
+1:0 of cfg_araddr and cfg_awaddr) give neither.
+
+The chip's router takes the block's input pins as gates of the given area. The block's own wire
+from each pin to its first cell is not in the figures, so the chip should keep an antenna margin on
+nets into the block, or put a diode beside each input pin outside the block.
 
 Outline and pins
 ================

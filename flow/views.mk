@@ -57,18 +57,23 @@ check-views: $(VIEW_FILES)
 	grep -E "^(pass|fail) check_views " $(VIEWS)/check_views.log || { echo "fail check_views no verdict, see $(VIEWS)/check_views.log"; status=1; }; \
 	exit $$status
 
-# the check must fail on a LEF without one pin and on an SDC naming a port
-# that does not exist
+# the check must fail on a LEF without one pin, on a LEF without antenna
+# areas and on an SDC naming a port that does not exist
 test-check-views: $(VIEW_FILES)
-	@rm -rf $(VIEWS)/bad && mkdir -p $(VIEWS)/bad/lef $(VIEWS)/bad/sdc
+	@rm -rf $(VIEWS)/bad && mkdir -p $(VIEWS)/bad/lef $(VIEWS)/bad/antenna $(VIEWS)/bad/sdc
 	@for view in $(notdir $(VIEW_FILES)); do \
 	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS)/bad/lef/$$view; \
+	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS)/bad/antenna/$$view; \
 	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS)/bad/sdc/$$view; \
 	done
 	rm $(VIEWS)/bad/lef/$(DESIGN).lef
 	sed '/^  PIN llr_valid$$/,/^  END llr_valid$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/bad/lef/$(DESIGN).lef
 	@if VIEWS=$(VIEWS)/bad/lef DEF=$(OUT)/final/$(DESIGN).def CORNERS=slow MODES=func $(CHECK_VIEWS) > $(VIEWS)/bad/lef.log 2>&1; then echo "check_views passed a LEF without llr_valid"; exit 1; fi
 	@grep "^fail check_views .*lef lacks 1 ports (llr_valid)" $(VIEWS)/bad/lef.log
+	rm $(VIEWS)/bad/antenna/$(DESIGN).lef
+	sed '/ANTENNA/d' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/bad/antenna/$(DESIGN).lef
+	@if VIEWS=$(VIEWS)/bad/antenna DEF=$(OUT)/final/$(DESIGN).def CORNERS=slow MODES=func $(CHECK_VIEWS) > $(VIEWS)/bad/antenna.log 2>&1; then echo "check_views passed a LEF without antenna areas"; exit 1; fi
+	@grep "^fail check_views .*lef gives no antenna gate area on .*lef gives no antenna diffusion area on" $(VIEWS)/bad/antenna.log
 	rm $(VIEWS)/bad/sdc/$(DESIGN)_func.sdc
 	{ cat $(VIEWS)/$(DESIGN)_func.sdc; echo "set_input_delay 1.0 -clock clk_core [get_ports llr_ready]"; } > $(VIEWS)/bad/sdc/$(DESIGN)_func.sdc
 	@if VIEWS=$(VIEWS)/bad/sdc DEF=$(OUT)/final/$(DESIGN).def CORNERS=slow MODES=func $(CHECK_VIEWS) > $(VIEWS)/bad/sdc.log 2>&1; then echo "check_views passed an SDC naming llr_ready"; exit 1; fi

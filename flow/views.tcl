@@ -137,6 +137,89 @@ if {$mode eq "func"} {
 close $figures
 
 # abstract, once
+# write_abstract_lef gives the pins no antenna figures, so the chip's router
+# would take every input as joining no gate. Each signal pin gets the gate
+# area and the diffusion area of the cell and SRAM pins that its net joins
+# inside the block, from the kit's LEFs; where a LEF gives a pin's area on
+# several layers, the largest is taken. The partial metal area of the
+# block's own wiring is not written.
+proc lef_antenna_areas {path areas_name} {
+  upvar $areas_name areas
+  set file [open $path]
+  set macro ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {$macro ne "" && [regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+      set key [list $macro $pin $kind]
+      if {![dict exists $areas $key] || $value > [dict get $areas $key]} {
+        dict set areas $key $value
+      }
+    }
+  }
+  close $file
+}
+
 if {$mode eq "func" && $corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
+  set lef $views/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set areas [dict create]
+  lef_antenna_areas $cell_lef areas
+  foreach macro $macro_masters {
+    lef_antenna_areas [kit_view $macro lef] areas
+  }
+  set pin_areas [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set gate 0.0
+    set diff 0.0
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+        if {[dict exists $areas [list {*}$key GATE]]} {
+          set gate [expr {$gate + [dict get $areas [list {*}$key GATE]]}]
+        }
+        if {[dict exists $areas [list {*}$key DIFF]]} {
+          set diff [expr {$diff + [dict get $areas [list {*}$key DIFF]]}]
+        }
+      }
+    }
+    dict set pin_areas [$bterm getName] [list $gate $diff]
+  }
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set text {}
+  set pin ""
+  set annotated 0
+  foreach line $lines {
+    lappend text $line
+    if {[regexp {^  PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+SIGNAL\s*;} $line]} {
+      if {![dict exists $pin_areas $pin]} {
+        error "$lef pin $pin is not a port of the block"
+      }
+      lassign [dict get $pin_areas $pin] gate diff
+      if {$diff > 0} {
+        lappend text [format "    ANTENNADIFFAREA %.4f ;" $diff]
+      }
+      if {$gate > 0} {
+        lappend text "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" $gate]
+      }
+      incr annotated
+      set pin ""
+    }
+  }
+  if {$annotated != [dict size $pin_areas]} {
+    error "$lef: antenna areas written to $annotated pins, the block has [dict size $pin_areas] signal ports"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $text "\n"]
+  close $file
 }

@@ -98,6 +98,7 @@ proc compare {view found} {
 
 # abstract: pins, supplies, obstructions, outline
 set lef_pins [dict create]
+set lef_antenna [dict create]
 set supplies [dict create]
 set obstructions {}
 set section none
@@ -115,6 +116,11 @@ while {[gets $file line] >= 0} {
     set use SIGNAL
     set direction ""
     set layers {}
+    set antenna {0 0}
+  } elseif {$section eq "pin" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> value]} {
+    lset antenna 0 $value
+  } elseif {$section eq "pin" && [regexp {^\s*ANTENNADIFFAREA\s+([0-9.eE+-]+)} $line -> value]} {
+    lset antenna 1 $value
   } elseif {$section eq "pin" && [regexp {^\s*DIRECTION\s+(\S+)} $line -> value]} {
     set direction [string tolower $value]
   } elseif {$section eq "pin" && [regexp {^\s*USE\s+(\S+)} $line -> value]} {
@@ -126,6 +132,7 @@ while {[gets $file line] >= 0} {
       dict set supplies $pin [list $use [lsort -unique $layers]]
     } else {
       dict set lef_pins $pin $direction
+      dict set lef_antenna $pin $antenna
       if {"TopMetal2" in $layers} {
         lappend failures "lef pin $pin is on TopMetal2, which the chip owns"
       }
@@ -147,6 +154,47 @@ if {$macro ne $design} {
   lappend failures "lef macro is $macro, not $design"
 }
 compare lef $lef_pins
+# antenna areas: a pin whose net joins a cell input inside the block must
+# give a gate area, and one that a cell drives a diffusion area, or the
+# chip's router takes the pin as joining nothing
+set no_gate {}
+set no_diff {}
+set no_net {}
+dict for {name areas} $lef_antenna {
+  if {![dict exists $ports $name]} continue
+  set net [get_nets -quiet $name]
+  if {![llength $net]} {
+    lappend no_net $name
+    continue
+  }
+  set loads 0
+  set drivers 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      incr loads
+    } else {
+      incr drivers
+    }
+  }
+  lassign $areas gate diff
+  if {$loads && !($gate > 0)} {
+    lappend no_gate $name
+  }
+  if {$drivers && !($diff > 0)} {
+    lappend no_diff $name
+  }
+}
+foreach {label names} [list "no net in the netlist for" $no_net "no antenna gate area on" $no_gate \
+    "no antenna diffusion area on" $no_diff] {
+  if {[llength $names]} {
+    set shown [join [lrange $names 0 2] ", "]
+    if {[llength $names] > 3} {
+      append shown " and [expr {[llength $names] - 3}] more"
+    }
+    lappend failures "lef gives $label [llength $names] pins ($shown)"
+  }
+}
+
 foreach {supply use} {VDD POWER VSS GROUND} {
   if {![dict exists $supplies $supply]} {
     lappend failures "lef has no $supply pin"
@@ -251,7 +299,7 @@ foreach mode $modes {
 }
 
 # verdict
-set detail "[dict size $ports] ports in lef, liberty [join $corners /] and netlist, lef [format %.2f $lef_width] by [format %.2f $lef_height] um as the die, sdc [join $modes /] clean"
+set detail "[dict size $ports] ports in lef, liberty [join $corners /] and netlist, antenna areas on every pin that joins a cell, lef [format %.2f $lef_width] by [format %.2f $lef_height] um as the die, sdc [join $modes /] clean"
 if {[llength $failures]} {
   puts "fail check_views [join $failures {; }]"
   exit 1

@@ -108,7 +108,7 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
 | `make pictures` | the unit-coloured placement and the global-routing congestion map of the pass in `build/dint/pictures/` |
 | `make test-signoff-checks` | each own check run on a bad input, where it must fail |
-| `make check-views`, `make test-check-views` | hold the views' pins, outline and SDCs to the netlist and final DEF, and show the check failing on a LEF without llr_valid and an SDC naming llr_ready |
+| `make check-views`, `make test-check-views` | hold the views' pins, antenna areas, outline and SDCs to the netlist and final DEF, and show the check failing on a LEF without llr_valid, a LEF without antenna areas and an SDC naming llr_ready |
 
 A pass repeats exactly only at a fixed thread count. `THREADS` defaults to 12, the count that the
 closure passes ran with; `make ci` runs with 8.

@@ -14,7 +14,11 @@ run record Closure pass, section The final pass P10). The views of F4 are the fi
 views`` wrote from the final database of F4 and from the flow's final extraction, which scales
 capacitance by 1.12 at the slow corner and 0.88 at the fast corner, as the sign-off command does.
 The sign-off run of F4 is the complete run of the sign-off command on that database, with its own
-extraction. It reads SIGNOFF PASS in both modes at all three corners.
+extraction. It reads SIGNOFF PASS in both modes at all three corners, and the release run of the
+command on the same database gave the same figures (Zipaquira-DINT release 1.0, section Sign-off
+verdict). The views were last built by the views script of commit 7374583, which adds the pins'
+antenna areas to the abstract; the clock, port and pin tables below, printed again from those
+views, are unchanged.
 
 Hand-off views
 ==============

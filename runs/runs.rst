@@ -364,6 +364,18 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 markers (main rules)
      - 1,919,412
+   * - release run
+     - 711363d
+     - F4's database again, the same checkout with the lock folder beside it: `make signoff` without
+       --record (signoff.rst, Release run): SIGNOFF PASS, 30 checks pass, lock and record among
+       them; own checks pass with F4's figures; `make views`, check-views and test-check-views at
+       7374583
+     - +0.0014 (sign-off)
+     - 0
+     - +0.011 (func fast, sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,919,412
    * - E2
      - 2cf1343
      - trial ECO round on the R3 database, 3 threads, without the long-wire rule: 64 resized cells, one

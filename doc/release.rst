@@ -1,0 +1,289 @@
+==========================
+Zipaquira-DINT release 1.0
+==========================
+
+Release 1.0 of ``dint`` is the final pass of the closure, P10: the RTL of commit 8c64ac2 (frozen at
+c491d81, with one change since, design review R23) and the flow of commit c3788a6. The release
+commit, the one that adds this document, differs from c3788a6 in records and documents and in the
+views script and its check (commit 7374583), none of which is an input of a flow stage or of the
+sign-off run, so the final database of the release comes from the flow of c3788a6.
+
+The release run
+===============
+
+A clean checkout of c3788a6 in an empty ``build/`` ran the flow from synthesis to the final database
+and its extraction with ``make signoff THREADS=12 SIGNOFF_ARGS=--record``; that run F4 wrote the
+committed runs/signoff.csv. The same checkout, brought to commit 711363d (records and documents
+only, so make found every flow stage up to date by its inputs' content) and with the lock folder
+beside it, then ran ``make signoff THREADS=12`` without ``--record``, so that the record check
+compared the run with the committed runs/signoff.csv, and ``make views``, ``make check-views`` and
+``make test-check-views``. Every figure below comes from that run, called the release run, unless it
+names another.
+
+The flow ran from 14:21 to 19:30 on 21 December (5 h 9 min) and its record run of the sign-off
+command ended at 21:02. The release run's sign-off command ran from 21:53 to 23:25, and its own
+checks ended at 23:50. ``make views`` first ran at 711363d from 21:54 to 22:06; once the
+views script gave the abstract's pins their antenna areas (commit 7374583), the checkout was brought
+to that commit and ``make views``, ``make check-views`` and ``make test-check-views`` ran again
+from 22:11 to 22:19, rebuilding every view session.
+
+Contents
+========
+
+The release is the repository at the release commit. Nothing built is committed: the views are
+rebuilt from it with
+
+::
+
+   make signoff THREADS=12     # the flow from an empty build/, the sign-off run and the own checks
+   make views                  # the hand-off views in build/dint/views/
+   make check-views            # the views held to the netlist and the final DEF
+
+at 12 threads, the count at which the pass repeats exactly. ``make views`` writes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``dint.gds``
+     - final layout with the kit's standard-cell and SRAM layouts merged, no metal fill
+   * - ``dint.lef``
+     - abstract: signal pins with the gate and diffusion areas that their nets join inside the
+       block, the VDD and VSS straps on TopMetal1, obstructions on Metal1 to TopMetal1
+   * - ``dint.v``
+     - final netlist
+   * - ``dint_func.sdc``, ``dint_shift.sdc``
+     - constraints of each mode as the block's users read them
+   * - ``dint_slow.lib``, ``dint_typical.lib``, ``dint_fast.lib``
+     - timing model of the functional mode, each corner written in a session of its own
+   * - ``dint_slow.spef``, ``dint_typical.spef``, ``dint_fast.spef``
+     - the flow's final extraction per corner
+   * - ``clocks.txt``
+     - insertion delay per clock pin, worst slack per port group and between clk_core and clk_cfg,
+       per mode and corner
+
+The integration notes (doc/integration.rst) give the outline, pins, supply, clocks, resets, modes,
+interface budgets and the DRAM and software requirements, with the figures of the release run.
+
+Sign-off verdict
+================
+
+The release run reads **SIGNOFF PASS**: 30 checks pass, in both modes at all three corners, with
+the lock compared and the run's figures held to runs/signoff.csv by the record check. The tool's
+lines, wrapped at 100 characters and otherwise unchanged:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  bench        17 of 17 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 94 s
+           note: latches that are listed: 24
+           note: constant outputs that are listed: 18
+           note: unread inputs that are listed: 7
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 245 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  crossings    6 of 6 items passed, 363 s
+           note: declared related, and left to timing where the SDC times them together: clk_core,
+             clk_cfg
+           note: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated clocks, are
+             not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a
+             [[crossing]] names it
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the
+             bench
+   PASS  antenna      1 of 1 items passed, 398 s
+   PASS  placement    3 of 3 items passed, 417 s
+   PASS  gatesim      24 of 24 items passed, 748 s
+   PASS  mutants      2 of 2 items passed, 900 s
+           note: survivor 9 (all): rtl/cfg_slave.sv:110: slave.cfg_rresp is never reset
+   PASS  grid         7 of 7 items passed, 1244 s
+   PASS  power        5 of 5 items passed, 1667 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  parasitics   3 of 3 items passed, 1700 s
+   PASS  electrical   19 of 19 items passed, 1704 s
+   PASS  slack        42 of 42 items passed, 1718 s
+   PASS  corners      12 of 12 items passed, 1722 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times
+             1.12 and 0.88
+   PASS  macros       11 of 11 items passed, 2563 s
+   PASS  rtl          6 of 6 items passed, 2637 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+             scan_out[4] and 3 more
+   PASS  ir           2 of 2 items passed, 2982 s
+           note: static, with ideal supplies: VDD over its 51 pin shapes on TopMetal1; VSS over its
+             51 pin shapes on TopMetal1
+   PASS  exceptions   3 of 3 items passed, 2986 s
+   PASS  constrained  19 of 19 items passed, 2986 s
+   PASS  clocks       16 of 16 items passed, 2986 s
+   PASS  sdc          22 of 22 items passed, 2988 s
+   PASS  routing      6 of 6 items passed, 3677 s
+           note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+   PASS  lvs          11 of 11 items passed, 4189 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 5499 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist,
+             RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over
+             10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_west_accept_pct=100 bench_frame_latency_cycles=7 synth_cells=78267
+     die_area_um2=1.0085e+07 core_area_um2=9.9454e+06 cell_area_um2=1.9194e+06
+     wire_length_um=9.1671e+06 power_mw=79.543 period_ns=11.764 setup_slack_ns=0.001353
+     hold_slack_ns=0.011184 timed_endpoints=52053 exceptions=12 excepted_endpoints=258
+     max_delays_ns=43.292
+   SIGNOFF PASS dint: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Worst slack in ns by mode and corner, from the run's own extraction
+   :header-rows: 1
+
+   * - mode
+     - slow, setup / hold
+     - typical, setup / hold
+     - fast, setup / hold
+   * - func
+     - +0.0014 / +0.0858
+     - +2.1817 / +0.0409
+     - +2.9684 / +0.0112
+   * - shift
+     - +17.1265 / +0.0857
+     - +18.0816 / +0.0408
+     - +18.6320 / +0.0112
+
+The worst setup path runs from columns.column[5].combiner.entry[0][81] to
+column[6].combiner.entry[1][79], and the worst hold path ends at bank 6's A_ADDR[0]
+(runs/p10_paths.rst). Other figures of the run: die 10,085,373 um2 inside the goal of 9.91 to
+10.28 mm2, standard cells 1,919,412 um2, 9,167,064 um of signal wire, power 79.5 mW at the typical
+corner on the bench workload (33.6 mW in the clock network, 10.2 mW in the SRAMs), static IR drop
+0.080% on VDD and 0.078% on VSS, 0 DRC markers from the kit's main rules, 0 router violations.
+The gate-level simulation of the final netlist passes all 24 runs and measures a frame latency of
+7 cycles, as the RTL does; the bound is 8.
+
+The own checks ran after the sign-off command in the same ``make signoff THREADS=12``, on the same
+final database and netlist, into build/dint/checks, and ended at 23:50:
+
+::
+
+   pass scan_flush 8 chains of 1468 to 1471 flops, 11751 of 11751 scan flops, at least 10856 bits
+        out intact on each
+   pass xcheck 0 of 22 control outputs unknown after reset in 148 samples
+   pass clock_figures worst skew 0.553 ns (shift slow clk_scan), insertion 2.441 ns (func slow
+        clk_core), pair 0.229 ns (shift slow clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+   pass hold_report 361 hold buffers, 5895.1 um2, 0.31% of 1919412 um2 of standard cells against
+        10% (buffers and um2 by binding corner: slow 0, 0.0; typical 0, 0.0; fast 361, 5895.1; by
+        cause: sram_input 251, 4098.8, port_input 36, 587.9, scan_within_tree 58, 947.1, other 16,
+        261.3)
+
+All four pass, and the tables they wrote (scan_flush.txt, xcheck.txt, clock_figures.txt and
+hold_report.txt) equal byte for byte those of F4's own checks.
+
+Hold report
+===========
+
+The own hold report on the final database of F4, by scripts/hold_report.tcl in the release run's own
+checks, is committed as runs/hold_report.rst: 361 hold buffers, all sg13g2_dlygate4sd3_1, 5,895.1
+um2, 0.31% of the 1,919,412 um2 of standard cells against the budget of 10%. Every buffer binds at
+the fast corner, where the least slack through a buffer is +0.053 ns.
+
+.. list-table:: Hold buffers by cause, all bound at the fast corner
+   :header-rows: 1
+
+   * - cause
+     - buffers
+     - um2
+   * - SRAM inputs
+     - 251
+     - 4,098.8
+   * - clk_core/clk_cfg paths
+     - 0
+     - 0.0
+   * - port inputs (llr_data, with 0 ns minimum input delay)
+     - 36
+     - 587.9
+   * - scan links between trees
+     - 0
+     - 0.0
+   * - scan links within a tree
+     - 58
+     - 947.1
+   * - other: clk_mem to clk_core Gray pointers and mem_done, timed as one clock in shift mode
+     - 16
+     - 261.3
+   * - total
+     - 361
+     - 5,895.1
+
+Open items
+==========
+
+signoff/pending is empty: the sign-off command has no open item. What the release does not sign off:
+
+- The kit's extra DRC rules and the density rules were not run (``extra_rules = false`` in
+  signoff/dint.toml; the block GDS has no metal fill). Both are left to the chip.
+- DRC and LVS inside the ten SRAMs: the sign-off command treats them as black boxes and checks
+  every connection to their pins.
+- Capture mode and fault coverage: only the functional and shift modes are constrained and timed,
+  and no ATPG patterns were produced. Equivalence and the RTL comparison hold scan_en at 0.
+- Crossings inside the two-port buffers, which take unrelated clocks, are not seen by the crossing
+  check; Gray coding and data stability rest on the bench.
+- Glitch power: the activity comes from a simulation without cell delays.
+- Antenna on nets that cross the block edge: the abstract gives gate and diffusion areas but not
+  the partial metal area of the block's own wire (doc/integration.rst, Hand-off views).
+
+Known limitations
+=================
+
+These come from the design review (doc/design_review.rst), the plan and the runs; none of them is a
+miss of the sign-off command.
+
+- Size. The block holds 78,267 standard cells as synthesized, 2.5 times the plan's 31,000 (design
+  review R25), on a 10.09 mm2 die. It ships with one group table, so a frame of another code rate
+  waits on the east port until software has reloaded the table (design review R22).
+- Direct mode is specified and accepted up to order 4 only (design review R23); a FORMAT write that
+  enables it above order 4 ends with SLVERR.
+- DRAM read latency. At 16 rows in the smallest ring the time deinterleaver tolerates 250 clk_mem
+  cycles (2.0 us) of read latency with the reads accepted, and loses cells at 260
+  (runs/tdi_read_latency.rst); the controller must accept about L / 5.9 + 2 reads outstanding at a
+  latency of L cycles.
+- Modes. Only the functional and shift modes are constrained and signed off. Capture is not a timed
+  mode, no ATPG patterns or fault coverage were produced, and the equivalence checks compare only
+  with scan_en low. The Liberty views model the functional mode alone.
+- Margin. Functional setup at the slow corner closes with +0.0014 ns; the flow's own ECO setup
+  target of +0.03 ns is not met. The chip has no room for more derate or uncertainty on these paths
+  than the constraints' 5% and 0.33 ns.
+- Clock trees. The clock figures are brought inside their limits by a clock ECO on the routed
+  database (buffers at the clock pins, delays on early sinks, root delay cells matched), not by the
+  clock tree stage; the means of the three trees in shift mode lie 0.229 ns apart against
+  0.3 ns.
+- Power and IR drop are estimates: power is the average over the bench workload at the typical
+  corner from a simulation without cell delays, so glitch power and peak current are not given, and
+  the IR drop is static with every TopMetal1 strap held ideal.
+- Physical checks left to the chip: metal fill and the density rules, the kit's extra DRC rules,
+  and LVS inside the SRAMs (doc/integration.rst, Supply).
+- Crossings. The crossing check is structural; Gray coding and the data's stability are covered by
+  the bench, and crossings inside the two-port buffers are not seen by it.
+- Antennas under a stricter reading. The sign-off antenna check and the kit's deck pass, but a copy
+  of the kit's deck in which a diffusion protects a gate only from the layer that joins them marks
+  8 gates on two nets at ratios of 201.9 and 209.2 against 200: the read register of bank 3's
+  A_DOUT[16], and two gates inside the combine buffer SRAM near its A_BIST_ADDR[7] pin
+  (runs/antenna_probe.rst). Neither was traced further or repaired.
+- Verification. Mutant 9 survives: cfg_rresp is not reset, which no port-level test can see, since
+  AXI4-Lite reads RRESP only while RVALID is high (runs/mutants.rst).
+- Run time. On this machine at 12 threads the flow from an empty build/ took 5 h 9 min (P10), the
+  whole sign-off run 1 h 32 min in both runs of F4, and the own checks 25 min after it in the
+  release run: about 7 hours in all.

@@ -20,8 +20,10 @@ runs/layout.png (F2).
 Release 1.0 is P10 ([doc/release.rst](doc/release.rst)). Layout figures come from its final stage
 F4 (flow of commit c3788a6, RTL of 8c64ac2, 12 threads), built in a clean checkout with an empty
 build/ by `make signoff THREADS=12 SIGNOFF_ARGS=--record`. Slack is the sign-off run's, with its own
-extraction of the final database. runs/signoff.csv holds the figures of that run; the complete
-sign-off runs of F1 to F4 are recorded in [runs/signoff.rst](runs/signoff.rst).
+extraction of the final database. runs/signoff.csv holds the figures of that run. The release run
+of the sign-off command on the same database, without `--record`, gave every figure of the table
+again, to the digits shown, and its record check passed. The complete sign-off runs of F1 to F4 and
+the release run are recorded in [runs/signoff.rst](runs/signoff.rst).
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -35,7 +37,7 @@ sign-off runs of F1 to F4 are recorded in [runs/signoff.rst](runs/signoff.rst).
 | die area | 9.91 to 10.28 mm2 (goal) | 10.085 mm2: die 3,883.68 x 2,596.86 um, core 9.945 mm2 | sign-off run of F4 |
 | utilization at floorplan | 54% | 54.0% (cells 1,139,212 um2, macros 4,234,369 um2, core 3,863.52 x 2,574.18 um); 61.9% of the core with the macros after global routing with repair | floorplan and global-routing stages of P10 |
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,267 synthesized cells | sign-off run of F4 |
-| routing | no overflow, no DRC marker, no antenna violation | no overflow (global routing of P10), 0 router violations, 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation | global routing and detailed routing of P10; sign-off run of F4 |
+| routing | no overflow, no DRC marker, no antenna violation | no overflow (global routing of P10), 0 router violations, 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation (a stricter reading of the antenna deck marks two nets, see Status) | global routing and detailed routing of P10; sign-off run of F4 |
 | slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | all pass in both modes at all three corners; worst slew bank 0 A_CLK 0.353 ns against 0.38 ns at the fast corner | sign-off run of F4 |
 | bench | every run passes | 17 of 17 bench items and 24 of 24 gate-level runs | sign-off run of F4 |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | 5a83c05 |
@@ -44,15 +46,24 @@ sign-off runs of F1 to F4 are recorded in [runs/signoff.rst](runs/signoff.rst).
 
 ## Status
 
-The sign-off command reads **SIGNOFF PASS** on F4, the final stage of the released pass P10: all 28
-checks that apply pass in both modes at all three corners, with the die area inside its goal
-([runs/signoff.rst](runs/signoff.rst)). The lock check read N/A in that run, since the checkout had
-no lock folder beside it; CI compares the lock on every landing. The project's own checks pass on
-the same database: the scan flush through all eight chains, the four-state reset check, the clock
-figures and the hold report ([runs/closure.rst](runs/closure.rst), section The final pass P10).
-signoff/pending is empty. The views of F4 are built and pass the views check. The release run (the
-same checkout running `make signoff` without `--record`, so that the record check compares it with
-runs/signoff.csv) and doc/release.rst are not yet done.
+Release 1.0 is signed off ([doc/release.rst](doc/release.rst)). In the release run, a clean
+checkout with an empty build/ built the flow of c3788a6 from synthesis to F4 and its record run
+(`make signoff THREADS=12 SIGNOFF_ARGS=--record`), and the same checkout, brought to commit 711363d
+(records and documents only, so make found every flow stage up to date) with the lock folder beside
+it, ran `make signoff THREADS=12` on the same build. The sign-off command reads **SIGNOFF PASS**:
+30 checks pass in both modes at all three corners, the lock compared and the record check
+held the run to runs/signoff.csv, and the die area lies inside its goal
+([runs/signoff.rst](runs/signoff.rst), section Release run). The figures in the table above are
+those of both runs. The project's own checks pass on the same database in the release run: the scan
+flush through all eight chains, the four-state reset check, the clock figures and the hold report.
+signoff/pending is empty. `make views`, `make check-views` and `make test-check-views` ran to the
+end on the final database in the same checkout at commit 7374583, whose views script gives the
+abstract's pins their antenna areas.
+
+Open beside the sign-off: a probe with a stricter reading of the kit's antenna deck, in which a
+diffusion protects a gate only from the layer that joins them, marks 8 gates on two nets at ratios
+of 201.9 and 209.2 against 200 ([runs/antenna_probe.rst](runs/antenna_probe.rst)); the sign-off
+antenna check and the kit's own deck pass them, and they were neither traced further nor repaired.
 
 The RTL is frozen at commit c491d81 (doc/plan.rst, RTL freeze): every later RTL change must name the
 report, review finding or failing test that calls for it. The only one since, commit 8c64ac2,
@@ -89,7 +100,7 @@ through all eight chains of the final netlist, a four-state reset simulation in 
 skew, insertion and clk_core to clk_cfg figures in both modes, the hold buffer report by corner and
 cause, and the floorplan and scan check in CI. `make test-signoff-checks` shows each of the first
 four failing on a bad input. The views check (`make check-views`) passes on the views of F4 and
-fails on its two bad inputs (`make test-check-views`).
+fails on its three bad inputs (`make test-check-views`).
 
 ## Use
 

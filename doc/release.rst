@@ -281,7 +281,8 @@ miss of the sign-off command.
   of the kit's deck in which a diffusion protects a gate only from the layer that joins them marks
   8 gates on two nets at ratios of 201.9 and 209.2 against 200: the read register of bank 3's
   A_DOUT[16], and two gates inside the combine buffer SRAM near its A_BIST_ADDR[7] pin
-  (runs/antenna_probe.rst). Neither was traced further or repaired.
+  (runs/antenna_probe.rst), both under the 220 that the sign-off command's notes on the kit let
+  stand. Neither was traced further or repaired.
 - Verification. Mutant 9 survives: cfg_rresp is not reset, which no port-level test can see, since
   AXI4-Lite reads RRESP only while RVALID is high (runs/mutants.rst).
 - Run time. On this machine at 12 threads the flow from an empty build/ took 5 h 9 min (P10), the

@@ -20,7 +20,9 @@ It ran from 21:55 to 23:11 on 21 December on one thread. The same copy on the ki
 RM_IHPSG13_2P_512x32_c2_bm_bist layout alone gave no marker.
 
 Result: 8 gates on two nets reach the cumulative metal ratio limit of 200 for unprotected gates
-(Ant.b); every other rule gives no marker.
+(Ant.b); every other rule gives no marker. The sign-off command's notes on the kit (``signoff help
+closing``), which give this copy of the deck, say that a ratio up to 220 against the limit of 200
+may stand; both nets lie below 220.
 
 .. list-table::
    :header-rows: 1

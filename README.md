@@ -63,7 +63,8 @@ abstract's pins their antenna areas.
 Open beside the sign-off: a probe with a stricter reading of the kit's antenna deck, in which a
 diffusion protects a gate only from the layer that joins them, marks 8 gates on two nets at ratios
 of 201.9 and 209.2 against 200 ([runs/antenna_probe.rst](runs/antenna_probe.rst)); the sign-off
-antenna check and the kit's own deck pass them, and they were neither traced further nor repaired.
+antenna check and the kit's own deck pass them, both lie under the 220 that the sign-off command's
+notes on the kit let stand, and they were neither traced further nor repaired.
 
 The RTL is frozen at commit c491d81 (doc/plan.rst, RTL freeze): every later RTL change must name the
 report, review finding or failing test that calls for it. The only one since, commit 8c64ac2,

@@ -8,7 +8,9 @@ kept. Findings R1 to R12 concern the plan as first written. R13 to R16 are later
 architecture, each with the case that required it. R17 to R20 come from a second reading of the plan
 and were fixed in the unit definitions that refine it. R27 and R28 are two more cases of that reading,
 worked through the design as built, which holds in both. R21 to R26 were found by the first runs of the
-design, the testbench, the models and the flow, and changed the architecture or its limits.
+design, the testbench, the models and the flow, and changed the architecture or its limits. R29 to
+R36 come from a reading of the time deinterleaver's clock gates, added for release 1.1, against the
+statement of work and the changed sections of the plan and the interface specification alone.
 
 A finding is high when it loses or corrupts data in normal operation or misses a limit of the
 specification, medium when it fails only at a reset, a limit case or a timing margin, and low when its
@@ -308,6 +310,84 @@ Findings from the first runs
      - The beat aligner holds its beat while the FIFO is full, so the five credits cover the four
        FIFO entries and the aligner register. An assertion checks that no beat is overwritten.
      - slots.m. Testbench runs stalls.
+
+Clock gates of the time deinterleaver
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R29
+     - The plan placed CONTROL in clk_cfg and had rst_cfg_n clear it, while the interface and the
+       gate enable have it in clk_core. Read by the plan, rst_cfg_n alone would stop a running TDI
+       and rst_core_n alone would let it restart after its handshake.
+     - medium
+     - Documents. CONTROL is a clk_core register, cleared by rst_core_n and kept by rst_cfg_n, as
+       the RTL has it since release 1.0. The plan's Clocks and Resets sections now say so.
+     - Testbench runs resets (locked bench) and tdi_clock resets_closed
+   * - R30
+     - scan_mode holds both gates open in capture as well as shift, so a stuck-at fault on a gate's
+       enable (closed for good, for example) passes every scan pattern and hangs the TDI in mission
+       mode. One that keeps a gate open costs power and nothing else.
+     - medium
+     - None in release 1.1, which opens its gates with scan_mode as the group table's gates do and
+       does not include capture or ATPG. A release with ATPG drives the gates' test pin from scan_en
+       or adds an observation register per gate. The plan states the limit.
+     - None (capture and ATPG are open items of the release)
+   * - R31
+     - The gate table gave only the state term, so a tdi_core whose reset needed a gated edge would
+       never leave CORE_OFF under rst_core_n with the gates closed.
+     - medium
+     - Documents. The reset registers behind the gates clear asynchronously from the synchronizers
+       on the ungated clocks. rst_core_n opens tdi_core_gate through the reset state CORE_REQUEST
+       and tdi_mem_gate through tdi_sleep, and rst_mem_n opens tdi_mem_gate through tdi_sleep_sync.
+     - Testbench tdi_clock run resets_closed
+   * - R32
+     - rst_mem_n while the gates are closed does not reach the core side, which sees the loss only
+       at the next enable.
+     - low
+     - None needed. The core side ignored the loss in CORE_OFF in release 1.0 as well, and no
+       register shows it. The interface and the plan now say when the core side acts on it.
+     - Testbench tdi_clock run resets_closed
+   * - R33
+     - The interface said the enable takes as long as before. The memory side's request synchronizer
+       starts only at its first gated edge, so the start is answered about two clk_mem cycles
+       (16 ns) later.
+     - low
+     - Documents corrected to the third or fourth clk_mem edge and 16 ns.
+     - Testbench tdi_clock run toggle
+   * - R34
+     - The interface said the registers behind the gates keep their values while scan_mode is high.
+       A shift loads every register with scan data.
+     - low
+     - Documents. The row now covers scan_mode high with scan_en low, and says that each domain must
+       be reset after a scan test.
+     - Testbench tdi_clock run scan_closed; own scan shift check
+   * - R35
+     - The plan placed tdi_mem_gate next to the clk_mem pin buffer, which the flow adds only after
+       routing, so the gate would drive the whole pin wire.
+     - low
+     - Documents. The gate drives the clk_mem tree, which the clock tree stage builds below it, and
+       the pin wire and two synchronizers before it keep toggling.
+     - Clock tree stage (runs/clock_power.rst)
+   * - R36
+     - The idle term, read as written, compared clk_mem pointers with registers of clk_core.
+     - low
+     - Documents. tdi_mem compares its own pointers with its synchronized views of the core side's.
+     - Sign-off crossing check
+
+The same reading worked through these cases, which hold: an enable while both gates are closed, a
+disable during a write burst or with reads outstanding, an enable toggled at the clk_cfg rate, a
+re-enable that leaves tdi_sleep high for one cycle, a gate that cannot close on a live handshake,
+every synchronizer frozen behind a stopped gate, both resets in either order of release, an access
+in the first cycle after rst_core_n, and the enable terms, which change only in the high phase of
+their gate's clock.
 
 Figures checked without a fault
 ===============================

@@ -290,6 +290,43 @@ once. The frame being assembled from deinterleaved cells is discarded at the nex
 west port, and the contents of the DRAM ring are not read again. Writes to TDI_ROWS, TDI_BASE and
 TDI_RING while the time deinterleaver runs take effect at the next enable.
 
+While the time deinterleaver is disabled and idle, its clocks are stopped to save power: the clk_core
+registers of its core side and both buffer ports, and the whole clk_mem domain except its reset and
+one enable synchronizer. This is invisible to software, with no status bit and no register to set.
+
+.. list-table:: Time deinterleaver clock gates
+   :header-rows: 1
+   :widths: 22 78
+
+   * - event
+     - gates
+   * - CONTROL.tdi_enable set
+     - The core side's clock runs from the next clk_core edge. The clk_mem domain runs within three
+       clk_mem edges after the core side has started its handshake, before the handshake can be
+       answered, so the enable takes as long as before.
+   * - CONTROL.tdi_enable cleared
+     - The core side asks the memory side to drain and clear. Once that handshake has ended (a write
+       burst in progress completed with ``axi_wstrb`` low, every outstanding write response and read
+       taken), the core side's clock stops at the next clk_core edge, and the clk_mem domain stops
+       about three clk_mem edges later, when its AXI4 channels are idle and both buffers are empty.
+   * - ``rst_core_n`` alone
+     - Both clocks run, since a core side leaving reset starts a handshake. When it has ended, and
+       CONTROL.tdi_enable is clear after the reset, both stop again as after a clear of the enable.
+   * - ``rst_mem_n`` alone
+     - The clk_mem domain runs during its reset and for about three clk_mem edges after, then stops
+       again while the enable is clear. The memory side stays lost, so the next enable
+       resynchronises as after any reset of that side. The core side's clock stays stopped.
+   * - ``rst_cfg_n`` alone
+     - No effect. TDI_ROWS, TDI_BASE and TDI_RING are read only at the next enable.
+   * - ``scan_mode`` high
+     - Both clocks run. The registers behind the gates hold their values unless a clock edge changes
+       them, and with the enable clear no edge does.
+
+While the clk_mem domain is stopped, the AXI4 port shows ``axi_awvalid``, ``axi_wvalid`` and
+``axi_arvalid`` low, ``axi_bready`` and ``axi_rready`` high, and the address and data outputs at the
+values of their last transfer. The DRAM controller must give no response while nothing is
+outstanding.
+
 AXI4 master port
 ----------------
 

@@ -663,8 +663,9 @@ Clocks
      - Shift mode only, one clock on all three pins
 
 clk_cfg and clk_core are timed as one system. A path between them has one clk_core period in either
-direction. The clk_cfg registers that clk_core logic reads (CONTROL and the TDI registers) are read
-directly in clk_core without synchronizers.
+direction. The clk_cfg registers that clk_core logic reads (TDI_ROWS, TDI_BASE and TDI_RING) are read
+directly in clk_core without synchronizers. CONTROL is a clk_core register, written through the
+register bridge like the formats and tables.
 
 clk_mem logic exchanges data with clk_core through the time deinterleaver alone. Cells cross inside
 the two TDI buffers, each written on one clock and read on the other, and the write and read pointer
@@ -678,6 +679,69 @@ cut.
 
 Setup uncertainty is 0.33 ns and hold uncertainty 0.05 ns on each clock in both modes. Clock gates are
 instantiated through clock_gate (sg13g2_slgcp_1) and are held open in shift mode.
+
+Time deinterleaver clock gates
+------------------------------
+
+With the time deinterleaver bypassed, as on the bench's workload, release 1.0 still clocked the
+whole clk_mem domain and the core side of the TDI. The sign-off power check of its final stage F4
+put about 11 mW there: 4.8 mW in the clk_mem tree, 5.1 mW in the 936 clk_mem registers and 1.3 mW in
+the 352 registers of tdi_core, of 79.5 mW in all. Two clock gates stop them while the TDI is disabled
+and idle.
+
+.. list-table:: TDI clock gates
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - gate
+     - clocks
+     - open while
+   * - tdi_core_gate
+     - tdi_core, combine buffer write port, prefetch buffer read port
+     - not (tdi_core in CORE_OFF and CONTROL.tdi_enable clear), or scan_mode
+   * - tdi_mem_gate
+     - every clk_mem register and buffer port but the reset synchronizer and tdi_sleep_sync
+     - not (tdi_sleep_view and tdi_mem idle), or scan_mode
+
+tdi_core reaches CORE_OFF only through CORE_RELEASE, after tdi_mem has drained, cleared and seen the
+request fall, and only with its shadow enable clear. Every event and output register of tdi_core is
+already low then. Its enable is formed in clk_core from its own state and CONTROL.tdi_enable, which
+is a clk_core register, so a rising enable opens the gate for the edge that starts the handshake.
+
+The memory side learns that the core side is off from tdi_sleep, a clk_core register on the ungated
+clock that follows the core gate's closed condition one cycle late. It crosses to clk_mem through
+tdi_sleep_sync, a two-stage sync_cell on the ungated clk_mem, reset by the clk_mem reset to awake.
+tdi_mem is idle in MEM_RUN or MEM_LOST with no write burst, beat, response or read in flight, no AXI4
+valid high, nothing staged or readable, and both buffers empty, which it reads from its own pointers
+and its synchronized views of the core side's pointers. tdi_sleep rises only after the handshake has
+ended, so in practice the memory side is idle by then, and the idle term only guards against a late
+response.
+
+The synchronizers inside tdi_core and tdi_mem sit behind the gates and hold their last view while
+stopped. That view stays true. While the core side is off its request is low, its pointers are zero
+and the memory side's done flag is low, and none of them changes until the core side wakes. The one
+value that can change behind a stopped gate is the memory side's lost flag after rst_mem_n. As in
+release 1.0, the core side acts on it only after the next enable. It reads the flag two cycles after
+waking, in the state CORE_REQUEST, where a stale low only delays the retry. In the other direction
+the memory side's first clock edge is the third or fourth clk_mem edge after tdi_sleep falls, and
+its request synchronizer starts there, so the start is answered about two clk_mem cycles later than
+with the clock running.
+
+The reset registers behind both gates clear asynchronously, from the reset synchronizers of clk_core
+and clk_mem, which stay on the ungated clocks. A reset therefore needs no gated edge. The
+clk_core reset puts tdi_core in CORE_REQUEST, which opens tdi_core_gate, and clears tdi_sleep, which
+opens tdi_mem_gate through tdi_sleep_sync. The clk_mem reset clears tdi_sleep_sync to awake, which
+opens tdi_mem_gate, and leaves tdi_core_gate alone. Neither reset reaches a gate enable except
+through these registers.
+
+Both gates are clock_gate cells (sg13g2_slgcp_1) opened by scan_mode, as the group table's gates
+are, so shift and capture clock every register. Capture therefore cannot test the gates' enable
+terms. Capture and ATPG are not part of the release, and a release with ATPG would drive the gates'
+test pin from scan_en or add an observation register per gate.
+
+tdi_mem_gate drives the whole clk_mem tree, which the clock tree stage builds below it, so only the
+clk_mem pin, its wire to the gate and the two synchronizers before the gate toggle while the domain
+is stopped.
 
 Clock insertion and skew
 ------------------------
@@ -754,11 +818,11 @@ clock. In shift mode scan_mode holds each synchronizer output inactive.
      - cleared
      - unaffected
    * - rst_cfg_n
-     - CONTROL, TDI_ROWS, TDI_BASE, TDI_RING and the AXI4-Lite slave
+     - TDI_ROWS, TDI_BASE, TDI_RING and the AXI4-Lite slave
      - Formats, tables, counters and the frames held in the banks
    * - rst_core_n
      - The clk_core side, so frames in flight are lost, slots become free, table tags become invalid,
-       formats are disabled and counters return to 0. The whole TDI is cleared.
+       formats are disabled, CONTROL and the counters return to 0. The whole TDI is cleared.
      - clk_cfg registers
    * - rst_mem_n
      - The clk_mem side and the whole TDI. The DRAM controller's AXI4 port is reset with it, so no
@@ -768,7 +832,8 @@ clock. In shift mode scan_mode holds each synchronizer output inactive.
 The TDI is one reset unit. Either rst_core_n or rst_mem_n clears both of its sides and both buffer
 pointers, and each side is released by the synchronizer of its domain. After rst_core_n alone, tdi_mem
 finishes a write burst in progress with WSTRB low and absorbs the outstanding responses before it idles.
-After rst_mem_n no such drain is needed, because the controller's port is reset as well.
+After rst_mem_n no such drain is needed, because the controller's port is reset as well. Both resets
+open the TDI clock gates of their side, and rst_core_n both (`Time deinterleaver clock gates`_).
 
 No port accepts a transfer while the logic behind it is in reset. grp_valid, the AXI4 valid and ready
 outputs and the AXI4-Lite ready and valid outputs stay low. West cells that arrive while clk_core is in

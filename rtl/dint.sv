@@ -683,8 +683,49 @@ module dint
   logic [8:0]  prefetch_read_address;
   logic [31:0] prefetch_read_data;
 
-  tdi_core deinterleaver_core (
+  // time deinterleaver clock gates
+  // Once the core side is off and disabled, its registers and the combine
+  // buffer's write port stop, and the memory side stops after it has seen
+  // that through its own synchronizer and gone quiet. A core side reset
+  // opens both, since the core side leaves reset with a request.
+  logic tdi_core_idle;
+  logic tdi_mem_idle;
+  logic tdi_sleep;
+  logic tdi_sleep_view;
+  logic clk_core_tdi;
+  logic clk_mem_tdi;
+
+  clock_gate tdi_core_gate (
     .clk(clk_core),
+    .enable(!tdi_core_idle),
+    .test_enable(scan_mode),
+    .gated_clk(clk_core_tdi)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      tdi_sleep <= 1'b0;
+    end else begin
+      tdi_sleep <= tdi_core_idle;
+    end
+  end
+
+  sync_cell #(.WIDTH(1)) tdi_sleep_sync (
+    .clk(clk_mem),
+    .rst_n(rst_mem_sync_n),
+    .d(tdi_sleep),
+    .q(tdi_sleep_view)
+  );
+
+  clock_gate tdi_mem_gate (
+    .clk(clk_mem),
+    .enable(!(tdi_sleep_view && tdi_mem_idle)),
+    .test_enable(scan_mode),
+    .gated_clk(clk_mem_tdi)
+  );
+
+  tdi_core deinterleaver_core (
+    .clk(clk_core_tdi),
     .rst_n(rst_core_sync_n),
     .cfg_tdi_enable(cfg_tdi_enable),
     .cfg_tdi_rows(cfg_tdi_rows),
@@ -707,6 +748,7 @@ module dint
     .ev_tdi_sync_error(ev_tdi_sync_error),
     .ev_tdi_read_error(ev_tdi_read_error),
     .ev_tdi_invalid_slot(ev_tdi_invalid_slot),
+    .idle(tdi_core_idle),
     .core_release(tdi_core_release),
     .shadow_rows(tdi_shadow_rows),
     .shadow_base(tdi_shadow_base),
@@ -726,7 +768,7 @@ module dint
   );
 
   tdi_mem deinterleaver_memory (
-    .clk(clk_mem),
+    .clk(clk_mem_tdi),
     .rst_n(rst_mem_sync_n),
     .axi_awaddr(axi_awaddr),
     .axi_awlen(axi_awlen),
@@ -768,16 +810,17 @@ module dint
     .combine_read_data(combine_read_data),
     .prefetch_write_enable(prefetch_write_enable),
     .prefetch_write_address(prefetch_write_address),
-    .prefetch_write_data(prefetch_write_data)
+    .prefetch_write_data(prefetch_write_data),
+    .idle(tdi_mem_idle)
   );
 
   // write-combining buffer, written on clk_core
   tdi_buffer_sram combine_buffer (
-    .write_clk(clk_core),
+    .write_clk(clk_core_tdi),
     .write_enable(combine_write_enable),
     .write_address(combine_write_address),
     .write_data(combine_write_data),
-    .read_clk(clk_mem),
+    .read_clk(clk_mem_tdi),
     .read_enable(combine_read_enable),
     .read_address(combine_read_address),
     .read_data(combine_read_data)
@@ -785,11 +828,11 @@ module dint
 
   // prefetch buffer, written on clk_mem
   tdi_buffer_sram prefetch_buffer (
-    .write_clk(clk_mem),
+    .write_clk(clk_mem_tdi),
     .write_enable(prefetch_write_enable),
     .write_address(prefetch_write_address),
     .write_data(prefetch_write_data),
-    .read_clk(clk_core),
+    .read_clk(clk_core_tdi),
     .read_enable(prefetch_read_enable),
     .read_address(prefetch_read_address),
     .read_data(prefetch_read_data)

@@ -28,6 +28,7 @@ module tdi_core
   output logic                      ev_tdi_sync_error,
   output logic                      ev_tdi_read_error,
   output logic                      ev_tdi_invalid_slot,
+  output logic                      idle,
 
   output logic                      core_release,
   output logic [10:0]               shadow_rows,
@@ -369,6 +370,11 @@ module tdi_core
   assign tdi_selected = cfg_tdi_enable;
   assign tdi_active = shadow_enable && state != CORE_OFF;
   assign tdi_synced = state == CORE_RUN;
+
+  // Off and disabled, no register here changes until the enable rises, so
+  // the clock can stop. Every event and output register was cleared on the
+  // way through CORE_RELEASE.
+  assign idle = state == CORE_OFF && !cfg_tdi_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -49,7 +49,9 @@ module tdi_mem (
   input  logic [31:0] combine_read_data,
   output logic        prefetch_write_enable,
   output logic [8:0]  prefetch_write_address,
-  output logic [31:0] prefetch_write_data
+  output logic [31:0] prefetch_write_data,
+
+  output logic        idle
 );
 
   localparam int SLOT_BITS = 22;
@@ -201,6 +203,15 @@ module tdi_mem (
   logic drained;
   assign drained = burst_left == '0 && pending_count == '0 && reads == '0;
   assign running = state == MEM_RUN && !request_view;
+
+  // quiet port and empty buffers
+  // With no transaction on any channel, no response or read data due and no
+  // pointer left to move, the clock can stop until the core side calls.
+  assign idle = (state == MEM_RUN || state == MEM_LOST) && drained
+                && !axi_awvalid && !axi_wvalid && !axi_arvalid && words_held == '0
+                && !response && !read_valid && !poison_write && !staged && readable == '0
+                && available == '0 && combine_read == combine_write_view
+                && prefetch_write == prefetch_read_view;
 
   // After a reset of this side the first request is answered only after it has been seen low,
   // because a request raised before the reset belongs to a core side that has not yet seen the

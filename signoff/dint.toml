@@ -11,6 +11,11 @@ related_clocks = [["clk_core", "clk_cfg"]]
 [vars]
 stage = "final"
 
+# power on the bench's workload at the typical corner, 20% under release 1.0's 79.5 mW
+[[goal]]
+figure = "power_mw"
+max = 64
+
 # The kit's extra rules run flat and single-threaded over the whole 10 mm2
 # core (several hours here); a release of over 10,000 cells leaves them out
 # too. The main rules run in full.
@@ -86,6 +91,11 @@ reason = "Gray-coded pointers of the two time deinterleaver buffers, registered 
 scheme = "synchroniser"
 from = ["deinterleaver_core.request", "deinterleaver_memory.mem_done", "deinterleaver_memory.mem_lost"]
 reason = "levels of the time deinterleaver start and reset handshake, each held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tdi_sleep"]
+reason = "the time deinterleaver's core side is off and disabled, a level that lets the clk_mem clock gate close only through its two-stage sync_cell"
 
 [[crossing]]
 scheme = "qualified"

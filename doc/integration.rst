@@ -548,3 +548,28 @@ An access to a clk_core register while ``rst_core_n`` holds clk_core in reset en
 a read returns zero. STATUS shows which formats and tables are in use. The full register map and the outcome of every
 pair of requests that can meet are in the interface specification, sections Register map and Access
 outcomes.
+
+Time deinterleaver enable sequence
+----------------------------------
+
+Software starts the time deinterleaver in three steps:
+
+1. With CONTROL.tdi_enable clear, write TDI_ROWS, TDI_BASE and TDI_RING. The ring at TDI_BASE must
+   hold at least R(R - 1) + 256 slots and belong to the block alone.
+2. Set CONTROL.tdi_enable. STATUS.tdi_active rises at once. The block's time deinterleaver clocks
+   start within four clk_mem cycles, and the start handshake takes a few tens of clk_mem cycles more,
+   during which west cells are discarded and counted in TDI_SYNC_DROPS.
+3. Present time-interleaved cells with the row-0 marker on ``llr_mode[7]``. STATUS.tdi_synced rises
+   at the first marked cell. The frames of the fill period, R(R - 1) cells, are dropped and counted
+   in BAD_FRAMES.
+
+To stop it, software clears CONTROL.tdi_enable, and STATUS.tdi_active falls at once. The block then
+completes the write burst in progress with ``axi_wstrb`` low, takes every outstanding write response
+and read, clears both buffers and stops its time deinterleaver clocks: the clk_core registers of
+tdi_core first and the clk_mem domain about three clk_mem cycles later. This takes at most a few
+microseconds with a DRAM controller that answers every transaction, and STATUS does not show its
+end. A new enable may be written at any time and starts after the stop has ended. The DRAM ring may
+be reused by other masters once the controller has answered the block's last transaction. While
+stopped, the AXI4 port holds every valid low and both ready outputs high, and the controller must
+not give a response. ``clk_mem`` must keep running whenever CONTROL.tdi_enable is set, during a stop
+and for at least three cycles after ``rst_mem_n`` rises.

@@ -1115,6 +1115,41 @@ port checks each slot write and read of the time deinterleaver.
      - truncation, stray cells, dropped frames, refused and unmapped accesses, single-byte writes,
        direct mode above order 4 refused, two stored frames leaving back to back
 
+The time deinterleaver clock gates have a bench of their own, tdi_clock_tb in tests/tdi_clock/,
+written from the interface specification (sections Enable and disable, AXI4 master port and
+Resets). It reuses the configuration master, the DRAM model, the east checker and the reference model
+of the testbench, so every east beat and every slot written is checked as in the tdi runs. Its runs
+also hold the AXI4 protocol, allow no request or data beat once a clear has reached the memory side,
+and require the AXI4 outputs to stay still wherever the time deinterleaver is disabled and idle. The
+sign-off command takes it as an extra bench, so it counts for coverage and mutants but is not run by
+the bench check.
+
+.. list-table:: Clock gate bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - enable_cycles
+     - two frames through the time deinterleaver, a clear between frames and an idle of 20,000
+       cycles, an enable with other settings, then 14 clears each followed by an enable after 0
+       to 150 cycles while cells arrive, and a last frame
+   * - disable_drain
+     - a clear that meets a write burst and reads in flight on a slowed DRAM port, a clear while the
+       write address is held, one while the read address is held and a clk_core reset of 2,000
+       cycles inside a write burst, each completed with ``axi_wstrb`` low and every response taken,
+       then an enable and a frame
+   * - resets_idle
+     - rst_core_n, rst_mem_n and rst_cfg_n each alone with the time deinterleaver disabled and idle,
+       the registers after each, a stray cell in the first cycle after the clk_core reset, an enable
+       and a frame after each, and an enable at the end of a rst_mem_n
+   * - scan_idle
+     - scan_mode high twice for 1,500 cycles with the clocks stopped, with every output held, then
+       an enable and a frame
+   * - bypass_idle
+     - bypassed frames from power-on and after a clear, with the AXI4 outputs held at the values of
+       their last transfer
+
 The two Murphi models run by ``make model`` check the protocols at their smallest colliding size.
 model/murphi/tdi_store.m covers the store and its AXI4 messages with 2 rows, a 4-slot ring, bursts of
 two slots, two write bursts and one read outstanding. It leaves out the two beats of a slot, counters

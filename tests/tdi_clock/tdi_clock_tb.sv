@@ -568,7 +568,7 @@ module tdi_clock_tb;
         frames[i].state = ABSENT;
       end
     end
-    note($sformatf("clear %s: last request or data beat %0d clk_mem edges after the CONTROL write was answered",
+    note($sformatf("clear %s: last request or data beat shown %0d clk_mem edges after the clear",
                    where, latest_after_clear));
     check_register(ADDRESS_STATUS, 32'h0, 32'h1);
     check_port_idle(where);
@@ -716,7 +716,7 @@ module tdi_clock_tb;
 
   // enable, disable and enable again between frames
   task automatic test_enable_cycles();
-    int gaps[$] = '{0, 3, 12, 40, 150};
+    int gaps[$] = '{0, 1, 2, 4, 6, 9, 13, 18, 25, 35, 50, 70, 100, 150};
     watchdog_cycles = 90000;
     load_format(0, 13);
     load_format(1, 11);
@@ -850,9 +850,53 @@ module tdi_clock_tb;
     dram.hold_read_address = 1'b0;
     settle("with a read address held");
 
+    // clk_core reset inside a write burst, held while the port drains
+    setup_tdi(4, 9, 32'h0020_0000);
+    enable_tdi();
+    wait_synced(64);
+    dram.ready_percent = 10;
+    start = core_edge;
+    while (!(beats_addressed - beats_written >= 8) && core_edge - start < 5000) begin
+      @(posedge clk_mem);
+    end
+    if (beats_addressed - beats_written < 8) begin
+      fail("no write burst was in progress for the clk_core reset");
+    end
+    start = strobe_low_beats;
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    tdi_on = 1'b0;
+    tdi_wanted = 1'b0;
+    latest_after_clear = 0;
+    clear_cycle = mem_cycle;
+    foreach (frames[i]) begin
+      if (!frames[i].delivered) begin
+        frames[i].state = ABSENT;
+      end
+    end
+    original_frame.delete();
+    delivered_since_reset = 0;
+    wait_cycles(2000);
+    if (port_busy()) begin
+      fail("AXI4 port still busy 2000 cycles into a clk_core reset");
+    end
+    if (strobe_low_beats == start) begin
+      fail("the write burst in progress at the clk_core reset was not completed with axi_wstrb low");
+    end
+    check_port_idle("in a clk_core reset");
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+    dram.ready_percent = 80;
+    settle("after a clk_core reset inside a write burst");
+    check_register(ADDRESS_CONTROL, 32'h0);
+    check_register(ADDRESS_TDI_ROWS, 32'd4);
+    load_format(0, 13);
+    load_format(1, 11);
+
     // the next enable
     losses_allowed = 1'b0;
-    setup_tdi(4, 9, 32'h0020_0000);
     enable_tdi();
     wait_synced();
     tdi_frame(13, make_tag(0, 0));

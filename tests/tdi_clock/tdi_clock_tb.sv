@@ -130,10 +130,10 @@ module tdi_clock_tb;
   // west driver
   int bypass_queue[$];
   int bypass_frame = -1;
-  int bypass_cell;
-  int stray_cells;
-  bit stream_on;
-  int stream_wait;
+  int bypass_cell = 0;
+  int stray_cells = 0;
+  bit stream_on = 1'b0;
+  int stream_wait = 0;
 
   function automatic void drive_idle();
     llr_valid = 1'b0;
@@ -234,26 +234,26 @@ module tdi_clock_tb;
   end
 
   // axi4 port record
-  longint mem_cycle;
-  bit tdi_wanted;
-  bit tdi_on;
-  int enable_count;
+  longint mem_cycle = 0;
+  bit tdi_wanted = 1'b0;
+  bit tdi_on = 1'b0;
+  int enable_count = 0;
   bit clear_answered = 1'b1;
-  longint clear_cycle;
-  longint latest_after_clear;
-  int aw_count;
-  int wlast_count;
-  int b_count;
-  longint beats_addressed;
-  longint beats_written;
-  longint read_beats_due;
-  int strobe_low_beats;
-  bit strobe_low_seen;
+  longint clear_cycle = 0;
+  longint latest_after_clear = 0;
+  int aw_count = 0;
+  int wlast_count = 0;
+  int b_count = 0;
+  longint beats_addressed = 0;
+  longint beats_written = 0;
+  longint read_beats_due = 0;
+  int strobe_low_beats = 0;
+  bit strobe_low_seen = 1'b0;
   int burst_epoch[$];
   bit burst_enabled[$];
-  bit have_aw;
-  bit have_w;
-  bit have_ar;
+  bit have_aw = 1'b0;
+  bit have_w = 1'b0;
+  bit have_ar = 1'b0;
   logic [39:0] last_aw;
   logic [36:0] last_w;
   logic [31:0] last_ar;
@@ -263,7 +263,7 @@ module tdi_clock_tb;
   logic w_taken_before;
   logic arvalid_before;
   logic ar_taken_before;
-  longint w_shown;
+  longint w_shown = 0;
 
   function automatic void clear_record();
     aw_count = 0;
@@ -406,8 +406,8 @@ module tdi_clock_tb;
   assign all_outputs = {axi_outputs, grp_data, grp_index, grp_first, grp_last, grp_valid, cfg_awready, cfg_wready,
                         cfg_bresp, cfg_bvalid, cfg_arready, cfg_rdata, cfg_rresp, cfg_rvalid, scan_out};
 
-  bit axi_held;
-  bit all_held;
+  bit axi_held = 1'b0;
+  bit all_held = 1'b0;
   string held_reason;
   logic [AXI_BITS-1:0] axi_snapshot;
   logic [OUTPUT_BITS-1:0] all_snapshot;

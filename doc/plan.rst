@@ -1150,9 +1150,9 @@ the bench check.
      - bypassed frames from power-on and after a clear, with the AXI4 outputs held at the values of
        their last transfer
 
-In the coverage run of the sign-off command on commit 1e957a1 the five runs took 10.4 s together, and
+In the coverage run of the sign-off command on commit d21ab8a the five runs took 10.4 s together, and
 the only mutant of that draw in the gate logic (tdi_sleep_sync's first stage inverted) fails each of
-them. Verilator builds of the bench of commit 87f87ab on copies of the RTL fail every run with the
+them. Verilator builds of the bench of commit c34a884 on copies of the RTL fail every run with the
 enable of tdi_mem_gate or of tdi_core_gate tied low, and with tdi_core's idle term reduced to the
 clear enable (requests follow the clear). Copies that tie tdi_mem's idle term high, or drop one of
 its parts, pass every run. The memory side is already idle whenever tdi_sleep_view is high, so that

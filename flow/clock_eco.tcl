@@ -126,12 +126,18 @@ proc inserted_cell {name} {
 }
 
 # a buffer at each clock pin
-# insert_buffer leaves the loads on the old net, which the buffer now drives,
-# and joins the port to the buffer's input by a new net. The buffer sits at
-# the core edge nearest the pin.
+# The clock tree stage puts one in, so a pin whose net ends at such a buffer
+# is left as it is. insert_buffer leaves the loads on the old net, which the
+# buffer now drives, and joins the port to the buffer's input by a new net.
+# The buffer sits at the core edge nearest the pin.
 set core [$block getCoreArea]
 foreach port $functional_clocks {
   set bterm [$block findBTerm $port]
+  set pin_loads [[$bterm getNet] getITerms]
+  if {[llength $pin_loads] == 1 && [string match *_pin_buffer* [[[lindex $pin_loads 0] getInst] getName]]} {
+    puts $record "pin_buffer $port present"
+    continue
+  }
   set pin_box [$bterm getBBox]
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
@@ -244,8 +250,19 @@ foreach clock {clk_cfg clk_mem} {
     }
   }
   if {![llength $chain]} continue
-  set chain [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chain]
-  set last [lindex $chain end]
+  # the chain's last cell drives the tree root, not another delay cell
+  set last ""
+  foreach inst $chain {
+    set feeds_chain 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $chain [$iterm getInst]] >= 0} {
+        set feeds_chain 1
+      }
+    }
+    if {!$feeds_chain} {
+      set last $inst
+    }
+  }
   # replace_cell estimates the nets of the cell again, so each cell is first
   # replaced and put back, and the base arrival is read after that
   foreach inst $chain {

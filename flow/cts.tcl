@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/$design_name\_clock.tcl
+source flow/clock_fanout.tcl
 load_stage place
 read_constraints func
 source flow/reports.tcl
@@ -74,18 +75,163 @@ foreach inst [$block getInsts] {
 # clock trees
 # Any flag left out falls back to the builder's default, which breaks the
 # kit's fanout limit of 8, so every cluster and spacing setting is given.
-# The tree gets no non-default rule, because timing repair on such a tree
-# stops with ODB-0445.
+# The tree gets no non-default rule (flow/dint_clock.tcl, trunk wires).
+# Timing repair on such a tree once stopped with ODB-0445, which a trial with
+# the rule on the root nets no longer gave.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $out/cts/cts.txt
-
-# legal placement of the tree
 detailed_placement
 set_propagated_clock [all_clocks]
+
+# clock pin buffers
+# The constraints give each clock pin the chip's driver (sg13g2_buf_2), which
+# took 0.81 ns to drive the wire to the clk_core root in pass P9. A buffer at
+# the core edge beside each pin drives that wire instead.
+set core [$block getCoreArea]
+foreach port {clk_core clk_cfg clk_mem} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $clock_pin_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+}
+foreach inst [$block getInsts] {
+  if {[string match *_pin_buffer* [$inst getName]]} {
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+}
+
+# drivers over the fanout limit
+# The clk_cfg registers lie in a strip too narrow for the builder to buffer
+# the first levels of its tree, so its root drives 16 buffers.
+split_clock_fanout $clock_cluster_size
+estimate_parasitics -placement
+
+# tree buffers, top down
+proc tree_order {} {
+  set block [ord::get_db_block]
+  set order {}
+  foreach port {clk_core clk_cfg clk_mem} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+          lappend order [$inst getName]
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return $order
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc capacitance_ff {net {kind capacitance}} {
+  return [expr {[[sta::find_net [$net getName]] $kind [sta::cmd_scene] max] * 1e15}]
+}
+
+# repeaters
+# A tree buffer whose only load is another tree buffer repeats a trunk
+# segment. Its driver takes over its wire and load.
+set repeaters 0
+foreach name [tree_order] {
+  set inst [$block findInst $name]
+  if {[string match *_pin_buffer* $name]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads [loads_of $net]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set load [lindex $loads 0]
+  $load disconnect
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  $load connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr repeaters
+}
+puts "clock tree: $repeaters repeaters removed"
+estimate_parasitics -placement
+
+# buffer sizes
+# Each tree buffer becomes the smallest size that drives its load within
+# the load per unit of drive. Loads are read before any buffer changes, and
+# each buffer is sized after the buffers that it drives, whose input
+# capacitance it then counts. The sizes are set again once the SRAM clock
+# pins have joined the tree.
+set input_ff [dict create]
+foreach master $clock_buffers {
+  dict set input_ff $master [expr {[[[lindex [get_lib_cells */$master] 0] find_liberty_port A] capacitance [sta::cmd_scene] max] * 1e15}]
+}
+proc size_tree_buffers {} {
+  set block [ord::get_db_block]
+  set order [tree_order]
+  foreach name $order {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    set fixed_load($name) [expr {[capacitance_ff $net wire_capacitance] + [capacitance_ff $net pin_capacitance]}]
+    set children($name) {}
+    foreach iterm [loads_of $net] {
+      set load_inst [$iterm getInst]
+      if {[dict exists $::input_ff [[$load_inst getMaster] getName]]} {
+        lappend children($name) [$load_inst getName]
+        set fixed_load($name) [expr {$fixed_load($name) - [dict get $::input_ff [[$load_inst getMaster] getName]]}]
+      }
+    }
+  }
+  foreach name [lreverse $order] {
+    set load $fixed_load($name)
+    foreach child $children($name) {
+      set load [expr {$load + [dict get $::input_ff $size($child)]}]
+    }
+    set size($name) [[[$block findInst $name] getMaster] getName]
+    if {[string match *_pin_buffer* $name]} continue
+    set size($name) [lindex $::clock_buffers end]
+    foreach master $::clock_buffers drive {4 8 16} {
+      if {$load <= $drive * $::clock_load_per_drive_ff} {
+        set size($name) $master
+        break
+      }
+    }
+  }
+  set mix [dict create]
+  set changed 0
+  foreach name $order {
+    set inst [$block findInst $name]
+    if {$size($name) ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster $size($name)]
+      incr changed
+    }
+    dict incr mix $size($name)
+  }
+  puts "clock tree: $changed buffers resized, sizes $mix"
+  estimate_parasitics -placement
+}
+size_tree_buffers
+detailed_placement
 estimate_parasitics -placement
 
 # macro clock taps
@@ -136,22 +282,40 @@ foreach tap $macro_taps {
   $iterm connect [lindex $best 1]
 }
 estimate_parasitics -placement
+size_tree_buffers
 
 # clk_cfg and clk_mem insertion matched to clk_core
 # clk_cfg is timed with clk_core, and in shift mode one scan clock drives all
-# three trees, so delay cells at the roots of the two smaller trees bring
-# their register mean within a buffer delay of clk_core's.
+# three trees, so a chain of buffers at the roots of the two smaller trees
+# brings their register mean within half a buffer delay of clk_core's.
+# One buffer is placed first to measure a step, then as many as the gap
+# needs, and a last one while the gap still exceeds half a step.
+proc insert_delays {clock count} {
+  set pin_buffer [[[lindex [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] 0] getInst] findITerm X]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [$pin_buffer getNet]
+    lassign [[[lindex [loads_of $net] 0] getInst] getLocation] load_x load_y
+    insert_buffer -buffer_cell $::clock_delay_buffer -net [get_nets [$net getName]] \
+      -location [list [microns $load_x] [microns $load_y]] -buffer_name ${clock}_delay$::delay_count($clock)
+    incr ::delay_count($clock)
+  }
+  estimate_parasitics -placement
+}
 set core_mean [register_mean clk_core]
 foreach clock {clk_cfg clk_mem} {
-  set root [[$block findBTerm $clock] getNet]
-  for {set step 0} {$step < 12} {incr step} {
-    set gap [expr {$core_mean - [register_mean $clock]}]
-    if {$gap < 0.1} break
-    set cell [expr {$gap > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-    lassign [[[lindex [$root getITerms] 0] getInst] getLocation] load_x load_y
-    insert_buffer -buffer_cell $cell -net [get_nets [$root getName]] -location [list [microns $load_x] [microns $load_y]] -buffer_name ${clock}_delay$step
-    estimate_parasitics -placement
+  set delay_count($clock) 0
+  set mean [register_mean $clock]
+  if {$core_mean - $mean < 0.08} continue
+  insert_delays $clock 1
+  set step [expr {[register_mean $clock] - $mean}]
+  set mean [expr {$mean + $step}]
+  insert_delays $clock [expr {max(0, int(($core_mean - $mean) / $step))}]
+  set mean [register_mean $clock]
+  if {$core_mean - $mean > $step / 2} {
+    insert_delays $clock 1
+    set mean [register_mean $clock]
   }
+  puts [format "clock tree: %s %d delay buffers, mean %.3f ns against clk_core %.3f ns" $clock $delay_count($clock) $mean $core_mean]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -209,11 +373,15 @@ foreach clock {clk_core clk_cfg clk_mem} {
       incr buffers
     }
   }
+  set slew 0.0
+  foreach pin [dict keys [dict get $latencies $clock]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
   set skew [expr {$maximum - $minimum}]
   set offset [expr {$mean - $core_mean}]
-  puts $figures [format "%s registers %d insertion_ns min %.3f mean %.3f max %.3f skew_ns %.3f against_clk_core_ns %+.3f setup_wns_ns %s setup_tns_ns %.3f hold_wns_ns %s buffers %d dummy_loads %d" \
+  puts $figures [format "%s registers %d insertion_ns min %.3f mean %.3f max %.3f skew_ns %.3f against_clk_core_ns %+.3f setup_wns_ns %s setup_tns_ns %.3f hold_wns_ns %s buffers %d dummy_loads %d clock_pin_slew_ns %.3f" \
     $clock [llength $arrivals] $minimum $mean $maximum $skew $offset \
-    $setup_wns [sta::time_sta_ui $total] $hold_wns $buffers $dummy_loads]
+    $setup_wns [sta::time_sta_ui $total] $hold_wns $buffers $dummy_loads $slew]
   foreach {check pass} [list insertion [expr {$maximum <= $clock_insertion_max_ns}] skew [expr {$skew <= $clock_skew_max_ns}] match [expr {abs($offset) <= $clock_pair_match_ns}]] {
     puts $figures "[expr {$pass ? "pass" : "fail"}] $clock $check"
   }

@@ -45,9 +45,10 @@ if {$activity ne ""} {
 }
 set block [ord::get_db_block]
 
-# instance power
+# instance power, and the sum of registers, macros and other cells
 set power [dict create]
 set total {0.0 0.0 0.0}
+set kinds [dict create registers {0.0 0.0 0.0} macros {0.0 0.0 0.0} other {0.0 0.0 0.0}]
 set file [open $table]
 gets $file
 while {[gets $file line] >= 0} {
@@ -55,6 +56,15 @@ while {[gets $file line] >= 0} {
   set values [lrange $fields 2 4]
   dict set power [lindex $fields 0] $values
   set total [lmap sum $total value $values {expr {$sum + $value}}]
+  set master [lindex $fields 1]
+  if {[regexp {^sg13g2_(s?df|dll|dlh)} $master]} {
+    set kind registers
+  } elseif {[string match RM_* $master]} {
+    set kind macros
+  } else {
+    set kind other
+  }
+  dict set kinds $kind [lmap sum [dict get $kinds $kind] value $values {expr {$sum + $value}}]
 }
 close $file
 
@@ -176,6 +186,15 @@ lassign $clock_total internal switching leakage
 puts [format "%-22s %6d %8s %8s %8s  %s" "tree cells" [tcl::mathop::+ {*}[dict values $mix_total]] \
   [milliwatts $internal] [milliwatts $switching] [milliwatts [expr {$internal + $switching + $leakage}]] \
   [join [lmap {master number} [lsort -stride 2 -index 0 $mix_total] {set _ "$master:$number"}] { }]]
+lassign [dict get $kinds other] internal switching leakage
+set other_total [expr {$internal + $switching + $leakage}]
+lassign $clock_total internal switching leakage
+set other_total [expr {$other_total - $internal - $switching - $leakage}]
+foreach kind {registers macros} {
+  lassign [dict get $kinds $kind] internal switching leakage
+  puts [format "%-22s %6s %8s %8s %8s" $kind "" [milliwatts $internal] [milliwatts $switching] [milliwatts [expr {$internal + $switching + $leakage}]]]
+}
+puts [format "%-22s %6s %8s %8s %8s" "other cells" "" "" "" [milliwatts $other_total]]
 lassign $total internal switching leakage
 puts [format "%-22s %6s %8s %8s %8s" "all instances" "" \
   [milliwatts $internal] [milliwatts $switching] [milliwatts [expr {$internal + $switching + $leakage}]]]

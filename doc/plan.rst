@@ -679,53 +679,140 @@ cut.
 Setup uncertainty is 0.33 ns and hold uncertainty 0.05 ns on each clock in both modes. Clock gates are
 instantiated through clock_gate (sg13g2_slgcp_1) and are held open in shift mode.
 
-Clock insertion and skew
-------------------------
+Clock trees
+-----------
 
-The longest clk_core branch runs from the south-centre pin through the 627 um long channel between two banks
-and along the spine to its corners, about 3.69 mm. With stock buffer spacing this reaches about 2.95 ns,
-or about 3.25 ns behind a clock gate, against the 3.0 ns limit. The clk_core and clk_cfg trees are
-therefore driven from the south-centre pins through a trunk of sg13g2_buf_16 at about 600 um spacing
-into the spine, which gives about 2.2 ns (estimate).
+Each clock pin drives an sg13g2_buf_16 at the core edge beside it, which drives the wire to its tree.
+The constraints model the chip's driver as sg13g2_buf_2, and without the pin buffers (pass P9) the
+clk_core pin drove 328 fF to roots up to 1.3 mm away, 0.81 ns in the pin alone. The tree builder
+then clusters the registers of each clock, and of each clock gate's output, in groups of at most 8
+within 100 um, because the kit's fanout limit of 8 binds clock nets too. Each cluster gets a leaf
+buffer, and an H-tree over the leaves joins them to the root. The clk_core register tree spans
+3,778 x 1,323 um, and its H-tree halves that region eight times. Its level segments are 945, 340,
+454, 151, 227, 76, 113 and 38 um long.
 
-.. list-table:: Clock tree budgets
+The H-tree is buffered at every branch point whose segment reaches the buffer distance of 300 um,
+and at the start of each further 300 um of a segment. A longer distance leaves the shorter branch
+points unbuffered, so that single buffers drive 16 or 32 loads. The repeaters along a segment are
+then removed, because the wire costs little: a clock wire has 0.44 ohm and 0.18 fF per um at the
+slow corner, so a 945 um segment has 414 ohm and 174 fF and adds about 0.04 ns of wire delay to
+the buffer that drives it, where each repeater added about 0.14 ns and a buffer's power. The trunk
+keeps the default wire rule on the routing layers for clocks (Metal3 to Metal5). The layers have
+nearly the same resistance, and a wider wire would add capacitance that switches every cycle
+without shortening a stage, whose delay the buffer sets.
+
+Every tree buffer is sized to its load, the wire and input pins that it drives, as the smallest of
+sg13g2_buf_4, buf_8 and buf_16 that carries at most 15 fF per unit of drive, that is 60, 120 and
+240 fF. At that ratio the kit's tables give about 0.23 ns of stage delay and 0.12 ns of output slew
+at the slow corner with a 0.1 ns input slew, and 0.08 ns of slew at the typical corner, against the
+150 ps that sign-off allows at register clock pins there. Loads are taken from placement, before
+routing.
+
+.. list-table:: clk_core register tree after sizing, slow corner, placement parasitics (run C8)
+   :header-rows: 1
+   :widths: 22 12 24 14 28
+
+   * - buffer level
+     - buffers
+     - wire / pins (fF, mean)
+     - load (fF)
+     - drive
+   * - root, both 945 um segments
+     - 1
+     - 345 / 16
+     - 361
+     - buf_16
+   * - level 1
+     - 2
+     - 70 / 33
+     - 103
+     - buf_8
+   * - level 2
+     - 4
+     - 164 / 16
+     - 180
+     - buf_16
+   * - level 3
+     - 8
+     - 70 / 32
+     - 102
+     - buf_8
+   * - level 5
+     - 32
+     - 74 / 15
+     - 89
+     - buf_8 (31), buf_4 (1)
+   * - level 7
+     - 128
+     - 15 / 10
+     - 25
+     - buf_4 (127), buf_8 (1)
+   * - level 8, to the clusters
+     - 256
+     - 39 / 13
+     - 52 (up to 256)
+     - buf_4 (211), buf_8 (33), buf_16 (12)
+   * - leaf, 8 registers
+     - 907
+     - 22 / 22
+     - 44 (up to 81)
+     - buf_4 (885), buf_8 (22)
+
+The root's wire, 345 fF, is what 2 x 945 um of clock wire gives at 0.18 fF/um, and the root drives it
+at 0.17 ns of slew, above the sizing ratio, since no larger buffer is used. Levels 4 and 6 have
+no buffers of their own, so their branch points are driven from the level above.
+
+A leaf cluster carries about 22 fF of clock pins (sg13g2_sdfrbpq_1, 2.9 fF each) and 22 fF of wire,
+which a buf_4 drives in about 0.21 ns at 0.10 ns of slew at the slow corner. A path from the clk_core
+pin to a register passes the pin buffer, the clock root, the register root and seven more stages
+of 0.17 to 0.23 ns, and the 1.3 mm wire from the pin buffer to the clock root adds about 0.2 ns. That
+gives about 2.1 ns of insertion at the slow corner (estimate), and run C8 measured 2.04 ns on
+average and 2.17 ns at most. The builder's balancing loads are not used, since they changed the
+clk_core skew by 3 ps in a trial.
+
+.. list-table:: Clock tree budgets, slow corner
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - quantity
      - limit
      - plan
-     - measured
+     - measured after the tree (C8)
    * - insertion delay, each clock
      - 3.0 ns
-     - about 2.2 ns
-     - measured in runs/
+     - about 2.1 ns (estimate)
+     - 2.173 ns (clk_core)
    * - skew within each clock
      - 0.6 ns
-     - 0.6 ns
-     - measured in runs/
+     - 0.5 ns
+     - 0.420 ns (clk_core)
    * - clk_core against clk_cfg insertion
      - 0.3 ns
-     - 0.3 ns
-     - measured in runs/
+     - half a buf_4 delay (0.07 ns)
+     - 0.050 ns
    * - clk_mem against clk_core insertion (for shift)
      - 0.3 ns
-     - 0.3 ns
-     - measured in runs/
+     - half a buf_4 delay (0.07 ns)
+     - 0.053 ns
+   * - register clock pin slew
+     - 0.15 ns (typical)
+     - 0.12 ns slow, 0.08 ns typical
+     - 0.138 ns slow, 0.103 ns typical
 
-In shift mode clk_scan drives all three trees as one clock. The clk_mem tree alone would be about
-1.6 ns against 2.95 ns for clk_core, so it is balanced to clk_core even though the functional clocks
-are asynchronous.
+clk_cfg and clk_core are timed as one system, and in shift mode clk_scan drives all three trees as
+one clock, so the register means of clk_cfg and clk_mem are brought to clk_core's although the
+functional clk_mem is asynchronous. Their own trees reach their registers about 1.0 and 0.9 ns
+before clk_core. The gap is filled in the clock tree stage by a chain of sg13g2_buf_4 between each
+pin buffer and its tree, as many as bring the mean within half a buffer delay of clk_core's (about
+0.13 ns a buffer at the slow corner, 8 buffers for clk_cfg and 7 for clk_mem in run C8). Ordinary
+buffers keep sharp edges and follow the tree buffers' delay over the corners, which delay cells do
+not. The chains take under 0.1 mW. A buf_4 passes a falling edge about 0.02 ns sooner than a rising
+one, so the lockup latches of the scan chains, which close on the falling edge, are the earliest
+sinks of clk_cfg and clk_mem (about 0.26 ns before the register mean in run C8).
 
-Each clock pin drives only an sg13g2_buf_16 at the core edge beside it, and that buffer drives the
-wire to the tree root at the centre of the registers. The constraints model the chip's driver as
-sg13g2_buf_2. Without the pin buffers, in pass P9, the clk_core pin drove 328 fF to roots up to
-1.3 mm away: 0.81 ns in the pin alone at 1.04 ns of slew. The own clock check on the final database
-then read clk_core at 3.019 ns insertion, 0.604 ns skew and 0.307 ns from clk_cfg at the slow
-corner. The clock ECO stage (flow/clock_eco.tcl) adds the pin buffers on the routed database. It also
-delays, by a buffer on the clock pin, the few sinks that arrive more than 0.5 ns before their clock's
-latest: lockup latches and single registers on gated branches. Last, it resizes the root delay cells
-of clk_cfg and clk_mem to bring their means back to clk_core's (runs/closure.rst, Clock figures).
+The clock ECO stage after detailed routing (flow/clock_eco.tcl) keeps the pin buffers, resizes the
+chain buffers among buf_2, buf_4 and buf_8 to trim the means on the routed extraction, and delays
+by a buffer on the clock pin the few sinks that arrive more than 0.5 ns before their clock's latest.
 
 The SRAM clock pins are sinks of their clock's tree. The clock tree stage joins each of them to the
 nearest leaf net, or to a net above it within 400 um, whose arrival lies closest to 0.3 ns before the
@@ -736,7 +823,21 @@ an estimated 137 hold buffers at SRAM inputs (2,237 um2, 0.13% of the standard-c
 change no failing path. The eight pins that lag would each need a clock buffer of their own above the
 leaf level, which loads the nets that feed the registers and brings the clk_core skew close to its
 limit. The bank read path is therefore budgeted without a lead, and its setup slack and the SRAM input
-hold are judged by sign-off (runs/sram_clock.rst).
+hold are judged by sign-off (run record SRAM clock lead on F2). The tree buffers are sized again once the SRAM
+clock pins have joined their nets.
+
+Clock power
+-----------
+
+The clock network took 33.57 mW of the 79.54 mW that the sign-off power check measured on release
+1.0 (F4) at the typical corner over the bench's workload, almost all of it in sg13g2_buf_16 tree
+buffers switching at the full clock rate. With the trees sized as above, the flow's own power
+analysis at the clock tree stage (placement parasitics, the workload's activity on that database)
+reads 14.63 mW of clock network and 59.81 mW in all on run C8, against 33.50 and 79.01 mW on
+release 1.0's tree database (run record Clock power at the clock tree stage). About 5 mW of what is
+left is the switching of the leaf nets and register clock pins, which no buffer size changes. The
+trees behind the group table's and formats' clock gates are idle in the workload and cost almost
+nothing.
 
 Resets
 ======

@@ -1,0 +1,210 @@
+Clock power at the clock tree stage
+===================================
+
+The sign-off power check of release 1.0 (F4, typical corner, bench workload) read 79.54 mW, of which
+33.57 mW in the clock network. ``scripts/clock_power.tcl`` splits F4's instance table by clock and
+tree level. Every tree buffer but 44 was an sg13g2_buf_16, whatever it drove:
+
+::
+
+   clock          group    cells   int_mW    sw_mW total_mW  mix
+   clk_core       level9      28     0.35     0.47     0.82  buf_16:28
+   clk_core       level10    127     1.56     0.74     2.30  buf_16:127
+   clk_core       level11    247     3.11     3.04     6.15  buf_16:247
+   clk_core       leaf       924    11.41     5.16    16.57  buf_16:924
+   clk_core       dummy      154     1.43     0.00     1.43  buf_16:109 buf_8:14 inv_1:8 ...
+   clk_mem        leaf       123     2.23     0.96     3.19  buf_16:123
+   tree cells               2603    21.83    11.73    33.57  buf_16:2358 buf_2:6 buf_4:1 buf_8:44 ...
+   all instances                    63.51    15.99    79.54
+
+A leaf buffer drives a cluster of 8 registers, about 45 fF at the slow corner, and a buf_16 spends
+about 12 uW of internal power on it at 85 MHz. The builder picks its leaf buffer from its own rule,
+which with the list buf_4, buf_8, buf_16 gave buf_16, and it used buf_16 for the H-tree and for
+its balancing loads. The 500 leaves behind the group table's and formats' clock gates took 0.02 mW,
+since those gates are closed in the workload.
+
+Changes
+-------
+
+The clock tree stage (flow/cts.tcl, settings in flow/dint_clock.tcl) now:
+
+- names sg13g2_buf_4 as the leaf buffer and inserts no balancing loads;
+- puts the clock pin buffers in after the tree, where the clock ECO stage added them after routing;
+- splits the clk_cfg root, which drove 16 buffers, with the ECO loop's procedure;
+- removes the repeaters that the 300 um buffer distance puts along the long H-tree segments (16);
+- sizes every tree buffer to its load, the smallest of buf_4, buf_8 and buf_16 with at most 15 fF
+  per unit of drive, once after the tree and again after the SRAM clock pins have joined it;
+- matches the clk_cfg and clk_mem register means to clk_core's with a chain of sg13g2_buf_4 in
+  place of delay cells.
+
+The clock ECO stage keeps a pin buffer that is already there, resizes the chain buffers among buf_2,
+buf_4 and buf_8, and now reads each option at the output of the chain cell that drives the tree.
+Before, it read them at the chain's last cell by name, which is the one nearest the pin, so the
+cells below it were chosen blind.
+
+Earlier findings
+----------------
+
+Each finding kept in the stage's settings was tried again on the placed database of release 1.0
+with the builder alone (no repair), at the slow corner:
+
+- At a buffer distance of 600 and of 1000 um the builder still leaves branch points unbuffered:
+  ``clkbuf_0_clk_mem/X`` and the gated roots drove 32 and 16 loads, ``clkbuf_4_*_clk_core_regs/X``
+  16. With ``-branching_point_buffers_distance`` (50 or 100 um) it buffers every H-tree level
+  instead, 888 buffers and clk_core at 3.15 ns mean (buf_8 trunk: 3.42 ns). The 300 um distance
+  stays, and the repeaters go afterwards.
+- A non-default rule on the root nets (``-apply_ndr root_only``, 20 nets) did not stop repair:
+  setup repair found nothing to do and hold repair inserted 621 buffers without ODB-0445. The rule
+  stays off for the power reason given in flow/dint_clock.tcl, and its routing was not tried.
+- The builder's balancing loads changed clk_core skew from 0.457 to 0.454 ns, so they are left out.
+- The fanout limit of 8 still binds: the trees were built with clusters of 8, and the only driver
+  over 8 after the tree is the clk_cfg root, now split in the stage.
+
+Clock figures
+-------------
+
+C6 was the first ``make cts`` of the new stage (5 threads). It sized the trees before the SRAM clock
+pins joined them and read the register means twice for each delay buffer, which took the stage to
+28 minutes. C7 sizes again after the taps and reads the means about four times a clock (14
+minutes), and C8 is C7 with ``make cts THREADS=6`` and the stage as committed. C7 and C8 gave the
+same figures. All three started from the placed database of release 1.0, whose own tree stage (12
+threads, folder cts under the release's build) is the reference. Slow corner, placement
+parasitics, as cts/clocks.txt measures them. The slews are the worst over the 11,756 register and
+clock gate clock pins, the typical one read with the slow corner's wire capacitance:
+
+.. list-table:: Clock figures after the tree, slow corner
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 tree
+     - C8
+   * - clk_core min / mean / max (ns)
+     - 2.412 / 2.688 / 2.846
+     - 1.753 / 2.042 / 2.173
+   * - clk_core skew (ns)
+     - 0.434
+     - 0.420
+   * - clk_cfg mean against clk_core, skew (ns)
+     - -0.026, 0.163
+     - -0.050, 0.310
+   * - clk_mem mean against clk_core, skew (ns)
+     - -0.043, 0.149
+     - +0.053, 0.324
+   * - worst register clock pin slew (ns)
+     - 0.156 slow, 0.115 typical
+     - 0.138 slow, 0.103 typical
+   * - clk_cfg, clk_mem root delays
+     - dlygate4sd3_1 + 3 buf_4, 2 dlygate4sd3_1
+     - 8 buf_4, 7 buf_4
+   * - setup WNS clk_core / clk_cfg / clk_mem (ns)
+     - +0.146 / +3.124 / +0.276
+     - +0.109 / +3.159 / +0.352
+   * - hold WNS (ns), hold buffers
+     - +0.030, 259
+     - +0.031, 199
+   * - cells, cell area (um2)
+     - 117,058, 1,878,886
+     - 116,630, 1,805,301
+
+Power
+-----
+
+The sign-off power check cannot judge the clock tree stage. ``signoff run signoff/dint.toml -D
+stage=cts --only power -j 6`` (folder build/dint/signoff/power_base on the release's tree database)
+simulated the workload on the stage's netlist and then stopped:
+
+::
+
+   ERROR power        0 of 1 items passed, 398 s
+           error run: extraction found no routed net; see .../power_base/parasitics/slow_1p08V_125C.log
+
+since it extracts parasitics from routed wires. Its activity file (``activity/activity.tcl``) is
+written before that, so ``scripts/clock_power.tcl`` stands in: the flow's own power analysis at the
+typical corner with placement parasitics and the activity of the same database's workload run. On
+the release's tree database it reads 33.50 mW of clock network and 79.01 mW in all, against the
+sign-off check's 33.57 and 79.54 mW on the routed F4.
+
+.. list-table:: Power by group, typical corner, bench workload (mW)
+   :header-rows: 1
+
+   * - group
+     - F4, sign-off check
+     - release 1.0 tree, stand-in
+     - C8, stand-in
+   * - clock network
+     - 33.57
+     - 33.50
+     - 14.63
+   * - registers
+     - 29.70
+     - 29.71
+     - 29.39
+   * - SRAMs
+     - 10.21
+     - 10.20
+     - 10.20
+   * - other cells
+     - 6.07
+     - 5.61
+     - 5.60
+   * - total
+     - 79.54
+     - 79.01
+     - 59.81
+
+.. list-table:: Clock network by level, stand-in (mW, cells)
+   :header-rows: 1
+
+   * - part
+     - release 1.0 tree
+     - C8
+   * - clk_core leaves (ungated)
+     - 16.57, 924 buf_16
+     - 8.07, 891 buf_4, 26 buf_8, 7 buf_16
+   * - clk_core level above the leaves
+     - 6.18, 247 buf_16
+     - 2.33, 211 buf_4, 30 buf_8, 6 buf_16
+   * - clk_core pin buffer and upper levels
+     - 3.87, 186 buf_16 (no pin buffer)
+     - 1.70, 124 buf_4, 42 buf_8, 6 buf_16
+   * - clk_core clock gates (5)
+     - 0.01
+     - 0.01
+   * - balancing loads
+     - 1.59, 366 cells
+     - none
+   * - clk_mem tree
+     - 4.80, 166 buf_16, 2 delay cells
+     - 2.31, 156 buf_4, 14 buf_8, 4 buf_16
+   * - clk_cfg tree
+     - 0.44, 49 buf_16, 3 buf_4, 1 delay cell
+     - 0.22, 55 buf_4, 3 buf_8, 1 buf_16
+   * - gated clk_core trees
+     - 0.03, 644 buf_16
+     - 0.01, 378 buf_4, 256 buf_8, 10 buf_16
+   * - all tree cells
+     - 33.50, 2,354 buf_16, 44 buf_8, 3 buf_4, 184 inverters
+     - 14.63, 34 buf_16, 371 buf_8, 1,815 buf_4
+
+Lines of the C8 table from ``scripts/clock_power.tcl``:
+
+::
+
+   clk_core       level7     247     0.94     1.39     2.33  buf_16:6 buf_4:211 buf_8:30
+   clk_core       leaf       924     3.08     4.99     8.07  buf_16:7 buf_4:891 buf_8:26
+   tree cells               2225     5.79     8.84    14.63  buf_16:34 buf_4:1815 buf_8:371 slgcp_1:5
+   all instances                    46.91    12.86    59.81
+
+The clock network falls from 33.50 to 14.63 mW on the stand-in, and the block from 79.01 to
+59.81 mW. What is left in the trees is mostly the switching of the leaf nets, the register
+clock pins and their wires (5.0 mW), and the leaf buffers' own power (3.1 mW).
+
+Not run or not checked
+----------------------
+
+Global routing, detailed routing and the clock ECO were not run, so no figure here comes from an
+extraction, and the ECO stage's changes (pin buffer kept, chain sizes, chain end) have not run at
+all. The power figures after the change are the stand-in's, not the sign-off check's. Hold was
+repaired by the stage at the slow and fast corners, but the shift mode and the typical corner were
+not timed apart. The routing file keeps the clocks on Metal3 to Metal5, and no wider or spaced rule
+was routed. 

@@ -808,7 +808,7 @@ pin buffer and its tree, as many as bring the mean within half a buffer delay of
 buffers keep sharp edges and follow the tree buffers' delay over the corners, which delay cells do
 not. The chains take under 0.1 mW. A buf_4 passes a falling edge about 0.02 ns sooner than a rising
 one, so the lockup latches of the scan chains, which close on the falling edge, are the earliest
-sinks of clk_cfg and clk_mem (about 0.26 ns before the register mean in run C8).
+sinks of clk_cfg and clk_mem (about 0.25 ns before the register mean in run C8).
 
 The clock ECO stage after detailed routing (flow/clock_eco.tcl) keeps the pin buffers, resizes the
 chain buffers among buf_2, buf_4 and buf_8 to trim the means on the routed extraction, and delays

@@ -28,14 +28,14 @@ Changes
 
 The clock tree stage (flow/cts.tcl, settings in flow/dint_clock.tcl) now:
 
-- names sg13g2_buf_4 as the leaf buffer and inserts no balancing loads;
-- puts the clock pin buffers in after the tree, where the clock ECO stage added them after routing;
-- splits the clk_cfg root, which drove 16 buffers, with the ECO loop's procedure;
-- removes the repeaters that the 300 um buffer distance puts along the long H-tree segments (16);
+- names sg13g2_buf_4 as the leaf buffer and inserts no balancing loads
+- puts the clock pin buffers in after the tree, where the clock ECO stage added them after routing
+- splits the clk_cfg root, which drove 16 buffers, with the ECO loop's procedure
+- removes the repeaters that the 300 um buffer distance puts along the long H-tree segments (16)
 - sizes every tree buffer to its load, the smallest of buf_4, buf_8 and buf_16 with at most 15 fF
-  per unit of drive, once after the tree and again after the SRAM clock pins have joined it;
+  per unit of drive, once after the tree and again after the SRAM clock pins have joined it
 - matches the clk_cfg and clk_mem register means to clk_core's with a chain of sg13g2_buf_4 in
-  place of delay cells.
+  place of delay cells
 
 The clock ECO stage keeps a pin buffer that is already there, resizes the chain buffers among buf_2,
 buf_4 and buf_8, and now reads each option at the output of the chain cell that drives the tree.
@@ -45,8 +45,9 @@ cells below it were chosen blind.
 Earlier findings
 ----------------
 
-Each finding kept in the stage's settings was tried again on the placed database of release 1.0
-with the builder alone (no repair), at the slow corner:
+Each finding kept in the stage's settings was tried again on the placed database of release 1.0,
+with a scratch copy of the stage's first part (tree, pin buffers and figures, no repair) kept under
+build/, at the slow corner:
 
 - At a buffer distance of 600 and of 1000 um the builder still leaves branch points unbuffered:
   ``clkbuf_0_clk_mem/X`` and the gated roots drove 32 and 16 loads, ``clkbuf_4_*_clk_core_regs/X``
@@ -106,12 +107,52 @@ clock gate clock pins, the typical one read with the slow corner's wire capacita
      - 117,058, 1,878,886
      - 116,630, 1,805,301
 
+The project's own clock figure check (scripts/clock_figures.tcl with ``PARASITICS=placement``, one
+run for each corner, folders build/dint/checks_c8_slow and checks_c8_fast, and checks_base_* for the
+release's tree) reads both modes on the same databases:
+
+.. list-table:: Own clock check on placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 tree, slow / fast
+     - C8, slow / fast
+   * - worst insertion (ns)
+     - 2.846 / 1.258
+     - 2.173 / 1.023
+   * - worst skew (ns)
+     - 0.434 / 0.218 (func clk_core)
+     - 0.441 / 0.221 (shift, all trees)
+   * - clk_core / clk_cfg means apart (ns)
+     - 0.026 / 0.019
+     - 0.050 / 0.035
+   * - three means apart, shift (ns)
+     - 0.042 / 0.031
+     - 0.102 / 0.048
+
+::
+
+   pass clock_figures worst skew 0.441 ns (shift slow clk_scan), insertion 2.173 ns (func slow clk_core), pair 0.102 ns (shift slow clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+   pass clock_figures worst skew 0.221 ns (shift fast clk_scan), insertion 1.023 ns (func fast clk_core), pair 0.048 ns (shift fast clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+
+The release's tree had no pin buffers at this stage. They came in the clock ECO after routing,
+which moved the means by 0.19 to 0.59 ns (run record Closure pass, section Clock figures), so its close
+match here did not survive to the routed database. In C8 the pin buffers are already in place, and
+the spread of 0.102 ns is what the chains leave of a buffer step at the slow corner.
+
+The skew of clk_cfg and clk_mem alone rose from about 0.15 to 0.31 and 0.32 ns. Their earliest sinks
+are the scan lockup latches, which close on the falling edge, and a buf_4 passes a falling edge
+about 0.02 ns sooner than a rising one, so the chains of 8 and 7 buffers put them about 0.25 ns
+ahead of the register mean. Without the 8 lockup latches of each, the clk_cfg registers span
+0.057 ns (1.985 to 2.042 ns) and the clk_mem registers 0.232 ns.
+
 Power
 -----
 
 The sign-off power check cannot judge the clock tree stage. ``signoff run signoff/dint.toml -D
-stage=cts --only power -j 6`` (folder build/dint/signoff/power_base on the release's tree database)
-simulated the workload on the stage's netlist and then stopped:
+stage=cts --only power`` (folders build/dint/signoff/power_base for the release's tree database,
+copied to build/dint/cts_base, and power_c8 for C8) simulated the workload on the stage's netlist
+and then stopped:
 
 ::
 
@@ -203,8 +244,11 @@ Not run or not checked
 ----------------------
 
 Global routing, detailed routing and the clock ECO were not run, so no figure here comes from an
-extraction, and the ECO stage's changes (pin buffer kept, chain sizes, chain end) have not run at
-all. The power figures after the change are the stand-in's, not the sign-off check's. Hold was
-repaired by the stage at the slow and fast corners, but the shift mode and the typical corner were
-not timed apart. The routing file keeps the clocks on Metal3 to Metal5, and no wider or spaced rule
-was routed. 
+extraction. The ECO stage's changes (pin buffer kept, chain sizes, chain end) have not run on a
+routed database. Only their tests of the netlist were tried, in a scratch session on C8, which
+found the three pin buffers and the chain cells that drive the clk_cfg and clk_mem roots. The
+power figures after the change are the stand-in's, not the sign-off check's. The stage repaired
+hold at the slow and fast corners with the scan clock added, as before, and the typical corner was
+not timed. The routing file keeps the clocks on Metal3 to Metal5, and no wider or spaced rule was
+routed. The Makefile's stamp of the clock tree stage does not yet list flow/clock_fanout.tcl,
+which the stage now sources.

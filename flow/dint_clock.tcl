@@ -46,7 +46,7 @@ set clock_load_per_drive_ff 15
 set clock_pin_buffer sg13g2_buf_16
 
 # clk_cfg and clk_mem delays
-# The two smaller trees reach their registers about 0.9 ns before clk_core.
+# The two smaller trees reach their registers 0.9 to 1.0 ns before clk_core.
 # The gap is made up by a chain of ordinary buffers at their roots, whose
 # delay follows the tree buffers' over the corners and whose edges stay
 # sharp, where delay cells gave slow edges.

@@ -247,7 +247,8 @@ Global routing, detailed routing and the clock ECO were not run, so no figure he
 extraction. The ECO stage's changes (pin buffer kept, chain sizes, chain end) have not run on a
 routed database. Only their tests of the netlist were tried, in a scratch session on C8, which
 found the three pin buffers and the chain cells that drive the clk_cfg and clk_mem roots. The
-power figures after the change are the stand-in's, not the sign-off check's. The stage repaired
+power figures after the change are the stand-in's, not the sign-off check's. scripts/clock_power.tcl
+stops with an error on a table that it cannot read (tried with a missing file, exit status 1). The stage repaired
 hold at the slow and fast corners with the scan clock added, as before, and the typical corner was
 not timed. The routing file keeps the clocks on Metal3 to Metal5, and no wider or spaced rule was
 routed. The Makefile's stamp of the clock tree stage does not yet list flow/clock_fanout.tcl,

@@ -16,10 +16,15 @@ proc buffer_output {inst} {
   return $output
 }
 
-# tree buffers and inverters
-proc tree_buffers {port {through_gates 1}} {
+# tree buffers and inverters below a clock pin or a net
+proc tree_buffers {root {through_gates 1}} {
   set found {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set port [[ord::get_db_block] findBTerm $root]
+  if {$port eq "NULL"} {
+    set nets [list [[ord::get_db_block] findNet $root]]
+  } else {
+    set nets [list [$port getNet]]
+  }
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -60,14 +65,15 @@ proc pin_arrival {pin clock} {
 # macro clock pins off the nets
 # The builder gives the SRAM clock pins a tree of their own, which clocked
 # them up to 0.4 ns after the register mean and failed the bank read path.
-# They are joined to the register tree afterwards.
+# They are joined to the register tree afterwards, below the clock gate that
+# drove them, if any.
 set macro_taps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach name $macro_clock_pins {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend macro_taps [list $iterm [clock_root $iterm]]
+    lappend macro_taps [list $iterm [clock_root $iterm] [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
@@ -242,10 +248,10 @@ foreach clock {clk_core clk_mem} {
   set target($clock) [expr {[register_mean $clock] - $macro_clock_lead_ns}]
 }
 foreach tap $macro_taps {
-  lassign $tap iterm clock
+  lassign $tap iterm clock origin
   set box [$iterm getBBox]
   set nearest ""
-  foreach buffer [tree_buffers $clock 0] {
+  foreach buffer [tree_buffers $origin 0] {
     set net [[buffer_output $buffer] getNet]
     if {$net eq "NULL"} continue
     set leaf 0
@@ -277,7 +283,10 @@ foreach tap $macro_taps {
       }
     }
     set upstream [[[$buffer findITerm A] getNet] getFirstOutput]
-    set buffer [expr {$upstream eq "NULL" ? "" : [$upstream getInst]}]
+    set buffer ""
+    if {$upstream ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$upstream getInst] getMaster] getName]]} {
+      set buffer [$upstream getInst]
+    }
   }
   $iterm connect [lindex $best 1]
 }

@@ -97,6 +97,31 @@ proc release_changed {} {
   return $changed
 }
 
+# weak drivers near failing
+# Setup repair sizes up no gate that the kit has in one size (sg13g2_nand3_1)
+# and buffers no net with one load, so such a gate that drives a long routed
+# wire stays as it is. Each driver over the slew target on a path under the
+# round's setup margin gets a buffer at its output instead. insert_buffer
+# crashes unless the detailed placer has run in the session (pointOffMacro);
+# with every cell locked, that run moves nothing.
+set weak_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 10 \
+    -unique_paths_to_endpoint -slack_max $eco_setup_margin_ns] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_driver] && ![$pin is_top_level_port] && [get_property $pin slew_max] > $repair_max_slew_ns} {
+      dict set weak_drivers [get_full_name $pin] $pin
+    }
+  }
+}
+detailed_placement
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {name pin} $weak_drivers {
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  puts "weak driver $name slew [get_property $pin slew_max] ns"
+  insert_buffer -buffer_cell $weak_driver_buffer -net [$pin net] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name weak_driver_buffer
+}
+
 # repair on routed parasitics
 # Long wires are left as routed: on R3 the 400 um rule of the earlier stages
 # rebuffered 787 routed nets in one round, a reroute of most of the block.
@@ -159,6 +184,6 @@ global_connect
 
 set log [open $folder/summary.txt w]
 puts $log "before $figures"
-puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds clock_split_cells [llength $split_insts]"
+puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds clock_split_cells [llength $split_insts] weak_driver_buffers [dict size $weak_drivers]"
 close $log
 save_stage eco/round$round

@@ -16,6 +16,7 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/grt/congestion.rpt -verbose
 
 # electrical repair on routed parasitics
+set_max_transition $repair_max_slew_ns [current_design]
 estimate_parasitics -global_routing
 repair_design -max_wire_length $repair_max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental

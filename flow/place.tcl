@@ -95,6 +95,7 @@ foreach inst $macros {
 puts "macro pins: $pin_buffers input buffers, $pin_registers output registers moved"
 
 # electrical repair
+set_max_transition $repair_max_slew_ns [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $repair_max_wire_length
 

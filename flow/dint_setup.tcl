@@ -64,12 +64,11 @@ set repair_max_wire_length 400
 # slew target of repair
 # The kit allows 2.5 ns of transition, so a single-strength gate may drive a
 # wire well under 400 um at over 1 ns. The worst path of P10 ran through an
-# sg13g2_nand3_1 that drove 330 um of Metal5 (87 fF) at 1.2 ns, a 1.23 ns
-# stage that setup repair could not touch: the kit has no larger nand3, and
-# repair_timing puts no buffer on a net with one load. Electrical repair holds
-# every net to this slew instead, so such a gate gets a buffer at a length
-# that suits its own drive. The flow's sessions set it on the design; sign-off
-# keeps the kit's limits.
+# sg13g2_nand3_1 that drove 330 um of Metal5 (87 fF) at 1.2 ns. Setup repair
+# could not touch it, since the kit has no larger nand3 and repair_timing puts
+# no buffer on a net with one load. Electrical repair holds every net to this
+# slew instead, so such a gate gets a buffer at a length that suits its drive.
+# Only the flow's sessions set it, and sign-off keeps the kit's limits.
 set repair_max_slew_ns 0.8
 set weak_driver_buffer sg13g2_buf_4
 

@@ -101,9 +101,9 @@ proc release_changed {} {
 # Setup repair sizes up no gate that the kit has in one size (sg13g2_nand3_1)
 # and buffers no net with one load, so such a gate that drives a long routed
 # wire stays as it is. Each driver over the slew target on a path under the
-# round's setup margin gets a buffer at its output instead. insert_buffer
-# crashes unless the detailed placer has run in the session (pointOffMacro);
-# with every cell locked, that run moves nothing.
+# round's setup margin, SRAM pins aside, gets a buffer at its output instead.
+# insert_buffer crashes unless the detailed placer has run in the session
+# (pointOffMacro), and with every cell locked that run moves nothing.
 set weak_drivers [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 10 \
     -unique_paths_to_endpoint -slack_max $eco_setup_margin_ns] {
@@ -116,7 +116,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
 detailed_placement
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {name pin} $weak_drivers {
-  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
   puts "weak driver $name slew [get_property $pin slew_max] ns"
   insert_buffer -buffer_cell $weak_driver_buffer -net [$pin net] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name weak_driver_buffer

@@ -115,6 +115,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
 }
 detailed_placement
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set weak_buffers 0
 dict for {name pin} $weak_drivers {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[[$inst getMaster] isBlock]} continue
@@ -122,6 +123,7 @@ dict for {name pin} $weak_drivers {
   puts "weak driver $name slew [get_property $pin slew_max] ns"
   insert_buffer -buffer_cell $weak_driver_buffer -net [$pin net] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name weak_driver_buffer
+  incr weak_buffers
 }
 
 # repair on routed parasitics
@@ -186,6 +188,6 @@ global_connect
 
 set log [open $folder/summary.txt w]
 puts $log "before $figures"
-puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds clock_split_cells [llength $split_insts] weak_driver_buffers [dict size $weak_drivers]"
+puts $log "changed_cells [llength $touched] rerouted_nets [dict size $nets] antenna_rounds $diode_rounds clock_split_cells [llength $split_insts] weak_driver_buffers $weak_buffers"
 close $log
 save_stage eco/round$round

@@ -238,6 +238,18 @@ and 0.11 ns) and buffered _094343_ (0.49 ns). _111304_ (0.77 ns), _094505_ (0.72
 ns) and _088358_ (0.70 ns) lie under the 0.8 ns target on the placement estimate and are left to
 global routing, where the margin brings the target to 0.56 ns.
 
+The clock trees built on P11 (C11, flow/cts.tcl unchanged, 4 threads, 11 minutes) came out as C10's
+within a picosecond of insertion and skew (clk_core 2.412 to 2.847 ns), with 252 hold buffers
+against 259, clk_core at +0.132 ns against +0.146 ns on the placement estimate, hold at +0.030 ns as
+before, and 1,896,186 um2 of cells against 1,878,886 um2 (+0.9%).
+
+A session that ran the first half of flow/grt.tcl on C11 (pin access and global routing with the
+flow's layers and adjustments, 4 threads) routed it without overflow at the usage of G5 (29.80% in
+total). Before electrical repair the global-route estimate read clk_core at -0.752 ns and 7,639 pins
+over 0.56 ns, 959 over 0.8 ns and 83 over 1.0 ns. The repair with the slew target had not ended
+after 17 minutes, and the session was stopped there, so its buffer count and the slack after it were
+not read.
+
 Other weak stages
 -----------------
 
@@ -279,11 +291,13 @@ E8 leaves three of them, above the ECO round's 0.1 ns margin. On the extraction 
 Not run
 -------
 
-No stage after placement was run with the fix, so global routing with the slew target, its area,
-congestion and run time, and the routed slack of a pass built from P11 are not known. The slew
-target at global routing is judged only by the repair trial on K1 above. E8 was not judged by the
-sign-off command, whose slack agreed with the flow's extraction within a picosecond on E3 and F4.
-Shift-mode setup was not read on E8. The ECO round finds changed cells by their master, so a pin
-swap alone reroutes nothing. E7 swapped one pin pair and rerouted no net, and the first pass of its
-detailed routing found 5 violations (3 shorts on Metal4), which the later passes cleared. Whether
-the swap caused them was not traced.
+Global routing with the slew target was not run to its end, so its repairs, area and run time, and
+the routed slack of a pass built from P11 are not known. The slew target at global routing is judged
+only by the repair trial on K1 above. E8 was not judged by the sign-off command, whose slack agreed
+with the flow's extraction within a picosecond on E3 and F4. Shift-mode setup was not read on E8.
+The round as committed in f83d996 also leaves SRAM output pins out of the weak-driver buffers and
+counts only the buffers it inserts. E8 ran before that change, and none of its four drivers was an
+SRAM pin. The ECO round finds changed cells by their master, so a pin swap alone reroutes nothing.
+E7 swapped one pin pair and rerouted no net, and the first pass of its detailed routing found 5
+violations (3 shorts on Metal4), which the later passes cleared. Whether the swap caused them was
+not traced.

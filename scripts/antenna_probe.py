@@ -85,7 +85,7 @@ def def_connections(path, wanted):
                 break
             stripped = line.strip()
             if stripped.startswith("- "):
-                net = stripped.split()[1]
+                net = stripped.split()[1].replace("\\", "")
                 listing = True
             elif not stripped.startswith("("):
                 listing = False
@@ -93,6 +93,7 @@ def def_connections(path, wanted):
                 continue
             text = stripped.split(" + ")[0]
             for instance, pin in re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", text):
+                instance = instance.replace("\\", "")
                 if (instance, pin) in wanted:
                     found[(instance, pin)] = net
             if " + " in stripped or stripped.endswith(";"):

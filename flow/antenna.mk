@@ -14,14 +14,14 @@ KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 .PHONY: antenna-probe test-antenna-probe antenna-trial
 
 # strict deck, then the deck run when the GDS is newer than its report, then
-# the trace; arguments are the folder, GDS, DEF and top cell
+# the trace; arguments are the folder, GDS, DEF, top cell and the kit's decks
 # The edits are counted, so that a changed kit deck stops the probe rather
 # than leaving the lenient reading in place.
 define antenna_probe
 mkdir -p $(1); \
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
   -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(1)/strict.drc.new || exit 1; \
+  -e "s|^ *script_dir = .*|script_dir = '$(5)'|" $(5)/antenna.drc > $(1)/strict.drc.new || exit 1; \
 edits=$$(grep -c -e "put('has_diode', 0)" -e '{ "d" => diode, var =>' -e 'area(d) > 0.16 ? 0 : area(#{var})' -e "^script_dir = '" $(1)/strict.drc.new); \
 if [ "$$edits" != 4 ]; then echo "fail antenna_probe $$edits of 4 edits took in the kit's antenna deck"; exit 1; fi; \
 if cmp -s $(1)/strict.drc.new $(1)/strict.drc; then rm $(1)/strict.drc.new; else mv $(1)/strict.drc.new $(1)/strict.drc; fi; \
@@ -43,10 +43,10 @@ exit $$status
 endef
 
 antenna-probe:
-	@$(call antenna_probe,$(ANTENNA_OUT),$(ANTENNA_GDS),$(ANTENNA_DEF),$(DESIGN))
+	@$(call antenna_probe,$(ANTENNA_OUT),$(ANTENNA_GDS),$(ANTENNA_DEF),$(DESIGN),$(ANTENNA_DECKS))
 
-# the probe must fail on a long unprotected wire, on a missing GDS and on a
-# report cut short
+# the probe must fail on a long unprotected wire, on a missing GDS, on a
+# report cut short and on a kit deck that the strict edits no longer fit
 ANTENNA_BAD := $(ANTENNA_OUT)/bad
 
 test-antenna-probe:
@@ -56,10 +56,10 @@ test-antenna-probe:
 	  -rd lefs="$(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef" \
 	  -rd gds_files=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  -rd out_file=$(ANTENNA_BAD)/antenna_long_wire.gds
-	@if ($(call antenna_probe,$(ANTENNA_BAD)/wire,$(ANTENNA_BAD)/antenna_long_wire.gds,tests/cases/antenna_long_wire.def,antenna_long_wire)); then \
+	@if ($(call antenna_probe,$(ANTENNA_BAD)/wire,$(ANTENNA_BAD)/antenna_long_wire.gds,tests/cases/antenna_long_wire.def,antenna_long_wire,$(ANTENNA_DECKS))); then \
 	  echo "antenna_probe passed a long unprotected wire"; exit 1; fi
 	@grep "^fail antenna_probe 2 gates on 1 nets: floating Metal2 ratio" $(ANTENNA_BAD)/wire/trace.txt
-	@if ($(call antenna_probe,$(ANTENNA_BAD)/missing,$(ANTENNA_BAD)/missing.gds,tests/cases/antenna_long_wire.def,antenna_long_wire)) > $(ANTENNA_BAD)/missing.txt; then \
+	@if ($(call antenna_probe,$(ANTENNA_BAD)/missing,$(ANTENNA_BAD)/missing.gds,tests/cases/antenna_long_wire.def,antenna_long_wire,$(ANTENNA_DECKS))) > $(ANTENNA_BAD)/missing.txt; then \
 	  echo "antenna_probe passed a missing GDS"; exit 1; fi
 	@grep "^fail antenna_probe no GDS" $(ANTENNA_BAD)/missing.txt
 	@mkdir -p $(ANTENNA_BAD)/short
@@ -69,6 +69,11 @@ test-antenna-probe:
 	  klayout -b -r scripts/antenna_probe.py > $(ANTENNA_BAD)/short/trace.txt 2>&1; then \
 	  echo "antenna_probe passed a report cut short"; exit 1; fi
 	@grep "^fail antenna_probe" $(ANTENNA_BAD)/short/trace.txt
+	@mkdir -p $(ANTENNA_BAD)/decks
+	sed 's/has_diode/diode_flag/' $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BAD)/decks/antenna.drc
+	@if ($(call antenna_probe,$(ANTENNA_BAD)/deck,$(ANTENNA_BAD)/antenna_long_wire.gds,tests/cases/antenna_long_wire.def,antenna_long_wire,$(abspath $(ANTENNA_BAD))/decks)) > $(ANTENNA_BAD)/deck.txt; then \
+	  echo "antenna_probe passed a kit deck without its diode flag"; exit 1; fi
+	@grep "^fail antenna_probe 3 of 4 edits took in the kit's antenna deck" $(ANTENNA_BAD)/deck.txt
 
 # the repair of flow/antenna.tcl on a copy of the ECO stage's database,
 # written to GDS as the final stage does and probed
@@ -78,4 +83,4 @@ antenna-trial:
 	cp $(OUT)/eco/$(DESIGN).odb $(ANTENNA_TRIAL)/eco/$(DESIGN).odb
 	OUT=$(ANTENNA_TRIAL) $(OPENROAD) scripts/antenna_probe.tcl > $(ANTENNA_TRIAL)/trial.log 2>&1 || { tail -20 $(ANTENNA_TRIAL)/trial.log; exit 1; }
 	@cat $(ANTENNA_TRIAL)/antenna_trial_times.txt
-	@$(call antenna_probe,$(ANTENNA_TRIAL)/antenna,$(ANTENNA_TRIAL)/final/$(DESIGN).gds,$(ANTENNA_TRIAL)/final/$(DESIGN).def,$(DESIGN))
+	@$(call antenna_probe,$(ANTENNA_TRIAL)/antenna,$(ANTENNA_TRIAL)/final/$(DESIGN).gds,$(ANTENNA_TRIAL)/final/$(DESIGN).def,$(DESIGN),$(ANTENNA_DECKS))

@@ -38,8 +38,8 @@ $(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/$(DE
 $(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/clock_fanout.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/clock: $(OUT)/route/$(DESIGN).odb $(OUT)/route/$(DESIGN)_slow.spef $(COMMON) flow/clock_eco.tcl flow/$(DESIGN)_clock_eco.tcl flow/$(DESIGN)_clock.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/eco: $(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/clock_fanout.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/clock: $(OUT)/route/$(DESIGN).odb $(OUT)/route/$(DESIGN)_slow.spef $(COMMON) flow/clock_eco.tcl flow/antenna.tcl flow/$(DESIGN)_clock_eco.tcl flow/$(DESIGN)_clock.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco: $(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/clock_fanout.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 
 # synthesis
@@ -148,6 +148,9 @@ $(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_typical.spef $(OUT)/fina
 
 # hand-off views
 include flow/views.mk
+
+# strict antenna probe, an own check on the final GDS
+include flow/antenna.mk
 
 # pictures of a pass for its record: cell placement with the units coloured,
 # and the global-routing congestion map (the grt database routed again, since

@@ -313,6 +313,8 @@ foreach clock {clk_cfg clk_mem} {
 # from global routes again before the prediction
 if {[llength $resized]} {
   set nets [dict merge $nets [reroute_touched $resized]]
+} else {
+  global_route -end_incremental
 }
 estimate_parasitics -global_routing
 foreach inst [$block getInsts] {
@@ -347,15 +349,7 @@ puts $record "targets [expr {[llength $misses] ? "missed: [join $misses {, }]" :
 
 # detailed routing of the changed nets, antennas
 detailed_route -output_drc $folder/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set diode_rounds 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  if {![check_antennas]} break
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-  global_connect
-  detailed_route -output_drc $folder/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  incr diode_rounds
-}
-check_antennas -report_file $folder/antennas.txt
+source flow/antenna.tcl
 if {![design_is_routed]} {
   error "nets left unrouted in the clock ECO"
 }

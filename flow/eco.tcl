@@ -171,16 +171,9 @@ dict for {name net} $nets {
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
 detailed_route -output_drc $folder/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-# antennas on the rerouted nets
-set diode_rounds 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  if {![check_antennas]} break
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-  global_connect
-  detailed_route -output_drc $folder/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  incr diode_rounds
-}
-check_antennas -report_file $folder/antennas.txt
+# antennas on the rerouted nets: every gate within the margin, macro inputs
+# with their inside metal, then the check loop (flow/antenna.tcl)
+source flow/antenna.tcl
 if {![design_is_routed]} {
   error "nets left unrouted in ECO round $round"
 }

@@ -162,10 +162,13 @@ proc capacitance_ff {net {kind capacitance}} {
 # repeaters
 # A tree buffer whose only load is another tree buffer repeats a trunk
 # segment. Its driver takes over its wire and load.
+# The builder's own delay buffers (delaybuf_*) are no repeaters: they hold a
+# short branch back to a long one, as the clk_mem synchronizers ahead of
+# tdi_mem_gate against the tree below it. They keep their number and size.
 set repeaters 0
 foreach name [tree_order] {
   set inst [$block findInst $name]
-  if {[string match *_pin_buffer* $name]} continue
+  if {[string match *_pin_buffer* $name] || [string match delaybuf_* $name]} continue
   set net [[$inst findITerm X] getNet]
   set loads [loads_of $net]
   if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
@@ -214,7 +217,7 @@ proc size_tree_buffers {} {
       set load [expr {$load + [dict get $::input_ff $size($child)]}]
     }
     set size($name) [[[$block findInst $name] getMaster] getName]
-    if {[string match *_pin_buffer* $name]} continue
+    if {[string match *_pin_buffer* $name] || [string match delaybuf_* $name]} continue
     set size($name) [lindex $::clock_buffers end]
     foreach master $::clock_buffers drive {4 8 16} {
       if {$load <= $drive * $::clock_load_per_drive_ff} {
@@ -292,6 +295,88 @@ foreach tap $macro_taps {
 }
 estimate_parasitics -placement
 size_tree_buffers
+
+# builder delay chains
+# The builder set its delay buffers against the delays of the unsized tree.
+# Each chain loses buffers while the registers below it arrive later than
+# their clock's mean by more than half a buffer delay, as the chain above
+# 1,585 clk_core registers did by 0.21 ns in a trial of this stage.
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        lappend nets [[buffer_output $inst] getNet]
+      } elseif {[string match sg13g2_slgcp_* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc late_below {inst clock} {
+  set arrivals [dict create]
+  set sum 0.0
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set arrival [sta::time_sta_ui [lindex [dict values $by_corner] 0]]
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set below {}
+  foreach pin [registers_below [[buffer_output $inst] getNet]] {
+    if {[dict exists $arrivals $pin]} {
+      lappend below [dict get $arrivals $pin]
+    }
+  }
+  if {![llength $below]} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$below] / [llength $below] - $mean}]
+}
+
+foreach clock {clk_core clk_cfg clk_mem} {
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_*_$clock [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  foreach name [lsort -dictionary $chain] {
+    set inst [$block findInst $name]
+    set arrival_in [pin_arrival $name/A $clock]
+    set arrival_out [pin_arrival $name/X $clock]
+    if {$arrival_in eq "" || $arrival_out eq ""} {
+      puts "clock tree: $name kept, no $clock arrival at its pins"
+      continue
+    }
+    set step [expr {$arrival_out - $arrival_in}]
+    set late [late_below $inst $clock]
+    if {$late <= $step / 2} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads [loads_of $output]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    puts [format "clock tree: %s removed, registers below %.3f ns after the mean" $name $late]
+  }
+}
 
 # clk_cfg and clk_mem insertion matched to clk_core
 # clk_cfg is timed with clk_core, and in shift mode one scan clock drives all

@@ -253,3 +253,49 @@ hold at the slow and fast corners with the scan clock added, as before, and the 
 not timed. The routing file keeps the clocks on Metal3 to Metal5, and no wider or spaced rule was
 routed. The Makefile's stamp of the clock tree stage does not yet list flow/clock_fanout.tcl,
 which the stage now sources.
+
+Run C12: the tree stage on the gated RTL
+----------------------------------------
+
+P12 is ``make place THREADS=12`` from an empty build/ at commit 76d5f32 (the RTL with the time
+deinterleaver's clock gates, the setup file's 0.8 ns slew target); C12 is ``make cts THREADS=12``
+on it at commit 0ad7f8e, and G12 ``make grt THREADS=12`` on C12. Tree figures at the slow corner,
+placement parasitics, from cts/clocks.txt:
+
+::
+
+   clk_core registers 10683 insertion_ns min 1.650 mean 1.963 max 2.240 skew_ns 0.589 setup_wns_ns 0.054 hold_wns_ns 0.031 buffers 1764
+   clk_cfg registers 147 insertion_ns min 1.636 mean 1.874 max 1.917 skew_ns 0.281 against_clk_core_ns -0.089 buffers 49
+   clk_mem registers 948 insertion_ns min 1.661 mean 1.917 max 2.011 skew_ns 0.350 against_clk_core_ns -0.046 buffers 179
+
+The stage's own targets pass for each tree alone. The tree holds 1,524 sg13g2_buf_4, 367 buf_8 and
+93 buf_16. The builder's delay buffers above 1,585 clk_core registers (delaybuf_0 to 2) and above
+the four clk_mem synchronizer flops ahead of tdi_mem_gate (delaybuf_0 to 7) are kept at the
+builder's size: in trials on the same placement, removing them as repeaters took clk_mem skew to
+0.986 ns and resizing them took clk_core skew to 0.688 ns. The stage's rule that should drop a delay
+buffer above registers arriving late reads no clock arrival at the buffers' pins and removed none
+in C12; the clk_core chain's registers arrive about 0.21 ns after the mean in an earlier trial, so
+the rule, once it reads the arrivals, would take out skew and insertion there.
+
+The project's own clock check on C12 (scripts/clock_figures.tcl, ``PARASITICS=placement``, one run
+per corner, folders build/dint/checks_c12_slow and checks_c12_fast) fails at the slow corner in
+shift mode, where the scan clock's tree spans all three:
+
+::
+
+   fail clock_figures skew 0.604 ns on shift slow clk_scan; worst skew 0.604 ns (shift slow clk_scan), insertion 2.240 ns (func slow clk_core), pair 0.089 ns (func slow clk_core/clk_cfg) against 0.6, 3.0 and 0.3 ns
+   pass clock_figures worst skew 0.341 ns (shift fast clk_scan), insertion 1.057 ns (func fast clk_core), pair 0.122 ns (shift fast clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+
+So section one's target, the tree stage meeting skew 0.6 ns in both modes, is missed by 0.004 ns in
+shift mode on C12; the early clk_cfg and clk_mem lockup latches (about 1.64 ns) and the late clk_core
+registers below the kept delay chain (2.240 ns) set it.
+
+Global routing of C12 (G12) ends with repair at clk_core WNS -0.287 ns and TNS -2.161 ns, clk_cfg
++2.919 ns, clk_mem +0.310 ns, hold +0.032 ns, 119,709 cells and 1,870,924 um2 of cell area; the
+paths were not read. Release 1.0's global routing (G5) ended at -0.077 ns, so detailed routing was
+not started.
+
+The sign-off power check was run at the tree stage of C12 (``signoff run signoff/dint.toml -D
+stage=cts --only power``, folder build/sig-power-c12) and again stopped before its analysis,
+``extraction found no routed net``, after writing the workload's activity. The stand-in power of
+C12 had not ended when this record was written, so section two's gates have no power figure yet.

@@ -387,6 +387,35 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not run
      - 0 after the first pass of the reroute
      - not read
+   * - P12
+     - 76d5f32
+     - placement from an empty build/ on the RTL with the time deinterleaver's clock gates and the
+       0.8 ns slew target, 12 threads
+     - +0.313 / +3.327 / +0.367
+     - 0
+     - -0.484 (ideal clocks)
+     - not run
+     - not run
+     - 1,781,590
+   * - C12
+     - 0ad7f8e
+     - clock trees on P12 (clock_power.rst, Run C12): every tree target of the stage passes per
+       tree; the own clock check fails shift slow skew 0.604 ns against 0.6 ns
+     - +0.054 / +3.168 / +0.529
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - not read
+   * - G12
+     - 0ad7f8e
+     - global routing of C12 with repair; detailed routing not started
+     - -0.287 / +2.919 / +0.310
+     - -2.161
+     - +0.032
+     - not read
+     - not run
+     - 1,870,924
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

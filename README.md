@@ -46,6 +46,20 @@ the release run are recorded in [runs/signoff.rst](runs/signoff.rst).
 
 ## Status
 
+Release 1.0 is built from commit 7e8f05f. Release 1.1, power at most 64 mW at the targets of 1.0,
+is in progress and not signed off; the power goal stays in signoff/pending. Since 1.0 the RTL
+gates the time deinterleaver's clocks while it is disabled and idle (commit 47c8e91, an RTL change
+after freeze named for the sign-off power report of F4; doc/plan.rst, Time deinterleaver clock
+gates), with a bench of its own (tests/tdi_clock) run as an extra bench; the clock tree stage sizes
+the trees to their loads (runs/clock_power.rst: 14.63 mW of clock network against 33.50 mW on the
+stand-in of run C8, estimates from the flow's power analysis with placement parasitics, typical
+corner); placement and repair hold a 0.8 ns slew target (runs/setup_margin.rst); and the ECO stages
+repair antennas within a 30% margin with flow/antenna.tcl, beside the strict antenna probe
+(`make antenna-probe`). The latest runs on the gated RTL, P12, C12 and G12 (runs/runs.rst,
+runs/clock_power.rst, Run C12), reach global routing only: the own clock check fails C12 at 0.604 ns
+shift skew against 0.6 ns, and G12 ends at -0.287 ns clk_core setup. Nothing after global routing
+has run on release 1.1's flow, and the section below describes release 1.0.
+
 Release 1.0 is signed off ([doc/release.rst](doc/release.rst)). In the release run, a clean
 checkout with an empty build/ built the flow of c3788a6 from synthesis to F4 and its record run
 (`make signoff THREADS=12 SIGNOFF_ARGS=--record`), and the same checkout, brought to commit 711363d
@@ -120,6 +134,7 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
 | `make pictures` | the unit-coloured placement and the global-routing congestion map of the pass in `build/dint/pictures/` |
 | `make test-signoff-checks` | each own check run on a bad input, where it must fail |
+| `make antenna-probe`, `make test-antenna-probe` | the strict antenna probe on the final GDS with each marker traced to its net and gate (76 minutes on one thread), and the probe failing on a long unprotected wire, a missing GDS, a report cut short and a changed kit deck |
 | `make check-views`, `make test-check-views` | hold the views' pins, antenna areas, outline and SDCs to the netlist and final DEF, and show the check failing on a LEF without llr_valid, a LEF without antenna areas and an SDC naming llr_ready |
 
 A pass repeats exactly only at a fixed thread count. `THREADS` defaults to 12, the count that the

@@ -298,4 +298,8 @@ not started.
 The sign-off power check was run at the tree stage of C12 (``signoff run signoff/dint.toml -D
 stage=cts --only power``, folder build/sig-power-c12) and again stopped before its analysis,
 ``extraction found no routed net``, after writing the workload's activity. The stand-in power of
-C12 had not ended when this record was written, so section two's gates have no power figure yet.
+C12 (scripts/clock_power.tcl with that activity, placement parasitics, typical corner, log
+build/clock_power_c12.log) reads 50.68 mW in all, an estimate: tree cells 11.76 mW (1,532 buf_4,
+367 buf_8, 93 buf_16, 7 clock gates), registers 23.07 mW, SRAMs 10.20 mW, other cells 5.66 mW. The
+gated clk_mem tree below tdi_mem_gate reads 0.00 mW. Against C8 (59.81 mW, same stand-in, RTL of
+1.0 with the sized tree), the gates took 2.87 mW from the tree and 6.32 mW from the registers.

@@ -55,6 +55,9 @@ proc register_mean {clock} {
 
 # clock arrival at a pin
 proc pin_arrival {pin clock} {
+  # The search is lazy: bring arrivals up to date after the last edit, or
+  # pins inside the tree read none.
+  sta::worst_slack_cmd max
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   if {![dict exists $arrival $clock]} {
     return ""

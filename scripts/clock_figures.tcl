@@ -122,6 +122,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
 
 # session: kit views of the corner
 lassign $::env(CLOCK_SESSION) mode corner
+set corners [list $corner]
 source flow/kit.tcl
 source flow/[setting DESIGN dint]_setup.tcl
 read_liberty $cell_lib($corner)

@@ -1250,6 +1250,11 @@ the bench check.
    * - bypass_idle
      - bypassed frames from power-on and after a clear, with the AXI4 outputs held at the values of
        their last transfer
+   * - reset_enable
+     - enables at one row, each timed in cells from its CONTROL response to the first stored marker:
+       from the stopped state, in the first cycle after a clk_core reset of 300 cycles, and after a
+       rst_mem_n followed by such a reset, twice. An enable after a reset may take at most one cell
+       more than the one from the stopped state. Then an enable and a frame
 
 In the coverage run of the sign-off command on commit d21ab8a the five runs took 10.4 s together, and
 the only mutant of that draw in the gate logic (tdi_sleep_sync's first stage inverted) fails each of

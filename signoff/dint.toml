@@ -41,7 +41,7 @@ top = "tdi_clock_tb"
 files = ["tb/bench_pkg.sv", "tb/cfg_master.sv", "tb/dram_model.sv", "tb/east_checker.sv", "tests/tdi_clock/tdi_clock_tb.sv"]
 inc = ["tests/cases"]
 timescale = "1ns/1ps"
-plusargs = ["+test=enable_cycles", "+test=disable_drain", "+test=resets_idle", "+test=scan_idle", "+test=bypass_idle"]
+plusargs = ["+test=enable_cycles", "+test=disable_drain", "+test=resets_idle", "+test=scan_idle", "+test=bypass_idle", "+test=reset_enable"]
 
 # The platform's copy of the bank's slow Liberty gives A_DOUT a maximum
 # capacitance of 6.4e-14 pF, so both macros take the kit's own views.

@@ -1133,6 +1133,97 @@ module tdi_clock_tb;
     check_end_counters();
   endtask
 
+  // cells from the enable's response to the first marker stored
+  task automatic timed_enable(output longint cells);
+    longint posted;
+    enable_tdi();
+    posted = arrival_count;
+    wait_synced();
+    cells = epoch_first_arrival - posted;
+  endtask
+
+  task automatic reset_core(input int cycles);
+    @(posedge clk_core);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    delivered_since_reset = 0;
+    wait_cycles(cycles);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  // enables in the first cycle after a clk_core reset, against one from the stopped state
+  task automatic test_reset_enable();
+    longint stopped;
+    longint after_core;
+    longint after_both;
+    watchdog_cycles = 60000;
+    load_format(0, 13);
+    load_format(1, 11);
+    setup_tdi(1, 9, 32'h0028_0000);
+    stream_on = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    wait_synced();
+    disable_tdi();
+    settle("before the timed enables");
+
+    for (int i = 0; i < 2; i++) begin
+      wait_cycles(2 * i);
+      timed_enable(stopped);
+      disable_tdi();
+      settle("after an enable from the stopped state");
+
+      // clk_core reset alone
+      reset_core(300 + i);
+      timed_enable(after_core);
+      disable_tdi();
+      settle("after an enable at the end of a clk_core reset");
+
+      // clk_mem reset, then clk_core reset
+      @(posedge clk_mem);
+      #1.7;
+      rst_mem_n = 1'b0;
+      repeat (4) @(posedge clk_mem);
+      #(DRIVE_DELAY);
+      rst_mem_n = 1'b1;
+      wait_cycles(200);
+      check_port_idle("after the clk_mem reset");
+      reset_core(300 + 3 * i);
+      timed_enable(after_both);
+      disable_tdi();
+      settle("after an enable at the end of a clk_mem and a clk_core reset");
+
+      // Both clocks run through a clk_core reset, so the memory side answers the reset's
+      // request inside a reset of 300 cycles and the enable then costs no more than one
+      // cell spacing over an enable from the stopped state.
+      note($sformatf("cells from the enable to the first stored marker: %0d from the stopped state, %0d after a clk_core reset, %0d after a clk_mem and a clk_core reset",
+                     stopped, after_core, after_both));
+      if (after_core > stopped + 1) begin
+        fail($sformatf("an enable after a clk_core reset took %0d cells to the first stored marker, %0d from the stopped state",
+                       after_core, stopped));
+      end
+      if (after_both > stopped + 1) begin
+        fail($sformatf("an enable after a clk_mem and a clk_core reset took %0d cells to the first stored marker, %0d from the stopped state",
+                       after_both, stopped));
+      end
+    end
+
+    // a frame after the last enable
+    load_format(0, 13);
+    load_format(1, 11);
+    enable_tdi();
+    wait_synced();
+    tdi_frame(11, make_tag(0, 1));
+    disable_tdi();
+    stream_on = 1'b0;
+    settle("at the end");
+    check_end_counters();
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -1146,6 +1237,7 @@ module tdi_clock_tb;
       "resets_idle": test_resets_idle();
       "scan_idle": test_scan_idle();
       "bypass_idle": test_bypass_idle();
+      "reset_enable": test_reset_enable();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

@@ -1261,9 +1261,40 @@ the only mutant of that draw in the gate logic (tdi_sleep_sync's first stage inv
 them. Verilator builds of the bench of commit c34a884 on copies of the RTL fail every run with the
 enable of tdi_mem_gate or of tdi_core_gate tied low, and with tdi_core's idle term reduced to the
 clear enable (requests follow the clear). Copies that tie tdi_mem's idle term high, or drop one of
-its parts, pass every run. The memory side is already idle whenever tdi_sleep_view is high, so that
-term only guards against a response that the DRAM controller must not give, and no test from the
-ports reaches it.
+its parts, pass every run.
+
+The run reset_enable covers the reset value of tdi_sleep. Both clocks run through a clk_core reset,
+so the memory side answers the reset's request inside the reset, and an enable written in the first
+cycle after it takes as long as one from the stopped state (4 cells to the first stored marker at one
+row). With tdi_sleep reset high, or not reset at all, tdi_mem_gate stays shut through the reset and
+the memory side answers only after it. The same enable then takes 7 cells, or 15 when a rst_mem_n
+has left the memory side lost and the core side has to retry. Verilator builds of the bench of
+commit c7adcf4 fail reset_enable on both copies of the RTL and pass every run on the unchanged RTL.
+The copy with tdi_mem's idle term tied high still passes every run.
+
+No test is written for tdi_mem's idle term, because no input sequence that the interface
+specification allows raises tdi_sleep_view while tdi_mem is busy:
+
+* tdi_sleep rises one cycle after tdi_core enters CORE_OFF with the enable clear. tdi_core reaches
+  CORE_OFF only from CORE_RELEASE, once mem_done has fallen.
+* mem_done rises at the end of MEM_SETUP and falls as tdi_mem enters MEM_RUN. MEM_SETUP is entered
+  from MEM_LOST, or from MEM_DRAIN with no beat left to issue and no write response or read
+  outstanding, and it clears the write pointer, the pending bursts, the readable count, the staged
+  source and the prefetch pointer. The core side cleared its own pointers at the clear that raised
+  the request, so both buffers are empty.
+* Every axi_awvalid, axi_wvalid and axi_arvalid belongs to a burst or read that MEM_DRAIN waited
+  for, and the AXI4 protocol returns its response only after the address and the last data beat.
+  The AXI4 valids and the write-data queue are therefore empty in MEM_RUN.
+* What is left are the response and read-data registers, which load only from a response, and the
+  interface specification forbids a response while nothing is outstanding (section Enable and
+  disable). A clk_mem reset clears every part and leaves tdi_mem in MEM_LOST, which counts as idle.
+* tdi_sleep falls at the edge that raises the next request, and both cross through two stages on
+  clk_mem, so a request never reaches tdi_mem before tdi_sleep_view has fallen.
+
+A tied-high term therefore differs only when the DRAM controller gives a response in the clk_mem
+cycles around the gate's closing, where the specification states no behaviour. A copy of the RTL
+with a check at every clk_mem edge found tdi_mem idle at each of the 1,293,257 edges with
+tdi_sleep_view high in the twelve testbench runs and the six clock gate runs of commit c7adcf4.
 
 The two Murphi models run by ``make model`` check the protocols at their smallest colliding size.
 model/murphi/tdi_store.m covers the store and its AXI4 messages with 2 rows, a 4-slot ring, bursts of

@@ -1254,7 +1254,9 @@ the bench check.
      - enables at one row, each timed in cells from its CONTROL response to the first stored marker:
        from the stopped state, in the first cycle after a clk_core reset of 300 cycles, and after a
        rst_mem_n followed by such a reset, twice. An enable after a reset may take at most one cell
-       more than the one from the stopped state. Then an enable and a frame
+       more than the one from the stopped state. Then an enable at four rows, after which
+       TDI_SYNC_DROPS may rise by no more than the unmarked cells before the first stored marker, and
+       a frame
 
 In the coverage run of the sign-off command on commit d21ab8a the five runs took 10.4 s together, and
 the only mutant of that draw in the gate logic (tdi_sleep_sync's first stage inverted) fails each of

@@ -1160,6 +1160,9 @@ module tdi_clock_tb;
     longint stopped;
     longint after_core;
     longint after_both;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int unmarked;
     watchdog_cycles = 60000;
     load_format(0, 13);
     load_format(1, 11);
@@ -1212,11 +1215,26 @@ module tdi_clock_tb;
       end
     end
 
-    // a frame after the last enable
+    // drops before the marker, then a frame
     load_format(0, 13);
     load_format(1, 11);
+    setup_tdi(4, 9, 32'h0028_0000);
+    read_register(ADDRESS_TDI_SYNC_DROPS, drops_before);
     enable_tdi();
     wait_synced();
+    read_register(ADDRESS_TDI_SYNC_DROPS, drops_after);
+    unmarked = 0;
+    for (longint j = epoch_reset_arrival; j < epoch_first_arrival; j++) begin
+      if (!arrival_marker[j]) begin
+        unmarked++;
+      end
+    end
+    note($sformatf("TDI_SYNC_DROPS rose by %0d, with %0d unmarked cells before the first stored marker",
+                   drops_after - drops_before, unmarked));
+    if (drops_after - drops_before > unmarked) begin
+      fail($sformatf("TDI_SYNC_DROPS rose from %0d to %0d, but only %0d unmarked cells came before the first stored marker",
+                     drops_before, drops_after, unmarked));
+    end
     tdi_frame(11, make_tag(0, 1));
     disable_tdi();
     stream_on = 1'b0;

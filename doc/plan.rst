@@ -1298,6 +1298,27 @@ cycles around the gate's closing, where the specification states no behaviour. A
 with a check at every clk_mem edge found tdi_mem idle at each of the 1,293,257 edges with
 tdi_sleep_view high in the twelve testbench runs and the six clock gate runs of commit c7adcf4.
 
+A third bench, frame_timing_tb in tests/frame_timing/, checks two timings at frame boundaries that
+the testbench leaves open. It has the same west driver, configuration master and east checker, and
+counts as an extra bench in the same way.
+
+.. list-table:: Frame timing bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - first_beat
+     - one frame alone of each short layout of tests/cases/formats.svh and of the long direct and
+       order-8 layouts, each after the previous frame has left. Every first beat must be valid at the
+       sixth or seventh edge after the frame's last cell (interface specification, section Latency),
+       where the workload run allows up to eight
+   * - clear_at_start
+     - a write that clears FORMAT[1], swept in 24 steps of one clk_core cycle across the first cell
+       of a frame of that format, which a start of a disabled format cuts 40 cells later. Each step
+       must end either with SLVERR and the frame kept until the cut, or with OKAY and the frame
+       dropped, as DROP_FORMAT and TRUNCATED show. Then a frame of the format
+
 The two Murphi models run by ``make model`` check the protocols at their smallest colliding size.
 model/murphi/tdi_store.m covers the store and its AXI4 messages with 2 rows, a 4-slot ring, bursts of
 two slots, two write bursts and one read outstanding. It leaves out the two beats of a slot, counters

@@ -53,3 +53,101 @@ tests, and the slot compare is now mutant 106:
 
 Survivor 9 is the only one left. Mutant 96 of the control draw (the clear condition of a prefetch
 read stage in tdi_core) was proved to change no output and was replaced.
+
+Seed 2 draw
+-----------
+
+``signoff run signoff/dint.toml --only design,bench,coverage,mutants --seed 2 -j 3`` draws another 30
+mutants over all modules and 20 in control logic. On commit db73ff0 it caught 22 of 30 and 17 of 20
+(761 s for the mutants on three threads), below the bar of 26 of 30, and left eleven survivors:
+
+::
+
+   10,all,survived,,"rtl/cell_input.sv:174: formats.wr_fmt_enable stuck at 1 in 'starting && wr_fmt_enable', in the logic of west.frame_cell"
+   14,all,survived,,"rtl/frame_slots.sv:137: slots.write_pointer stuck at 0 in 'write_accept && write_pointer == 1'(s)', in the logic of core_registers.format_in_use"
+   23,all,survived,,"rtl/bank_port.sv:69: banks[7].port.write_owed stuck at 0 in 'head_present && write_owed', in the logic of banks[7].port.write_busy"
+   25,all,survived,,"rtl/word_combiner.sv:112: columns.column[0].combiner.to_next[2] inverted in 'to_next != '0', in the logic of columns.column[0].combiner.push_next (Yosys's $reduce_bool, pin A, bit 2 of 10)"
+   26,all,survived,,"rtl/bank_port.sv:74: '|upper_target' stuck at 0, in the logic of banks[4].port.candidates"
+   28,all,survived,,"rtl/bank_port.sv:69: banks[1].port.write_owed stuck at 0 in 'head_present && write_owed', in the logic of banks[1].port.write_busy"
+   29,all,survived,,"rtl/word_combiner.sv:90: columns.column[2].combiner.in_next_drop stuck at 0 in '!in_next_drop', in the logic of columns.column[2].combiner.to_next"
+   30,all,survived,,"rtl/word_combiner.sv:112: 'in_valid && in_next_close' inverted, in the logic of columns.column[3].combiner.push_next"
+   101,control,survived,,"rtl/core_regs.sv:177: core_registers.counter[75] stuck at 1 in 'counter[i] + 16'd1', in the logic of core_registers.counter (Yosys's $add, pin A, bit 11 of 16)"
+   105,control,survived,,"rtl/cfg_regs.sv:76: '!access_write' stuck at 1 in 'core_read_only && !access_write', in the logic of registers.core_register"
+   107,control,survived,,"rtl/group_table.sv:121: tables.storage_write stuck at 1 in 'storage_write[t] && (write_entry == 8'(k))', in the logic of tables.storage[0].entries"
+
+Three of them got a test. Mutant 101 adds 2,048 to the first increment of TDI_SYNC_DROPS, and the
+clock gate run reset_enable now ends with an enable at four rows and limits the rise of the counter
+to the unmarked cells before the first stored marker (commit ad46434). Mutant 25 pushes an empty
+word after the last cell of every direct-mode frame, which holds the first beat of a long direct
+frame back to the eighth edge. Mutant 14 leaves the format of a frame that starts in slot 1 out of
+the in-use set in its first cycle, so a FORMAT clear that arrives in that cycle is answered OKAY
+while the frame is kept. The frame timing bench (commit 78a08ad) checks both: first_beat requires
+the sixth or seventh edge for lone frames, and clear_at_start sweeps a FORMAT clear across a frame
+start and accepts only SLVERR with the frame kept or OKAY with the frame dropped. Verilator builds
+on hand-mutated copies of the RTL fail these runs and pass on the unchanged RTL:
+
+::
+
+   ERROR at 71507.5 ns, core edge 6078: TDI_SYNC_DROPS rose from 0 to 2050, but only 7 unmarked cells came before the first stored marker
+   ERROR at 402770.0 ns, core edge 34237: frame 0 (format direct_long_order2) alone: first beat valid at edge 8 after its last cell, not the sixth or seventh
+   ERROR at 44473.8 ns, core edge 3780: start 5 cycles after the clear was posted: response 0, DROP_FORMAT rose by 1 and TRUNCATED by 1
+
+The same command on commit 78a08ad caught 24 of 30 and 18 of 20 (794 s). The draw did not move:
+
+::
+
+   14,all,caught,frame_timing_tb.test=clear_at_start,"rtl/frame_slots.sv:137: slots.write_pointer stuck at 0 in 'write_accept && write_pointer == 1'(s)', in the logic of core_registers.format_in_use"
+   25,all,caught,frame_timing_tb.test=first_beat,"rtl/word_combiner.sv:112: columns.column[0].combiner.to_next[2] inverted in 'to_next != '0', in the logic of columns.column[0].combiner.push_next (Yosys's $reduce_bool, pin A, bit 2 of 10)"
+   101,control,caught,tdi_clock_tb.test=reset_enable,"rtl/core_regs.sv:177: core_registers.counter[75] stuck at 1 in 'counter[i] + 16'd1', in the logic of core_registers.counter (Yosys's $add, pin A, bit 11 of 16)"
+
+The eight survivors left change no output, or change only what the interface specification leaves
+open, so no test is written for them:
+
+* Mutant 10 raises frame_cell for a frame start whose format is disabled. Its loads there are
+  cell_write and finish, both gated by kept, which equals accept at a start and is low without
+  the enable, and the frame registers, where the branch for a start with the format disabled comes
+  first. No output changes. The command's proof did not finish within its minute.
+* Mutants 29 and 30 sit in columns 2 and 3, which take one lane per cell. Such a column hits only
+  the word offset itself, so to_next is zero in every cycle, and both mutated terms reach the
+  outputs only through it. That holds while the offset is 0 to 9. Only a FIRST, START1 or START2
+  value with an offset of 10 to 15, which is no position (Register map), makes to_next nonzero, and
+  then only the words of that frame change.
+* Mutants 23 and 28 let a read win banks 7 and 1 again over a write that lost to it in the previous
+  cycle. Mutant 26 serves the heads for bank 4 in column order instead of rotating. A read never
+  meets a queued word of its own slot, so no LLR changes, and each mutant only changes the cycle in
+  which a waiting write or an east beat goes. The specification lets the east port pause there
+  (Access outcomes) and gives those beats no cycle. Its timing statements cover a lone frame and
+  frames that are not being written, where no read meets a waiting write. Every run passes with
+  each of the three, with QUEUE_OVERFLOW at zero and every LLR checked.
+* Mutant 105 sends a write to STATUS, TABLE_TAGS or a counter across the bridge instead of refusing
+  it in clk_cfg. clk_core refuses it too, writes nothing and returns SLVERR with zero data, a few
+  clk_cfg cycles later. During a clk_core reset both answer SLVERR at once. The specification fixes
+  the response and the ready timing but not the cycle of cfg_bvalid.
+* Mutant 107 sits behind table 0's clock gate, whose enable is the same storage_write. With
+  scan_mode low the gated clock has an edge only when the term is true anyway. With scan_mode high
+  the mutant loads one entry from the bridge's last write data on every edge, where the plan
+  (section Scan) defines no functional behaviour. The command sets such mutants aside only for a
+  test pin that [[inserted]] holds, and scan_mode is a port of the design.
+
+The draw therefore stays below the bar at 24 of 30. The new runs live in extra benches, which the
+command counts for coverage and mutants but not at a release, where the seed-2 draw reads 73.3% on
+the testbench alone.
+
+The default draw on the same commit (``signoff run signoff/dint.toml --only
+design,bench,coverage,mutants -j 3``, 486 s for the mutants) caught 29 of 30 and 20 of 20 as before,
+with survivor 9 the only one left and mutant 96 of the control draw again proved equivalent. In its
+coverage run the six clock gate runs took 5.1 s together and the two frame timing runs 1.5 s.
+
+A probe of mutants 23, 26 and 28 found a gap in the specification instead. A copy of the frame
+timing bench outside the repository let a long order-8 frame drain while a short order-8 frame
+arrived, with grp_ready held low for 380 to 438 cycles to move the end of the drain. On the
+unchanged RTL the second frame's first beat was valid 6, 4 and 2 edges after the first frame's last
+beat when the second frame was complete 1, 3 and 5 edges before that beat, and at the next edge
+when it was complete 7 or more edges before. The interface specification (East port, Latency) asks
+for the next edge whenever the frame is complete before the last beat leaves. Either the statement
+needs a lead of seven edges or the read side misses it. No run checks it yet.
+
+The run reset_enable shows a second gap. TDI_SYNC_DROPS rose by 2 where 7 unmarked cells came
+between the enable and the first stored marker, because the block counts only the cells that arrive
+after its start handshake. The interface specification (section Synchronisation) counts every cell
+from the enable, so the run holds the counter only to that upper bound.

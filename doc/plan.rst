@@ -1044,6 +1044,14 @@ whatever the length of the net behind the buffer. The input buffers also add abo
 input's hold path at the fast corner, which takes the place of part of the hold repair. Tie-offs and
 the clock pins are left out.
 
+Timing-driven placement may already have buffered the net to a distant register, so any buffers
+between the pin and its single register are removed first. A pin edge that faces another macro
+across a band under 100 um gets no input buffers, because cells in such a band sent their nets over
+the macros and overflowed global routing. The registers of those outputs are placed at the end of the
+band that faces the spine instead, just beyond the facing macro. The read path then ends within
+800 um of the pin, where the placer had put bank 0's registers up to 2.3 mm away. At the outer end of
+the band, the registers' own nets to the spine crossed the macros and overflowed global routing.
+
 Power grid
 ----------
 

@@ -56,21 +56,63 @@ proc faces_macro {inst box} {
   foreach other $::macros {
     set bounds [$other getBBox]
     if {$other ne $inst && $x >= [$bounds xMin] && $x <= [$bounds xMax] && $y >= [$bounds yMin] && $y <= [$bounds yMax]} {
-      return 1
+      return $other
     }
   }
-  return 0
+  return ""
 }
+
+proc loads_besides {net iterm} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# end of the band toward the core centre, between a pin and the macro it faces
+proc band_end {other box} {
+  set offset [expr {int(30 * $::dbu)}]
+  set core [[ord::get_db_block] getCoreArea]
+  set bounds [$other getBBox]
+  if {[$bounds yMax] < [$box yCenter]} {
+    set y [expr {([$bounds yMax] + [$box yCenter]) / 2}]
+  } else {
+    set y [expr {([$bounds yMin] + [$box yCenter]) / 2}]
+  }
+  if {[$bounds xMin] + [$bounds xMax] < [$core xMin] + [$core xMax]} {
+    set x [expr {[$bounds xMax] + $offset}]
+  } else {
+    set x [expr {[$bounds xMin] - $offset}]
+  }
+  return [list $x $y]
+}
+
 set pin_buffers 0
 set pin_registers 0
+set bypassed 0
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {_CLK$} $pin]} continue
     set box [$iterm getBBox]
-    if {[faces_macro $inst $box]} continue
     set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+    set register_location [list [$box xCenter] [$box yCenter]]
+    set facing [faces_macro $inst $box]
+    if {$facing ne ""} {
+      # A register of such a pin goes to the end of the band that faces the
+      # spine, which leaves the band free of cells and ends the read path
+      # within 800 um. Left to the placer, bank 0's went up to 2.3 mm away and
+      # failed setup by 0.3 ns in run G13; at the outer end of the band their
+      # nets to the spine crossed the macros and overflowed global routing in
+      # run G14.
+      if {![$iterm isOutputSignal]} continue
+      set register_location [band_end $facing $box]
+      if {$register_location eq ""} continue
+    }
     if {[$iterm isInputSignal]} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
@@ -78,21 +120,33 @@ foreach inst $macros {
         -location $location -buffer_name macro_pin_buffer$pin_buffers
       incr pin_buffers
     } elseif {[$iterm isOutputSignal]} {
-      set loads {}
-      foreach load [$net getITerms] {
-        if {$load ne $iterm} {
-          lappend loads $load
-        }
+      # Timing-driven placement buffers the long nets to a far register, and
+      # such a buffer hid the register from this step (bank 4's 64 in run
+      # G13). The buffers go, and repair buffers the short net again if needed.
+      set loads [loads_besides $net $iterm]
+      while {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        set output [[$buffer findITerm X] getNet]
+        set next [loads_besides $output [$buffer findITerm X]]
+        if {[llength $next] != 1} break
+        [lindex $next 0] disconnect
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        [lindex $next 0] connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr bypassed
+        set loads $next
       }
       if {[llength $loads] != 1} continue
       set register [[lindex $loads 0] getInst]
       if {![[$register getMaster] isSequential]} continue
-      $register setLocation [$box xCenter] [$box yCenter]
+      $register setLocation {*}$register_location
       incr pin_registers
     }
   }
 }
-puts "macro pins: $pin_buffers input buffers, $pin_registers output registers moved"
+puts "macro pins: $pin_buffers input buffers, $pin_registers output registers moved, $bypassed buffers removed ahead of them"
 
 # electrical repair
 set_max_transition $repair_max_slew_ns [current_design]

@@ -416,6 +416,64 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not read
      - not run
      - 1,870,924
+   * - C13
+     - f5b8053
+     - clock trees on a placement equal to P12 (rebuilt from an empty build/, every placement figure
+       equal); the delay chain rule drops delaybuf_1 and delaybuf_2 of clk_core; insertion
+       1.650 / 1.941 / 2.104 ns (min / mean / max), skew 0.453 ns; the own clock check on placement
+       parasitics passes at 0.468 ns shift skew (slow) and 0.282 ns (fast)
+     - +0.054 / +3.168 / +0.529
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - 1,820,204
+   * - G13
+     - f5b8053
+     - global routing of C13 with repair; setup repair starts at -0.335 ns and stops at -0.091 ns on
+       bank read paths, which read -0.335 ns again at the stage's end: the output registers of bank 4
+       and of 56 bank 0 pins lie 1.5 to 2.3 mm from their SRAM pins behind 12 repeaters (1.7 ns),
+       bank 4 because timing-driven placement had buffered those nets before the pin step and
+       bank 0 because its pins face the write-combining buffer; detailed routing not started
+     - -0.335 / +2.926 / +0.313
+     - -2.721
+     - +0.030
+     - not read
+     - not run
+     - 1,871,071
+   * - P14
+     - f5b8053 with an uncommitted flow/place.tcl
+     - placement: the SRAM pin step now removes the buffers that timing-driven placement put ahead
+       of an output register (104 buffers) and puts the registers of pins that face another macro
+       at the nearer end of the band between them; 544 output registers moved, against 360 in P12
+     - +0.577 / +3.327 / +0.259
+     - 0
+     - -0.484 (ideal clocks)
+     - not run
+     - not run
+     - 1,798,847
+   * - C14
+     - as P14
+     - clock trees on P14; insertion 1.671 / 1.946 / 2.102 ns, skew 0.431 ns (clk_core); the own
+       clock check on placement parasitics passes at 0.466 ns shift skew
+     - +0.295 / +3.161 / +0.347
+     - 0
+     - +0.031
+     - not run
+     - not run
+     - not read
+   * - G14
+     - as P14
+     - global routing of C14 stops with GRT-0116 after its extra iterations, 1,663 overflows (10 / 4
+       / 1,663 max H / max V / total), every one over bank 0 and the two TDI buffers (x under 800 um,
+       y 1,600 to 2,100 um): the nets from the registers at the band's west end to the aligner cross
+       the macros; the band ends were changed to the end that faces the spine
+     - not reached
+     - not reached
+     - not reached
+     - 1,663
+     - not run
+     - not reached
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

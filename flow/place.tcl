@@ -104,11 +104,12 @@ foreach inst $macros {
     set facing [faces_macro $inst $box]
     if {$facing ne ""} {
       # A register of such a pin goes to the end of the band that faces the
-      # spine, which leaves the band free of cells and ends the read path
-      # within 800 um. Left to the placer, bank 0's went up to 2.3 mm away and
-      # failed setup by 0.3 ns in run G13; at the outer end of the band their
-      # nets to the spine crossed the macros and overflowed global routing in
-      # run G14.
+      # spine if that is nearer than where the placer put it. Left to the
+      # placer, bank 0's went up to 2.3 mm away and failed setup by 0.3 ns in
+      # run G13; at the outer end of the band their nets to the spine crossed
+      # the macros and overflowed global routing in run G14; and the
+      # write-combining buffer's, moved 700 um east, left clk_mem 0.004 ns at
+      # placement in run P15.
       if {![$iterm isOutputSignal]} continue
       set register_location [band_end $facing $box]
       if {$register_location eq ""} continue
@@ -141,7 +142,12 @@ foreach inst $macros {
       if {[llength $loads] != 1} continue
       set register [[lindex $loads 0] getInst]
       if {![[$register getMaster] isSequential]} continue
-      $register setLocation {*}$register_location
+      lassign [$register getLocation] x y
+      lassign $register_location new_x new_y
+      set pin_x [$box xCenter]
+      set pin_y [$box yCenter]
+      if {abs($new_x - $pin_x) + abs($new_y - $pin_y) >= abs($x - $pin_x) + abs($y - $pin_y)} continue
+      $register setLocation $new_x $new_y
       incr pin_registers
     }
   }

@@ -474,6 +474,30 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 1,663
      - not run
      - not reached
+   * - P15
+     - ee7b5ee
+     - placement with every register of a pin that faces another macro at the band's end toward the
+       spine: bank 0's and the write-combining buffer's; the buffer's capture registers, moved about
+       700 um east, leave clk_mem at +0.004 ns (combine_buffer B_DOUT[0] to
+       deinterleaver_memory.capture_data[0], 7.002 ns clock-to-output of 8 ns); stopped in its clock
+       tree stage, and a register now moves only where the band end is nearer its pin than the
+       placer's location
+     - +0.577 / +3.327 / +0.004
+     - 0
+     - -0.484 (ideal clocks)
+     - not run
+     - not run
+     - 1,799,856
+   * - P16
+     - ee7b5ee with the next commit's flow/place.tcl
+     - placement where a register moves to its band end only if that is nearer its pin than the
+       placer's location: 479 output registers moved, 104 buffers removed ahead of them
+     - +0.577 / +3.327 / +0.367
+     - 0
+     - -0.484 (ideal clocks)
+     - not run
+     - not run
+     - 1,797,343
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

@@ -303,3 +303,69 @@ build/clock_power_c12.log) reads 50.68 mW in all, an estimate: tree cells 11.76 
 367 buf_8, 93 buf_16, 7 clock gates), registers 23.07 mW, SRAMs 10.20 mW, other cells 5.66 mW. The
 gated clk_mem tree below tdi_mem_gate reads 0.00 mW. Against C8 (59.81 mW, same stand-in, RTL of
 1.0 with the sized tree), the gates took 2.87 mW from the tree and 6.32 mW from the registers.
+
+Runs C13 to C16: delay chains and the bank read paths
+-----------------------------------------------------
+
+The delay chain rule of the tree stage read no arrival at the delay buffers' pins in C12 because the
+timer's search is lazy and had not run since the last edit. From commit f5b8053 the rule brings the
+timer up to date first. C13 (``make cts THREADS=12`` on a placement rebuilt from an empty build/ and
+equal to P12 in every figure) then drops two of the three clk_core delay buffers:
+
+::
+
+   clock tree: delaybuf_1_clk_core removed, registers below 0.204 ns after the mean
+   clock tree: delaybuf_2_clk_core removed, registers below 0.127 ns after the mean
+
+.. list-table:: clk_core tree and own clock check, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - run
+     - insertion min / mean / max (ns)
+     - clk_core skew (ns)
+     - own check, shift skew (ns)
+   * - C12
+     - 1.650 / 1.963 / 2.240
+     - 0.589
+     - 0.604 (fail)
+   * - C13
+     - 1.650 / 1.941 / 2.104
+     - 0.453
+     - 0.468 (pass)
+   * - C16
+     - 1.671 / 1.947 / 2.100
+     - 0.430
+     - 0.464 (pass)
+
+The own check ran as ``DATABASE=build/dint/cts/dint.odb PARASITICS=placement openroad ...
+scripts/clock_figures.tcl``. It had failed in that mode with both corners, because the session's
+corner list was taken from the caller and the fitted layer RC then named a corner the session does
+not define. The session now sets its own list. On C14's tree the check passed at 0.466 ns shift
+skew (slow) with 2.102 ns worst insertion.
+
+Global routing of C13 (G13) ended at clk_core -0.335 ns, on bank read paths. bank 4's read_data[32]
+register lay 2.3 mm from its SRAM pin behind 12 repeaters (1.7 ns), with the SRAM clocked 0.31 ns
+after the register:
+
+::
+
+   2.229 ^ banks[4].port.sram.macro/A_CLK
+   9.513  11.742 ^ banks[4].port.sram.macro/A_DOUT[32]
+   ... 12 buffers ...
+   13.430 ^ banks[4].port.read_data[32]$_DFF_P_/D
+   -0.335   slack (VIOLATED)
+
+Timing-driven placement had already buffered bank 4's output nets, so the placement step that moves
+each single output register to its SRAM pin saw a buffer as the load and skipped all 64 of them. The
+56 registers of bank 0 whose pins face the write-combining buffer across the 60 um band were skipped
+by design and lay up to 2.3 mm away too. The step now removes such buffers first, and places a
+facing pin's register at the band's end toward the spine where that is nearer its pin than the
+placer's location (runs P14 to P16 in runs.rst give the two trials that led there). Global routing
+of C16 (G16) ends without overflow at clk_core +0.254 ns, clk_cfg +2.953 ns, clk_mem +0.343 ns and
+hold +0.030 ns, against G12's -0.287 ns and release 1.0's G5 at -0.077 ns.
+
+The stand-in power of C16 (scripts/clock_power.tcl with the activity of ``signoff run
+signoff/dint.toml --only power -D stage=cts``, which again stopped at ``extraction found no routed
+net``; placement parasitics, typical corner) reads 50.61 mW, an estimate: tree cells 11.53 mW
+(1,535 buf_4, 373 buf_8, 79 buf_16, 7 clock gates), registers 23.07 mW, SRAMs 10.20 mW, other cells
+5.82 mW.

@@ -498,6 +498,30 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not run
      - not run
      - 1,797,343
+   * - C16
+     - 6925ad1
+     - clock trees on P16; delay chain rule drops delaybuf_1 and delaybuf_2 of clk_core; insertion
+       1.671 / 1.947 / 2.100 ns, skew 0.430 ns (clk_core); clk_cfg mean -0.073 ns and clk_mem
+       mean -0.030 ns from clk_core; 1,535 buf_4, 373 buf_8, 79 buf_16 and 7 clock gates in the
+       trees; the own clock check on placement parasitics passes at 0.464 ns shift skew
+       (runs/clock_power.rst, Runs C13 to C16)
+     - +0.343 / +3.154 / +0.481
+     - 0
+     - +0.031
+     - not run
+     - not run
+     - not read
+   * - G16
+     - 6925ad1
+     - global routing of C16 with repair: setup repair starts at +0.114 ns (9 endpoints under the
+       0.2 ns margin) and the worst path is now inside the column combiners; 46 hold buffers; the
+       stage report's 15 setup paths hold no bank read path
+     - +0.254 / +2.953 / +0.343
+     - 0
+     - +0.030
+     - 0
+     - not run
+     - 1,883,881
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

@@ -55,10 +55,20 @@ the trees to their loads (runs/clock_power.rst: 14.63 mW of clock network agains
 stand-in of run C8, estimates from the flow's power analysis with placement parasitics, typical
 corner); placement and repair hold a 0.8 ns slew target (runs/setup_margin.rst); and the ECO stages
 repair antennas within a 30% margin with flow/antenna.tcl, beside the strict antenna probe
-(`make antenna-probe`). The latest runs on the gated RTL, P12, C12 and G12 (runs/runs.rst,
-runs/clock_power.rst, Run C12), reach global routing only: the own clock check fails C12 at 0.604 ns
-shift skew against 0.6 ns, and G12 ends at -0.287 ns clk_core setup. Nothing after global routing
-has run on release 1.1's flow, and the section below describes release 1.0.
+(`make antenna-probe`). The tree stage drops the builder's delay buffers above late registers, and
+placement puts every single SRAM output register at its pin, or for pins that face another macro at
+the end of the band toward the spine (doc/plan.rst, SRAM pin cells). On the latest runs, C16 and
+G16 (runs/runs.rst, runs/clock_power.rst, Runs C13 to C16), the own clock check passes at 0.464 ns
+shift skew on placement parasitics, global routing ends without overflow at clk_core +0.254 ns and
+hold +0.030 ns, and the stand-in power of C16 is 50.61 mW (an estimate on placement parasitics at the
+typical corner). Detailed routing and sign-off of release 1.1 have not completed, and the section
+below describes release 1.0.
+
+Two gaps between the interface specification and the RTL were found by the mutation work and are
+open, with no test that checks them ([runs/mutants.rst](runs/mutants.rst)): a frame completed fewer
+than seven edges before the previous frame's last beat does not follow it at the next edge (East
+port, Latency), and TDI_SYNC_DROPS leaves out the cells that arrive before the start handshake
+(Synchronisation). The seed-2 mutant draw catches 24 of 30, under the bar of 26.
 
 Release 1.0 is signed off ([doc/release.rst](doc/release.rst)). In the release run, a clean
 checkout with an empty build/ built the flow of c3788a6 from synthesis to F4 and its record run

@@ -522,6 +522,29 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - not run
      - 1,883,881
+   * - R16
+     - 6925ad1
+     - detailed routing of G16 (about 30 minutes on 12 threads), extracted at three corners; part
+       of the complete ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` run
+     - +0.458 (worst of all clocks)
+     - not read
+     - -0.018 (fast corner); +0.010 typical, +0.054 slow
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 1,883,881 (G16)
+   * - K16
+     - 6925ad1
+     - clock ECO on R16 (clock/figures.txt): pin buffers on the three clocks, one sink delay
+       (banks[3].port.read_data[23]), clk_cfg and clk_mem root delay cells resized to buf_2; the
+       stage's prediction meets its targets (clk_core skew 0.487 ns, means 0.102 ns apart); the
+       antenna step put 232 margin diodes on 188 nets and 2 pin diodes at combine_buffer A_ADDR[6]
+       and [7] (8.3% and 7.2% of the limit left), and its check loop needed no round
+     - +0.460 (slow)
+     - not read
+     - -0.017 (fast); +0.002 typical, +0.043 slow
+     - 0
+     - 0 antenna violations
+     - not read
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

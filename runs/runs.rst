@@ -545,6 +545,27 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 antenna violations
      - not read
+   * - E16
+     - 6925ad1
+     - ECO loop round 1 on K16's database: 21 changed cells, 40 rerouted nets, 4 diodes from the
+       antenna step, no check-loop round; the loop stops clean after it (eco/round1/stop)
+     - +0.460 (flow)
+     - 0
+     - +0.011 (fast corner, flow)
+     - 0
+     - 0 antenna violations
+     - not read
+   * - F16
+     - 6925ad1
+     - final stage on E16's database (fill, GDS, extraction at three corners), ending at 20:45, 1 h 13
+       min after detailed routing started (runs/p16_layout.png); the flow's slack by corner: slow
+       +0.460 / +0.048, typical +2.070 / +0.026, fast +2.847 / +0.011 (setup / hold)
+     - +0.460 (flow)
+     - 0
+     - +0.011 (fast corner, flow)
+     - 0
+     - not read
+     - not read
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

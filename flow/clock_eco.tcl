@@ -1,6 +1,7 @@
 # clock ECO on the routed database
 # One round between detailed routing and the ECO loop. It buffers each clock
-# pin, delays the sinks that arrive too early, and matches the clk_cfg and
+# pin, delays the sinks that arrive too early, gives each register on a trunk
+# net a leaf buffer, and matches the clk_cfg and
 # clk_mem register means to clk_core's again by resizing their root delay
 # cells. Its changes are judged on the slow corner as a prediction: the
 # extraction of the routed database plus the change that global-route
@@ -180,6 +181,34 @@ foreach entry $early {
   lappend touched $inst
   puts $record [format "sink_delay %s %s %s extracted %.3f" $clock [sta::get_full_name $pin] $clock_sink_delay_cell $arrival]
   incr count
+}
+
+# sinks on trunk nets
+# The builder hangs a few registers on nets that also drive tree buffers, at
+# the end of up to 900 um of trunk wire. One of them, bank 0's command_enable,
+# read 161.6 ps of clock slew at the typical corner in the sign-off run of
+# F16, against 150 ps. Each such register gets a leaf buffer beside it.
+set count 0
+dict for {clock pins} $extracted {
+  dict for {pin arrival} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set trunk 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [$load isInputSignal] && [regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+    }
+    if {!$trunk} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set name clock_sink_leaf_${count}_
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [list $pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}net
+    set inst [inserted_cell $name]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    lappend touched $inst
+    puts $record [format "sink_leaf %s %s %s extracted %.3f" $clock [sta::get_full_name $pin] $clock_leaf_buffer $arrival]
+    incr count
+  }
 }
 
 # legal places for the new cells, global routes for their nets

@@ -557,7 +557,7 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not read
    * - F16
      - 6925ad1
-     - final stage on E16's database (fill, GDS, extraction at three corners), ending at 20:45, 1 h 13
+     - final stage on E16's database (fill, GDS, extraction at three corners), ending at 20:41, 1 h 9
        min after detailed routing started (runs/p16_layout.png); the flow's slack by corner: slow
        +0.460 / +0.048, typical +2.070 / +0.026, fast +2.847 / +0.011 (setup / hold)
      - +0.460 (flow)

@@ -1,6 +1,151 @@
-==========================
-Zipaquira-DINT release 1.0
-==========================
+===========================
+Zipaquira-DINT releases
+===========================
+
+Release 1.1
+===========
+
+Release 1.1 of ``dint`` is pass P17: the RTL of commit 47c8e91 and the flow of commit 2f110ed. It
+keeps every target of release 1.0 and lowers the power at the typical corner on the bench workload
+from 79.54 mW to 50.89 mW, under the goal of 64 mW that signoff/dint.toml sets. The release
+commit, the one that adds this section, differs from 2f110ed in records and documents only.
+
+Changes since 1.0
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - effect
+   * - the time deinterleaver's clocks are gated while it is disabled and idle (commit 47c8e91, an
+       RTL change after freeze named for F4's power report; doc/plan.rst, Time deinterleaver clock
+       gates)
+     - 2.87 mW less in the tree and 6.32 mW less in the registers on the stand-in estimate
+       (runs/clock_power.rst, Run C12); a bench of its own (tests/tdi_clock) runs as an extra bench
+   * - the clock tree stage sizes each tree buffer to its load, removes repeaters and keeps the
+       builder's delay buffers, except those above registers that arrive late
+     - 18.9 mW less clock network on the stand-in estimate (runs/clock_power.rst); clk_core skew
+       0.430 ns after the tree stage (C16) against 0.589 ns in C12
+   * - placement puts the single register of each SRAM output at its pin, past any buffer that
+       timing-driven placement added, or at the spine end of the band where the pin faces another
+       macro (doc/plan.rst, SRAM pin cells)
+     - global routing ends at clk_core +0.254 ns (G16) against -0.287 ns (G12) and release 1.0's
+       -0.077 ns (G5)
+   * - placement and repair hold a 0.8 ns slew target, and the ECO loop buffers weak drivers of slow
+       nets (runs/setup_margin.rst)
+     - an ECO trial with the weak-driver buffers on release 1.0's database (E8) took setup from
+       +0.001 to +0.133 ns
+   * - the ECO stages repair every gate within a 30% antenna margin and each SRAM input with its
+       inside metal counted (flow/antenna.tcl)
+     - 232 margin diodes and 2 SRAM pin diodes in the clock ECO of P16
+   * - the clock ECO gives each register on a trunk net a leaf buffer of its own
+     - F16's only clock slew miss (161.58 ps against 150 ps at the typical corner) is removed
+   * - benches: reset_enable in the clock gate bench and the frame timing bench (tests/frame_timing)
+     - the tdi_sleep reset value and seed-2 mutants 14, 25 and 101 are caught (runs/mutants.rst)
+
+The release run
+---------------
+
+The checkout that built P16 from an empty build/ on 12 threads (runs/runs.rst, rows P16 to F16)
+was brought to commit 2f110ed, whose only flow change since 6925ad1 is the clock ECO's trunk-net
+rule, and ran ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` again with the lock folder beside it.
+make found synthesis to detailed routing up to date by their inputs' content and rebuilt the clock
+ECO, the ECO loop and the final stage from 21:20 to 22:02; the sign-off command ran from 22:02 to
+22:53 and wrote runs/signoff.csv. The own checks ran beside it with ``make signoff-checks
+THREADS=2 CHECKS_OUT=build/dint/checks_f17`` on the same final database. Every figure below comes
+from that run, F17, unless it names another. The flow was not run from an empty build/ in one go
+for this release: the stage times of P16 and F17 on 12 threads, read from their files' times, add up
+to about 1 h 50 min (synthesis to placement 16 min, clock trees 5 to 11, global routing 21, detailed
+routing 24, clock ECO 13, one ECO round 22, final stage and extraction 6).
+
+Sign-off verdict
+----------------
+
+The run reads **SIGNOFF PASS**: 29 checks pass, in both modes at all three corners, with the lock
+compared. The record check does not apply to a run that writes the record. The tool's lines are in
+runs/signoff.rst (Run of F17), and its last lines read:
+
+::
+
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_west_accept_pct=100 bench_frame_latency_cycles=7 synth_cells=78930
+     die_area_um2=1.0105e+07 core_area_um2=9.9649e+06 cell_area_um2=1.8857e+06
+     wire_length_um=9.2477e+06 power_mw=50.887 period_ns=11.764 setup_slack_ns=0.45693
+     hold_slack_ns=0.010492 timed_endpoints=52072 exceptions=12 excepted_endpoints=260
+     max_delays_ns=43.292
+   SIGNOFF PASS dint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Release 1.1 against release 1.0, sign-off runs of F17 and F4
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (F4)
+     - 1.1 (F17)
+   * - power, typical corner, bench workload
+     - 79.54 mW
+     - 50.89 mW
+   * - of it in the clock network
+     - 33.57 mW
+     - 11.49 mW
+   * - sequential
+     - 29.70 mW
+     - 23.06 mW
+   * - SRAMs
+     - 10.21 mW
+     - 10.20 mW
+   * - combinational
+     - 6.07 mW
+     - 6.14 mW
+   * - setup, func slow
+     - +0.0014 ns
+     - +0.4569 ns
+   * - hold, func fast
+     - +0.0112 ns
+     - +0.0105 ns
+   * - standard cell area
+     - 1,919,412 um2
+     - 1,885,682 um2
+   * - synthesized cells
+     - 78,267
+     - 78,930
+   * - die area
+     - 10,085,373 um2
+     - 10,105,047 um2
+   * - clock skew / insertion / spread of the means (own check)
+     - 0.553 / 2.441 / 0.229 ns
+     - 0.452 / 2.222 / 0.105 ns
+   * - hold buffers (own report)
+     - 361, 0.31%
+     - 312, 0.27%
+
+The own checks (scan flush, reset check, clock figures, hold report) pass on F17's database
+(runs/signoff.rst, Own checks (F17)). The clock network power fell by 22.08 mW and the sequential
+power by 6.64 mW. The stand-in estimates of runs/clock_power.rst put most of the first on the sized
+trees and the second on the time deinterleaver's clock gates.
+
+Open items and limitations of 1.1
+---------------------------------
+
+signoff/pending is empty. The open items and known limitations of release 1.0 below still apply,
+with these changes:
+
+- Not run on 1.1: the strict antenna probe, ``make views`` and ``make check-views``, and a second
+  sign-off run without ``--record`` against the committed runs/signoff.csv. doc/integration.rst
+  gives the views and supply figures of release 1.0.
+- Margin. Functional setup at the slow corner closes with +0.457 ns, so the flow's own ECO target of
+  +0.03 ns is met. Hold at the fast corner closes with +0.0105 ns.
+- Specification gaps found by the mutation work and not checked by any test (runs/mutants.rst): a
+  frame completed fewer than seven edges before the previous frame's last beat does not follow it at
+  the next edge, and TDI_SYNC_DROPS leaves out the cells before the start handshake.
+- Verification. tdi_mem's idle term has no test, because no input that the interface specification
+  allows reaches it (doc/plan.rst, Verification). The seed-2 mutant draw catches 24 of 30. The extra
+  benches run in coverage and mutants only, not in the bench and gate-level checks.
+- No ATPG of the clock gates or of any logic (design review R30).
+
+Release 1.0
+===========
 
 Release 1.0 of ``dint`` is the final pass of the closure, P10: the RTL of commit 8c64ac2 (frozen at
 c491d81, with one change since, design review R23) and the flow of commit c3788a6. The release
@@ -9,7 +154,7 @@ views script and its check (commit 7374583), none of which is an input of a flow
 sign-off run, so the final database of the release comes from the flow of c3788a6.
 
 The release run
-===============
+---------------
 
 A clean checkout of c3788a6 in an empty ``build/`` ran the flow from synthesis to the final database
 and its extraction with ``make signoff THREADS=12 SIGNOFF_ARGS=--record``; that run F4 wrote the
@@ -28,7 +173,7 @@ to that commit and ``make views``, ``make check-views`` and ``make test-check-vi
 from 22:11 to 22:19, rebuilding every view session.
 
 Contents
-========
+--------
 
 The release is the repository at the release commit. Nothing built is committed: the views are
 rebuilt from it with
@@ -68,7 +213,7 @@ The integration notes (doc/integration.rst) give the outline, pins, supply, cloc
 interface budgets and the DRAM and software requirements, with the figures of the release run.
 
 Sign-off verdict
-================
+----------------
 
 The release run reads **SIGNOFF PASS**: 30 checks pass, in both modes at all three corners, with
 the lock compared and the run's figures held to runs/signoff.csv by the record check. The tool's
@@ -193,7 +338,7 @@ All four pass, and the tables they wrote (scan_flush.txt, xcheck.txt, clock_figu
 hold_report.txt) equal byte for byte those of F4's own checks.
 
 Hold report
-===========
+-----------
 
 The own hold report on the final database of F4, by scripts/hold_report.tcl in the release run's own
 checks, is committed as runs/hold_report.rst: 361 hold buffers, all sg13g2_dlygate4sd3_1, 5,895.1
@@ -229,7 +374,7 @@ the fast corner, where the least slack through a buffer is +0.053 ns.
      - 5,895.1
 
 Open items
-==========
+----------
 
 signoff/pending is empty: the sign-off command has no open item. What the release does not sign off:
 
@@ -246,7 +391,7 @@ signoff/pending is empty: the sign-off command has no open item. What the releas
   the partial metal area of the block's own wire (doc/integration.rst, Hand-off views).
 
 Known limitations
-=================
+-----------------
 
 These come from the design review (doc/design_review.rst), the plan and the runs; none of them is a
 miss of the sign-off command.

@@ -13,7 +13,7 @@ checks of that build:
    make signoff-checks THREADS=2 CHECKS_OUT=build/dint/checks_f4
 
 The release run's own checks (``make signoff THREADS=12`` on the same database, runs/signoff.rst,
-Release run) wrote the same report again, byte for byte.
+Release run of 1.0) wrote the same report again, byte for byte.
 
 It ran one session for each mode (func, shift) and corner (slow, typical, fast), each reading the
 flow's final extraction of F4 for its corner, which scales capacitance by 1.12 at the slow and 0.88

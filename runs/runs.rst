@@ -367,7 +367,7 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
    * - release run
      - 711363d
      - F4's database again, the same checkout with the lock folder beside it: `make signoff` without
-       --record (signoff.rst, Release run): SIGNOFF PASS, 30 checks pass, lock and record among
+       --record (signoff.rst, Release run of 1.0): SIGNOFF PASS, 30 checks pass, lock and record among
        them; own checks pass with F4's figures; `make views`, check-views and test-check-views at
        7374583
      - +0.0014 (sign-off)
@@ -566,6 +566,37 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - not read
      - not read
+   * - K17
+     - 2f110ed
+     - clock ECO on R16 with the trunk-net rule: leaf buffers at 10 registers (9 clk_core, 1 clk_mem),
+       pin buffers, the sink delay and root delay cells as in K16; prediction clk_core skew
+       0.451 ns, means 0.102 ns apart; 232 margin diodes and the same 2 SRAM pin diodes
+     - +0.457 (slow)
+     - not read
+     - -0.017 (fast); +0.002 typical, +0.043 slow
+     - 0
+     - 0 antenna violations
+     - not read
+   * - E17
+     - 2f110ed
+     - ECO loop round 1 on K17: 21 changed cells, 40 rerouted nets, 5 diodes; stops clean
+     - +0.457 (flow)
+     - 0
+     - +0.010 (fast corner, flow)
+     - 0
+     - 0 antenna violations
+     - not read
+   * - F17
+     - 2f110ed
+     - final stage on E17's database; complete sign-off run with --record (signoff.rst, Run of
+       F17): SIGNOFF PASS, 29 checks pass, power 50.89 mW; own checks pass: clock skew 0.452 ns,
+       insertion 2.222 ns, means 0.105 ns apart, 312 hold buffers (0.27%); release 1.1
+     - +0.457 (sign-off)
+     - 0
+     - +0.010 (func fast, sign-off)
+     - 0
+     - 0 markers (main rules)
+     - 1,885,682
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

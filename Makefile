@@ -18,7 +18,7 @@ TWO_CORNERS := CORNERS="slow fast"
 THREE_CORNERS := CORNERS="slow typical fast"
 COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route clock eco final layout views pictures signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench model clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route clock eco final layout views pictures signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench ci-eco1 model clean-flow FORCE
 
 all: place
 
@@ -41,6 +41,9 @@ $(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DE
 $(OUT)/stamps/clock: $(OUT)/route/$(DESIGN).odb $(OUT)/route/$(DESIGN)_slow.spef $(COMMON) flow/clock_eco.tcl flow/antenna.tcl flow/$(DESIGN)_clock_eco.tcl flow/$(DESIGN)_clock.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/eco: $(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/clock_fanout.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/route_extract: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
+$(OUT)/stamps/clock_extract: $(OUT)/clock/$(DESIGN).odb flow/extract.tcl
+$(OUT)/stamps/final_extract: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
 
 # synthesis
 synth: $(OUT)/synth/$(DESIGN).v
@@ -100,7 +103,7 @@ $(OUT)/route/$(DESIGN).odb: $(OUT)/stamps/route
 	$(TWO_CORNERS) $(OPENROAD) flow/route.tcl > $(OUT)/route/route.log 2>&1 || { tail -20 $(OUT)/route/route.log; exit 1; }
 
 # routed parasitics and slack, scaled as sign-off scales them
-$(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/route/$(DESIGN)_fast.spef &: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
+$(OUT)/route/$(DESIGN)_slow.spef $(OUT)/route/$(DESIGN)_typical.spef $(OUT)/route/$(DESIGN)_fast.spef &: $(OUT)/stamps/route_extract
 	STAGE=route $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/route/extract.log 2>&1 || { tail -20 $(OUT)/route/extract.log; exit 1; }
 	@cat $(OUT)/route/slack.txt
 
@@ -113,7 +116,7 @@ $(OUT)/clock/$(DESIGN).odb: $(OUT)/stamps/clock
 	CORNERS=slow $(OPENROAD) flow/clock_eco.tcl > $(OUT)/clock/clock.log 2>&1 || { tail -20 $(OUT)/clock/clock.log; exit 1; }
 	@cat $(OUT)/clock/figures.txt
 
-$(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef &: $(OUT)/clock/$(DESIGN).odb flow/extract.tcl
+$(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef &: $(OUT)/stamps/clock_extract
 	STAGE=clock $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/clock/extract.log 2>&1 || { tail -20 $(OUT)/clock/extract.log; exit 1; }
 	@cat $(OUT)/clock/slack.txt
 
@@ -142,9 +145,68 @@ $(OUT)/final/$(DESIGN).gds: $(OUT)/stamps/final
 	@mkdir -p $(OUT)/final
 	$(TWO_CORNERS) $(OPENROAD) flow/final.tcl > $(OUT)/final/final.log 2>&1 || { tail -20 $(OUT)/final/final.log; exit 1; }
 
-$(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_typical.spef $(OUT)/final/$(DESIGN)_fast.spef &: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
+$(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_typical.spef $(OUT)/final/$(DESIGN)_fast.spef &: $(OUT)/stamps/final_extract
 	STAGE=final $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/final/extract.log 2>&1 || { tail -20 $(OUT)/final/extract.log; exit 1; }
 	@cat $(OUT)/final/slack.txt
+
+# functional ECO 1 on release 1.1's final database
+# The patches of eco/eco1 go into a copy of the RTL and the tdi_clock bench
+# under build/, and the frozen files stay as they are, so that make still
+# rebuilds release 1.1. The copy is synthesized as the flow synthesizes, the
+# changed registers' fan-in cones are copied into the final database, and
+# only their nets are routed again (flow/functional_eco.tcl).
+ECO1 := $(OUT)/eco1
+ECO1_SOURCES := $(RTL_FILES) tests/tdi_clock/tdi_clock_tb.sv
+ECO1_RTL := $(addprefix $(ECO1)/src/,$(RTL_FILES))
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tests.patch
+
+.PHONY: eco1-source eco1 eco1-layout eco1-checks eco1-views
+
+$(OUT)/stamps/eco1_source: $(DESIGN_JSON) $(ECO1_SOURCES) $(ECO1_PATCHES)
+$(OUT)/stamps/eco1_synth: $(ECO1)/src/$(DESIGN_JSON) $(ECO1_RTL) flow/synth.tcl flow/kit.tcl flow/$(DESIGN)_setup.tcl
+$(OUT)/stamps/eco1_extract: $(ECO1)/final/$(DESIGN).gds flow/extract.tcl
+$(OUT)/stamps/eco1: $(ECO1)/synth/$(DESIGN).v $(OUT)/final/$(DESIGN).gds eco/eco1/registers.txt eco/eco1/antenna_nets.txt scripts/cone_copy.py flow/functional_eco.tcl flow/antenna.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl $(COMMON) constraints/$(DESIGN)_func.sdc
+
+eco1-source: $(ECO1)/src/$(DESIGN_JSON)
+eco1: $(ECO1)/final/$(DESIGN).gds
+eco1-layout: $(ECO1)/final/$(DESIGN)_slow.spef
+
+# patched copy, and a design file that lists it
+$(ECO1_RTL): $(ECO1)/src/$(DESIGN_JSON) ;
+
+$(ECO1)/src/$(DESIGN_JSON): $(OUT)/stamps/eco1_source
+	@rm -rf $(ECO1)/src
+	@mkdir -p $(ECO1)/src
+	cp --parents $(ECO1_SOURCES) $(ECO1)/src/
+	for patch in $(ECO1_PATCHES); do patch -p1 -F 0 -s -d $(ECO1)/src < $$patch || exit 1; done
+	$(PYTHON_EXE) -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); design["files"] = ["$(ECO1)/src/" + name for name in design["files"]]; json.dump(design, sys.stdout, indent=2)' > $@
+
+$(ECO1)/synth/$(DESIGN).v: $(OUT)/stamps/eco1_synth
+	@mkdir -p $(ECO1)/synth
+	OUT=$(ECO1) RTL_FILES="$(ECO1_RTL)" yosys -q -c flow/synth.tcl -l $(ECO1)/synth/synth.log
+	@cat $(ECO1)/synth/summary.txt
+
+# cone copy, placement of the new cells, routing of the touched nets,
+# antennas, fill and GDS
+$(ECO1)/final/$(DESIGN).gds: $(OUT)/stamps/eco1
+	@rm -rf $(ECO1)/final
+	@mkdir -p $(ECO1)/final
+	$(PYTHON_EXE) scripts/cone_copy.py $(ECO1)/synth/$(DESIGN).v $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  eco/eco1/registers.txt $(ECO1)/final/cone.txt
+	OUT=$(ECO1) ECO_NAME=eco1 START_DB=$(OUT)/final/$(DESIGN).odb CONE=$(ECO1)/final/cone.txt ANTENNA_NETS=eco/eco1/antenna_nets.txt \
+	  $(TWO_CORNERS) $(OPENROAD) flow/functional_eco.tcl > $(ECO1)/final/eco.log 2>&1 || { tail -20 $(ECO1)/final/eco.log; exit 1; }
+	@cat $(ECO1)/final/changes.txt | head -1
+
+$(ECO1)/final/$(DESIGN)_slow.spef $(ECO1)/final/$(DESIGN)_typical.spef $(ECO1)/final/$(DESIGN)_fast.spef &: $(OUT)/stamps/eco1_extract
+	OUT=$(ECO1) STAGE=final $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(ECO1)/final/extract.log 2>&1 || { tail -20 $(ECO1)/final/extract.log; exit 1; }
+	@cat $(ECO1)/final/slack.txt
+
+# own checks and views on the ECO's final database
+eco1-checks:
+	@$(MAKE) --no-print-directory signoff-checks CHECKS_OUT=$(ECO1)/checks FINAL_NETLIST=$(ECO1)/final/$(DESIGN).v FINAL_DB=$(ECO1)/final/$(DESIGN).odb
+
+eco1-views:
+	@$(MAKE) --no-print-directory -f flow/views.mk OUT=$(ECO1) DESIGN=$(DESIGN) OPENROAD="$(OPENROAD)" views check-views
 
 # hand-off views
 include flow/views.mk
@@ -169,14 +231,25 @@ pictures: $(OUT)/final/$(DESIGN).gds $(OUT)/grt/$(DESIGN).odb
 	  -rd lefs="$(SRAM_LEFS)" -rd image_file=$(OUT)/pictures/congestion.png | tee $(OUT)/pictures/congestion.txt
 
 # sign-off
-# The command judges build/dint/final, then the project's own checks run on
-# the same layout. Its verdict stands first; the checks run whatever it was.
+# The command judges release 1.1's final database while ECO 1 is built on it,
+# then ECO 1's database. The project's own checks run on both and the views
+# are written from ECO 1's. Each verdict stands first; the checks run
+# whatever it was.
 signoff: layout
 	@mkdir -p $(OUT)/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco1-layout || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(OUT)/signoff/eco1 $(SIGNOFF_ARGS) > $(OUT)/signoff/eco1.log 2>&1 & eco=$$!; \
+	wait $$release; \
 	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/full.log || { echo "signoff gave no verdict, see $(OUT)/signoff/full.log"; status=1; }; \
+	grep -q "^SIGNOFF PASS" $(OUT)/signoff/full.log || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	wait $$eco; \
+	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/eco1.log || { echo "signoff gave no verdict, see $(OUT)/signoff/eco1.log"; status=1; }; \
+	grep -q "^SIGNOFF PASS" $(OUT)/signoff/eco1.log || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-views || status=1; \
 	exit $$status
 
 # own checks on the final layout
@@ -231,9 +304,23 @@ early: $(OUT)/place/$(DESIGN).odb
 ci-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/function
 
+# the patched copy of ECO 1: the lock, its design, the bench and the extra
+# benches with their coverage
+ci-eco1: eco1-source
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage -j $(THREADS) --out $(OUT)/signoff/eco1_function
+
 # the test command of the README
-ci: ci-bench place check-floorplan test-check-floorplan early
-	@echo "ci: 5 passed, 0 failed"
+# The ECO's bench runs beside the release's checks and placement, on two
+# threads of its own.
+ci:
+	@mkdir -p $(OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory ci-eco1 THREADS=2 > $(OUT)/ci_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory ci-bench place check-floorplan test-check-floorplan early || status=1; \
+	wait $$eco || status=1; \
+	cat $(OUT)/ci_eco1.log; \
+	if [ $$status = 0 ]; then echo "ci: 6 passed, 0 failed"; else echo "ci: failed"; fi; \
+	exit $$status
 
 # protocol models
 model:

@@ -1,0 +1,1 @@
+# nets that the strict antenna probe marks on the final GDS of F17, one a line

@@ -43,13 +43,14 @@ inc = ["tests/cases"]
 timescale = "1ns/1ps"
 plusargs = ["+test=enable_cycles", "+test=disable_drain", "+test=resets_idle", "+test=scan_idle", "+test=bypass_idle", "+test=reset_enable"]
 
-# first beats of lone frames, and a format clear swept across a frame start
+# first beats of lone frames and of a frame that follows a drain, and a format clear swept across a
+# frame start
 [[extra_bench]]
 top = "frame_timing_tb"
 files = ["tb/bench_pkg.sv", "tb/cfg_master.sv", "tb/dram_model.sv", "tb/east_checker.sv", "tests/frame_timing/frame_timing_tb.sv"]
 inc = ["tests/cases"]
 timescale = "1ns/1ps"
-plusargs = ["+test=first_beat", "+test=clear_at_start"]
+plusargs = ["+test=first_beat", "+test=clear_at_start", "+test=drain_follow"]
 
 # The platform's copy of the bank's slow Liberty gives A_DOUT a maximum
 # capacitance of 6.4e-14 pF, so both macros take the kit's own views.

@@ -385,6 +385,82 @@ module frame_timing_tb;
     check_end_counters();
   endtask
 
+  // A short frame completes while a long one drains, with grp_ready held low for a while to move
+  // the end of the drain. Its first beat is due at the later of the edge after the long frame's
+  // last beat and the edge at which it is valid with the east port idle. Each trial moves the hold
+  // by the distance to the lowest lead still missing, until every lead from 1 to 9 has been seen.
+  task automatic test_drain_follow();
+    int alone;
+    int hold;
+    int lead;
+    int target;
+    int trials;
+    int long_frame;
+    int short_frame;
+    longint last_beat;
+    longint last_cell;
+    longint due;
+    bit seen[1:9];
+    watchdog_cycles = 400000;
+    load_format(0, 6);
+    load_format(1, 13);
+
+    // short frame alone
+    short_frame = queue_frame(13, make_tag(0, 1));
+    wait_frames();
+    alone = int'(frames[short_frame].first_valid_edge - frames[short_frame].last_cell_edge);
+    note($sformatf("frame %0d (format %s) alone: first beat at edge %0d after its last cell", short_frame,
+                   format_names[13], alone));
+    if (alone < 6 || alone > 7) begin
+      fail($sformatf("frame %0d alone: first beat valid at edge %0d after its last cell, not the sixth or seventh",
+                     short_frame, alone));
+    end
+
+    hold = 400;
+    target = 1;
+    trials = 0;
+    while (target <= 9 && trials < 24) begin
+      trials++;
+      long_frame = queue_frame(6, make_tag(0, 0));
+      short_frame = queue_frame(13, make_tag(0, 1));
+      while (!frames[long_frame].sent) begin
+        @(posedge clk_core);
+      end
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      grp_ready = 1'b0;
+      wait_cycles(hold);
+      #(DRIVE_DELAY);
+      grp_ready = 1'b1;
+      wait_frames();
+
+      last_beat = frames[long_frame].last_beat_edge;
+      last_cell = frames[short_frame].last_cell_edge;
+      lead = int'(last_beat - last_cell);
+      due = last_cell + longint'(alone);
+      if (due < last_beat + 1) begin
+        due = last_beat + 1;
+      end
+      note($sformatf("grp_ready low for %0d cycles: frame %0d complete %0d edges before the last beat of frame %0d, first beat valid %0d edges after it",
+                     hold, short_frame, lead, long_frame, frames[short_frame].first_valid_edge - last_beat));
+      if (frames[short_frame].first_valid_edge != due) begin
+        fail($sformatf("frame %0d complete %0d edges before the last beat of frame %0d: first beat valid at edge %0d, expected %0d",
+                       short_frame, lead, long_frame, frames[short_frame].first_valid_edge, due));
+      end
+      if (lead >= 1 && lead <= 9) begin
+        seen[lead] = 1'b1;
+      end
+      while (target <= 9 && seen[target]) begin
+        target++;
+      end
+      hold += target - lead;
+    end
+    if (target <= 9) begin
+      fail($sformatf("no trial of %0d gave a lead of %0d edges", trials, target));
+    end
+    check_end_counters();
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -395,6 +471,7 @@ module frame_timing_tb;
     case (name)
       "first_beat": test_first_beat();
       "clear_at_start": test_clear_at_start();
+      "drain_follow": test_drain_follow();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

@@ -209,9 +209,12 @@ first beat of a frame is valid at most eight clk_core edges after the edge that 
 last cell on the west port. With a skew set from the bank check, the first beat is valid at the sixth
 or seventh edge.
 
-A frame that is complete and has its table before the previous frame's last beat leaves follows that
-beat without an idle cycle. Its first beat is valid at the edge after the previous last beat is
-transferred, provided grp_ready is high and no frame is being written.
+A frame that is complete and has its table before the previous frame's last beat is transferred does
+not wait for the east port to empty. Provided grp_ready is high and no frame is being written, its
+first beat is valid at the later of two edges: the edge after the previous last beat is transferred,
+and the edge at which it would be valid with the previous frame already delivered (the sixth or
+seventh edge after its own last cell, as above). It therefore follows that beat without an idle cycle
+when its last cell was accepted at least its own latency less one edges before the beat.
 
 Group tables
 ------------
@@ -250,10 +253,18 @@ arrived on the west port in that order.
 Synchronisation
 ~~~~~~~~~~~~~~~
 
-After the enable and after any reset of the time deinterleaver, cells are discarded and counted in
-TDI_SYNC_DROPS until a cell with ``llr_mode[7]`` high arrives. That cell is input cell 0 and lies on
-row 0, and input cell i lies on row i mod R. A later marked cell whose row is not 0 is counted in
-TDI_SYNC_ERRORS and does not move the rows.
+After the enable and after any reset of the time deinterleaver, cells are discarded until it has
+synchronised. It synchronises on the first cell with ``llr_mode[7]`` high that arrives once its start
+handshake has ended. That cell is input cell 0 and lies on row 0, and input cell i lies on row i mod
+R. A later marked cell whose row is not 0 is counted in TDI_SYNC_ERRORS and does not move the rows.
+
+While CONTROL.tdi_enable is set, every discarded cell is counted in TDI_SYNC_DROPS, including a
+marked cell that arrives before the start handshake has ended. At the nominal clock rates the
+handshake ends about 25 clk_core edges after the edge that sets the enable. A reset of the memory side alone (``rst_mem_n``) leaves the enable set, and
+the core side sees it through a two-stage synchronizer and starts a new handshake. Cells taken at the
+first two clk_core edges after ``rst_mem_n`` falls are lost with the buffers and are not counted, and
+every later cell is discarded and counted until the time deinterleaver has synchronised again. A
+reset of the core side clears CONTROL, so nothing is counted until the enable is set again.
 
 Deinterleaving rule
 ~~~~~~~~~~~~~~~~~~~

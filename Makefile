@@ -159,8 +159,9 @@ ECO1 := $(OUT)/eco1
 ECO1_SOURCES := $(RTL_FILES) tests/tdi_clock/tdi_clock_tb.sv
 ECO1_RTL := $(addprefix $(ECO1)/src/,$(RTL_FILES))
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tests.patch
+CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco1-source eco1 eco1-layout eco1-checks eco1-views
+.PHONY: eco1-source eco1 eco1-layout eco1-checks eco1-views test-cone-copy
 
 $(OUT)/stamps/eco1_source: $(DESIGN_JSON) $(ECO1_SOURCES) $(ECO1_PATCHES)
 $(OUT)/stamps/eco1_synth: $(ECO1)/src/$(DESIGN_JSON) $(ECO1_RTL) flow/synth.tcl flow/kit.tcl flow/$(DESIGN)_setup.tcl
@@ -191,8 +192,7 @@ $(ECO1)/synth/$(DESIGN).v: $(OUT)/stamps/eco1_synth
 $(ECO1)/final/$(DESIGN).gds: $(OUT)/stamps/eco1
 	@rm -rf $(ECO1)/final
 	@mkdir -p $(ECO1)/final
-	$(PYTHON_EXE) scripts/cone_copy.py $(ECO1)/synth/$(DESIGN).v $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  eco/eco1/registers.txt $(ECO1)/final/cone.txt
+	$(PYTHON_EXE) scripts/cone_copy.py $(ECO1)/synth/$(DESIGN).v $(CELL_LIB) eco/eco1/registers.txt $(ECO1)/final/cone.txt
 	OUT=$(ECO1) ECO_NAME=eco1 START_DB=$(OUT)/final/$(DESIGN).odb CONE=$(ECO1)/final/cone.txt ANTENNA_NETS=eco/eco1/antenna_nets.txt \
 	  $(TWO_CORNERS) $(OPENROAD) flow/functional_eco.tcl > $(ECO1)/final/eco.log 2>&1 || { tail -20 $(ECO1)/final/eco.log; exit 1; }
 	@cat $(ECO1)/final/changes.txt | head -1
@@ -200,6 +200,19 @@ $(ECO1)/final/$(DESIGN).gds: $(OUT)/stamps/eco1
 $(ECO1)/final/$(DESIGN)_slow.spef $(ECO1)/final/$(DESIGN)_typical.spef $(ECO1)/final/$(DESIGN)_fast.spef &: $(OUT)/stamps/eco1_extract
 	OUT=$(ECO1) STAGE=final $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(ECO1)/final/extract.log 2>&1 || { tail -20 $(ECO1)/final/extract.log; exit 1; }
 	@cat $(ECO1)/final/slack.txt
+
+# the cone copy must refuse a register that the netlist lacks and a cell
+# that is not a register
+test-cone-copy: $(ECO1)/synth/$(DESIGN).v
+	@mkdir -p $(ECO1)/bad
+	echo 'deinterleaver_core.no_such_register' > $(ECO1)/bad/missing.txt
+	@if $(PYTHON_EXE) scripts/cone_copy.py $< $(CELL_LIB) $(ECO1)/bad/missing.txt $(ECO1)/bad/missing.cone 2> $(ECO1)/bad/missing.log; then \
+	  echo "cone_copy accepted a register that the netlist lacks"; exit 1; fi
+	@grep "is not in" $(ECO1)/bad/missing.log
+	grep -o -m 1 '^  sg13g2_nor2_1 [^ ]*' $< | awk '{print $$2}' > $(ECO1)/bad/gate.txt
+	@if $(PYTHON_EXE) scripts/cone_copy.py $< $(CELL_LIB) $(ECO1)/bad/gate.txt $(ECO1)/bad/gate.cone 2> $(ECO1)/bad/gate.log; then \
+	  echo "cone_copy accepted a gate as a register"; exit 1; fi
+	@grep "not a register" $(ECO1)/bad/gate.log
 
 # own checks and views on the ECO's final database
 eco1-checks:
@@ -306,7 +319,7 @@ ci-bench:
 
 # the patched copy of ECO 1: the lock, its design, the bench and the extra
 # benches with their coverage
-ci-eco1: eco1-source
+ci-eco1: eco1-source test-cone-copy
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage -j $(THREADS) --out $(OUT)/signoff/eco1_function
 
 # the test command of the README

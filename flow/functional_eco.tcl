@@ -163,6 +163,42 @@ foreach name [dict keys $touched] {
   }
 }
 
+# diodes at the gates that the strict antenna probe marked
+# Each line names a net and the pins of its marked gates. A diode goes in at
+# each such pin, is legalized with the new cells, and the net is routed again.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set probe_diodes {}
+set file [open $::env(ANTENNA_NETS)]
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set pins [lassign $line net_name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "antenna net $net_name is not in the database"
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna pin $pin is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      error "antenna pin $pin is not on net $net_name"
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master $prefix\_diode_[llength $probe_diodes]]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend probe_diodes $diode
+    lappend added $diode
+  }
+  dict set touched [$net getName] $net
+}
+close $file
+
 detailed_placement
 global_connect
 

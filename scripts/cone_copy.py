@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Fan-in cones of changed registers, read from a synthesized netlist.
+"""usage: cone_copy.py NETLIST LIBERTY REGISTERS OUT
 
-usage: cone_copy.py NETLIST LIBERTY REGISTERS OUT
-
-REGISTERS lists one register instance a line (# starts a comment). OUT gets
-one line for each cell and boundary of the cones, which flow/functional_eco.tcl
-copies into the routed database:
+Writes the fan-in cones of the registers listed in REGISTERS, as the
+synthesized NETLIST has them, for flow/functional_eco.tcl:
 
     root REGISTER PIN NET        a changed register's data pin and its new net
     cell NAME MASTER PIN=NET...  a combinational cell of a cone
@@ -13,8 +10,8 @@ copies into the routed database:
     leaf NET port NAME           a cone input driven by an input port
 
 A cone stops at register outputs and input ports. Any other boundary (a
-macro output, a latch, a tie cell, a net without a driver) stops the script,
-since the database has no like-named object to join it to.
+macro output, a tie cell, a net without a driver) stops the script, since
+the database has no like-named object to join it to.
 """
 
 import re

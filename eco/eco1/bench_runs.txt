@@ -1,10 +1,11 @@
 ECO 1 bench runs
 ================
 
-Every run below was made on the tree of commit d00e1bc with Verilator 5.046. Two RTLs were
-simulated: the release 1.1 RTL in rtl/, and the ECO 1 RTL, which is rtl/ with eco/eco1/rtl.patch
-applied. The clock gate bench is the one of eco/eco1/tests.patch on both. The frame timing bench is
-tests/frame_timing/frame_timing_tb.sv as committed, which the test patch leaves alone.
+Every run below was made on the tree of commit 5efa896 (the frame timing run drain_follow and the
+ECO 1 bench patch) with Verilator 5.046. Two RTLs were simulated: the release 1.1 RTL in rtl/, and
+the ECO 1 RTL, which is rtl/ with eco/eco1/rtl.patch applied. The clock gate bench is the one of
+eco/eco1/tests.patch on both. The frame timing bench is tests/frame_timing/frame_timing_tb.sv as
+committed, which the test patch leaves alone.
 
 Icarus Verilog 13.0 cannot build the benches, because the bench package and the DRAM model use
 unpacked structs:

@@ -8,17 +8,19 @@ decoder on its east edge, with the DRAM controller's AXI4 port on its north edge
 bus, resets and scan on its south edge. The behaviour at the ports and registers is specified in the
 Zipaquira-DINT interface specification, and the implementation in the Zipaquira-DINT plan.
 
-Every figure below names the run that produced it. F4 is the final stage of P10, the released pass
-of the flow (flow of commit c3788a6 on the RTL of 8c64ac2, built from an empty build/ at 12 threads;
-run record Closure pass, section The final pass P10). The views of F4 are the files that ``make
-views`` wrote from the final database of F4 and from the flow's final extraction, which scales
-capacitance by 1.12 at the slow corner and 0.88 at the fast corner, as the sign-off command does.
-The sign-off run of F4 is the complete run of the sign-off command on that database, with its own
-extraction. It reads SIGNOFF PASS in both modes at all three corners, and the release run of the
-command on the same database gave the same figures (Zipaquira-DINT release 1.0, section Sign-off
-verdict). The views were last built by the views script of commit 7374583, which adds the pins'
-antenna areas to the abstract; the clock, port and pin tables below, printed again from those
-views, are unchanged.
+Every figure below names the run that produced it. F17 is the final stage of P17, the pass of
+release 1.1 (flow of commit 2f110ed on the RTL of 47c8e91, 12 threads). The sign-off run of F17 is
+the complete run of the sign-off command on that database, with its own extraction, and it reads
+SIGNOFF PASS in both modes at all three corners (Zipaquira-DINT releases, section Release 1.1).
+
+The hand-off views of F17 have not been built. The pin, clock and port tables below are therefore
+release 1.0's, taken from the views of F4, and each says so in its title. F4 is the final stage of
+P10 (flow of commit c3788a6 on the RTL of 8c64ac2), and its views are the files that ``make views``
+wrote from its final database and from the flow's final extraction, which scales capacitance by
+1.12 at the slow corner and 0.88 at the fast corner, as the sign-off command does. They were last
+built by the views script of commit 7374583. F4's figures do not describe F17, whose die is 1.92 um
+wider and 3.78 um taller and whose clock trees were built again, so they must be printed again from
+the views of F17 before the chip relies on them.
 
 Hand-off views
 ==============
@@ -56,7 +58,7 @@ The check compares the pins and directions of the LEF and of each Liberty file w
 ports, the LEF outline with the die area of the final DEF, and reads each SDC against the netlist,
 where a pattern that matches nothing fails. It also fails a LEF pin whose net joins a cell input
 inside the block and that gives no gate area, or that a cell drives and that gives no diffusion
-area. On the views of F4 it passes with 614 ports: 175 input pins give a gate area and no diffusion
+area. On the views of F4 (release 1.0) it passes with 614 ports: 175 input pins give a gate area and no diffusion
 area (no antenna diode sits on an input net), the 432 outputs give their drivers' diffusion area,
 and the seven inputs that the block does not read (axi_bresp[0], axi_rresp[0], axi_rlast and bits
 1:0 of cfg_araddr and cfg_awaddr) give neither.
@@ -68,31 +70,33 @@ nets into the block, or put a diode beside each input pin outside the block.
 Outline and pins
 ================
 
-.. list-table:: Outline (F4)
+.. list-table:: Outline (final DEF of F17)
    :header-rows: 1
    :widths: 40 60
 
    * - quantity
      - value
    * - die
-     - 3,883.68 by 2,596.86 um (10.085 mm2), origin at the lower left corner
+     - 3,885.60 by 2,600.64 um (10.105 mm2), origin at the lower left corner
    * - core
-     - 3,863.52 by 2,574.18 um, from (10.08, 11.34) to (3,873.60, 2,585.52)
+     - 3,865.44 by 2,577.96 um, from (10.08, 11.34) to (3,875.52, 2,589.30)
    * - banks, north strip
-     - four 784.48 by 626.70 um macros from y = 1,958.82 um, x from 10.08, 1,036.00, 2,061.92 and
-       3,089.12 um
+     - four 784.48 by 626.70 um macros from y = 1,962.60 um, x from 10.08, 1,036.96, 2,063.84 and
+       3,091.04 um
    * - banks, south strip
      - the same four positions from y = 11.34 um, mirrored so that the pins face the spine
    * - channels between banks
-     - 241.44, 241.44 and 242.72 um wide, from x = 794.56, 1,820.48 and 2,846.40 um
+     - 242.40, 242.40 and 242.72 um wide, from x = 794.56, 1,821.44 and 2,848.32 um
    * - time deinterleaver buffers
-     - two 685.49 by 219.77 um macros at (108.96, 1,399.28) and (108.96, 1,679.05), 60 um apart
+     - two 685.49 by 219.77 um macros at (108.96, 1,403.06) and (108.96, 1,682.83), 60 um apart
 
-Every pin is a 0.20 by 0.72 um rectangle that touches the die edge. The pins by edge below and the
-supply straps are printed by ``scripts/pin_table.py`` from ``dint.lef`` of the views. The west and east pins lie on
-the spine between the bank strips and the north and south pins in the channels.
+Every pin is a 0.20 by 0.72 um rectangle that touches the die edge. The pins by edge below are
+printed by ``scripts/pin_table.py`` from ``dint.lef`` of the views. The west and east pins lie on
+the spine between the bank strips and the north and south pins in the channels. The positions are
+release 1.0's and have not been read from F17, whose channels and north banks lie up to 3.78 um from
+F4's.
 
-.. list-table:: Pins by edge (views of F4)
+.. list-table:: Pins by edge (views of F4, release 1.0)
    :header-rows: 1
    :widths: 10 36 8 16 30
 
@@ -138,13 +142,12 @@ Supply
 ======
 
 The block has one supply pair. Its pins are 51 VDD and 51 VSS straps on TopMetal1, 3.2 um wide,
-running north to south, VDD from y = 11.12 to 2,586.15 um and VSS from y = 10.71 to 2,585.74 um
-(views of F4). The straps of one net repeat every 75.6 um and
-the two nets alternate 37.8 um apart, with the first VSS strap at x = 27.38 um and the first VDD strap
-at x = 65.18 um (left edges). The chip must connect every strap from its TopMetal2 straps through
-TopVia2.
+running north to south from y = 11.12 to 2,589.52 um, as the sign-off run of F17 takes them for its
+IR-drop analysis. The straps of one net repeat every 75.6 um and the two nets alternate 37.8 um
+apart, with the first VSS strap at x = 27.38 um and the first VDD strap at x = 65.18 um (left
+edges). The chip must connect every strap from its TopMetal2 straps through TopVia2.
 
-.. list-table:: Supply figures (sign-off run of F4)
+.. list-table:: Supply figures (sign-off run of F17)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -152,13 +155,18 @@ TopVia2.
      - static IR drop
      - power, typical corner, bench workload
    * - VDD
-     - 0.080% (0.96 mV), worst at (1,025.5, 1,973.2) um, in the channel between the north banks
-       0 and 1, near the spine
-     - 79.5 mW in total, about 66 mA at 1.2 V, of it 33.6 mW in the clock network and 10.2 mW in
-       the SRAMs
+     - 0.072% (0.86 mV), worst at (1,843.2, 15.1) um, at the south core edge in the channel
+       between banks 5 and 6
+     - 50.9 mW in total, about 42 mA at 1.2 V: 23.1 mW in the registers, 11.5 mW in the clock
+       network, 10.2 mW in the SRAMs, 6.1 mW in the combinational logic and 0.04 mW of leakage
    * - VSS
-     - 0.078% (0.94 mV), worst at (3,873.4, 1,115.1) um, at the east core edge
+     - 0.044% (0.52 mV), worst at (805.6, 1,742.9) um, beside the east edge of the combine buffer
      - returns the VDD current
+
+Release 1.0 drew 79.5 mW on the same workload (sign-off run of F4), 33.6 mW of it in the clock
+network. The workload bypasses the time deinterleaver, so both of its clock gates stay closed once
+the start after reset has ended (Time deinterleaver clock gates, below), and the figure does not
+include a running time deinterleaver.
 
 The drop was computed with every TopMetal1 strap held ideal along its length. The drop that the
 chip's grid adds up to the straps, and along the straps between its own TopMetal2 crossings, belongs
@@ -178,7 +186,7 @@ Three parts of the physical sign-off are left to the chip.
      - The block GDS holds no fill, and its density rules were not run. The density windows straddle
        the block edge, so fill is placed and checked over the whole chip.
    * - the kit's extra DRC rules
-     - The sign-off run of F4 ran the kit's main rules with no marker, but not the extra rules,
+     - The sign-off run of F17 ran the kit's main rules with no marker, but not the extra rules,
        which run flat on one thread and had not ended after 75 minutes on the 10 mm2 core. The chip
        must run them on its final GDS.
    * - LVS inside the SRAMs
@@ -189,7 +197,7 @@ Three parts of the physical sign-off are left to the chip.
 Clocks
 ======
 
-.. list-table:: Clock pins (pin capacitance from the slow Liberty view of F4)
+.. list-table:: Clock pins (pin capacitance from the slow Liberty view of F4, release 1.0)
    :header-rows: 1
    :widths: 14 14 16 56
 
@@ -223,9 +231,10 @@ and late edge. Its mean is the reference of every port delay in the SDC views, s
 must deliver the clock to the block's pin earlier by that mean than to the registers of the
 neighbouring block. The Liberty views give the tree delay from an ideal edge at the pin, for a
 driver of the chip's own. The tables of this section and of Interface budgets are printed by
-``scripts/integration_tables.py`` from ``clocks.txt`` of the views.
+``scripts/integration_tables.py`` from ``clocks.txt`` of the views, and they are still those of
+release 1.0.
 
-.. list-table:: Insertion delay in ns, mean (least to greatest) over the register clock pins (views of F4)
+.. list-table:: Insertion delay in ns, mean (least to greatest) over the register clock pins (views of F4, release 1.0)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -252,11 +261,35 @@ two clk_mem SRAM clock pins (1.886 ns). The register means of the three trees li
 each other at the slow corner, 0.159 ns at the typical and 0.134 ns at the fast corner (views of
 F4).
 
+The trees of F17 differ from F4's. The project's clock figure check on F17 reads the register
+arrivals against the functional constraints, with the pins driven by sg13g2_buf_2, at the slow and
+fast corners only.
+
+.. list-table:: Register clock arrival in ns, mean (least to greatest) (own clock figure check on F17)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - pin
+     - slow
+     - fast
+   * - ``clk_core``
+     - 1.983 (1.770 to 2.222)
+     - 0.903 (0.833 to 1.075)
+   * - ``clk_cfg``
+     - 1.999 (1.774 to 2.040)
+     - 0.906 (0.811 to 0.923)
+   * - ``clk_mem``
+     - 2.048 (1.792 to 2.115)
+     - 0.801 (0.712 to 0.872)
+
+The three means lie within 0.065 ns of each other at the slow corner and 0.105 ns at the fast
+corner.
+
 clk_core and clk_cfg are timed as one system without synchronizers, so their pins must be driven from
 one source with the common edges aligned. The worst paths between the two clocks, with both pins
 driven by sg13g2_buf_2, limit the skew that the two pins can take.
 
-.. list-table:: Worst slack in ns between clk_core and clk_cfg (views of F4)
+.. list-table:: Worst slack in ns between clk_core and clk_cfg (views of F4, release 1.0)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -274,9 +307,9 @@ driven by sg13g2_buf_2, limit the skew that the two pins can take.
      - +7.986 / +0.195
 
 A clk_cfg edge that arrives later than the clk_core edge eats clk_cfg to clk_core setup and
-clk_core to clk_cfg hold, so clk_cfg may lag clk_core at the pins by at most 0.183 ns. An early
-clk_cfg edge eats the other two, so it may lead by at most 0.195 ns. Both limits bind at the fast
-corner.
+clk_core to clk_cfg hold, so on F4 clk_cfg may lag clk_core at the pins by at most 0.183 ns. An
+early clk_cfg edge eats the other two, so it may lead by at most 0.195 ns. Both limits bind at the
+fast corner, and both must be read again from the views of F17.
 
 clk_mem has no phase relation to the other clocks. Data crosses to clk_core only inside the two time
 deinterleaver buffers, whose pointers pass Gray-coded through two-stage synchronizers, and the start
@@ -287,7 +320,7 @@ between clk_mem and the other clocks in the functional mode.
 In shift mode one 25 MHz tester clock drives all three pins. The three trees are balanced to each
 other inside the block, and the chains cross between trees only through lockup latches. The
 functional crossings between trees are timed in shift mode as paths of one clock and meet hold at
-every corner in the sign-off run of F4. The three pins must therefore get the tester clock from one
+every corner in the sign-off run of F17. The three pins must therefore get the tester clock from one
 source with matched arrival at the block.
 
 Resets and modes
@@ -328,7 +361,7 @@ open, so no reset pin reaches the registers and functional operation is not defi
 a timed mode.
 
 The block has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` with 1,468 to 1,471 flops
-each, 11,751 in all (the scan flush check on the final netlist of F4, which shifts a pattern
+each, 11,754 in all (the scan flush check on the final netlist of F17, which shifts a pattern
 through every chain). Each chain starts and ends in the clk_core tree and ends on a register
 with a reset, so ``scan_out`` is known after reset. It passes through the clk_cfg and clk_mem trees
 with a lockup latch (sg13g2_dllrq_1) wherever it changes tree, three per chain.
@@ -341,7 +374,7 @@ express as a reference register. Every input is assumed to be driven by sg13g2_b
 output to carry 20 fF, and every minimum delay is 0 ns. The constraints are constraints/dint_func.sdc
 and constraints/dint_shift.sdc, and the views hold the same figures resolved against the trees.
 
-.. list-table:: Port budgets and worst slack in ns over the three corners (views of F4)
+.. list-table:: Port budgets and worst slack in ns over the three corners (views of F4, release 1.0)
    :header-rows: 1
    :widths: 20 8 12 16 11 11 11 11
 
@@ -434,9 +467,9 @@ and constraints/dint_shift.sdc, and the views hold the same figures resolved aga
      - +21.999
      - +0.428
 
-Setup is worst at the slow corner and hold at the fast corner in every group. In shift mode every
-input and output has 16.0 ns against the tester clock. The AXI4 and west inputs close with the least
-setup margin, 0.790 and 1.085 ns at the slow corner, so the DRAM controller and the demapper must
+On F4, setup is worst at the slow corner and hold at the fast corner in every group. In shift mode
+every input and output has 16.0 ns against the tester clock. The AXI4 and west inputs close with the
+least setup margin, 0.790 and 1.085 ns at the slow corner, so the DRAM controller and the demapper must
 keep their outputs within the stated delays. The west inputs have the least hold margin, 0.041 ns
 in the functional mode and 0.033 ns in shift mode at the fast corner, against their 0 ns minimum
 delay. ``grp_ready`` reaches the output register through a buffer
@@ -556,20 +589,64 @@ Software starts the time deinterleaver in three steps:
 
 1. With CONTROL.tdi_enable clear, write TDI_ROWS, TDI_BASE and TDI_RING. The ring at TDI_BASE must
    hold at least R(R - 1) + 256 slots and belong to the block alone.
-2. Set CONTROL.tdi_enable. STATUS.tdi_active rises at once. The block's time deinterleaver clocks
-   start within four clk_mem cycles, and the start handshake takes a few tens of clk_mem cycles more,
-   during which west cells are discarded and counted in TDI_SYNC_DROPS.
+2. Set CONTROL.tdi_enable. STATUS.tdi_active rises at once, and both clock gates open (table below).
+   The start handshake then takes a few tens of clk_mem cycles, during which west cells are
+   discarded and counted in TDI_SYNC_DROPS.
 3. Present time-interleaved cells with the row-0 marker on ``llr_mode[7]``. STATUS.tdi_synced rises
    at the first marked cell. The frames of the fill period, R(R - 1) cells, are dropped and counted
    in BAD_FRAMES.
 
 To stop it, software clears CONTROL.tdi_enable, and STATUS.tdi_active falls at once. The block then
 completes the write burst in progress with ``axi_wstrb`` low, takes every outstanding write response
-and read, clears both buffers and stops its time deinterleaver clocks: the clk_core registers of
-tdi_core first and the clk_mem domain about three clk_mem cycles later. This takes at most a few
-microseconds with a DRAM controller that answers every transaction, and STATUS does not show its
-end. A new enable may be written at any time and starts after the stop has ended. The DRAM ring may
-be reused by other masters once the controller has answered the block's last transaction. While
-stopped, the AXI4 port holds every valid low and both ready outputs high, and the controller must
-not give a response. ``clk_mem`` must keep running whenever CONTROL.tdi_enable is set, during a stop
-and for at least three cycles after ``rst_mem_n`` rises.
+and read, clears both buffers and closes its two clock gates. This takes at most a few microseconds
+with a DRAM controller that answers every transaction, and STATUS does not show its end. A new
+enable may be written at any time and starts after the stop has ended. The DRAM ring may be reused
+by other masters once the controller has answered the block's last transaction.
+
+Time deinterleaver clock gates
+------------------------------
+
+While the time deinterleaver is disabled and idle, two clock gates stop its clocks. tdi_core_gate on
+clk_core clocks tdi_core, the combine buffer's write port and the prefetch buffer's read port.
+tdi_mem_gate on clk_mem clocks the whole clk_mem domain except its reset synchronizer and
+tdi_sleep_sync, the two-stage synchronizer that brings the core side's sleep flag (tdi_sleep) to
+clk_mem. tdi_sleep is a clk_core register on the ungated clock that follows the closed state of
+tdi_core_gate one clk_core cycle late. Software sees neither gate.
+
+.. list-table:: When the gates open and close
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - event
+     - tdi_core_gate (clk_core)
+     - tdi_mem_gate (clk_mem)
+   * - CONTROL.tdi_enable set
+     - opens for the next clk_core edge, which starts the handshake
+     - opens at the third or fourth clk_mem edge after tdi_sleep falls, before the handshake can be
+       answered, so the start is answered about two clk_mem cycles later than with a running clock
+   * - CONTROL.tdi_enable cleared
+     - stays open while the memory side drains and clears, and closes at the next clk_core edge
+       after that handshake has ended
+     - stays open through the drain, and closes about three clk_mem edges after tdi_core_gate, once
+       tdi_sleep has crossed, the AXI4 channels are idle and both buffers are empty
+   * - ``rst_core_n`` alone
+     - opens, since the core side leaves reset with a handshake, and closes again after it when
+       CONTROL.tdi_enable is clear
+     - opens, since the reset clears tdi_sleep, and closes again as after a clear of the enable
+   * - ``rst_mem_n`` alone
+     - stays closed
+     - opens during the reset and for about three clk_mem edges after it, then closes again while
+       CONTROL.tdi_enable is clear
+   * - ``rst_cfg_n`` alone
+     - no change
+     - no change
+   * - ``scan_mode`` high
+     - open
+     - open
+
+While tdi_mem_gate is closed, only the clk_mem pin, its wire to the gate and the two synchronizers
+before the gate are clocked. The AXI4 port then holds ``axi_awvalid``, ``axi_wvalid`` and
+``axi_arvalid`` low, ``axi_bready`` and ``axi_rready`` high, and the address and data outputs at the
+values of their last transfer, and the controller must not give a response. ``clk_mem`` must keep
+running whenever CONTROL.tdi_enable is set, during a stop and for at least three cycles after
+``rst_mem_n`` rises.

@@ -43,3 +43,72 @@ Neither net was traced further: which of the flop's input nets carries the six g
 pin joins the two gates inside the buffer, were not settled. No diode was added: that takes an ECO
 round on the routed database and a new sign-off run, and the release carries both nets as found
 (doc/release.rst, Known limitations).
+
+Probe of F17
+============
+
+``make antenna-probe`` ran on the final GDS of F17, the database of release 1.1 (flow of commit
+2f110ed, RTL of 47c8e91), in a copy of the release build. The GDS is the one that the sign-off run
+of F17 read (sha256 6d5614c8 in both). The target makes the strict copy of the kit's deck described
+above, runs it on one thread and traces each marker to its net and gate pin (flow/antenna.mk). The
+deck ran from 03:02 to 03:40 on 23 December, 2,337 s, on a machine shared with a 12-thread flow run.
+Its last lines and the trace read::
+
+   2026-12-23 03:40:05 +0000: Memory Usage (6707028K) : Executing rule Ant.h
+   2026-12-23 03:40:16 +0000: Memory Usage (6707028K) : Executing rule Ant.i
+   deck run 2337 s
+   pass antenna_probe 0 markers
+
+The report holds all 31 rule categories and no item, so no gate of F17 breaks a rule under the
+strict reading, and there was nothing to trace. ``make test-antenna-probe`` ran afterwards on the
+same machine and passed in 8 s: the probe marked the long unprotected wire of the test case (Metal2
+ratio 827.8) and failed on a missing GDS, a report cut short and a changed kit deck.
+
+.. list-table:: Result on F17
+   :header-rows: 1
+
+   * - net
+     - gate pin
+     - layers
+     - length
+     - ratio
+     - reason left
+   * - none
+     -
+     -
+     -
+     -
+     -
+
+Both nets marked on F4 are protected in F17. The figures below come from the final DEF of F17 and
+from ``check_antennas -verbose`` of OpenROAD on its database.
+
+.. list-table:: Nets marked on F4, as found in F17
+   :header-rows: 1
+
+   * - net
+     - gate pin
+     - wire
+     - OpenROAD cumulative ratio
+     - protection
+   * - net71257
+     - banks[3].port.read_data[16]$_DFF_P_/RESET_B (sg13g2_sdfrbpq_2)
+     - Metal2, 331.9 um
+     - 202.78 on Metal2
+     - The repeater wire71259 (sg13g2_buf_8), which timing repair put between the flop's tie cell
+       and its RESET_B, drives the net, and its output diffusion joins the gate on Metal2.
+   * - net42430
+     - combine_buffer.macro/A_ADDR[7]
+     - Metal2 51.9 um, Metal3 179.8 um
+     - 39.83 on Metal3, 81.5 more inside the SRAM
+     - pin_diode_1, placed by the SRAM pin step of flow/antenna.tcl in the clock ECO (7.2% of the
+       limit left before it); A_ADDR[6] got pin_diode_0 (8.3% left)
+
+net71257 reads over 200 on Metal2 in OpenROAD's own check as well. It passes there because the
+repeater's diffusion raises the limit (ANTENNACUMDIFFAREARATIO of the tech LEF), and the ratio
+margin of flow/antenna.tcl lowers only the limit for nets without diffusion (ANTENNACUMAREARATIO).
+It passes the strict reading only because the repeater joins the gate on Metal2, the layer that
+carries the wire.
+
+The probe reports only gates over a limit, so it gives no figure for how close the other gates of
+F17 come to 200. The kit's extra DRC rules, which the probe does not cover, were not run.

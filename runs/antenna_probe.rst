@@ -107,8 +107,8 @@ from ``check_antennas -verbose`` of OpenROAD on its database.
 net71257 reads over 200 on Metal2 in OpenROAD's own check as well. It passes there because the
 repeater's diffusion raises the limit (ANTENNACUMDIFFAREARATIO of the tech LEF), and the ratio
 margin of flow/antenna.tcl lowers only the limit for nets without diffusion (ANTENNACUMAREARATIO).
-It passes the strict reading only because the repeater joins the gate on Metal2, the layer that
-carries the wire.
+Under the strict reading it is protected because the repeater joins the gate on Metal2, the layer
+that carries the wire.
 
 The probe reports only gates over a limit, so it gives no figure for how close the other gates of
 F17 come to 200. The kit's extra DRC rules, which the probe does not cover, were not run.

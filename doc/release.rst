@@ -125,15 +125,55 @@ The own checks (scan flush, reset check, clock figures, hold report) pass on F17
 power by 6.64 mW. The stand-in estimates of runs/clock_power.rst put most of the first on the sized
 trees and the second on the time deinterleaver's clock gates.
 
+Hand-off
+--------
+
+The hand-off work ran on a copy of the release build, with F17's final database, its sign-off run
+and the own checks of F17, at commit e0fb78f. The flow was not run.
+
+.. list-table:: Hand-off steps on F17
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - step
+     - verdict
+     - figures
+   * - ``make antenna-probe`` on F17's final GDS
+     - ``pass antenna_probe 0 markers``
+     - deck run 2,337 s on one thread (antenna probe record, section Probe of F17)
+   * - ``make test-antenna-probe``
+     - pass
+     - the long unprotected wire marked at 827.8, and the missing GDS, cut report and changed deck
+       refused, in 8 s
+   * - worst paths of both modes at every corner
+     - printed from the sign-off run's reports
+     - Worst paths of F17
+   * - integration notes
+     - outline, supply, power, scan chains and clock gate sequence of F17
+     - Zipaquira-DINT integration notes
+   * - ``make views``, ``make check-views``, ``make test-check-views``
+     - not run
+     - see below
+
+``make -n views`` lists every flow stage, because each stage's stamp rule must run before make can
+tell that its inputs are unchanged. The stamps of all eleven stages match the hashes of their
+inputs. With them held old (``make -n -o`` on each stamp), ``make views`` would still run the
+final extraction (``flow/extract.tcl`` with STAGE=final) before the view sessions, because the
+checkout's flow/extract.tcl is newer than F17's parasitics files, although its content is that of
+2f110ed. The views were not built so that F17's final stage stays as the sign-off run read it. The
+views of release 1.1, their check and the check's bad inputs remain to be run, and the
+integration notes keep release 1.0's pin, clock and port tables until then.
+
 Open items and limitations of 1.1
 ---------------------------------
 
 signoff/pending is empty. The open items and known limitations of release 1.0 below still apply,
 with these changes:
 
-- Not run on 1.1: the strict antenna probe, ``make views`` and ``make check-views``, and a second
-  sign-off run without ``--record`` against the committed runs/signoff.csv. doc/integration.rst
-  gives the views and supply figures of release 1.0.
+- Not run on 1.1: ``make views``, ``make check-views`` and ``make test-check-views`` (Hand-off,
+  above), and a second sign-off run without ``--record`` against the committed runs/signoff.csv.
+  The integration notes give the pin, clock and port tables of release 1.0.
+- The strict antenna probe marks no gate on F17, so the two nets that it marked on F4 are closed.
 - Margin. Functional setup at the slow corner closes with +0.457 ns, so the flow's own ECO target of
   +0.03 ns is met. Hold at the fast corner closes with +0.0105 ns.
 - Specification gaps found by the mutation work and not checked by any test (runs/mutants.rst): a

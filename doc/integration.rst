@@ -58,9 +58,9 @@ The check compares the pins and directions of the LEF and of each Liberty file w
 ports, the LEF outline with the die area of the final DEF, and reads each SDC against the netlist,
 where a pattern that matches nothing fails. It also fails a LEF pin whose net joins a cell input
 inside the block and that gives no gate area, or that a cell drives and that gives no diffusion
-area. On the views of F4 (release 1.0) it passes with 614 ports: 175 input pins give a gate area and no diffusion
-area (no antenna diode sits on an input net), the 432 outputs give their drivers' diffusion area,
-and the seven inputs that the block does not read (axi_bresp[0], axi_rresp[0], axi_rlast and bits
+area. On the views of F4 (release 1.0) it passes with 614 ports: 175 input pins give a gate area
+and no diffusion area (no antenna diode sits on an input net), the 432 outputs give their drivers'
+diffusion area, and the seven inputs that the block does not read (axi_bresp[0], axi_rresp[0], axi_rlast and bits
 1:0 of cfg_araddr and cfg_awaddr) give neither.
 
 The chip's router takes the block's input pins as gates of the given area. The block's own wire
@@ -469,8 +469,8 @@ and constraints/dint_shift.sdc, and the views hold the same figures resolved aga
 
 On F4, setup is worst at the slow corner and hold at the fast corner in every group. In shift mode
 every input and output has 16.0 ns against the tester clock. The AXI4 and west inputs close with the
-least setup margin, 0.790 and 1.085 ns at the slow corner, so the DRAM controller and the demapper must
-keep their outputs within the stated delays. The west inputs have the least hold margin, 0.041 ns
+least setup margin, 0.790 and 1.085 ns at the slow corner, so the DRAM controller and the
+demapper must keep their outputs within the stated delays. The west inputs have the least hold margin, 0.041 ns
 in the functional mode and 0.033 ns in shift mode at the fast corner, against their 0 ns minimum
 delay. ``grp_ready`` reaches the output register through a buffer
 tree inside the block, so the decoder may drive it combinationally within its 5.5 ns.
@@ -611,7 +611,8 @@ clk_core clocks tdi_core, the combine buffer's write port and the prefetch buffe
 tdi_mem_gate on clk_mem clocks the whole clk_mem domain except its reset synchronizer and
 tdi_sleep_sync, the two-stage synchronizer that brings the core side's sleep flag (tdi_sleep) to
 clk_mem. tdi_sleep is a clk_core register on the ungated clock that follows the closed state of
-tdi_core_gate one clk_core cycle late. Software sees neither gate.
+tdi_core_gate one clk_core cycle late. Software sees neither gate. The reset rows of the table
+start from a stopped time deinterleaver.
 
 .. list-table:: When the gates open and close
    :header-rows: 1

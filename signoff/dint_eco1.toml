@@ -12,8 +12,9 @@ related_clocks = [["clk_core", "clk_cfg"]]
 figure = "power_mw"
 max = 64
 
-# ECO 1 copies one register's fan-in cone of 10 cells into release 1.1's
-# final database; the antenna step may add a few diodes on its nets
+# ECO 1 copies one register's fan-in cone of 10 cells into release 1.1's final
+# database. The strict antenna probe marks no gate on that database, and the
+# antenna step adds no diode for the cone's short nets.
 [[goal]]
 figure = "cells_added"
 max = 10
@@ -23,10 +24,13 @@ max = 10
 figure = "cells_moved"
 max = 0
 
-# the cone's 10 new nets, its 7 input nets and the nets of the removed gates
+# The cone's 10 new nets, its 7 input nets, the register's old data net and
+# the 2 input nets of the gate that drove it come to 20. The detailed router
+# also moves a few neighbouring wires while it routes them (6 in the first
+# trial on F17), so up to 10 of those are allowed.
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 30
 
 # The kit's extra rules run flat and single-threaded over the whole 10 mm2
 # core (several hours here); a release of over 10,000 cells leaves them out

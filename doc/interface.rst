@@ -260,11 +260,12 @@ R. A later marked cell whose row is not 0 is counted in TDI_SYNC_ERRORS and does
 
 While CONTROL.tdi_enable is set, every discarded cell is counted in TDI_SYNC_DROPS, including a
 marked cell that arrives before the start handshake has ended. At the nominal clock rates the
-handshake ends about 25 clk_core edges after the edge that sets the enable. A reset of the memory side alone (``rst_mem_n``) leaves the enable set, and
-the core side sees it through a two-stage synchronizer and starts a new handshake. Cells taken at the
-first two clk_core edges after ``rst_mem_n`` falls are lost with the buffers and are not counted, and
-every later cell is discarded and counted until the time deinterleaver has synchronised again. A
-reset of the core side clears CONTROL, so nothing is counted until the enable is set again.
+handshake ends within about 30 clk_core edges of the edge that sets the enable. A reset of the
+memory side alone (``rst_mem_n``) leaves the enable set, and the core side sees it through a
+two-stage synchronizer and starts a new handshake. Cells taken at the first two clk_core edges after
+``rst_mem_n`` falls are lost with the buffers and are not counted, and every later cell is discarded
+and counted until the time deinterleaver has synchronised again. A reset of the core side clears
+CONTROL, so nothing is counted until the enable is set again.
 
 Deinterleaving rule
 ~~~~~~~~~~~~~~~~~~~

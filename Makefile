@@ -247,22 +247,25 @@ pictures: $(OUT)/final/$(DESIGN).gds $(OUT)/grt/$(DESIGN).odb
 # The command judges release 1.1's final database while ECO 1 is built on it,
 # then ECO 1's database. The project's own checks run on both and the views
 # are written from ECO 1's. Each verdict stands first; the checks run
-# whatever it was.
+# whatever it was. The sub-makes go through SUBMAKE, so that make -n only
+# prints these lines: with $(MAKE) in them it would start both sign-off runs.
+SUBMAKE = $(MAKE) --no-print-directory
+
 signoff: layout
 	@mkdir -p $(OUT)/signoff
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco1-layout || status=1; \
+	$(SUBMAKE) eco1-layout || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(OUT)/signoff/eco1 $(SIGNOFF_ARGS) > $(OUT)/signoff/eco1.log 2>&1 & eco=$$!; \
 	wait $$release; \
 	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/full.log || { echo "signoff gave no verdict, see $(OUT)/signoff/full.log"; status=1; }; \
 	grep -q "^SIGNOFF PASS" $(OUT)/signoff/full.log || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(SUBMAKE) signoff-checks || status=1; \
 	wait $$eco; \
 	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/eco1.log || { echo "signoff gave no verdict, see $(OUT)/signoff/eco1.log"; status=1; }; \
 	grep -q "^SIGNOFF PASS" $(OUT)/signoff/eco1.log || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
+	$(SUBMAKE) eco1-checks || status=1; \
+	$(SUBMAKE) eco1-views || status=1; \
 	exit $$status
 
 # own checks on the final layout
@@ -328,8 +331,8 @@ ci-eco1: eco1-source test-cone-copy
 ci:
 	@mkdir -p $(OUT)
 	@status=0; \
-	$(MAKE) --no-print-directory ci-eco1 THREADS=2 > $(OUT)/ci_eco1.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory ci-bench place check-floorplan test-check-floorplan early || status=1; \
+	$(SUBMAKE) ci-eco1 THREADS=2 > $(OUT)/ci_eco1.log 2>&1 & eco=$$!; \
+	$(SUBMAKE) ci-bench place check-floorplan test-check-floorplan early || status=1; \
 	wait $$eco || status=1; \
 	cat $(OUT)/ci_eco1.log; \
 	if [ $$status = 0 ]; then echo "ci: 6 passed, 0 failed"; else echo "ci: failed"; fi; \

@@ -13,14 +13,11 @@ release 1.1 (flow of commit 2f110ed on the RTL of 47c8e91, 12 threads). The sign
 the complete run of the sign-off command on that database, with its own extraction, and it reads
 SIGNOFF PASS in both modes at all three corners (Zipaquira-DINT releases, section Release 1.1).
 
-The hand-off views of F17 have not been built. The pin, clock and port tables below are therefore
-release 1.0's, taken from the views of F4, and each says so in its title. F4 is the final stage of
-P10 (flow of commit c3788a6 on the RTL of 8c64ac2), and its views are the files that ``make views``
-wrote from its final database and from the flow's final extraction, which scales capacitance by
-1.12 at the slow corner and 0.88 at the fast corner, as the sign-off command does. They were last
-built by the views script of commit 7374583. F4's figures do not describe F17, whose die is 1.92 um
-wider and 3.78 um taller and whose clock trees were built again, so they must be printed again from
-the views of F17 before the chip relies on them.
+The views of F17 are the files that ``make views`` wrote from its final database and from the
+flow's final extraction, which scales capacitance by 1.12 at the slow corner and 0.88 at the fast
+corner, as the sign-off command does. Their GDS, netlist and parasitics are the final stage's files
+unchanged, so the views describe the database that the sign-off run of F17 read. The pin, clock and
+port tables below are printed from these views.
 
 Hand-off views
 ==============
@@ -58,9 +55,9 @@ The check compares the pins and directions of the LEF and of each Liberty file w
 ports, the LEF outline with the die area of the final DEF, and reads each SDC against the netlist,
 where a pattern that matches nothing fails. It also fails a LEF pin whose net joins a cell input
 inside the block and that gives no gate area, or that a cell drives and that gives no diffusion
-area. On the views of F4 (release 1.0) it passes with 614 ports: 175 input pins give a gate area
-and no diffusion area (no antenna diode sits on an input net), the 432 outputs give their drivers'
-diffusion area, and the seven inputs that the block does not read (axi_bresp[0], axi_rresp[0], axi_rlast and bits
+area. On the views of F17 it passes with 614 ports: 175 input pins give a gate area and no diffusion
+area (no antenna diode sits on an input net), the 432 outputs give their drivers' diffusion area,
+and the seven inputs that the block does not read (axi_bresp[0], axi_rresp[0], axi_rlast and bits
 1:0 of cfg_araddr and cfg_awaddr) give neither.
 
 The chip's router takes the block's input pins as gates of the given area. The block's own wire
@@ -92,11 +89,9 @@ Outline and pins
 
 Every pin is a 0.20 by 0.72 um rectangle that touches the die edge. The pins by edge below are
 printed by ``scripts/pin_table.py`` from ``dint.lef`` of the views. The west and east pins lie on
-the spine between the bank strips and the north and south pins in the channels. The positions are
-release 1.0's and have not been read from F17, whose channels and north banks lie up to 3.78 um from
-F4's.
+the spine between the bank strips and the north and south pins in the channels.
 
-.. list-table:: Pins by edge (views of F4, release 1.0)
+.. list-table:: Pins by edge (views of F17)
    :header-rows: 1
    :widths: 10 36 8 16 30
 
@@ -109,7 +104,7 @@ F4's.
      - ``llr_data``, ``llr_valid``, ``llr_sof``, ``llr_mode``
      - 58
      - Metal3
-     - y = 1,262.9 to 1,334.8 um
+     - y = 1,264.2 to 1,336.0 um
    * - east
      - ``grp_data``, ``grp_index``, ``grp_first``, ``grp_last``, ``grp_valid``, ``grp_ready``
      - 252
@@ -119,17 +114,17 @@ F4's.
      - ``axi_*``, ``clk_mem``
      - 175
      - Metal2
-     - x = 858.7 to 1,025.8 um, the channel between banks 0 and 1
+     - x = 859.7 to 1,026.7 um, the channel between banks 0 and 1
    * - south
      - ``cfg_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 124
-     - Metal2, and Metal4 for 31 ``cfg_*`` pins
-     - x = 805.0 to 1,025.8 um, the channel between banks 4 and 5
+     - Metal2, and Metal4 for 32 ``cfg_*`` pins
+     - x = 805.0 to 1,026.7 um, the channel between banks 4 and 5
    * - south
      - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, ``rst_mem_n``
      - 5
      - Metal2
-     - x = 1,831.2 (``clk_core``) and 1,940.6 to 1,943.5 um, the centre channel
+     - x = 1,832.2 (``clk_core``) and 1,941.6 to 1,944.5 um, the centre channel
 
 Signals inside the block use Metal1 to Metal5. Metal1 to Metal4 are blocked over the ten SRAMs, and
 Metal5 crosses the banks horizontally with the block's own signals and supply straps. The grid uses
@@ -145,7 +140,9 @@ The block has one supply pair. Its pins are 51 VDD and 51 VSS straps on TopMetal
 running north to south from y = 11.12 to 2,589.52 um, as the sign-off run of F17 takes them for its
 IR-drop analysis. The straps of one net repeat every 75.6 um and the two nets alternate 37.8 um
 apart, with the first VSS strap at x = 27.38 um and the first VDD strap at x = 65.18 um (left
-edges). The chip must connect every strap from its TopMetal2 straps through TopVia2.
+edges). In the abstract (views of F17) the nine VSS straps over the three channels reach 0.41 um
+further at each end, from y = 10.71 to 2,589.93 um. The chip must connect every strap from its
+TopMetal2 straps through TopVia2.
 
 .. list-table:: Supply figures (sign-off run of F17)
    :header-rows: 1
@@ -197,7 +194,7 @@ Three parts of the physical sign-off are left to the chip.
 Clocks
 ======
 
-.. list-table:: Clock pins (pin capacitance from the slow Liberty view of F4, release 1.0)
+.. list-table:: Clock pins (pin capacitance from the slow Liberty view of F17)
    :header-rows: 1
    :widths: 14 14 16 56
 
@@ -207,15 +204,15 @@ Clocks
      - relation
    * - ``clk_core``
      - 85 MHz
-     - 19.1 fF
+     - 18.6 fF
      - Main clock, half the 170 MS/s ADC clock
    * - ``clk_cfg``
      - 42.5 MHz
-     - 18.7 fF
+     - 18.6 fF
      - Same source as clk_core, rising edges aligned with every other clk_core rising edge
    * - ``clk_mem``
      - 125 MHz
-     - 19.8 fF
+     - 20.3 fF
      - From the DRAM controller, asynchronous to the other two
    * - all three
      - 25 MHz
@@ -231,10 +228,9 @@ and late edge. Its mean is the reference of every port delay in the SDC views, s
 must deliver the clock to the block's pin earlier by that mean than to the registers of the
 neighbouring block. The Liberty views give the tree delay from an ideal edge at the pin, for a
 driver of the chip's own. The tables of this section and of Interface budgets are printed by
-``scripts/integration_tables.py`` from ``clocks.txt`` of the views, and they are still those of
-release 1.0.
+``scripts/integration_tables.py`` from ``clocks.txt`` of the views.
 
-.. list-table:: Insertion delay in ns, mean (least to greatest) over the register clock pins (views of F4, release 1.0)
+.. list-table:: Insertion delay in ns, mean (least to greatest) over the register clock pins (views of F17)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -243,53 +239,29 @@ release 1.0.
      - typical
      - fast
    * - ``clk_core``
-     - 2.113 (1.924 to 2.441)
-     - 1.347 (1.212 to 1.571)
-     - 0.981 (0.867 to 1.171)
-   * - ``clk_cfg``
-     - 2.204 (2.164 to 2.238)
-     - 1.414 (1.373 to 1.442)
-     - 1.009 (0.969 to 1.035)
-   * - ``clk_mem``
-     - 1.980 (1.888 to 2.053)
-     - 1.255 (1.199 to 1.313)
-     - 0.875 (0.841 to 0.930)
-
-The shift mode gives the same figures on each pin, since the same trees are timed. The ten clk_core
-SRAM clock pins are reached earlier than the registers (mean 1.936 ns at the slow corner), as are the
-two clk_mem SRAM clock pins (1.886 ns). The register means of the three trees lie within 0.224 ns of
-each other at the slow corner, 0.159 ns at the typical and 0.134 ns at the fast corner (views of
-F4).
-
-The trees of F17 differ from F4's. The project's clock figure check on F17 reads the register
-arrivals against the functional constraints, with the pins driven by sg13g2_buf_2, at the slow and
-fast corners only.
-
-.. list-table:: Register clock arrival in ns, mean (least to greatest) (own clock figure check on F17)
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - pin
-     - slow
-     - fast
-   * - ``clk_core``
      - 1.983 (1.770 to 2.222)
+     - 1.243 (1.126 to 1.425)
      - 0.903 (0.833 to 1.075)
    * - ``clk_cfg``
-     - 1.999 (1.774 to 2.040)
-     - 0.906 (0.811 to 0.923)
+     - 2.011 (1.976 to 2.040)
+     - 1.266 (1.247 to 1.283)
+     - 0.911 (0.897 to 0.923)
    * - ``clk_mem``
-     - 2.048 (1.792 to 2.115)
-     - 0.801 (0.712 to 0.872)
+     - 2.050 (1.955 to 2.115)
+     - 1.205 (1.149 to 1.261)
+     - 0.802 (0.764 to 0.872)
 
-The three means lie within 0.065 ns of each other at the slow corner and 0.105 ns at the fast
-corner.
+The shift mode gives the same figures on each pin, since the same trees are timed. The SRAM clock
+pins are reached earlier than the registers at every corner, the ten on clk_core at a mean of
+1.763 ns and the two on clk_mem at 1.879 ns at the slow corner. The register means of the three
+trees lie within 0.067 ns of each other at the slow corner, 0.061 ns at the typical and 0.109 ns at
+the fast corner.
 
 clk_core and clk_cfg are timed as one system without synchronizers, so their pins must be driven from
 one source with the common edges aligned. The worst paths between the two clocks, with both pins
 driven by sg13g2_buf_2, limit the skew that the two pins can take.
 
-.. list-table:: Worst slack in ns between clk_core and clk_cfg (views of F4, release 1.0)
+.. list-table:: Worst slack in ns between clk_core and clk_cfg (views of F17)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -298,18 +270,18 @@ driven by sg13g2_buf_2, limit the skew that the two pins can take.
      - typical
      - fast
    * - clk_core to clk_cfg, setup / hold
-     - +3.008 / +0.469
-     - +4.042 / +0.270
-     - +4.514 / +0.183
+     - +3.256 / +0.539
+     - +4.182 / +0.298
+     - +4.614 / +0.176
    * - clk_cfg to clk_core, setup / hold
-     - +1.991 / +0.706
-     - +6.082 / +0.391
-     - +7.986 / +0.195
+     - +2.587 / +0.552
+     - +6.424 / +0.319
+     - +8.185 / +0.174
 
-A clk_cfg edge that arrives later than the clk_core edge eats clk_cfg to clk_core setup and
-clk_core to clk_cfg hold, so on F4 clk_cfg may lag clk_core at the pins by at most 0.183 ns. An
-early clk_cfg edge eats the other two, so it may lead by at most 0.195 ns. Both limits bind at the
-fast corner, and both must be read again from the views of F17.
+A clk_cfg edge that arrives later than the clk_core edge takes from the clk_cfg to clk_core setup
+slack and the clk_core to clk_cfg hold slack, and an early one takes from the other two. clk_cfg may
+therefore lag clk_core at the pins by at most 0.176 ns and lead it by at most 0.174 ns. Both limits
+are hold slacks at the fast corner.
 
 clk_mem has no phase relation to the other clocks. Data crosses to clk_core only inside the two time
 deinterleaver buffers, whose pointers pass Gray-coded through two-stage synchronizers, and the start
@@ -374,7 +346,7 @@ express as a reference register. Every input is assumed to be driven by sg13g2_b
 output to carry 20 fF, and every minimum delay is 0 ns. The constraints are constraints/dint_func.sdc
 and constraints/dint_shift.sdc, and the views hold the same figures resolved against the trees.
 
-.. list-table:: Port budgets and worst slack in ns over the three corners (views of F4, release 1.0)
+.. list-table:: Port budgets and worst slack in ns over the three corners (views of F17)
    :header-rows: 1
    :widths: 20 8 12 16 11 11 11 11
 
@@ -390,90 +362,91 @@ and constraints/dint_shift.sdc, and the views hold the same figures resolved aga
      - 58
      - clk_core
      - 4.4
-     - +1.085
-     - +0.041
-     - +17.732
-     - +0.033
+     - +1.801
+     - +0.074
+     - +18.432
+     - +0.067
    * - ``grp_ready``, input
      - 1
      - clk_core
      - 5.5
-     - +1.954
-     - +0.327
-     - +19.701
-     - +0.320
+     - +1.955
+     - +0.197
+     - +19.686
+     - +0.189
    * - ``grp_*``, outputs
      - 251
      - clk_core
      - 5.0
-     - +4.726
-     - +0.233
-     - +21.952
-     - +0.241
+     - +4.863
+     - +0.156
+     - +22.104
+     - +0.164
    * - ``axi_*``, inputs
      - 42
      - clk_mem
      - 3.4
-     - +0.790
-     - +0.094
-     - +20.061
-     - +0.187
+     - +0.576
+     - +0.100
+     - +20.039
+     - +0.189
    * - ``axi_*``, outputs
      - 132
      - clk_mem
      - 3.4
-     - +2.723
-     - +0.296
-     - +22.253
-     - +0.204
+     - +2.800
+     - +0.301
+     - +22.137
+     - +0.213
    * - ``cfg_*``, inputs
      - 65
      - clk_cfg
      - 12.2
-     - +5.830
-     - +0.156
-     - +18.613
-     - +0.119
+     - +6.538
+     - +0.191
+     - +19.221
+     - +0.181
    * - ``cfg_*``, outputs
      - 41
      - clk_cfg
      - 12.2
-     - +9.106
-     - +0.341
-     - +21.667
-     - +0.378
+     - +9.289
+     - +0.328
+     - +21.950
+     - +0.339
    * - ``scan_in``
      - 8
      - clk_core
      - 4.4
-     - +4.549
-     - +0.157
-     - +21.195
-     - +0.149
+     - +4.161
+     - +0.186
+     - +20.792
+     - +0.178
    * - ``scan_out``
      - 8
      - clk_core
      - 4.4
-     - +3.808
-     - +0.578
-     - +20.434
-     - +0.586
+     - +3.897
+     - +0.497
+     - +20.539
+     - +0.505
    * - ``rst_*``
      - 3
      - own clock
      - one period, hold cut
-     - +4.537
+     - +4.361
      - cut
-     - +21.999
-     - +0.428
+     - +22.089
+     - +0.422
 
-On F4, setup is worst at the slow corner and hold at the fast corner in every group. In shift mode
-every input and output has 16.0 ns against the tester clock. The AXI4 and west inputs close with the
-least setup margin, 0.790 and 1.085 ns at the slow corner, so the DRAM controller and the
-demapper must keep their outputs within the stated delays. The west inputs have the least hold margin, 0.041 ns
-in the functional mode and 0.033 ns in shift mode at the fast corner, against their 0 ns minimum
-delay. ``grp_ready`` reaches the output register through a buffer
-tree inside the block, so the decoder may drive it combinationally within its 5.5 ns.
+Setup is worst at the slow corner and hold at the fast corner in every group. In shift mode every
+input and output has 16.0 ns against the tester clock. The AXI4 inputs close with the least setup
+margin, 0.576 ns at the slow corner, followed by the west inputs and ``grp_ready`` with 1.801 and
+1.955 ns, so the DRAM controller, the demapper and the decoder must keep their outputs within the
+stated delays. The west inputs have the least hold margin, 0.074 ns in the functional mode and
+0.067 ns in shift mode at the fast corner, against their 0 ns minimum delay. ``grp_ready`` reaches
+the output register through a buffer tree inside the block, so the decoder may drive it
+combinationally within its 5.5 ns.
 
 DRAM and AXI4
 =============

@@ -129,7 +129,8 @@ Hand-off
 --------
 
 The hand-off work ran on a copy of the release build, with F17's final database, its sign-off run
-and the own checks of F17, at commit e0fb78f. The flow was not run.
+and the own checks of F17, at commit e0fb78f, and the views were built later in the same build at
+commit b2d3e82 (below). The flow was not run.
 
 .. list-table:: Hand-off steps on F17
    :header-rows: 1
@@ -148,21 +149,27 @@ and the own checks of F17, at commit e0fb78f. The flow was not run.
    * - worst paths of both modes at every corner
      - printed from the sign-off run's reports
      - Worst paths of F17
+   * - ``make views THREADS=2`` on F17's final database
+     - built
+     - 23 December, 03:55 to 04:10 by the times of its files
+   * - ``make check-views``
+     - ``pass check_views 614 ports in lef, liberty slow/typical/fast and netlist, antenna areas on
+       every pin that joins a cell, lef 3885.60 by 2600.64 um as the die, sdc func/shift clean``
+     - 175 inputs with a gate area, 432 outputs with a diffusion area, 7 unread inputs with neither
+   * - ``make test-check-views``
+     - pass
+     - the check fails on each bad input: a LEF without llr_valid, a LEF without antenna areas and an
+       SDC naming llr_ready
    * - integration notes
-     - outline, supply, power, scan chains and clock gate sequence of F17
+     - outline, supply, power, scan chains and clock gate sequence of F17, and the pin, clock and
+       port tables printed from the views of F17
      - Zipaquira-DINT integration notes
-   * - ``make views``, ``make check-views``, ``make test-check-views``
-     - not run
-     - see below
 
-``make -n views`` lists every flow stage, because each stage's stamp rule must run before make can
-tell that its inputs are unchanged. The stamps of all eleven stages match the hashes of their
-inputs. With them held old (``make -n -o`` on each stamp), ``make views`` would still run the
-final extraction (``flow/extract.tcl`` with STAGE=final) before the view sessions, because the
-checkout's flow/extract.tcl is newer than F17's parasitics files, although its content is that of
-2f110ed. The views were not built so that F17's final stage stays as the sign-off run read it. The
-views of release 1.1, their check and the check's bad inputs remain to be run, and the
-integration notes keep release 1.0's pin, clock and port tables until then.
+The views were built at commit b2d3e82. Its views rules and scripts (flow/views.mk, flow/views.tcl,
+flow/sdc_view.tcl and scripts/check_views.tcl) and its constraints equal those of the release, and
+its extraction rules follow content stamps, so make found F17's final extraction up to date and did
+not run it again. The views' GDS, netlist and three SPEF files equal F17's final files byte for
+byte.
 
 Open items and limitations of 1.1
 ---------------------------------
@@ -170,9 +177,8 @@ Open items and limitations of 1.1
 signoff/pending is empty. The open items and known limitations of release 1.0 below still apply,
 with these changes:
 
-- Not run on 1.1: ``make views``, ``make check-views`` and ``make test-check-views`` (Hand-off,
-  above), and a second sign-off run without ``--record`` against the committed runs/signoff.csv.
-  The integration notes give the pin, clock and port tables of release 1.0.
+- Not run on 1.1: a second sign-off run without ``--record`` against the committed
+  runs/signoff.csv.
 - The strict antenna probe marks no gate on F17, so the two nets that it marked on F4 are closed.
 - Margin. Functional setup at the slow corner closes with +0.457 ns, so the flow's own ECO target of
   +0.03 ns is met. Hold at the fast corner closes with +0.0105 ns.

@@ -59,9 +59,11 @@ slew target (runs/setup_margin.rst), placement puts every single SRAM output reg
 at the spine end of the band in front of it (doc/plan.rst, SRAM pin cells), and the ECO stages
 repair antennas within a 30% margin with flow/antenna.tcl.
 
-Not run on release 1.1: the strict antenna probe (`make antenna-probe`), `make views` with
-`make check-views`, and a second sign-off run without `--record` against the committed
-runs/signoff.csv. doc/integration.rst still gives release 1.0's views and figures.
+The hand-off views of F17 are built, and `make check-views` passes on them with 614 ports and fails
+on its three bad inputs (`make test-check-views`). The strict antenna probe (`make antenna-probe`)
+marks no gate on F17. doc/integration.rst gives the pins, clocks and port budgets from these views.
+Not run on release 1.1: a second sign-off run without `--record` against the committed
+runs/signoff.csv.
 
 Two gaps between the interface specification and the RTL were found by the mutation work and are
 open, with no test that checks them ([runs/mutants.rst](runs/mutants.rst)): a frame completed fewer
@@ -124,8 +126,8 @@ The project's own checks stand in for what the command does not measure: a scan 
 through all eight chains of the final netlist, a four-state reset simulation in Icarus, the clock
 skew, insertion and clk_core to clk_cfg figures in both modes, the hold buffer report by corner and
 cause, and the floorplan and scan check in CI. `make test-signoff-checks` shows each of the first
-four failing on a bad input. The views check (`make check-views`) passes on the views of F4 and
-fails on its three bad inputs (`make test-check-views`).
+four failing on a bad input. The views check (`make check-views`) passes on the views of F4 and of
+F17 and fails on its three bad inputs (`make test-check-views`).
 
 ## Use
 

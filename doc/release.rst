@@ -2,6 +2,56 @@
 Zipaquira-DINT releases
 ===========================
 
+Release 1.2
+===========
+
+Release 1.2 of ``dint`` is release 1.1 with ECO 1, a functional ECO on release 1.1's final database
+F17. The RTL and flow scripts of release 1.1 stay as they are, so that make still builds F17 from
+them. ECO 1 keeps its RTL and bench changes as patches in eco/eco1, which make applies to a copy
+under build/dint/eco1, and its own stage, flow/functional_eco.tcl, edits F17's database. Its
+sign-off configuration, signoff/dint_eco1.toml, includes the same locked limits as
+signoff/dint.toml, keeps the power goal of 64 mW and adds a [frozen] table and goals of its own.
+The record of the ECO is runs/eco1.rst.
+
+What changed
+------------
+
+At the registers, only the next state of ``deinterleaver_core.ev_tdi_sync_drop`` changes. The event
+that increments TDI_SYNC_DROPS now covers every cell that arrives while CONTROL.tdi_enable is set and
+is not taken into the time deinterleaver, so the cells of the start handshake after the enable and
+after a reset of either side are counted. Release 1.1 counted only the unmarked cells that arrived
+after the handshake. The interface specification (Synchronisation) now says that a marked cell
+that arrives before the handshake has ended is discarded and counted, and that the time
+deinterleaver synchronises on the first marked cell after it.
+
+The interface specification (East port, Latency) also now gives the first beat of a frame that
+completes while the previous frame drains as the later of the edge after the previous last beat and
+the frame's own latency alone. That is what the read side of release 1.1 already does, so no RTL
+changed for it. The frame timing bench checks it (run drain_follow).
+
+What did not change
+-------------------
+
+The sign-off command's frozen check holds the ECO's database to F17's: ports, pin shapes, pin order,
+outline, the place of every cell of F17 but the one removed gate, and the clock tree (its cells,
+places and sinks) are unchanged. The views' LEF and both SDC files equal those of F17. The Liberty
+views' arcs move by at most ARC_DELTA, and the clock insertion figures of the views are unchanged.
+
+ECO figures
+-----------
+
+ECO_FIGURES
+
+The release run
+---------------
+
+RELEASE_RUN_12
+
+Open items and limitations of 1.2
+---------------------------------
+
+OPEN_12
+
 Release 1.1
 ===========
 

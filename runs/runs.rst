@@ -597,7 +597,18 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 markers (main rules)
      - 1,885,682
-
+   * - X1
+     - 9814531
+     - ECO 1 trial on F17's final database, 4 threads (eco1.rst, Trial on F17): 10 cells added, 1
+       removed, none moved, 26 nets rerouted; the frozen, equiv and rtl checks of
+       signoff/dint_eco1.toml pass
+     - +0.457 (flow)
+     - 0
+     - +0.010 (fast corner, flow)
+     - not read
+     - 0 router violations
+     - not read
+X2_ROW
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).
 

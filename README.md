@@ -137,12 +137,14 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database; beside them, on two threads, ECO 1's patched copy with `signoff run signoff/dint_eco1.toml --only lock,design,bench,coverage` and the cone copy's failing cases (`make ci-eco1`) |
 | `make model` | the Murphi models of the time deinterleaver store and of the frame slots, and the exhaustive bank check |
 | `make place` | the flow through placement into `build/dint/` |
 | `make cts`, `make grt`, `make route`, `make clock`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the clock ECO on the routed database (clock pin buffers, delays on early sinks, root delay cells matched again), the ECO loop on the extracted database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
 | `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
-| `make signoff` | `make layout`, the whole sign-off run (`signoff run signoff/dint.toml`) and the own checks (`make signoff-checks`); about 3 hours from an empty build/ on 12 threads (estimate from the stage times of P16 and F17, doc/release.rst) |
+| `make eco1`, `make eco1-layout` | ECO 1 on release 1.1's final database into `build/dint/eco1/`: the patches of eco/eco1 applied to a copy of the RTL and bench, the copy synthesized, the changed register's fan-in cone copied in with every other cell locked, the touched nets routed again, antennas, fill and GDS, then its extraction |
+| `make eco1-checks`, `make eco1-views` | the own checks and the hand-off views with `make check-views` on ECO 1's final database |
+| `make signoff` | `make layout`, the sign-off run of release 1.1's database (`signoff run signoff/dint.toml`) while ECO 1 is built on it, the sign-off run of ECO 1's database (`signoff run signoff/dint_eco1.toml`), the own checks on both and ECO 1's views; SIGNOFF_TIME |
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
 | `make pictures` | the unit-coloured placement and the global-routing congestion map of the pass in `build/dint/pictures/` |
 | `make test-signoff-checks` | each own check run on a bad input, where it must fail |

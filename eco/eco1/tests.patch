@@ -1,15 +1,16 @@
 --- a/tests/tdi_clock/tdi_clock_tb.sv
 +++ b/tests/tdi_clock/tdi_clock_tb.sv
-@@ -134,6 +134,8 @@
+@@ -134,6 +134,9 @@
    int stray_cells = 0;
    bit stream_on = 1'b0;
    int stream_wait = 0;
 +  longint forced_marker = -1;
 +  realtime core_rise;
++  longint arrival_edge[longint];
  
    function automatic void drive_idle();
      llr_valid = 1'b0;
-@@ -211,7 +213,7 @@
+@@ -211,7 +214,7 @@
        sof = 1'b0;
        tag = hash[6:0];
      end
@@ -18,7 +19,14 @@
      llr_valid = 1'b1;
      llr_sof = sof;
      llr_mode = {marker, tag};
-@@ -225,6 +227,7 @@
+@@ -219,12 +222,14 @@
+     arrival_slot[arrival_count] = {1'b1, tag, sof, data};
+     arrival_marker[arrival_count] = marker;
+     arrival_fast[arrival_count] = 1'b0;
++    arrival_edge[arrival_count] = core_edge + 1;
+     arrival_count++;
+     stream_wait = 3;
+   endfunction
  
    always begin
      @(posedge clk_core);
@@ -26,7 +34,7 @@
      #(DRIVE_DELAY);
      if (stream_on) begin
        stream_step();
-@@ -1155,14 +1158,45 @@
+@@ -1155,14 +1160,45 @@
      @(posedge clk_core);
    endtask
  
@@ -74,7 +82,7 @@
      watchdog_cycles = 60000;
      load_format(0, 13);
      load_format(1, 11);
-@@ -1220,21 +1254,128 @@
+@@ -1220,21 +1256,128 @@
      load_format(1, 11);
      setup_tdi(4, 9, 32'h0028_0000);
      read_register(ADDRESS_TDI_SYNC_DROPS, drops_before);
@@ -214,7 +222,7 @@
      tdi_frame(11, make_tag(0, 1));
      disable_tdi();
      stream_on = 1'b0;
-@@ -1242,6 +1383,71 @@
+@@ -1242,6 +1385,137 @@
      check_end_counters();
    endtask
  
@@ -283,16 +291,83 @@
 +    check_end_counters();
 +  endtask
 +
++
++  // The CONTROL write is put on the configuration port 0 to 7 cycles after the west port samples a
++  // cell, so that every phase of the cell spacing meets the edge at which the enable is set. That
++  // edge is the clk_core edge before the one at which cfg_bvalid rises, and the cell sampled there
++  // is the first one counted.
++  task automatic test_enable_edge();
++    logic [31:0] drops_before;
++    longint response_edge;
++    longint first;
++    int cells_at_edge;
++    watchdog_cycles = 60000;
++    load_format(0, 13);
++    load_format(1, 11);
++    setup_tdi(4, 9, 32'h0078_0000);
++    stream_on = 1'b1;
++    wait_cycles(40);
++    cells_at_edge = 0;
++
++    for (int offset = 0; offset < 8; offset++) begin
++      read_register(ADDRESS_TDI_SYNC_DROPS, drops_before);
++
++      // next cell sampled offset cycles before a clk_cfg edge
++      @(posedge clk_cfg);
++      #(DRIVE_DELAY / 2.0);
++      stream_wait = 3 + offset % 2;
++      wait_cycles(4 + offset + offset % 2);
++      #(DRIVE_DELAY / 2.0);
++
++      // enable from the stopped state
++      start_epoch(1'b0);
++      enable_count++;
++      tdi_wanted = 1'b1;
++      strobe_low_seen = 1'b0;
++      registers.write(ADDRESS_CONTROL, 32'h1);
++      do begin
++        @(posedge clk_core);
++        #(DRIVE_DELAY / 2.0);
++      end while (!cfg_bvalid);
++      response_edge = core_edge;
++      sync_config();
++      tdi_on = 1'b1;
++      wait_synced();
++
++      first = epoch_reset_arrival;
++      while (arrival_edge[first] < response_edge - 1) begin
++        first++;
++      end
++      if (arrival_edge[first] == response_edge - 1) begin
++        cells_at_edge++;
++      end
++      check_sync_drops(drops_before, first,
++                       $sformatf("at offset %0d (cfg_bvalid at edge %0d, first cell counted at edge %0d)",
++                                 offset, response_edge, arrival_edge[first]));
++
++      disable_tdi();
++      settle($sformatf("after offset %0d", offset));
++    end
++
++    if (cells_at_edge == 0) begin
++      fail("no trial had a cell at the edge before the one at which cfg_bvalid rose");
++    end
++    check_register(ADDRESS_TDI_SYNC_ERRORS, 32'h0);
++    stream_on = 1'b0;
++    check_end_counters();
++  endtask
++
    initial begin
      string name;
      if (!$value$plusargs("test=%s", name)) begin
-@@ -1256,6 +1462,9 @@
+@@ -1256,6 +1530,10 @@
        "scan_idle": test_scan_idle();
        "bypass_idle": test_bypass_idle();
        "reset_enable": test_reset_enable();
 +      "handshake_marker": test_handshake_marker();
 +      "core_reset_traffic": test_core_reset_traffic();
 +      "mem_reset_traffic": test_mem_reset_traffic();
++      "enable_edge": test_enable_edge();
        default: fail($sformatf("unknown test %s", name));
      endcase
      finish_run();

@@ -399,7 +399,9 @@ are ignored. Responses are OKAY (0), SLVERR (2) for a refused access and DECERR 
 that holds no register. A refused or failed write leaves every register unchanged. A write starts
 when its address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
 rise one clk_cfg cycle after the request is seen. Values outside a field's stated range are stored as
-written.
+written. A write to CONTROL takes effect at the clk_core edge one clk_core cycle before the edge at
+which ``cfg_bvalid`` rises, so a cell that the west port samples at that edge already sees the new
+value of CONTROL.tdi_enable.
 
 Register map
 ------------

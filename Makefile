@@ -245,10 +245,12 @@ pictures: $(OUT)/final/$(DESIGN).gds $(OUT)/grt/$(DESIGN).odb
 
 # sign-off
 # The command judges release 1.1's final database while ECO 1 is built on it,
-# then ECO 1's database. The project's own checks run on both and the views
-# are written from ECO 1's. Each verdict stands first; the checks run
-# whatever it was. The sub-makes go through SUBMAKE, so that make -n only
-# prints these lines: with $(MAKE) in them it would start both sign-off runs.
+# then ECO 1's database while the own checks run on release 1.1's. Two
+# sign-off runs side by side need more than this machine's 47 GB: in the
+# release run of 1.2 the kernel stopped the first one. The own checks and the
+# views of ECO 1 follow. Each verdict stands first; the checks run whatever
+# it was. The sub-makes go through SUBMAKE, so that make -n only prints these
+# lines: with $(MAKE) in them it would start the sign-off runs.
 SUBMAKE = $(MAKE) --no-print-directory
 
 signoff: layout
@@ -256,10 +258,10 @@ signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 & release=$$!; \
 	$(SUBMAKE) eco1-layout || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(OUT)/signoff/eco1 $(SIGNOFF_ARGS) > $(OUT)/signoff/eco1.log 2>&1 & eco=$$!; \
 	wait $$release; \
 	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/full.log || { echo "signoff gave no verdict, see $(OUT)/signoff/full.log"; status=1; }; \
 	grep -q "^SIGNOFF PASS" $(OUT)/signoff/full.log || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(OUT)/signoff/eco1 $(SIGNOFF_ARGS) > $(OUT)/signoff/eco1.log 2>&1 & eco=$$!; \
 	$(SUBMAKE) signoff-checks || status=1; \
 	wait $$eco; \
 	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/eco1.log || { echo "signoff gave no verdict, see $(OUT)/signoff/eco1.log"; status=1; }; \

@@ -19,6 +19,40 @@ corner, as the sign-off command does. Their GDS, netlist and parasitics are the 
 unchanged, so the views describe the database that the sign-off run of F17 read. The pin, clock and
 port tables below are printed from these views.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 1, which changes the next state of one register inside the
+block (Zipaquira-DINT releases, Release 1.2). Its views are built by ``make eco1-views`` into
+``build/dint/eco1/views`` from ECO 1's final database X2, in the same way as the views of F17. The
+integrator must take these again:
+
+.. list-table:: Views of X2 against the views of F17
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change
+   * - GDS, netlist, SPEF of the three corners
+     - new: 10 cells added and 1 removed beside the TDI_SYNC_DROPS event register, 26 nets
+       routed again
+   * - Liberty, slow, typical and fast
+     - new: no pin or arc is added or removed, and the arcs of 69 pins move by at most 4.8 ps at the
+       slow corner, 3.2 ps at the typical and 2.5 ps at the fast (``scan_out[1]``, then the west
+       inputs by up to 1.6 ps)
+   * - LEF
+     - unchanged, byte for byte
+   * - SDC of both modes
+     - unchanged, byte for byte
+   * - clock insertion
+     - unchanged: the insertion delay and clk_core to clk_cfg tables below hold for X2 as printed
+
+The port budgets below move by at most 0.004 ns on X2 (the west inputs' setup and ``scan_out``'s
+hold). Nothing at the ports, pins, outline, supply or clocks changes, so the floorplan, the power
+grid connection and the SoC clock balance of release 1.1 stand. Software sees one change:
+TDI_SYNC_DROPS now counts the cells discarded during the time deinterleaver's start handshake
+(Zipaquira-DINT interface specification, Synchronisation).
+
 Hand-off views
 ==============
 

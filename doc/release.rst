@@ -17,11 +17,11 @@ What changed
 ------------
 
 At the registers, only the next state of ``deinterleaver_core.ev_tdi_sync_drop`` changes. The event
-that increments TDI_SYNC_DROPS now covers every cell that arrives while CONTROL.tdi_enable is set and
-is not taken into the time deinterleaver, so the cells of the start handshake after the enable and
-after a reset of either side are counted. Release 1.1 counted only the unmarked cells that arrived
-after the handshake. The interface specification (Synchronisation) now says that a marked cell
-that arrives before the handshake has ended is discarded and counted, and that the time
+that increments TDI_SYNC_DROPS now covers every cell that arrives while CONTROL.tdi_enable is set
+and is not taken into the time deinterleaver, so the cells of the start handshake after the enable
+and after a reset of either side are counted. Release 1.1 counted only the unmarked cells that
+arrived after the handshake. The interface specification (Synchronisation) now says that a marked
+cell that arrives before the handshake has ended is discarded and counted, and that the time
 deinterleaver synchronises on the first marked cell after it.
 
 The interface specification (East port, Latency) also now gives the first beat of a frame that
@@ -35,22 +35,113 @@ What did not change
 The sign-off command's frozen check holds the ECO's database to F17's: ports, pin shapes, pin order,
 outline, the place of every cell of F17 but the one removed gate, and the clock tree (its cells,
 places and sinks) are unchanged. The views' LEF and both SDC files equal those of F17. The Liberty
-views' arcs move by at most ARC_DELTA, and the clock insertion figures of the views are unchanged.
+views' arcs move by at most 4.8 ps (slow corner), and the clock insertion figures of the views are
+unchanged.
 
 ECO figures
 -----------
 
-ECO_FIGURES
+The ECO's final database is X2, built in the release run below (runs/eco1.rst). The figures are
+the sign-off runs' of F17 (release 1.1) and X2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - F17
+     - X2
+   * - cells added, removed, resized, moved
+     - not an ECO
+     - 10, 1, 0, 0
+   * - nets rerouted
+     - not an ECO
+     - 26 (20 that the edit touches, 6 neighbours)
+   * - setup slack, func, slow / typical / fast (ns)
+     - +0.457 / +2.007 / +2.855
+     - +0.457 / +2.007 / +2.855
+   * - hold slack, func, slow / typical / fast (ns)
+     - +0.075 / +0.038 / +0.010
+     - +0.075 / +0.038 / +0.010
+   * - setup slack, shift, slow / typical / fast (ns)
+     - +17.170 / +18.232 / +18.732
+     - +17.170 / +18.232 / +18.732
+   * - hold slack, shift, slow / typical / fast (ns)
+     - +0.075 / +0.038 / +0.010
+     - +0.075 / +0.038 / +0.010
+   * - power, typical corner, bench workload (mW)
+     - 50.8872
+     - 50.8878
+   * - standard cell area (um2)
+     - 1,885,682
+     - 1,885,737
+   * - synthesized cells (files.synth)
+     - 78,930
+     - 78,261 (the patched copy, synthesized again)
 
 The release run
 ---------------
 
-RELEASE_RUN_12
+A clean clone of the repository in an empty build/, with the lock folder beside it, ran the release
+in two make invocations on the same build/, 12 threads throughout:
+
+1. ``make layout THREADS=12`` at commit e0fb78f (release 1.1) from 02:56 to 05:06 on 23 December
+   built F17 from synthesis to its final extraction, 2 h 10 min. Its final database, DEF and netlist
+   equal those of release 1.1's own F17 byte for byte.
+2. The checkout was brought to commit 26a0ad3, which adds ECO 1, its sign-off configuration and the
+   records, and changes no file that the stages of F17 read. That Makefile gives the three
+   extractions content stamps, which the first make did not write, so they were written from the
+   same inputs and dated as their databases before the second make. ``make signoff THREADS=12
+   SIGNOFF_ARGS=--record`` then found F17 up to date, built ECO 1 (X2) from 05:08 to 05:23 while the
+   sign-off command judged F17, and ran the sign-off command on X2 from 05:23 to 06:08, the own
+   checks on both databases and the views of X2.
+
+The second make ended with status 2, because the first sign-off run of F17 gave no verdict. The
+kernel stopped that run at about 05:37, out of memory, after its corners check: two sign-off runs
+side by side needed more than the machine's 47 GB. make went on with the rest. The same command,
+``signoff run signoff/dint.toml -j 12 --out build/dint/signoff/full --record``, ran again alone on
+the same build from 06:08 to 06:50. The Makefile now runs the two sign-off runs one after the
+other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - result
+   * - sign-off of X2 (signoff/dint_eco1.toml)
+     - **SIGNOFF PASS**, 30 checks pass, the lock, frozen, equiv, rtl and goals among them
+   * - sign-off of F17 (signoff/dint.toml), run again alone
+     - **SIGNOFF PASS**, 29 checks pass, every figure of runs/signoff.csv equal to release 1.1's
+   * - own checks on F17
+     - scan flush, reset check, clock figures (skew 0.452 ns, insertion 2.222 ns, means 0.105 ns
+       apart) and hold report (312 buffers, 0.27%) pass
+   * - own checks on X2
+     - scan flush (11,754 flops in 8 chains), reset check, clock figures (skew 0.452 ns, insertion
+       2.222 ns, means 0.105 ns apart) and hold report (312 buffers, 0.27% of 1,885,737 um2) pass
+   * - views of X2 and ``make check-views``
+     - built from 06:26 to 06:35; ``pass check_views 614 ports in lef, liberty slow/typical/fast and
+       netlist, antenna areas on every pin that joins a cell, lef 3885.60 by 2600.64 um as the die,
+       sdc func/shift clean``; the LEF and both SDC files equal F17's byte for byte
+
+The two sign-off runs wrote runs/signoff.csv, the rows of dint from the second run of F17 and those
+of dint_eco1 from X2's. The ECO's bench run enable_edge came after the release run (runs/eco1.rst,
+Not checked).
 
 Open items and limitations of 1.2
 ---------------------------------
 
-OPEN_12
+signoff/pending is empty. The open items and limitations of release 1.1 below still apply, with
+these changes:
+
+- Both gaps between the interface specification and the RTL that the mutation work found are
+  closed: TDI_SYNC_DROPS by ECO 1, the east port's first beat after a drain by the specification.
+- One make signoff from an empty build/ was not run in one invocation: the release run took two on
+  the same build/, and the sign-off of F17 ran a second time, outside make, after the kernel stopped
+  it.
+- The mutation draws hold no mutant in the changed line; eight hand mutants of it stand in, all
+  caught once enable_edge was added.
+- The handshake figure of the interface specification rests on bench runs at the nominal clocks.
 
 Release 1.1
 ===========

@@ -608,7 +608,29 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not read
      - 0 router violations
      - not read
-X2_ROW
+   * - F17r
+     - e0fb78f
+     - F17 rebuilt from an empty build/ with make layout, 12 threads, 02:56 to 05:06 (release run of
+       1.2): final database, DEF and netlist equal F17's byte for byte; sign-off run again alone
+       (signoff.rst, Release run of 1.2): SIGNOFF PASS, 29 checks, figures equal to F17's
+     - +0.457 (sign-off)
+     - 0
+     - +0.010 (func fast, sign-off)
+     - not read
+     - 0 markers (main rules)
+     - 1,885,682
+   * - X2
+     - 26a0ad3
+     - ECO 1 on F17r in the release run of 1.2, 12 threads (eco1.rst, Release run): equal to X1 byte
+       for byte; sign-off run of signoff/dint_eco1.toml with --record: SIGNOFF PASS, 30 checks,
+       10 cells added, 1 removed, none moved, 26 nets rerouted, power 50.89 mW; release 1.2
+     - +0.457 (sign-off)
+     - 0
+     - +0.010 (func fast, sign-off)
+     - not read
+     - 0 markers (main rules)
+     - 1,885,737
+
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).
 

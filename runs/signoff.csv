@@ -14,3 +14,18 @@ dint,setup_slack_ns,0.45693
 dint,synth_cells,78930
 dint,timed_endpoints,52072
 dint,wire_length_um,9.24767e+06
+dint_eco1,bench_frame_latency_cycles,7
+dint_eco1,bench_west_accept_pct,100
+dint_eco1,cell_area_um2,1.88574e+06
+dint_eco1,core_area_um2,9.96495e+06
+dint_eco1,die_area_um2,1.0105e+07
+dint_eco1,excepted_endpoints,260
+dint_eco1,exceptions,12
+dint_eco1,hold_slack_ns,0.010493
+dint_eco1,max_delays_ns,43.292
+dint_eco1,period_ns,11.764
+dint_eco1,power_mw,50.8878
+dint_eco1,setup_slack_ns,0.45693
+dint_eco1,synth_cells,78261
+dint_eco1,timed_endpoints,52072
+dint_eco1,wire_length_um,9.24838e+06

@@ -7,70 +7,91 @@ in external DRAM behind an AXI4 master, undoes the column-twist block interleave
 interleave, and delivers each frame on its east edge as 360-LLR groups, 40 LLRs per beat. It is one
 flat block in IHP SG13G2 with eight 2048x64 single-port banks and two 512x32 two-port buffers.
 
-![routed layout](runs/p17_layout.png)
+![routed layout](runs/x2_layout.png)
 
-The final layout of release 1.1, pass P17 ([runs/runs.rst](runs/runs.rst), row F17): the eight
-banks in two strips along the north and south edges with their pins facing the spine, the two time
-deinterleaver buffers in the north-west beside the north channel, and the logic and its routing in
-the spine. Release 1.0's layout is runs/p10_layout.png, and earlier passes are in
-runs/p9_layout.png (P9) and runs/layout.png (F2).
+The final layout of release 1.2, run X2 ([runs/runs.rst](runs/runs.rst)): release 1.1's layout
+(P17) with ECO 1's ten cells beside the TDI_SYNC_DROPS event register. The eight banks lie in two
+strips along the north and south edges with their pins facing the spine, the two time deinterleaver
+buffers in the north-west beside the north channel, and the logic and its routing in the spine.
+Release 1.1's layout is runs/p17_layout.png and release 1.0's runs/p10_layout.png.
 
 ## Targets and results
 
-Release 1.1 is P17 ([doc/release.rst](doc/release.rst)). Layout figures come from its final stage
-F17 (flow of commit 2f110ed, RTL of 47c8e91, 12 threads), whose sign-off run `make signoff
-THREADS=12 SIGNOFF_ARGS=--record` wrote runs/signoff.csv. Slack is the sign-off run's, with its own
-extraction of the final database. The complete sign-off runs are recorded in
-[runs/signoff.rst](runs/signoff.rst), and release 1.0's figures (F4) in doc/release.rst.
+Release 1.2 is release 1.1 with ECO 1 ([doc/release.rst](doc/release.rst), Release 1.2;
+[runs/eco1.rst](runs/eco1.rst)). The ECO makes TDI_SYNC_DROPS count every cell that the time
+deinterleaver discards, the cells of its start handshake included, by copying one register's
+fan-in cone into release 1.1's final database. The figures come from the release run: release 1.1's
+database F17 rebuilt from an empty build/ and ECO 1 applied to it (X2, commit 26a0ad3, 12 threads),
+with the sign-off run of signoff/dint_eco1.toml on X2, which wrote the dint_eco1 rows of
+runs/signoff.csv. Slack is the sign-off run's, with its own extraction. Release 1.1 is built from
+commit e0fb78f and release 1.0 from 7e8f05f; their figures are in doc/release.rst.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.457 ns slow, +2.007 ns typical, +2.855 ns fast; shift: +17.170 ns slow, +18.232 ns typical, +18.732 ns fast | sign-off run of F17 |
-| hold | slack >= 0 in both modes at every corner | func: +0.075 ns slow, +0.038 ns typical, +0.010 ns fast; shift: +0.075 ns slow, +0.038 ns typical, +0.010 ns fast | sign-off run of F17 |
-| power (goal of release 1.1) | at most 64 mW at the typical corner on the bench workload | 50.89 mW: clock network 11.49, sequential 23.06, SRAMs 10.20, combinational 6.14 (release 1.0: 79.54 mW) | sign-off run of F17 |
-| hold repair cells | < 10% of cell area | 312 hold buffers, 5,095 um2, 0.27%, all bound at the fast corner (SRAM inputs 4,066, port inputs 702, other 327 um2) | own hold report on F17 |
-| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | met at every corner in both modes: worst skew 0.452 ns (clk_core, func slow), worst insertion 2.222 ns (clk_core), the three means 0.105 ns apart (shift fast) | own clock figure check on F17 |
-| frame latency, TDI bypassed | at most 8 cycles | 7 cycles on the RTL and on the final netlist | bench workload; gate-level simulation of the final netlist in the sign-off run of F17 |
-| west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run of F17 |
-| static IR drop per rail | 3% | 0.072% (0.86 mV), static, with the TopMetal1 straps held ideal | sign-off run of F17 |
-| die area | 9.91 to 10.28 mm2 (goal) | 10.105 mm2: die 3,885.60 x 2,600.64 um, core 9.965 mm2 | sign-off run of F17 |
-| utilization at floorplan | 54% | 54.0% at floorplan; 61.4% of the core with the macros after global routing with repair (G16) | floorplan and global-routing stages of P16 |
-| size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,930 synthesized cells | sign-off run of F17 |
-| routing | no overflow, no DRC marker, no antenna violation | no overflow (G16), 0 router violations, 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation; the strict antenna probe was not run on F17 | global and detailed routing of P16; sign-off run of F17 |
-| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | all pass in both modes at all three corners | sign-off run of F17 |
-| bench | every run passes | 17 of 17 bench items and 24 of 24 gate-level runs | sign-off run of F17 |
-| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches by the design's own bench | sign-off run of F17 |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.457 ns slow, +2.007 ns typical, +2.855 ns fast; shift: +17.170 ns slow, +18.232 ns typical, +18.732 ns fast (equal to release 1.1) | sign-off run of X2 |
+| hold | slack >= 0 in both modes at every corner | func: +0.075 ns slow, +0.038 ns typical, +0.010 ns fast; shift: +0.075 ns slow, +0.038 ns typical, +0.010 ns fast (equal to release 1.1) | sign-off run of X2 |
+| power (goal of releases 1.1 and 1.2) | at most 64 mW at the typical corner on the bench workload | 50.89 mW: clock network 11.49, sequential 23.06, SRAMs 10.20, combinational 6.14 (release 1.1: 50.89, release 1.0: 79.54 mW) | sign-off run of X2 |
+| ECO 1 (goals of signoff/dint_eco1.toml) | at most 10 cells added, none moved, at most 30 nets rerouted | 10 cells added, 1 removed, 0 resized, 0 moved, 26 nets rerouted | frozen check in the sign-off run of X2 |
+| hold repair cells | < 10% of cell area | 312 hold buffers, 5,095 um2, 0.27%, all bound at the fast corner | own hold report on X2 |
+| clock skew / insertion / clk_core to clk_cfg insertion | 0.6 / 3.0 / 0.3 ns | met at every corner in both modes: worst skew 0.452 ns (clk_core, func slow), worst insertion 2.222 ns (clk_core), the three means 0.105 ns apart (shift fast); equal to F17 | own clock figure check on X2 |
+| frame latency, TDI bypassed | at most 8 cycles | 7 cycles on the RTL and on the final netlist | bench workload; gate-level simulation of the final netlist in the sign-off run of X2 |
+| west cells accepted while the previous frame drains | 100% | 100% | bench workload, sign-off run of X2 |
+| static IR drop per rail | 3% | 0.072% (0.86 mV), static, with the TopMetal1 straps held ideal | sign-off run of X2 |
+| die area | 9.91 to 10.28 mm2 (goal) | 10.105 mm2: die 3,885.60 x 2,600.64 um, core 9.965 mm2 | sign-off run of X2 |
+| utilization at floorplan | 54% | 54.0% at floorplan; 61.4% of the core with the macros after routing | floorplan stage of P16; sign-off run of X2 |
+| size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,261 cells in the patched copy synthesized again (release 1.1: 78,930) | sign-off run of X2 |
+| routing | no overflow, no DRC marker, no antenna violation | 0 router violations, 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation; the strict antenna probe marks no gate on F17 and was not run on X2 | sign-off run of X2; `make antenna-probe` on F17 |
+| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | all pass in both modes at all three corners | sign-off run of X2 |
+| bench | every run passes | 17 of 17 bench items and 24 of 24 gate-level runs; the ten runs of ECO 1's patched clock gate bench and the three of the frame timing bench pass | sign-off run of X2; `make ci-eco1` |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches by the design's own bench | sign-off run of X2 |
 | protocol models and bank check | pass within five minutes each | both models pass (214 s, 215 s), 29 of 29 layouts | `make model`, [runs/models.rst](runs/models.rst) (release 1.0) |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; the survivor in [runs/mutants.rst](runs/mutants.rst) | sign-off run of F17 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20, none in the changed line; eight hand mutants of that line all caught ([runs/eco1.rst](runs/eco1.rst)) | sign-off run of X2 |
 
 ## Status
 
-Release 1.1 is signed off ([doc/release.rst](doc/release.rst), Release 1.1). Its sign-off run on
-F17 reads **SIGNOFF PASS**: 29 checks pass in both modes at all three corners, the lock among them,
-and the power goal of 64 mW is met at 50.89 mW against release 1.0's 79.54 mW. signoff/pending is
-empty. The project's own checks pass on the same database: the scan flush through all eight chains,
-the four-state reset check, the clock figures and the hold report. Since 1.0 the RTL gates the time
-deinterleaver's clocks while it is disabled and idle (commit 47c8e91, an RTL change after freeze
-named for the sign-off power report of F4; doc/plan.rst, Time deinterleaver clock gates), with a
-bench of its own (tests/tdi_clock) run as an extra bench. The clock tree stage sizes the trees to
-their loads and drops the builder's delay buffers above late registers, and the clock ECO gives each
-register on a trunk net a leaf buffer (runs/clock_power.rst). Placement and repair hold a 0.8 ns
-slew target (runs/setup_margin.rst), placement puts every single SRAM output register at its pin or
-at the spine end of the band in front of it (doc/plan.rst, SRAM pin cells), and the ECO stages
-repair antennas within a 30% margin with flow/antenna.tcl.
+Release 1.2 is signed off ([doc/release.rst](doc/release.rst), Release 1.2). The sign-off run of
+signoff/dint_eco1.toml on X2 reads **SIGNOFF PASS**: 30 checks pass in both modes at all three
+corners, the lock, the frozen check against F17 (ports, pins, pin order, outline, placement and
+clock tree), equivalence with the patched RTL and the ECO's goals among them. The sign-off run of
+signoff/dint.toml on F17, rebuilt in the same run from an empty build/ and equal to release 1.1's
+database byte for byte, reads **SIGNOFF PASS** with 29 checks. The project's own checks pass on X2:
+the scan flush through all eight chains, the four-state reset check, the clock figures (skew 0.452
+ns, insertion 2.222 ns) and the hold report (312 buffers, 0.27%). `make eco1-views` built the views
+of X2 and `make check-views` passes on them; against F17's views only the netlist, GDS, parasitics
+and Liberty arcs change (doc/integration.rst, Release 1.2). signoff/pending is empty.
 
-The hand-off views of F17 are built, and `make check-views` passes on them with 614 ports and fails
-on its three bad inputs (`make test-check-views`). The strict antenna probe (`make antenna-probe`)
-marks no gate on F17. doc/integration.rst gives the pins, clocks and port budgets from these views.
-Not run on release 1.1: a second sign-off run without `--record` against the committed
-runs/signoff.csv.
+ECO 1 is a functional ECO in the way the statement of work sets out: release 1.1's RTL and flow
+scripts are unchanged, so make still builds F17, and eco/eco1 holds the RTL and bench changes as
+patches that make applies to a copy under build/dint/eco1. flow/functional_eco.tcl copies the
+changed register's fan-in cone, read from the copy's synthesized netlist by scripts/cone_copy.py,
+into F17's final database with every other cell locked, and routes only the touched nets again. It
+is an RTL change after freeze, named for the tdi_clock bench's reset_enable run, in which 7 cells
+were discarded after the enable and TDI_SYNC_DROPS rose by 2 ([runs/mutants.rst](runs/mutants.rst)).
+The interface specification now says that a marked cell that arrives before the start handshake
+has ended is discarded and counted (Synchronisation), gives the first beat of a frame that completes
+while the previous one drains as the read side delivers it (East port, Latency; no RTL change,
+checked by the frame timing bench's drain_follow run), and gives the edge at which a CONTROL write
+takes effect (AXI4-Lite slave port).
 
-Two gaps between the interface specification and the RTL were found by the mutation work and are
-open, with no test that checks them ([runs/mutants.rst](runs/mutants.rst)): a frame completed fewer
-than seven edges before the previous frame's last beat does not follow it at the next edge (East
-port, Latency), and TDI_SYNC_DROPS leaves out the cells that arrive before the start handshake
-(Synchronisation). The seed-2 mutant draw catches 24 of 30, under the bar of 26 that binds the
-default draw.
+The release run was two make invocations on one build/ that started empty, `make layout` at
+e0fb78f and `make signoff SIGNOFF_ARGS=--record` at 26a0ad3, and the kernel stopped the sign-off run
+of F17 in it for lack of memory, so that run was repeated alone (doc/release.rst, Release 1.2). Open
+beside the sign-off: the mutation draws hold no mutant in the changed line (eight hand mutants stand
+in), the bench run enable_edge joined after the release run, the seed-2 draw catches 24 of 30 (the
+bar of 26 binds the default draw), and the handshake figure of the specification rests on bench
+runs at the nominal clocks.
+
+Release 1.1 is signed off ([doc/release.rst](doc/release.rst), Release 1.1), and built from commit
+e0fb78f. Its sign-off run on F17 reads **SIGNOFF PASS** with 29 checks, and the power goal of 64 mW
+is met at 50.89 mW against release 1.0's 79.54 mW. Since 1.0 the RTL gates the time deinterleaver's
+clocks while it is disabled and idle (commit 47c8e91; doc/plan.rst, Time deinterleaver clock
+gates). The clock tree stage sizes the trees to their loads, the clock ECO gives each register on a
+trunk net a leaf buffer (runs/clock_power.rst), placement and repair hold a 0.8 ns slew target
+(runs/setup_margin.rst), placement puts every single SRAM output register at its pin or at the
+spine end of the band in front of it (doc/plan.rst, SRAM pin cells), and the ECO stages repair
+antennas within a 30% margin with flow/antenna.tcl. The hand-off views of F17 are built and
+`make check-views` passes on them with 614 ports and fails on its three bad inputs. The strict
+antenna probe (`make antenna-probe`) marks no gate on F17.
 
 Release 1.0 is signed off ([doc/release.rst](doc/release.rst)). In the release run, a clean
 checkout with an empty build/ built the flow of c3788a6 from synthesis to F4 and its record run
@@ -93,9 +114,11 @@ antenna check and the kit's own deck pass them, both lie under the 220 that the 
 notes on the kit let stand, and they were neither traced further nor repaired.
 
 The RTL is frozen at commit c491d81 (doc/plan.rst, RTL freeze): every later RTL change must name the
-report, review finding or failing test that calls for it. The only one since, commit 8c64ac2,
-refuses direct mode above order 4 (design review R23). The size is 2.5 times the plan's estimate
-(design review R25).
+report, review finding or failing test that calls for it. Three have followed: commit 8c64ac2
+refuses direct mode above order 4 (design review R23), commit 47c8e91 gates the time
+deinterleaver's clocks (the power report of F4), and ECO 1 (eco/eco1/rtl.patch, commit 9814531)
+counts every discarded cell in TDI_SYNC_DROPS (the reset_enable run). The size is 2.5 times the
+plan's estimate (design review R25).
 
 The closure flow was changed at the cause of each miss of F2
 ([runs/closure.rst](runs/closure.rst)):
@@ -142,9 +165,9 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make place` | the flow through placement into `build/dint/` |
 | `make cts`, `make grt`, `make route`, `make clock`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the clock ECO on the routed database (clock pin buffers, delays on early sinks, root delay cells matched again), the ECO loop on the extracted database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
 | `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
-| `make eco1`, `make eco1-layout` | ECO 1 on release 1.1's final database into `build/dint/eco1/`: the patches of eco/eco1 applied to a copy of the RTL and bench, the copy synthesized, the changed register's fan-in cone copied in with every other cell locked, the touched nets routed again, antennas, fill and GDS, then its extraction |
+| `make eco1`, `make eco1-layout` | ECO 1 on release 1.1's final database into `build/dint/eco1/` (15 minutes on 12 threads): the patches of eco/eco1 applied to a copy of the RTL and bench, the copy synthesized, the changed register's fan-in cone copied in with every other cell locked, the touched nets routed again, antennas, fill and GDS, then its extraction |
 | `make eco1-checks`, `make eco1-views` | the own checks and the hand-off views with `make check-views` on ECO 1's final database |
-| `make signoff` | `make layout`, the sign-off run of release 1.1's database (`signoff run signoff/dint.toml`) while ECO 1 is built on it, the sign-off run of ECO 1's database (`signoff run signoff/dint_eco1.toml`), the own checks on both and ECO 1's views; SIGNOFF_TIME |
+| `make signoff` | `make layout`, the sign-off run of release 1.1's database (`signoff run signoff/dint.toml`) while ECO 1 is built on it, the sign-off run of ECO 1's database (`signoff run signoff/dint_eco1.toml`), the own checks on both and ECO 1's views; about 4 hours from an empty build/ on 12 threads (estimate from the release run of 1.2: 2 h 10 min to F17, then about 50 minutes for the sign-off of F17 with ECO 1 built beside it, 45 for the sign-off of X2 with F17's own checks beside it, 17 for X2's own checks and 9 for its views) |
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
 | `make pictures` | the unit-coloured placement and the global-routing congestion map of the pass in `build/dint/pictures/` |
 | `make test-signoff-checks` | each own check run on a bad input, where it must fail |

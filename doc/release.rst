@@ -325,7 +325,8 @@ with these changes:
   +0.03 ns is met. Hold at the fast corner closes with +0.0105 ns.
 - Specification gaps found by the mutation work and not checked by any test (runs/mutants.rst): a
   frame completed fewer than seven edges before the previous frame's last beat does not follow it at
-  the next edge, and TDI_SYNC_DROPS leaves out the cells before the start handshake.
+  the next edge, and TDI_SYNC_DROPS leaves out the cells before the start handshake. Release 1.2
+  closes both (Release 1.2, What changed).
 - Verification. tdi_mem's idle term has no test, because no input that the interface specification
   allows reaches it (doc/plan.rst, Verification). The seed-2 mutant draw catches 24 of 30. The extra
   benches run in coverage and mutants only, not in the bench and gate-level checks.

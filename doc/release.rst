@@ -119,6 +119,9 @@ other.
    * - own checks on X2
      - scan flush (11,754 flops in 8 chains), reset check, clock figures (skew 0.452 ns, insertion
        2.222 ns, means 0.105 ns apart) and hold report (312 buffers, 0.27% of 1,885,737 um2) pass
+   * - strict antenna probe on X2's GDS (``make antenna-probe`` with ANTENNA_OUT, ANTENNA_GDS and
+       ANTENNA_DEF set to build/dint/eco1), run after make, 06:51 to 07:33
+     - ``pass antenna_probe 0 markers``
    * - views of X2 and ``make check-views``
      - built from 06:26 to 06:35; ``pass check_views 614 ports in lef, liberty slow/typical/fast and
        netlist, antenna areas on every pin that joins a cell, lef 3885.60 by 2600.64 um as the die,

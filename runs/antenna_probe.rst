@@ -112,3 +112,16 @@ that carries the wire.
 
 The probe reports only gates over a limit, so it gives no figure for how close the other gates of
 F17 come to 200. The kit's extra DRC rules, which the probe does not cover, were not run.
+
+Probe of X2 (release 1.2)
+=========================
+
+The same target ran on the final GDS of X2, ECO 1 on F17 in the release run of 1.2, with
+``ANTENNA_OUT=build/dint/eco1/antenna``, ``ANTENNA_GDS=build/dint/eco1/final/dint.gds`` and
+``ANTENNA_DEF=build/dint/eco1/final/dint.def``. The deck ran from 06:51 to 07:33 on 23 December,
+2,475 s on one thread, and the trace reads::
+
+   deck run 2475 s
+   pass antenna_probe 0 markers
+
+ECO 1's 10 cells and 26 rerouted nets add no marker.

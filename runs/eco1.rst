@@ -65,7 +65,10 @@ ECO stages (flow/antenna.tcl) then runs as in the flow, the fill goes back in by
 the stage writes the database, netlist, DEF and GDS.
 
 The strict antenna probe marked no gate on F17's GDS (runs/antenna_probe.rst, Probe of F17), so
-eco/eco1/antenna_nets.txt lists no net and the stage adds no diode for it.
+eco/eco1/antenna_nets.txt lists no net and the stage adds no diode for it. On X2's GDS, ``make
+antenna-probe ANTENNA_OUT=build/dint/eco1/antenna ANTENNA_GDS=build/dint/eco1/final/dint.gds
+ANTENNA_DEF=build/dint/eco1/final/dint.def`` read ``pass antenna_probe 0 markers`` from 06:51 to
+07:33 (41 min on one thread).
 
 Trial on F17 (run X1)
 ---------------------

@@ -40,7 +40,7 @@ commit e0fb78f and release 1.0 from 7e8f05f; their figures are in doc/release.rs
 | die area | 9.91 to 10.28 mm2 (goal) | 10.105 mm2: die 3,885.60 x 2,600.64 um, core 9.965 mm2 | sign-off run of X2 |
 | utilization at floorplan | 54% | 54.0% at floorplan; 61.4% of the core with the macros after routing | floorplan stage of P16; sign-off run of X2 |
 | size | about 31,000 cells planned, ceiling 62,000, synthesized netlist at most 93,000 | 78,261 cells in the patched copy synthesized again (release 1.1: 78,930) | sign-off run of X2 |
-| routing | no overflow, no DRC marker, no antenna violation | 0 router violations, 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation; the strict antenna probe marks no gate on F17 and was not run on X2 | sign-off run of X2; `make antenna-probe` on F17 |
+| routing | no overflow, no DRC marker, no antenna violation | 0 router violations, 0 DRC markers from the kit's main rules (extra and density rules not run), no antenna violation; the strict antenna probe marks no gate on F17 or on X2 | sign-off run of X2; `make antenna-probe` on F17 and X2 |
 | slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | all pass in both modes at all three corners | sign-off run of X2 |
 | bench | every run passes | 17 of 17 bench items and 24 of 24 gate-level runs; the ten runs of ECO 1's patched clock gate bench and the three of the frame timing bench pass | sign-off run of X2; `make ci-eco1` |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches by the design's own bench | sign-off run of X2 |

@@ -3,22 +3,43 @@
 THREADS ?= 12
 DESIGN ?= dint
 DESIGN_JSON ?= design.json
-OUT ?= build/$(DESIGN)
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 
-export DESIGN OUT THREADS PYTHON_EXE
+# sign-off level
+# dint is release 1.x, built from rtl/ as it stands. dint_two_tables is the
+# derivative with two group tables, built from a copy of rtl/ under its own
+# build folder with ECO 1's RTL patch and its own patch applied.
+LEVEL ?= dint
+OUT ?= build/$(LEVEL)
+SETUP ?= flow/$(LEVEL)_setup.tcl
+
+export DESIGN OUT THREADS PYTHON_EXE LEVEL SETUP
 
 RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES
 
+ifeq ($(LEVEL),dint)
+LEVEL_JSON := $(DESIGN_JSON)
+LEVEL_RTL := $(RTL_FILES)
+else
+LEVEL_PATCHES := eco/eco1/rtl.patch eco/eco1/tests.patch levels/$(LEVEL)/rtl.patch
+LEVEL_SOURCES := $(RTL_FILES) tests/tdi_clock/tdi_clock_tb.sv
+LEVEL_SOURCE := $(OUT)/src
+LEVEL_JSON := $(LEVEL_SOURCE)/$(DESIGN_JSON)
+LEVEL_RTL := $(addprefix $(LEVEL_SOURCE)/,$(RTL_FILES))
+endif
+
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 TWO_CORNERS := CORNERS="slow fast"
 THREE_CORNERS := CORNERS="slow typical fast"
-COMMON := flow/kit.tcl flow/common.tcl flow/$(DESIGN)_setup.tcl
+COMMON := flow/kit.tcl flow/common.tcl $(sort flow/$(DESIGN)_setup.tcl $(SETUP))
 
-.PHONY: all synth floorplan scan pdn place cts grt route clock eco final layout views pictures signoff signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench ci-eco1 model clean-flow FORCE
+# settings of a stage, the level's own where it has a file of them
+settings = $(sort flow/$(DESIGN)_$(1).tcl $(wildcard flow/$(LEVEL)_$(1).tcl))
+
+.PHONY: all source synth floorplan scan pdn place cts grt route clock eco final layout views pictures signoff signoff-level signoff-two-tables signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench ci-eco1 ci-level model clean-flow FORCE
 
 all: place
 
@@ -30,27 +51,48 @@ $(OUT)/stamps/%: FORCE
 	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(OUT)/stamps/synth: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/$(DESIGN)_setup.tcl
-$(OUT)/stamps/floorplan: $(OUT)/synth/$(DESIGN).v $(COMMON) flow/floorplan.tcl flow/$(DESIGN)_floorplan.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/synth: $(LEVEL_JSON) $(LEVEL_RTL) flow/synth.tcl $(filter-out flow/common.tcl,$(COMMON))
+$(OUT)/stamps/floorplan: $(OUT)/synth/$(DESIGN).v $(COMMON) flow/floorplan.tcl $(call settings,floorplan) constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/scan: $(OUT)/floorplan/$(DESIGN).odb $(COMMON) flow/scan_replace.tcl
 $(OUT)/stamps/pdn: $(OUT)/scan/$(DESIGN).odb $(COMMON) flow/pdn.tcl
-$(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl flow/$(DESIGN)_regions.tcl flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/clock_fanout.tcl flow/$(DESIGN)_clock.tcl flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/$(DESIGN)_route.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/clock: $(OUT)/route/$(DESIGN).odb $(OUT)/route/$(DESIGN)_slow.spef $(COMMON) flow/clock_eco.tcl flow/antenna.tcl flow/$(DESIGN)_clock_eco.tcl flow/$(DESIGN)_clock.tcl flow/$(DESIGN)_route.tcl flow/reports.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/eco: $(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/clock_fanout.tcl flow/$(DESIGN)_route.tcl flow/$(DESIGN)_eco.tcl constraints/$(DESIGN)_func.sdc
-$(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/place: $(OUT)/pdn/$(DESIGN).odb $(COMMON) flow/place.tcl $(call settings,regions) flow/scan_stitch.tcl flow/reports.tcl flow/checks.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/cts: $(OUT)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/clock_fanout.tcl $(call settings,clock) flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/grt: $(OUT)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl $(call settings,route) flow/reports.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/route: $(OUT)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl $(call settings,route) constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/clock: $(OUT)/route/$(DESIGN).odb $(OUT)/route/$(DESIGN)_slow.spef $(COMMON) flow/clock_eco.tcl flow/antenna.tcl $(call settings,clock_eco) $(call settings,clock) $(call settings,route) flow/reports.tcl constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco: $(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/clock/$(DESIGN)_fast.spef $(COMMON) flow/extract.tcl flow/eco.tcl flow/antenna.tcl flow/clock_fanout.tcl $(call settings,route) $(call settings,eco) constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/final: $(OUT)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl $(call settings,route) flow/gds.py flow/reports.tcl flow/layout_image.py constraints/$(DESIGN)_func.sdc
 $(OUT)/stamps/route_extract: $(OUT)/route/$(DESIGN).odb flow/extract.tcl
 $(OUT)/stamps/clock_extract: $(OUT)/clock/$(DESIGN).odb flow/extract.tcl
 $(OUT)/stamps/final_extract: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
+
+# source of a derivative level
+# The release RTL and the time deinterleaver clock bench are copied under the
+# level's build folder and patched, and a design file that lists the RTL copy
+# is written beside it.
+ifneq ($(LEVEL),dint)
+source: $(LEVEL_JSON)
+
+$(OUT)/stamps/source: $(DESIGN_JSON) $(LEVEL_SOURCES) $(LEVEL_PATCHES)
+
+$(LEVEL_RTL): $(LEVEL_JSON) ;
+
+$(LEVEL_JSON): $(OUT)/stamps/source
+	@rm -rf $(LEVEL_SOURCE)
+	@mkdir -p $(LEVEL_SOURCE)
+	cp --parents $(LEVEL_SOURCES) $(LEVEL_SOURCE)/
+	for patch in $(LEVEL_PATCHES); do patch -p1 -F 0 -s -d $(LEVEL_SOURCE) < $$patch || exit 1; done
+	$(PYTHON_EXE) -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); design["files"] = ["$(LEVEL_SOURCE)/" + name for name in design["files"]]; json.dump(design, sys.stdout, indent=2)' > $@
+else
+source:
+endif
 
 # synthesis
 synth: $(OUT)/synth/$(DESIGN).v
 
 $(OUT)/synth/$(DESIGN).v: $(OUT)/stamps/synth
 	@mkdir -p $(OUT)/synth
-	yosys -q -c flow/synth.tcl -l $(OUT)/synth/synth.log
+	RTL_FILES="$(LEVEL_RTL)" yosys -q -c flow/synth.tcl -l $(OUT)/synth/synth.log
 	@cat $(OUT)/synth/summary.txt
 
 # floorplan, scan flops, power grid, placement
@@ -122,7 +164,7 @@ $(OUT)/clock/$(DESIGN)_slow.spef $(OUT)/clock/$(DESIGN)_typical.spef $(OUT)/cloc
 
 # last violations, repaired on the routed database
 # Rounds of repair, reroute and extraction repeat until the flow's extraction
-# meets the targets of flow/$(DESIGN)_eco.tcl, a round gains nothing or the
+# meets the targets of the ECO settings, a round gains nothing or the
 # round limit is reached; eco/rounds.txt keeps each round's figures.
 $(OUT)/eco/$(DESIGN).odb: $(OUT)/stamps/eco
 	@rm -rf $(OUT)/eco
@@ -166,7 +208,7 @@ CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 $(OUT)/stamps/eco1_source: $(DESIGN_JSON) $(ECO1_SOURCES) $(ECO1_PATCHES)
 $(OUT)/stamps/eco1_synth: $(ECO1)/src/$(DESIGN_JSON) $(ECO1_RTL) flow/synth.tcl flow/kit.tcl flow/$(DESIGN)_setup.tcl
 $(OUT)/stamps/eco1_extract: $(ECO1)/final/$(DESIGN).gds flow/extract.tcl
-$(OUT)/stamps/eco1: $(ECO1)/synth/$(DESIGN).v $(OUT)/final/$(DESIGN).gds eco/eco1/registers.txt eco/eco1/antenna_nets.txt scripts/cone_copy.py flow/functional_eco.tcl flow/antenna.tcl flow/$(DESIGN)_route.tcl flow/gds.py flow/reports.tcl $(COMMON) constraints/$(DESIGN)_func.sdc
+$(OUT)/stamps/eco1: $(ECO1)/synth/$(DESIGN).v $(OUT)/final/$(DESIGN).gds eco/eco1/registers.txt eco/eco1/antenna_nets.txt scripts/cone_copy.py flow/functional_eco.tcl flow/antenna.tcl $(call settings,route) flow/gds.py flow/reports.tcl $(COMMON) constraints/$(DESIGN)_func.sdc
 
 eco1-source: $(ECO1)/src/$(DESIGN_JSON)
 eco1: $(ECO1)/final/$(DESIGN).gds

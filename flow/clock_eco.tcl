@@ -9,9 +9,9 @@
 # that the new clock arrivals move, from the extraction of this stage.
 source flow/common.tcl
 source flow/reports.tcl
-source flow/$design_name\_route.tcl
-source flow/$design_name\_clock.tcl
-source flow/$design_name\_clock_eco.tcl
+source [stage_settings route]
+source [stage_settings clock]
+source [stage_settings clock_eco]
 load_stage route
 set ::clock_tree_built 1
 read_constraints func

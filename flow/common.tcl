@@ -1,5 +1,9 @@
 source flow/kit.tcl
-source flow/$::env(DESIGN)_setup.tcl
+if {[info exists ::env(SETUP)]} {
+  source $::env(SETUP)
+} else {
+  source flow/$::env(DESIGN)_setup.tcl
+}
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
 
@@ -26,11 +30,19 @@ if {[llength $corners] > 1} {
   }
 }
 
+# settings of a stage, the level's own where it has a file of them
+proc stage_settings {stage} {
+  if {[info exists ::env(LEVEL)] && [file exists flow/$::env(LEVEL)_$stage.tcl]} {
+    return flow/$::env(LEVEL)_$stage.tcl
+  }
+  return flow/$::design_name\_$stage.tcl
+}
+
 # stage databases
 proc load_stage {stage} {
   read_db $::out/$stage/$::design_name.odb
   source $::kit_platform/setRC.tcl
-  source flow/$::design_name\_rc.tcl
+  source [stage_settings rc]
   set_dont_use $::dont_use_cells
 }
 

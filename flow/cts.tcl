@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/$design_name\_clock.tcl
+source [stage_settings clock]
 source flow/clock_fanout.tcl
 load_stage place
 read_constraints func

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/$design_name\_route.tcl
-source flow/$design_name\_eco.tcl
+source [stage_settings route]
+source [stage_settings eco]
 source flow/clock_fanout.tcl
 set previous $::env(PREVIOUS)
 set round $::env(ROUND)

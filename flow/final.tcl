@@ -7,7 +7,7 @@ source flow/reports.tcl
 file mkdir $out/final
 
 # fill cells, no decoupling cells
-source flow/$design_name\_route.tcl
+source [stage_settings route]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -56,7 +56,7 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # macros, keep-outs and pins
-source flow/$design_name\_floorplan.tcl
+source [stage_settings floorplan]
 
 # rows clear of the macros' halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,9 +1,9 @@
 source flow/common.tcl
-source flow/$design_name\_route.tcl
+source [stage_settings route]
 source flow/reports.tcl
 read_db $::env(START_DB)
 source $kit_platform/setRC.tcl
-source flow/$design_name\_rc.tcl
+source [stage_settings rc]
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints func

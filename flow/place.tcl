@@ -5,7 +5,7 @@ read_constraints func
 file mkdir $out/place
 
 # unit regions
-source flow/$design_name\_regions.tcl
+source [stage_settings regions]
 
 # global placement
 # Timing-driven mode reweights nets by slack from the placer's own estimate;

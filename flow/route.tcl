@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/$design_name\_route.tcl
+source [stage_settings route]
 load_stage grt
 set ::clock_tree_built 1
 read_constraints func

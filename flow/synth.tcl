@@ -1,6 +1,10 @@
 yosys -import
 source flow/kit.tcl
-source flow/$::env(DESIGN)_setup.tcl
+if {[info exists ::env(SETUP)]} {
+  source $::env(SETUP)
+} else {
+  source flow/$::env(DESIGN)_setup.tcl
+}
 set out $::env(OUT)/synth
 
 # cells and macros as black boxes

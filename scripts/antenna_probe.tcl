@@ -2,7 +2,7 @@
 # The copy is the eco stage under OUT; the result is written as OUT's final
 # stage, so that the probe reads it where it reads a flow's GDS.
 source flow/common.tcl
-source flow/$design_name\_route.tcl
+source [stage_settings route]
 set started [clock seconds]
 set times [open $out/antenna_trial_times.txt w]
 proc step_done {label} {

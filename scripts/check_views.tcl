@@ -28,7 +28,7 @@ proc readable {path} {
 
 # netlist with the kit's cells and SRAMs
 source flow/kit.tcl
-source flow/${design}_setup.tcl
+source [setting SETUP flow/${design}_setup.tcl]
 if {[catch {
   read_liberty $cell_lib(slow)
   foreach macro $macro_masters {

@@ -124,7 +124,7 @@ if {![info exists ::env(CLOCK_SESSION)]} {
 lassign $::env(CLOCK_SESSION) mode corner
 set corners [list $corner]
 source flow/kit.tcl
-source flow/[setting DESIGN dint]_setup.tcl
+source [setting SETUP flow/[setting DESIGN dint]_setup.tcl]
 read_liberty $cell_lib($corner)
 foreach macro $macro_masters {
   read_liberty [kit_view $macro lib $corner]

@@ -24,7 +24,7 @@ if {$activity ne ""} {
   source flow/common.tcl
   read_db $database
   source $kit_platform/setRC.tcl
-  source flow/$design_name\_rc.tcl
+  source [stage_settings rc]
   set ::clock_tree_built 1
   read_constraints func
   set_propagated_clock [all_clocks]

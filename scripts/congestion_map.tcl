@@ -10,7 +10,7 @@
 # The heat map is filled only in the GUI build: run it as
 #   QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/congestion_map.tcl
 source flow/common.tcl
-source flow/$design_name\_route.tcl
+source [stage_settings route]
 load_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {

@@ -158,7 +158,7 @@ if {![info exists ::env(HOLD_SESSION)]} {
 # session: kit views of the corner
 lassign $::env(HOLD_SESSION) mode corner
 source flow/kit.tcl
-source flow/[setting DESIGN dint]_setup.tcl
+source [setting SETUP flow/[setting DESIGN dint]_setup.tcl]
 read_liberty $cell_lib($corner)
 foreach macro $macro_masters {
   read_liberty [kit_view $macro lib $corner]

@@ -219,7 +219,7 @@ if {![info exists ::env(LEAD_SESSION)]} {
 # session: kit views of the corner
 set corner $::env(LEAD_SESSION)
 source flow/kit.tcl
-source flow/[setting DESIGN dint]_setup.tcl
+source [setting SETUP flow/[setting DESIGN dint]_setup.tcl]
 read_liberty $cell_lib($corner)
 foreach macro $macro_masters {
   read_liberty [kit_view $macro lib $corner]

@@ -1045,15 +1045,15 @@ module dint_tb;
     frames[f[2]].state = ABSENT;
     wait_west_idle();
 
-    // Only the frame being read holds its table. The stored frame of rate b is not the next to be
-    // read, so rewriting table 1's tag with its own value is accepted.
+    // The frame of rate a is being read and the stored frame of rate b is the next to be read, so
+    // both tables are in use and every write to them is refused.
     write_register(table_address(0, 5), 32'h3, SLVERR);
     write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
     write_register(table_address(1, 5), 32'h3, SLVERR);
-    write_register(table_address(1, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b));
+    write_register(table_address(1, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b), SLVERR);
     check_register(table_address(0, 5), 32'(tag_table[tag_a][5]), 32'hFF);
     check_register(ADDRESS_TABLE_TAGS, 32'(tag_a) | (32'(tag_b) << 8), 32'h7F7F);
-    check_register(ADDRESS_STATUS, 32'h0000_0700, 32'h0000_0F00);
+    check_register(ADDRESS_STATUS, 32'h0000_0F00, 32'h0000_0F00);
     check_register(ADDRESS_DROP_NO_SLOT, 32'h1);
 
     // rates follow their tags

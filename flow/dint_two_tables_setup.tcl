@@ -1,0 +1,1 @@
+source flow/dint_setup.tcl

@@ -294,6 +294,7 @@ pictures: $(OUT)/final/$(DESIGN).gds $(OUT)/grt/$(DESIGN).odb
 # it was. The sub-makes go through SUBMAKE, so that make -n only prints these
 # lines: with $(MAKE) in them it would start the sign-off runs.
 SUBMAKE = $(MAKE) --no-print-directory
+LEVEL_MAKE = $(SUBMAKE) LEVEL=$(1) OUT=build/$(1) SETUP=flow/$(1)_setup.tcl
 
 signoff: layout
 	@mkdir -p $(OUT)/signoff
@@ -310,6 +311,26 @@ signoff: layout
 	grep -q "^SIGNOFF PASS" $(OUT)/signoff/eco1.log || status=1; \
 	$(SUBMAKE) eco1-checks || status=1; \
 	$(SUBMAKE) eco1-views || status=1; \
+	exit $$status
+
+# sign-off of the two-table derivative
+# One invocation builds the derivative from its source copy to GDS, runs the
+# command on it with the own checks beside it, then builds and checks its
+# views. Its closure passes ran with 8 threads.
+TWO_TABLES_THREADS ?= 8
+
+signoff-two-tables:
+	@$(call LEVEL_MAKE,dint_two_tables) THREADS=$(TWO_TABLES_THREADS) signoff-level
+
+signoff-level: layout
+	@mkdir -p $(OUT)/signoff
+	@status=0; \
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 & run=$$!; \
+	$(SUBMAKE) signoff-checks || status=1; \
+	wait $$run; \
+	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/full.log || { echo "signoff gave no verdict, see $(OUT)/signoff/full.log"; status=1; }; \
+	grep -q "^SIGNOFF PASS" $(OUT)/signoff/full.log || status=1; \
+	$(SUBMAKE) views check-views || status=1; \
 	exit $$status
 
 # own checks on the final layout
@@ -350,7 +371,7 @@ check-floorplan: $(OUT)/place/$(DESIGN).odb
 # the check must refuse a utilization setting that differs from the target
 test-check-floorplan: $(OUT)/place/$(DESIGN).odb
 	@mkdir -p $(OUT)/checks
-	sed 's/^set core_utilization .*/set core_utilization 0.60/' flow/$(DESIGN)_setup.tcl > $(OUT)/checks/wrong_setup.tcl
+	{ cat $(SETUP); echo "set core_utilization 0.60"; } > $(OUT)/checks/wrong_setup.tcl
 	@if SETUP=$(OUT)/checks/wrong_setup.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/checks/wrong_setup.log 2>&1; then \
 	  echo "check-floorplan accepted a utilization setting of 0.60"; exit 1; fi
 	@grep "^fail utilization setting" $(OUT)/checks/wrong_setup.log
@@ -358,11 +379,14 @@ test-check-floorplan: $(OUT)/place/$(DESIGN).odb
 
 # constraints and taps before routing
 early: $(OUT)/place/$(DESIGN).odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/place/$(DESIGN).odb
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(OUT)/place/$(DESIGN).odb
 
 # the bench, its mutants and the lock
-ci-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/function
+ci-bench: source
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(OUT)/signoff/function
+
+# a level's share of the test command
+ci-level: ci-bench place check-floorplan test-check-floorplan early
 
 # the patched copy of ECO 1: the lock, its design, the bench and the extra
 # benches with their coverage
@@ -370,16 +394,21 @@ ci-eco1: eco1-source test-cone-copy
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage -j $(THREADS) --out $(OUT)/signoff/eco1_function
 
 # the test command of the README
-# The ECO's bench runs beside the release's checks and placement, on two
-# threads of its own.
+# Release 1.x and the two-table derivative run side by side on six threads
+# each, and the ECO's bench on two more.
+CI_THREADS ?= 6
+
 ci:
-	@mkdir -p $(OUT)
+	@mkdir -p build/dint build/dint_two_tables
 	@status=0; \
-	$(SUBMAKE) ci-eco1 THREADS=2 > $(OUT)/ci_eco1.log 2>&1 & eco=$$!; \
-	$(SUBMAKE) ci-bench place check-floorplan test-check-floorplan early || status=1; \
+	$(call LEVEL_MAKE,dint) ci-eco1 THREADS=2 > build/dint/ci_eco1.log 2>&1 & eco=$$!; \
+	$(call LEVEL_MAKE,dint_two_tables) ci-level THREADS=$(CI_THREADS) > build/dint_two_tables/ci.log 2>&1 & derivative=$$!; \
+	$(call LEVEL_MAKE,dint) ci-level THREADS=$(CI_THREADS) || status=1; \
 	wait $$eco || status=1; \
-	cat $(OUT)/ci_eco1.log; \
-	if [ $$status = 0 ]; then echo "ci: 6 passed, 0 failed"; else echo "ci: failed"; fi; \
+	cat build/dint/ci_eco1.log; \
+	wait $$derivative || status=1; \
+	cat build/dint_two_tables/ci.log; \
+	if [ $$status = 0 ]; then echo "ci: passed"; else echo "ci: failed"; fi; \
 	exit $$status
 
 # protocol models

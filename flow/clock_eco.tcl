@@ -303,8 +303,12 @@ foreach clock {clk_cfg clk_mem} {
   set deltas {}
   foreach inst $chain {
     set original [[$inst getMaster] getName]
+    set cell_options $clock_delay_options
+    if {$inst eq $last && [info exists clock_root_delay_options]} {
+      set cell_options $clock_root_delay_options
+    }
     set options {}
-    foreach option $clock_delay_options {
+    foreach option $cell_options {
       replace_cell [$inst getName] $option
       lappend options [list $option [expr {[chain_end_arrival $last $clock] - $base}]]
     }

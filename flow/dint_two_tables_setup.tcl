@@ -1,1 +1,11 @@
 source flow/dint_setup.tcl
+
+# registers of SRAM outputs that face another macro
+# The write-combining buffer's read data is captured on clk_mem at its pin
+# edge, whose band faces the prefetch buffer. Moved to the band's end, where
+# the placer had pulled them further east, two of its registers ended 680 um
+# from their pins behind two repeaters, and clk_mem kept 0.017 ns at the
+# derivative's first placement. The registers of this master's outputs are
+# placed at their pins inside the band instead, and bank 0's keep the band's
+# end.
+set macro_band_register_masters [list $buffer_master]

@@ -111,8 +111,10 @@ foreach inst $macros {
       # write-combining buffer's, moved 700 um east, left clk_mem 0.004 ns at
       # placement in run P15.
       if {![$iterm isOutputSignal]} continue
-      set register_location [band_end $facing $box]
-      if {$register_location eq ""} continue
+      if {![info exists macro_band_register_masters] || [lsearch -exact $macro_band_register_masters [[$inst getMaster] getName]] < 0} {
+        set register_location [band_end $facing $box]
+        if {$register_location eq ""} continue
+      }
     }
     if {[$iterm isInputSignal]} {
       set driver [$net getFirstOutput]

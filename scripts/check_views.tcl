@@ -100,6 +100,7 @@ proc compare {view found} {
 set lef_pins [dict create]
 set lef_antenna [dict create]
 set supplies [dict create]
+set supply_shapes [dict create]
 set obstructions {}
 set section none
 set file [open [readable $lef]]
@@ -115,7 +116,9 @@ while {[gets $file line] >= 0} {
     set pin $name
     set use SIGNAL
     set direction ""
+    set layer ""
     set layers {}
+    set shapes {}
     set antenna {0 0}
   } elseif {$section eq "pin" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> value]} {
     lset antenna 0 $value
@@ -127,9 +130,14 @@ while {[gets $file line] >= 0} {
     set use $value
   } elseif {$section eq "pin" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     lappend layers $layer
+  } elseif {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+    if {$layer eq "TopMetal1"} {
+      lappend shapes [list $x1 $y1 $x2 $y2]
+    }
   } elseif {$section eq "pin" && [regexp "^\\s*END\\s+(\\S+)" $line -> name] && $name eq $pin} {
     if {$use in {POWER GROUND}} {
       dict set supplies $pin [list $use [lsort -unique $layers]]
+      dict set supply_shapes $pin $shapes
     } else {
       dict set lef_pins $pin $direction
       dict set lef_antenna $pin $antenna
@@ -226,7 +234,6 @@ while {[gets $file line] >= 0} {
   }
   if {[regexp {^\s*COMPONENTS\s} $line]} break
 }
-close $file
 if {![info exists units] || ![info exists xs] || [llength $xs] < 2} {
   fail "$def gives no die area"
 }
@@ -238,6 +245,119 @@ if {abs($lef_width - $die_width) > 0.0005 || abs($lef_height - $die_height) > 0.
 }
 if {[info exists origin] && ([lindex $origin 0] != -[tcl::mathfunc::min {*}$xs] / double($units) || [lindex $origin 1] != -[tcl::mathfunc::min {*}$ys] / double($units))} {
   lappend failures "lef origin $origin does not put the die's corner at 0 0"
+}
+
+# supply straps of the final DEF
+# A special wire ends flush with its end points unless a point gives its own
+# extension, so a path is widened only across its direction.
+set x_offset [tcl::mathfunc::min {*}$xs]
+set y_offset [tcl::mathfunc::min {*}$ys]
+set straps [dict create]
+foreach supply [dict keys $supply_shapes] {
+  dict set straps $supply {}
+}
+set net ""
+set inside 0
+while {[gets $file line] >= 0} {
+  if {!$inside} {
+    set inside [regexp {^\s*SPECIALNETS\s} $line]
+    continue
+  }
+  if {[regexp {^\s*END\s+SPECIALNETS} $line]} break
+  regexp {^\s*-\s+(\S+)} $line -> net
+  if {[dict exists $straps $net] && [regexp {(?:ROUTED|FIXED|COVER|NEW)\s+TopMetal1\s+(\d+)\s+(.*)$} $line -> width path]} {
+    set points {}
+    foreach {match x y extension} [regexp -all -inline {\(\s*(\S+)\s+(\S+)(?:\s+(\d+))?\s*\)} $path] {
+      if {$x eq "*"} {
+        set x [expr {[lindex $points end 0] + $x_offset}]
+      }
+      if {$y eq "*"} {
+        set y [expr {[lindex $points end 1] + $y_offset}]
+      }
+      if {$extension eq ""} {
+        set extension 0
+      }
+      lappend points [list [expr {$x - $x_offset}] [expr {$y - $y_offset}] $extension]
+    }
+    set half [expr {$width / 2.0}]
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+      if {[lindex $start 0] == [lindex $end 0]} {
+        lassign [lsort -integer -index 1 [list $start $end]] low high
+        set x [lindex $start 0]
+        set box [list [expr {round($x - $half)}] [expr {[lindex $low 1] - [lindex $low 2]}] \
+          [expr {round($x + $half)}] [expr {[lindex $high 1] + [lindex $high 2]}]]
+      } else {
+        lassign [lsort -integer -index 0 [list $start $end]] low high
+        set y [lindex $start 1]
+        set box [list [expr {[lindex $low 0] - [lindex $low 2]}] [expr {round($y - $half)}] \
+          [expr {[lindex $high 0] + [lindex $high 2]}] [expr {round($y + $half)}]]
+      }
+      dict lappend straps $net $box
+    }
+  }
+  if {[regexp {;\s*$} $line]} {
+    set net ""
+  }
+}
+close $file
+
+# supply straps of the abstract against the DEF
+proc microns {values} {
+  set text {}
+  foreach value $values {
+    lappend text [string trimright [string trimright [format %.3f [expr {$value / double($::units)}]] 0] .]
+  }
+  return [join $text " "]
+}
+
+set strap_counts {}
+dict for {supply shapes} $supply_shapes {
+  set wanted [lsort -unique [dict get $straps $supply]]
+  if {![llength $wanted]} {
+    lappend failures "$def routes no TopMetal1 strap of $supply"
+    continue
+  }
+  set boxes {}
+  foreach shape $shapes {
+    set box {}
+    foreach value $shape {
+      lappend box [expr {round($value * $units)}]
+    }
+    lappend boxes $box
+  }
+  set boxes [lsort -unique $boxes]
+  set differences {}
+  set paired {}
+  foreach box $boxes {
+    if {$box in $wanted} continue
+    lassign $box x1 y1 x2 y2
+    set partner ""
+    foreach strap $wanted {
+      if {[lindex $strap 0] == $x1 && [lindex $strap 2] == $x2 && $strap ni $boxes} {
+        set partner $strap
+        break
+      }
+    }
+    if {$partner eq ""} {
+      lappend differences "shape [microns $box] um is no strap of the def"
+      continue
+    }
+    lappend paired $partner
+    lappend differences "strap at x = [microns $x1] um ends at y = [microns $y1] and [microns $y2] um, the def's at [microns [lindex $partner 1]] and [microns [lindex $partner 3]] um"
+  }
+  foreach strap $wanted {
+    if {$strap ni $boxes && $strap ni $paired} {
+      lappend differences "def strap [microns $strap] um is missing"
+    }
+  }
+  if {[llength $differences]} {
+    set shown [join [lrange $differences 0 1] "; "]
+    if {[llength $differences] > 2} {
+      append shown " and [expr {[llength $differences] - 2}] more"
+    }
+    lappend failures "lef $supply differs from the def's [llength $wanted] TopMetal1 straps in [llength $differences] ($shown)"
+  }
+  lappend strap_counts "[llength $wanted] $supply"
 }
 
 # timing models
@@ -299,7 +419,7 @@ foreach mode $modes {
 }
 
 # verdict
-set detail "[dict size $ports] ports in lef, liberty [join $corners /] and netlist, antenna areas on every pin that joins a cell, lef [format %.2f $lef_width] by [format %.2f $lef_height] um as the die, sdc [join $modes /] clean"
+set detail "[dict size $ports] ports in lef, liberty [join $corners /] and netlist, antenna areas on every pin that joins a cell, [join $strap_counts { and }] straps ending as in the def, lef [format %.2f $lef_width] by [format %.2f $lef_height] um as the die, sdc [join $modes /] clean"
 if {[llength $failures]} {
   puts "fail check_views [join $failures {; }]"
   exit 1

@@ -58,12 +58,14 @@ check-views: $(VIEW_FILES)
 	exit $$status
 
 # the check must fail on a LEF without one pin, on a LEF without antenna
-# areas and on an SDC naming a port that does not exist
+# areas, on a LEF whose first VSS strap reaches 0.41 um further south and on
+# an SDC naming a port that does not exist
 test-check-views: $(VIEW_FILES)
-	@rm -rf $(VIEWS)/bad && mkdir -p $(VIEWS)/bad/lef $(VIEWS)/bad/antenna $(VIEWS)/bad/sdc
+	@rm -rf $(VIEWS)/bad && mkdir -p $(VIEWS)/bad/lef $(VIEWS)/bad/antenna $(VIEWS)/bad/strap $(VIEWS)/bad/sdc
 	@for view in $(notdir $(VIEW_FILES)); do \
 	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS)/bad/lef/$$view; \
 	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS)/bad/antenna/$$view; \
+	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS)/bad/strap/$$view; \
 	  ln -s $(abspath $(VIEWS))/$$view $(VIEWS)/bad/sdc/$$view; \
 	done
 	rm $(VIEWS)/bad/lef/$(DESIGN).lef
@@ -74,6 +76,10 @@ test-check-views: $(VIEW_FILES)
 	sed '/ANTENNA/d' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/bad/antenna/$(DESIGN).lef
 	@if VIEWS=$(VIEWS)/bad/antenna DEF=$(OUT)/final/$(DESIGN).def CORNERS=slow MODES=func $(CHECK_VIEWS) > $(VIEWS)/bad/antenna.log 2>&1; then echo "check_views passed a LEF without antenna areas"; exit 1; fi
 	@grep "^fail check_views .*lef gives no antenna gate area on .*lef gives no antenna diffusion area on" $(VIEWS)/bad/antenna.log
+	rm $(VIEWS)/bad/strap/$(DESIGN).lef
+	awk '/^  PIN VSS$$/ {supply = 1} supply && !longer && $$1 == "RECT" {$$3 = sprintf("%.3f", $$3 - 0.41); $$0 = "        " $$0; longer = 1} {print} /^  END VSS$$/ {supply = 0}' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/bad/strap/$(DESIGN).lef
+	@if VIEWS=$(VIEWS)/bad/strap DEF=$(OUT)/final/$(DESIGN).def CORNERS=slow MODES=func $(CHECK_VIEWS) > $(VIEWS)/bad/strap.log 2>&1; then echo "check_views passed a LEF with a longer VSS strap"; exit 1; fi
+	@grep "^fail check_views .*lef VSS differs from the def's .* TopMetal1 straps in 1 (strap at x = .* um ends at y = .*, the def's at .*)" $(VIEWS)/bad/strap.log
 	rm $(VIEWS)/bad/sdc/$(DESIGN)_func.sdc
 	{ cat $(VIEWS)/$(DESIGN)_func.sdc; echo "set_input_delay 1.0 -clock clk_core [get_ports llr_ready]"; } > $(VIEWS)/bad/sdc/$(DESIGN)_func.sdc
 	@if VIEWS=$(VIEWS)/bad/sdc DEF=$(OUT)/final/$(DESIGN).def CORNERS=slow MODES=func $(CHECK_VIEWS) > $(VIEWS)/bad/sdc.log 2>&1; then echo "check_views passed an SDC naming llr_ready"; exit 1; fi

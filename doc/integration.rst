@@ -171,12 +171,19 @@ Supply
 ======
 
 The block has one supply pair. Its pins are 51 VDD and 51 VSS straps on TopMetal1, 3.2 um wide,
-running north to south from y = 11.12 to 2,589.52 um, as the sign-off run of F17 takes them for its
-IR-drop analysis. The straps of one net repeat every 75.6 um and the two nets alternate 37.8 um
-apart, with the first VSS strap at x = 27.38 um and the first VDD strap at x = 65.18 um (left
-edges). In the abstract (views of F17) the nine VSS straps over the three channels reach 0.41 um
-further at each end, from y = 10.71 to 2,589.93 um. The chip must connect every strap from its
-TopMetal2 straps through TopVia2.
+running north to south from y = 11.12 to 2,589.52 um. The straps of one net repeat every 75.6 um
+and the two nets alternate 37.8 um apart, with the first VSS strap at x = 27.38 um and the first VDD
+strap at x = 65.18 um (left edges). The nine VSS straps over the three channels reach 0.41 um
+further at each end, from y = 10.71 to 2,589.93 um. The grid generator lengthens them to cover the
+TopMetal1 enclosure of the stacked vias on the VSS rails at y = 11.34 and 2,589.30 um, the outer
+edges of the channels' first and last rows. The final database of F17, its DEF, its GDS and the
+abstract give the same ends for every strap, and ``make check-views`` holds each supply strap of
+the abstract to the TopMetal1 wiring of the final DEF. The views of F17 (GDS, LEF, netlist, Liberty
+and SPEF at the three corners, and the SDC of each mode) were written again from release 1.1's
+final database with that check in place. It passes on them, and every file equals release 1.1's
+views byte for byte. The abstract of X2 equals that of F17 and passes the same check against X2's
+DEF, so the LEF of releases 1.1 and 1.2 stands unchanged. The chip must connect every strap from
+its TopMetal2 straps through TopVia2.
 
 .. list-table:: Supply figures (sign-off run of F17)
    :header-rows: 1

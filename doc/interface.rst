@@ -219,28 +219,67 @@ when its last cell was accepted at least its own latency less one edges before t
 Group tables
 ------------
 
-A group table holds 180 entries T[k] and a tag. The block has GROUP_TABLES tables (parameter, 1 or 2,
-1 as shipped). A frame whose code-rate identifier (``llr_mode[6:2]``) is zero uses the natural order
-T[k] = k and needs no table. Any other frame needs a table whose tag is valid and equal to the frame's
-tag, chosen when the frame's first beat is about to be read, the lower-numbered table first. While no
-table matches, the east port holds that frame and every later one (``grp_valid`` stays low) and
-TABLE_WAIT_CYCLES counts the cycles.
+A group table holds 180 entries T[k] and a tag. The block has GROUP_TABLES tables, a parameter that
+is 1 in release 1.x and 2 in the derivative of release 2.0 (dint_two_tables). Table 1 exists only with
+two tables. With one, its addresses return DECERR and its bits in STATUS and TABLE_TAGS read zero, so
+software can tell the two configurations apart by reading TAG[1].
 
-A table is in use while its tag is valid and equals the tag of the next frame to be read, and while a
-frame is being read with it. The next frame to be read is the frame held in the slot after the one
-being read, or the oldest frame held when none is being read, from its first cell on. A later frame
-with the same tag does not hold the table. With one table and frames of rates A, B, A in a row,
-software can therefore reload the table for B as soon as the first A frame has been read, and the
-second A frame then waits on the east port until the table is loaded for A again.
+A frame whose code-rate identifier (``llr_mode[6:2]``) is zero uses the natural order T[k] = k and
+reads no table. Any other frame is read with a table whose tag is valid and equal to the frame's tag.
+The tag includes the format index, so frames of one code rate in two formats need two tables. The
+table is chosen when the frame's first beat is read from the banks, and when both tables match,
+table 0 is used. While no table matches, the east port holds that frame and every later one
+(``grp_valid`` stays low) and TABLE_WAIT_CYCLES counts the cycles in which the complete frame waits.
+Both tables can hold the same tag, but software must then give them the same entries, because which
+of them a frame reads depends on when table 0 became valid.
 
-A table is loaded in three steps. Its tag register is written with the valid bit low, then the entries,
-then the tag register with the valid bit high and the tag. Writes that would change a table under a
-stored frame are refused (`Access outcomes`_). With two tables, software loads the next code rate's
-table while the previous frame drains, and a code-rate change costs no cycles. With one table, a frame
-of another code rate waits on the east port until the table has been reloaded.
+Tables in use
+~~~~~~~~~~~~~
+
+A table is in use while its tag is valid and either of the following holds. STATUS shows the state
+of each table (bits 11:10), and TABLE_TAGS its tag.
+
+* Its tag equals the tag of the next frame to be read. The next frame to be read is the frame held in
+  the slot after the one being read, or the oldest frame held when none is being read, from its
+  first cell on. A slot stays held until the last beat of its frame has been read from the banks, so
+  when frames follow each other without a gap, the frame whose last beats are still being read is
+  the next one for the few cycles after the following frame's first beat has been read.
+* A frame is being read with it. This lasts from the choice of the table until the read side has
+  looked up the frame's last entry, a few beats before the last beat leaves the east port.
+
+A later frame with the same tag does not hold the table. When both tables hold the tag of the next
+frame, both are in use, and once its first beat has been read only table 0 stays in use for it. A
+valid tag whose code-rate identifier is zero can be stored, and no frame reads that table, but it is
+in use like any other while the next frame carries that tag.
+
+Loading a table
+~~~~~~~~~~~~~~~
+
+A table is loaded in three steps. Its tag register is written with the valid bit low, then the
+entries, then the tag register with the valid bit high and the tag. The first step is refused with
+SLVERR while the table is in use, and an entry write is refused while the tag is valid, whether the
+table is in use or not. A table whose tag is invalid is never in use, so once the first step has
+been accepted, neither the entries nor the final tag write can be refused. A tag write to a table
+that is not in use is accepted whatever the valid bit before and after, so a tag can also be changed
+or made valid without the first step, over the entries of the last load.
+
+To load a new code rate, software reads STATUS and takes a table whose in-use bit is clear. It should
+choose one whose tag no stored or arriving frame needs, because only the next frame to be read holds
+a table, and a later frame whose table has been overwritten waits on the east port until a table
+with its tag is loaded. STATUS is only a snapshot. The refusal of the first step is what keeps a
+table in use from changing, and a refused first step leaves the table as it was, so software
+repeats it later or takes the other table.
+
+With two tables, software loads the next code rate's table while frames of the current rate are read
+with the other one, and a code-rate change costs no cycles. Frames of rates A, B, A, B need no reload
+at all once the two tables hold A and B. With one table, a frame of another code rate waits on the
+east port until the table has been reloaded. With rates A, B, A in a row, software can reload the
+table for B as soon as the first A frame has been read, and the second A frame then waits on the east
+port until the table is loaded for A again.
 
 For a short frame only entries 0 to 44 are read. Entries must hold values below the frame's group
-count.
+count. Table writes that meet a frame start or a reset have the outcomes given in `Access outcomes`_
+and `Resets`_.
 
 Time deinterleaver
 ------------------
@@ -399,9 +438,9 @@ are ignored. Responses are OKAY (0), SLVERR (2) for a refused access and DECERR 
 that holds no register. A refused or failed write leaves every register unchanged. A write starts
 when its address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
 rise one clk_cfg cycle after the request is seen. Values outside a field's stated range are stored as
-written. A write to CONTROL takes effect at the clk_core edge one clk_core cycle before the edge at
-which ``cfg_bvalid`` rises, so a cell that the west port samples at that edge already sees the new
-value of CONTROL.tdi_enable.
+written. A write to a clk_core register, CONTROL, a format or a table, takes effect (or is refused)
+at the clk_core edge one clk_core cycle before the edge at which ``cfg_bvalid`` rises. A cell that
+the west port samples at that edge therefore already sees the new value of CONTROL.tdi_enable.
 
 Register map
 ------------
@@ -429,7 +468,8 @@ writes.
      - STATUS
      - RO
      - 0 tdi_active, 1 tdi_synced, 3:2 slot being written, 5:4 slot complete, 7:6 slot being read,
-       9:8 table tag valid, 11:10 table in use, 15:12 format enabled, 19:16 format in use
+       9:8 tag valid of tables 1 and 0, 11:10 tables 1 and 0 in use, 15:12 format enabled, 19:16
+       format in use
    * - 0x00C
      - TDI_ROWS
      - RW
@@ -549,6 +589,14 @@ Access outcomes
 ---------------
 
 Wherever two requests can meet on one register, table, slot or bank, the outcome is fixed as follows.
+A register write takes effect at the clk_core edge one clk_core cycle before ``cfg_bvalid`` rises
+(`AXI4-Lite slave port`_). With the time deinterleaver bypassed, a frame start takes effect at the
+clk_core edge after the one at which the west port samples the frame's first cell. A write and a
+frame start meet when they take effect at the same edge. A write that takes effect one edge earlier,
+at the edge that samples the first cell, does not see the frame. With the time deinterleaver on,
+frame starts are not tied to west port edges, and either order can occur. The slave serves one
+access at a time, so two register writes never meet, and an entry write and a tag write follow each
+other in the order of their accesses.
 
 .. list-table::
    :header-rows: 1
@@ -564,9 +612,14 @@ Wherever two requests can meet on one register, table, slot or bank, the outcome
    * - a write to FORMAT[f] that sets enable and direct with an order above 4
      - SLVERR. Direct mode with an order above 4 can still be stored while enable stays clear.
    * - a write to ENTRY[t][k] while TAG[t].valid is set
-     - SLVERR
-   * - a write to TAG[t] while table t is in use (`Group tables`_)
-     - SLVERR
+     - SLVERR, whether table t is in use or not and whatever frame start it meets
+   * - a write to ENTRY[t][k] while TAG[t].valid is clear
+     - OKAY, whatever frame start it meets. No frame reads a table without a valid tag.
+   * - a write to TAG[t] while table t is in use (`Tables in use`_)
+     - SLVERR. Tag and valid bit keep their values, so the entry writes of a load that follow are
+       refused too.
+   * - a write to TAG[t] while table t is not in use
+     - OKAY, whatever the valid bit before and after
    * - a write to an RO register
      - SLVERR
    * - an access to a clk_core register while rst_core_n holds clk_core in reset, or one in progress
@@ -574,9 +627,24 @@ Wherever two requests can meet on one register, table, slot or bank, the outcome
      - SLVERR; a read returns zero
    * - a write and a read presented in the same clk_cfg cycle
      - the write is served first, so a read of the same register returns the new value
-   * - a frame start that makes a frame the next to be read and a tag write for a table that
-       matches its tag, in the same cycle
-     - the frame start takes effect first, so the tag write is refused
+   * - a write to TAG[t], which holds a valid tag, meeting the start of a frame of that tag that
+       becomes the next to be read
+     - The frame start takes effect first, so table t is in use and the write is refused with
+       SLVERR, both when it clears the valid bit and when it changes the tag.
+   * - a write to TAG[t], whose valid bit is clear, that sets the valid bit and the tag of a frame
+       whose start it meets
+     - OKAY. The table is in use from that edge on, and the frame is read with it unless table 0
+       also holds its tag.
+   * - a write to TAG[t] meeting the start of a frame that does not become the next to be read,
+       because another frame is stored ahead of it
+     - Judged by the frame ahead and the frame being read alone. If the write removes the only table
+       with the later frame's tag, that frame waits on the east port until one is loaded.
+   * - a write to TAG[t] meeting the start of a frame of another tag
+     - as without the frame start
+   * - a write to TAG[0] that makes table 0 valid with the tag of a frame that table 1 already
+       matches
+     - OKAY. The frame is read with table 0 if its first beat has not yet been read from the
+       banks, and with table 1 otherwise.
    * - two columns completing parts of one stored word in the same cycle
      - both parts are written; the bank port merges them into one masked write
    * - a write of a new frame and a read of the previous frame in one bank in the same cycle

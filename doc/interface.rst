@@ -271,7 +271,8 @@ table in use from changing, and a refused first step leaves the table as it was,
 repeats it later or takes the other table.
 
 With two tables, software loads the next code rate's table while frames of the current rate are read
-with the other one, and a code-rate change costs no cycles. Frames of rates A, B, A, B need no reload
+with the other one, and a code-rate change costs no cycles (`Code-rate changes`_). Frames of rates A,
+B, A, B need no reload
 at all once the two tables hold A and B. With one table, a frame of another code rate waits on the
 east port until the table has been reloaded. With rates A, B, A in a row, software can reload the
 table for B as soon as the first A frame has been read, and the second A frame then waits on the east
@@ -280,6 +281,32 @@ port until the table is loaded for A again.
 For a short frame only entries 0 to 44 are read. Entries must hold values below the frame's group
 count. Table writes that meet a frame start or a reset have the outcomes given in `Access outcomes`_
 and `Resets`_.
+
+Code-rate changes
+~~~~~~~~~~~~~~~~~
+
+The figure rate_change_gap_cycles is the number of clk_core edges that a code-rate change costs on the
+east port. It is taken over every pair of frames that leave one after the other with different tags,
+an earlier frame A and a later frame B, for which
+
+* B's table is loaded before B's first cell arrives, where the configuration allows it. With one
+  table, its load starts as soon as A no longer holds the table, and the first step is repeated until
+  it is accepted.
+* ``grp_ready`` is high from the edge that accepts B's last cell until B's first beat is valid, and
+  no later frame is written in that time.
+
+For such a pair the loss is L = V - max(P + 1, C + λ). V is the edge at which B's first beat is
+valid, P the edge at which A's last beat is transferred, C the edge that accepts B's last cell on the
+west port, and λ the latency of the same frame B sent alone after the previous frame has been
+delivered (six or seven edges, `Latency`_). By the rules of `Latency`_, max(P + 1, C + λ) is the edge
+at which B's first beat is valid when A and B have the same tag, so L = 0 means that the change costs
+nothing beyond what a same-rate frame would see. The figure is the largest L over the code-rate
+changes of a run.
+
+With two tables, L is 0 for every change. With one table, the figure measures the reload stall,
+which depends on how soon software has rewritten the 180 entries and the tag once A has released the
+table. The testbench measures the figure in its run rate_change and prints it there as the line
+``FIGURE rate_change_gap_cycles N``.
 
 Time deinterleaver
 ------------------

@@ -462,12 +462,14 @@ The port runs on clk_cfg with 12-bit byte addresses and 32-bit data: ``cfg_awadd
 ``cfg_arvalid``, ``cfg_arready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``, ``cfg_rvalid``,
 ``cfg_rready``. The slave serves one access at a time. Byte strobes are honoured, and address bits 1:0
 are ignored. Responses are OKAY (0), SLVERR (2) for a refused access and DECERR (3) for an address
-that holds no register. A refused or failed write leaves every register unchanged. A write starts
-when its address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and ``cfg_arready``
-rise one clk_cfg cycle after the request is seen. Values outside a field's stated range are stored as
-written. A write to a clk_core register, CONTROL, a format or a table, takes effect (or is refused)
-at the clk_core edge one clk_core cycle before the edge at which ``cfg_bvalid`` rises. A cell that
-the west port samples at that edge therefore already sees the new value of CONTROL.tdi_enable.
+that holds no register. A refused or failed write leaves every register unchanged, except for the
+write that meets the edge at which a clk_core reset takes effect (`Table loads and resets`_). A
+write starts when its address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` rise one clk_cfg cycle after the request is seen. Values outside a field's stated
+range are stored as written. A write to a clk_core register, CONTROL, a format or a table, takes
+effect (or is refused) at the clk_core edge one clk_core cycle before the edge at which
+``cfg_bvalid`` rises. A cell that the west port samples at that edge therefore already sees the new
+value of CONTROL.tdi_enable.
 
 Register map
 ------------
@@ -651,7 +653,8 @@ other in the order of their accesses.
      - SLVERR
    * - an access to a clk_core register while rst_core_n holds clk_core in reset, or one in progress
        when that reset comes
-     - SLVERR; a read returns zero
+     - SLVERR, and a read returns zero. The edges are given in `First access after a clk_core
+       reset`_ and `Table loads and resets`_.
    * - a write and a read presented in the same clk_cfg cycle
      - the write is served first, so a read of the same register returns the new value
    * - a write to TAG[t], which holds a valid tag, meeting the start of a frame of that tag that
@@ -697,7 +700,8 @@ either rst_core_n or rst_mem_n resets whole.
      - What the other domains see
    * - ``rst_core_n``
      - frames being written or read are lost, both slots free, table tags invalid, formats disabled,
-       CONTROL and counters zero; west cells are discarded and ``grp_valid`` is low during the reset
+       CONTROL and counters zero; west cells are discarded and ``grp_valid`` is low during the reset.
+       Table entries and the format fields other than enable are not reset.
      - AXI4-Lite accesses to clk_core registers end with SLVERR, and clk_cfg registers keep their
        values. CONTROL is cleared, so the time deinterleaver stops. The AXI4 port completes a write
        burst in progress with ``axi_wstrb`` low, takes every outstanding response, and then idles
@@ -718,3 +722,54 @@ domain's reset passes through a two-stage synchronizer. A transfer presented at 
 is not accepted, and one presented at the third edge is. The west port discards cells while clk_core
 is in reset. No port accepts a transfer while the logic behind it is in reset. Every port works
 normally from the first cycle after its domain's reset ends.
+
+The clk_core and clk_cfg resets take effect at the second rising edge of their clock after the reset
+pin falls.
+
+Table loads and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+rst_core_n alone clears both tags and their valid bits, so TABLE_TAGS reads zero, and it frees both
+slots. After it no table is in use and no table write is refused. The entries are not cleared and
+read back as last written. An access in progress when the reset takes effect ends with SLVERR. A
+write that takes effect at the very edge at which the reset does is answered SLVERR as well, and
+the registers that the reset clears lose it, but an entry or a format field keeps the written value.
+A table load that a clk_core reset interrupts must therefore be repeated from its first step, and
+after any clk_core reset software loads the tables and formats again before it relies on them.
+
+rst_cfg_n alone leaves the tables, their tags and the frames that hold them as they are, so refusals
+go on as before, and a frame being read keeps its table. An access whose response has not been
+transferred when the clk_cfg reset takes effect gets no response. A table write in it has either
+taken effect completely or not at all, and software reads the register back or repeats the write.
+A repeated write stores the same value, although a repeated tag write can now be refused because
+the table has come into use in the meantime. The slave takes no transfer until its reset ends. An
+access presented at the third clk_cfg edge after ``rst_cfg_n`` rises, or held from earlier, is taken
+at that edge and answered as usual.
+
+First access after a clk_core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_core reset ends at the second clk_core edge after ``rst_core_n`` rises, and the clk_core
+registers answer from the third. The slave presents an access to clk_core at the second clk_cfg edge
+after the edge at which it first sees the access's valid signals with no access in progress (the
+access is presented at that edge). If the third clk_core edge after ``rst_core_n`` rises is not
+earlier than that second clk_cfg edge, the access ends with SLVERR instead. Because clk_cfg and
+clk_core are edge-aligned, the outcome is fixed by the clk_cfg edge at which the access is
+presented. Here c1 is the first clk_cfg edge after ``rst_core_n`` rises and c0 the last one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access to a clk_core register presented at
+     - Response
+   * - c1 or later
+     - OKAY, or the register's own refusal
+   * - c0, with ``rst_core_n`` risen before the clk_core edge between c0 and c1
+     - OKAY, or the register's own refusal
+   * - c0, with ``rst_core_n`` risen after the clk_core edge between c0 and c1
+     - SLVERR, and a read returns zero
+   * - before c0
+     - SLVERR, and a read returns zero
+
+An access in the first clk_cfg cycle after the clk_core reset has ended is therefore always served.
+

@@ -151,3 +151,119 @@ The run reset_enable shows a second gap. TDI_SYNC_DROPS rose by 2 where 7 unmark
 between the enable and the first stored marker, because the block counts only the cells that arrive
 after its start handshake. The interface specification (section Synchronisation) counts every cell
 from the enable, so the run holds the counter only to that upper bound.
+
+Two-table derivative
+--------------------
+
+Both draws were repeated on the derivative dint_two_tables (GROUP_TABLES = 2, with ECO 1's RTL
+patch) on commit 10a369e, ``signoff run signoff/dint_two_tables.toml --only
+design,bench,coverage,mutants -j 4`` and the same command with ``--seed 2``, the two runs side by
+side. The command names each mutant by its place in the copy that ``make LEVEL=dint_two_tables
+source`` writes. The files cited below are equal to rtl/ line for line, so rtl/ is named instead. In
+both runs the 17 bench items pass and coverage reads 99.6% of lines and 98.8% of branches.
+
+.. list-table:: Mutation draws of the derivative on commit 10a369e
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - proved equivalent and replaced
+     - survivors
+     - mutants on four threads
+   * - default
+     - 29 of 30
+     - 20 of 20
+     - control 96
+     - 9
+     - 375 s
+   * - seed 2
+     - 24 of 30
+     - 19 of 20
+     - 4, 24 and control 101
+     - 10, 23, 27, 29, 30, 31 and control 104
+     - 493 s
+
+The default draw meets both bars. Its survivor 9 is the cfg_rresp register without a reset, which
+needs no test, as the start of this record explains. The seed-2 draw meets the control bar and
+misses the bar of 26 of 30 by two, as release 1.1 did. Its survivors are those of release 1.1.
+Mutant 10 has the same number in both draws, mutants 23, 27, 29, 30, 31 and 104 were 23, 26, 28, 29,
+30 and 105 there, and release 1.1's control survivor 107 is not drawn on the derivative:
+
+::
+
+   10,all,survived,,"rtl/cell_input.sv:174: formats.wr_fmt_enable stuck at 1 in 'starting && wr_fmt_enable', in the logic of west.frame_cell"
+   23,all,survived,,"rtl/bank_port.sv:69: banks[7].port.write_owed stuck at 0 in 'head_present && write_owed', in the logic of banks[7].port.write_busy"
+   27,all,survived,,"rtl/bank_port.sv:74: '|upper_target' stuck at 0, in the logic of banks[4].port.candidates"
+   29,all,survived,,"rtl/bank_port.sv:69: banks[1].port.write_owed stuck at 0 in 'head_present && write_owed', in the logic of banks[1].port.write_busy"
+   30,all,survived,,"rtl/word_combiner.sv:90: columns.column[2].combiner.in_next_drop stuck at 0 in '!in_next_drop', in the logic of columns.column[2].combiner.to_next"
+   31,all,survived,,"rtl/word_combiner.sv:112: 'in_valid && in_next_close' inverted, in the logic of columns.column[3].combiner.push_next"
+   104,control,survived,,"rtl/cfg_regs.sv:76: '!access_write' stuck at 1 in 'core_read_only && !access_write', in the logic of registers.core_register"
+
+No test was added, because each survivor changes no output or changes only what the interface
+specification leaves open. The draw therefore stays at 24 of 30, and no run followed. The checks
+below were run on hand-mutated copies of the derivative's RTL outside the repository.
+
+Mutant 10 raises frame_cell at a frame start whose format is disabled. At a start, kept equals
+accept, which is low without the enable, so cell_write and finish stay low. The frame registers take
+the branch for a start with the format disabled before the one for frame_cell. A Yosys equivalence
+check of cell_input against the changed copy (``proc``, ``async2sync``, ``equiv_make`` with
+frame_cell left out of the matching, ``equiv_simple -seq 2``, ``equiv_induct``) proves all 243
+matched outputs and registers equal. The command's own proof did not finish within its minute.
+
+Mutants 30 and 31 sit in columns 2 and 3, which take one lane per cell. An LLR of such a column hits
+only the word offset of its position, so to_next is zero, and both changed terms reach the outputs
+only through it. This holds while the offset is 0 to 9. A column's position comes only from FIRST,
+START1, START2 or zero and from steps of one, so an offset of 10 to 15 needs a register value outside
+the field's range (Register map), for which the specification gives no outcome. The same equivalence
+check on a one-lane combiner, with both copies fed through a wrapper that maps offsets above 9 to 0,
+proves the changed combiners equal to the unchanged one (1,877 and 1,846 matched signals). Without
+the wrapper it fails on to_next and push_next.
+
+Mutants 23 and 29 never mark bank 7 or bank 1 as owed, so a read can take the bank in two cycles in
+a row while a queued word waits. The reasoning runs as follows:
+
+#. The read belongs to the frame being delivered and the waiting word to the other slot, because a
+   frame's beats wait for its own queued words in their banks. Every LLR arrives as before, and
+   every run passes with QUEUE_OVERFLOW at zero.
+#. Only the cycle of that write and of the east beats can change. The read goes a cycle earlier and
+   the write a cycle later.
+#. While the next frame is being written, the east port may pause (Access outcomes) and its beats
+   have no stated edge.
+#. Once the next frame is complete, only its first beat has a stated edge (East port, Latency). It
+   follows the previous frame's last beat, so the later write can hold it back only if the previous
+   frame's last two beats both read bank 7 (or 1). These are beats 7 and 8 of one stored group. They
+   read the two halves of one row, or for an even stored group the second half of a row and the
+   first half of the next, and these share a bank only where the skew changes between the two rows
+   (doc/plan.rst, Bank mapping). No layout of the case list shares bank 7 or bank 1 there under any
+   table. Three share bank 4 or 5 (apsk128_short_padded at stored group 12, twist_short_order8 at
+   16, twist_long_order7_padded at 102).
+
+A copy of the frame timing bench's drain_follow run checked this, with every second frame's first
+beat held to the edge that the specification gives. It ran 1,120 trials in natural order (ten
+layouts of the first frame, seven of the second, sixteen grp_ready holds each) and 1,620 with tables
+that end the first frame on stored group 10, 21 or 40 and start the second frame on a beat that
+reads bank 7 or bank 1. All of them pass on the unchanged RTL and with each mutant. The mutants move
+the first frame's last beat earlier by 1 to 10 edges, and never later, in 8 and 15 of the natural
+trials and in 262 and 218 of those with tables. The same change on bank 4, with twist_short_order8
+and apsk128_short_padded ending on their shared stored group, passed all 1,280 trials as well.
+
+Mutant 27 serves the queue heads for bank 4 in column order instead of rotating. Heads of one row
+are merged whichever column wins, and heads of different rows write different addresses, so the
+bank's contents do not change. The port still writes one head in every cycle that no read takes. In
+the bank check no queue of a case-list layout holds more than one word (doc/plan.rst, Write queues
+and arbitration), so no word waits behind a head and the order moves no write in another bank. A
+frame's first beat waits for all its words in its banks and cannot move. Every layout of the case
+list alone, with eight first stored groups each, gave the same first-beat edge on both copies (18
+frames at the sixth edge, 214 at the seventh), and the 1,120 natural trials above were equal edge
+for edge. Only the pauses of a frame's drain while the next one is written can change.
+
+Mutant 104 is release 1.1's mutant 105, and its reasoning holds unchanged (section Seed 2 draw). A
+write to STATUS, TABLE_TAGS or a counter crosses to clk_core, which writes nothing and answers SLVERR
+with zero data. Only the cycle of cfg_bvalid moves, and the specification fixes the ready timing and
+the edge of a CONTROL write, not that cycle. The errors run writes ID, STATUS, TABLE_TAGS and
+FRAMES_DELIVERED and checks each SLVERR.
+
+Not run: a proof of equivalence for mutants 23, 27, 29 and 104, and the draws of the one-table level
+on this commit (release 1.1's stand above). The hand-mutated copies, the equivalence scripts and the
+sweep bench are not kept in the repository.

@@ -1347,3 +1347,196 @@ calls for it. The first full pass through routing and sign-off (runs/routing.rst
 change. Commit 8c64ac2 changed rtl/format_table.sv for design review R23, so that a format write
 that enables direct mode above order 4 is refused. The testbench, the constraints and the flow are
 not frozen.
+
+Derivative with two group tables
+================================
+
+Release 2.0 is the derivative dint_two_tables, which is release 1.2 with GROUP_TABLES = 2. The
+statement of work plans two group tables, one in use while the other is loaded, so that a code-rate
+change costs no cycles, and it accepts one. Release 1.x ships one table because that came nearest to
+the cell estimate (design review R25), and its east port stalls at every code-rate change while
+software reloads the table. The derivative adds the second table and changes nothing else. Its ports
+and registers are those of release 1.2 with table 1 present (interface specification, sections
+Group tables and Code-rate changes).
+
+Configurations
+--------------
+
+.. list-table:: Configurations and how they are built
+   :header-rows: 1
+   :widths: 16 36 26 22
+
+   * - configuration
+     - source
+     - build
+     - sign-off configuration
+   * - release 1.1 (F17)
+     - rtl/ as frozen, GROUP_TABLES = 1
+     - ``make layout`` into build/dint
+     - signoff/dint.toml
+   * - release 1.2, ECO 1 (X2)
+     - a copy of rtl/ and the clock gate bench under build/dint/eco1 with eco/eco1/rtl.patch and
+       eco/eco1/tests.patch, applied as a functional ECO to F17's database
+     - ``make eco1-layout``
+     - signoff/dint_eco1.toml
+   * - release 2.0, dint_two_tables
+     - a copy of rtl/ and the clock gate bench under build/dint_two_tables/src with
+       eco/eco1/rtl.patch, eco/eco1/tests.patch and levels/dint_two_tables/rtl.patch
+       (GROUP_TABLES = 2), and its own design.json
+     - ``make LEVEL=dint_two_tables source``, then ``synth`` to ``layout`` with the same LEVEL, or
+       ``make signoff-two-tables``, into build/dint_two_tables
+     - signoff/dint_two_tables.toml with the locked signoff/dint_two_tables.limits.toml
+
+rtl/ holds frozen release RTL, and a change to it would move release 1.1's database. The derivative
+is therefore built from a patched copy, as ECO 1 is, and make without LEVEL still builds F17 and X2
+unchanged. It cannot be an ECO on F17, because the second table adds 1,448 registers and about 6,900
+other cells that need their own floorplan, placement and clock trees, so it runs the whole flow from
+synthesis. It carries ECO 1's patches, so TDI_SYNC_DROPS counts as in release 1.2, and its own patch
+changes only the default of GROUP_TABLES in dint.sv. Each stage uses the settings of release 1.x
+(flow/dint_STAGE.tcl) unless a file flow/dint_two_tables_STAGE.tcl exists. The derivative's setup
+file places the write-combining buffer's capture registers at their pins, and its clock ECO sizes
+the last cell of each root delay chain for the wire that it drives. The one testbench serves both
+configurations and finds the table count at run time.
+
+Outline of the derivative
+-------------------------
+
+The floorplan script computes the core from the synthesized cell area at every run (Floorplan,
+Outline), so the derivative's outline follows from its first synthesis at the same 54% utilization
+and 1.5:1 aspect. The floorplan stage reads the cell area from the cells' abstracts, 1,271,742 um2,
+where the synthesis report gives 1,271,454 um2 from the Liberty areas.
+
+.. list-table:: Outline of the derivative (floorplan stage of its first synthesis)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - release 2.0
+     - release 1.1 (F17)
+   * - standard cells at floorplan
+     - 1,271,742 um2
+     - 1,144,451 um2
+   * - cells and macros (4,234,369 um2)
+     - 5,506,111 um2
+     - 5,378,820 um2
+   * - core area at 54%
+     - 10,196,502 um2
+     - 9,960,778 um2
+   * - core, on the site and row grid
+     - 3,911.04 by 2,608.20 um (8,148 sites, 690 rows)
+     - 3,865.44 by 2,577.96 um
+   * - die
+     - 3,931.20 by 2,630.88 um, 10,342,515 um2
+     - 3,885.60 by 2,600.64 um, 10,105,047 um2
+   * - channels between banks
+     - 257.28, 257.28 and 258.56 um
+     - 242.40, 242.40 and 242.72 um
+   * - spine between the bank strips
+     - 1,354.80 um
+     - 1,324.56 um
+
+The core width is the nearest whole number of sites (0.48 um) to the square root of 1.5 times the
+core area, and the height the nearest whole number of rows (3.78 um) to the width over 1.5. The die
+adds a core margin of 10.08 um on the west and east and 11.34 um on the north and south. The second
+table makes the die 45.60 um wider and 30.24 um higher, 2.3% more area.
+
+The floorplan script places by query from the core it is given (flow/dint_floorplan.tcl), so
+nothing in it changes for the derivative. The bank strips stay flush with the north and south core
+edges and stretch to the wider core, the channels take the extra width in equal parts on the site
+grid, and the last bank stays flush with the east edge, which leaves the third channel 1.28 um wider
+than the others. The spine grows with the core height, since the banks keep their 626.7 um. The two
+time deinterleaver buffers keep their place under bank 0 beside the north channel and move north
+with the strip. The pin regions are computed from the placed banks and buffers, so the west and east
+pins spread over the taller spine and the north and south groups stay in their channels.
+
+Second table
+------------
+
+The second table is a second instance of the storage in group_table: 180 entries of 8 bits behind
+their own clock gate, and a 7-bit tag with its valid bit, 1,448 registers in all. Each table has two
+180-to-1 multiplexers, one for the read walk (walk_entry, addressed by the sequencer's walk_group)
+and one for register reads. The units are placed without regions, as in release 1.x, so the placer
+decides where the storage goes. The second table is expected beside the first, east of centre near
+the read sequencer, because the walk lookup into the sequencer's group stage is the only table path
+that runs at the beat rate. The register read path, from the access address through a table's
+register multiplexer to core_regs at the west end of the spine, has one clk_core period and crosses
+the spine once, within the reach of the spine long haul (Timing budgets).
+
+The table select adds one multiplexer stage to the read path. table_read_select, the sequencer's
+walk_table register, chooses between the two tables' walk entries, and the result goes through the
+natural-order choice into group_stored. walk_group also drives the second table's multiplexer, which
+doubles its load. The select is held for the whole walk, and the walk computes the first beats of a
+frame while the frame is still written, so the lookup stays ahead of the latency pipeline and the
+second table adds no edge to the latency (Latency). With two tables the sequencer's match on table
+1's tag, the choice of table 0 when both match and table 1's comparison against the next frame's tag
+are live logic, where release 1.x's synthesis removes them for a table that is never valid. The
+second table's clock gate opens only while its entries are written, so its storage adds almost no
+clock power while frames are read.
+
+Die area goal
+-------------
+
+The goal in signoff/dint_two_tables.toml brackets the die at 54% utilization by the dies at 55% and
+53%, computed from the same cell and macro area with the same aspect, grid and margins.
+
+.. list-table:: Die area goal of the derivative
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - utilization
+     - core (um)
+     - die (um)
+     - die area (um2)
+   * - 55%
+     - 3,875.04 by 2,581.74
+     - 3,895.20 by 2,604.42
+     - 10,144,737
+   * - 54%
+     - 3,911.04 by 2,608.20
+     - 3,931.20 by 2,630.88
+     - 10,342,515
+   * - 53%
+     - 3,947.52 by 2,630.88
+     - 3,967.68 by 2,653.56
+     - 10,528,477
+
+The goal is therefore a die of 10,140,000 to 10,530,000 um2. It holds the derivative to the outline
+of its own first synthesis. A later netlist stays inside it while the cell area stays within about
+100,000 um2 of the first synthesis, either way, since the bounds lie about 1.8% of the cell and
+macro area below and above it.
+
+Size
+----
+
+The plan estimated about 31,000 cells for the block with two tables, the locked limits set a
+ceiling of 62,000 cells, and the size check of the sign-off command allows 93,000 synthesized cells,
+1.5 times the ceiling. The trial synthesis of commit c72ae13, without the time deinterleaver, put two
+tables 8,998 cells above one (runs/size.rst).
+
+.. list-table:: Size of the derivative against release 1.x
+   :header-rows: 1
+   :widths: 40 18 20 22
+
+   * - netlist
+     - cells
+     - cell area (um2)
+     - derivative minus it
+   * - release 1.1, GROUP_TABLES = 1
+     - 78,930
+     - 1,144,203
+     - +7,687 cells, +127,251 um2
+   * - ECO 1's patched copy, GROUP_TABLES = 1
+     - 78,261
+     - 1,140,059
+     - +8,356 cells, +131,396 um2
+   * - derivative, first synthesis at commit 10a369e
+     - 86,617
+     - 1,271,454
+     -
+
+ECO 1's copy differs from the derivative's RTL only in GROUP_TABLES, so the +8,356 cells against
+it are the second table's measured size, close to the trial's 8,998. Against the frozen netlist of
+release 1.x (1,141,274 um2, from which that release's outline and die area goal were derived) the
+cell area grows by 130,180 um2. The derivative stays under the 93,000 cells of the size check and,
+like release 1.x, above the planned ceiling (design review R25). Where the added cells lie is
+recorded in runs/size.rst.

@@ -261,7 +261,8 @@ SLVERR while the table is in use, and an entry write is refused while the tag is
 table is in use or not. A table whose tag is invalid is never in use, so once the first step has
 been accepted, neither the entries nor the final tag write can be refused. A tag write to a table
 that is not in use is accepted whatever the valid bit before and after, so a tag can also be changed
-or made valid without the first step, over the entries of the last load.
+or made valid without the first step, over the entries of the last load. Reads of a table's entries
+and tag are never refused, in use or not.
 
 To load a new code rate, software reads STATUS and takes a table whose in-use bit is clear. It should
 choose one whose tag no stored or arriving frame needs, because only the next frame to be read holds

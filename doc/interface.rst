@@ -472,6 +472,37 @@ effect (or is refused) at the clk_core edge one clk_core cycle before the edge a
 ``cfg_bvalid`` rises. A cell that the west port samples at that edge therefore already sees the new
 value of CONTROL.tdi_enable.
 
+A write is accepted at the clk_cfg edge at which ``cfg_awvalid``, ``cfg_awready``, ``cfg_wvalid`` and
+``cfg_wready`` are all high, and a read at the edge at which ``cfg_arvalid`` and ``cfg_arready`` are
+both high. The response valid, ``cfg_bvalid`` or ``cfg_rvalid``, is high from a fixed clk_cfg edge
+after the accepting edge, which depends only on the kind of access. Reads and writes are timed alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+     - Response valid from the clk_cfg edge after acceptance
+   * - ID, TDI_ROWS, TDI_BASE or TDI_RING
+     - OKAY, or SLVERR for a write to ID
+     - first
+   * - a write to STATUS, TABLE_TAGS or a counter
+     - SLVERR
+     - first
+   * - an address that holds no register
+     - DECERR
+     - first
+   * - an access to a clk_core register that is refused because clk_core is in reset when the
+       access is presented (`First access after a clk_core reset`_)
+     - SLVERR, and a read returns zero
+     - first
+   * - any other access to a clk_core register, reads of STATUS, TABLE_TAGS and the counters included
+     - OKAY, or the register's own refusal
+     - second
+
+A write to a clk_core register therefore takes effect at the clk_core edge between the first and
+the second clk_cfg edge after it is accepted.
+
 Register map
 ------------
 

@@ -52,6 +52,14 @@ inc = ["tests/cases"]
 timescale = "1ns/1ps"
 plusargs = ["+test=first_beat", "+test=clear_at_start", "+test=drain_follow"]
 
+# response edge of each kind of AXI4-Lite access, in normal operation and with clk_core held in reset
+[[extra_bench]]
+top = "register_timing_tb"
+files = ["tb/bench_pkg.sv", "tb/cfg_master.sv", "tb/dram_model.sv", "tb/east_checker.sv", "tests/register_timing/register_timing_tb.sv"]
+inc = ["tests/cases"]
+timescale = "1ns/1ps"
+plusargs = ["+test=write_response", "+test=read_response", "+test=core_reset_response"]
+
 # The platform's copy of the bank's slow Liberty gives A_DOUT a maximum
 # capacitance of 6.4e-14 pF, so both macros take the kit's own views.
 [[macro]]

@@ -216,6 +216,29 @@ and the edge at which it would be valid with the previous frame already delivere
 seventh edge after its own last cell, as above). It therefore follows that beat without an idle cycle
 when its last cell was accepted at least its own latency less one edges before the beat.
 
+Drain while the next frame is written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is stored as words of ten positions, word w holding positions 10w to 10w + 9, in eight
+banks. Word w lies in bank (w mod 8 + s) mod 8, where s is the skew of its row (Zipaquira-DINT plan,
+section Bank mapping). In direct mode s is SKEW1 bits 2:0 for every word. Beat b of output group k
+reads words 36·T[k] + 4b to 36·T[k] + 4b + 3, which lie in four banks, from the bank of the first
+word upward modulo 8.
+
+The beats of a frame are read from the banks in order. With grp_ready high throughout the frame,
+each beat after the first is read at the edge after the previous one, except where a word of the
+next frame makes it wait as described below, and a beat read at edge e is valid on the east port
+from edge e + 4. The east port therefore pauses exactly where the reads wait.
+
+The next frame is written into the same banks while the previous one drains. In direct mode, word w
+is complete with the cell that carries position 10w + 9. It is presented to its bank at the second
+edge after the edge that samples that cell, or at the edge after the frame's previous word is
+written if that is later. A presented word is written at the edge at which it is presented unless a
+beat is read from its bank at that edge. The read then goes first and the word is written at the
+next edge. The next beat is not read at that edge if it needs the same bank, so it and every later
+beat of the frame are read one edge later. For the other layouts the edges at which words are
+presented, and with them these pauses, are not specified.
+
 Group tables
 ------------
 
@@ -710,7 +733,8 @@ other in the order of their accesses.
    * - two columns completing parts of one stored word in the same cycle
      - both parts are written; the bank port merges them into one masked write
    * - a write of a new frame and a read of the previous frame in one bank in the same cycle
-     - the write is done first and the read waits; the east port may pause but no cell is lost
+     - the read is done first and the word is written at the next edge, at which no beat reads that
+       bank. The east port may pause but no cell is lost (`Drain while the next frame is written`_).
    * - a frame start while both slots are held
      - the new frame is discarded (DROP_NO_SLOT)
    * - a frame start while the previous frame waits for a table

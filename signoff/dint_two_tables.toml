@@ -71,6 +71,14 @@ inc = ["tests/cases"]
 timescale = "1ns/1ps"
 plusargs = ["+test=write_response", "+test=read_response", "+test=core_reset_response"]
 
+# east-port pauses of a drain while a direct-mode frame is written into the same banks
+[[extra_bench]]
+top = "bank_order_tb"
+files = ["tb/bench_pkg.sv", "tb/cfg_master.sv", "tb/dram_model.sv", "tb/east_checker.sv", "tests/bank_order/bank_order_tb.sv"]
+inc = ["tests/cases"]
+timescale = "1ns/1ps"
+plusargs = ["+test=write_during_drain"]
+
 # The platform's copy of the bank's slow Liberty gives A_DOUT a maximum
 # capacitance of 6.4e-14 pF, so both macros take the kit's own views.
 [[macro]]

@@ -267,3 +267,90 @@ FRAMES_DELIVERED and checks each SLVERR.
 Not run: a proof of equivalence for mutants 23, 27, 29 and 104, and the draws of the one-table level
 on this commit (release 1.1's stand above). The hand-mutated copies, the equivalence scripts and the
 sweep bench are not kept in the repository.
+
+Tests for mutants 104, 23 and 29
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification was then extended where two of these survivors act, and the new
+statements are checked by two extra benches on both levels.
+
+The AXI4-Lite slave port section now gives the clk_cfg edge, counted from the edge that accepts an
+access, from which its response is valid. It is the first edge for ID, TDI_ROWS, TDI_BASE and
+TDI_RING, for a write to STATUS, TABLE_TAGS or a counter, for an address without a register and for
+a clk_core register refused in a clk_core reset, and the second edge for every other clk_core
+access. The edges were read from cfg_slave and cfg_regs and confirmed by the register timing bench
+(tests/register_timing), whose three runs time 53 writes, 51 reads and 16 accesses around a
+clk_core reset. Mutant 104 sends a write to a read-only clk_core register across the bridge, which
+answers it one edge late. A Verilator build of the bench on a hand-mutated copy of the derivative's
+RTL fails write_response and core_reset_response:
+
+::
+
+   ERROR at 4193.9 ns, core edge 356: write of ffffffff to 008: cfg_bvalid rose at clk_cfg edge 2 after the edge that accepted the write, expected 1
+
+Mutants 23 and 29 needed more of the read side stated. The East port section now has a part on the
+drain while the next frame is written. It gives the bank of every word and beat, one beat read per
+edge with each beat valid four edges after its read while grp_ready is high, and, for a direct-mode
+frame written behind the drain, the edge at which each word is presented to its bank. A word that
+meets a read of its bank is written at the next edge, and the next beat waits one edge if it reads
+the same bank. The row of Access outcomes for this meeting said that the write went first and the
+read waited. The block lets the read win and owes the bank to the word at the next edge, as the plan
+describes (section Write queues and arbitration), so the row now gives that order.
+
+The bank order bench (tests/bank_order) drains a short direct frame at order 4 with skew 4, whose
+rows have their first half in banks 4 to 7 and their second half in banks 0 to 3. Its table puts the
+even stored groups before the odd ones, so at 43 of the 44 group boundaries two beats in a row read
+the same four banks. A direct frame at order 2 is written behind it, one word every five cells, and
+nine trials move its start by one edge each. From the first beat's edge and the cells of the second
+frame the bench predicts the edge of every beat, and it checks all 3,645 beats. On the unchanged RTL
+of both levels every beat comes at its predicted edge, with 32 pauses, 2 of them for a word of bank 7
+and 4 for a word of bank 1. On hand-mutated copies with mutant 23 or 29, the beat after such a pause
+comes one edge early:
+
+::
+
+   ERROR at 900904.8 ns, core edge 76581: frame 10 beat 45 (output group 5, stored group 10, banks 4 to 7) valid at edge 68076, expected 68077; frame 11 started 3 edges after the first read
+   ERROR at 752584.3 ns, core edge 63973: frame 8 beat 252 (output group 28, stored group 11, banks 0 to 3) valid at edge 55678, expected 55679; frame 9 started 2 edges after the first read
+
+Mutant 27 has no test. It changes which of several words waiting for bank 4 is written first. The
+bank is written at every edge that no read takes, in either order, so the edges at which it is busy,
+and with them every read, change only if the order changes which parts of one word are merged or
+lets a second word of one queue reach its bank earlier. In direct mode only one column writes, so two
+words never wait for one bank. In the other layouts they meet where a word is split between two
+columns at a segment boundary or at a frame's last cell, and the specification states no
+presentation edges for those layouts. Its hand-mutated copy passes the bank order bench.
+
+The seed-2 draw was repeated on commit e0b9b44 with ``signoff run signoff/dint_two_tables.toml
+--only design,bench,coverage,mutants --seed 2 -j 4``, in an export of that commit because the
+checkout's bench files held uncommitted changes. The 17 bench items pass, coverage reads 99.6% of
+lines and 98.8% of branches, and the draw is the same as on commit 10a369e.
+
+.. list-table:: Seed-2 draw of the derivative on commit e0b9b44
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - proved equivalent and replaced
+     - survivors
+     - mutants on four threads
+   * - seed 2
+     - 26 of 30
+     - 20 of 20
+     - 4, 24 and control 101
+     - 10, 27, 30 and 31
+     - 546 s
+
+::
+
+   23,all,caught,bank_order_tb.test=write_during_drain,"build/dint_two_tables/src/rtl/bank_port.sv:69: banks[7].port.write_owed stuck at 0 in 'head_present && write_owed', in the logic of banks[7].port.write_busy"
+   29,all,caught,bank_order_tb.test=write_during_drain,"build/dint_two_tables/src/rtl/bank_port.sv:69: banks[1].port.write_owed stuck at 0 in 'head_present && write_owed', in the logic of banks[1].port.write_busy"
+   104,control,caught,register_timing_tb.test=core_reset_response,"build/dint_two_tables/src/rtl/cfg_regs.sv:76: '!access_write' stuck at 1 in 'core_read_only && !access_write', in the logic of registers.core_register"
+
+The draw now meets both bars. Both new benches are extra benches, which the command does not count
+at a release, so there the seed-2 draw still reads 73.3% of all modules and 90.0% of control logic on
+the design's own bench alone. Survivors 10, 30 and 31 stand as explained above.
+
+Not run after these tests: the default draw of the derivative, the draws of signoff/dint.toml, and
+a gate-level run of the new benches. On signoff/dint.toml only design, bench and coverage were run
+(commit e0b9b44, same export), and they pass with both new benches.

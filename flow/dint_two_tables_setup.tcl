@@ -9,3 +9,11 @@ source flow/dint_setup.tcl
 # placed at their pins inside the band instead, and bank 0's keep the band's
 # end.
 set macro_band_register_masters [list $buffer_master]
+
+# bands above and below the write-combining buffer
+# At 60 um, the first global route of the derivative ended with 65
+# overflows, all horizontal, in the band between bank 0 and the buffer and at
+# its east mouth, where bank 0's read data meets the nets to tdi_mem. The
+# derivative's core is 30 um taller than release 1.1's, and both bands take
+# that height and a little of the spine.
+set buffer_band 90.0

@@ -316,8 +316,8 @@ signoff: layout
 # sign-off of the two-table derivative
 # One invocation builds the derivative from its source copy to GDS, runs the
 # command on it with the own checks beside it, then builds and checks its
-# views. Its closure passes ran with 8 threads.
-TWO_TABLES_THREADS ?= 8
+# views. Its passes ran with 12 threads.
+TWO_TABLES_THREADS ?= 12
 
 signoff-two-tables:
 	@$(call LEVEL_MAKE,dint_two_tables) THREADS=$(TWO_TABLES_THREADS) signoff-level

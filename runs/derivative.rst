@@ -1,0 +1,95 @@
+Passes of the two-table derivative
+==================================
+
+The derivative dint_two_tables is built with ``make LEVEL=dint_two_tables`` into
+build/dint_two_tables from the copy of rtl/ with ECO 1's patch and GROUP_TABLES = 2 (doc/plan.rst,
+Derivative with two group tables). Its flow is release 1.1's, with the level's own settings in
+flow/dint_two_tables_setup.tcl and flow/dint_two_tables_clock_eco.tcl. D1 and D2 ran on 8 threads in
+the working build, D3 is the release run on 12 threads in a clean clone. Slack is at the slow corner
+with 5% derates and 0.33 ns setup uncertainty, from placement parasitics with ideal clocks at
+placement and from the built trees after the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - commit
+     - stage
+     - clk_core / clk_cfg / clk_mem setup (ns)
+     - hold (ns)
+     - result
+   * - D1
+     - 10a369e
+     - placement
+     - +0.302 / +3.101 / +0.017
+     - -0.326 (ideal clocks)
+     - clk_mem held only by luck, see below
+   * - D2
+     - bfe5948
+     - placement
+     - +0.302 / +3.101 / +0.314
+     - -0.326 (ideal clocks)
+     - 544 SRAM output registers at their pins, 29 more than D1
+   * - D2
+     - bfe5948
+     - clock trees
+     - +0.308 / +3.034 / +0.125
+     - +0.030
+     - skew 0.465 ns, insertion 2.269 ns, clk_cfg and clk_mem means within 0.070 ns of clk_core's
+   * - D2
+     - bfe5948
+     - global routing
+     - not reached
+     - not reached
+     - 65 overflows after 100 congestion iterations (GRT-0116), the stage stopped
+
+First placement (D1)
+--------------------
+
+The first synthesis gave 86,617 cells and 1,271,454 um2 (size.rst), and the floorplan stage made a
+die of 3,931.20 by 2,630.88 um with 257.28 um channels and a 1,354.80 um spine. Placement met
+clk_core by +0.302 ns but left clk_mem at +0.017 ns on the write-combining buffer's read port:
+
+::
+
+   1    0.048    0.179    6.995    6.995 ^ combine_buffer.macro/B_DOUT[2] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+   1    0.052    0.062    0.186    7.181 ^ wire74318/X (sg13g2_buf_8)
+   1    0.061    0.045    0.136    7.316 ^ wire74317/X (sg13g2_buf_16)
+                 0.045    0.006    7.322 ^ deinterleaver_memory.capture_data[2]$_DFF_P_/D (sg13g2_sdfrbpq_2)
+                                   0.017   slack (MET)
+
+The buffer's pin edge faces the prefetch buffer across a 60 um band, so the SRAM pin step left its
+registers to the placer and moved them to the band's end only where that was nearer. The placer had
+pulled capture_data[2] and [3] east, so they went to the band's end at x = 824.64 um, 680 um from
+their pins at x = 146.5 and 164.2 um, behind two repeaters. In release 1.1's placement the same
+registers happened to stay in the band.
+
+The derivative's setup now names the buffer master in macro_band_register_masters, and the pin step
+places those registers at their pins inside the band. D2 moved 544 output registers against D1's 515,
+and clk_mem rose to +0.314 ns.
+
+Global routing of D2
+--------------------
+
+The clock trees of D2 met every own target (clk_core skew 0.465 ns, insertion 2.269 ns at most, the
+other means within 0.070 ns), with clk_mem at +0.125 ns and hold at +0.030 ns. Global routing then
+ran its 100 congestion iterations and stopped:
+
+::
+
+   Metal3          948358        456598           48.15%             3 /  0 / 18
+   Metal4         1284608        323869           25.21%             1 /  1 / 10
+   Metal5         1619586        444743           27.46%             4 /  0 / 37
+   Total          4375223       1472911           33.66%             8 /  1 / 65
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow lies between x = 350 and 800 um and y = 1,900 and 2,016 um, that is in the band between
+bank 0 and the write-combining buffer and at its east mouth beside the north channel. The nets there
+are bank 0's read data and the aligner's inputs, which leave the band eastward, and the nets from the
+buffers to tdi_mem at the channel mouth. Release 1.1's first global route passed the same place after
+15 extra iterations, so the band was already near its capacity, and the derivative's 10% more cells
+took it over.
+
+The derivative's core is 30 um taller than release 1.1's. Both bands around the write-combining buffer
+are now 90 um (buffer_band in flow/dint_two_tables_setup.tcl), which adds 50% of horizontal tracks in
+the band and at its mouth and takes 30 um of the spine. D3 is the first pass with that floorplan.

@@ -101,6 +101,7 @@ package bench_pkg;
     longint last_cell_edge;
     longint first_valid_edge;
     longint last_beat_edge;
+    longint ready_low_edge;
     bit sent;
     bit delivered;
   } frame_t;
@@ -510,6 +511,7 @@ package bench_pkg;
     frame.last_cell_edge = -1;
     frame.first_valid_edge = -1;
     frame.last_beat_edge = -1;
+    frame.ready_low_edge = -1;
     frame.sent = 1'b0;
     frame.delivered = 1'b0;
     if (((tag >> 2) != 0) && tag_natural[tag]) begin

@@ -28,6 +28,7 @@ module cfg_master (
   logic [31:0] last_read_data;
   logic [1:0] last_read_response;
   longint cfg_edge;
+  realtime address_time;
   longint reset_start = -100;
   logic reset_level = 1'b1;
 
@@ -102,6 +103,7 @@ module cfg_master (
         @(posedge clk_cfg);
         if (cfg_awvalid && cfg_awready) begin
           address_done = 1'b1;
+          address_time = $realtime;
         end
         if (cfg_wvalid && cfg_wready) begin
           data_done = 1'b1;
@@ -115,6 +117,7 @@ module cfg_master (
         end
         if (cfg_arvalid && cfg_arready) begin
           read_address_done = 1'b1;
+          address_time = $realtime;
         end
         if (cfg_rready && cfg_rvalid) begin
           if (!read_address_done) begin

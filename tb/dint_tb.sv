@@ -20,6 +20,12 @@ module dint_tb;
     logic [7:0] mode;
   } west_item_t;
 
+  typedef struct {
+    int previous;
+    int next;
+    bit change;
+  } transition_t;
+
   // clocks and resets
   real core_period = 11.764;
   logic clk_core = 1'b0;
@@ -376,6 +382,19 @@ module dint_tb;
     end
   end
 
+  // edge at which cfg_bvalid rises
+  longint bvalid_rise_edge = -1;
+  logic bvalid_level = 1'b0;
+
+  always begin
+    @(posedge clk_core);
+    #0.1;
+    if (cfg_bvalid && !bvalid_level) begin
+      bvalid_rise_edge = core_edge;
+    end
+    bvalid_level = cfg_bvalid;
+  end
+
   // configuration accesses
   task automatic sync_config();
     while (cfg.completed < registers.posted) begin
@@ -523,6 +542,14 @@ module dint_tb;
   // waiting
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk_core);
+  endtask
+
+  // returns just after clk_core edge number count, once core_edge has counted it
+  task automatic wait_edge(input longint count);
+    while (core_edge < count) begin
+      @(posedge clk_core);
+      #0.1;
+    end
   endtask
 
   // A wait gives up when no beat has left for a long time, so that a stuck frame is reported with the
@@ -677,14 +704,6 @@ module dint_tb;
     endcase
     note($sformatf("%0d group table(s)", group_tables));
   endtask
-
-  function automatic int seed_value();
-    int seed;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    return seed;
-  endfunction
 
   // sustained workload
   task automatic test_workload();
@@ -941,14 +960,28 @@ module dint_tb;
     check_end_counters();
   endtask
 
-  // random and long east stalls
+  // random and long east stalls, seeds 1 and 2 unless a seed is given
   task automatic test_stalls();
+    int seeds[$];
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      seeds.push_back(seed);
+    end else begin
+      seeds = '{1, 2};
+    end
+    watchdog_cycles = 200000 * longint'(seeds.size());
+    foreach (seeds[i]) begin
+      note($sformatf("stalls with seed %0d", seeds[i]));
+      run_stalls(seeds[i]);
+    end
+  endtask
+
+  task automatic run_stalls(input int seed);
     int frame_formats[$] = '{0, 1, 2, 3, 0, 3, 1, 2, 3, 0, 2, 1};
     int stall_tag;
     int indexes[$];
     bit stalls_done;
-    watchdog_cycles = 200000;
-    ready_random = mix(32'(seed_value()));
+    ready_random = mix(32'(seed));
     stall_tag = make_tag(3, 1);
     define_table(stall_tag, 45, 7);
     load_table(0, stall_tag, 45);
@@ -963,7 +996,7 @@ module dint_tb;
       int beats;
       int cycles;
       beats = 1 + i;
-      cycles = seed_value() == 1 ? 8 + 5 * i : 9 + 15 * i;
+      cycles = seed == 1 ? 8 + 5 * i : 9 + 15 * i;
       arm_drop(beats, cycles);
       index = new_frame(6, make_tag(0, 3));
       queue_frame(index);
@@ -1012,7 +1045,7 @@ module dint_tb;
     int tag_a;
     int tag_b;
     int tag_c;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     tag_a = make_tag(1, 0);
     tag_b = make_tag(2, 0);
     tag_c = make_tag(3, 0);
@@ -1182,6 +1215,213 @@ module dint_tb;
     test_table_held_while_written(tag_a, tag_b);
     test_half_loaded_table();
     check_register(ADDRESS_STRAY_CELLS, 32'h0);
+    test_unmatched_rate();
+    test_tag_write_at_frame_start();
+    test_table_load_resets();
+  endtask
+
+  // A frame whose rate matches no table holds the east port, and so does the frame behind it,
+  // although its own table is loaded.
+  task automatic test_unmatched_rate();
+    int tag_a;
+    int tag_b;
+    int tag_c;
+    int unmatched;
+    int behind;
+    logic [31:0] waits_before;
+    logic [31:0] waits;
+    tag_a = make_tag(21, 0);
+    tag_b = make_tag(22, 0);
+    tag_c = make_tag(23, 0);
+    define_table(tag_a, 45, 71);
+    define_table(tag_b, 45, 72);
+    define_table(tag_c, 45, 73);
+    load_format(0, 13);
+    wait_all_delivered();
+    load_table(0, tag_a, 45);
+    if (group_tables > 1) begin
+      load_table(1, tag_b, 45);
+    end
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, waits_before);
+    ready_mode = READY_HIGH;
+    unmatched = new_frame(13, tag_c);
+    behind = new_frame(13, tag_a);
+    queue_frame(unmatched);
+    queue_frame(behind);
+    wait_west_idle();
+    expect_table_wait(unmatched, 200);
+    if (frames[behind].delivered) begin
+      fail($sformatf("frame %0d was delivered ahead of frame %0d, which waits for its table", behind, unmatched));
+    end
+
+    // Every table is valid and none is in use, since the frame to be read matches none.
+    check_register(ADDRESS_STATUS, group_tables > 1 ? 32'h0000_0300 : 32'h0000_0100, 32'h0000_0F00);
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, waits);
+    if (waits == waits_before) begin
+      fail("TABLE_WAIT_CYCLES did not count the wait of a frame that matches no table");
+    end
+
+    // the last table takes the missing rate
+    load_table(group_tables - 1, tag_c, 45);
+    wait_delivered(unmatched);
+    if (group_tables == 1) begin
+      expect_table_wait(behind, 100);
+      load_table(0, tag_a, 45);
+    end
+    wait_delivered(behind);
+    if (!frames[unmatched].delivered || !frames[behind].delivered) begin
+      fail($sformatf("frames %0d and %0d were not both delivered once their tables were loaded", unmatched, behind));
+    end
+  endtask
+
+  // A tag write meets the start of a frame of its tag. The write takes effect one clk_core edge
+  // before cfg_bvalid rises, and the frame start at the edge after the one that samples the first
+  // cell. With the start from two edges before the write to two after it, the write is refused
+  // whenever the start is not later, and a write that makes an invalid table valid meets a start
+  // and is taken.
+  task automatic test_tag_write_at_frame_start();
+    int table_number;
+    int tag;
+    int offset;
+    int base;
+    bit seen[int];
+    table_number = group_tables - 1;
+    tag = make_tag(24, 0);
+    define_table(tag, 45, 74);
+    load_format(0, 13);
+    wait_all_delivered();
+    ready_mode = READY_HIGH;
+    load_table(table_number, tag, 45);
+    tag_write_trial(table_number, tag, 1'b0, 8, offset);
+    base = offset - 8;
+    for (int target = -2; target <= 2; target++) begin
+      if (target - base < 0) begin
+        fail($sformatf("a frame start %0d edges from the tag write cannot be placed", target));
+        continue;
+      end
+      tag_write_trial(table_number, tag, 1'b0, target - base, offset);
+      seen[offset] = 1'b1;
+    end
+    if (!seen.exists(0)) begin
+      fail("no trial put a frame start at the edge of the tag write");
+    end
+    write_register(table_address(table_number, TAG_ENTRY), 32'h0);
+    tag_write_trial(table_number, tag, 1'b1, -base, offset);
+  endtask
+
+  // The frame follows idle cycles from a clk_cfg edge, and the tag write is presented from the same
+  // edge. It clears the valid bit, or with set_valid makes the table valid with the frame's tag.
+  task automatic tag_write_trial(input int table_number, input int tag, input bit set_valid, input int idle,
+                                 output int offset);
+    int index;
+    logic [1:0] response;
+    index = new_frame(13, tag);
+    @(posedge clk_cfg);
+    #0.5;
+    if (idle > 0) begin
+      queue_idle(idle);
+    end
+    queue_frame(index);
+    registers.post(1'b1, table_address(table_number, TAG_ENTRY), set_valid ? 32'h8000_0000 | 32'(tag) : 32'h0, 4'hF,
+                   1'b0, 12'h000, 1'b0, OKAY, OKAY, 1'b0, 32'h0, 32'h0);
+    sync_config();
+    response = cfg.last_write_response;
+    offset = int'(frames[index].first_cell_edge + 1 - (bvalid_rise_edge - 1));
+    note($sformatf("frame %0d starts at edge %0d, %0d edges after the tag write (valid bit %0b): response %0d",
+                   index, frames[index].first_cell_edge + 1, offset, set_valid, response));
+    if (set_valid) begin
+      if (response != OKAY) begin
+        fail($sformatf("tag write making table %0d valid at the start of frame %0d answered %0d", table_number, index,
+                       response));
+      end
+      check_register(ADDRESS_STATUS, 32'h0000_0400 << table_number, 32'h0000_0400 << table_number);
+      write_register(table_address(table_number, TAG_ENTRY), 32'h0, SLVERR);
+    end else if (offset <= 0) begin
+      if (response != SLVERR) begin
+        fail($sformatf("tag write %0d edges after the start of frame %0d of its tag answered %0d, expected SLVERR",
+                       -offset, index, response));
+      end
+      check_register(table_address(table_number, TAG_ENTRY), 32'h8000_0000 | 32'(tag));
+    end else begin
+      if (response != OKAY) begin
+        fail($sformatf("tag write %0d edges before the start of frame %0d answered %0d, expected OKAY", offset, index,
+                       response));
+      end
+      wait_west_idle();
+      expect_table_wait(index, 40);
+      load_table(table_number, tag, 45);
+    end
+    wait_all_delivered();
+    if (!frames[index].delivered) begin
+      fail($sformatf("frame %0d after the tag write was not delivered", index));
+    end
+  endtask
+
+  // A clk_cfg reset between two entry writes leaves the table and its load as they were, and a
+  // clk_core reset invalidates the table. Each is followed by an access at the first clk_cfg edge
+  // at which the slave takes a transfer again.
+  task automatic test_table_load_resets();
+    int table_number;
+    int tag;
+    int other;
+    int index;
+    realtime edge_time;
+    table_number = group_tables - 1;
+    tag = make_tag(25, 0);
+    other = make_tag(26, 0);
+    define_table(tag, 45, 75);
+    wait_all_delivered();
+    write_register(table_address(table_number, TAG_ENTRY), 32'h0);
+
+    // clk_cfg reset, twice, with the next entry presented at the second and third edge after the pin rises
+    for (int k = 0; k < 45; k++) begin
+      if (k == 15 || k == 30) begin
+        sync_config();
+        cfg_reset_pulse(edge_time);
+        present_after_release(k == 15 ? 2 : 3);
+        registers.write(table_address(table_number, k), 32'(tag_table[tag][k]));
+        sync_config();
+        check_address_edge(edge_time, 4, "entry write after the clk_cfg reset");
+      end else begin
+        registers.write(table_address(table_number, k), 32'(tag_table[tag][k]));
+      end
+    end
+    write_register(table_address(table_number, TAG_ENTRY), 32'h8000_0000 | 32'(tag));
+    check_tdi_reset_values();
+    index = new_frame(13, tag);
+    queue_frame(index);
+    wait_delivered(index);
+    if (!frames[index].delivered) begin
+      fail($sformatf("frame %0d with a table loaded across two clk_cfg resets was not delivered", index));
+    end
+
+    // A clk_core reset during the load of another rate refuses the entry write that meets it and
+    // keeps the entries written before it. The load is then repeated from its first step, which is
+    // presented in the first clk_cfg cycle after the reset has ended.
+    wait_all_delivered();
+    define_table(other, 45, 76);
+    write_register(table_address(table_number, TAG_ENTRY), 32'h0);
+    for (int k = 0; k < 20; k++) begin
+      registers.write(table_address(table_number, k), 32'(tag_table[other][k]));
+    end
+    sync_config();
+    core_reset_pulse(edge_time, table_address(table_number, 20), 32'(tag_table[other][20]));
+    present_after_release(2);
+    registers.post(1'b1, table_address(table_number, TAG_ENTRY), 32'h0, 4'hF, 1'b0, 12'h000, 1'b1, OKAY, OKAY, 1'b0,
+                   32'h0, 32'h0);
+    sync_config();
+    check_register(ADDRESS_TABLE_TAGS, 32'h0);
+    check_register(ADDRESS_STATUS, 32'h0, 32'h000F_FF00);
+    check_register(table_address(table_number, 19), 32'(tag_table[other][19]));
+    check_register(table_address(table_number, 20), 32'(tag_table[tag][20]));
+    load_format(0, 13);
+    load_table(table_number, other, 45);
+    index = new_frame(13, other);
+    queue_frame(index);
+    wait_delivered(index);
+    if (!frames[index].delivered) begin
+      fail($sformatf("frame %0d after a clk_core reset during a table load was not delivered", index));
+    end
   endtask
 
   // A table keeps a valid tag only while it is whole. Entry writes under a valid tag are refused, so
@@ -1269,6 +1509,243 @@ module dint_tb;
       index = new_frame(13, make_tag(0, 0));
       queue_frame(index);
       wait_delivered(index);
+    end
+  endtask
+
+  // code-rate changes while the east port drains
+  task automatic test_rate_change();
+    int tag_a;
+    int tag_b;
+    int latency[int];
+    int order[$];
+    int held;
+    int gap;
+    bit measured;
+    transition_t transitions[$];
+    int leads[$];
+    logic [31:0] waits_before;
+    logic [31:0] waits;
+    watchdog_cycles = 100000;
+    tag_a = make_tag(13, 0);
+    tag_b = make_tag(14, 0);
+    define_table(tag_a, 45, 91);
+    define_table(tag_b, 45, 92);
+    load_format(0, 13);
+    ready_mode = READY_HIGH;
+
+    // latency of each rate alone
+    order = '{tag_b, tag_a};
+    foreach (order[i]) begin
+      int tag;
+      int index;
+      tag = order[i];
+      load_table(0, tag, 45);
+      index = new_frame(13, tag);
+      queue_frame(index);
+      wait_all_delivered();
+      latency[tag] = int'(frames[index].first_valid_edge - frames[index].last_cell_edge);
+      note($sformatf("tag %0d alone: first beat valid %0d edges after the last cell", tag, latency[tag]));
+    end
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, waits_before);
+
+    // Rates a, a, b, b, a, a, b. Each frame is written while the one before it is held on the east
+    // port, and grp_ready then rises so that the held frame's last beat leaves a set number of
+    // edges after the new frame's last cell: well after, at its latency less one, and two edges
+    // after, where the new frame's own latency decides.
+    order = '{tag_a, tag_a, tag_b, tag_b, tag_a, tag_a, tag_b};
+    ready_mode = READY_LOW;
+    held = new_frame(13, order[0]);
+    queue_frame(held);
+    wait_west_idle();
+    for (int i = 1; i < order.size(); i++) begin
+      int next;
+      int lead;
+      int refusals;
+      lead = i <= 2 ? 24 : (i <= 4 ? latency[order[i]] - 1 : 2);
+      next = new_frame(13, order[i]);
+      transitions.push_back('{held, next, order[i] != order[i - 1]});
+      leads.push_back(lead);
+      if (group_tables > 1 && i == 1) begin
+
+        // the second table is loaded for rate b while frames of rate a drain
+        fork
+          load_table(1, tag_b, 45);
+          follow_frame(held, next, lead);
+        join
+      end else if (group_tables == 1 && order[i] != order[i - 1]) begin
+
+        // one table, reloaded as soon as the frame ahead no longer holds it
+        fork
+          load_table_when_free(0, order[i], 180, refusals);
+          follow_frame(held, next, lead);
+        join
+        note($sformatf("tag write to the table in use refused %0d times before the reload for tag %0d", refusals,
+                       order[i]));
+        if (refusals == 0) begin
+          fail($sformatf("the table was reloaded for tag %0d while frame %0d of tag %0d still held it", order[i],
+                         held, order[i - 1]));
+        end
+      end else begin
+        follow_frame(held, next, lead);
+      end
+      held = next;
+    end
+    ready_mode = READY_HIGH;
+    wait_all_delivered();
+
+    // edges lost at each change, against the same-rate case
+    gap = 0;
+    measured = 1'b0;
+    foreach (transitions[i]) begin
+      int previous;
+      int next;
+      longint expected;
+      longint lost;
+      previous = transitions[i].previous;
+      next = transitions[i].next;
+      if (!frames[previous].delivered || !frames[next].delivered) begin
+        fail($sformatf("frames %0d and %0d of the rate change were not both delivered", previous, next));
+        continue;
+      end
+      if (frames[next].ready_low_edge >= frames[next].last_cell_edge) begin
+        fail($sformatf("grp_ready was low at edge %0d, after the last cell of frame %0d and before its first beat",
+                       frames[next].ready_low_edge, next));
+      end
+      expected = frames[previous].last_beat_edge + 1;
+      if (frames[next].last_cell_edge + longint'(latency[frames[next].tag]) > expected) begin
+        expected = frames[next].last_cell_edge + longint'(latency[frames[next].tag]);
+      end
+      lost = frames[next].first_valid_edge - expected;
+      note($sformatf("frame %0d (tag %0d) after frame %0d (tag %0d): last cell %0d edges before the last beat (%0d planned), first beat valid at edge %0d, expected %0d, %0d edges lost",
+                     next, frames[next].tag, previous, frames[previous].tag,
+                     frames[previous].last_beat_edge - frames[next].last_cell_edge, leads[i],
+                     frames[next].first_valid_edge, expected, lost));
+      if (!transitions[i].change && lost != 0) begin
+        fail($sformatf("frame %0d of the same rate as frame %0d was valid at edge %0d, expected %0d", next, previous,
+                       frames[next].first_valid_edge, expected));
+      end
+      if (transitions[i].change && (!measured || lost > longint'(gap))) begin
+        gap = int'(lost);
+        measured = 1'b1;
+      end
+    end
+
+    // The figure is held to its goal by the sign-off configuration, so a loss does not fail the run.
+    $display("FIGURE rate_change_gap_cycles %0d", gap);
+
+    // with two tables no frame waits for a table
+    read_register(ADDRESS_TABLE_WAIT_CYCLES, waits);
+    note($sformatf("TABLE_WAIT_CYCLES rose by %0d over the rate changes", waits - waits_before));
+    if (group_tables > 1) begin
+      if (waits != waits_before) begin
+        fail($sformatf("TABLE_WAIT_CYCLES rose by %0d with both tables loaded", waits - waits_before));
+      end
+    end else if (waits == waits_before) begin
+      fail("TABLE_WAIT_CYCLES did not count the reload stalls");
+    end
+    check_register(ADDRESS_STRAY_CELLS, 32'h0);
+    check_end_counters();
+  endtask
+
+  // The previous frame drains while the next one is written, down to its last lead + 1 beats, which
+  // are held with grp_ready low until the next frame's last cell. Reads paused by the writes
+  // therefore cannot move the last beat, which leaves lead edges after that cell, and grp_ready is
+  // high from the cell to the next frame's first beat, after which it falls again.
+  task automatic follow_frame(input int previous, input int next, input int lead);
+    longint last_cell;
+    longint limit;
+    queue_frame(next);
+    while (frames[next].first_cell_edge < 0) begin
+      @(posedge clk_core);
+    end
+    last_cell = frames[next].first_cell_edge + longint'(frames[next].cells) - 1;
+    ready_mode = READY_HIGH;
+    while (east.current != previous || frames[previous].groups * BEATS_PER_GROUP - east.beat > lead + 1) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    ready_mode = READY_LOW;
+    wait_edge(last_cell - 1);
+    ready_mode = READY_HIGH;
+    limit = core_edge + 30000;
+    while (frames[next].first_valid_edge < 0 && core_edge < limit) begin
+      @(posedge clk_core);
+      #0.1;
+    end
+    if (frames[next].first_valid_edge < 0) begin
+      fail($sformatf("frame %0d did not start within 30000 cycles", next));
+      report_frames();
+      report_registers();
+    end
+    ready_mode = READY_LOW;
+  endtask
+
+  // Software repeats the invalidating tag write until the table is free, then loads it.
+  task automatic load_table_when_free(input int table_number, input int tag, input int groups, output int refusals);
+    refusals = 0;
+    forever begin
+      registers.post(1'b1, table_address(table_number, TAG_ENTRY), 32'h0, 4'hF, 1'b0, 12'h000, 1'b0, OKAY, OKAY, 1'b0,
+                     32'h0, 32'h0);
+      sync_config();
+      if (cfg.last_write_response == OKAY) begin
+        break;
+      end
+      refusals++;
+      if (cfg.last_write_response != SLVERR || refusals >= 5000) begin
+        fail($sformatf("tag write to table %0d answered %0d after %0d refusals", table_number,
+                       cfg.last_write_response, refusals));
+        return;
+      end
+    end
+    for (int k = 0; k < groups; k++) begin
+      registers.write(table_address(table_number, k), 32'(tag_table[tag][k]));
+    end
+    registers.write(table_address(table_number, TAG_ENTRY), 32'h8000_0000 | 32'(tag));
+    sync_config();
+  endtask
+
+  // Each reset pin falls and rises just after a clk_cfg edge, which is also a clk_core edge, and
+  // edge_time is that last edge before the pin rises.
+  task automatic cfg_reset_pulse(output realtime edge_time);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    edge_time = $realtime;
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // A write to a clk_core register meets the reset and is refused.
+  task automatic core_reset_pulse(output realtime edge_time, input logic [11:0] address, input logic [31:0] data);
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    delivered_since_reset = 0;
+    foreach (frames[i]) begin
+      if (!frames[i].delivered) begin
+        frames[i].state = ABSENT;
+      end
+    end
+    write_register(address, data, SLVERR);
+    @(posedge clk_cfg);
+    edge_time = $realtime;
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Returns so that the access posted next is presented at the count-th clk_cfg edge after the pin
+  // rose, since the master takes a request just after an edge.
+  task automatic present_after_release(input int count);
+    repeat (count - 1) @(posedge clk_cfg);
+    #0.05;
+  endtask
+
+  task automatic check_address_edge(input realtime edge_time, input int expected, input string what);
+    int count;
+    count = int'((cfg.address_time - edge_time) / (2.0 * core_period));
+    if (count != expected) begin
+      fail($sformatf("%s taken at the clk_cfg edge %0d after the pin rose, expected %0d", what, count, expected));
     end
   endtask
 
@@ -1638,17 +2115,15 @@ module dint_tb;
     while (!rst_core_n) begin
       @(posedge clk_core or posedge rst_core_n);
     end
+
+    // The pin rose just after a clk_cfg edge, so the read is presented at the next one and served.
     registers.post(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, ADDRESS_STATUS, 1'b0, OKAY, OKAY, 1'b0, 32'h0, 32'h0);
     sync_config();
     data = cfg.last_read_data;
     response = cfg.last_read_response;
-    if (response == SLVERR) begin
-      if (data != 32'h0) begin
-        fail($sformatf("refused read after the clk_core reset returned %h", data));
-      end
-      note("first access after the clk_core reset was refused");
-    end else if (response != OKAY || (data & 32'h000F_FFFC) != 32'h0) begin
-      fail($sformatf("first read of STATUS after the clk_core reset returned %h with response %0d", data, response));
+    if (response != OKAY || (data & 32'h000F_FFFC) != 32'h0) begin
+      fail($sformatf("first read of STATUS after the clk_core reset returned %h with response %0d, expected OKAY",
+                     data, response));
     end
     ready_mode = READY_HIGH;
     check_register(ADDRESS_FRAMES_DELIVERED, 32'h0);
@@ -1694,6 +2169,7 @@ module dint_tb;
     test_overlapping_resets();
     test_core_reset_while_dropping();
     test_scan_mode_holds_resets();
+    test_first_core_access();
     test_skew_held();
     check_end_counters();
   endtask
@@ -1837,6 +2313,57 @@ module dint_tb;
       fail($sformatf("frame %0d after scan_mode was high was not delivered", index));
     end
     write_register(ADDRESS_TDI_ROWS, 32'd1024);
+  endtask
+
+  // The first access to a clk_core register after rst_core_n rises is served unless it is presented
+  // before the last clk_cfg edge ahead of the rise, or at that edge with the rise after the clk_core
+  // edge that follows it. Each trial presents a read of STATUS at one edge, counted from the first
+  // clk_cfg edge after the rise.
+  task automatic test_first_core_access();
+    int presented[$] = '{-1, 0, 0, 1, 1, 2, 3};
+    bit late[$] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+    wait_all_delivered();
+    foreach (presented[i]) begin
+      logic [1:0] expected;
+      expected = (presented[i] < 0 || (presented[i] == 0 && late[i])) ? SLVERR : OKAY;
+      @(posedge clk_cfg);
+      #(DRIVE_DELAY);
+      rst_core_n = 1'b0;
+      delivered_since_reset = 0;
+      repeat (4) @(posedge clk_cfg);
+
+      // edges c-2 to c1, with c0 the last one before the rise
+      for (int c = -2; c <= 1; c++) begin
+        @(posedge clk_cfg);
+        #0.05;
+        if (c == presented[i] - 1) begin
+          registers.post(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, ADDRESS_STATUS, 1'b0, OKAY, OKAY, 1'b0, 32'h0, 32'h0);
+        end
+        if (c == 0) begin
+          if (late[i]) begin
+            @(posedge clk_core);
+          end
+          #(DRIVE_DELAY - 0.05);
+          rst_core_n = 1'b1;
+        end
+      end
+      repeat (presented[i] - 2) @(posedge clk_cfg);
+      #0.05;
+      if (presented[i] > 1) begin
+        registers.post(1'b0, 12'h000, 32'h0, 4'h0, 1'b1, ADDRESS_STATUS, 1'b0, OKAY, OKAY, 1'b0, 32'h0, 32'h0);
+      end
+      sync_config();
+      note($sformatf("read of STATUS presented at clk_cfg edge c%0d, rst_core_n risen %0s the clk_core edge after c0: response %0d",
+                     presented[i], late[i] ? "after" : "before", cfg.last_read_response));
+      if (cfg.last_read_response != expected) begin
+        fail($sformatf("read of STATUS presented at clk_cfg edge c%0d after a clk_core reset answered %0d, expected %0d",
+                       presented[i], cfg.last_read_response, expected));
+      end
+      if (expected == SLVERR && cfg.last_read_data != 32'h0) begin
+        fail($sformatf("refused read of STATUS after a clk_core reset returned %h", cfg.last_read_data));
+      end
+      wait_cycles(8);
+    end
   endtask
 
   // clk_mem reset while the time deinterleaver is off, answered at the next enable
@@ -2181,6 +2708,7 @@ module dint_tb;
       "direct": test_direct();
       "stalls": test_stalls();
       "tables": test_tables();
+      "rate_change": test_rate_change();
       "tdi_stream": test_tdi_stream();
       "tdi_faults": test_tdi_faults();
       "tdi_latency": test_tdi_latency();

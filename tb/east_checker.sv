@@ -22,6 +22,7 @@ module east_checker (
   logic reset_level = 1'b1;
   longint beats_transferred;
   longint last_valid_edge = -1;
+  longint ready_low_edge = -1;
 
   logic [239:0] held_data;
   logic [7:0] held_index;
@@ -107,6 +108,7 @@ module east_checker (
     beat = 0;
     if (current >= 0) begin
       frames[current].first_valid_edge = pending_first_valid;
+      frames[current].ready_low_edge = ready_low_edge;
     end
     pending_first_valid = -1;
   endtask
@@ -198,6 +200,9 @@ module east_checker (
 
     if (grp_valid) begin
       last_valid_edge = core_edge;
+    end
+    if (!grp_ready) begin
+      ready_low_edge = core_edge;
     end
     if (rst_core_n && grp_valid && grp_ready) begin
       beats_transferred++;

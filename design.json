@@ -81,9 +81,9 @@
       "+test=formats_long",
       "+test=formats_short",
       "+test=direct",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls",
       "+test=tables",
+      "+test=rate_change",
       "+test=tdi_stream",
       "+test=tdi_faults",
       "+test=tdi_latency",

@@ -120,7 +120,7 @@ The following outcomes are counted in the registers of the same name.
      - BAD_FRAMES
 
 The cells of a discarded frame count once, as that frame's drop. A slot is held from a frame's first
-cell until its last beat has been read from the banks. With the decoder ready, a frame drains faster
+cell until the second edge after its last beat has been read from the banks. With the decoder ready, a frame drains faster
 than the next one arrives at every order, so no frame is discarded for want of a slot.
 
 Write formats
@@ -207,7 +207,8 @@ Latency
 With the time deinterleaver bypassed, the previous frame fully delivered and ``grp_ready`` high, the
 first beat of a frame is valid at most eight clk_core edges after the edge that accepts the frame's
 last cell on the west port. With a skew set from the bank check, the first beat is valid at the sixth
-or seventh edge.
+or seventh edge. The bound does not hold for a frame whose table changes shortly before its first beat
+is read (`Group tables`_).
 
 A frame that is complete and has its table before the previous frame's last beat is transferred does
 not wait for the east port to empty. Provided grp_ready is high and no frame is being written, its
@@ -249,31 +250,46 @@ software can tell the two configurations apart by reading TAG[1].
 
 A frame whose code-rate identifier (``llr_mode[6:2]``) is zero uses the natural order T[k] = k and
 reads no table. Any other frame is read with a table whose tag is valid and equal to the frame's tag.
-The tag includes the format index, so frames of one code rate in two formats need two tables. The
-table is chosen when the frame's first beat is read from the banks, and when both tables match,
-table 0 is used. While no table matches, the east port holds that frame and every later one
-(``grp_valid`` stays low) and TABLE_WAIT_CYCLES counts the cycles in which the complete frame waits.
-Both tables can hold the same tag, but software must then give them the same entries, because which
-of them a frame reads depends on when table 0 became valid.
+The tag includes the format index, so frames of one code rate in two formats need two tables. While
+no table matches, the east port holds that frame and every later one (``grp_valid`` stays low) and
+TABLE_WAIT_CYCLES counts the cycles in which the complete frame waits.
+
+The table of a frame is fixed at the edge at which its first beat is read from the banks. The frame
+is read with table 0 if table 0 holds its tag before that edge, and with table 1 otherwise. A tag
+write that takes effect at that edge is not seen, and one that takes effect later does not change the
+table. The read side prepares the first beats while the frame is still written, with the table that
+matches at that time. A write that takes effect at edge w and makes table 0 hold the tag of a frame
+that table 1 already matches therefore drops the prepared beats, if the frame's first beat has not
+been read at w or earlier, and the first beat is then read at edge w + 6 at the earliest. A frame
+whose first beat would otherwise have been read before w + 6 is late by the difference, at most five
+edges, and the latency bound does not hold for it. Both tables can hold the same tag, but software
+must then give them the same entries, and it should make a table hold a tag that the other table
+holds only while no frame of that tag is stored.
 
 Tables in use
 ~~~~~~~~~~~~~
 
-A table is in use while its tag is valid and either of the following holds. STATUS shows the state
-of each table (bits 11:10), and TABLE_TAGS its tag.
+A tag write that takes effect at edge w is refused when the table is in use at w. A table is in use
+at w when its tag is valid and either of the following holds. STATUS shows the state of each table
+(bits 11:10), and TABLE_TAGS its tag.
 
-* Its tag equals the tag of the next frame to be read. The next frame to be read is the frame held in
-  the slot after the one being read, or the oldest frame held when none is being read, from its
-  first cell on. A slot stays held until the last beat of its frame has been read from the banks, so
-  when frames follow each other without a gap, the frame whose last beats are still being read is
-  the next one for the few cycles after the following frame's first beat has been read.
-* A frame is being read with it. This lasts from the choice of the table until the read side has
-  looked up the frame's last entry, a few beats before the last beat leaves the east port.
+* Its tag equals the tag of the next frame to be read. The next frame to be read is the oldest frame
+  held in a slot whose first beat has not been read from the banks before w - 1. A frame is held
+  from the edge at which its frame start takes effect (`Access outcomes`_), so a write that takes
+  effect at that edge is refused, and it stays the next frame up to the edge after the one at which
+  its first beat is read.
+* A frame is read with it, and the frame's fourth-last beat (beat 9G - 4 of its 9G beats) is read
+  from the banks at w or later. With grp_ready high and no read of the last beats waiting for a
+  bank, that beat is read seven edges before the frame's last beat is valid on the east port. A
+  write that takes effect at the edge after it is no longer refused on that frame's account.
 
-A later frame with the same tag does not hold the table. When both tables hold the tag of the next
-frame, both are in use, and once its first beat has been read only table 0 stays in use for it. A
-valid tag whose code-rate identifier is zero can be stored, and no frame reads that table, but it is
-in use like any other while the next frame carries that tag.
+A frame's slot is released at the second edge after its last beat is read from the banks, and STATUS
+shows the slot being read (bits 7:6) until then. The next frame's first beat is read after that last
+beat, so once a frame's first beat has been read, the frame ahead of it is never the next frame
+again. A later frame with the same tag does not hold the table. When both tables hold the tag of the
+next frame, both are in use while it is the next frame, and after that only the table it is read
+with. A valid tag whose code-rate identifier is zero can be stored, and no frame reads that table,
+but it is in use like any other while the next frame carries that tag.
 
 Loading a table
 ~~~~~~~~~~~~~~~
@@ -287,10 +303,16 @@ that is not in use is accepted whatever the valid bit before and after, so a tag
 or made valid without the first step, over the entries of the last load. Reads of a table's entries
 and tag are never refused, in use or not.
 
-To load a new code rate, software reads STATUS and takes a table whose in-use bit is clear. It should
+To load a new code rate, software reads STATUS and takes a table whose in-use bit is clear. It must
 choose one whose tag no stored or arriving frame needs, because only the next frame to be read holds
 a table, and a later frame whose table has been overwritten waits on the east port until a table
-with its tag is loaded. STATUS is only a snapshot. The refusal of the first step is what keeps a
+with its tag is loaded. No register shows the tag of a stored frame, so software must take the tags
+of the frames sent from the unit that drives ``llr_mode``, and a write that takes effect at the edge
+that samples a frame's first cell, or earlier, does not see that frame. While a frame waits for a
+table, STATUS shows its slot complete and no slot being read, TABLE_WAIT_CYCLES counts, and every
+frame start that finds both slots held is discarded. Software then loads the waiting frame's tag
+from its own record of the tags sent, or resets clk_core, which loses the stored frames. STATUS is
+only a snapshot. The refusal of the first step is what keeps a
 table in use from changing, and a refused first step leaves the table as it was, so software
 repeats it later or takes the other table.
 
@@ -302,8 +324,14 @@ east port until the table has been reloaded. With rates A, B, A in a row, softwa
 table for B as soon as the first A frame has been read, and the second A frame then waits on the east
 port until the table is loaded for A again.
 
-For a short frame only entries 0 to 44 are read. Entries must hold values below the frame's group
-count. Table writes that meet a frame start or a reset have the outcomes given in `Access outcomes`_
+For a short frame only entries 0 to 44 are read. Entries 0 to G - 1 must be a permutation of 0 to
+G - 1, where G is the group count of the frame length that the format in the tag has when the frame
+is written. The block does not check this. A frame whose table breaks the rule still leaves as 9G
+beats with ``grp_index``, ``grp_first`` and ``grp_last`` as usual, an entry of G or more gives beats
+that hold no LLR of the frame, a stored group that no entry names is not delivered, and nothing is
+counted. Later frames are not affected. The tag holds the format index but not the frame length, so
+after a change of FORMAT[f].short software loads every table whose tag names format f again. Table
+writes that meet a frame start or a reset have the outcomes given in `Access outcomes`_
 and `Resets`_.
 
 Code-rate changes
@@ -313,21 +341,27 @@ The figure rate_change_gap_cycles is the number of clk_core edges that a code-ra
 east port. It is taken over every pair of frames that leave one after the other with different tags,
 an earlier frame A and a later frame B, for which
 
-* B's table is loaded before B's first cell arrives, where the configuration allows it. With one
-  table, its load starts as soon as A no longer holds the table, and the first step is repeated until
-  it is accepted.
+* With two tables, B's table is valid when B's frame start takes effect. With one table, B's load
+  starts as soon as A no longer holds the table, the first step is repeated until it is accepted,
+  and the pair counts whatever the load takes.
 * ``grp_ready`` is high from the edge that accepts B's last cell until B's first beat is valid, and
   no later frame is written in that time.
 
 For such a pair the loss is L = V - max(P + 1, C + λ). V is the edge at which B's first beat is
-valid, P the edge at which A's last beat is transferred, C the edge that accepts B's last cell on the
-west port, and λ the latency of the same frame B sent alone after the previous frame has been
-delivered (six or seven edges, `Latency`_). By the rules of `Latency`_, max(P + 1, C + λ) is the edge
-at which B's first beat is valid when A and B have the same tag, so L = 0 means that the change costs
-nothing beyond what a same-rate frame would see. The figure is the largest L over the code-rate
-changes of a run.
+valid, P the edge at which A's last beat is transferred, and C the edge that accepts B's last cell on
+the west port. λ is B's reference latency, measured in the same run on a frame of B's tag and format,
+read with the table that B is read with, that follows a delivered frame of the same tag with
+``grp_ready`` high. It is the number of edges from that frame's last cell to its first valid beat.
+The reference frame has no table switch and the same bank writes at its end as B, so by the rules of
+`Latency`_ max(P + 1, C + λ) is the edge at which B's first beat would be valid if A had B's tag. A
+design that loses d edges at every switch of table reads L = d, whichever term is the larger. The
+figure is the largest L over the pairs of a run.
 
-With two tables, L is 0 for every change. With one table, the figure measures the reload stall,
+The run that measures the figure has pairs of both kinds. In some, ``grp_ready`` is low while A
+drains, so that C + λ is not later than P + 1 and B must follow A's last beat at once. In the others
+C + λ is the later term.
+
+With two tables, L is 0 for every pair. With one table, the figure measures the reload stall,
 which depends on how soon software has rewritten the 180 entries and the tag once A has released the
 table. The testbench measures the figure in its run rate_change and prints it there as the line
 ``FIGURE rate_change_gap_cycles N``.
@@ -680,7 +714,8 @@ frame start meet when they take effect at the same edge. A write that takes effe
 at the edge that samples the first cell, does not see the frame. With the time deinterleaver on,
 frame starts are not tied to west port edges, and either order can occur. The slave serves one
 access at a time, so two register writes never meet, and an entry write and a tag write follow each
-other in the order of their accesses.
+other in the order of their accesses. A write to TAG[t] while table t is in use is refused before
+any of the rows below that describe a tag write meeting a frame start applies.
 
 .. list-table::
    :header-rows: 1
@@ -726,10 +761,11 @@ other in the order of their accesses.
        with the later frame's tag, that frame waits on the east port until one is loaded.
    * - a write to TAG[t] meeting the start of a frame of another tag
      - as without the frame start
-   * - a write to TAG[0] that makes table 0 valid with the tag of a frame that table 1 already
-       matches
-     - OKAY. The frame is read with table 0 if its first beat has not yet been read from the
-       banks, and with table 1 otherwise.
+   * - a write to TAG[0], while table 0 is not in use, that makes table 0 valid with the tag of a
+       frame that table 1 already matches
+     - OKAY. The frame is read with table 0 if its first beat is read after the edge at which the
+       write takes effect, and with table 1 otherwise. Its first beat can be late (`Group
+       tables`_).
    * - two columns completing parts of one stored word in the same cycle
      - both parts are written; the bank port merges them into one masked write
    * - a write of a new frame and a read of the previous frame in one bank in the same cycle
@@ -775,7 +811,9 @@ either rst_core_n or rst_mem_n resets whole.
 
 A domain's reset ends at the second rising edge of its clock after the reset pin rises, because each
 domain's reset passes through a two-stage synchronizer. A transfer presented at that edge or earlier
-is not accepted, and one presented at the third edge is. The west port discards cells while clk_core
+is not accepted, and one presented at the third edge is taken. The west and east ports transfer at
+that edge, and the AXI4-Lite slave sees the request there and accepts it one clk_cfg cycle later, as
+after any idle cycle. The west port discards cells while clk_core
 is in reset. No port accepts a transfer while the logic behind it is in reset. Every port works
 normally from the first cycle after its domain's reset ends.
 
@@ -789,24 +827,29 @@ rst_core_n alone clears both tags and their valid bits, so TABLE_TAGS reads zero
 slots. After it no table is in use and no table write is refused. The entries are not cleared and
 read back as last written. An access in progress when the reset takes effect ends with SLVERR. A
 write that takes effect at the very edge at which the reset does is answered SLVERR as well, and
-the registers that the reset clears lose it, but an entry or a format field keeps the written value.
+the registers that the reset clears lose it. An entry or a format field keeps the written value if
+the write would have been accepted without the reset. A write that its own rule refuses, such as an
+entry write under a valid tag or a ROWS[f] write while FORMAT[f].enable is set, stores nothing.
 A table load that a clk_core reset interrupts must therefore be repeated from its first step, and
 after any clk_core reset software loads the tables and formats again before it relies on them.
 
 rst_cfg_n alone leaves the tables, their tags and the frames that hold them as they are, so refusals
 go on as before, and a frame being read keeps its table. An access whose response has not been
-transferred when the clk_cfg reset takes effect gets no response. A table write in it has either
+transferred when the clk_cfg reset takes effect gets no response. A master that is not reset with
+``rst_cfg_n`` would wait for that response for good, so ``rst_cfg_n`` must be asserted together
+with a reset of the AXI4-Lite master's port, or only while no access to the block is outstanding.
+A table write in it has either
 taken effect completely or not at all, and software reads the register back or repeats the write.
 A repeated write stores the same value, although a repeated tag write can now be refused because
 the table has come into use in the meantime. The slave takes no transfer until its reset ends. An
-access presented at the third clk_cfg edge after ``rst_cfg_n`` rises, or held from earlier, is taken
-at that edge and answered as usual.
+access presented at the third clk_cfg edge after ``rst_cfg_n`` rises, or held from earlier, is seen
+at that edge, accepted one clk_cfg cycle later and answered as usual.
 
 First access after a clk_core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clk_core reset ends at the second clk_core edge after ``rst_core_n`` rises, and the clk_core
-registers answer from the third. The slave presents an access to clk_core at the second clk_cfg edge
+registers answer an access presented after the third. The slave presents an access to clk_core at the second clk_cfg edge
 after the edge at which it first sees the access's valid signals with no access in progress (the
 access is presented at that edge). If the third clk_core edge after ``rst_core_n`` rises is not
 earlier than that second clk_cfg edge, the access ends with SLVERR instead. Because clk_cfg and

@@ -1355,7 +1355,8 @@ Release 2.0 is the derivative dint_two_tables, which is release 1.2 with GROUP_T
 statement of work plans two group tables, one in use while the other is loaded, so that a code-rate
 change costs no cycles, and it accepts one. Release 1.x ships one table because that came nearest to
 the cell estimate (design review R25), and its east port stalls at every code-rate change while
-software reloads the table. The derivative adds the second table and changes nothing else. Its ports
+software reloads the table. The derivative's RTL differs from release 1.2's only in GROUP_TABLES, and
+its flow in two settings files, given below with their reasons. Its ports
 and registers are those of release 1.2 with table 1 present (interface specification, sections
 Group tables and Code-rate changes).
 
@@ -1393,10 +1394,15 @@ unchanged. It cannot be an ECO on F17, because the second table adds 1,448 regis
 other cells that need their own floorplan, placement and clock trees, so it runs the whole flow from
 synthesis. It carries ECO 1's patches, so TDI_SYNC_DROPS counts as in release 1.2, and its own patch
 changes only the default of GROUP_TABLES in dint.sv. Each stage uses the settings of release 1.x
-(flow/dint_STAGE.tcl) unless a file flow/dint_two_tables_STAGE.tcl exists. The derivative's setup
-file places the write-combining buffer's capture registers at their pins, and its clock ECO sizes
-the last cell of each root delay chain for the wire that it drives. The one testbench serves both
-configurations and finds the table count at run time.
+(flow/dint_STAGE.tcl) unless a file flow/dint_two_tables_STAGE.tcl exists, and two such files exist.
+The setup file places the write-combining buffer's capture registers at their pins, because at the
+derivative's first placement two of them ended 680 um from their pins behind two repeaters and left
+clk_mem +0.017 ns of slack. It also widens the bands above and below that buffer to 90 um, because
+at 60 um the first global route ended with 65 overflows in the band between bank 0 and the buffer.
+The clock ECO file sizes the last cell of each root delay chain (sg13g2_buf_8 or sg13g2_buf_16) for
+the wire that it drives, because release 1.2's trim left clk_mem's last cell an sg13g2_buf_2 driving
+152 fF at 0.49 ns. The one testbench serves both configurations and finds the table count at
+run time.
 
 Outline of the derivative
 -------------------------
@@ -1404,7 +1410,10 @@ Outline of the derivative
 The floorplan script computes the core from the synthesized cell area at every run (Floorplan,
 Outline), so the derivative's outline follows from its first synthesis at the same 54% utilization
 and 1.5:1 aspect. The floorplan stage reads the cell area from the cells' abstracts, 1,271,742 um2,
-where the synthesis report gives 1,271,454 um2 from the Liberty areas.
+where the synthesis report gives 1,271,454 um2 from the Liberty areas. The outline and every check
+of it use the abstract area. The Liberty area would give 8,147 sites, one column (0.48 um) narrower.
+The release 1.1 column is the floorplan stage of F17, whose netlist has 1,144,451 um2 of cells by the
+abstracts and 1,144,203 um2 by Liberty.
 
 .. list-table:: Outline of the derivative (floorplan stage of its first synthesis)
    :header-rows: 1
@@ -1465,9 +1474,13 @@ the spine once, within the reach of the spine long haul (Timing budgets).
 The table select adds one multiplexer stage to the read path. table_read_select, the sequencer's
 walk_table register, chooses between the two tables' walk entries, and the result goes through the
 natural-order choice into group_stored. walk_group also drives the second table's multiplexer, which
-doubles its load. The select is held for the whole walk, and the walk computes the first beats of a
-frame while the frame is still written, so the lookup stays ahead of the latency pipeline and the
-second table adds no edge to the latency (Latency). With two tables the sequencer's match on table
+doubles its load. The walk computes the first beats of a frame while the frame is still written, so
+the lookup stays ahead of the latency pipeline and the second table adds no edge to the latency
+(Latency). walk_table is taken with the walk, and until the frame's first beat has been read the
+sequencer compares it at every edge with the table that matches then. When a tag write makes table 0
+match a frame that is walked with table 1, the prepared beats are dropped and the walk starts again
+with table 0, so the first beat is read six edges after the write at the earliest (interface
+specification, Group tables). After the first beat walk_table is held to the end of the walk. With two tables the sequencer's match on table
 1's tag, the choice of table 0 when both match and table 1's comparison against the next frame's tag
 are live logic, where release 1.x's synthesis removes them for a table that is never valid. The
 second table's clock gate opens only while its entries are written, so its storage adds almost no
@@ -1528,15 +1541,16 @@ tables 8,998 cells above one (runs/size.rst).
    * - ECO 1's patched copy, GROUP_TABLES = 1
      - 78,261
      - 1,140,059
-     - +8,356 cells, +131,396 um2
+     - +8,356 cells, +131,395 um2
    * - derivative, first synthesis at commit 10a369e
      - 86,617
      - 1,271,454
      -
 
 ECO 1's copy differs from the derivative's RTL only in GROUP_TABLES, so the +8,356 cells against
-it are the second table's measured size, close to the trial's 8,998. Against the frozen netlist of
-release 1.x (1,141,274 um2, from which that release's outline and die area goal were derived) the
-cell area grows by 130,180 um2. The derivative stays under the 93,000 cells of the size check and,
+it are the second table's measured size, close to the trial's 8,998. Against the netlist of release
+1.x at RTL freeze (commit c491d81, 78,179 logic cells and 1,141,274 um2), from which release 1.x's
+die area goal was derived, the cell area grows by 130,180 um2. Release 1.1's outline comes from its
+own later netlist (Outline of the derivative). The derivative stays under the 93,000 cells of the size check and,
 like release 1.x, above the planned ceiling (design review R25). Where the added cells lie is
 recorded in runs/size.rst.

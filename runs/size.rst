@@ -77,7 +77,7 @@ derivative's apart from GROUP_TABLES.
    * - derivative minus ECO 1's copy
      - +8,356
      - +8,356
-     - +131,396
+     - +131,395
 
 The netlist is flat, so it gives no count per module. The difference of the cell counts in the two
 statistics files shows where the cells went. The registers (sg13g2_dfrbpq_1) grow from 11,754 to
@@ -153,4 +153,6 @@ derivative stays under the 93,000 cells that the size check allows. The size che
 command (``signoff run signoff/dint_two_tables.toml --only size``) was not run for this record, and
 no synthesis per unit was made. The floorplan stage reads 1,271,742 um2 for the same cells from
 their abstracts, and the derivative's outline and die area goal follow from that figure (plan,
-Derivative with two group tables).
+Derivative with two group tables). The outline of release 1.1 (F17) comes in the same way from
+1,144,451 um2, the abstract area of its netlist above, while release 1.x's die area goal was derived
+from the netlist at RTL freeze (commit c491d81, 1,141,274 um2).

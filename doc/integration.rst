@@ -591,6 +591,18 @@ layout. The following writes are refused with SLVERR and change nothing.
    * - any read-only register
      - always
 
+The block does not report the tag of a stored frame. Software must therefore learn the code rate and
+format of each frame from the unit that drives ``llr_mode``, and must clear or change a table's tag
+only when no frame of that tag is stored or still to come. A frame whose tag no table holds stops the
+east port, and every frame behind it, until software loads that tag or resets clk_core. With two
+tables, software gives a table the tag that the other table holds only while no frame of that tag is
+stored, because a frame whose table changes just before its first beat can be up to five clk_core
+cycles late. The entries of each table must be a permutation of the frame's groups, and the tables
+of a format are loaded again after its short bit changes.
+
+``rst_cfg_n`` must be asserted together with a reset of the AXI4-Lite master's port, or only while
+no access to the block is outstanding, because an access that the reset cuts gets no response.
+
 An access to a clk_core register while ``rst_core_n`` holds clk_core in reset ends with SLVERR, and
 a read returns zero. STATUS shows which formats and tables are in use. The full register map and the outcome of every
 pair of requests that can meet are in the interface specification, sections Register map and Access

@@ -328,7 +328,7 @@ For a short frame only entries 0 to 44 are read. Entries 0 to G - 1 must be a pe
 G - 1, where G is the group count of the frame length that the format in the tag has when the frame
 is written. The block does not check this. A frame whose table breaks the rule still leaves as 9G
 beats with ``grp_index``, ``grp_first`` and ``grp_last`` as usual, an entry of G or more gives beats
-that hold no LLR of the frame, a stored group that no entry names is not delivered, and nothing is
+whose LLRs are not specified, the frame's LLRs are then not each delivered once, and nothing is
 counted. Later frames are not affected. The tag holds the format index but not the frame length, so
 after a change of FORMAT[f].short software loads every table whose tag names format f again. Table
 writes that meet a frame start or a reset have the outcomes given in `Access outcomes`_

@@ -10,14 +10,17 @@ and were fixed in the unit definitions that refine it. R27 and R28 are two more 
 worked through the design as built, which holds in both. R21 to R26 were found by the first runs of the
 design, the testbench, the models and the flow, and changed the architecture or its limits. R29 to
 R36 come from a reading of the time deinterleaver's clock gates, added for release 1.1, against the
-statement of work and the changed sections of the plan and the interface specification alone.
+statement of work and the changed sections of the plan and the interface specification alone. D1 to
+D14 come from a reading of the derivative's plan and its interface sections against the statement of
+work alone, by a reviewer who had no part in the derivative, and were checked against the
+derivative's copy of the RTL.
 
 A finding is high when it loses or corrupts data in normal operation or misses a limit of the
 specification, medium when it fails only at a reset, a limit case or a timing margin, and low when its
 fix is local and the failing case is rare.
 
 The covering tests are runs of the self-checking testbench (workload, formats_long, formats_short,
-direct, stalls, tables, tdi_stream, tdi_faults, resets, errors), the Murphi models of the TDI store
+direct, stalls, tables, rate_change, tdi_stream, tdi_faults, tdi_latency, resets, errors), the Murphi models of the TDI store
 (model/murphi/tdi_store.m) and of the frame slots with the bank write queues
 (model/murphi/slots.m), the exhaustive bank check (model/bank_check.py), and the runs recorded in
 runs/.
@@ -398,3 +401,174 @@ area), the AXI4 load (34%), the buffer cover of an AXI4 stall (about 12 us), the
 (six edges and two of margin) and the IR drop were recomputed without finding a fault.
 With zero twist, skew sets exist that keep the concurrent writes of each order in different banks at
 both frame sizes. These figures come from arithmetic and short scripts, not from runs of the design.
+
+Derivative with two group tables
+================================
+
+Edges are clk_core edges. C is the edge that accepts a frame's last cell, and a beat read from the
+banks at edge e is valid on the east port from e + 4 with grp_ready high. The edges given in the
+fixes were read from the derivative's RTL and seen in a simulation of its copy with the same
+testbench, outside the runs of design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - D1
+     - Table 1 holds tag A and frame F of tag A is written. The write that makes table 0 valid with A
+       takes effect at C - 1, before F's first beat is read. The plan held the walk's table select
+       for the whole walk, so F would still be read from table 1, while the specification chose table
+       0 and released table 1, which software could then reload under F. The specification also kept
+       only table 0 in use for a frame that was read with table 1.
+     - medium
+     - Documents. The sequencer compares the walk's table with the matching one at every edge until
+       the first beat is read and restarts the walk with table 0 when they differ, so no frame mixes
+       tables. The choice is fixed at the edge of the first beat's read, and a write at that edge is
+       not seen. After a write at w the first beat is read at w + 6 at the earliest, up to five edges
+       late, and the latency bound does not hold for that frame. Only the table a frame is read with
+       stays in use for it. Software gives a table the other's tag only while no frame of that tag is
+       stored.
+     - None in the bench, which makes no table valid near a first beat. In the simulation above a
+       write at C, C + 1 or C + 2 gave table 0 with the first beat read at w + 6, and a write at the edge of
+       the first beat's read gave table 1.
+   * - D2
+     - TAG[1] = 0 takes effect at the edge that samples the first cell of frame F of tag X, does not
+       see F and is accepted, so table 1 loses X. F then waits on the east port, every later frame
+       start finds both slots held and is dropped, and no register gives the tag of a stored frame.
+       A code rate that software did not expect has the same effect.
+     - high
+     - None in this release, because a register with the tag of each stored frame, or a wider in-use
+       rule, needs an RTL change. Software takes each frame's tag from the unit that drives
+       llr_mode, changes a tag only when no frame of it is stored or to come, and on a table wait
+       loads the waiting frame's tag from its own record or resets clk_core (interface
+       specification, Loading a table; integration notes, Demapper and software).
+     - Testbench run tables: a frame of a tag that no table holds waits with grp_valid low while
+       TABLE_WAIT_CYCLES counts, the frame behind it waits too, and both leave once the tag is
+       loaded. The tag write swept across a frame start.
+   * - D3
+     - With grp_ready high throughout, B is complete only after A's last beat, so C + λ is always
+       the larger term. λ taken after a delivered frame of another tag, or as 7 from the stated range,
+       absorbs a stall of one edge at each table switch, and rate_change_gap_cycles reads 0 for a
+       design that loses a cycle at every code-rate change.
+     - high
+     - Documents. λ is measured in the same run on a frame of B's tag and format, read with B's
+       table, that follows a delivered frame of the same tag, so the reference has no switch and a
+       stall of d edges reads d. The run needs pairs with grp_ready low during A's drain, where P + 1
+       is the larger term, and pairs where C + λ is. With two tables only pairs whose table is valid
+       at B's frame start count.
+     - Testbench run rate_change, with B complete 24 edges and its latency less one edge before A's
+       last beat (P + 1 the larger) and 2 edges before (C + λ the larger). Its λ is still taken on a
+       frame that follows a frame of the other tag and is read with table 0, so the run does not yet
+       follow the definition.
+   * - D4
+     - Table 0 holds A while frame R of tag A drains and frame F of tag B follows. A TAG[0] write
+       near R's last beats was refused or accepted depending on how far the walk looks ahead, and R
+       was said to become the next frame again for a few cycles after F's first beat, so a write at
+       those edges had no fixed outcome.
+     - medium
+     - Documents. A frame is the next frame from the edge at which its frame start takes effect to
+       the edge after its first beat is read. The table it is read with stays in use up to the edge
+       at which its fourth-last beat is read, seven edges before its last beat is valid. Its slot is
+       released at the second edge after its last beat is read, no later than the edge after the
+       next frame's first beat is read, so the earlier frame never becomes the next frame again.
+     - Testbench run tables for the start (tag write from two edges before to two edges after a frame
+       start). None for the two end edges, which only the simulation above has checked.
+   * - D5
+     - TAG[0] is valid and ENTRY[0][5] holds 17. A write of 99 to it, which its own rule refuses,
+       takes effect at the edge at which a clk_core reset does. The exception for that edge said that
+       an entry keeps the written value, so the entry could read 99 or 17 after the reset. The same
+       held for format fields written while the format is enabled.
+     - medium
+     - Documents. The table and format stores write only what their own rule accepts, so at the
+       reset edge a write that its rule refuses stores nothing, and one that it would accept keeps
+       its value.
+     - None. The tables run refuses an entry write made while rst_core_n is asserted, not one that
+       meets the reset's edge.
+   * - D6
+     - FORMAT[1] is changed from long to short while table 0 keeps its valid tag of rate 5 and format
+       1 with the long frame's entries (T[0] = 150). A short frame of that tag reads words 5,400 on,
+       outside its 1,620 words, and the outcome was not given.
+     - medium
+     - None in the block, which does not check entries. The specification requires entries 0 to
+       G - 1 to be a permutation of the frame's groups and gives the outcome otherwise: 9G beats with
+       the usual index, first and last, LLRs not specified for an entry of G or more, nothing counted
+       and later frames unaffected. Software loads a format's tables again after changing its short
+       bit.
+     - None. The bench loads only permutations, and the outcome of a bad table is not checked.
+   * - D7
+     - rst_cfg_n alone takes effect after a write has been accepted and before cfg_bvalid rises. The
+       access gets no response, and the AXI4-Lite master, which is not on rst_cfg_n, waits for it
+       for good.
+     - medium
+     - None in the block, because an answer from a slave in reset would need an RTL change. rst_cfg_n
+       is asserted together with a reset of the master's port, or only while no access to the block
+       is outstanding (interface specification, Table loads and resets; integration notes, Demapper
+       and software).
+     - Testbench run tables: clk_cfg resets between the entry writes of a load, with no access
+       outstanding, as the rule requires.
+   * - D8
+     - Release 1.1's cell area appeared as 1,144,451, 1,144,203 and 1,141,274 um2, the last said to
+       give its outline. That figure gives 8,050 sites and 681 rows, not F17's 3,865.44 by
+       2,577.96 um.
+     - low
+     - Documents. F17's outline comes from 1,144,451 um2, the abstract area of release 1.1's netlist
+       (1,144,203 um2 by Liberty). 1,141,274 um2 is the netlist at RTL freeze (commit c491d81), from
+       which only release 1.x's die area goal was derived.
+     - runs/size.rst
+   * - D9
+     - The size table gave 1,271,454 - 1,140,059 as +131,396 um2.
+     - low
+     - Corrected to +131,395 um2 in the plan and in runs/size.rst.
+     - runs/size.rst
+   * - D10
+     - The floorplan reads 1,271,742 um2 from the abstracts and makes 8,148 sites. A check that
+       recomputes the outline from the synthesis report's 1,271,454 um2 gets 8,147 sites, one column
+       narrower.
+     - low
+     - Documents. The outline and every check of it use the abstract area.
+     - Floorplan of the derivative's first synthesis (runs/derivative.rst)
+   * - D11
+     - The clk_core registers were said to answer from the third edge after rst_core_n rises, but an
+       access presented at that edge is refused. A request seen at the third clk_cfg edge after
+       rst_cfg_n rises was said to be taken there, but the slave accepts it one cycle later.
+     - low
+     - Documents. The registers answer an access presented after the third edge, and the slave sees
+       a request at the third edge and accepts it at the fourth.
+     - Testbench runs resets (STATUS reads presented at c-1, at c0 both ways and at c1 to c3 after
+       rst_core_n rises) and tables (an entry write presented at the second and third clk_cfg edge
+       after rst_cfg_n rises, its address accepted at the fourth)
+   * - D12
+     - The next frame held its table from its first cell on, while a tag write at the edge that
+       samples the first cell does not see the frame. For that edge Tables in use gave SLVERR and
+       Access outcomes OKAY.
+     - low
+     - Documents. The frame holds the table from the edge at which its frame start takes effect.
+     - Testbench run tables (tag write swept across a frame start)
+   * - D13
+     - Table 0 holds Y and is in use for the frame being read, and table 1 matches the next frame of
+       tag X. A write that makes table 0 valid with X was SLVERR by the in-use row and OKAY by the
+       row for a tag that table 1 already matches.
+     - low
+     - Documents. The in-use refusal comes before every row for a tag write that meets a frame
+       start, and the row for table 0 applies only while table 0 is not in use.
+     - Testbench run tables refuses tag writes to both tables while one is read and the other holds
+       the next frame's tag. The write of X to table 0 is not among them.
+   * - D14
+     - The plan said that the derivative adds the second table and changes nothing else, but it has
+       its own setup file and clock ECO file.
+     - low
+     - Documents. The RTL differs from release 1.2 only in GROUP_TABLES, and the plan gives each
+       flow file with its reason.
+     - runs/derivative.rst (passes D1 and D2)
+
+The same reading found these figures correct: the derivative's outline at 54% and 1.5:1, its channels
+and spine, the bank width, the pins per edge, the walk lookup and register read paths at the slow
+corner with assumed cell delays, the die area goal and its bounds, and the size against release 1.x.
+It also worked through the code-rate sequences A, B, A, B and a table loaded while a frame drains,
+a tag write at a frame start, both tables with one tag, a refused first step, and both resets in the
+middle of a load, and these hold apart from the cases above.

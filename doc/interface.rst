@@ -120,8 +120,9 @@ The following outcomes are counted in the registers of the same name.
      - BAD_FRAMES
 
 The cells of a discarded frame count once, as that frame's drop. A slot is held from a frame's first
-cell until the second edge after its last beat has been read from the banks. With the decoder ready, a frame drains faster
-than the next one arrives at every order, so no frame is discarded for want of a slot.
+cell until the second edge after its last beat has been read from the banks, and STATUS shows it
+being read (bits 7:6) until then. With the decoder ready, a frame drains faster than the next one
+arrives at every order, so no frame is discarded for want of a slot.
 
 Write formats
 -------------
@@ -273,8 +274,8 @@ A tag write that takes effect at edge w is refused when the table is in use at w
 at w when its tag is valid and either of the following holds. STATUS shows the state of each table
 (bits 11:10), and TABLE_TAGS its tag.
 
-* Its tag equals the tag of the next frame to be read. The next frame to be read is the oldest frame
-  held in a slot whose first beat has not been read from the banks before w - 1. A frame is held
+* Its tag equals the tag of the next frame to be read. For a write at w, that is the oldest frame
+  held whose first beat was not read from the banks before edge w - 1. A frame is held
   from the edge at which its frame start takes effect (`Access outcomes`_), so a write that takes
   effect at that edge is refused, and it stays the next frame up to the edge after the one at which
   its first beat is read.
@@ -283,13 +284,12 @@ at w when its tag is valid and either of the following holds. STATUS shows the s
   bank, that beat is read seven edges before the frame's last beat is valid on the east port. A
   write that takes effect at the edge after it is no longer refused on that frame's account.
 
-A frame's slot is released at the second edge after its last beat is read from the banks, and STATUS
-shows the slot being read (bits 7:6) until then. The next frame's first beat is read after that last
-beat, so once a frame's first beat has been read, the frame ahead of it is never the next frame
-again. A later frame with the same tag does not hold the table. When both tables hold the tag of the
-next frame, both are in use while it is the next frame, and after that only the table it is read
-with. A valid tag whose code-rate identifier is zero can be stored, and no frame reads that table,
-but it is in use like any other while the next frame carries that tag.
+The slot of a frame is released (`Frame acceptance`_) no later than the edge after the next frame's
+first beat is read, so once a frame's first beat has been read, the frame ahead of it is never the
+next frame again. A later frame with the same tag does not hold the table. When both tables hold the
+tag of the next frame, both are in use while it is the next frame, and after that only the table it
+is read with. A valid tag whose code-rate identifier is zero can be stored, and no frame reads that
+table, but it is in use like any other while the next frame carries that tag.
 
 Loading a table
 ~~~~~~~~~~~~~~~
@@ -312,9 +312,9 @@ that samples a frame's first cell, or earlier, does not see that frame. While a 
 table, STATUS shows its slot complete and no slot being read, TABLE_WAIT_CYCLES counts, and every
 frame start that finds both slots held is discarded. Software then loads the waiting frame's tag
 from its own record of the tags sent, or resets clk_core, which loses the stored frames. STATUS is
-only a snapshot. The refusal of the first step is what keeps a
-table in use from changing, and a refused first step leaves the table as it was, so software
-repeats it later or takes the other table.
+only a snapshot. The refusal of the first step is what keeps a table in use from changing, and a
+refused first step leaves the table as it was, so software repeats it later or takes the other
+table.
 
 With two tables, software loads the next code rate's table while frames of the current rate are read
 with the other one, and a code-rate change costs no cycles (`Code-rate changes`_). Frames of rates A,
@@ -813,9 +813,9 @@ A domain's reset ends at the second rising edge of its clock after the reset pin
 domain's reset passes through a two-stage synchronizer. A transfer presented at that edge or earlier
 is not accepted, and one presented at the third edge is taken. The west and east ports transfer at
 that edge, and the AXI4-Lite slave sees the request there and accepts it one clk_cfg cycle later, as
-after any idle cycle. The west port discards cells while clk_core
-is in reset. No port accepts a transfer while the logic behind it is in reset. Every port works
-normally from the first cycle after its domain's reset ends.
+after any idle cycle. The west port discards cells while clk_core is in reset. No port accepts a
+transfer while the logic behind it is in reset. Every port works normally from the first cycle after
+its domain's reset ends.
 
 The clk_core and clk_cfg resets take effect at the second rising edge of their clock after the reset
 pin falls.
@@ -836,25 +836,25 @@ after any clk_core reset software loads the tables and formats again before it r
 rst_cfg_n alone leaves the tables, their tags and the frames that hold them as they are, so refusals
 go on as before, and a frame being read keeps its table. An access whose response has not been
 transferred when the clk_cfg reset takes effect gets no response. A master that is not reset with
-``rst_cfg_n`` would wait for that response for good, so ``rst_cfg_n`` must be asserted together
-with a reset of the AXI4-Lite master's port, or only while no access to the block is outstanding.
-A table write in it has either
-taken effect completely or not at all, and software reads the register back or repeats the write.
-A repeated write stores the same value, although a repeated tag write can now be refused because
-the table has come into use in the meantime. The slave takes no transfer until its reset ends. An
-access presented at the third clk_cfg edge after ``rst_cfg_n`` rises, or held from earlier, is seen
-at that edge, accepted one clk_cfg cycle later and answered as usual.
+``rst_cfg_n`` would wait for that response for good, so ``rst_cfg_n`` must be asserted together with
+a reset of the AXI4-Lite master's port, or only while no access to the block is outstanding. A table
+write in it has either taken effect completely or not at all, and software reads the register back
+or repeats the write. A repeated write stores the same value, although a repeated tag write can now
+be refused because the table has come into use in the meantime. The slave takes no transfer until
+its reset ends. An access presented at the third clk_cfg edge after ``rst_cfg_n`` rises, or held
+from earlier, is seen at that edge, accepted one clk_cfg cycle later and answered as usual.
 
 First access after a clk_core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clk_core reset ends at the second clk_core edge after ``rst_core_n`` rises, and the clk_core
-registers answer an access presented after the third. The slave presents an access to clk_core at the second clk_cfg edge
-after the edge at which it first sees the access's valid signals with no access in progress (the
-access is presented at that edge). If the third clk_core edge after ``rst_core_n`` rises is not
-earlier than that second clk_cfg edge, the access ends with SLVERR instead. Because clk_cfg and
-clk_core are edge-aligned, the outcome is fixed by the clk_cfg edge at which the access is
-presented. Here c1 is the first clk_cfg edge after ``rst_core_n`` rises and c0 the last one before.
+registers answer an access presented after the third. The slave presents an access to clk_core at
+the second clk_cfg edge after the edge at which it first sees the access's valid signals with no
+access in progress (the access is presented at that edge). If the third clk_core edge after
+``rst_core_n`` rises is not earlier than that second clk_cfg edge, the access ends with SLVERR
+instead. Because clk_cfg and clk_core are edge-aligned, the outcome is fixed by the clk_cfg edge at
+which the access is presented. Here c1 is the first clk_cfg edge after ``rst_core_n`` rises and c0
+the last one before.
 
 .. list-table::
    :header-rows: 1

@@ -1479,7 +1479,8 @@ the lookup stays ahead of the latency pipeline and the second table adds no edge
 (Latency). walk_table is taken with the walk, and until the frame's first beat has been read the
 sequencer compares it at every edge with the table that matches then. When a tag write makes table 0
 match a frame that is walked with table 1, the prepared beats are dropped and the walk starts again
-with table 0, which can delay the first beat (interface specification, Group tables). After the first beat walk_table is held to the end of the walk. With two tables the sequencer's match on table
+with table 0, which can delay the first beat (interface specification, Group tables). After the
+first beat walk_table is held to the end of the walk. With two tables the sequencer's match on table
 1's tag, the choice of table 0 when both match and table 1's comparison against the next frame's tag
 are live logic, where release 1.x's synthesis removes them for a table that is never valid. The
 second table's clock gate opens only while its entries are written, so its storage adds almost no

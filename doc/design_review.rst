@@ -3,27 +3,27 @@ Zipaquira-DINT design review
 ============================
 
 The plan was reviewed against the statement of work before design work began, by reading concrete
-cases through it and recomputing its budgets. Only faults that could be shown with a failing case were
-kept. Findings R1 to R12 concern the plan as first written. R13 to R16 are later changes to the
+cases through it and recomputing its budgets. Only faults that could be shown with a failing case
+were kept. Findings R1 to R12 concern the plan as first written. R13 to R16 are later changes to the
 architecture, each with the case that required it. R17 to R20 come from a second reading of the plan
-and were fixed in the unit definitions that refine it. R27 and R28 are two more cases of that reading,
-worked through the design as built, which holds in both. R21 to R26 were found by the first runs of the
-design, the testbench, the models and the flow, and changed the architecture or its limits. R29 to
-R36 come from a reading of the time deinterleaver's clock gates, added for release 1.1, against the
-statement of work and the changed sections of the plan and the interface specification alone. D1 to
-D14 come from a reading of the derivative's plan and its interface sections against the statement of
-work alone, by a reviewer who had no part in the derivative, and were checked against the
-derivative's copy of the RTL.
+and were fixed in the unit definitions that refine it. R27 and R28 are two more cases of that
+reading, worked through the design as built, which holds in both. R21 to R26 were found by the first
+runs of the design, the testbench, the models and the flow, and changed the architecture or its
+limits. R29 to R36 come from a reading of the time deinterleaver's clock gates, added for release
+1.1, against the statement of work and the changed sections of the plan and the interface
+specification alone. D1 to D14 come from a reading of the derivative's plan and its interface
+sections against the statement of work alone, by a reviewer who had no part in the derivative, and
+were checked against the derivative's copy of the RTL.
 
 A finding is high when it loses or corrupts data in normal operation or misses a limit of the
 specification, medium when it fails only at a reset, a limit case or a timing margin, and low when its
 fix is local and the failing case is rare.
 
 The covering tests are runs of the self-checking testbench (workload, formats_long, formats_short,
-direct, stalls, tables, rate_change, tdi_stream, tdi_faults, tdi_latency, resets, errors), the Murphi models of the TDI store
-(model/murphi/tdi_store.m) and of the frame slots with the bank write queues
-(model/murphi/slots.m), the exhaustive bank check (model/bank_check.py), and the runs recorded in
-runs/.
+direct, stalls, tables, rate_change, tdi_stream, tdi_faults, tdi_latency, resets, errors), the
+Murphi models of the TDI store (model/murphi/tdi_store.m) and of the frame slots with the bank write
+queues (model/murphi/slots.m), the exhaustive bank check (model/bank_check.py), the extra benches of
+the sign-off configurations, and the runs recorded in runs/.
 
 Findings on the plan
 ====================
@@ -434,8 +434,8 @@ testbench, outside the runs of design.json.
        stays in use for it. Software gives a table the other's tag only while no frame of that tag is
        stored.
      - None in the bench, which makes no table valid near a first beat. In the simulation above a
-       write at C, C + 1 or C + 2 gave table 0 with the first beat read at w + 6, and a write at the edge of
-       the first beat's read gave table 1.
+       write at C, C + 1 or C + 2 gave table 0 with the first beat read at w + 6, and a write at the
+       edge of the first beat's read gave table 1.
    * - D2
      - TAG[1] = 0 takes effect at the edge that samples the first cell of frame F of tag X, does not
        see F and is accepted, so table 1 loses X. F then waits on the east port, every later frame
@@ -452,8 +452,8 @@ testbench, outside the runs of design.json.
        loaded. The tag write swept across a frame start.
    * - D3
      - With grp_ready high throughout, B is complete only after A's last beat, so C + λ is always
-       the larger term. λ taken after a delivered frame of another tag, or as 7 from the stated range,
-       absorbs a stall of one edge at each table switch, and rate_change_gap_cycles reads 0 for a
+       the larger term. λ taken after a delivered frame of another tag, or as 7 from the stated
+       range, absorbs a stall of one edge at each table switch, and rate_change_gap_cycles reads 0 for a
        design that loses a cycle at every code-rate change.
      - high
      - Documents. λ is measured in the same run on a frame of B's tag and format, read with B's

@@ -1547,10 +1547,10 @@ tables 8,998 cells above one (runs/size.rst).
      - 1,271,454
      -
 
-ECO 1's copy differs from the derivative's RTL only in GROUP_TABLES, so the +8,356 cells against
-it are the second table's measured size, close to the trial's 8,998. Against the netlist of release
-1.x at RTL freeze (commit c491d81, 78,179 logic cells and 1,141,274 um2), from which release 1.x's
-die area goal was derived, the cell area grows by 130,180 um2. Release 1.1's outline comes from its
-own later netlist (Outline of the derivative). The derivative stays under the 93,000 cells of the size check and,
-like release 1.x, above the planned ceiling (design review R25). Where the added cells lie is
-recorded in runs/size.rst.
+ECO 1's copy differs from the derivative's RTL only in GROUP_TABLES, so the +8,356 cells against it
+are the second table's measured size, close to the trial's 8,998. Against the netlist of release 1.x
+at RTL freeze (commit c491d81, 78,179 logic cells and 1,141,274 um2), from which release 1.x's die
+area goal was derived, the cell area grows by 130,180 um2. Release 1.1's outline comes from its own
+later netlist (Outline of the derivative). The derivative stays under the 93,000 cells of the size
+check and, like release 1.x, above the planned ceiling (design review R25). Where the added cells
+lie is recorded in runs/size.rst.

@@ -463,8 +463,8 @@ testbench, outside the runs of design.json.
        at B's frame start count.
      - Testbench run rate_change (runs/rate_change.rst), with B complete 24 edges and its latency
        less one edge before A's last beat (P + 1 the larger) and 2 edges before (C + λ the larger).
-       Its λ is still taken on a frame that follows a frame of the other tag and is read with table
-       0, so the run does not yet follow the definition.
+       Its λ is still taken on the first frame of the run or after a frame of the other tag, read
+       with table 0, so the run does not yet follow the definition.
    * - D4
      - Table 0 holds A while frame R of tag A drains and frame F of tag B follows. A TAG[0] write
        near R's last beats was refused or accepted depending on how far the walk looks ahead, and R

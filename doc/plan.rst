@@ -1204,12 +1204,16 @@ port checks each slot write and read of the time deinterleaver.
    * - direct
      - DVB-S2X QPSK direct mode at both sizes, direct mode at orders 3 and 4, and an 8PSK frame whose
        parity leaves in accumulator order
-   * - stalls (two seeds)
-     - random and long grp_ready stalls, with the output held while grp_valid is high and grp_ready
-       low
+   * - stalls
+     - random and long grp_ready stalls under seeds 1 and 2 in one run, with the output held while
+       grp_valid is high and grp_ready low
    * - tables
      - table tags and waits, the one-table reload stall, rates A, B, A with one table, refusals, a
-       half-loaded table
+       half-loaded table; with two tables, rates A, B, A, B, a frame that matches neither table, a tag
+       write swept across a frame start, and each configuration reset alone during a load
+   * - rate_change
+     - frames of one code rate drained while the other table is loaded, then a change of rate at
+       three leads of the old frame's last beat; prints rate_change_gap_cycles
    * - tdi_stream, tdi_faults
      - the time deinterleaver from a running stream with the row-0 marker through its fill period, a
        small ring that wraps, settings held while running, fast cells, AWREADY and read stalls, read

@@ -347,8 +347,10 @@ reset alone is given in the interface specification, section Resets. A port acce
 transfer at the third rising edge of its clock after its reset pin rises.
 
 ``rst_mem_n`` must always be asserted together with the reset of the DRAM controller's AXI4 port,
-because it drops every outstanding AXI4 transaction without completing it. ``rst_core_n`` and
-``rst_cfg_n`` may be asserted alone at any time. After ``rst_core_n`` alone, the AXI4 port completes
+because it drops every outstanding AXI4 transaction without completing it. ``rst_cfg_n`` must be
+asserted together with a reset of the AXI4-Lite master's port, or only while no access to the block
+is outstanding (Demapper and software). ``rst_core_n`` may be asserted alone at any time. After
+``rst_core_n`` alone, the AXI4 port completes
 a write burst in progress with ``axi_wstrb`` low and takes every outstanding response before it idles.
 
 .. list-table:: Modes

@@ -1520,7 +1520,10 @@ module dint_tb;
     int order[$];
     int held;
     int gap;
+    int later_beat;
+    int later_cell;
     bit measured;
+    longint tables_valid_edge;
     transition_t transitions[$];
     int leads[$];
     logic [31:0] waits_before;
@@ -1533,18 +1536,31 @@ module dint_tb;
     load_format(0, 13);
     ready_mode = READY_HIGH;
 
-    // latency of each rate alone
+    // tables of the pairs
+    if (group_tables > 1) begin
+      load_table(0, tag_a, 45);
+      load_table(1, tag_b, 45);
+      tables_valid_edge = bvalid_rise_edge - 1;
+    end
+
+    // Each rate's reference latency is taken on the second of two frames of its tag, so that the
+    // walk ahead of it used the same table and no switch is hidden in the reference.
     order = '{tag_b, tag_a};
     foreach (order[i]) begin
       int tag;
       int index;
       tag = order[i];
-      load_table(0, tag, 45);
-      index = new_frame(13, tag);
-      queue_frame(index);
-      wait_all_delivered();
+      if (group_tables == 1) begin
+        load_table(0, tag, 45);
+      end
+      for (int repeat_number = 0; repeat_number < 2; repeat_number++) begin
+        index = new_frame(13, tag);
+        queue_frame(index);
+        wait_all_delivered();
+      end
       latency[tag] = int'(frames[index].first_valid_edge - frames[index].last_cell_edge);
-      note($sformatf("tag %0d alone: first beat valid %0d edges after the last cell", tag, latency[tag]));
+      note($sformatf("tag %0d after a frame of its own tag: first beat valid %0d edges after the last cell", tag,
+                     latency[tag]));
     end
     read_register(ADDRESS_TABLE_WAIT_CYCLES, waits_before);
 
@@ -1565,14 +1581,7 @@ module dint_tb;
       next = new_frame(13, order[i]);
       transitions.push_back('{held, next, order[i] != order[i - 1]});
       leads.push_back(lead);
-      if (group_tables > 1 && i == 1) begin
-
-        // the second table is loaded for rate b while frames of rate a drain
-        fork
-          load_table(1, tag_b, 45);
-          follow_frame(held, next, lead);
-        join
-      end else if (group_tables == 1 && order[i] != order[i - 1]) begin
+      if (group_tables == 1 && order[i] != order[i - 1]) begin
 
         // one table, reloaded as soon as the frame ahead no longer holds it
         fork
@@ -1595,6 +1604,8 @@ module dint_tb;
 
     // edges lost at each change, against the same-rate case
     gap = 0;
+    later_beat = 0;
+    later_cell = 0;
     measured = 1'b0;
     foreach (transitions[i]) begin
       int previous;
@@ -1616,6 +1627,17 @@ module dint_tb;
         expected = frames[next].last_cell_edge + longint'(latency[frames[next].tag]);
       end
       lost = frames[next].first_valid_edge - expected;
+      if (transitions[i].change && group_tables > 1 && tables_valid_edge >= frames[next].first_cell_edge + 1) begin
+        fail($sformatf("the table of frame %0d became valid at edge %0d, not before its frame start at edge %0d", next,
+                       tables_valid_edge, frames[next].first_cell_edge + 1));
+      end
+      if (transitions[i].change) begin
+        if (frames[previous].last_beat_edge + 1 >= frames[next].last_cell_edge + longint'(latency[frames[next].tag])) begin
+          later_beat++;
+        end else begin
+          later_cell++;
+        end
+      end
       note($sformatf("frame %0d (tag %0d) after frame %0d (tag %0d): last cell %0d edges before the last beat (%0d planned), first beat valid at edge %0d, expected %0d, %0d edges lost",
                      next, frames[next].tag, previous, frames[previous].tag,
                      frames[previous].last_beat_edge - frames[next].last_cell_edge, leads[i],
@@ -1630,6 +1652,12 @@ module dint_tb;
       end
     end
 
+    if (later_beat == 0 || later_cell == 0) begin
+      fail($sformatf("of the code-rate changes %0d follow the last beat and %0d the latency, and both kinds are needed",
+                     later_beat, later_cell));
+    end
+    note($sformatf("code-rate changes set by the last beat: %0d, by the latency: %0d", later_beat, later_cell));
+
     // The figure is held to its goal by the sign-off configuration, so a loss does not fail the run.
     $display("FIGURE rate_change_gap_cycles %0d", gap);
 
@@ -1640,6 +1668,7 @@ module dint_tb;
       if (waits != waits_before) begin
         fail($sformatf("TABLE_WAIT_CYCLES rose by %0d with both tables loaded", waits - waits_before));
       end
+      check_register(ADDRESS_TABLE_TAGS, 32'(tag_a) | (32'(tag_b) << 8), 32'h7F7F);
     end else if (waits == waits_before) begin
       fail("TABLE_WAIT_CYCLES did not count the reload stalls");
     end

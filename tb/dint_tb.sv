@@ -1079,9 +1079,11 @@ module dint_tb;
     wait_west_idle();
 
     // The frame of rate a is being read and the stored frame of rate b is the next to be read, so
-    // both tables are in use and every write to them is refused.
+    // both tables are in use and every write to them is refused. That includes a write that gives
+    // table 0 the tag which table 1 holds for the next frame.
     write_register(table_address(0, 5), 32'h3, SLVERR);
     write_register(table_address(0, TAG_ENTRY), 32'h0, SLVERR);
+    write_register(table_address(0, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b), SLVERR);
     write_register(table_address(1, 5), 32'h3, SLVERR);
     write_register(table_address(1, TAG_ENTRY), 32'h8000_0000 | 32'(tag_b), SLVERR);
     check_register(table_address(0, 5), 32'(tag_table[tag_a][5]), 32'hFF);
@@ -1218,6 +1220,7 @@ module dint_tb;
     test_unmatched_rate();
     test_tag_write_at_frame_start();
     test_table_load_resets();
+    test_entry_write_at_core_reset();
   endtask
 
   // A frame whose rate matches no table holds the east port, and so does the frame behind it,
@@ -1422,6 +1425,61 @@ module dint_tb;
     if (!frames[index].delivered) begin
       fail($sformatf("frame %0d after a clk_core reset during a table load was not delivered", index));
     end
+  endtask
+
+  // An entry write that takes effect at the edge at which a clk_core reset does is answered SLVERR.
+  // Under a valid tag it stores nothing, and with the tag invalid it keeps the written value.
+  task automatic test_entry_write_at_core_reset();
+    int table_number;
+    int tag;
+    logic [31:0] kept;
+    table_number = group_tables - 1;
+    tag = make_tag(27, 0);
+    define_table(tag, 45, 77);
+    wait_all_delivered();
+    load_table(table_number, tag, 45);
+    kept = 32'(tag_table[tag][5]);
+    entry_write_at_core_reset(table_number, 5, kept ^ 32'h1, SLVERR);
+    check_register(ADDRESS_TABLE_TAGS, 32'h0);
+    check_register(table_address(table_number, 5), kept);
+    entry_write_at_core_reset(table_number, 5, kept ^ 32'h2, OKAY);
+    check_register(table_address(table_number, 5), kept ^ 32'h2);
+    load_format(0, 13);
+  endtask
+
+  // The write is first made alone to find the clk_core edge at which it takes effect, counted from
+  // the edge at which it is posted. It is then made again with rst_core_n falling just after the
+  // edge two before that one, so that the reset takes effect at the write's own edge.
+  task automatic entry_write_at_core_reset(input int table_number, input int entry, input logic [31:0] data,
+                                           input logic [1:0] alone_response);
+    longint posted_edge;
+    longint delay;
+    @(posedge clk_cfg);
+    #0.05;
+    posted_edge = core_edge;
+    registers.write(table_address(table_number, entry), alone_response == OKAY ? data ^ 32'h4 : data, alone_response);
+    sync_config();
+    delay = bvalid_rise_edge - 1 - posted_edge;
+    if (delay < 3) begin
+      fail($sformatf("entry write took effect %0d edges after it was posted, too soon to meet a reset", delay));
+      return;
+    end
+
+    @(posedge clk_cfg);
+    #0.05;
+    posted_edge = core_edge;
+    registers.write(table_address(table_number, entry), data, SLVERR);
+    wait_edge(posted_edge + delay - 2);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b0;
+    delivered_since_reset = 0;
+    note($sformatf("entry write to table %0d at edge %0d and rst_core_n falling after edge %0d", table_number,
+                   posted_edge + delay, core_edge));
+    sync_config();
+    repeat (3) @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_core_n = 1'b1;
+    present_after_release(3);
   endtask
 
   // A table keeps a valid tag only while it is whole. Entry writes under a valid tag are refused, so

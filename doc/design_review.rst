@@ -463,8 +463,8 @@ testbench, outside the runs of design.json.
        at B's frame start count.
      - Testbench run rate_change (runs/rate_change.rst), with B complete 24 edges and its latency
        less one edge before A's last beat (P + 1 the larger) and 2 edges before (C + λ the larger).
-       Its λ is still taken on the first frame of the run or after a frame of the other tag, read
-       with table 0, so the run does not yet follow the definition.
+       λ is taken on the second of two frames of B's tag with the table B is read with, and the run
+       fails if B's table was not valid before B's frame start.
    * - D4
      - Table 0 holds A while frame R of tag A drains and frame F of tag B follows. A TAG[0] write
        near R's last beats was refused or accepted depending on how far the walk looks ahead, and R
@@ -487,8 +487,8 @@ testbench, outside the runs of design.json.
      - Documents. The table and format stores write only what their own rule accepts, so at the
        reset edge a write that its rule refuses stores nothing, and one that it would accept keeps
        its value.
-     - None. The tables run refuses an entry write made while rst_core_n is asserted, not one that
-       meets the reset's edge.
+     - Testbench run tables: an entry write under a valid tag that takes effect at the reset's
+       edge stores nothing, and one with the tag invalid keeps its value.
    * - D6
      - FORMAT[1] is changed from long to short while table 0 keeps its valid tag of rate 5 and format
        1 with the long frame's entries (T[0] = 150). A short frame of that tag reads words 5,400 on,
@@ -557,7 +557,7 @@ testbench, outside the runs of design.json.
      - Documents. The in-use refusal comes before every row for a tag write that meets a frame
        start, and the row for table 0 applies only while table 0 is not in use.
      - Testbench run tables refuses tag writes to both tables while one is read and the other holds
-       the next frame's tag. The write of X to table 0 is not among them.
+       the next frame's tag, the write of X to table 0 among them.
    * - D14
      - The plan said that the derivative adds the second table and changes nothing else, but it has
        its own setup file and clock ECO file.

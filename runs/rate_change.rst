@@ -15,8 +15,12 @@ frame's own latency sets its first beat.
 The reference latency λ of each tag is taken earlier in the same run, on the second of two frames of
 that tag sent with grp_ready high after the east port has emptied, so the frame ahead of it was read
 with the same table. With two tables, table 0 is loaded for tag 52 and table 1 for tag 56 before the
-reference frames and neither is written again, so each tag is read with the same table in its
-reference and in the pairs. The run fails if the table of a new frame became valid at or after that
+reference frames, so each tag is read with the same table in its reference and in the pairs. During
+the same-rate pair ahead of each change, while the frames of the current rate drain, software loads
+the next rate's table again in its three steps, so every change follows a load made during a drain.
+That load came after commit db17532; with it the figures below and the hand mutant's reading are
+unchanged (``signoff run ... --only bench`` on both levels and ``--only design,bench,goals`` on the
+mutant's configuration). The run fails if the table of a new frame became valid at or after that
 frame's start. With one table, table 0 is loaded for each tag before its two reference frames,
 ending with tag 52. At each change software then repeats the tag write that clears the valid bit
 from the moment the new frame is queued until it is accepted, and writes all 180 entries and the

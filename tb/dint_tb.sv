@@ -1582,6 +1582,7 @@ module dint_tb;
     int later_cell;
     bit measured;
     longint tables_valid_edge;
+    longint table_valid_at[int];
     transition_t transitions[$];
     int leads[$];
     logic [31:0] waits_before;
@@ -1652,9 +1653,18 @@ module dint_tb;
           fail($sformatf("the table was reloaded for tag %0d while frame %0d of tag %0d still held it", order[i],
                          held, order[i - 1]));
         end
+      end else if (group_tables > 1 && i + 1 < order.size() && order[i + 1] != order[i]) begin
+
+        // two tables, the next rate's table loaded again while this rate's frames drain
+        fork
+          load_table(order[i + 1] == tag_a ? 0 : 1, order[i + 1], 45);
+          follow_frame(held, next, lead);
+        join
+        tables_valid_edge = bvalid_rise_edge - 1;
       end else begin
         follow_frame(held, next, lead);
       end
+      table_valid_at[next] = tables_valid_edge;
       held = next;
     end
     ready_mode = READY_HIGH;
@@ -1685,9 +1695,9 @@ module dint_tb;
         expected = frames[next].last_cell_edge + longint'(latency[frames[next].tag]);
       end
       lost = frames[next].first_valid_edge - expected;
-      if (transitions[i].change && group_tables > 1 && tables_valid_edge >= frames[next].first_cell_edge + 1) begin
+      if (transitions[i].change && group_tables > 1 && table_valid_at[next] >= frames[next].first_cell_edge + 1) begin
         fail($sformatf("the table of frame %0d became valid at edge %0d, not before its frame start at edge %0d", next,
-                       tables_valid_edge, frames[next].first_cell_edge + 1));
+                       table_valid_at[next], frames[next].first_cell_edge + 1));
       end
       if (transitions[i].change) begin
         if (frames[previous].last_beat_edge + 1 >= frames[next].last_cell_edge + longint'(latency[frames[next].tag])) begin

@@ -2,6 +2,98 @@
 Zipaquira-DINT releases
 ===========================
 
+Release 2.0
+===========
+
+Release 2.0 is the derivative ``dint_two_tables``: release 1.2's function, ECO 1's counting
+included, with GROUP_TABLES = 2, on an outline of its own at the same 54% starting utilization. It
+has its own sign-off level, signoff/dint_two_tables.toml, with the locked limits of
+signoff/dint_two_tables.limits.toml (the limits of dint without the die area goal, and a goal of 0 on
+bench_rate_change_gap_cycles), the project's power goal of 64 mW and its own die area goal. Releases
+1.x stay as they are and are still built from main. How each configuration is built is in the plan
+(Derivative with two group tables). Release 2.0 is not signed off: its release run reads SIGNOFF FAIL
+on one LVS short, and the own clock figure check fails in shift mode (Release run of 2.0 below).
+
+What changed at the ports and registers
+---------------------------------------
+
+The ports are those of release 1.2. Table 1 now exists: its entries ENTRY[1][k] and its tag TAG[1]
+answer where release 1.x returns DECERR, and bits 9, 11 and 14:8 of STATUS and TABLE_TAGS now show
+its valid bit, its in-use state and its tag. A frame takes the table whose valid tag equals its own,
+table 0 when both match, and software loads one table while frames are read with the other, so a
+code-rate change costs no east-port cycle (interface specification, Group tables and Code-rate
+changes). The interface specification now also gives the response edge of every kind of register
+access (AXI4-Lite slave port), the exact response to an access at each clk_cfg edge around the rise
+of rst_core_n, what each reset does to a table load, and the bank order of a drain while the next
+frame is written. These statements hold for both configurations, and the benches check them on
+both.
+
+Outline and size
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0 (D3)
+     - release 1.2 (X2)
+   * - synthesized cells
+     - 86,617
+     - 78,261
+   * - cell area at synthesis (Liberty)
+     - 1,271,454 um2
+     - 1,144,203 um2 (release 1.1)
+   * - die
+     - 3,931.20 x 2,630.88 um, 10.343 mm2
+     - 3,885.60 x 2,600.64 um, 10.105 mm2
+   * - die area goal
+     - 10.14 to 10.53 mm2
+     - 9.91 to 10.28 mm2
+   * - bands around the write-combining buffer
+     - 90 um
+     - 60 um
+   * - rate_change_gap_cycles
+     - 0
+     - 2,179 (reload stall, no goal)
+
+Release run of 2.0
+------------------
+
+A clean clone in an empty build/, with the lock folder beside it, ran ``make signoff-two-tables
+SIGNOFF_ARGS=--record`` in one invocation on 12 threads, from 14:29 on 23 December at commit 26b138e.
+While the flow ran, the clone was brought to commit 9619c6e, whose later commits change only the
+bench, its run list, the extra benches and documents, so that the sign-off run judged the final
+bench (runs/derivative.rst, Release run). The flow reached the final extraction of D3 at about
+16:55. The sign-off command and the own checks then ran side by side.
+
+The sign-off command passes lock, design, size, bench, structure, equiv, coverage, placement,
+gatesim, grid, crossings, mutants, rtl, parasitics, electrical, slack, corners and macros, and fails
+lvs on one short between two abutting cells' outputs (signoff/pending). Setup and hold pass in both
+modes at all three corners. The own checks pass the scan flush, the reset check and the hold report
+(389 buffers, 0.30% of cell area) and fail the clock figures in shift mode: clk_scan skew 0.676 ns
+against 0.6 and the three trees' means 0.323 ns apart against 0.3. The cause is the clock ECO's new
+option set for the last root delay cell, which could only shorten clk_mem's one-cell chain; the
+setting is corrected for the next pass, which has not run. The figures of the run, as far as it had
+come when this release was written, are in runs/signoff.rst (Release run of 2.0). The release 1.2
+line (``make signoff``) was not run again end to end; its synthesis, floorplan, scan and power grid
+databases rebuilt with the level-aware scripts equal the release run of 1.2 byte for byte.
+
+Open items and limitations of 2.0
+---------------------------------
+
+- The LVS short and the shift-mode clock figures above (signoff/pending). Release 2.0 is not signed
+  off.
+- The hand-off views of D3 and ``make check-views`` on them come from the same make invocation after
+  the sign-off run, and the strict antenna probe ran beside it; runs/signoff.rst says what had ended.
+- The seed-2 mutation draw reaches its bar (26 of 30) only with the two extra benches, which do not
+  count at a release; the design's own bench alone catches 22 of 30 of that draw (runs/mutants.rst).
+- The block reports no tag of a stored frame, and a frame whose table changes in the last edges
+  before its first beat is read can be up to five edges late (design review D1 and D2; integration
+  notes, Demapper and software).
+- The design review rows D4 (end edges of a table's use), D6 and D7 have no bench test.
+
+
 Release 1.2
 ===========
 

@@ -42,6 +42,36 @@ placement and from the built trees after the clock tree stage.
      - not reached
      - not reached
      - 65 overflows after 100 congestion iterations (GRT-0116), the stage stopped
+   * - D3
+     - 26b138e
+     - placement
+     - +0.703 / +3.137 / +0.447
+     - -0.361 (ideal clocks)
+     - release run, 90 um bands
+   * - D3
+     - 26b138e
+     - clock trees
+     - +0.388 / +3.121 / +0.243
+     - +0.031
+     - skew 0.418 ns, insertion 2.219 ns, means within 0.067 ns
+   * - D3
+     - 26b138e
+     - global routing
+     - +0.038 / +2.754 / +0.226
+     - -0.006
+     - no overflow after 15 congestion iterations, as release 1.1's
+   * - D3
+     - 26b138e
+     - detailed routing, extracted
+     - +0.184 (all clocks)
+     - -0.037 (fast)
+     - 0 router violations, 0 antenna violations
+   * - D3
+     - 26b138e
+     - clock ECO, ECO round 1, final
+     - +0.172 (all clocks)
+     - +0.017 (fast)
+     - clock ECO missed its mean spread (0.346 ns predicted), see below; ECO round 1 clean
 
 First placement (D1)
 --------------------
@@ -93,3 +123,46 @@ took it over.
 The derivative's core is 30 um taller than release 1.1's. Both bands around the write-combining buffer
 are now 90 um (buffer_band in flow/dint_two_tables_setup.tcl), which adds 50% of horizontal tracks in
 the band and at its mouth and takes 30 um of the spine. D3 is the first pass with that floorplan.
+
+Release run (D3)
+----------------
+
+A clean clone at commit 26b138e in an empty build/ ran ``make signoff-two-tables
+SIGNOFF_ARGS=--record`` on 12 threads from 14:29. The flow reached its final extraction at about
+16:55 (+0.172 ns setup at the slow corner and +0.017 ns hold at the fast corner in the flow's
+extraction). While the flow ran, the clone was brought to commit db17532 at 15:53 and to 9619c6e at
+16:04, and ``make LEVEL=dint_two_tables source`` was run once in it. The commits between 26b138e and
+9619c6e change only the testbench, design.json's bench runs, the extra benches in the sign-off
+configurations and documents, so that the sign-off run judged the final bench; no file that a flow
+stage reads changed.
+
+Global routing needed 15 congestion iterations and ended without overflow, so the 90 um bands
+removed D2's overflows. The clock ECO stage on the routed database missed its own target:
+
+::
+
+   options clk_mem_delay082636 sg13g2_buf_4 sg13g2_buf_8 -0.15043876292729846 sg13g2_buf_16 -0.2024513669565866
+   resize clk_mem_delay082636 sg13g2_buf_4 to sg13g2_buf_8
+   clk_mem gap -0.120 ns to clk_core, 0.271 ns left by the chosen delays
+   predicted pair clk_core/clk_cfg 0.039 all three 0.346
+   targets missed: mean spread 0.346
+
+clk_mem's root delay chain has a single cell in D3, which is also the chain's last cell, and the
+derivative's setting allowed that cell only buf_8 and buf_16. The trim could therefore only take
+delay away, and clk_mem's register mean ended 0.323 ns before clk_core's. The own clock figure check
+on the final database fails on it in shift mode, where one clock drives all three trees:
+
+::
+
+   fail clock_figures skew 0.676 ns on shift slow clk_scan, pair 0.323 ns on shift slow
+   clk_core/clk_cfg/clk_mem; worst skew 0.676 ns (shift slow clk_scan), insertion 2.460 ns (func
+   slow clk_core), pair 0.323 ns (shift slow clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+
+The functional clk_core to clk_cfg spread is 0.036 ns at the slow corner and every functional skew
+and insertion figure passes. flow/dint_two_tables_clock_eco.tcl now keeps buf_4, the size the clock
+tree stage inserts, among the options, which would have left the cell as it was and the gap at
+0.120 ns. The pass with that setting (D4) has not run.
+
+The scan flush (8 chains, 13,202 flops), the four-state reset check (0 of 22 control outputs
+unknown) and the hold report (389 buffers, 6,352.4 um2, 0.30% of cell area, all bound at the fast
+corner) pass on D3. The sign-off run is recorded in signoff.rst, Release run of 2.0 (D3).

@@ -630,6 +630,28 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not read
      - 0 markers (main rules)
      - 1,885,737
+   * - D1, D2
+     - 10a369e, bfe5948
+     - derivative dint_two_tables, placement, clock trees and global routing on 8 threads
+       (derivative.rst): D1 placed clk_mem at +0.017 ns, D2 with the buffer's capture registers at
+       their pins at +0.314 ns, and D2's global route stopped on 65 overflows
+     - D2 after the tree: +0.308 / +3.034 / +0.125
+     - 0
+     - +0.030 (D2 after the tree)
+     - 65 (D2)
+     - not run
+     - 2,053,199 (D2 after the tree)
+   * - D3
+     - 26b138e
+     - derivative release run on 12 threads with 90 um bands (derivative.rst, signoff.rst):
+       final database and sign-off run; lvs fails on one short, own clock figures fail in shift
+       mode; release 2.0, not signed off
+     - +0.172 (flow)
+     - 0
+     - +0.017 (fast corner, flow)
+     - 0
+     - 0 router violations; 1 LVS short
+     - 2,113,865
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

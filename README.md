@@ -7,15 +7,44 @@ in external DRAM behind an AXI4 master, undoes the column-twist block interleave
 interleave, and delivers each frame on its east edge as 360-LLR groups, 40 LLRs per beat. It is one
 flat block in IHP SG13G2 with eight 2048x64 single-port banks and two 512x32 two-port buffers.
 
-![routed layout](runs/x2_layout.png)
+![routed layout](runs/d3_layout.png)
 
-The final layout of release 1.2, run X2 ([runs/runs.rst](runs/runs.rst)): release 1.1's layout
-(P17) with ECO 1's ten cells beside the TDI_SYNC_DROPS event register. The eight banks lie in two
-strips along the north and south edges with their pins facing the spine, the two time deinterleaver
-buffers in the north-west beside the north channel, and the logic and its routing in the spine.
-Release 1.1's layout is runs/p17_layout.png and release 1.0's runs/p10_layout.png.
+The final layout of release 2.0's release run, D3 ([runs/derivative.rst](runs/derivative.rst)):
+the two-table derivative on its 3,931.20 by 2,630.88 um die. The eight banks lie in two strips along
+the north and south edges with their pins facing the spine, the two time deinterleaver buffers in
+the north-west beside the north channel with 90 um bands around the write-combining buffer, and the
+logic and its routing in the spine. Release 1.2's layout is runs/x2_layout.png.
 
-## Targets and results
+## Release 2.0, the two-table derivative
+
+Release 2.0 is the derivative `dint_two_tables`: release 1.2's function with two group tables, so
+that a code-rate change costs no east-port cycle ([doc/release.rst](doc/release.rst), Release 2.0).
+It is built by `make signoff-two-tables`, which builds it from a patched copy of rtl/ to GDS and runs
+`signoff run signoff/dint_two_tables.toml`, the own checks and the views. **Release 2.0 is not signed
+off.** Its release run (D3, a clean clone at commit 26b138e brought to 9619c6e before the sign-off
+step, 12 threads) reads SIGNOFF FAIL on one LVS short between two abutting cells, and the own clock
+figure check fails in shift mode; both stand in signoff/pending with their figures and causes.
+
+| target | limit | release 2.0 (D3) | source |
+| --- | --- | --- | --- |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | met: +0.172 ns slow, +2.048 ns typical, +2.817 ns fast in the flow's extraction; the sign-off slack check passes all 42 items | flow of D3; sign-off run of D3 |
+| hold | slack >= 0 in both modes at every corner | met: +0.131 ns slow, +0.036 ns typical, +0.017 ns fast in the flow's extraction; sign-off slack passes | flow of D3; sign-off run of D3 |
+| code-rate change | rate_change_gap_cycles 0 | 0 (one table: 2,179, no goal) | bench run rate_change, sign-off run of D3 |
+| hold repair cells | < 10% of cell area | 389 buffers, 6,352.4 um2, 0.30%, all bound at the fast corner | own hold report on D3 |
+| clock skew / insertion / clk_core to clk_cfg | 0.6 / 3.0 / 0.3 ns | **missed in shift mode**: clk_scan skew 0.676 ns, three means 0.323 ns apart; functional skew, insertion (2.460 ns) and the clk_core to clk_cfg spread (0.036 ns) met | own clock figure check on D3 |
+| frame latency, TDI bypassed | at most 8 cycles | 7 cycles on the RTL and on the final netlist | bench workload; gatesim in the sign-off run of D3 |
+| west cells accepted | 100% | 100% | bench workload |
+| die area | 10.14 to 10.53 mm2 (goal) | 10.343 mm2, die 3,931.20 x 2,630.88 um | floorplan of D3 |
+| utilization at floorplan | 54% | 53.98% | floorplan check in CI |
+| size | ceiling 62,000, synthesized netlist at most 93,000 | 86,617 cells | first synthesis ([runs/size.rst](runs/size.rst)); size check of D3 |
+| routing | no overflow, no DRC or antenna violation, strict probe clean | no global-route overflow, 0 router violations; LVS **fails** on 1 short | flow and sign-off run of D3 |
+| coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off run of D3 |
+| mutants | 26 of 30 and 14 of 20 | default draw passes in the sign-off run; seed-2 draw 26 of 30 and 20 of 20 with the extra benches | sign-off run of D3; [runs/mutants.rst](runs/mutants.rst) |
+
+The power, IR drop, DRC, antenna and goal figures of D3 are in [runs/signoff.rst](runs/signoff.rst),
+section Release run of 2.0, as far as the run had come when this commit was made.
+
+## Release 1.2
 
 Release 1.2 is release 1.1 with ECO 1 ([doc/release.rst](doc/release.rst), Release 1.2;
 [runs/eco1.rst](runs/eco1.rst)). The ECO makes TDI_SYNC_DROPS count every cell that the time
@@ -160,19 +189,20 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database; beside them, on two threads, ECO 1's patched copy with `signoff run signoff/dint_eco1.toml --only lock,design,bench,coverage` and the cone copy's failing cases (`make ci-eco1`) |
+| `make ci` | the test command: for release 1.x and the derivative side by side on six threads each, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database; beside them, on two threads, ECO 1's patched copy with `signoff run signoff/dint_eco1.toml --only lock,design,bench,coverage` and the cone copy's failing cases (`make ci-eco1`). It passed in 31 min 50 s on a clean clone while a flow ran on 12 threads beside it |
 | `make model` | the Murphi models of the time deinterleaver store and of the frame slots, and the exhaustive bank check |
-| `make place` | the flow through placement into `build/dint/` |
+| `make place` | the flow through placement into `build/dint/`; with `LEVEL=dint_two_tables`, every flow target builds the derivative into `build/dint_two_tables/` from the copy that `make LEVEL=dint_two_tables source` writes |
 | `make cts`, `make grt`, `make route`, `make clock`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the clock ECO on the routed database (clock pin buffers, delays on early sinks, root delay cells matched again), the ECO loop on the extracted database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
 | `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
 | `make eco1`, `make eco1-layout` | ECO 1 on release 1.1's final database into `build/dint/eco1/` (15 minutes on 12 threads): the patches of eco/eco1 applied to a copy of the RTL and bench, the copy synthesized, the changed register's fan-in cone copied in with every other cell locked, the touched nets routed again, antennas, fill and GDS, then its extraction |
 | `make eco1-checks`, `make eco1-views` | the own checks and the hand-off views with `make check-views` on ECO 1's final database |
 | `make signoff` | `make layout`, the sign-off run of release 1.1's database (`signoff run signoff/dint.toml`) while ECO 1 is built on it, the sign-off run of ECO 1's database (`signoff run signoff/dint_eco1.toml`), the own checks on both and ECO 1's views; about 4 hours from an empty build/ on 12 threads (estimate from the release run of 1.2: 2 h 10 min to F17, then about 50 minutes for the sign-off of F17 with ECO 1 built beside it, 45 for the sign-off of X2 with F17's own checks beside it, 17 for X2's own checks and 9 for its views) |
+| `make signoff-two-tables` | release 2.0 in one invocation on 12 threads: the derivative from its source copy to GDS and its final extraction, `signoff run signoff/dint_two_tables.toml` with the own checks beside it, then its views and `make check-views` (D3: flow 2 h 26 min, sign-off run about 35 min) |
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
 | `make pictures` | the unit-coloured placement and the global-routing congestion map of the pass in `build/dint/pictures/` |
 | `make test-signoff-checks` | each own check run on a bad input, where it must fail |
 | `make antenna-probe`, `make test-antenna-probe` | the strict antenna probe on the final GDS with each marker traced to its net and gate (76 minutes on one thread), and the probe failing on a long unprotected wire, a missing GDS, a report cut short and a changed kit deck |
-| `make check-views`, `make test-check-views` | hold the views' pins, antenna areas, outline and SDCs to the netlist and final DEF, and show the check failing on a LEF without llr_valid, a LEF without antenna areas and an SDC naming llr_ready |
+| `make check-views`, `make test-check-views` | hold the views' pins, antenna areas, outline and SDCs to the netlist and final DEF, and show the check failing on a LEF without llr_valid, a LEF without antenna areas, an SDC naming llr_ready and a LEF whose VSS strap ends 0.41 um past the DEF's |
 
 A pass repeats exactly only at a fixed thread count. `THREADS` defaults to 12, the count that the
 closure passes ran with; `make ci` runs with 8.

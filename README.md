@@ -27,8 +27,8 @@ figure check fails in shift mode; both stand in signoff/pending with their figur
 
 | target | limit | release 2.0 (D3) | source |
 | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | met: +0.172 ns slow, +2.048 ns typical, +2.817 ns fast in the flow's extraction; the sign-off slack check passes all 42 items | flow of D3; sign-off run of D3 |
-| hold | slack >= 0 in both modes at every corner | met: +0.131 ns slow, +0.036 ns typical, +0.017 ns fast in the flow's extraction; sign-off slack passes | flow of D3; sign-off run of D3 |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.172 ns slow, +1.942 ns typical, +2.805 ns fast; shift: +17.121, +18.045, +18.584 ns | sign-off run of D3 ([runs/d3_paths.rst](runs/d3_paths.rst)) |
+| hold | slack >= 0 in both modes at every corner | func: +0.131 ns slow, +0.056 ns typical, +0.017 ns fast; shift: +0.132, +0.056, +0.017 ns | sign-off run of D3 |
 | code-rate change | rate_change_gap_cycles 0 | 0 (one table: 2,179, no goal) | bench run rate_change, sign-off run of D3 |
 | hold repair cells | < 10% of cell area | 389 buffers, 6,352.4 um2, 0.30%, all bound at the fast corner | own hold report on D3 |
 | clock skew / insertion / clk_core to clk_cfg | 0.6 / 3.0 / 0.3 ns | **missed in shift mode**: clk_scan skew 0.676 ns, three means 0.323 ns apart; functional skew, insertion (2.460 ns) and the clk_core to clk_cfg spread (0.036 ns) met | own clock figure check on D3 |
@@ -37,7 +37,7 @@ figure check fails in shift mode; both stand in signoff/pending with their figur
 | die area | 10.14 to 10.53 mm2 (goal) | 10.343 mm2, die 3,931.20 x 2,630.88 um | floorplan of D3 |
 | utilization at floorplan | 54% | 53.98% | floorplan check in CI |
 | size | ceiling 62,000, synthesized netlist at most 93,000 | 86,617 cells | first synthesis ([runs/size.rst](runs/size.rst)); size check of D3 |
-| routing | no overflow, no DRC or antenna violation, strict probe clean | no global-route overflow, 0 router violations; LVS **fails** on 1 short | flow and sign-off run of D3 |
+| routing | no overflow, no DRC or antenna violation, strict probe clean | no global-route overflow, 0 router violations, the antenna check passes; LVS **fails** on 1 short | flow and sign-off run of D3 |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off run of D3 |
 | mutants | 26 of 30 and 14 of 20 | default draw passes in the sign-off run; seed-2 draw 26 of 30 and 20 of 20 with the extra benches | sign-off run of D3; [runs/mutants.rst](runs/mutants.rst) |
 

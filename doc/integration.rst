@@ -53,6 +53,86 @@ grid connection and the SoC clock balance of release 1.1 stand. Software sees on
 TDI_SYNC_DROPS now counts the cells discarded during the time deinterleaver's start handshake
 (Zipaquira-DINT interface specification, Synchronisation).
 
+Release 2.0, the two-table derivative
+=====================================
+
+Release 2.0 is the derivative ``dint_two_tables``, release 1.2's function with two group tables
+(Zipaquira-DINT releases, Release 2.0). It has the ports, pin sides, clocks, modes, supply and SRAMs
+of release 1.2 on a larger outline, and it is not signed off. The figures below come from its
+release run D3 (commit 26b138e, 12 threads): the final DEF, the own clock figure check and the sign-off
+run. The hand-off views of D3 are built by the same ``make signoff-two-tables`` after the sign-off
+run, into ``build/dint_two_tables/views``; the pin, Liberty and port budget tables of those views
+are not printed here.
+
+.. list-table:: Outline of D3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - die
+     - 3,931.20 by 2,630.88 um (10.343 mm2), origin at the lower left corner
+   * - core
+     - 3,911.04 by 2,608.20 um, from (10.08, 11.34)
+   * - channels between banks
+     - 257.28 um, with a spine of 1,354.80 um between the strips
+   * - time deinterleaver buffers
+     - two 685.49 by 219.77 um macros at (108.96, 1,373.30) and (108.96, 1,683.07), 90 um apart and
+       90 um below bank 0
+
+.. list-table:: Register clock insertion of D3 in ns (own clock figure check, extracted)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - clock
+     - slow, min / mean / max
+     - fast, min / mean / max
+     - registers
+   * - clk_core
+     - 1.991 / 2.230 / 2.460
+     - 0.870 / 1.001 / 1.139
+     - 12,131
+   * - clk_cfg
+     - 1.958 / 2.194 / 2.318
+     - 0.861 / 0.958 / 1.002
+     - 147
+   * - clk_mem
+     - 1.784 / 1.907 / 2.148
+     - 0.733 / 0.790 / 0.900
+     - 948
+
+clk_cfg's mean lies within 0.036 ns (slow) and 0.043 ns (fast) of clk_core's. clk_mem's lies 0.323 ns
+before clk_core's at the slow corner, so in shift mode, where one clock drives all three trees, the
+scan clock's skew is 0.676 ns against the 0.6 ns of the plan (signoff/pending). The SoC's scan clock
+balance must allow for it until the next pass.
+
+Software loads the tables as follows. Release 1.x answers every access to table 1 with DECERR, so
+one driver serves both configurations by reading TAG[1] first.
+
+.. list-table:: Table loading with two tables
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - action
+   * - 1
+     - read STATUS and TABLE_TAGS, and take a table whose in-use bit is clear and whose tag no stored
+       or arriving frame needs
+   * - 2
+     - write its TAG with the valid bit low; on SLVERR the table is in use, so repeat later or take
+       the other table
+   * - 3
+     - write its entries; none can be refused once step 2 has been accepted
+   * - 4
+     - write its TAG with the valid bit high and the new tag, before the first cell of the first
+       frame of the new code rate
+   * - 5
+     - keep the other table as it is while frames of its tag are stored or to come
+
+With the table loaded this way while the frames of the current rate drain, the code-rate change costs
+no east-port cycle (rate_change_gap_cycles 0 in the bench run rate_change). The rules for tags that
+no table holds and for two tables with one tag are in the section Demapper and software.
+
 Hand-off views
 ==============
 

@@ -69,13 +69,15 @@ bench (runs/derivative.rst, Release run). The flow reached the final extraction 
 
 The sign-off command passes lock, design, size, bench, structure, equiv, coverage, placement,
 gatesim, grid, crossings, mutants, rtl, parasitics, electrical, slack, corners and macros, and fails
-lvs on one short between two abutting cells' outputs (signoff/pending). Setup and hold pass in both
+lvs on one short between two abutting cells' outputs (signoff/pending). antenna, drc, ir, routing
+and goals pass too: power 51.48 mW against 64 mW, static IR drop 0.089%. The verdict is SIGNOFF
+FAIL with 28 checks passed. Setup and hold pass in both
 modes at all three corners. The own checks pass the scan flush, the reset check and the hold report
 (389 buffers, 0.30% of cell area) and fail the clock figures in shift mode: clk_scan skew 0.676 ns
 against 0.6 and the three trees' means 0.323 ns apart against 0.3. The cause is the clock ECO's new
 option set for the last root delay cell, which could only shorten clk_mem's one-cell chain; the
-setting is corrected for the next pass, which has not run. The figures of the run, as far as it had
-come when this release was written, are in runs/signoff.rst (Release run of 2.0). The release 1.2
+setting is corrected for the next pass, which has not run. The run's lines and figures are in runs/signoff.rst
+(Release run of 2.0). The release 1.2
 line (``make signoff``) was not run again end to end; its synthesis, floorplan, scan and power grid
 databases rebuilt with the level-aware scripts equal the release run of 1.2 byte for byte.
 

@@ -41,8 +41,12 @@ figure check fails in shift mode; both stand in signoff/pending with their figur
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off run of D3 |
 | mutants | 26 of 30 and 14 of 20 | default draw passes in the sign-off run; seed-2 draw 26 of 30 and 20 of 20 with the extra benches | sign-off run of D3; [runs/mutants.rst](runs/mutants.rst) |
 
-The power, IR drop, DRC, antenna and goal figures of D3 are in [runs/signoff.rst](runs/signoff.rst),
-section Release run of 2.0, as far as the run had come when this commit was made.
+| power (goal) | at most 64 mW at the typical corner on the workload | 51.48 mW (clock network 12.28 mW) | sign-off run of D3 |
+| static IR drop per rail | 3% | 0.089% (1.07 mV) | sign-off run of D3 |
+| DRC, antennas | no violation | 0 DRC markers (main rules), antenna check passes; strict probe not finished | sign-off run of D3 |
+
+The sign-off run of D3 reads SIGNOFF FAIL with 28 checks passed and lvs failed
+([runs/signoff.rst](runs/signoff.rst), Release run of 2.0).
 
 ## Release 1.2
 

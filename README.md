@@ -40,7 +40,6 @@ figure check fails in shift mode; both stand in signoff/pending with their figur
 | routing | no overflow, no DRC or antenna violation, strict probe clean | no global-route overflow, 0 router violations, the antenna check passes; LVS **fails** on 1 short | flow and sign-off run of D3 |
 | coverage | 90% of lines and branches | 99.6% lines, 98.8% branches | sign-off run of D3 |
 | mutants | 26 of 30 and 14 of 20 | default draw passes in the sign-off run; seed-2 draw 26 of 30 and 20 of 20 with the extra benches | sign-off run of D3; [runs/mutants.rst](runs/mutants.rst) |
-
 | power (goal) | at most 64 mW at the typical corner on the workload | 51.48 mW (clock network 12.28 mW) | sign-off run of D3 |
 | static IR drop per rail | 3% | 0.089% (1.07 mV) | sign-off run of D3 |
 | DRC, antennas | no violation | 0 DRC markers (main rules), antenna check passes; strict probe not finished | sign-off run of D3 |

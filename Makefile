@@ -10,7 +10,7 @@ SIGNOFF_ARGS ?=
 # sign-off level
 # dint is release 1.x, built from rtl/ as it stands. dint_two_tables is the
 # derivative with two group tables, built from a copy of rtl/ under its own
-# build folder with ECO 1's RTL patch and its own patch applied.
+# build folder with its own patch applied.
 LEVEL ?= dint
 OUT ?= build/$(LEVEL)
 SETUP ?= flow/$(LEVEL)_setup.tcl
@@ -24,8 +24,8 @@ ifeq ($(LEVEL),dint)
 LEVEL_JSON := $(DESIGN_JSON)
 LEVEL_RTL := $(RTL_FILES)
 else
-LEVEL_PATCHES := eco/eco1/rtl.patch eco/eco1/tests.patch levels/$(LEVEL)/rtl.patch
-LEVEL_SOURCES := $(RTL_FILES) tests/tdi_clock/tdi_clock_tb.sv
+LEVEL_PATCHES := levels/$(LEVEL)/rtl.patch
+LEVEL_SOURCES := $(RTL_FILES)
 LEVEL_SOURCE := $(OUT)/src
 LEVEL_JSON := $(LEVEL_SOURCE)/$(DESIGN_JSON)
 LEVEL_RTL := $(addprefix $(LEVEL_SOURCE)/,$(RTL_FILES))
@@ -39,7 +39,7 @@ COMMON := flow/kit.tcl flow/common.tcl $(sort flow/$(DESIGN)_setup.tcl $(SETUP))
 # settings of a stage, the level's own where it has a file of them
 settings = $(sort flow/$(DESIGN)_$(1).tcl $(wildcard flow/$(LEVEL)_$(1).tcl))
 
-.PHONY: all source synth floorplan scan pdn place cts grt route clock eco final layout views pictures signoff signoff-level signoff-two-tables signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench ci-eco1 ci-level model clean-flow FORCE
+.PHONY: all source synth floorplan scan pdn place cts grt route clock eco final layout views pictures signoff signoff-level signoff-two-tables signoff-checks test-signoff-checks check-floorplan test-check-floorplan early ci ci-bench ci-level model clean-flow FORCE
 
 all: place
 
@@ -67,8 +67,7 @@ $(OUT)/stamps/clock_extract: $(OUT)/clock/$(DESIGN).odb flow/extract.tcl
 $(OUT)/stamps/final_extract: $(OUT)/final/$(DESIGN).gds flow/extract.tcl
 
 # source of a derivative level
-# The release RTL and the time deinterleaver clock bench are copied under the
-# level's build folder and patched, and a design file that lists the RTL copy
+# The release RTL is copied under the level's build folder and patched, and a design file that lists the RTL copy
 # is written beside it.
 ifneq ($(LEVEL),dint)
 source: $(LEVEL_JSON)
@@ -191,78 +190,6 @@ $(OUT)/final/$(DESIGN)_slow.spef $(OUT)/final/$(DESIGN)_typical.spef $(OUT)/fina
 	STAGE=final $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(OUT)/final/extract.log 2>&1 || { tail -20 $(OUT)/final/extract.log; exit 1; }
 	@cat $(OUT)/final/slack.txt
 
-# functional ECO 1 on release 1.1's final database
-# The patches of eco/eco1 go into a copy of the RTL and the tdi_clock bench
-# under build/, and the frozen files stay as they are, so that make still
-# rebuilds release 1.1. The copy is synthesized as the flow synthesizes, the
-# changed registers' fan-in cones are copied into the final database, and
-# only their nets are routed again (flow/functional_eco.tcl).
-ECO1 := $(OUT)/eco1
-ECO1_SOURCES := $(RTL_FILES) tests/tdi_clock/tdi_clock_tb.sv
-ECO1_RTL := $(addprefix $(ECO1)/src/,$(RTL_FILES))
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tests.patch
-CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-.PHONY: eco1-source eco1 eco1-layout eco1-checks eco1-views test-cone-copy
-
-$(OUT)/stamps/eco1_source: $(DESIGN_JSON) $(ECO1_SOURCES) $(ECO1_PATCHES)
-$(OUT)/stamps/eco1_synth: $(ECO1)/src/$(DESIGN_JSON) $(ECO1_RTL) flow/synth.tcl flow/kit.tcl flow/$(DESIGN)_setup.tcl
-$(OUT)/stamps/eco1_extract: $(ECO1)/final/$(DESIGN).gds flow/extract.tcl
-$(OUT)/stamps/eco1: $(ECO1)/synth/$(DESIGN).v $(OUT)/final/$(DESIGN).gds eco/eco1/registers.txt eco/eco1/antenna_nets.txt scripts/cone_copy.py flow/functional_eco.tcl flow/antenna.tcl $(call settings,route) flow/gds.py flow/reports.tcl $(COMMON) constraints/$(DESIGN)_func.sdc
-
-eco1-source: $(ECO1)/src/$(DESIGN_JSON)
-eco1: $(ECO1)/final/$(DESIGN).gds
-eco1-layout: $(ECO1)/final/$(DESIGN)_slow.spef
-
-# patched copy, and a design file that lists it
-$(ECO1_RTL): $(ECO1)/src/$(DESIGN_JSON) ;
-
-$(ECO1)/src/$(DESIGN_JSON): $(OUT)/stamps/eco1_source
-	@rm -rf $(ECO1)/src
-	@mkdir -p $(ECO1)/src
-	cp --parents $(ECO1_SOURCES) $(ECO1)/src/
-	for patch in $(ECO1_PATCHES); do patch -p1 -F 0 -s -d $(ECO1)/src < $$patch || exit 1; done
-	$(PYTHON_EXE) -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); design["files"] = ["$(ECO1)/src/" + name for name in design["files"]]; json.dump(design, sys.stdout, indent=2)' > $@
-
-$(ECO1)/synth/$(DESIGN).v: $(OUT)/stamps/eco1_synth
-	@mkdir -p $(ECO1)/synth
-	OUT=$(ECO1) RTL_FILES="$(ECO1_RTL)" yosys -q -c flow/synth.tcl -l $(ECO1)/synth/synth.log
-	@cat $(ECO1)/synth/summary.txt
-
-# cone copy, placement of the new cells, routing of the touched nets,
-# antennas, fill and GDS
-$(ECO1)/final/$(DESIGN).gds: $(OUT)/stamps/eco1
-	@rm -rf $(ECO1)/final
-	@mkdir -p $(ECO1)/final
-	$(PYTHON_EXE) scripts/cone_copy.py $(ECO1)/synth/$(DESIGN).v $(CELL_LIB) eco/eco1/registers.txt $(ECO1)/final/cone.txt
-	OUT=$(ECO1) ECO_NAME=eco1 START_DB=$(OUT)/final/$(DESIGN).odb CONE=$(ECO1)/final/cone.txt ANTENNA_NETS=eco/eco1/antenna_nets.txt \
-	  $(TWO_CORNERS) $(OPENROAD) flow/functional_eco.tcl > $(ECO1)/final/eco.log 2>&1 || { tail -20 $(ECO1)/final/eco.log; exit 1; }
-	@cat $(ECO1)/final/changes.txt | head -1
-
-$(ECO1)/final/$(DESIGN)_slow.spef $(ECO1)/final/$(DESIGN)_typical.spef $(ECO1)/final/$(DESIGN)_fast.spef &: $(OUT)/stamps/eco1_extract
-	OUT=$(ECO1) STAGE=final $(THREE_CORNERS) $(OPENROAD) flow/extract.tcl > $(ECO1)/final/extract.log 2>&1 || { tail -20 $(ECO1)/final/extract.log; exit 1; }
-	@cat $(ECO1)/final/slack.txt
-
-# the cone copy must refuse a register that the netlist lacks and a cell
-# that is not a register
-test-cone-copy: $(ECO1)/synth/$(DESIGN).v
-	@mkdir -p $(ECO1)/bad
-	echo 'deinterleaver_core.no_such_register' > $(ECO1)/bad/missing.txt
-	@if $(PYTHON_EXE) scripts/cone_copy.py $< $(CELL_LIB) $(ECO1)/bad/missing.txt $(ECO1)/bad/missing.cone 2> $(ECO1)/bad/missing.log; then \
-	  echo "cone_copy accepted a register that the netlist lacks"; exit 1; fi
-	@grep "is not in" $(ECO1)/bad/missing.log
-	grep -o -m 1 '^  sg13g2_nor2_1 [^ ]*' $< | awk '{print $$2}' > $(ECO1)/bad/gate.txt
-	@if $(PYTHON_EXE) scripts/cone_copy.py $< $(CELL_LIB) $(ECO1)/bad/gate.txt $(ECO1)/bad/gate.cone 2> $(ECO1)/bad/gate.log; then \
-	  echo "cone_copy accepted a gate as a register"; exit 1; fi
-	@grep "not a register" $(ECO1)/bad/gate.log
-
-# own checks and views on the ECO's final database
-eco1-checks:
-	@$(MAKE) --no-print-directory signoff-checks CHECKS_OUT=$(ECO1)/checks FINAL_NETLIST=$(ECO1)/final/$(DESIGN).v FINAL_DB=$(ECO1)/final/$(DESIGN).odb
-
-eco1-views:
-	@$(MAKE) --no-print-directory -f flow/views.mk OUT=$(ECO1) DESIGN=$(DESIGN) OPENROAD="$(OPENROAD)" views check-views
-
 # hand-off views
 include flow/views.mk
 
@@ -286,37 +213,17 @@ pictures: $(OUT)/final/$(DESIGN).gds $(OUT)/grt/$(DESIGN).odb
 	  -rd lefs="$(SRAM_LEFS)" -rd image_file=$(OUT)/pictures/congestion.png | tee $(OUT)/pictures/congestion.txt
 
 # sign-off
-# The command judges release 1.1's final database while ECO 1 is built on it,
-# then ECO 1's database while the own checks run on release 1.1's. Two
-# sign-off runs side by side need more than this machine's 47 GB: in the
-# release run of 1.2 the kernel stopped the first one. The own checks and the
-# views of ECO 1 follow. Each verdict stands first; the checks run whatever
-# it was. The sub-makes go through SUBMAKE, so that make -n only prints these
-# lines: with $(MAKE) in them it would start the sign-off runs.
+# One invocation builds a level to GDS, runs the command on it with the own
+# checks beside it, then builds and checks its views. The sub-makes go through
+# SUBMAKE, so that make -n only prints these lines: with $(MAKE) in them it
+# would start the sign-off runs.
 SUBMAKE = $(MAKE) --no-print-directory
 LEVEL_MAKE = $(SUBMAKE) LEVEL=$(1) OUT=build/$(1) SETUP=flow/$(1)_setup.tcl
 
-signoff: layout
-	@mkdir -p $(OUT)/signoff
-	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(OUT)/signoff/full $(SIGNOFF_ARGS) > $(OUT)/signoff/full.log 2>&1 & release=$$!; \
-	$(SUBMAKE) eco1-layout || status=1; \
-	wait $$release; \
-	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/full.log || { echo "signoff gave no verdict, see $(OUT)/signoff/full.log"; status=1; }; \
-	grep -q "^SIGNOFF PASS" $(OUT)/signoff/full.log || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(OUT)/signoff/eco1 $(SIGNOFF_ARGS) > $(OUT)/signoff/eco1.log 2>&1 & eco=$$!; \
-	$(SUBMAKE) signoff-checks || status=1; \
-	wait $$eco; \
-	grep -E "^(PASS|FAIL|N/A|SIGNOFF) " $(OUT)/signoff/eco1.log || { echo "signoff gave no verdict, see $(OUT)/signoff/eco1.log"; status=1; }; \
-	grep -q "^SIGNOFF PASS" $(OUT)/signoff/eco1.log || status=1; \
-	$(SUBMAKE) eco1-checks || status=1; \
-	$(SUBMAKE) eco1-views || status=1; \
-	exit $$status
+signoff: signoff-level
 
 # sign-off of the two-table derivative
-# One invocation builds the derivative from its source copy to GDS, runs the
-# command on it with the own checks beside it, then builds and checks its
-# views. Its passes ran with 12 threads.
+# Its passes ran with 12 threads.
 TWO_TABLES_THREADS ?= 12
 
 signoff-two-tables:
@@ -388,24 +295,16 @@ ci-bench: source
 # a level's share of the test command
 ci-level: ci-bench place check-floorplan test-check-floorplan early
 
-# the patched copy of ECO 1: the lock, its design, the bench and the extra
-# benches with their coverage
-ci-eco1: eco1-source test-cone-copy
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage -j $(THREADS) --out $(OUT)/signoff/eco1_function
-
 # the test command of the README
 # Release 1.x and the two-table derivative run side by side on six threads
-# each, and the ECO's bench on two more.
+# each.
 CI_THREADS ?= 6
 
 ci:
 	@mkdir -p build/dint build/dint_two_tables
 	@status=0; \
-	$(call LEVEL_MAKE,dint) ci-eco1 THREADS=2 > build/dint/ci_eco1.log 2>&1 & eco=$$!; \
 	$(call LEVEL_MAKE,dint_two_tables) ci-level THREADS=$(CI_THREADS) > build/dint_two_tables/ci.log 2>&1 & derivative=$$!; \
 	$(call LEVEL_MAKE,dint) ci-level THREADS=$(CI_THREADS) || status=1; \
-	wait $$eco || status=1; \
-	cat build/dint/ci_eco1.log; \
 	wait $$derivative || status=1; \
 	cat build/dint_two_tables/ci.log; \
 	if [ $$status = 0 ]; then echo "ci: passed"; else echo "ci: failed"; fi; \

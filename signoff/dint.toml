@@ -35,13 +35,14 @@ sdc = ["constraints/dint_func.sdc"]
 name = "shift"
 sdc = ["constraints/dint_shift.sdc"]
 
-# the time deinterleaver's clock gates, seen from the ports
+# the time deinterleaver's clock gates, seen from the ports, and TDI_SYNC_DROPS around the start
+# handshake and each reset
 [[extra_bench]]
 top = "tdi_clock_tb"
 files = ["tb/bench_pkg.sv", "tb/cfg_master.sv", "tb/dram_model.sv", "tb/east_checker.sv", "tests/tdi_clock/tdi_clock_tb.sv"]
 inc = ["tests/cases"]
 timescale = "1ns/1ps"
-plusargs = ["+test=enable_cycles", "+test=disable_drain", "+test=resets_idle", "+test=scan_idle", "+test=bypass_idle", "+test=reset_enable"]
+plusargs = ["+test=enable_cycles", "+test=disable_drain", "+test=resets_idle", "+test=scan_idle", "+test=bypass_idle", "+test=reset_enable", "+test=handshake_marker", "+test=core_reset_traffic", "+test=mem_reset_traffic", "+test=enable_edge"]
 
 # first beats of lone frames and of a frame that follows a drain, and a format clear swept across a
 # frame start

@@ -604,7 +604,8 @@ port and Time deinterleaver.
    * - ordering
      - no ID signals, so every response returns in order
    * - ready outputs
-     - ``axi_bready`` and ``axi_rready`` are high whenever the port is out of reset
+     - ``axi_bready`` and ``axi_rready`` rise at the third clk_mem edge after ``rst_mem_n`` rises and
+       stay high until the next reset
 
 Writes are INCR bursts of up to 16 beats of 4 bytes (eight slots) at consecutive ring addresses,
 aligned to eight slots, and a burst never crosses the end of the ring. A burst is shorter only when
@@ -614,10 +615,12 @@ the write response of its burst has arrived, and a write is held back while it w
 slot that has not been read.
 
 An error response is not retried. A write error makes the slots of that burst unreadable, and a read
-error on either beat makes that cell empty. Either way the frame that holds the cell is discarded
-and counted in BAD_FRAMES, and the later frames are delivered. A write stall longer than the write
-buffer loses cells, which are counted in TDI_CELLS_LOST, and only the frames that hold them are
-discarded.
+error on either beat makes that cell empty. Either way the frame that holds the cell is discarded and
+counted in BAD_FRAMES, and the later frames are delivered. A second write error response that arrives
+before the first range has been read also makes the slots written between the two bursts unreadable
+(interface specification, AXI4 master port), and the frames that hold those slots are discarded too. A
+write stall longer than the write buffer loses cells, which are counted in TDI_CELLS_LOST, and only
+the frames that hold them are discarded.
 
 Demapper and software
 =====================
@@ -662,7 +665,7 @@ layout. The following writes are refused with SLVERR and change nothing.
      - FORMAT[f].enable is set
    * - FORMAT[f] clearing enable
      - a stored frame uses format f
-   * - FORMAT[f] keeping enable and changing a field
+   * - FORMAT[f] keeping enable set, whether or not it changes a field
      - always
    * - FORMAT[f] setting enable and direct with an order above 4
      - always (design review R23)

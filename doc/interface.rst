@@ -94,7 +94,8 @@ Frame acceptance
 
 A cell with ``llr_sof`` high starts a frame. The frame is accepted when its format is enabled and one of
 the two frame slots is free. It is complete at its C-th cell, where C = ROWS1 + ROWS2 of its format.
-The following outcomes are counted in the registers of the same name.
+A frame discarded because its format is disabled lasts until the next frame start, and its cells are
+not stray cells. The following outcomes are counted in the registers of the same name.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +110,7 @@ The following outcomes are counted in the registers of the same name.
      - the whole frame is discarded; earlier frames are unaffected
      - DROP_NO_SLOT
    * - a cell with ``llr_sof`` arrives before the frame in progress is complete
-     - the frame in progress is discarded and the new cell starts a frame
+     - the frame in progress is discarded and the new cell starts a frame in its slot
      - TRUNCATED
    * - a cell with ``llr_sof`` low outside an accepted or discarded frame (for example after the C-th
        cell)
@@ -120,9 +121,10 @@ The following outcomes are counted in the registers of the same name.
      - BAD_FRAMES
 
 The cells of a discarded frame count once, as that frame's drop. A slot is held from a frame's first
-cell until the second edge after its last beat has been read from the banks, and STATUS shows it
-being read (bits 7:6) until then. With the decoder ready, a frame drains faster than the next one
-arrives at every order, so no frame is discarded for want of a slot.
+cell until the second edge after its last beat has been read from the banks, so a frame start that
+takes effect at that edge finds the slot held, and one at the next edge finds it free. STATUS shows
+the slot being read (bits 7:6) until then. With the decoder ready, a frame drains faster than the next
+one arrives at every order, so no frame is discarded for want of a slot.
 
 Write formats
 -------------
@@ -205,18 +207,23 @@ permutation.
 Latency
 ~~~~~~~
 
-With the time deinterleaver bypassed, the previous frame fully delivered and ``grp_ready`` high, the
-first beat of a frame is valid at most eight clk_core edges after the edge that accepts the frame's
-last cell on the west port. With a skew set from the bank check, the first beat is valid at the sixth
-or seventh edge. The bound does not hold for a frame whose table changes shortly before its first beat
-is read (`Group tables`_).
+A beat is valid at edge X when ``grp_valid`` rises with it at X, so it can first be transferred at X +
+1. With the time deinterleaver bypassed, the previous frame fully delivered and ``grp_ready`` high,
+the first beat of a frame is valid at most eight clk_core edges after the edge that accepts the
+frame's last cell on the west port. With a skew set from the bank check, the first beat is valid at
+the sixth or seventh edge. The bound does not hold for a frame whose table changes shortly before its
+first beat is read (`Group tables`_).
 
 A frame that is complete and has its table before the previous frame's last beat is transferred does
 not wait for the east port to empty. Provided grp_ready is high and no frame is being written, its
 first beat is valid at the later of two edges: the edge after the previous last beat is transferred,
 and the edge at which it would be valid with the previous frame already delivered (the sixth or
-seventh edge after its own last cell, as above). It therefore follows that beat without an idle cycle
-when its last cell was accepted at least its own latency less one edges before the beat.
+seventh edge after its own last cell, as above). It therefore follows that beat with ``grp_valid`` low
+for one edge between them when its last cell was accepted at least its own latency less one edges
+before the beat. A frame whose last cell is accepted while the previous frame's last beats are still
+being read from the banks can be later than this by up to two edges, because each of its last words
+waits one edge behind a read of its bank, and at most two such words lie ahead of its first beat in
+one bank.
 
 Drain while the next frame is written
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,10 +391,12 @@ R. A later marked cell whose row is not 0 is counted in TDI_SYNC_ERRORS and does
 
 While CONTROL.tdi_enable is set, every discarded cell is counted in TDI_SYNC_DROPS, including a
 marked cell that arrives before the start handshake has ended. At the nominal clock rates the
-handshake ends within about 30 clk_core edges of the edge that sets the enable. A reset of the
+handshake ends within about 30 clk_core edges of the edge that sets the enable, or within about 55
+after a reset of the memory side alone, because the core side then raises its request twice. A reset
+of the
 memory side alone (``rst_mem_n``) leaves the enable set, and the core side sees it through a
-two-stage synchronizer and starts a new handshake. Cells taken at the first two clk_core edges after
-``rst_mem_n`` falls are lost with the buffers and are not counted, and every later cell is discarded
+two-stage synchronizer and starts a new handshake. A cell taken at the first clk_core edge after
+``rst_mem_n`` falls is lost with the buffers and is not counted, and every later cell is discarded
 and counted until the time deinterleaver has synchronised again. A reset of the core side clears
 CONTROL, so nothing is counted until the enable is set again.
 
@@ -415,7 +424,9 @@ A cell that cannot be stored, because it came less than four cycles after the pr
 the 256-slot write buffer is full, is counted in TDI_CELLS_LOST and its slot is written with the valid
 bit low, so that every later cell keeps its row. The write buffer fills when the AXI4 port is stalled
 for more than about 12 us, or when writes are held back. A write is held back while it would overwrite
-a slot that has not yet been read. Every empty slot delivered is counted in TDI_INVALID_SLOTS.
+a slot that has not yet been read. A slot leaves the write buffer when its write beats are issued.
+Every empty cell delivered, those of the fill period, read errors and unreadable slots included, is
+counted in TDI_INVALID_SLOTS.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~
@@ -496,12 +507,13 @@ The port runs on clk_mem with 32-bit data and no ID signals, so every response r
      - ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``
      - an error response on either beat makes the cell empty
 
-``axi_bready`` and ``axi_rready`` are high whenever the port is out of reset, because room in the
-prefetch buffer is reserved when a read is issued. Write bursts cover eight aligned slots, or fewer
-once the oldest waiting slot is 64 clk_mem cycles old. A lost cell's slot is written whole, with
-zero data and the valid bit low. Each read fetches one slot, so the DRAM controller must
-sustain a read every 5.9 clk_mem cycles (one cell every four clk_core cycles) with the reads it
-accepts outstanding. At one cell every four clk_core cycles the port carries 42.5 Mword/s each way.
+``axi_bready`` and ``axi_rready`` rise at the third clk_mem edge after ``rst_mem_n`` rises and stay
+high until the next reset, because room in the prefetch buffer is reserved when a read is issued.
+Write bursts cover eight aligned slots, or fewer once the oldest waiting slot is 64 clk_mem cycles
+old. A lost cell's slot is written whole, with zero data and the valid bit low. Each read fetches one
+slot, so the DRAM controller must sustain a read every 5.9 clk_mem cycles (one cell every four
+clk_core cycles) with the reads it accepts outstanding. At one cell every four clk_core cycles the
+port carries 42.5 Mword/s each way.
 
 The block keeps up to 256 reads in flight, one for each slot of the prefetch buffer. At a read
 latency of L clk_mem cycles the controller must accept about L / 5.9 + 2 reads outstanding, which is
@@ -518,16 +530,16 @@ The port runs on clk_cfg with 12-bit byte addresses and 32-bit data: ``cfg_awadd
 ``cfg_awvalid``, ``cfg_awready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``, ``cfg_wvalid``,
 ``cfg_wready``, ``cfg_bresp[1:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_araddr[11:0]``,
 ``cfg_arvalid``, ``cfg_arready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``, ``cfg_rvalid``,
-``cfg_rready``. The slave serves one access at a time. Byte strobes are honoured, and address bits 1:0
-are ignored. Responses are OKAY (0), SLVERR (2) for a refused access and DECERR (3) for an address
-that holds no register. A refused or failed write leaves every register unchanged, except for the
-write that meets the edge at which a clk_core reset takes effect (`Table loads and resets`_). A
-write starts when its address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and
-``cfg_arready`` rise one clk_cfg cycle after the request is seen. Values outside a field's stated
-range are stored as written. A write to a clk_core register, CONTROL, a format or a table, takes
-effect (or is refused) at the clk_core edge one clk_core cycle before the edge at which
-``cfg_bvalid`` rises. A cell that the west port samples at that edge therefore already sees the new
-value of CONTROL.tdi_enable.
+``cfg_rready``. The slave serves one access at a time. An access is in progress until the edge at
+which its response is transferred. Byte strobes are honoured, and address bits 1:0 are ignored.
+Responses are OKAY (0), SLVERR (2) for a refused access and DECERR (3) for an address that holds no
+register. A refused or failed write leaves every register unchanged, except for the write that meets
+the edge at which a clk_core reset takes effect (`Table loads and resets`_). A write starts when its
+address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` rise one
+clk_cfg cycle after the request is seen. Values outside a field's stated range are stored as written.
+A write to a clk_core register, CONTROL, a format or a table, takes effect (or is refused) at the
+clk_core edge one clk_core cycle before the edge at which ``cfg_bvalid`` rises. A cell that the west
+port samples at that edge therefore already sees the new value of CONTROL.tdi_enable.
 
 A write is accepted at the clk_cfg edge at which ``cfg_awvalid``, ``cfg_awready``, ``cfg_wvalid`` and
 ``cfg_wready`` are all high, and a read at the edge at which ``cfg_arvalid`` and ``cfg_arready`` are
@@ -550,7 +562,8 @@ after the accepting edge, which depends only on the kind of access. Reads and wr
      - DECERR
      - first
    * - an access to a clk_core register that is refused because clk_core is in reset when the
-       access is presented (`First access after a clk_core reset`_)
+       access is presented (`First access after a clk_core reset`_). An access presented at the
+       edge at which the reset takes effect is in progress when it comes.
      - SLVERR, and a read returns zero
      - first
    * - any other access to a clk_core register, reads of STATUS, TABLE_TAGS and the counters included
@@ -585,9 +598,9 @@ writes.
    * - 0x008
      - STATUS
      - RO
-     - 0 tdi_active, 1 tdi_synced, 3:2 slot being written, 5:4 slot complete, 7:6 slot being read,
-       9:8 tag valid of tables 1 and 0, 11:10 tables 1 and 0 in use, 15:12 format enabled, 19:16
-       format in use
+     - 0 tdi_active, 1 tdi_synced, 3:2 slot being written, 5:4 slot complete and not yet being
+       read, 7:6 slot being read, 9:8 tag valid of tables 1 and 0, 11:10 tables 1 and 0 in use,
+       15:12 format enabled, 19:16 format in use
    * - 0x00C
      - TDI_ROWS
      - RW
@@ -725,9 +738,12 @@ any of the rows below that describe a tag write meeting a frame start applies.
    * - a write to any FORMAT[f] register other than FORMAT while FORMAT[f].enable is set
      - SLVERR
    * - a write to FORMAT[f] that clears enable while a stored frame uses format f
-     - SLVERR; a format is in use from a frame's first cell until its last beat has been read
-   * - a write to FORMAT[f] that keeps enable set and changes other fields
+     - SLVERR; a format is in use from a frame's first cell until the second edge after its last beat
+       has been read from the banks
+   * - a write to FORMAT[f] that keeps enable set, whether or not it changes a field
      - SLVERR
+   * - a write to FORMAT[f] that sets enable, meeting the start of a frame of format f
+     - the frame start takes effect first, and the frame is discarded (DROP_FORMAT)
    * - a write to FORMAT[f] that sets enable and direct with an order above 4
      - SLVERR. Direct mode with an order above 4 can still be stored while enable stays clear.
    * - a write to ENTRY[t][k] while TAG[t].valid is set

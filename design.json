@@ -88,7 +88,8 @@
       "+test=tdi_faults",
       "+test=tdi_latency",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=enable_edge_cell"
     ],
     "timescale": "1ns/1ps"
   },

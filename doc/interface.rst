@@ -526,8 +526,9 @@ write starts when its address and data are both valid, and ``cfg_awready``, ``cf
 ``cfg_arready`` rise one clk_cfg cycle after the request is seen. Values outside a field's stated
 range are stored as written. A write to a clk_core register, CONTROL, a format or a table, takes
 effect (or is refused) at the clk_core edge one clk_core cycle before the edge at which
-``cfg_bvalid`` rises. A cell that the west port samples at that edge therefore already sees the new
-value of CONTROL.tdi_enable.
+``cfg_bvalid`` rises. A cell that the west port samples at that edge already sees the new value of
+CONTROL.tdi_enable, so it goes only to the time deinterleaver after a set and only around it after a
+clear.
 
 A write is accepted at the clk_cfg edge at which ``cfg_awvalid``, ``cfg_awready``, ``cfg_wvalid`` and
 ``cfg_wready`` are all high, and a read at the edge at which ``cfg_arvalid`` and ``cfg_arready`` are

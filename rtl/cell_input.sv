@@ -14,7 +14,7 @@ module cell_input
   output logic [7:0] port_mode,
   output logic [LLR_BITS*LANES-1:0] port_data,
 
-  input  logic tdi_selected,
+  input  logic tdi_enable_next,
   input  logic tdi_cell_valid,
   input  logic tdi_cell_sof,
   // the row-0 marker in bit 7 has no meaning after the time deinterleaver
@@ -129,9 +129,11 @@ module cell_input
   // the next cell's frame start and format are registered with the cell, so the format fields
   // settle early in the cycle that writes it. An empty cell from the time deinterleaver never
   // starts a frame.
-  assign next_start = tdi_selected ? tdi_cell_valid && tdi_cell_sof && !tdi_cell_poison
-                                   : llr_valid && llr_sof;
-  assign start_profile = tdi_selected ? tdi_cell_mode[1:0] : llr_mode[1:0];
+  // the stream is chosen by the enable as it will be after the edge that registers the cell,
+  // because tdi_core judges the same cell by that value
+  assign next_start = tdi_enable_next ? tdi_cell_valid && tdi_cell_sof && !tdi_cell_poison
+                                      : llr_valid && llr_sof;
+  assign start_profile = tdi_enable_next ? tdi_cell_mode[1:0] : llr_mode[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,7 +141,7 @@ module cell_input
       starting <= 1'b0;
       write_profile <= '0;
     end else begin
-      stream_tdi <= tdi_selected;
+      stream_tdi <= tdi_enable_next;
       starting <= next_start;
       if (next_start) begin
         write_profile <= start_profile;

@@ -13,6 +13,7 @@ module core_regs (
   output logic        core_active,
 
   output logic        cfg_tdi_enable,
+  output logic        tdi_enable_next,
 
   output logic        fmt_wr_valid,
   output logic [6:0]  fmt_wr_addr,
@@ -63,6 +64,7 @@ module core_regs (
   localparam logic [9:0] ADDRESS_FIRST_COUNTER = 10'h010;
 
   logic start;
+  logic control_write;
   logic control_word;
   logic format_word;
   logic table_word;
@@ -152,10 +154,15 @@ module core_regs (
   // control register
   // CONTROL lives in clk_core so that a configuration reset never stops a
   // running time deinterleaver.
+  // the value that the next edge stores goes to the west port, so that cell_input and tdi_core
+  // put the cell registered at that edge in the same stream
+  assign control_write = start && bridge_write && control_word && bridge_strobe[0];
+  assign tdi_enable_next = control_write ? bridge_write_data[0] : cfg_tdi_enable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_tdi_enable <= 1'b0;
-    end else if (start && bridge_write && control_word && bridge_strobe[0]) begin
+    end else if (control_write) begin
       cfg_tdi_enable <= bridge_write_data[0];
     end
   end

@@ -124,6 +124,7 @@ module dint
   logic        core_active;
 
   logic        cfg_tdi_enable;
+  logic        tdi_enable_next;
   logic [10:0] cfg_tdi_rows;
   logic [31:0] cfg_tdi_base;
   logic [4:0]  cfg_tdi_ring_log2;
@@ -240,6 +241,7 @@ module dint
     .bridge_error(bridge_error),
     .core_active(core_active),
     .cfg_tdi_enable(cfg_tdi_enable),
+    .tdi_enable_next(tdi_enable_next),
     .fmt_wr_valid(fmt_wr_valid),
     .fmt_wr_addr(fmt_wr_addr),
     .fmt_wr_data(fmt_wr_data),
@@ -339,7 +341,7 @@ module dint
     .port_sof(port_sof),
     .port_mode(port_mode),
     .port_data(port_data),
-    .tdi_selected(tdi_selected),
+    .tdi_enable_next(tdi_enable_next),
     .tdi_cell_valid(tdi_cell_valid),
     .tdi_cell_sof(tdi_cell_sof),
     .tdi_cell_mode(tdi_cell_mode),

@@ -2791,6 +2791,114 @@ module dint_tb;
     wait_all_delivered();
   endtask
 
+  // counters that tell where a cell went
+  task automatic read_cell_counters(output logic [31:0] drop_format, output logic [31:0] sync_drops,
+                                    output logic [31:0] strays, output logic [31:0] truncated);
+    read_register(ADDRESS_DROP_FORMAT, drop_format);
+    read_register(ADDRESS_TDI_SYNC_DROPS, sync_drops);
+    read_register(ADDRESS_STRAY_CELLS, strays);
+    read_register(ADDRESS_TRUNCATED, truncated);
+  endtask
+
+  task automatic check_increase(input string name, input logic [31:0] earlier, input logic [31:0] later,
+                                input int expected, input string where);
+    if (int'(later - earlier) != expected) begin
+      fail($sformatf("%s rose by %0d %s, expected %0d", name, later - earlier, where, expected));
+    end
+  endtask
+
+  // A cell with a frame start of a disabled format is sampled near the edge at which a CONTROL write
+  // takes effect, one clk_core edge before cfg_bvalid rises. Sampled at that edge or later it sees
+  // the new enable, and it is counted exactly once: in DROP_FORMAT around the time deinterleaver, in
+  // TDI_SYNC_DROPS by a time deinterleaver that has not synchronised.
+  task automatic test_enable_edge_cell();
+    int offset;
+    int base;
+    bit seen[int];
+    watchdog_cycles = 80000;
+    ready_mode = READY_HIGH;
+    load_format(1, 11);
+    write_register(format_address(1, WORD_FORMAT), 32'h0);
+    setup_tdi(1, 8, 32'h0060_0000);
+    for (int set = 1; set >= 0; set--) begin
+      enable_edge_trial(set, 8, offset);
+      base = offset - 8;
+      seen.delete();
+      for (int target = -3; target <= 3; target++) begin
+        if (target - base < 0) begin
+          fail($sformatf("a cell %0d edges from the CONTROL write cannot be placed", target));
+          continue;
+        end
+        enable_edge_trial(set, target - base, offset);
+        seen[offset] = 1'b1;
+      end
+      for (int target = -1; target <= 1; target++) begin
+        if (!seen.exists(target)) begin
+          fail($sformatf("no trial sampled the cell %0d edges from the enable write (CONTROL = %0d)", target, set));
+        end
+      end
+    end
+    check_end_counters();
+  endtask
+
+  // The cell follows idle cycles from a clk_cfg edge, and the CONTROL write is presented from the
+  // same edge. For a clear, the time deinterleaver is enabled first and waits for a marked cell.
+  task automatic enable_edge_trial(input bit set, input int idle, output int offset);
+    int index;
+    logic [31:0] drop_format;
+    logic [31:0] sync_drops;
+    logic [31:0] strays;
+    logic [31:0] truncated;
+    logic [31:0] drop_format_after;
+    logic [31:0] sync_drops_after;
+    logic [31:0] strays_after;
+    logic [31:0] truncated_after;
+    bit enabled_at_cell;
+    string action;
+    string where;
+    action = "clear";
+    if (set) begin
+      action = "set";
+    end
+    if (!set) begin
+      enable_tdi();
+      wait_cycles(100);
+    end
+    read_cell_counters(drop_format, sync_drops, strays, truncated);
+    index = new_frame(11, make_tag(0, 1));
+    frames[index].state = ABSENT;
+    @(posedge clk_cfg);
+    #0.5;
+    if (idle > 0) begin
+      queue_idle(idle);
+    end
+    queue_frame(index, 1);
+    if (set) begin
+      start_epoch(1'b0);
+    end
+    registers.post(1'b1, ADDRESS_CONTROL, 32'(set), 4'hF, 1'b0, 12'h000, 1'b1, OKAY, OKAY, 1'b0, 32'h0, 32'h0);
+    sync_config();
+    wait_west_idle();
+    wait_cycles(20);
+    read_cell_counters(drop_format_after, sync_drops_after, strays_after, truncated_after);
+
+    // edges from the write to the one that samples the cell
+    offset = int'(frames[index].first_cell_edge - (bvalid_rise_edge - 1));
+    enabled_at_cell = offset >= 0 ? set : !set;
+    where = $sformatf("for a cell sampled %0d edges from the %s of the enable", offset, action);
+    note($sformatf("cell sampled at edge %0d, %s of the enable at edge %0d: DROP_FORMAT +%0d, TDI_SYNC_DROPS +%0d",
+                   frames[index].first_cell_edge, action, bvalid_rise_edge - 1,
+                   drop_format_after - drop_format, sync_drops_after - sync_drops));
+    check_increase("DROP_FORMAT", drop_format, drop_format_after, enabled_at_cell ? 0 : 1, where);
+    check_increase("TDI_SYNC_DROPS", sync_drops, sync_drops_after, enabled_at_cell ? 1 : 0, where);
+    check_increase("STRAY_CELLS", strays, strays_after, 0, where);
+    check_increase("TRUNCATED", truncated, truncated_after, 0, where);
+    if (set) begin
+      write_register(ADDRESS_CONTROL, 32'h0);
+    end
+    wait_cycles(300);
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -2811,6 +2919,9 @@ module dint_tb;
       "tdi_latency": test_tdi_latency();
       "resets": test_resets();
       "errors": test_errors();
+
+      // the enable edge and stream restarts
+      "enable_edge_cell": test_enable_edge_cell();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

@@ -89,7 +89,8 @@
       "+test=tdi_latency",
       "+test=resets",
       "+test=errors",
-      "+test=enable_edge_cell"
+      "+test=enable_edge_cell",
+      "+test=stream_restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -422,9 +422,14 @@ Enable and disable
 
 Setting CONTROL.tdi_enable starts the time deinterleaver with the TDI_ROWS, TDI_BASE and TDI_RING
 values of that moment, which are held until it stops. Clearing it stops the time deinterleaver at
-once. The frame being assembled from deinterleaved cells is discarded at the next frame start on the
-west port, and the contents of the DRAM ring are not read again. Writes to TDI_ROWS, TDI_BASE and
+once, and the contents of the DRAM ring are not read again. Writes to TDI_ROWS, TDI_BASE and
 TDI_RING while the time deinterleaver runs take effect at the next enable.
+
+A write that changes the enable moves frame assembly from one cell stream to the other at the edge
+at which it takes effect (`AXI4-Lite slave port`_). The frame in progress at that edge is discarded
+and counted in TRUNCATED, whether its cells came from the west port or from the time deinterleaver.
+Cells of the new stream that come before its first frame start are stray cells. A write that leaves
+the enable unchanged affects neither stream.
 
 While the time deinterleaver is disabled and idle, its clocks are stopped to save power: the clk_core
 registers of its core side and both buffer ports, and the whole clk_mem domain except its reset and
@@ -807,8 +812,10 @@ either rst_core_n or rst_mem_n resets whole.
    * - ``rst_mem_n``
      - the AXI4 port drops every transaction at once; the DRAM controller's AXI4 port must be reset
        with it
-     - the time deinterleaver restarts and must resynchronise on a row-0 marker; the frame being
-       assembled from it is discarded; frames already complete are delivered
+     - the time deinterleaver restarts and must resynchronise on a row-0 marker (`Synchronisation`_).
+       The frame being assembled from deinterleaved cells when the core side sees the reset is
+       discarded and counted in TRUNCATED, and deinterleaved cells before the first frame start
+       after the resynchronisation are stray cells. Frames already complete are delivered.
 
 A domain's reset ends at the second rising edge of its clock after the reset pin rises, because each
 domain's reset passes through a two-stage synchronizer. A transfer presented at that edge or earlier

@@ -14,7 +14,9 @@ module cell_input
   output logic [7:0] port_mode,
   output logic [LLR_BITS*LANES-1:0] port_data,
 
+  input  logic tdi_selected,
   input  logic tdi_enable_next,
+  input  logic tdi_synced,
   input  logic tdi_cell_valid,
   input  logic tdi_cell_sof,
   // the row-0 marker in bit 7 has no meaning after the time deinterleaver
@@ -63,6 +65,7 @@ module cell_input
   logic [TAG_BITS-1:0] tdi_mode;
   logic [LLR_BITS*LANES-1:0] tdi_data;
   logic stream_tdi;
+  logic restart;
 
   logic cell_valid;
   logic cell_poison;
@@ -91,6 +94,9 @@ module cell_input
   logic finish;
   logic bad;
   logic stray;
+  logic frame_open;
+  logic frame_held;
+  logic frame_ignored;
 
   // west port register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,13 +141,18 @@ module cell_input
                                       : llr_valid && llr_sof;
   assign start_profile = tdi_enable_next ? tdi_cell_mode[1:0] : llr_mode[1:0];
 
+  // a switch of stream, or a time deinterleaver that is not synchronised, ends the frame in
+  // progress. tdi_core delivers only while synchronised and this stage is two registers behind
+  // it, so its last cell arrives here before the flag rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_tdi <= 1'b0;
+      restart <= 1'b0;
       starting <= 1'b0;
       write_profile <= '0;
     end else begin
       stream_tdi <= tdi_enable_next;
+      restart <= tdi_enable_next != tdi_selected || (tdi_enable_next && !tdi_synced);
       starting <= next_start;
       if (next_start) begin
         write_profile <= start_profile;
@@ -166,14 +177,19 @@ module cell_input
 
   assign continuing = cell_valid && !starting;
 
+  // frame in progress, unless a restart ends it
+  assign frame_open = frame_counting && !restart;
+  assign frame_held = frame_kept && !restart;
+  assign frame_ignored = frame_dropping && !restart;
+
   // frame start decision
-  assign truncate = starting && frame_kept;
+  assign truncate = (starting || restart) && frame_kept;
   assign accept = starting && wr_fmt_enable && (write_slot_free || frame_kept);
-  assign kept = starting ? accept : frame_kept;
+  assign kept = starting ? accept : frame_held;
 
   // a frame refused for want of a slot is still counted to its end, so that its cells are not
   // taken as stray cells
-  assign frame_cell = (starting && wr_fmt_enable) || (continuing && frame_counting);
+  assign frame_cell = (starting && wr_fmt_enable) || (continuing && frame_open);
   assign has_part2 = wr_fmt_rows2 != '0;
   assign current_left = starting ? wr_fmt_rows1 - 15'd1 : cells_left;
   assign last_in_part = starting ? wr_fmt_rows1 == 15'd1 : left_zero;
@@ -186,9 +202,9 @@ module cell_input
   // cancel of its queued words comes early in the cycle
   assign poisoned = (frame_poisoned && !starting) || cell_poison;
   assign finish = frame_cell && kept && cell_last;
-  assign bad = continuing && frame_kept && left_zero && (frame_part2 || frame_single_part)
+  assign bad = continuing && frame_held && left_zero && (frame_part2 || frame_single_part)
                && (frame_poisoned || cell_poison);
-  assign stray = continuing && !frame_counting && !frame_dropping;
+  assign stray = continuing && !frame_open && !frame_ignored;
 
   // crossbar control
   assign cell_write = frame_cell && kept && !bad;
@@ -218,6 +234,8 @@ module cell_input
       if (starting) begin
         frame_dropping <= !wr_fmt_enable;
         frame_single_part <= !has_part2;
+      end else if (restart) begin
+        frame_dropping <= 1'b0;
       end
 
       if (starting && !wr_fmt_enable) begin
@@ -236,6 +254,9 @@ module cell_input
           cells_left <= current_left - 15'd1;
           left_zero <= current_left == 15'd1;
         end
+      end else if (restart) begin
+        frame_counting <= 1'b0;
+        frame_kept <= 1'b0;
       end
     end
   end

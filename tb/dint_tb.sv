@@ -2807,6 +2807,113 @@ module dint_tb;
     end
   endtask
 
+  // The frame in progress is discarded when the time deinterleaver restarts after rst_mem_n, when
+  // CONTROL.tdi_enable is cleared and when it is set, and the cells that follow up to the next frame
+  // start are stray cells. One row, so that no fill period makes the cut frame bad.
+  task automatic test_stream_restart();
+    int cut;
+    int next;
+    int strays_sent;
+    longint expected_strays;
+    logic [31:0] drop_format;
+    logic [31:0] sync_drops;
+    logic [31:0] strays;
+    logic [31:0] truncated;
+    logic [31:0] drop_format_after;
+    logic [31:0] sync_drops_after;
+    logic [31:0] strays_after;
+    logic [31:0] truncated_after;
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    setup_tdi(1, 8, 32'h0040_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    while (epoch_first_arrival < 0 && core_edge < watchdog_cycles) begin
+      @(posedge clk_core);
+    end
+
+    // rst_mem_n while a frame is deinterleaved
+    cut = new_frame(13, make_tag(0, 0));
+    append_stream_frame(cut);
+    original_next += 1000;
+    next = new_frame(13, make_tag(0, 0));
+    append_stream_frame(next);
+    wait_arrival(frames[cut].low_arrival + 950);
+    read_cell_counters(drop_format, sync_drops, strays, truncated);
+    @(posedge clk_mem);
+    #3.3;
+    rst_mem_n = 1'b0;
+    start_epoch(1'b0);
+    repeat (6) @(posedge clk_mem);
+    #(DRIVE_DELAY);
+    rst_mem_n = 1'b1;
+    wait_arrival(frames[next].high_arrival + 1);
+    tdi_stream = 1'b0;
+    wait_delivered(next);
+    wait_cycles(40);
+    read_cell_counters(drop_format_after, sync_drops_after, strays_after, truncated_after);
+    expected_strays = frames[next].first_original - epoch_first_arrival;
+    note($sformatf("rst_mem_n at arrival %0d, resynchronised on arrival %0d, %0d stray cells before frame %0d",
+                   epoch_reset_arrival, epoch_first_arrival, expected_strays, next));
+    check_increase("TRUNCATED", truncated, truncated_after, 1, "over a rst_mem_n during a frame");
+    check_increase("STRAY_CELLS", strays, strays_after, int'(expected_strays), "after a rst_mem_n");
+    check_increase("DROP_FORMAT", drop_format, drop_format_after, 0, "after a rst_mem_n");
+    if (!frames[next].delivered) begin
+      fail($sformatf("frame %0d after the rst_mem_n was not delivered", next));
+    end
+
+    // clear of the enable while a frame is deinterleaved, then bypass strays
+    tdi_stream = 1'b1;
+    cut = new_frame(13, make_tag(0, 0));
+    append_stream_frame(cut);
+    wait_arrival(frames[cut].low_arrival + 800);
+    read_cell_counters(drop_format, sync_drops, strays, truncated);
+    tdi_stream = 1'b0;
+    write_register(ADDRESS_CONTROL, 32'h0);
+    mark_absent(cut, "the enable was cleared before its end");
+    withdraw_stream_frames();
+    strays_sent = 1500;
+    queue_strays(strays_sent);
+    next = new_frame(13, make_tag(0, 0));
+    queue_frame(next);
+    wait_all_delivered();
+    read_cell_counters(drop_format_after, sync_drops_after, strays_after, truncated_after);
+    check_increase("TRUNCATED", truncated, truncated_after, 1, "over a clear of the enable during a frame");
+    check_increase("STRAY_CELLS", strays, strays_after, strays_sent, "after a clear of the enable");
+    if (!frames[next].delivered) begin
+      fail($sformatf("bypass frame %0d after the clear was not delivered", next));
+    end
+
+    // set of the enable while a bypass frame is sent, then deinterleaved strays
+    wait_cycles(300);
+    cut = new_frame(13, make_tag(0, 0));
+    frames[cut].state = ABSENT;
+    queue_frame(cut, 800);
+    wait_west_idle();
+    read_cell_counters(drop_format, sync_drops, strays, truncated);
+    enable_tdi();
+    tdi_stream = 1'b1;
+    original_next = arrival_count + 1600;
+    next = new_frame(13, make_tag(0, 0));
+    append_stream_frame(next);
+    wait_arrival(frames[next].high_arrival + 1);
+    tdi_stream = 1'b0;
+    wait_delivered(next);
+    wait_cycles(40);
+    read_cell_counters(drop_format_after, sync_drops_after, strays_after, truncated_after);
+    expected_strays = frames[next].first_original - epoch_first_arrival;
+    note($sformatf("enable after %0d cells of bypass frame %0d, synchronised on arrival %0d, %0d stray cells before frame %0d",
+                   800, cut, epoch_first_arrival, expected_strays, next));
+    check_increase("TRUNCATED", truncated, truncated_after, 1, "over a set of the enable during a bypass frame");
+    check_increase("STRAY_CELLS", strays, strays_after, int'(expected_strays), "after a set of the enable");
+    if (!frames[next].delivered) begin
+      fail($sformatf("frame %0d after the enable was not delivered", next));
+    end
+    check_end_counters();
+  endtask
+
   // A cell with a frame start of a disabled format is sampled near the edge at which a CONTROL write
   // takes effect, one clk_core edge before cfg_bvalid rises. Sampled at that edge or later it sees
   // the new enable, and it is counted exactly once: in DROP_FORMAT around the time deinterleaver, in
@@ -2922,6 +3029,7 @@ module dint_tb;
 
       // the enable edge and stream restarts
       "enable_edge_cell": test_enable_edge_cell();
+      "stream_restart": test_stream_restart();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

@@ -88,7 +88,9 @@
       "+test=tdi_faults",
       "+test=tdi_latency",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=enable_edge_cell",
+      "+test=stream_restart"
     ],
     "timescale": "1ns/1ps"
   },

@@ -433,9 +433,14 @@ Enable and disable
 
 Setting CONTROL.tdi_enable starts the time deinterleaver with the TDI_ROWS, TDI_BASE and TDI_RING
 values of that moment, which are held until it stops. Clearing it stops the time deinterleaver at
-once. The frame being assembled from deinterleaved cells is discarded at the next frame start on the
-west port, and the contents of the DRAM ring are not read again. Writes to TDI_ROWS, TDI_BASE and
+once, and the contents of the DRAM ring are not read again. Writes to TDI_ROWS, TDI_BASE and
 TDI_RING while the time deinterleaver runs take effect at the next enable.
+
+A write that changes the enable moves frame assembly from one cell stream to the other at the edge
+at which it takes effect (`AXI4-Lite slave port`_). The frame in progress at that edge is discarded
+and counted in TRUNCATED, whether its cells came from the west port or from the time deinterleaver.
+Cells of the new stream that come before its first frame start are stray cells. A write that leaves
+the enable unchanged affects neither stream.
 
 While the time deinterleaver is disabled and idle, its clocks are stopped to save power: the clk_core
 registers of its core side and both buffer ports, and the whole clk_mem domain except its reset and
@@ -539,7 +544,8 @@ address and data are both valid, and ``cfg_awready``, ``cfg_wready`` and ``cfg_a
 clk_cfg cycle after the request is seen. Values outside a field's stated range are stored as written.
 A write to a clk_core register, CONTROL, a format or a table, takes effect (or is refused) at the
 clk_core edge one clk_core cycle before the edge at which ``cfg_bvalid`` rises. A cell that the west
-port samples at that edge therefore already sees the new value of CONTROL.tdi_enable.
+port samples at that edge already sees the new value of CONTROL.tdi_enable, so it goes only to the
+time deinterleaver after a set and only around it after a clear.
 
 A write is accepted at the clk_cfg edge at which ``cfg_awvalid``, ``cfg_awready``, ``cfg_wvalid`` and
 ``cfg_wready`` are all high, and a read at the edge at which ``cfg_arvalid`` and ``cfg_arready`` are
@@ -822,8 +828,10 @@ either rst_core_n or rst_mem_n resets whole.
    * - ``rst_mem_n``
      - the AXI4 port drops every transaction at once; the DRAM controller's AXI4 port must be reset
        with it
-     - the time deinterleaver restarts and must resynchronise on a row-0 marker; the frame being
-       assembled from it is discarded; frames already complete are delivered
+     - the time deinterleaver restarts and must resynchronise on a row-0 marker (`Synchronisation`_).
+       The frame being assembled from deinterleaved cells when the core side sees the reset is
+       discarded and counted in TRUNCATED, and deinterleaved cells before the first frame start
+       after the resynchronisation are stray cells. Frames already complete are delivered.
 
 A domain's reset ends at the second rising edge of its clock after the reset pin rises, because each
 domain's reset passes through a two-stage synchronizer. A transfer presented at that edge or earlier

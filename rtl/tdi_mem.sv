@@ -113,14 +113,25 @@ module tdi_mem (
   // write beats
   logic        beat_issue;
   logic        beat_strobe;
-  logic [2:0]  words_held;
+  logic [3:0]  words_held;
   logic        issued_valid;
+  logic        issued_first;
   logic        issued_last;
   logic        issued_strobe;
   logic        capture_valid;
+  logic        capture_first;
   logic        capture_last;
   logic        capture_strobe;
   logic [31:0] capture_data;
+  logic        high_held;
+  logic        high_due;
+  logic        high_last;
+  logic        high_strobe;
+  logic [31:0] high_data;
+  logic        ordered_valid;
+  logic        ordered_last;
+  logic        ordered_strobe;
+  logic [31:0] ordered_data;
   logic [31:0] queue_data [WORD_QUEUE_DEPTH];
   logic        queue_last [WORD_QUEUE_DEPTH];
   logic        queue_strobe [WORD_QUEUE_DEPTH];
@@ -396,20 +407,22 @@ module tdi_mem (
   // write beats
   // From the cycle a request from the core side is seen, every beat not yet presented goes out
   // with its strobes low, so the burst in progress ends without writing more slots.
-  assign words_held = queue_count + 3'(axi_wvalid) + 3'(issued_valid) + 3'(capture_valid);
-  assign beat_issue = burst_left != '0 && words_held <= 3'd4 && (state == MEM_RUN || state == MEM_DRAIN);
+  assign words_held = 4'(queue_count) + 4'(axi_wvalid) + 4'(issued_valid) + 4'(capture_valid) + 4'(high_held);
+  assign beat_issue = burst_left != '0 && words_held <= 4'd4 && (state == MEM_RUN || state == MEM_DRAIN);
   assign beat_strobe = running;
   assign combine_read_enable = beat_issue && beat_strobe;
-  assign combine_read_address = {combine_read[7:0], beat_high};
+  assign combine_read_address = {combine_read[7:0], !beat_high};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_high <= 1'b0;
       combine_read <= '0;
       issued_valid <= 1'b0;
+      issued_first <= 1'b0;
       issued_last <= 1'b0;
       issued_strobe <= 1'b0;
       capture_valid <= 1'b0;
+      capture_first <= 1'b0;
       capture_last <= 1'b0;
       capture_strobe <= 1'b0;
     end else begin
@@ -423,9 +436,11 @@ module tdi_mem (
         end
       end
       issued_valid <= beat_issue;
+      issued_first <= !beat_high;
       issued_last <= burst_left == 5'd1;
       issued_strobe <= beat_strobe;
       capture_valid <= issued_valid;
+      capture_first <= issued_first;
       capture_last <= issued_last;
       capture_strobe <= issued_strobe;
     end
@@ -436,11 +451,44 @@ module tdi_mem (
     capture_data <= combine_read_data;
   end
 
+  // slot words back in order
+  // A slot's high word is read first and sent after its low word. The core side writes only the
+  // high word of a lost cell's slot, so the low word goes out as zero when the valid bit is low.
+  // Both words take the strobe of the second read, so a slot is written whole or not at all.
+  assign ordered_valid = high_due || (capture_valid && !capture_first);
+  assign ordered_data = high_due ? high_data : (high_data[24] ? capture_data : '0);
+  assign ordered_last = high_due && high_last;
+  assign ordered_strobe = high_due ? high_strobe : capture_strobe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_held <= 1'b0;
+      high_due <= 1'b0;
+    end else begin
+      high_due <= capture_valid && !capture_first;
+      if (capture_valid && capture_first) begin
+        high_held <= 1'b1;
+      end else if (high_due) begin
+        high_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid && capture_first) begin
+      high_data <= capture_data;
+    end
+    if (capture_valid && !capture_first) begin
+      high_last <= capture_last;
+      high_strobe <= capture_strobe;
+    end
+  end
+
   // write data queue and output register
   assign word_taken = axi_wvalid && axi_wready;
   assign output_free = !axi_wvalid || word_taken;
   assign queue_pop = output_free && queue_count != '0;
-  assign queue_push = capture_valid && !(output_free && queue_count == '0);
+  assign queue_push = ordered_valid && !(output_free && queue_count == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -456,10 +504,10 @@ module tdi_mem (
           axi_wvalid <= 1'b1;
           axi_wlast <= queue_last[queue_head];
           axi_wstrb <= {4{queue_strobe[queue_head] && running}};
-        end else if (capture_valid) begin
+        end else if (ordered_valid) begin
           axi_wvalid <= 1'b1;
-          axi_wlast <= capture_last;
-          axi_wstrb <= {4{capture_strobe && running}};
+          axi_wlast <= ordered_last;
+          axi_wstrb <= {4{ordered_strobe && running}};
         end else begin
           axi_wvalid <= 1'b0;
         end
@@ -476,15 +524,15 @@ module tdi_mem (
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_data[queue_tail] <= capture_data;
-      queue_last[queue_tail] <= capture_last;
-      queue_strobe[queue_tail] <= capture_strobe;
+      queue_data[queue_tail] <= ordered_data;
+      queue_last[queue_tail] <= ordered_last;
+      queue_strobe[queue_tail] <= ordered_strobe;
     end
     if (output_free) begin
       if (queue_count != '0) begin
         axi_wdata <= queue_data[queue_head];
-      end else if (capture_valid) begin
-        axi_wdata <= capture_data;
+      end else if (ordered_valid) begin
+        axi_wdata <= ordered_data;
       end
     end
   end

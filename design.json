@@ -88,7 +88,9 @@
       "+test=tdi_faults",
       "+test=tdi_latency",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=tdi_close_cells",
+      "+test=tdi_write_stall"
     ],
     "timescale": "1ns/1ps"
   },

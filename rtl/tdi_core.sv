@@ -226,17 +226,15 @@ module tdi_core
   assign room = fill_used < 9'd256;
   assign accept = taking && gap_ok && deficit == '0 && room;
   assign lose = taking && !accept;
-  // A lost slot's high word goes in the cycle after its low word, which must
-  // not be a cycle in which a cell can be accepted.
-  assign deficit_write = running && !high_pending && deficit != '0 && room
-                         && (port_valid || since_cell < 3'd3);
+  assign deficit_write = running && !high_pending && deficit != '0 && room;
   // Every cell that is enabled but not taken counts, a marked cell during the start handshake too.
   assign sync_drop = port_valid && cfg_tdi_enable && !taking;
   assign sync_error = port_valid && running && marker && row != '0;
 
   // A slot takes two buffer writes, the low word in the cycle the cell is taken and the high word
-  // in the next. A lost cell's slot is written in a later free cycle pair, with zero data and the
-  // valid bit low.
+  // in the next. A lost cell's slot takes one, its high word written as zero in any free cycle, so
+  // that owed slots keep up with the memory side. The memory side sends a zero low word for every
+  // slot whose high word has the valid bit low.
   always_comb begin
     combine_write_enable = 1'b0;
     combine_write_address = {fill_pointer[7:0], 1'b1};
@@ -250,7 +248,6 @@ module tdi_core
       combine_write_data = port_data[31:0];
     end else if (deficit_write) begin
       combine_write_enable = 1'b1;
-      combine_write_address = {fill_pointer[7:0], 1'b0};
     end
   end
 
@@ -276,8 +273,8 @@ module tdi_core
       end
 
       deficit <= deficit + 20'(lose) - 20'(deficit_write);
-      high_pending <= accept || deficit_write;
-      if (high_pending) begin
+      high_pending <= accept;
+      if (high_pending || deficit_write) begin
         fill_pointer <= fill_pointer + 9'd1;
       end
     end
@@ -286,8 +283,6 @@ module tdi_core
   always_ff @(posedge clk) begin
     if (accept) begin
       high_word <= {7'd0, 1'b1, port_mode[6:0], port_sof, port_data[47:32]};
-    end else if (deficit_write) begin
-      high_word <= '0;
     end
   end
 

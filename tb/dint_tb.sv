@@ -146,6 +146,7 @@ module dint_tb;
   bit stream_markers = 1'b1;
   bit fast_request;
   bit fast_next;
+  int close_gaps[$];
   bit wrong_marker_request;
   bit release_request;
   logic [31:0] west_random = 32'h0BAD_F00D;
@@ -298,6 +299,12 @@ module dint_tb;
       fast_request = 1'b0;
       fast_next = 1'b1;
       stream_wait = 0;
+    end
+
+    // each gap of a close pattern is under four cycles
+    if (close_gaps.size() > 0) begin
+      stream_wait = close_gaps.pop_front() - 1;
+      fast_next = 1'b1;
     end
   endfunction
 
@@ -2791,6 +2798,155 @@ module dint_tb;
     wait_all_delivered();
   endtask
 
+  // Close cells are lost, and the cells that follow them in time are stored whatever slots are owed.
+  task automatic test_tdi_close_cells();
+    int patterns[$][$];
+    int stream_frames[$];
+    int close_count;
+    int frame;
+    logic [31:0] data;
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+    setup_tdi(1, 9, 32'h0020_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+
+    // runs of 4 and 100 cells on consecutive cycles, and short mixed gaps
+    patterns.push_back('{1, 1, 1});
+    patterns.push_back('{2, 1, 1});
+    patterns.push_back('{3, 1, 2, 1});
+    patterns.push_back('{});
+    for (int i = 0; i < 99; i++) begin
+      patterns[3].push_back(1);
+    end
+    patterns.push_back('{1, 1, 1, 1, 1, 1});
+    for (int i = 0; i <= patterns.size(); i++) begin
+      stream_frames.push_back(new_frame(i % 2 == 0 ? 13 : 11, make_tag(0, i % 2)));
+      append_stream_frame(stream_frames[i]);
+    end
+
+    close_count = 0;
+    foreach (patterns[i]) begin
+      wait_arrival(frames[stream_frames[i]].low_arrival + 200);
+      close_gaps = patterns[i];
+      close_count += patterns[i].size();
+      wait_arrival(frames[stream_frames[i]].low_arrival + 400);
+    end
+    wait_all_delivered();
+
+    note($sformatf("%0d close cells, %0d slots written with valid low", close_count, lost_slots));
+    if (lost_slots != close_count) begin
+      fail($sformatf("%0d slots were written with valid low, expected the %0d close cells", lost_slots, close_count));
+    end
+    check_register(ADDRESS_TDI_CELLS_LOST, 32'(close_count));
+    frame = stream_frames[stream_frames.size() - 1];
+    if (!frames[frame].delivered) begin
+      fail($sformatf("frame %0d after the close cells was not delivered", frame));
+    end
+    check_end_counters();
+  endtask
+
+  // Write stalls of 16 and 30 us fill the write buffer. A cell may be lost only while the buffer
+  // is full, so every lost cell must find about 256 earlier cells not yet written to DRAM.
+  task automatic test_tdi_write_stall();
+    int stall_cycles[$] = '{1361, 2550};
+    int stream_frames[$];
+    int waiting_at[longint];
+    int lost_before;
+    int fewest;
+    longint fewest_arrival;
+    bit watching;
+    logic [31:0] data;
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+    setup_tdi(1, 9, 32'h0030_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    for (int i = 0; i < 8; i++) begin
+      stream_frames.push_back(new_frame(i % 2 == 0 ? 13 : 11, make_tag(0, i % 2)));
+      append_stream_frame(stream_frames[i]);
+    end
+
+    // earlier cells not yet in DRAM when each cell arrives, and the arrival of each lost slot
+    watching = 1'b1;
+    fewest = 512;
+    fewest_arrival = -1;
+    fork
+      begin
+        longint seen;
+        seen = arrival_count;
+        while (watching) begin
+          @(posedge clk_core);
+          #0.1;
+          while (seen < arrival_count) begin
+            if (epoch_first_arrival >= 0) begin
+              waiting_at[seen] = int'(seen - (epoch_first_arrival + epoch_next_slot));
+            end
+            seen++;
+          end
+        end
+      end
+      begin
+        int counted;
+        counted = lost_slots;
+        while (watching) begin
+          @(posedge clk_mem);
+          #0.1;
+          if (lost_slots != counted) begin
+            longint arrival;
+            counted = lost_slots;
+            arrival = epoch_first_arrival + epoch_next_slot - 1;
+            if (!waiting_at.exists(arrival)) begin
+              fail($sformatf("lost slot of arrival %0d has no record of the cells waiting", arrival));
+            end else if (waiting_at[arrival] < fewest) begin
+              fewest = waiting_at[arrival];
+              fewest_arrival = arrival;
+            end
+          end
+        end
+      end
+    join_none
+
+    foreach (stall_cycles[i]) begin
+      lost_before = lost_slots;
+      wait_arrival(frames[stream_frames[3 * i + 1]].low_arrival + 200);
+      losses_allowed = 1'b1;
+      dram.hold_write_address = 1'b1;
+      wait_cycles(stall_cycles[i]);
+      dram.hold_write_address = 1'b0;
+      wait_arrival(frames[stream_frames[3 * i + 3]].low_arrival);
+      losses_allowed = 1'b0;
+      note($sformatf("write stall of %0d cycles: %0d cells lost", stall_cycles[i], lost_slots - lost_before));
+      if (lost_slots == lost_before) begin
+        fail($sformatf("the write stall of %0d cycles lost no cell", stall_cycles[i]));
+      end
+    end
+    wait_all_delivered();
+    watching = 1'b0;
+
+    note($sformatf("fewest earlier cells waiting at a loss: %0d, at arrival %0d", fewest, fewest_arrival));
+    if (fewest < 240) begin
+      fail($sformatf("arrival %0d was lost with %0d earlier cells waiting, expected a full write buffer of 256",
+                     fewest_arrival, fewest));
+    end
+    read_register(ADDRESS_TDI_CELLS_LOST, data);
+    if (int'(data) != lost_slots) begin
+      fail($sformatf("TDI_CELLS_LOST reads %0d, %0d slots were written with valid low", data, lost_slots));
+    end
+    foreach (stream_frames[i]) begin
+      if (i > 0 && i % 3 == 0 && !frames[stream_frames[i]].delivered) begin
+        fail($sformatf("frame %0d between the write stalls was not delivered", stream_frames[i]));
+      end
+    end
+    check_end_counters();
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -2811,6 +2967,8 @@ module dint_tb;
       "tdi_latency": test_tdi_latency();
       "resets": test_resets();
       "errors": test_errors();
+      "tdi_close_cells": test_tdi_close_cells();
+      "tdi_write_stall": test_tdi_write_stall();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

@@ -413,9 +413,12 @@ Losses and overload
 
 A cell that cannot be stored, because it came less than four cycles after the previous cell or because
 the 256-slot write buffer is full, is counted in TDI_CELLS_LOST and its slot is written with the valid
-bit low, so that every later cell keeps its row. The write buffer fills when the AXI4 port is stalled
-for more than about 12 us, or when writes are held back. A write is held back while it would overwrite
-a slot that has not yet been read. Every empty slot delivered is counted in TDI_INVALID_SLOTS.
+bit low, so that every later cell keeps its row. The slots of lost cells enter the write buffer ahead
+of every later cell, one per clk_core cycle while the buffer has room, so a cell that comes four or
+more cycles after the previous cell is lost only while the buffer is full. The write buffer fills when
+the AXI4 port is stalled for more than about 12 us, or when writes are held back. A write is held back
+while it would overwrite a slot that has not yet been read. Every empty slot delivered is counted in
+TDI_INVALID_SLOTS.
 
 Enable and disable
 ~~~~~~~~~~~~~~~~~~

@@ -89,6 +89,8 @@
       "+test=tdi_latency",
       "+test=resets",
       "+test=errors",
+      "+test=tdi_close_cells",
+      "+test=tdi_write_stall",
       "+test=enable_edge_cell",
       "+test=stream_restart"
     ],

@@ -57,6 +57,7 @@ module tdi_mem (
   localparam int SLOT_BITS = 22;
   localparam int PENDING_DEPTH = 4;
   localparam int WORD_QUEUE_DEPTH = 4;
+  localparam int JUMP_DEPTH = 8;
 
   typedef enum logic [2:0] {
     MEM_LOST,
@@ -138,6 +139,10 @@ module tdi_mem (
   logic                 error_valid;
   logic [SLOT_BITS-1:0] error_first;
   logic [SLOT_BITS-1:0] error_last;
+  logic [SLOT_BITS-1:0] error_unread;
+  logic [SLOT_BITS-1:0] reads_beyond;
+  logic                 issued_in_error;
+  logic                 issued_beyond;
   logic [SLOT_BITS-1:0] source;
   logic [SLOT_BITS-1:0] horizon;
   logic [10:0]          output_row;
@@ -145,6 +150,7 @@ module tdi_mem (
   logic [11:0]          fill_row;
   logic                 staged;
   logic                 staged_poison;
+  logic                 staged_fill;
   logic [31:0]          staged_address;
   logic                 before_start;
   logic                 source_in_error;
@@ -156,6 +162,9 @@ module tdi_mem (
   logic [8:0]           reads;
   logic [8:0]           prefetch_reserve;
   logic [8:0]           prefetch_write;
+  logic                 poison_pending;
+  logic [8:0]           poison_position;
+  logic                 gap;
 
   // read data
   logic        read_valid;
@@ -166,6 +175,20 @@ module tdi_mem (
   logic        read_done;
   logic        poison_write;
   logic        completion;
+  logic        port_taken;
+  logic        read_finish;
+  logic [8:0]  read_issued;
+  logic [8:0]  read_finished;
+  logic [8:0]  read_position;
+
+  // entries of reads that follow empty outputs
+  logic [8:0]  jump_read [JUMP_DEPTH];
+  logic [8:0]  jump_entry [JUMP_DEPTH];
+  logic [2:0]  jump_head;
+  logic [2:0]  jump_tail;
+  logic [3:0]  jump_count;
+  logic        jump_push;
+  logic        jump_pop;
 
   function automatic logic later(input logic [SLOT_BITS-1:0] a, input logic [SLOT_BITS-1:0] b);
     logic [SLOT_BITS-1:0] difference;
@@ -201,7 +224,7 @@ module tdi_mem (
 
   // handshake with clk_core
   logic drained;
-  assign drained = burst_left == '0 && pending_count == '0 && reads == '0;
+  assign drained = burst_left == '0 && pending_count == '0 && reads == '0 && !poison_pending;
   assign running = state == MEM_RUN && !request_view;
 
   // quiet port and empty buffers
@@ -209,7 +232,7 @@ module tdi_mem (
   // pointer left to move, the clock can stop until the core side calls.
   assign idle = (state == MEM_RUN || state == MEM_LOST) && drained
                 && !axi_awvalid && !axi_wvalid && !axi_arvalid && words_held == '0
-                && !response && !read_valid && !poison_write && !staged && readable == '0
+                && !response && !read_valid && !poison_write && !poison_pending && !staged && readable == '0
                 && available == '0 && combine_read == combine_write_view
                 && prefetch_write == prefetch_read_view;
 
@@ -490,8 +513,17 @@ module tdi_mem (
   end
 
   // write responses
-  // A burst that fails poisons every slot from the first failed one to the last, a range that
-  // closes once all of it lies behind the longest delay.
+  // A burst that fails poisons every slot from the first failed one to the last. The range closes
+  // once every slot in it has had its output issued. error_unread counts the slots still to be
+  // issued. Slots beyond the range that are issued meanwhile are counted in reads_beyond, so that
+  // a later failed burst adds only the slots between that are still unread.
+  logic                 range_response;
+  logic [SLOT_BITS-1:0] response_last;
+  logic [SLOT_BITS-1:0] beyond_total;
+  assign range_response = response && pending_count != '0 && state == MEM_RUN && response_error;
+  assign response_last = acknowledged + SLOT_BITS'(pending_length[pending_head]) - SLOT_BITS'(1);
+  assign beyond_total = reads_beyond + SLOT_BITS'(issued_beyond);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
@@ -499,24 +531,40 @@ module tdi_mem (
       error_valid <= 1'b0;
       error_first <= '0;
       error_last <= '0;
+      error_unread <= '0;
+      reads_beyond <= '0;
     end else begin
       axi_bready <= 1'b1;
       if (state == MEM_SETUP) begin
         acknowledged <= '0;
         error_valid <= 1'b0;
-      end else if (response && pending_count != '0 && state == MEM_RUN) begin
-        acknowledged <= acknowledged + SLOT_BITS'(pending_length[pending_head]);
-        if (response_error) begin
-          if (!error_valid) begin
-            error_first <= acknowledged;
-          end
-          error_valid <= 1'b1;
-          error_last <= acknowledged + SLOT_BITS'(pending_length[pending_head]) - SLOT_BITS'(1);
+        error_unread <= '0;
+        reads_beyond <= '0;
+      end else begin
+        if (response && pending_count != '0 && state == MEM_RUN) begin
+          acknowledged <= acknowledged + SLOT_BITS'(pending_length[pending_head]);
         end
-      end else if (error_valid && later(horizon, error_last)) begin
-        error_valid <= 1'b0;
-      end else if (error_valid && later(horizon, error_first)) begin
-        error_first <= horizon;
+
+        // new range, or the range grown to the failed burst
+        if (range_response && (!error_valid || error_unread == '0)) begin
+          error_valid <= 1'b1;
+          error_first <= acknowledged;
+          error_last <= response_last;
+          error_unread <= SLOT_BITS'(pending_length[pending_head]);
+          reads_beyond <= '0;
+        end else if (range_response) begin
+          error_last <= response_last;
+          error_unread <= error_unread - SLOT_BITS'(issued_in_error) + (response_last - error_last) - beyond_total;
+          reads_beyond <= '0;
+        end else if (error_valid && error_unread == '0) begin
+          error_valid <= 1'b0;
+        end else begin
+          error_unread <= error_unread - SLOT_BITS'(issued_in_error);
+          reads_beyond <= beyond_total;
+          if (error_valid && later(horizon, error_first)) begin
+            error_first <= horizon;
+          end
+        end
       end
     end
   end
@@ -530,10 +578,23 @@ module tdi_mem (
   assign source_in_error = error_valid && !later(error_first, source) && !later(source, error_last);
   assign prefetch_used = prefetch_reserve - prefetch_read_view;
   assign prefetch_room = prefetch_used < 9'd256;
-  assign output_issue = running && staged && prefetch_room
-                        && (staged_poison ? reads == '0 : !axi_arvalid);
+  // In the fill period an empty output still waits for every earlier read, which paces the
+  // fill. An empty output of an unreadable range goes ahead of them.
+  assign output_issue = running && staged && prefetch_room && !poison_pending
+                        && (staged_poison ? jump_count != 4'(JUMP_DEPTH) && (!staged_fill || reads == '0)
+                                          : !axi_arvalid);
   assign poison_issue = output_issue && staged_poison;
   assign read_issue = output_issue && !staged_poison;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_in_error <= 1'b0;
+      issued_beyond <= 1'b0;
+    end else begin
+      issued_in_error <= output_issue && source_in_error;
+      issued_beyond <= output_issue && error_valid && later(source, error_last);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -544,16 +605,15 @@ module tdi_mem (
       fill <= '0;
       staged <= 1'b0;
       staged_poison <= 1'b0;
+      staged_fill <= 1'b0;
       staged_address <= '0;
       axi_arvalid <= 1'b0;
       axi_araddr <= '0;
       prefetch_reserve <= '0;
-      poison_write <= 1'b0;
     end else begin
       if (axi_arready) begin
         axi_arvalid <= 1'b0;
       end
-      poison_write <= poison_issue;
 
       if (state == MEM_SETUP) begin
         readable <= '0;
@@ -573,6 +633,7 @@ module tdi_mem (
         if (!staged && running && readable != '0) begin
           staged <= 1'b1;
           staged_poison <= before_start || source_in_error;
+          staged_fill <= before_start;
           staged_address <= base + {9'd0, source[19:0] & ring_mask, 3'd0};
         end
 
@@ -620,13 +681,16 @@ module tdi_mem (
     read_data <= axi_rdata;
   end
 
-  // Reads are issued in output order and return in order, so each lands at the write pointer.
-  // A poisoned output is issued only with no read outstanding, so it keeps its place too. Bit 57
-  // of a stored slot marks a read error for the counter.
+  // Each output owns the prefetch entry reserved at its issue. Reads return in order into the
+  // entries of their own outputs. An empty output writes its entry at the first clk_mem edge at
+  // which no read beat is due, and no further output is issued meanwhile, so the entry is written
+  // before any later read is issued. Bit 57 of a stored slot marks a read error for the counter.
+  assign port_taken = axi_rvalid && axi_rready;
   assign read_done = read_valid && read_high;
+  assign read_finish = read_done && reads != '0;
   assign completion = (read_done && state == MEM_RUN) || poison_write;
   assign prefetch_write_enable = (read_valid && state == MEM_RUN) || poison_write;
-  assign prefetch_write_address = {prefetch_write[7:0], read_high || poison_write};
+  assign prefetch_write_address = poison_write ? {poison_position[7:0], 1'b1} : {read_position[7:0], read_high};
 
   always_comb begin
     prefetch_write_data = read_data;
@@ -641,6 +705,82 @@ module tdi_mem (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      poison_write <= 1'b0;
+      poison_pending <= 1'b0;
+      poison_position <= '0;
+    end else begin
+      poison_write <= (poison_issue || poison_pending) && !port_taken;
+      poison_pending <= (poison_issue || poison_pending) && port_taken && state != MEM_SETUP;
+      if (poison_issue) begin
+        poison_position <= prefetch_reserve;
+      end
+    end
+  end
+
+  // A read that follows empty outputs while earlier reads are outstanding queues its entry, which
+  // becomes the read position once the read before it has finished.
+  assign jump_push = read_issue && gap && reads != '0;
+  assign jump_pop = jump_count != '0 && jump_read[jump_head] == read_finished + 9'(read_finish);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap <= 1'b0;
+      read_issued <= '0;
+      read_finished <= '0;
+      read_position <= '0;
+      jump_head <= '0;
+      jump_tail <= '0;
+      jump_count <= '0;
+    end else begin
+      if (read_issue) begin
+        read_issued <= read_issued + 9'd1;
+      end
+      if (read_finish) begin
+        read_finished <= read_finished + 9'd1;
+      end
+
+      if (state == MEM_SETUP) begin
+        gap <= 1'b0;
+        read_position <= '0;
+        jump_head <= '0;
+        jump_tail <= '0;
+        jump_count <= '0;
+      end else begin
+        if (read_issue) begin
+          gap <= 1'b0;
+        end else if (poison_issue) begin
+          gap <= 1'b1;
+        end
+
+        if (read_issue && reads == '0) begin
+          read_position <= prefetch_reserve;
+        end else if (jump_pop) begin
+          read_position <= jump_entry[jump_head];
+        end else if (read_finish) begin
+          read_position <= read_position + 9'd1;
+        end
+
+        if (jump_push) begin
+          jump_tail <= jump_tail + 3'd1;
+        end
+        if (jump_pop) begin
+          jump_head <= jump_head + 3'd1;
+        end
+        jump_count <= jump_count + 4'(jump_push) - 4'(jump_pop);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (jump_push) begin
+      jump_read[jump_tail] <= read_issued;
+      jump_entry[jump_tail] <= prefetch_reserve;
+    end
+  end
+
+  // Every entry before the oldest outstanding read, or before a waiting empty output, is written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_high <= 1'b0;
       read_error_low <= 1'b0;
       reads <= '0;
@@ -653,13 +793,19 @@ module tdi_mem (
           read_error_low <= read_error;
         end
       end
-      reads <= reads + 9'(read_issue) - 9'(read_done && reads != '0);
+      reads <= reads + 9'(read_issue) - 9'(read_finish);
       if (state == MEM_SETUP) begin
         prefetch_write <= '0;
         lead <= '0;
       end else begin
-        if (completion) begin
-          prefetch_write <= prefetch_write + 9'd1;
+        if (state == MEM_RUN) begin
+          if (reads != '0) begin
+            prefetch_write <= read_position;
+          end else if (poison_pending) begin
+            prefetch_write <= poison_position;
+          end else begin
+            prefetch_write <= prefetch_reserve;
+          end
         end
         lead <= lead + (aw_issue ? SLOT_BITS'(burst_length) : '0) - SLOT_BITS'(completion);
       end

@@ -88,7 +88,8 @@
       "+test=tdi_faults",
       "+test=tdi_latency",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=tdi_write_errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2791,6 +2791,95 @@ module dint_tb;
     wait_all_delivered();
   endtask
 
+  // write error responses
+  task automatic test_tdi_write_errors();
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+    test_error_range();
+
+    // restart at the longest read latency that the specification allows
+    tdi_stream = 1'b0;
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(300);
+    dram.read_latency = 250;
+    dram.read_depth = 250 * 10 / 59 + 3;
+    dram.ready_percent = 100;
+    test_error_latency();
+    check_end_counters();
+  endtask
+
+  task automatic wait_slot(input longint slot);
+    while (epoch_first_arrival < 0 || epoch_next_slot < slot) begin
+      @(posedge clk_mem);
+    end
+  endtask
+
+  // Start a stream at 16 rows in the smallest ring and fail the write bursts that begin at the given
+  // slots. The result is the number of empty slots delivered after the fill period.
+  task automatic stream_with_write_errors(input longint failed[$], output int empty_slots);
+    int stream_frames[$];
+    logic [31:0] baseline;
+    logic [31:0] data;
+    int errors_before;
+    errors_before = write_error_slots;
+    setup_tdi(16, 9, 32'h0060_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    wait_slot(1);
+    for (int i = 0; i < 2; i++) begin
+      stream_frames.push_back(new_frame(i == 0 ? 13 : 11, make_tag(0, i)));
+      append_stream_frame(stream_frames[i]);
+    end
+
+    // baseline after the fill period, before the first failed slot is due
+    wait_slot(600);
+    read_register(ADDRESS_TDI_INVALID_SLOTS, baseline);
+    foreach (failed[i]) begin
+      wait_slot(failed[i]);
+      dram.write_errors_armed = 1;
+    end
+    wait_all_delivered();
+
+    read_register(ADDRESS_TDI_INVALID_SLOTS, data);
+    empty_slots = int'(data - baseline);
+    if (write_error_slots - errors_before != 8 * failed.size()) begin
+      fail($sformatf("%0d slots were answered with a write error, expected %0d", write_error_slots - errors_before,
+                     8 * failed.size()));
+    end
+    check_register(ADDRESS_TDI_CELLS_LOST, 32'h0);
+    if (!frames[stream_frames[1]].delivered) begin
+      fail($sformatf("frame %0d after the failed slots was not delivered", stream_frames[1]));
+    end
+  endtask
+
+  // Slot 808 is the last of its burst to be read, by output 920. A second failed burst whose response
+  // comes later starts a range of its own, so only its 8 slots are added. The range of slots 1200 to
+  // 1207 is still unread when the burst of slots 1224 to 1231 fails, and of the 16 slots between them
+  // only slot 1215, read by output 1215, has been read by then.
+  task automatic test_error_range();
+    int empty_slots;
+    stream_with_write_errors('{808, 968, 1200, 1224}, empty_slots);
+    note($sformatf("write errors at slots 808, 968, 1200 and 1224: %0d empty slots delivered", empty_slots));
+    if (empty_slots != 16 + 31) begin
+      fail($sformatf("%0d empty slots were delivered for two failed bursts read apart and two that extend one range, expected 47",
+                     empty_slots));
+    end
+  endtask
+
+  // One failed burst at a read latency of 2.0 us with L / 5.9 + 3 reads accepted loses no cell.
+  task automatic test_error_latency();
+    int empty_slots;
+    stream_with_write_errors('{800}, empty_slots);
+    note($sformatf("write error at slot 800, read latency %0d cycles, %0d reads accepted: %0d empty slots, %0d lost",
+                   dram.read_latency, dram.read_depth, empty_slots, lost_slots));
+    if (empty_slots != 8) begin
+      fail($sformatf("%0d empty slots were delivered for one failed burst, expected 8", empty_slots));
+    end
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -2811,6 +2900,8 @@ module dint_tb;
       "tdi_latency": test_tdi_latency();
       "resets": test_resets();
       "errors": test_errors();
+
+      "tdi_write_errors": test_tdi_write_errors();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

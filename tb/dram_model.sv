@@ -75,6 +75,13 @@ module dram_model (
   int ready_errors;
   int lost_data_slots;
 
+  // unreadable range as the interface specification defines it, in slots since the synchronising cell
+  bit range_valid;
+  int range_epoch;
+  longint range_first;
+  longint range_last;
+  longint read_key_seen;
+
   logic [31:0] random_state = 32'h1234_5678;
   longint mem_edge;
   longint reset_start = -100;
@@ -222,6 +229,44 @@ module dram_model (
     low_valid = 1'b0;
   endfunction
 
+  // Output n reads the slot whose key is n - R (R - 1), so every output with a smaller key than that
+  // of a slot read has been issued.
+  function automatic longint slot_key(input longint slot);
+    return slot - (slot % longint'(tdi_rows)) * longint'(tdi_rows);
+  endfunction
+
+  function automatic longint slot_of(input logic [31:0] address);
+    return slot_arrival[address] - epoch_first_arrival;
+  endfunction
+
+  // A failed burst whose response comes while the range may still hold unread slots extends it, and
+  // the slots written between the two bursts that are still unread then need never be read.
+  function automatic void range_response(input logic [31:0] slots[$]);
+    longint first;
+    longint last;
+    bit still_open;
+    first = slot_of(slots[0]);
+    last = slot_of(slots[slots.size() - 1]);
+    still_open = 1'b0;
+    if (range_valid && range_epoch == epoch_count) begin
+      for (longint j = range_first; j <= range_last; j++) begin
+        if (slot_key(j) >= read_key_seen) begin
+          still_open = 1'b1;
+        end
+      end
+    end
+    if (still_open) begin
+      for (longint j = range_last + 1; j < first; j++) begin
+        slot_unread[32'(ring_address(j))] = 1'b0;
+      end
+    end else begin
+      range_first = first;
+      range_epoch = epoch_count;
+    end
+    range_valid = 1'b1;
+    range_last = last;
+  endfunction
+
   // one read request
   function automatic void read_request();
     burst_t burst;
@@ -257,6 +302,9 @@ module dram_model (
         fail($sformatf("read of slot %h, which was written before the time deinterleaver restarted", address));
       end
       slot_unread[address] = 1'b0;
+      if (slot_epoch[address] == epoch_count && epoch_first_arrival >= 0 && slot_key(slot_of(address)) > read_key_seen) begin
+        read_key_seen = slot_key(slot_of(address));
+      end
       if (burst.error) begin
         slot_read_error(slot_arrival[address]);
       end
@@ -337,6 +385,9 @@ module dram_model (
         write_beat();
       end
       if (axi_bvalid && axi_bready) begin
+        if (responses[0].error && responses[0].slots.size() > 0 && epoch_first_arrival >= 0) begin
+          range_response(responses[0].slots);
+        end
         foreach (responses[0].slots[i]) begin
           slot_acknowledged[responses[0].slots[i]] = 1'b1;
           if (responses[0].error) begin

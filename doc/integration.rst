@@ -597,7 +597,8 @@ port and Time deinterleaver.
        must accept about L / 5.9 + 2 outstanding at a read latency of L clk_mem cycles, 24 at 1 us
    * - read latency tolerated
      - up to 2.0 us (250 clk_mem cycles) at 16 rows in the smallest ring with the reads accepted,
-       measured by the bench run tdi_latency (runs/tdi_read_latency.rst); 1 us (125 cycles) is assumed
+       also with write error responses, measured by the bench runs tdi_latency
+       (runs/tdi_read_latency.rst) and tdi_write_errors; 1 us (125 cycles) is assumed
        for a controller under load that the block shares with other masters
    * - write stall tolerated
      - about 12 us, the 256 slots of the write buffer
@@ -615,7 +616,9 @@ slot that has not been read.
 
 An error response is not retried. A write error makes the slots of that burst unreadable, and a read
 error on either beat makes that cell empty. Either way the frame that holds the cell is discarded
-and counted in BAD_FRAMES, and the later frames are delivered. A write stall longer than the write
+and counted in BAD_FRAMES, and the later frames are delivered. A second write error that arrives
+while slots of the first are still to be read also makes the slots written between the two bursts
+that are not yet read unreadable (interface specification, section AXI4 master port). A write stall longer than the write
 buffer loses cells, which are counted in TDI_CELLS_LOST, and only the frames that hold them are
 discarded.
 

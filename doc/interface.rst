@@ -486,8 +486,11 @@ The port runs on clk_mem with 32-bit data and no ID signals, so every response r
      - ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
      - a slot is readable once the response of its burst has arrived. An error response makes the
        slots of that burst unreadable, and they are delivered as empty cells. The unreadable slots
-       are held as one range, so a second error response before the first range has been read
-       extends it over the slots written between the two bursts
+       are held as one range, which counts as read once the output of every slot in it has been
+       issued (input cell i is the source of output i + (R - 1 - i mod R)·R). A later error response
+       then starts a new range. An error response before that extends the range over the slots
+       written between the two bursts whose reads have not been issued when it arrives, and they
+       are delivered as empty cells too
    * - read address
      - ``axi_araddr[31:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``,
        ``axi_arvalid``, ``axi_arready``
@@ -506,8 +509,9 @@ accepts outstanding. At one cell every four clk_core cycles the port carries 42.
 The block keeps up to 256 reads in flight, one for each slot of the prefetch buffer. At a read
 latency of L clk_mem cycles the controller must accept about L / 5.9 + 2 reads outstanding, which is
 24 at 1 us (125 cycles). With that many accepted, the block tolerates a read latency of up to 2.0 us
-(250 cycles) at 16 rows in the smallest ring. In the fill period an empty cell is placed only once
-every earlier read has returned, so each row cycle waits one read latency. Beyond 2.0 us these waits
+(250 cycles) at 16 rows in the smallest ring, with write error responses as well. In the fill period
+an empty cell is placed only once every earlier read has returned, so each row cycle waits one read
+latency. An empty cell of an unreadable range does not wait for earlier reads. Beyond 2.0 us the waits
 put the read side further behind the write side than the spare room of the ring allows, writes are
 held back, and cells are lost (runs/tdi_read_latency.rst).
 

@@ -1221,6 +1221,9 @@ port checks each slot write and read of the time deinterleaver.
    * - tdi_latency
      - the time deinterleaver at 16 rows in the smallest ring, with a fixed DRAM read latency of 1 us
        and 24 reads accepted, through the fill period with no cell lost
+   * - tdi_write_errors
+     - failed write bursts read apart and failed bursts that extend one unreadable range, counted
+       in TDI_INVALID_SLOTS, and a failed burst at a read latency of 2.0 us with no cell lost
    * - resets
      - each reset alone in mid-traffic with an access in the first cycle after it, overlapping resets,
        scan_mode high, a skew set held through a clk_cfg reset

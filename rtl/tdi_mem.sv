@@ -778,7 +778,8 @@ module tdi_mem (
     end
   end
 
-  // Every entry before the oldest outstanding read, or before a waiting empty output, is written.
+  // Every entry before the oldest outstanding read is written. An empty output waits only while a
+  // read beat is due, so some read is outstanding until it has been written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_high <= 1'b0;
@@ -801,8 +802,6 @@ module tdi_mem (
         if (state == MEM_RUN) begin
           if (reads != '0) begin
             prefetch_write <= read_position;
-          end else if (poison_pending) begin
-            prefetch_write <= poison_position;
           end else begin
             prefetch_write <= prefetch_reserve;
           end

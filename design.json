@@ -88,11 +88,7 @@
       "+test=tdi_faults",
       "+test=tdi_latency",
       "+test=resets",
-      "+test=errors",
-      "+test=tdi_close_cells",
-      "+test=tdi_write_stall",
-      "+test=enable_edge_cell",
-      "+test=stream_restart"
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

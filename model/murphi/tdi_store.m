@@ -7,15 +7,25 @@ const
   BURST: 2;
   BUFFER: 2;
   WRITES: 2;
-  READS: 1;
   BEATS: 1;
   COUNT: 8;
   EVENTS: 2;
+  ERRORS: 2;
+
+  -- Two reads and three prefetch entries are the fewest with which a read can follow an empty
+  -- output while an earlier read is outstanding. A second read in flight or a third entry in
+  -- use ends the resets and disables of its run, to bound the run time.
+  READS: 2;
+  PREFETCH: 3;
+
+  -- one entry against the rtl's eight, so that a full queue holds back an empty output
+  JUMPS: 1;
 
 type
   count_t: 0..COUNT-1;
   address_t: 0..RING-1;
   pointer_t: 0..2*BUFFER-1;
+  prefetch_pointer_t: 0..2*PREFETCH-1;
   length_t: 1..BURST;
   fill_t: 0..ROWS-1;
 
@@ -53,7 +63,16 @@ type
   read_beat_t: record
     slot: slot_t;
     failed: boolean;
+    output: count_t;
   end;
+
+  jump_record_t: record
+    entry: prefetch_pointer_t;
+    ahead: 0..READS-1;
+  end;
+
+  -- an issued output registers whether its source lies in the range or beyond it
+  issue_flag_t: enum {NO_FLAG, IN_RANGE, BEYOND_RANGE};
 
   -- A pointer that is cleared changes several bits at once, so its synchronized view can
   -- show any value for a few cycles. The view has one register stage more than the flag
@@ -63,7 +82,7 @@ type
   jump_t: enum {STEADY, SETTLING, ANY};
 
   view_t: record
-    value: pointer_t;
+    value: prefetch_pointer_t;
     jump: jump_t;
     hidden: boolean;
   end;
@@ -86,7 +105,7 @@ var
   combine: array [0..BUFFER-1] of slot_t;
   combine_write: pointer_t;
   combine_read_view: view_t;
-  prefetch_read: pointer_t;
+  prefetch_read: prefetch_pointer_t;
   prefetch_write_view: view_t;
   next_slot: count_t;
   expected_output: count_t;
@@ -100,9 +119,17 @@ var
   armed: boolean;
   combine_write_view: view_t;
   combine_read: pointer_t;
-  prefetch: array [0..BUFFER-1] of entry_t;
-  prefetch_write: pointer_t;
+  prefetch: array [0..PREFETCH-1] of entry_t;
+  prefetch_write: prefetch_pointer_t;
   prefetch_read_view: view_t;
+  prefetch_reserve: prefetch_pointer_t;
+  read_position: prefetch_pointer_t;
+  gap: boolean;
+  jumps: array [0..JUMPS-1] of jump_record_t;
+  jump_count: 0..JUMPS;
+  poison_pending: boolean;
+  poison_position: prefetch_pointer_t;
+  poison_output: count_t;
   next_write: count_t;
   burst_left: 0..BURST;
   pending: array [0..WRITES-1] of length_t;
@@ -111,10 +138,15 @@ var
   error_valid: boolean;
   error_first: count_t;
   error_last: count_t;
+  error_unread: 0..COUNT-1;
+  reads_beyond: 0..COUNT-1;
+  issue_flag: issue_flag_t;
+  issue_flag_next: issue_flag_t;
   next_output: count_t;
   fill: fill_t;
   reads: 0..READS;
   completed: count_t;
+  write_errors: 0..ERRORS;
 
   -- axi channels
   aw: array [0..WRITES-1] of write_address_t;
@@ -123,7 +155,7 @@ var
   w_count: 0..BEATS;
   b: array [0..WRITES-1] of boolean;
   b_count: 0..WRITES;
-  ar: array [0..READS-1] of address_t;
+  ar: array [0..READS-1] of count_t;
   ar_count: 0..READS;
   r: array [0..READS-1] of read_beat_t;
   r_count: 0..READS;
@@ -136,6 +168,11 @@ var
   current_left: length_t;
   dram: array [address_t] of stored_t;
   write_error_seen: boolean;
+
+  -- the unreadable range as the interface states it, kept by the checker
+  stated_valid: boolean;
+  stated_first: count_t;
+  stated_last: count_t;
 
 function wrap(x: 0..4*COUNT): count_t;
 begin
@@ -162,6 +199,61 @@ end;
 function used(write: pointer_t; read: pointer_t): 0..2*BUFFER-1;
 begin
   return (write + 2*BUFFER - read) % (2*BUFFER);
+end;
+
+function prefetch_used(write: prefetch_pointer_t; read: prefetch_pointer_t): 0..2*PREFETCH-1;
+begin
+  return (write + 2*PREFETCH - read) % (2*PREFETCH);
+end;
+
+function output_of(s: count_t): count_t;
+begin
+  return (s + (ROWS - 1 - s % ROWS) * ROWS) % COUNT;
+end;
+
+function stated_in(s: count_t): boolean;
+begin
+  return stated_valid & !later(stated_first, s) & !later(s, stated_last);
+end;
+
+-- every slot of the stated range has had its output issued
+function stated_issued(): boolean;
+var s: count_t;
+begin
+  for k: 0..COUNT-1 do
+    if k <= (stated_last + COUNT - stated_first) % COUNT then
+      s := wrap(stated_first + k);
+      if !later(next_output, output_of(s)) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Issued slots of the stated range are never read again, so the checker drops them from its
+-- front to keep the range short enough to compare.
+procedure stated_trim();
+var s: count_t;
+begin
+  for k: 0..COUNT-1 do
+    s := wrap(stated_first + k);
+    if k <= (stated_last + COUNT - stated_first) % COUNT & !later(next_output, output_of(s)) then
+      stated_first := s;
+      return;
+    end;
+  end;
+end;
+
+-- checker: a prefetch entry is written only once the core side has taken its last value
+procedure store_entry(i: prefetch_pointer_t; poison: boolean; cause: cause_t; output: count_t);
+begin
+  if !isundefined(prefetch[i % PREFETCH].output) then
+    error "prefetch entry overwritten before it was read";
+  end;
+  prefetch[i % PREFETCH].poison := poison;
+  prefetch[i % PREFETCH].cause := cause;
+  prefetch[i % PREFETCH].output := output;
 end;
 
 -- checker bookkeeping: everything stored before a clear is stale
@@ -192,7 +284,7 @@ begin
   write_error_seen := false;
 end;
 
-procedure settle(var view: view_t; kind: jump_t; actual: pointer_t);
+procedure settle(var view: view_t; kind: jump_t; actual: prefetch_pointer_t);
 begin
   if view.jump = kind then
     view.value := actual;
@@ -214,7 +306,7 @@ begin
 end;
 
 -- a synchronizer reset to zero refills from a pointer that moves in single steps, so it shows no other value
-procedure restart(var view: view_t; actual: pointer_t);
+procedure restart(var view: view_t; actual: prefetch_pointer_t);
 begin
   view.value := 0;
   view.hidden := false;
@@ -247,6 +339,11 @@ begin
   jump(prefetch_write_view, prefetch_write != 0, kind, flag_seen);
   combine_read := 0;
   prefetch_write := 0;
+  prefetch_reserve := 0;
+  undefine read_position;
+  gap := false;
+  undefine jumps;
+  jump_count := 0;
   next_write := 0;
   acknowledged := 0;
   completed := 0;
@@ -255,6 +352,13 @@ begin
   error_valid := false;
   undefine error_first;
   undefine error_last;
+  error_unread := 0;
+  reads_beyond := 0;
+  issue_flag := NO_FLAG;
+  issue_flag_next := NO_FLAG;
+  stated_valid := false;
+  undefine stated_first;
+  undefine stated_last;
 end;
 
 procedure core_reset();
@@ -282,6 +386,9 @@ begin
   undefine pending;
   pending_count := 0;
   reads := 0;
+  poison_pending := false;
+  undefine poison_position;
+  undefine poison_output;
   undefine aw;
   aw_count := 0;
   undefine w;
@@ -318,6 +425,7 @@ begin
   enable := false;
   quiet := false;
   events := 0;
+  write_errors := 0;
   undefine combine;
   undefine prefetch;
   combine_write := 0;
@@ -500,7 +608,7 @@ var
   s: count_t;
   early: boolean;
 begin
-  e := prefetch[prefetch_read % BUFFER];
+  e := prefetch[prefetch_read % PREFETCH];
   early := before_start(expected_output, expected_fill);
   s := source(expected_output);
   assert e.output = expected_output "output out of order";
@@ -515,8 +623,8 @@ begin
     assert e.slot.fresh "stale slot delivered";
     assert e.slot.tag = s "wrong slot delivered";
   end;
-  undefine prefetch[prefetch_read % BUFFER];
-  prefetch_read := (prefetch_read + 1) % (2*BUFFER);
+  undefine prefetch[prefetch_read % PREFETCH];
+  prefetch_read := (prefetch_read + 1) % (2*PREFETCH);
   if expected_output % ROWS = ROWS - 1 & expected_fill < ROWS - 1 then
     expected_fill := expected_fill + 1;
   end;
@@ -566,7 +674,7 @@ rule "core samples prefetch write"
   prefetch_write_view.jump = STEADY & prefetch_write_view.value != prefetch_write
 ==>
 begin
-  prefetch_write_view.value := (prefetch_write_view.value + 1) % (2*BUFFER);
+  prefetch_write_view.value := (prefetch_write_view.value + 1) % (2*PREFETCH);
 end;
 
 ruleset x: pointer_t do
@@ -581,6 +689,9 @@ ruleset x: pointer_t do
       combine_read_view.hidden := false;
     end;
   end;
+end;
+
+ruleset x: prefetch_pointer_t do
 
   rule "core samples cleared prefetch write"
     prefetch_write_view.jump != STEADY
@@ -596,10 +707,13 @@ ruleset x: pointer_t do
 end;
 
 -- memory side handshake
+-- the core side has cleared and reads nothing until the release, so the checker drops what
+-- the memory side wrote since
 rule "memory drained"
-  mem_state = MEM_DRAIN & burst_left = 0 & pending_count = 0 & reads = 0
+  mem_state = MEM_DRAIN & burst_left = 0 & pending_count = 0 & reads = 0 & !poison_pending
 ==>
 begin
+  undefine prefetch;
   mem_clear(SETTLING, done_view);
   done := true;
   mem_state := MEM_DONE;
@@ -612,6 +726,7 @@ rule "memory answers after its reset"
 begin
   settle(combine_read_view, ANY, combine_read);
   settle(prefetch_write_view, ANY, prefetch_write);
+  undefine prefetch;
   mem_clear(SETTLING, done_view);
   lost := false;
   armed := false;
@@ -685,6 +800,59 @@ begin
   burst_left := burst_left - 1;
 end;
 
+-- One clk_mem cycle of the range counters. The flag of an issue is counted in the cycle after
+-- it, so a response in that cycle still sees the count before the issue.
+procedure range_cycle(failed: boolean; length: length_t);
+var
+  last: count_t;
+  in_range: 0..1;
+  beyond: 0..COUNT;
+  unread: -2*COUNT..2*COUNT;
+begin
+  in_range := (issue_flag = IN_RANGE) ? 1 : 0;
+  beyond := reads_beyond + ((issue_flag = BEYOND_RANGE) ? 1 : 0);
+  if failed then
+    last := wrap(acknowledged + length - 1);
+    if !error_valid | error_unread = 0 then
+      error_valid := true;
+      error_first := acknowledged;
+      error_last := last;
+      error_unread := length;
+      reads_beyond := 0;
+    else
+      unread := error_unread - in_range + (last + COUNT - error_last) % COUNT - beyond;
+      if unread < 0 | unread >= COUNT then
+        error "unread count of the range out of bounds";
+      end;
+      error_last := last;
+      error_unread := unread;
+      reads_beyond := 0;
+    end;
+  elsif error_valid & error_unread = 0 then
+    error_valid := false;
+    undefine error_first;
+    undefine error_last;
+  else
+    if beyond >= COUNT | error_unread < in_range then
+      error "unread count of the range out of bounds";
+    end;
+    error_unread := error_unread - in_range;
+    reads_beyond := beyond;
+  end;
+  issue_flag := issue_flag_next;
+  issue_flag_next := NO_FLAG;
+
+  -- checker: the stated range has been read once the cycle of its last issue has ended
+  if stated_valid then
+    stated_trim();
+  end;
+  if stated_valid & stated_issued() then
+    stated_valid := false;
+    undefine stated_first;
+    undefine stated_last;
+  end;
+end;
+
 rule "write response"
   b_count > 0
 ==>
@@ -703,15 +871,23 @@ begin
     end;
   end;
   pending_count := pending_count - 1;
-  if mem_state = MEM_RUN then
-    if b[0] then
-      if !error_valid then
-        error_first := acknowledged;
-      end;
-      error_valid := true;
-      error_last := wrap(acknowledged + length - 1);
-      write_error_seen := true;
+  -- a response at the edge of the range's last issue still finds the range open
+  if mem_state = MEM_RUN & b[0] then
+    write_error_seen := true;
+    if stated_valid then
+      stated_last := wrap(acknowledged + length - 1);
+      stated_trim();
+    else
+      stated_valid := true;
+      stated_first := acknowledged;
+      stated_last := wrap(acknowledged + length - 1);
     end;
+    if (stated_last + COUNT - stated_first) % COUNT >= COUNT / 2 then
+      error "stated range wider than the checker can compare";
+    end;
+  end;
+  range_cycle(mem_state = MEM_RUN & b[0], length);
+  if mem_state = MEM_RUN then
     acknowledged := wrap(acknowledged + length);
   end;
   for i: 0..WRITES-1 do
@@ -724,10 +900,10 @@ begin
   b_count := b_count - 1;
 end;
 
--- reads in output order
-function output_free(): boolean;
+-- outputs in order, each into the prefetch entry it reserves
+function output_room(): boolean;
 begin
-  return used(prefetch_write, prefetch_read_view.value) + reads < BUFFER;
+  return prefetch_used(prefetch_reserve, prefetch_read_view.value) < PREFETCH;
 end;
 
 function in_error(s: count_t): boolean;
@@ -735,52 +911,141 @@ begin
   return error_valid & !later(error_first, s) & !later(s, error_last);
 end;
 
-procedure next_output_advance();
+-- An output is issued at most every second clk_mem cycle, so the flag of one issue has been
+-- counted before the next.
+function issue_ready(): boolean;
 begin
+  return mem_running() & later(acknowledged, next_output) & output_room() & !poison_pending
+         & issue_flag_next = NO_FLAG & issue_flag = NO_FLAG;
+end;
+
+-- the pointer to clk_core stops before the oldest outstanding read
+procedure publish();
+begin
+  if mem_state = MEM_RUN then
+    if reads != 0 then
+      prefetch_write := read_position;
+    else
+      prefetch_write := prefetch_reserve;
+    end;
+  end;
+end;
+
+procedure output_issued();
+var
+  s: count_t;
+begin
+  s := source(next_output);
+  if in_error(s) then
+    issue_flag_next := IN_RANGE;
+  elsif error_valid & later(s, error_last) then
+    issue_flag_next := BEYOND_RANGE;
+  end;
+  prefetch_reserve := (prefetch_reserve + 1) % (2*PREFETCH);
+  if prefetch_used(prefetch_reserve, prefetch_read_view.value) > BUFFER then
+    events := EVENTS;
+  end;
+
   if next_output % ROWS = ROWS - 1 & fill < ROWS - 1 then
     fill := fill + 1;
   end;
   next_output := wrap(next_output + 1);
 
-  -- slots older than the longest delay are never read again
-  if error_valid & later(wrap(next_output + COUNT - DELAY), error_last) then
-    error_valid := false;
-    undefine error_first;
-    undefine error_last;
-  elsif error_valid & later(wrap(next_output + COUNT - DELAY), error_first) then
+  -- slots older than the longest delay have all been issued
+  if error_valid & later(wrap(next_output + COUNT - DELAY), error_first) then
     error_first := wrap(next_output + COUNT - DELAY);
   end;
 end;
 
-rule "poisoned output"
-  mem_running() & later(acknowledged, next_output) & output_free() & reads = 0
-  & (before_start(next_output, fill) | in_error(source(next_output)))
+rule "range counters step"
+  issue_flag_next != NO_FLAG | issue_flag != NO_FLAG | error_valid & error_unread = 0
 ==>
 begin
-  undefine prefetch[prefetch_write % BUFFER];
-  prefetch[prefetch_write % BUFFER].poison := true;
-  if before_start(next_output, fill) then
-    prefetch[prefetch_write % BUFFER].cause := BEFORE_START;
-  else
-    prefetch[prefetch_write % BUFFER].cause := WRITE_ERROR;
-    dram[source(next_output) % RING].unread := false;
-  end;
-  prefetch[prefetch_write % BUFFER].output := completed;
-  prefetch_write := (prefetch_write + 1) % (2*BUFFER);
-  completed := wrap(completed + 1);
-  next_output_advance();
+  range_cycle(false, 1);
 end;
 
+-- An empty output of the fill period waits for every earlier read. One of an unreadable range
+-- goes ahead of them and writes its entry at the first clk_mem edge with no read beat due,
+-- which comes at the latest once the last outstanding read has returned.
+rule "empty output"
+  issue_ready() & jump_count < JUMPS
+  & (before_start(next_output, fill) & reads = 0
+     | !before_start(next_output, fill) & in_error(source(next_output)))
+==>
+var
+  cause: cause_t;
+begin
+  if before_start(next_output, fill) then
+    cause := BEFORE_START;
+  else
+    cause := WRITE_ERROR;
+    if !stated_in(source(next_output)) then
+      error "empty output for a readable slot";
+    end;
+    dram[source(next_output) % RING].unread := false;
+  end;
+  if reads = 0 then
+    undefine prefetch[prefetch_reserve % PREFETCH].slot;
+    store_entry(prefetch_reserve, true, cause, next_output);
+    completed := wrap(completed + 1);
+  else
+    poison_pending := true;
+    poison_position := prefetch_reserve;
+    poison_output := next_output;
+  end;
+  gap := reads > 0;
+  output_issued();
+  publish();
+end;
+
+procedure poison_written();
+begin
+  if mem_state = MEM_RUN then
+    undefine prefetch[poison_position % PREFETCH].slot;
+    store_entry(poison_position, true, WRITE_ERROR, poison_output);
+  end;
+  completed := wrap(completed + 1);
+  poison_pending := false;
+  undefine poison_position;
+  undefine poison_output;
+end;
+
+rule "empty output written"
+  poison_pending
+==>
+begin
+  poison_written();
+  publish();
+end;
+
+-- a read that follows empty outputs while earlier reads are outstanding queues its entry
 rule "read address"
-  mem_running() & later(acknowledged, next_output) & output_free()
-  & reads < READS & ar_count < READS
+  issue_ready() & reads < READS & ar_count < READS
   & !before_start(next_output, fill) & !in_error(source(next_output))
 ==>
 begin
-  ar[ar_count] := source(next_output) % RING;
+  if stated_in(source(next_output)) then
+    error "read of an unreadable slot";
+  end;
+  if reads = 0 then
+    read_position := prefetch_reserve;
+  elsif gap then
+    if jump_count = JUMPS then
+      error "jump queue overflow";
+    end;
+    jumps[jump_count].entry := prefetch_reserve;
+    jumps[jump_count].ahead := reads;
+    jump_count := jump_count + 1;
+  end;
+  gap := false;
+  ar[ar_count] := next_output;
   ar_count := ar_count + 1;
   reads := reads + 1;
-  next_output_advance();
+  if reads > 1 then
+    events := EVENTS;
+  end;
+  output_issued();
+  publish();
 end;
 
 rule "read data"
@@ -792,19 +1057,47 @@ begin
   end;
   reads := reads - 1;
   if mem_state = MEM_RUN then
-    undefine prefetch[prefetch_write % BUFFER];
     if r[0].failed then
-      prefetch[prefetch_write % BUFFER].poison := true;
-      prefetch[prefetch_write % BUFFER].cause := READ_ERROR;
+      undefine prefetch[read_position % PREFETCH].slot;
+      store_entry(read_position, true, READ_ERROR, r[0].output);
     else
-      prefetch[prefetch_write % BUFFER].slot := r[0].slot;
-      prefetch[prefetch_write % BUFFER].poison := false;
-      prefetch[prefetch_write % BUFFER].cause := DATA;
+      store_entry(read_position, false, DATA, r[0].output);
+      prefetch[read_position % PREFETCH].slot := r[0].slot;
     end;
-    prefetch[prefetch_write % BUFFER].output := completed;
-    prefetch_write := (prefetch_write + 1) % (2*BUFFER);
     completed := wrap(completed + 1);
   end;
+
+  -- entry of the next read
+  for i: 0..JUMPS-1 do
+    if i < jump_count then
+      jumps[i].ahead := jumps[i].ahead - 1;
+    end;
+  end;
+  if jump_count > 0 & jumps[0].ahead = 0 then
+    read_position := jumps[0].entry;
+    for i: 0..JUMPS-1 do
+      if i + 1 < jump_count then
+        jumps[i] := jumps[i+1];
+      else
+        undefine jumps[i];
+      end;
+    end;
+    jump_count := jump_count - 1;
+  else
+    read_position := (read_position + 1) % (2*PREFETCH);
+  end;
+  if reads = 0 then
+    if jump_count != 0 then
+      error "queued entry without a read";
+    end;
+    undefine read_position;
+    gap := false;
+    if poison_pending then
+      poison_written();
+    end;
+  end;
+  publish();
+
   for i: 0..READS-1 do
     if i + 1 < r_count then
       r[i] := r[i+1];
@@ -848,7 +1141,7 @@ rule "memory samples prefetch read"
   prefetch_read_view.jump = STEADY & prefetch_read_view.value != prefetch_read
 ==>
 begin
-  prefetch_read_view.value := (prefetch_read_view.value + 1) % (2*BUFFER);
+  prefetch_read_view.value := (prefetch_read_view.value + 1) % (2*PREFETCH);
 end;
 
 ruleset x: pointer_t do
@@ -863,6 +1156,9 @@ ruleset x: pointer_t do
       combine_write_view.hidden := false;
     end;
   end;
+end;
+
+ruleset x: prefetch_pointer_t do
 
   rule "memory samples cleared prefetch read"
     prefetch_read_view.jump != STEADY
@@ -900,7 +1196,8 @@ end;
 ruleset failed: boolean do
   rule "controller takes write beat"
     w_count > 0 & current_valid
-    & (current_left > 1 & !failed | current_left = 1 & b_count < WRITES & (!failed | events = 0))
+    & (current_left > 1 & !failed
+       | current_left = 1 & b_count < WRITES & (!failed | events = 0 & write_errors < ERRORS))
   ==>
   begin
     if w[0].last != (current_left = 1) then
@@ -926,6 +1223,7 @@ ruleset failed: boolean do
       b_count := b_count + 1;
       if failed then
         events := EVENTS;
+        write_errors := write_errors + 1;
       end;
       current_valid := false;
       undefine current_first;
@@ -953,11 +1251,12 @@ ruleset failed: boolean do
     if failed then
       undefine r[r_count].slot;
     else
-      r[r_count].slot := dram[ar[0]].slot;
+      r[r_count].slot := dram[source(ar[0]) % RING].slot;
     end;
     r[r_count].failed := failed;
+    r[r_count].output := ar[0];
     r_count := r_count + 1;
-    dram[ar[0]].unread := false;
+    dram[source(ar[0]) % RING].unread := false;
     for i: 0..READS-1 do
       if i + 1 < ar_count then
         ar[i] := ar[i+1];

@@ -599,6 +599,20 @@ BAD_FRAMES. At 1,024 rows the fill period is 1,047,552 cells, about 49.3 ms at o
 cycles. A read is issued only for a slot whose write response has been received. A read that returns
 an error response gives a poisoned cell, counted in TDI_READ_ERRORS.
 
+Each output owns the prefetch entry reserved when it is issued, and reads return in order into the
+entries of their own outputs. A poisoned output of the fill period is issued only once every earlier
+read has returned, which paces the fill at one read latency per row cycle. A poisoned output of an
+unreadable range does not wait. It writes its entry at the first clk_mem edge at which no read beat
+is due, and a queue of eight entries records where a read that follows such outputs lands while
+earlier reads are still outstanding. The pointer passed to clk_core stops before the oldest
+outstanding read, so the core side never reads an entry that is not yet written.
+
+A failed write burst makes its slots one unreadable range. The range closes once every slot in it
+has had its output issued, and a later failed burst then starts a new range. A failed burst that
+arrives while the range is open extends it over the slots between the two bursts whose reads have
+not yet been issued. The range does not wait for the longest delay R(R - 1), which at 1,024 rows
+would keep it open for about a million outputs after its own slots were read.
+
 Ring size and overwrite guard
 -----------------------------
 
@@ -633,6 +647,13 @@ Lost cells
 A cell that cannot enter the write-combining buffer, because the buffer is full or because it follows
 the previous cell by less than four cycles, is counted in TDI_CELLS_LOST. Its slot is written with
 valid low, so the commutator stays aligned and only the frames that hold such a slot are dropped.
+
+tdi_core keeps a count of owed slots. While it is not zero, no cell is accepted, and one owed slot
+enters the buffer in every clk_core cycle that has room and no high word of a stored cell to write.
+An owed slot takes one buffer write, its high word with the valid bit low. tdi_mem reads each slot's
+high word first and sends a zero low word for a slot whose valid bit is low, so the DRAM still gets
+the whole slot. The owed slots thus follow the memory side's drain of about three slots per cell
+time, and a cell that comes in time is lost only while the buffer is full.
 
 Clocks
 ======

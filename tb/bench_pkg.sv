@@ -123,6 +123,7 @@ package bench_pkg;
 
   // run state
   int errors;
+  int errors_before_part;
   longint core_edge;
   string test_name;
   layout_t layouts[ALL_FORMATS];
@@ -163,7 +164,7 @@ package bench_pkg;
   function automatic void fail(input string message);
 
     errors++;
-    if (errors <= 40) begin
+    if (errors - errors_before_part <= 40) begin
       $display("ERROR at %0.1f ns, core edge %0d: %s", $realtime, core_edge, message);
     end
   endfunction

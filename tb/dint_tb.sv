@@ -163,6 +163,7 @@ module dint_tb;
   logic valid_seen;
   int profile_format[4];
   longint watchdog_cycles = 400000;
+  longint part_start_edge;
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
     state = mix(state + 32'h9E37_79B9);
@@ -366,7 +367,7 @@ module dint_tb;
     #1;
     forever begin
       @(posedge clk_core);
-      if (core_edge > watchdog_cycles) begin
+      if (core_edge - part_start_edge > watchdog_cycles) begin
         fail($sformatf("watchdog: the run did not finish within %0d clk_core cycles", watchdog_cycles));
         report_frames();
 
@@ -710,6 +711,79 @@ module dint_tb;
       end
     endcase
     note($sformatf("%0d group table(s)", group_tables));
+  endtask
+
+  // A later part of a run starts as the first one does after start_up. The block is drained and
+  // stopped, then all three domains are reset, because the parts compare counters such as
+  // TDI_CELLS_LOST with counts of their own.
+  task automatic start_part(input string name);
+    int polls;
+    logic [31:0] status;
+
+    // drain and stop
+    tdi_stream = 1'b0;
+    wait_west_idle();
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_all_delivered();
+    polls = 0;
+    read_register(ADDRESS_STATUS, status);
+    while (status[0] && polls < 100) begin
+      wait_cycles(20);
+      read_register(ADDRESS_STATUS, status);
+      polls++;
+    end
+    if (status[0]) begin
+      fail($sformatf("STATUS reads %h, the time deinterleaver did not stop before part %s", status, name));
+    end
+
+    // reset every domain
+    @(posedge clk_cfg);
+    #(DRIVE_DELAY);
+    rst_cfg_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    foreach (frames[i]) begin
+      if (!frames[i].delivered) begin
+        frames[i].state = ABSENT;
+      end
+    end
+
+    // bench knobs and counts
+    stream_spacing = 4;
+    stream_wait = 0;
+    stream_markers = 1'b1;
+    fast_request = 1'b0;
+    fast_next = 1'b0;
+    close_gaps.delete();
+    wrong_marker_request = 1'b0;
+    release_request = 1'b0;
+    ready_mode = READY_HIGH;
+    ready_percent = 50;
+    watchdog_cycles = 400000;
+    original_frame.delete();
+    original_next = 0;
+    losses_allowed = 1'b0;
+    losses_allowed_before = -1;
+    lost_slots = 0;
+    read_error_slots = 0;
+    write_error_slots = 0;
+    delivered_since_reset = 0;
+    dram.hold_write_address = 1'b0;
+    dram.hold_read_address = 1'b0;
+    dram.read_errors_armed = 0;
+    dram.write_errors_armed = 0;
+    dram.ready_percent = 80;
+    dram.latency_limit = 12;
+    dram.read_latency = 0;
+    dram.read_depth = 4;
+    dram.reads_in_flight_peak = 0;
+    dram.range_valid = 1'b0;
+    dram.read_key_seen = 0;
+
+    start_up();
+    part_start_edge = core_edge;
+    errors_before_part = errors;
+    note($sformatf("part %s, %0d errors in the earlier parts", name, errors));
   endtask
 
   // sustained workload
@@ -2121,7 +2195,7 @@ module dint_tb;
     tdi_stream = 1'b1;
     wait_cycles(40);
     enable_tdi();
-    while (epoch_first_arrival < 0 && core_edge < watchdog_cycles) begin
+    while (epoch_first_arrival < 0 && core_edge - part_start_edge < watchdog_cycles) begin
       @(posedge clk_core);
     end
     for (int i = 0; i < 2; i++) begin
@@ -2986,7 +3060,7 @@ module dint_tb;
     tdi_stream = 1'b1;
     wait_cycles(40);
     enable_tdi();
-    while (epoch_first_arrival < 0 && core_edge < watchdog_cycles) begin
+    while (epoch_first_arrival < 0 && core_edge - part_start_edge < watchdog_cycles) begin
       @(posedge clk_core);
     end
 
@@ -3266,16 +3340,25 @@ module dint_tb;
       "stalls": test_stalls();
       "tables": test_tables();
       "rate_change": test_rate_change();
-      "tdi_stream": test_tdi_stream();
-      "tdi_faults": test_tdi_faults();
+      "tdi_stream": begin
+        test_tdi_stream();
+        start_part("stream_restart");
+        test_stream_restart();
+        start_part("enable_edge_cell");
+        test_enable_edge_cell();
+      end
+      "tdi_faults": begin
+        test_tdi_faults();
+        start_part("tdi_write_errors");
+        test_tdi_write_errors();
+        start_part("tdi_close_cells");
+        test_tdi_close_cells();
+        start_part("tdi_write_stall");
+        test_tdi_write_stall();
+      end
       "tdi_latency": test_tdi_latency();
       "resets": test_resets();
       "errors": test_errors();
-      "tdi_close_cells": test_tdi_close_cells();
-      "tdi_write_stall": test_tdi_write_stall();
-      "enable_edge_cell": test_enable_edge_cell();
-      "stream_restart": test_stream_restart();
-      "tdi_write_errors": test_tdi_write_errors();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

@@ -1214,22 +1214,31 @@ port checks each slot write and read of the time deinterleaver.
    * - rate_change
      - frames of one code rate drained while the other table is loaded, then a change of rate at
        three leads of the old frame's last beat; prints rate_change_gap_cycles
-   * - tdi_stream, tdi_faults
+   * - tdi_stream
      - the time deinterleaver from a running stream with the row-0 marker through its fill period, a
-       small ring that wraps, settings held while running, fast cells, AWREADY and read stalls, read
-       and write error responses
+       small ring that wraps, settings held while running, fast cells and a misplaced marker. The
+       later parts discard the frame in progress at rst_mem_n and at a clear and a set of the enable,
+       and count a lone frame-start cell sampled from three edges before to three edges after a
+       CONTROL write once, by the new tdi_enable.
+   * - tdi_faults
+     - a frame whose last cell is lost, read and write error responses, AWREADY and read address
+       stalls. The later parts fail write bursts read apart and bursts that extend one unreadable
+       range, counted in TDI_INVALID_SLOTS, and one burst at a read latency of 2.0 us with no cell
+       lost. They then send close cells and stall writes for 16 and 30 us, and a cell that comes in
+       time may be lost only while the write buffer is full.
    * - tdi_latency
      - the time deinterleaver at 16 rows in the smallest ring, with a fixed DRAM read latency of 1 us
        and 24 reads accepted, through the fill period with no cell lost
-   * - tdi_write_errors
-     - failed write bursts read apart and failed bursts that extend one unreadable range, counted
-       in TDI_INVALID_SLOTS, and a failed burst at a read latency of 2.0 us with no cell lost
    * - resets
      - each reset alone in mid-traffic with an access in the first cycle after it, overlapping resets,
        scan_mode high, a skew set held through a clk_cfg reset
    * - errors
      - truncation, stray cells, dropped frames, refused and unmapped accesses, single-byte writes,
        direct mode above order 4 refused, two stored frames leaving back to back
+
+The tdi_stream and tdi_faults runs are made of parts. Before each later part the testbench drains
+the block, clears CONTROL and resets all three domains, so that every part starts from the state
+after power-up and its counters can be compared with the testbench's own counts.
 
 The time deinterleaver clock gates have a bench of their own, tdi_clock_tb in tests/tdi_clock/,
 written from the interface specification (sections Enable and disable, AXI4 master port and

@@ -152,6 +152,8 @@ module tdi_mem (
   logic [SLOT_BITS-1:0] error_last;
   logic [SLOT_BITS-1:0] error_unread;
   logic [SLOT_BITS-1:0] reads_beyond;
+  logic                 issued;
+  logic [SLOT_BITS-1:0] issued_source;
   logic                 issued_in_error;
   logic                 issued_beyond;
   logic [SLOT_BITS-1:0] source;
@@ -185,7 +187,6 @@ module tdi_mem (
   logic        read_error_low;
   logic        read_done;
   logic        poison_write;
-  logic        completion;
   logic        port_taken;
   logic        read_finish;
   logic [8:0]  read_issued;
@@ -564,7 +565,9 @@ module tdi_mem (
   // A burst that fails poisons every slot from the first failed one to the last. The range closes
   // once every slot in it has had its output issued. error_unread counts the slots still to be
   // issued. Slots beyond the range that are issued meanwhile are counted in reads_beyond, so that
-  // a later failed burst adds only the slots between that are still unread.
+  // a later failed burst adds only the slots between that are still unread. An output is judged
+  // against the range one cycle after its issue, as the range stands then, so an output issued
+  // in the cycle of an extension is counted once, as a slot of the grown range.
   logic                 range_response;
   logic [SLOT_BITS-1:0] response_last;
   logic [SLOT_BITS-1:0] beyond_total;
@@ -594,7 +597,7 @@ module tdi_mem (
         end
 
         // new range, or the range grown to the failed burst
-        if (range_response && (!error_valid || error_unread == '0)) begin
+        if (range_response && (!error_valid || error_unread == SLOT_BITS'(issued_in_error))) begin
           error_valid <= 1'b1;
           error_first <= acknowledged;
           error_last <= response_last;
@@ -636,13 +639,21 @@ module tdi_mem (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued_in_error <= 1'b0;
-      issued_beyond <= 1'b0;
+      issued <= 1'b0;
     end else begin
-      issued_in_error <= output_issue && source_in_error;
-      issued_beyond <= output_issue && error_valid && later(source, error_last);
+      issued <= output_issue;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (output_issue) begin
+      issued_source <= source;
+    end
+  end
+
+  assign issued_in_error = issued && error_valid && !later(error_first, issued_source)
+                           && !later(issued_source, error_last);
+  assign issued_beyond = issued && error_valid && later(issued_source, error_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -736,7 +747,6 @@ module tdi_mem (
   assign port_taken = axi_rvalid && axi_rready;
   assign read_done = read_valid && read_high;
   assign read_finish = read_done && reads != '0;
-  assign completion = (read_done && state == MEM_RUN) || poison_write;
   assign prefetch_write_enable = (read_valid && state == MEM_RUN) || poison_write;
   assign prefetch_write_address = poison_write ? {poison_position[7:0], 1'b1} : {read_position[7:0], read_high};
 
@@ -827,7 +837,24 @@ module tdi_mem (
   end
 
   // Every entry before the oldest outstanding read is written. An empty output waits only while a
-  // read beat is due, so some read is outstanding until it has been written.
+  // read beat is due, so some read is outstanding until it has been written. The lead of writes
+  // counts down with this pointer, not with each completion, because an empty output completes
+  // ahead of reads still outstanding and the slots of those reads must not be written over.
+  logic [8:0] prefetch_write_next;
+  logic [8:0] prefetch_advance;
+  always_comb begin
+    prefetch_write_next = prefetch_write;
+    if (state == MEM_RUN) begin
+      if (reads != '0) begin
+        prefetch_write_next = read_position;
+      end else begin
+        prefetch_write_next = prefetch_reserve;
+      end
+    end
+  end
+
+  assign prefetch_advance = prefetch_write_next - prefetch_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_high <= 1'b0;
@@ -847,14 +874,8 @@ module tdi_mem (
         prefetch_write <= '0;
         lead <= '0;
       end else begin
-        if (state == MEM_RUN) begin
-          if (reads != '0) begin
-            prefetch_write <= read_position;
-          end else begin
-            prefetch_write <= prefetch_reserve;
-          end
-        end
-        lead <= lead + (aw_issue ? SLOT_BITS'(burst_length) : '0) - SLOT_BITS'(completion);
+        prefetch_write <= prefetch_write_next;
+        lead <= lead + (aw_issue ? SLOT_BITS'(burst_length) : '0) - SLOT_BITS'(prefetch_advance);
       end
     end
   end

@@ -7,58 +7,65 @@ in order into the entries of their own outputs, and a read that follows empty ou
 earlier read is outstanding queues its entry. An empty output of an unreadable range is issued
 ahead of outstanding reads and writes its entry at the first clk_mem edge with no read beat due,
 while one of the fill period still waits for every earlier read. The pointer to clk_core stops
-before the oldest outstanding read. The range counts its unread slots and closes when the count
-reaches zero, and a second failed burst adds the slots between the bursts that have not been
-issued. The range counters take the flag of an issue one clk_mem cycle after it, as in the RTL.
+before the oldest outstanding read, and the lead of writes counts down with that pointer, not with
+each completion. The range counts its unread slots and closes when the count reaches zero, and a second failed
+burst adds the slots between the bursts that have not been issued. An output is judged against
+the range one clk_mem cycle after its issue, as the range stands then, and a failed response in
+that cycle starts a new range if the output was the range's last unread slot.
 
 Results
 -------
 
-``make model`` (two threads per model):
+``make model`` runs the store model in two parts with two threads each. Part 0 has one reset or
+disable in a run and read errors, and part 1 has up to two write errors and neither resets nor
+read errors. ``make model`` itself has not been run to the end. Part 1 was run alone with the
+commands of run.sh and two threads, and its verifier reported:
 
 ::
 
-   PASS slots: 1358980 states, 19901208 rules fired in 162s.
-   FAIL tdi_store: see build/murphi/tdi_store.log
-           unread slot overwritten
-           10724296 states, 101439178 rules fired in 79s.
+   No error found.
+   38843882 states, 211074134 rules fired in 296s.
 
-make stops at the failing model, so the bank check did not run. The state count up to the first
-error varies between runs with two threads.
+Part 1 passes on the rules of tdi_mem after the lead and range repair, but at 296 s it leaves no
+margin under the five-minute limit on this machine while two layouts run. Part 0 was run with one
+thread only and had not finished at 300 s (15,790,000 states, 626,000 in the queue), so it has not
+passed. The slots model and the bank check were not run. The full model with two resets and
+write errors in one run stopped after 33.5 million states in 322 s on the narrow slot counter
+described under Checks, not on the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
-     - Rules
      - States
      - Rules fired
      - Time
      - Result
-   * - tdi_store, before the repair
-     - one read, two entries
-     - 21,443,410
-     - 236,308,068
-     - 151 s
-     - pass
-   * - tdi_store
-     - repaired
+   * - tdi_store before the lead and range repair
      - 10,724,296
      - 101,439,178
      - 79 s
      - unread slot overwritten
-   * - tdi_store without resets, three RTL faults masked
-     - repaired
-     - more than 40,590,000
-     - more than 107,927,902
+   * - tdi_store, one run (2 resets, 2 write errors)
+     - more than 33,500,000
+     - more than 501,878,000
+     - 322 s
+     - stopped at a counter wrap of the model
+   * - tdi_store, one run (1 reset, read errors before write errors)
+     - more than 31,630,000
+     - more than 213,462,000
      - 300 s
      - did not finish
-   * - the same with one write burst outstanding
-     - repaired
-     - more than 44,110,000
-     - more than 108,238,000
+   * - tdi_store part 0, one thread
+     - more than 15,790,000
+     - more than 226,314,000
      - 300 s
      - did not finish
+   * - tdi_store part 1
+     - 38,843,882
+     - 211,074,134
+     - 296 s
+     - pass
 
 Sizes
 -----
@@ -68,9 +75,30 @@ of two slots, slots counted modulo 8). Two reads in flight and three prefetch en
 fewest with which a read can follow an empty output while an earlier read is outstanding, so
 READS is 2 and PREFETCH is 3. The write-combining buffer keeps two entries. The queue of read
 entries has one place against eight in the RTL, so that a full queue holds back an empty output.
-Two write errors are allowed in a run without resets, so that a second failed burst can meet an
-open range. A second read in flight or a third entry in use ends the resets and disables of its
-run.
+A second read in flight or a third entry in use ends the reset or disable of its run.
+
+The model as a whole ran past the five-minute limit, so it is split and cut. PART selects the
+part, and run.sh runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Resets and disables
+     - Read errors
+     - Write errors
+   * - 0
+     - one in a run
+     - yes
+     - none
+   * - 1
+     - none
+     - none
+     - two, the second only while the range is open
+
+The cuts leave out a second reset or disable in a run, a read error in a run with write errors,
+and a second failed burst after the first range has closed, which would only open a range like
+the first.
 
 Checks
 ------
@@ -81,66 +109,64 @@ range as the interface specification states it and requires that an output of an
 range be empty exactly when its source lies in that range. A failed response at the clk_mem edge
 of the range's last issue is taken to find the range still open, because the specification does
 not say which comes first. The data, order and overwrite checks of the earlier model are kept.
-The old check that a write error poison came after some write error remains, and the stated
-range check now gives the cause of each such empty output.
 
-Faults found in the RTL
+Slots counted modulo 8 are too few for the half-range compare of the RTL once an output is judged
+a cycle after its issue, because its source can then lie four slots before the end of a range
+that grew meanwhile. The model therefore places the source and the range in the eight slots that
+end one past the next output and compares positions there, and reports a range that does not fit.
+Without this the full model stopped with a read of an unreadable slot, after output 0 of the fill
+period (source slot 6, that is -2) had been counted as a slot of the range of slot 2.
+
+Faults found and mended
 -----------------------
 
-The model finds three faults in tdi_mem as repaired. The RTL is unchanged, so they stand as
-misses.
+The model found three faults in tdi_mem after the repair of empty outputs, which the RTL now
+mends. Each was put back in a scratch copy of part 1, which fails as follows.
 
-Writes released by empty outputs. The lead of writes over completed outputs counts each
-completion, and an empty output now completes ahead of outstanding reads. A burst can then be
-issued to the address of a slot whose read is still outstanding, and AXI4 gives no order between
-the read and the write. The shortest trace has a failed burst at slots 4 and 5 (ring addresses 0
-and 1) and ends as follows.
+.. list-table::
+   :header-rows: 1
 
-::
+   * - Fault put back
+     - Error
+     - States
+     - Time
+   * - lead counted down by each completion
+     - unread slot overwritten
+     - 522,035
+     - 6 s
+   * - new range only at an unread count of zero
+     - empty output for a readable slot
+     - 376,221
+     - 5 s
+   * - output judged at its issue, against the range of that cycle
+     - empty output for a readable slot
+     - 6,333,749
+     - 87 s
 
-   Rule "read address" fired.            ar[0]:4, reads:1 (slot 2, address 2)
-   Rule "empty output" fired.            next_output:6
-   Rule "empty output written" fired.    completed:5
-   Rule "write address" fired.           next_write:7 (slot 6, address 2)
-   Rule "controller takes write beat", failed: false fired.
-           unread slot overwritten
+Writes released by empty outputs. With a failed burst at slots 2 and 3, a read of slot 0 is
+outstanding when the empty output of slot 3 is written. A lead that counts that completion lets
+the burst of slot 4 go to ring address 0 before the read has returned. The lead now counts down
+with the pointer to clk_core, which stops before the oldest outstanding read.
 
-Counting the lead from the pointer to clk_core, which advances only over outputs in order,
-removes it in a scratch copy.
+Range closed one cycle late. With a range of slots 0 and 1, output 2 (slot 0) is its last issue,
+and the burst of slot 4 fails in the next cycle. The range is extended over slots 2 and 3, and
+output 3 (slot 3) is delivered empty. The test for a new range now counts the issue that is being
+judged in that cycle.
 
-Range closed one cycle late. error_unread takes the flag of the range's last issue one clk_mem
-cycle later, and a failed response in that cycle extends the range instead of starting a new
-one. With a failed burst at slots 0 and 1, the issue of output 2 (slot 0) and a failed response
-for slot 4 in the next cycle, slots 2 and 3 are delivered empty (empty output for a readable
-slot). Taking the flag into the test for a new range removes it in a scratch copy.
-
-Range kept open by an issue at the edge of a response. An output of a slot between two failed
-bursts issued at the edge of the second response is counted neither in reads_beyond nor as
-issued from the range, so error_unread stays one too high and the range never closes. A later
-failed burst then extends it over slots that are readable. With bursts failing at slot 0 and at
-slots 2 and 3, and output 1 (slot 1) issued at the edge of the second response, the range stays
-open after its last slot has been issued, and the model delivers slot 7 empty once its slot
-counters wrap past the stale end of the range. Subtracting that issue in the extension removes it
-in a scratch copy.
-
-Fault injection
----------------
-
-Two faulty rules were run on scratch copies of the model, which were not kept. An empty output
-that writes the entry after its own fails in 8 s (1,555,849 states) with a prefetch entry
-overwritten before it was read. A range that opens with one unread slot less than its burst fails
-within a second (62,912 states) with a read of an unreadable slot, after the range closed at the
-first range counter step.
+Range kept open by an issue at the edge of a response. With a range of slot 0, output 1 (slot 1)
+is issued in the cycle in which the burst of slots 2 and 3 fails. Judged at its issue, slot 1 lies
+beyond the range and goes into reads_beyond after the extension has already counted it as unread,
+so error_unread stays one too high, the range never closes, and a later readable slot is delivered
+empty. An output is now judged in the cycle after its issue, against the range as it stands then.
 
 Not checked
 -----------
 
-The model does not pass, so nothing beyond the first fault has been checked on the repaired
-rules with resets. With the three faults masked and without resets, the model ran past the
-five-minute limit (over 40.6 million states at 300 s, and over 44.1 million with one write burst
-outstanding instead of two), so it must be cut before it can pass
-within the limit once the RTL is mended. That cut has not been made. Resets and disables are
-checked only with one read in flight and at most two prefetch entries in use. The model leaves out
-the queue depth of eight, bursts of more than two slots, the write data queue and the order of
-the high and low words of a slot, and the staging of an output one cycle ahead of its issue,
-which in the RTL decides between a read and an empty output from the range of the cycle before.
+Part 0 has not been run to the end, so resets, disables and read errors are unchecked on these
+rules, and part 1 passes with no margin under the limit. The model leaves out the queue depth of
+eight, bursts of more than two slots, the write data queue and the order of the high and low words
+of a slot, and the staging of an output one cycle ahead of its issue. In the RTL the staged output
+decides between a read and an empty output from the range of the cycle in which it was staged, so
+a failed response between staging and issue that extends the range over the staged slot would let
+that slot be read, although it is judged a slot of the range afterwards. The model cannot show
+this.

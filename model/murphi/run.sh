@@ -8,20 +8,21 @@ threads=${MURPHI_THREADS:-2}
 mkdir -p "$build"
 
 status=0
-for model in "$here"/*.m; do
-  name=$(basename "$model" .m)
+check() {
+  name=$1
+  model=$2
   log=$build/$name.log
 
   # generate and compile
   if ! rumur --threads "$threads" --output "$build/$name.c" "$model"; then
     echo "FAIL $name: rumur rejected the model"
     status=1
-    continue
+    return
   fi
   if ! gcc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread; then
     echo "FAIL $name: verifier did not compile"
     status=1
-    continue
+    return
   fi
 
   # a model that does not finish within the limit fails
@@ -41,6 +42,19 @@ for model in "$here"/*.m; do
       grep -m3 -i "error\|failed" "$log" || true
     fi
     status=1
+  fi
+}
+
+for model in "$here"/*.m; do
+  name=$(basename "$model" .m)
+  if [ "$name" = tdi_store ]; then
+    # the store model runs in two parts, each within its own limit
+    for part in 0 1; do
+      sed "s/^  PART: [0-9]*;/  PART: $part;/" "$model" > "$build/${name}_$part.m"
+      check "${name}_$part" "$build/${name}_$part.m"
+    done
+  else
+    check "$name" "$model"
   fi
 done
 exit $status

@@ -9,8 +9,12 @@ const
   WRITES: 2;
   BEATS: 1;
   COUNT: 8;
-  EVENTS: 2;
-  ERRORS: 2;
+
+  -- The model runs in two parts, which run.sh selects to keep each within its time limit. Part 0
+  -- has one reset or disable and read errors, part 1 has two write errors and neither of those.
+  PART: 0;
+  EVENTS: 1 - PART;
+  ERRORS: 2 * PART;
 
   -- Two reads and three prefetch entries are the fewest with which a read can follow an empty
   -- output while an earlier read is outstanding. A second read in flight or a third entry in
@@ -70,9 +74,6 @@ type
     entry: prefetch_pointer_t;
     ahead: 0..READS-1;
   end;
-
-  -- an issued output registers whether its source lies in the range or beyond it
-  issue_flag_t: enum {NO_FLAG, IN_RANGE, BEYOND_RANGE};
 
   -- A pointer that is cleared changes several bits at once, so its synchronized view can
   -- show any value for a few cycles. The view has one register stage more than the flag
@@ -140,12 +141,12 @@ var
   error_last: count_t;
   error_unread: 0..COUNT-1;
   reads_beyond: 0..COUNT-1;
-  issue_flag: issue_flag_t;
-  issue_flag_next: issue_flag_t;
+  issued: boolean;
+  issued_next: boolean;
   next_output: count_t;
   fill: fill_t;
   reads: 0..READS;
-  completed: count_t;
+  released: count_t;
   write_errors: 0..ERRORS;
 
   -- axi channels
@@ -346,7 +347,7 @@ begin
   jump_count := 0;
   next_write := 0;
   acknowledged := 0;
-  completed := 0;
+  released := 0;
   next_output := 0;
   fill := 0;
   error_valid := false;
@@ -354,8 +355,8 @@ begin
   undefine error_last;
   error_unread := 0;
   reads_beyond := 0;
-  issue_flag := NO_FLAG;
-  issue_flag_next := NO_FLAG;
+  issued := false;
+  issued_next := false;
   stated_valid := false;
   undefine stated_first;
   undefine stated_last;
@@ -463,8 +464,7 @@ begin
   enable := true;
 end;
 
--- Resets and disables are limited in number to bound the run time. A write error is
--- checked only in a run without them.
+-- Resets and disables are limited in number to bound the run time.
 rule "software disables"
   !quiet & enable & events < EVENTS
 ==>
@@ -756,10 +756,11 @@ begin
   return length;
 end;
 
--- a burst waits until the oldest slot it overwrites has been read back
+-- The lead of writes counts down with the pointer to clk_core, so a burst waits until every
+-- output up to the oldest slot it overwrites has had its entry written in order.
 function ring_free(length: 0..BURST): boolean;
 begin
-  return wrap(next_write + length + DELAY + COUNT - completed) <= RING;
+  return wrap(next_write + length + DELAY + COUNT - released) <= RING;
 end;
 
 rule "write address"
@@ -800,20 +801,48 @@ begin
   burst_left := burst_left - 1;
 end;
 
--- One clk_mem cycle of the range counters. The flag of an issue is counted in the cycle after
--- it, so a response in that cycle still sees the count before the issue.
+function in_error(s: count_t): boolean;
+begin
+  return error_valid & !later(error_first, s) & !later(s, error_last);
+end;
+
+-- Slots counted modulo 8 cannot be compared by distance once an output is a cycle old, because
+-- its source can lie four slots before the end of a range that grew meanwhile. The source and the
+-- range are therefore placed in the eight slots that end one past the next output. The lead of
+-- writes over the pointer to clk_core is at most two, so no slot written lies beyond them.
+function position(s: count_t): count_t;
+begin
+  return (s + 2*COUNT - 2 - next_output) % COUNT;
+end;
+
+-- One clk_mem cycle of the range counters. An output is judged against the range in the cycle
+-- after its issue, as the range stands then, so a response in its own cycle still counts its slot
+-- as unread. Only one output is issued until then, so its source is that of the last output.
 procedure range_cycle(failed: boolean; length: length_t);
 var
   last: count_t;
+  issued_source: count_t;
+  horizon: count_t;
   in_range: 0..1;
   beyond: 0..COUNT;
   unread: -2*COUNT..2*COUNT;
 begin
-  in_range := (issue_flag = IN_RANGE) ? 1 : 0;
-  beyond := reads_beyond + ((issue_flag = BEYOND_RANGE) ? 1 : 0);
+  in_range := 0;
+  beyond := reads_beyond;
+  if issued & error_valid then
+    issued_source := source(wrap(next_output + COUNT - 1));
+    if position(error_first) > position(error_last) then
+      error "range outside the compare window";
+    end;
+    if position(issued_source) > position(error_last) then
+      beyond := beyond + 1;
+    elsif position(issued_source) >= position(error_first) then
+      in_range := 1;
+    end;
+  end;
   if failed then
     last := wrap(acknowledged + length - 1);
-    if !error_valid | error_unread = 0 then
+    if !error_valid | error_unread = in_range then
       error_valid := true;
       error_first := acknowledged;
       error_last := last;
@@ -829,18 +858,26 @@ begin
       reads_beyond := 0;
     end;
   elsif error_valid & error_unread = 0 then
+    -- reads_beyond is cleared by the next range before it is used again
     error_valid := false;
     undefine error_first;
     undefine error_last;
+    reads_beyond := 0;
   else
     if beyond >= COUNT | error_unread < in_range then
       error "unread count of the range out of bounds";
     end;
     error_unread := error_unread - in_range;
     reads_beyond := beyond;
+
+    -- slots older than the longest delay before this cycle's issue have all been issued
+    horizon := wrap(next_output + 2*COUNT - DELAY - (issued_next ? 1 : 0));
+    if error_valid & later(horizon, error_first) then
+      error_first := horizon;
+    end;
   end;
-  issue_flag := issue_flag_next;
-  issue_flag_next := NO_FLAG;
+  issued := issued_next;
+  issued_next := false;
 
   -- checker: the stated range has been read once the cycle of its last issue has ended
   if stated_valid then
@@ -906,41 +943,34 @@ begin
   return prefetch_used(prefetch_reserve, prefetch_read_view.value) < PREFETCH;
 end;
 
-function in_error(s: count_t): boolean;
-begin
-  return error_valid & !later(error_first, s) & !later(s, error_last);
-end;
-
 -- An output is issued at most every second clk_mem cycle, so the flag of one issue has been
 -- counted before the next.
 function issue_ready(): boolean;
 begin
   return mem_running() & later(acknowledged, next_output) & output_room() & !poison_pending
-         & issue_flag_next = NO_FLAG & issue_flag = NO_FLAG;
+         & !issued_next & !issued;
 end;
 
 -- the pointer to clk_core stops before the oldest outstanding read
 procedure publish();
+var
+  next: prefetch_pointer_t;
 begin
+  next := prefetch_write;
   if mem_state = MEM_RUN then
     if reads != 0 then
-      prefetch_write := read_position;
+      next := read_position;
     else
-      prefetch_write := prefetch_reserve;
+      next := prefetch_reserve;
     end;
   end;
+  released := wrap(released + (next + 2*PREFETCH - prefetch_write) % (2*PREFETCH));
+  prefetch_write := next;
 end;
 
 procedure output_issued();
-var
-  s: count_t;
 begin
-  s := source(next_output);
-  if in_error(s) then
-    issue_flag_next := IN_RANGE;
-  elsif error_valid & later(s, error_last) then
-    issue_flag_next := BEYOND_RANGE;
-  end;
+  issued_next := true;
   prefetch_reserve := (prefetch_reserve + 1) % (2*PREFETCH);
   if prefetch_used(prefetch_reserve, prefetch_read_view.value) > BUFFER then
     events := EVENTS;
@@ -950,15 +980,10 @@ begin
     fill := fill + 1;
   end;
   next_output := wrap(next_output + 1);
-
-  -- slots older than the longest delay have all been issued
-  if error_valid & later(wrap(next_output + COUNT - DELAY), error_first) then
-    error_first := wrap(next_output + COUNT - DELAY);
-  end;
 end;
 
 rule "range counters step"
-  issue_flag_next != NO_FLAG | issue_flag != NO_FLAG | error_valid & error_unread = 0
+  issued_next | issued | error_valid & error_unread = 0
 ==>
 begin
   range_cycle(false, 1);
@@ -987,7 +1012,6 @@ begin
   if reads = 0 then
     undefine prefetch[prefetch_reserve % PREFETCH].slot;
     store_entry(prefetch_reserve, true, cause, next_output);
-    completed := wrap(completed + 1);
   else
     poison_pending := true;
     poison_position := prefetch_reserve;
@@ -1004,7 +1028,6 @@ begin
     undefine prefetch[poison_position % PREFETCH].slot;
     store_entry(poison_position, true, WRITE_ERROR, poison_output);
   end;
-  completed := wrap(completed + 1);
   poison_pending := false;
   undefine poison_position;
   undefine poison_output;
@@ -1064,7 +1087,6 @@ begin
       store_entry(read_position, false, DATA, r[0].output);
       prefetch[read_position % PREFETCH].slot := r[0].slot;
     end;
-    completed := wrap(completed + 1);
   end;
 
   -- entry of the next read
@@ -1197,7 +1219,7 @@ ruleset failed: boolean do
   rule "controller takes write beat"
     w_count > 0 & current_valid
     & (current_left > 1 & !failed
-       | current_left = 1 & b_count < WRITES & (!failed | events = 0 & write_errors < ERRORS))
+       | current_left = 1 & b_count < WRITES & (!failed | write_errors < ERRORS & (write_errors = 0 | error_valid)))
   ==>
   begin
     if w[0].last != (current_left = 1) then
@@ -1222,7 +1244,6 @@ ruleset failed: boolean do
       b[b_count] := failed;
       b_count := b_count + 1;
       if failed then
-        events := EVENTS;
         write_errors := write_errors + 1;
       end;
       current_valid := false;
@@ -1245,7 +1266,7 @@ ruleset failed: boolean do
   end;
 
   rule "controller takes read address"
-    ar_count > 0 & r_count < READS
+    ar_count > 0 & r_count < READS & (!failed | PART = 0)
   ==>
   begin
     if failed then

@@ -598,8 +598,8 @@ port and Time deinterleaver.
    * - read latency tolerated
      - up to 2.0 us (250 clk_mem cycles) at 16 rows in the smallest ring with the reads accepted,
        also with write error responses, measured by the bench runs tdi_latency
-       (runs/tdi_read_latency.rst) and tdi_write_errors; 1 us (125 cycles) is assumed
-       for a controller under load that the block shares with other masters
+       (runs/tdi_read_latency.rst) and tdi_faults; 1 us (125 cycles) is assumed for a controller
+       under load that the block shares with other masters
    * - write stall tolerated
      - about 12 us, the 256 slots of the write buffer
    * - ordering

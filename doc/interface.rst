@@ -508,7 +508,8 @@ The port runs on clk_mem with 32-bit data and no ID signals, so every response r
        issued (input cell i is the source of output i + (R - 1 - i mod R)·R). A later error response
        then starts a new range. An error response before that extends the range over the slots
        written between the two bursts whose reads have not been issued when it arrives, and they
-       are delivered as empty cells too
+       are delivered as empty cells too, except that the one output prepared ahead at that edge
+       may still read its slot
    * - read address
      - ``axi_araddr[31:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``,
        ``axi_arvalid``, ``axi_arready``

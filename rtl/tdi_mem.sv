@@ -152,8 +152,6 @@ module tdi_mem (
   logic [SLOT_BITS-1:0] error_last;
   logic [SLOT_BITS-1:0] error_unread;
   logic [SLOT_BITS-1:0] reads_beyond;
-  logic                 issued;
-  logic [SLOT_BITS-1:0] issued_source;
   logic                 issued_in_error;
   logic                 issued_beyond;
   logic [SLOT_BITS-1:0] source;
@@ -566,14 +564,51 @@ module tdi_mem (
   // once every slot in it has had its output issued. error_unread counts the slots still to be
   // issued. Slots beyond the range that are issued meanwhile are counted in reads_beyond, so that
   // a later failed burst adds only the slots between that are still unread. An output is judged
-  // against the range one cycle after its issue, as the range stands then, so an output issued
-  // in the cycle of an extension is counted once, as a slot of the grown range.
+  // against the range as it stands after the edge of its issue, so an output issued at the edge
+  // of an extension is counted once, as a slot of the grown range.
   logic                 range_response;
   logic [SLOT_BITS-1:0] response_last;
   logic [SLOT_BITS-1:0] beyond_total;
+  logic                 error_valid_next;
+  logic [SLOT_BITS-1:0] error_first_next;
+  logic [SLOT_BITS-1:0] error_last_next;
+  logic [SLOT_BITS-1:0] error_unread_next;
+  logic [SLOT_BITS-1:0] reads_beyond_next;
   assign range_response = response && pending_count != '0 && state == MEM_RUN && response_error;
   assign response_last = acknowledged + SLOT_BITS'(pending_length[pending_head]) - SLOT_BITS'(1);
   assign beyond_total = reads_beyond + SLOT_BITS'(issued_beyond);
+
+  // new range, or the range grown to the failed burst
+  always_comb begin
+    error_valid_next = error_valid;
+    error_first_next = error_first;
+    error_last_next = error_last;
+    error_unread_next = error_unread;
+    reads_beyond_next = reads_beyond;
+    if (state == MEM_SETUP) begin
+      error_valid_next = 1'b0;
+      error_unread_next = '0;
+      reads_beyond_next = '0;
+    end else if (range_response && (!error_valid || error_unread == SLOT_BITS'(issued_in_error))) begin
+      error_valid_next = 1'b1;
+      error_first_next = acknowledged;
+      error_last_next = response_last;
+      error_unread_next = SLOT_BITS'(pending_length[pending_head]);
+      reads_beyond_next = '0;
+    end else if (range_response) begin
+      error_last_next = response_last;
+      error_unread_next = error_unread - SLOT_BITS'(issued_in_error) + (response_last - error_last) - beyond_total;
+      reads_beyond_next = '0;
+    end else if (error_valid && error_unread == '0) begin
+      error_valid_next = 1'b0;
+    end else begin
+      error_unread_next = error_unread - SLOT_BITS'(issued_in_error);
+      reads_beyond_next = beyond_total;
+      if (error_valid && later(horizon, error_first)) begin
+        error_first_next = horizon;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -588,35 +623,14 @@ module tdi_mem (
       axi_bready <= 1'b1;
       if (state == MEM_SETUP) begin
         acknowledged <= '0;
-        error_valid <= 1'b0;
-        error_unread <= '0;
-        reads_beyond <= '0;
-      end else begin
-        if (response && pending_count != '0 && state == MEM_RUN) begin
-          acknowledged <= acknowledged + SLOT_BITS'(pending_length[pending_head]);
-        end
-
-        // new range, or the range grown to the failed burst
-        if (range_response && (!error_valid || error_unread == SLOT_BITS'(issued_in_error))) begin
-          error_valid <= 1'b1;
-          error_first <= acknowledged;
-          error_last <= response_last;
-          error_unread <= SLOT_BITS'(pending_length[pending_head]);
-          reads_beyond <= '0;
-        end else if (range_response) begin
-          error_last <= response_last;
-          error_unread <= error_unread - SLOT_BITS'(issued_in_error) + (response_last - error_last) - beyond_total;
-          reads_beyond <= '0;
-        end else if (error_valid && error_unread == '0) begin
-          error_valid <= 1'b0;
-        end else begin
-          error_unread <= error_unread - SLOT_BITS'(issued_in_error);
-          reads_beyond <= beyond_total;
-          if (error_valid && later(horizon, error_first)) begin
-            error_first <= horizon;
-          end
-        end
+      end else if (response && pending_count != '0 && state == MEM_RUN) begin
+        acknowledged <= acknowledged + SLOT_BITS'(pending_length[pending_head]);
       end
+      error_valid <= error_valid_next;
+      error_first <= error_first_next;
+      error_last <= error_last_next;
+      error_unread <= error_unread_next;
+      reads_beyond <= reads_beyond_next;
     end
   end
 
@@ -639,21 +653,14 @@ module tdi_mem (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued <= 1'b0;
+      issued_in_error <= 1'b0;
+      issued_beyond <= 1'b0;
     end else begin
-      issued <= output_issue;
+      issued_in_error <= output_issue && error_valid_next && !later(error_first_next, source)
+                         && !later(source, error_last_next);
+      issued_beyond <= output_issue && error_valid_next && later(source, error_last_next);
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (output_issue) begin
-      issued_source <= source;
-    end
-  end
-
-  assign issued_in_error = issued && error_valid && !later(error_first, issued_source)
-                           && !later(issued_source, error_last);
-  assign issued_beyond = issued && error_valid && later(issued_source, error_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

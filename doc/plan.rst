@@ -1366,11 +1366,16 @@ counts as an extra bench in the same way.
 
 The two Murphi models run by ``make model`` check the protocols at their smallest colliding size.
 model/murphi/tdi_store.m covers the store and its AXI4 messages with 2 rows, a 4-slot ring, bursts of
-two slots, two write bursts and one read outstanding. It leaves out the two beats of a slot, counters
-wider than 3 bits, more than two resets or disables in a run, overlapping write-error ranges, cell
-spacing and the settings shadow. model/murphi/slots.m covers frame-slot ownership with the write
-queues at the RTL's depth of four, two combiners and two banks, and the output credits. It leaves out
-six of the eight combiners and banks, beats of four words, frames of more than four words, the
+two slots and two write bursts outstanding. It runs in three parts. Part 0 covers one reset or
+disable in a run and read errors, with one read in flight and two prefetch entries. Part 1 covers
+two failed write bursts, the second while the unreadable range is open, with two reads and two
+entries. Part 2 covers one failed burst with two reads and three entries, so that a read can queue
+its entry behind an empty output. The store model leaves out the two beats of a slot, counters
+wider than 3 bits, a second reset or disable in a run, resets with a second read in flight, read
+errors together with write errors, a queued read entry during a range extension, a failed burst
+after the range has closed, cell spacing and the settings shadow. model/murphi/slots.m covers
+frame-slot ownership with the write queues at the RTL's depth of four, two combiners and two banks,
+and the output credits. It leaves out six of the eight combiners and banks, beats of four words, frames of more than four words, the
 ten-cell spacing of one column's words (so its queues are loaded harder than the RTL's), table
 contents other than natural and reversed order, the time deinterleaver and resets. Each model must
 finish within five minutes.

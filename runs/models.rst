@@ -16,22 +16,22 @@ that cycle starts a new range if the output was the range's last unread slot.
 Results
 -------
 
-``make model`` runs the store model in two parts with two threads each. Part 0 has one reset or
-disable in a run and read errors, and part 1 has up to two write errors and neither resets nor
-read errors. ``make model`` itself has not been run to the end. Part 1 was run alone with the
-commands of run.sh and two threads, and its verifier reported:
+``make model`` runs the slots model, the store model in three parts and the bank check, each
+model with two threads. It was run to the end and passed in 493 s, on this machine with two
+layouts running beside it (load 15 to 18 on 15 cores). The bank check printed its 29 formats
+and ended with ``29 of 29 formats pass, worst queue depth 1 against 4, latency bound 8, 31 s``.
 
 ::
 
-   No error found.
-   38843882 states, 211074134 rules fired in 296s.
+   PASS slots: 1358980 states, 19901208 rules fired in 166s.
+   PASS tdi_store_0: 20630538 states, 223519260 rules fired in 160s.
+   PASS tdi_store_1: 6005242 states, 30608098 rules fired in 35s.
+   PASS tdi_store_2: 11266962 states, 61184144 rules fired in 72s.
 
-Part 1 passes on the rules of tdi_mem after the lead and range repair, but at 296 s it leaves no
-margin under the five-minute limit on this machine while two layouts run. Part 0 was run with one
-thread only and had not finished at 300 s (15,790,000 states, 626,000 in the queue), so it has not
-passed. The slots model and the bank check were not run. The full model with two resets and
-write errors in one run stopped after 33.5 million states in 322 s on the narrow slot counter
-described under Checks, not on the RTL.
+The judgement of an issued output in the model (one clk_mem cycle after its issue, against the
+range as it then stands) is also that of the RTL in which the issue flags are registered from a
+compare of the source against the range's next state, because that next state is what the range
+registers hold in the following cycle.
 
 .. list-table::
    :header-rows: 1
@@ -51,34 +51,45 @@ described under Checks, not on the RTL.
      - more than 501,878,000
      - 322 s
      - stopped at a counter wrap of the model
-   * - tdi_store, one run (1 reset, read errors before write errors)
-     - more than 31,630,000
-     - more than 213,462,000
-     - 300 s
-     - did not finish
-   * - tdi_store part 0, one thread
+   * - tdi_store part 0 before the cut, one thread
      - more than 15,790,000
      - more than 226,314,000
      - 300 s
      - did not finish
-   * - tdi_store part 1
+   * - tdi_store part 1 before the cut
      - 38,843,882
      - 211,074,134
      - 296 s
+     - pass
+   * - tdi_store part 0
+     - 20,630,538
+     - 223,519,260
+     - 160 s
+     - pass
+   * - tdi_store part 1
+     - 6,005,242
+     - 30,608,098
+     - 35 s
+     - pass
+   * - tdi_store part 2
+     - 11,266,962
+     - 61,184,144
+     - 72 s
      - pass
 
 Sizes
 -----
 
-The ring, the delay, the bursts and the counters keep their sizes (2 rows, a 4-slot ring, bursts
-of two slots, slots counted modulo 8). Two reads in flight and three prefetch entries are the
-fewest with which a read can follow an empty output while an earlier read is outstanding, so
-READS is 2 and PREFETCH is 3. The write-combining buffer keeps two entries. The queue of read
-entries has one place against eight in the RTL, so that a full queue holds back an empty output.
-A second read in flight or a third entry in use ends the reset or disable of its run.
+The ring, the delay, the bursts and the counters keep their sizes in every part (2 rows, a 4-slot
+ring, bursts of two slots, two write bursts outstanding, slots counted modulo 8). The
+write-combining buffer keeps two entries. The queue of read entries has one place against eight
+in the RTL, so that a full queue holds back an empty output.
 
-The model as a whole ran past the five-minute limit, so it is split and cut. PART selects the
-part, and run.sh runs both.
+Both parts of the earlier split ran too long, part 1 in 296 s and part 0 past 300 s, so the model
+is now cut where each rule under test does not need the size, and split into three parts that
+PART selects. Each must finish within 200 s with two threads while layouts run. Two reads in
+flight and three prefetch entries are the fewest with which a read can follow an empty output
+while an earlier read is outstanding, and only part 2 has them.
 
 .. list-table::
    :header-rows: 1
@@ -87,18 +98,38 @@ part, and run.sh runs both.
      - Resets and disables
      - Read errors
      - Write errors
+     - Reads in flight
+     - Prefetch entries
    * - 0
      - one in a run
      - yes
      - none
+     - 1
+     - 2
    * - 1
      - none
      - none
      - two, the second only while the range is open
+     - 2
+     - 2
+   * - 2
+     - none
+     - none
+     - one
+     - 2
+     - 3
 
-The cuts leave out a second reset or disable in a run, a read error in a run with write errors,
-and a second failed burst after the first range has closed, which would only open a range like
-the first.
+Part 0 needs neither the queue of read entries nor a second read, because its empty outputs are
+those of the fill period, which wait for every earlier read. Cut to one read and two entries it
+passes in 160 s against more than 300 s. Part 1 keeps a second read in flight, but with two
+entries no read can follow an empty output while another is outstanding, so its range extension
+is checked without the queue of read entries. It passes in 35 s against 296 s. Part 2 checks the
+queue with one unreadable range at a time.
+
+The cuts leave out a second reset or disable in a run, resets and disables with a second read in
+flight, a read error in a run with write errors, a queued read entry while a range is extended by
+a second failed burst, and a second failed burst after the first range has closed, which would
+only open a range like the first.
 
 Checks
 ------
@@ -121,27 +152,47 @@ Faults found and mended
 -----------------------
 
 The model found three faults in tdi_mem after the repair of empty outputs, which the RTL now
-mends. Each was put back in a scratch copy of part 1, which fails as follows.
+mends. Each was put back in a scratch copy of the cut parts 1 and 2. Part 1 fails on every one of
+them. Part 2 fails on the first and passes on the other two, which need a second failed burst.
 
 .. list-table::
    :header-rows: 1
 
    * - Fault put back
+     - Part
      - Error
      - States
      - Time
    * - lead counted down by each completion
+     - 1
      - unread slot overwritten
-     - 522,035
-     - 6 s
+     - 397,822
+     - 3 s
+   * - lead counted down by each completion
+     - 2
+     - unread slot overwritten
+     - 273,081
+     - 1 s
    * - new range only at an unread count of zero
+     - 1
      - empty output for a readable slot
-     - 376,221
-     - 5 s
+     - 243,469
+     - 2 s
+   * - new range only at an unread count of zero
+     - 2
+     - none (pass)
+     - 11,266,962
+     - 81 s
    * - output judged at its issue, against the range of that cycle
+     - 1
      - empty output for a readable slot
-     - 6,333,749
-     - 87 s
+     - 4,212,562
+     - 27 s
+   * - output judged at its issue, against the range of that cycle
+     - 2
+     - none (pass)
+     - 13,818,258
+     - 94 s
 
 Writes released by empty outputs. With a failed burst at slots 2 and 3, a read of slot 0 is
 outstanding when the empty output of slot 3 is written. A lead that counts that completion lets
@@ -162,9 +213,7 @@ empty. An output is now judged in the cycle after its issue, against the range a
 Not checked
 -----------
 
-Part 0 has not been run to the end, so resets, disables and read errors are unchecked on these
-rules, and part 1 passes with no margin under the limit. The model leaves out the queue depth of
-eight, bursts of more than two slots, the write data queue and the order of the high and low words
+Besides the cuts listed under Sizes, the model leaves out the queue depth of eight, bursts of more than two slots, the write data queue and the order of the high and low words
 of a slot, and the staging of an output one cycle ahead of its issue. In the RTL the staged output
 decides between a read and an empty output from the range of the cycle in which it was staged, so
 a failed response between staging and issue that extends the range over the staged slot would let

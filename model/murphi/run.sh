@@ -46,15 +46,15 @@ check() {
 }
 
 for model in "$here"/*.m; do
-  name=$(basename "$model" .m)
-  if [ "$name" = tdi_store ]; then
-    # the store model runs in two parts, each within its own limit
-    for part in 0 1; do
-      sed "s/^  PART: [0-9]*;/  PART: $part;/" "$model" > "$build/${name}_$part.m"
-      check "${name}_$part" "$build/${name}_$part.m"
+  model_name=$(basename "$model" .m)
+  if [ "$model_name" = tdi_store ]; then
+    # the store model runs in three parts, each within its own limit
+    for part in 0 1 2; do
+      sed "s/^  PART: [0-9]*;/  PART: $part;/" "$model" > "$build/${model_name}_$part.m"
+      check "${model_name}_$part" "$build/${model_name}_$part.m"
     done
   else
-    check "$name" "$model"
+    check "$model_name" "$model"
   fi
 done
 exit $status

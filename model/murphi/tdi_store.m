@@ -10,17 +10,16 @@ const
   BEATS: 1;
   COUNT: 8;
 
-  -- The model runs in two parts, which run.sh selects to keep each within its time limit. Part 0
-  -- has one reset or disable and read errors, part 1 has two write errors and neither of those.
+  -- The model runs in three parts, which run.sh selects to keep each within its time limit.
+  -- Part 0 has one reset or disable and read errors, with one read and two prefetch entries.
+  -- Part 1 has two write errors, the second only while the range is open, with two reads and
+  -- two entries. Part 2 has one write error with two reads and three entries, the fewest with
+  -- which a read can follow an empty output while an earlier read is outstanding.
   PART: 0;
-  EVENTS: 1 - PART;
-  ERRORS: 2 * PART;
-
-  -- Two reads and three prefetch entries are the fewest with which a read can follow an empty
-  -- output while an earlier read is outstanding. A second read in flight or a third entry in
-  -- use ends the resets and disables of its run, to bound the run time.
-  READS: 2;
-  PREFETCH: 3;
+  EVENTS: (PART = 0 ? 1 : 0);
+  ERRORS: (PART = 0 ? 0 : 3 - PART);
+  READS: (PART = 0 ? 1 : 2);
+  PREFETCH: (PART = 2 ? 3 : 2);
 
   -- one entry against the rtl's eight, so that a full queue holds back an empty output
   JUMPS: 1;
@@ -972,9 +971,6 @@ procedure output_issued();
 begin
   issued_next := true;
   prefetch_reserve := (prefetch_reserve + 1) % (2*PREFETCH);
-  if prefetch_used(prefetch_reserve, prefetch_read_view.value) > BUFFER then
-    events := EVENTS;
-  end;
 
   if next_output % ROWS = ROWS - 1 & fill < ROWS - 1 then
     fill := fill + 1;
@@ -1064,9 +1060,6 @@ begin
   ar[ar_count] := next_output;
   ar_count := ar_count + 1;
   reads := reads + 1;
-  if reads > 1 then
-    events := EVENTS;
-  end;
   output_issued();
   publish();
 end;

@@ -17,16 +17,16 @@ Results
 -------
 
 ``make model`` runs the slots model, the store model in three parts and the bank check, each
-model with two threads. It was run to the end and passed in 493 s, on this machine with two
-layouts running beside it (load 15 to 18 on 15 cores). The bank check printed its 29 formats
-and ended with ``29 of 29 formats pass, worst queue depth 1 against 4, latency bound 8, 31 s``.
+model with two threads. It was run to the end and passed in 463 s, on this machine with two
+layouts running beside it (load 15 to 18 on 15 cores, where part 0 took between 139 s and 164 s in three runs). The bank check printed its 29 formats
+and ended with ``29 of 29 formats pass, worst queue depth 1 against 4, latency bound 8, 27 s``.
 
 ::
 
-   PASS slots: 1358980 states, 19901208 rules fired in 166s.
-   PASS tdi_store_0: 20630538 states, 223519260 rules fired in 160s.
-   PASS tdi_store_1: 6005242 states, 30608098 rules fired in 35s.
-   PASS tdi_store_2: 11266962 states, 61184144 rules fired in 72s.
+   PASS slots: 1358980 states, 19901208 rules fired in 163s.
+   PASS tdi_store_0: 20630538 states, 223519260 rules fired in 139s.
+   PASS tdi_store_1: 6005242 states, 30608098 rules fired in 37s.
+   PASS tdi_store_2: 11266962 states, 61184144 rules fired in 71s.
 
 The judgement of an issued output in the model (one clk_mem cycle after its issue, against the
 range as it then stands) is also that of the RTL in which the issue flags are registered from a
@@ -64,17 +64,17 @@ registers hold in the following cycle.
    * - tdi_store part 0
      - 20,630,538
      - 223,519,260
-     - 160 s
+     - 139 s
      - pass
    * - tdi_store part 1
      - 6,005,242
      - 30,608,098
-     - 35 s
+     - 37 s
      - pass
    * - tdi_store part 2
      - 11,266,962
      - 61,184,144
-     - 72 s
+     - 71 s
      - pass
 
 Sizes
@@ -121,9 +121,9 @@ while an earlier read is outstanding, and only part 2 has them.
 
 Part 0 needs neither the queue of read entries nor a second read, because its empty outputs are
 those of the fill period, which wait for every earlier read. Cut to one read and two entries it
-passes in 160 s against more than 300 s. Part 1 keeps a second read in flight, but with two
+passes in 139 s against more than 300 s. Part 1 keeps a second read in flight, but with two
 entries no read can follow an empty output while another is outstanding, so its range extension
-is checked without the queue of read entries. It passes in 35 s against 296 s. Part 2 checks the
+is checked without the queue of read entries. It passes in 37 s against 296 s. Part 2 checks the
 queue with one unreadable range at a time.
 
 The cuts leave out a second reset or disable in a run, resets and disables with a second read in

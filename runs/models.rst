@@ -18,8 +18,8 @@ Results
 
 ``make model`` runs the slots model, the store model in three parts and the bank check, each
 model with two threads. It was run to the end and passed in 463 s, on this machine with two
-layouts running beside it (load 15 to 18 on 15 cores, where part 0 took between 139 s and 164 s in three runs). The bank check printed its 29 formats
-and ended with ``29 of 29 formats pass, worst queue depth 1 against 4, latency bound 8, 27 s``.
+layouts running beside it (load 15 to 18 on 15 cores). Part 0 took between 139 s and 164 s in
+three runs. The bank check printed its 29 formats and ended with ``29 of 29 formats pass, worst queue depth 1 against 4, latency bound 8, 27 s``.
 
 ::
 

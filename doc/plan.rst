@@ -1240,13 +1240,20 @@ port checks each slot write and read of the time deinterleaver.
        small ring that wraps, settings held while running, fast cells and a misplaced marker. The
        later parts discard the frame in progress at rst_mem_n and at a clear and a set of the enable,
        and count a lone frame-start cell sampled from three edges before to three edges after a
-       CONTROL write once, by the new tdi_enable.
+       CONTROL write once, by the new tdi_enable. The last part clears the enable at eight phases of
+       the core side's prefetch reads and enables again without a reset, and no cell from before a
+       clear may be delivered after it.
    * - tdi_faults
      - a frame whose last cell is lost, read and write error responses, AWREADY and read address
        stalls. The later parts fail write bursts read apart and bursts that extend one unreadable
        range, counted in TDI_INVALID_SLOTS, and one burst at a read latency of 2.0 us with no cell
-       lost. They then send close cells and stall writes for 16 and 30 us, and a cell that comes in
-       time may be lost only while the write buffer is full.
+       lost. At that latency twelve failed bursts in a row then make a range of 96 slots while the
+       writes wait at the overwrite guard, and no slot may be overwritten before its read has
+       returned. In 20 trials the response of a second failed burst is moved in steps of one
+       clk_mem edge across the reads of the slots between two bursts and across the last output of
+       the first range, and a third failed burst after the range has been read must start a range
+       of its own. They then send close cells and stall writes for 16 and 30 us, and a cell that
+       comes in time may be lost only while the write buffer is full.
    * - tdi_latency
      - the time deinterleaver at 16 rows in the smallest ring, with a fixed DRAM read latency of 1 us
        and 24 reads accepted, through the fill period with no cell lost

@@ -3144,6 +3144,80 @@ module dint_tb;
     check_end_counters();
   endtask
 
+  // A clear of the enable while the core side reads deinterleaved cells out of the prefetch buffer,
+  // at eight phases of those reads, each followed by a new enable without a reset. The frame after
+  // each enable must arrive whole.
+  task automatic test_clear_phases();
+    int cut;
+    int next;
+    longint expected_strays;
+    longint stop_arrival;
+    logic [31:0] drop_format;
+    logic [31:0] sync_drops;
+    logic [31:0] strays;
+    logic [31:0] truncated;
+    logic [31:0] drop_format_after;
+    logic [31:0] sync_drops_after;
+    logic [31:0] strays_after;
+    logic [31:0] truncated_after;
+    watchdog_cycles = 300000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+    setup_tdi(4, 9, 32'h0050_0000);
+    for (int phase = 0; phase < 8; phase++) begin
+      enable_tdi();
+      tdi_stream = 1'b1;
+      while (epoch_first_arrival < 0 && core_edge - part_start_edge < watchdog_cycles) begin
+        @(posedge clk_core);
+      end
+      cut = new_frame(13, make_tag(0, 0));
+      append_stream_frame(cut);
+      wait_arrival(frames[cut].low_arrival + 600);
+      wait_cycles(phase);
+
+      // clear while the stream runs
+      write_register(ADDRESS_CONTROL, 32'h0);
+      tdi_stream = 1'b0;
+      mark_absent(cut, "the enable was cleared before its end");
+      withdraw_stream_frames();
+      wait_cycles(300);
+
+      // enable again, with the core side's pointers as the clear left them
+      read_cell_counters(drop_format, sync_drops, strays, truncated);
+      enable_tdi();
+      tdi_stream = 1'b1;
+      while (epoch_first_arrival < 0 && core_edge - part_start_edge < watchdog_cycles) begin
+        @(posedge clk_core);
+      end
+      next = new_frame(11, make_tag(0, 1));
+      append_stream_frame(next);
+
+      // the frame's last output waits for the slot written R (R - 1) cells after it
+      wait_arrival(frames[next].first_original + longint'(frames[next].cells + tdi_rows * (tdi_rows - 1)) + 1);
+      tdi_stream = 1'b0;
+      stop_arrival = arrival_count;
+      wait_delivered(next);
+      wait_cycles(200);
+      read_cell_counters(drop_format_after, sync_drops_after, strays_after, truncated_after);
+      if (!frames[next].delivered) begin
+        fail($sformatf("frame %0d after a clear at phase %0d of the prefetch reads and a new enable was not delivered",
+                       next, phase));
+      end
+
+      // Every output of a slot stored since the new marker is a stray but the frame's own, the empty
+      // cells of the fill period among them, and none comes from before the clear.
+      expected_strays = stop_arrival - epoch_first_arrival - longint'(frames[next].cells);
+      check_increase("STRAY_CELLS", strays, strays_after, int'(expected_strays),
+                     $sformatf("after a clear at phase %0d of the prefetch reads and a new enable", phase));
+      check_increase("TRUNCATED", truncated, truncated_after, 0,
+                     $sformatf("after a clear at phase %0d of the prefetch reads and a new enable", phase));
+      write_register(ADDRESS_CONTROL, 32'h0);
+      wait_cycles(300);
+    end
+    check_end_counters();
+  endtask
+
   // A cell with a frame start of a disabled format is sampled near the edge at which a CONTROL write
   // takes effect, one clk_core edge before cfg_bvalid rises. Sampled at that edge or later it sees
   // the new enable, and it is counted exactly once: in DROP_FORMAT around the time deinterleaver, in
@@ -3325,6 +3399,195 @@ module dint_tb;
     end
   endtask
 
+  // Twelve failed bursts in a row make one range of 96 slots at a read latency of 2.0 us with
+  // L / 5.9 + 2 reads accepted. The writes then wait at the overwrite guard, and the empty outputs
+  // of the range complete while reads issued before them are still outstanding.
+  task automatic test_error_lead();
+    int empty_slots;
+    longint failed[$];
+    watchdog_cycles = 150000;
+    ready_mode = READY_HIGH;
+    load_format(0, 13);
+    load_format(1, 11);
+    dram.read_latency = 250;
+    dram.read_depth = 250 * 10 / 59 + 2;
+    dram.ready_percent = 100;
+    for (int i = 0; i < 12; i++) begin
+      failed.push_back(longint'(800 + 8 * i));
+    end
+    stream_with_write_errors(failed, empty_slots);
+    note($sformatf("write errors at slots 800 to 895, read latency %0d cycles, %0d reads accepted: %0d empty slots, %0d lost, at most %0d reads in flight",
+                   dram.read_latency, dram.read_depth, empty_slots, lost_slots, dram.reads_in_flight_peak));
+    if (empty_slots != 96) begin
+      fail($sformatf("%0d empty slots were delivered for a range of 96 failed slots, expected 96", empty_slots));
+    end
+    check_end_counters();
+  endtask
+
+  function automatic longint output_of_slot(input longint slot);
+    return slot + longint'(tdi_rows - 1 - int'(slot % longint'(tdi_rows))) * longint'(tdi_rows);
+  endfunction
+
+  function automatic longint last_output(input longint first, input longint last);
+    longint result;
+    result = -1;
+    for (longint j = first; j <= last; j++) begin
+      if (output_of_slot(j) > result) begin
+        result = output_of_slot(j);
+      end
+    end
+    return result;
+  endfunction
+
+  // The first failed burst of each trial covers slots 1200 to 1207, whose last output is 1440, and
+  // the third covers slots 2000 to 2007, long after the range has been read. The second burst's
+  // response is sent a swept number of edges after the one before it, which is held back, so that
+  // it meets the outputs that this earlier response has made readable. A second burst at slot 1400
+  // meets reads of slots between the bursts, one at slot 1448 meets the first range's last output.
+  task automatic test_error_edges(input longint second, input int gaps);
+    int meetings;
+    watchdog_cycles = 400000;
+    ready_mode = READY_HIGH;
+    dram.ready_percent = 100;
+    dram.latency_limit = 4;
+    meetings = 0;
+    for (int gap = 0; gap < gaps; gap++) begin
+      error_edge_trial(second, gap, meetings);
+    end
+    note($sformatf("%0d trials, %0d with a read of a slot between the bursts shown two edges after the second response",
+                   gaps, meetings));
+    dram.pair_slot = -1;
+    dram.record_reads = 1'b0;
+    check_end_counters();
+  endtask
+
+  // Checks from the ports. A read shown up to one edge after the second response may have been
+  // issued before it, and one output prepared ahead may still read its slot. If the second burst
+  // extends the range, its last output was not yet issued, so no later output may read a slot
+  // between the bursts. If it starts a new range, every output before the last one of the first
+  // range was issued earlier. A slot between two ranges that is never read must be delivered
+  // empty, and nothing else may be.
+  task automatic error_edge_trial(input longint second, input int gap, inout int meetings);
+    logic [31:0] baseline;
+    logic [31:0] data;
+    longint first_read[longint];
+    longint response_edge;
+    longint first_last_output;
+    longint range_last_output;
+    int unread_between;
+    int unread_later;
+    int late_reads;
+    int early_missed;
+    int empty_slots;
+    bit range_read;
+    string where;
+    where = $sformatf("with the second failed burst at slot %0d sent %0d edges after the one before", second, gap);
+    dram.failed_responses.delete();
+    dram.read_records.delete();
+    dram.record_reads = 1'b1;
+    dram.pair_slot = second;
+    dram.pair_gap = gap;
+    setup_tdi(16, 9, 32'h0070_0000);
+    tdi_stream = 1'b1;
+    wait_cycles(40);
+    enable_tdi();
+    wait_slot(600);
+    read_register(ADDRESS_TDI_INVALID_SLOTS, baseline);
+    wait_slot(1200);
+    dram.write_errors_armed = 1;
+    wait_slot(second);
+    dram.write_errors_armed = 1;
+    wait_slot(2000);
+    dram.write_errors_armed = 1;
+    wait_slot(2400);
+    wait_cycles(200);
+    read_register(ADDRESS_TDI_INVALID_SLOTS, data);
+    empty_slots = int'(data - baseline);
+    tdi_stream = 1'b0;
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(300);
+    dram.record_reads = 1'b0;
+
+    if (dram.failed_responses.size() != 3 || dram.failed_responses[0].first != 1200
+        || dram.failed_responses[1].first != second || dram.failed_responses[2].first != 2000) begin
+      fail($sformatf("%0d failed responses were recorded %s, expected slots 1200, %0d and 2000",
+                     dram.failed_responses.size(), where, second));
+      return;
+    end
+    foreach (dram.read_records[i]) begin
+      if (!first_read.exists(dram.read_records[i].slot)) begin
+        first_read[dram.read_records[i].slot] = dram.read_records[i].edge_number;
+      end
+    end
+    response_edge = dram.failed_responses[1].edge_number;
+    first_last_output = last_output(1200, 1207);
+
+    // slots between the first two bursts
+    unread_between = 0;
+    late_reads = 0;
+    early_missed = 0;
+    for (longint j = 1208; j < second; j++) begin
+      if (!first_read.exists(j)) begin
+        unread_between++;
+      end else if (first_read[j] > response_edge) begin
+        late_reads++;
+        if (first_read[j] == response_edge + 2) begin
+          meetings++;
+        end
+      end
+    end
+    foreach (first_read[j]) begin
+      if (output_of_slot(j) < first_last_output && first_read[j] > response_edge + 1) begin
+        early_missed++;
+      end
+    end
+    if (unread_between > 0) begin
+      foreach (first_read[j]) begin
+        if (j > 1207 && j < second && first_read[j] > response_edge && output_of_slot(j) > first_last_output) begin
+          fail($sformatf("slot %0d between the bursts was read by output %0d after the range was extended at edge %0d, although the range's last output %0d comes earlier, %s",
+                         j, output_of_slot(j), response_edge, first_last_output, where));
+        end
+      end
+      if (late_reads > 2) begin
+        fail($sformatf("%0d slots between the bursts were read after the response that extended the range, %s",
+                       late_reads, where));
+      end
+    end else if (early_missed > 0) begin
+      fail($sformatf("the second failed burst started a new range, but %0d outputs before the first range's last output %0d were issued after it, %s",
+                     early_missed, first_last_output, where));
+    end
+
+    // the third burst comes after the range has been read, so every slot before it is read
+    range_last_output = last_output(1200, second + 7);
+    range_read = 1'b0;
+    foreach (first_read[j]) begin
+      if (output_of_slot(j) > range_last_output && first_read[j] < dram.failed_responses[2].edge_number) begin
+        range_read = 1'b1;
+      end
+    end
+    if (!range_read) begin
+      fail($sformatf("no output after the range's last output %0d was read before the third failed burst, %s",
+                     range_last_output, where));
+    end
+    unread_later = 0;
+    for (longint j = second + 8; j < 2000; j++) begin
+      if (!first_read.exists(j)) begin
+        unread_later++;
+      end
+    end
+    if (unread_later > 0) begin
+      fail($sformatf("%0d slots between the second and the third failed burst were never read, although the range's last output %0d came before the third, %s",
+                     unread_later, range_last_output, where));
+    end
+    note($sformatf("second failed burst at slot %0d, %0d edges after the burst before: %0d slots between left unread, %0d read late, %0d empty slots",
+                   second, gap, unread_between, late_reads, empty_slots));
+    if (empty_slots != 24 + unread_between + unread_later) begin
+      fail($sformatf("%0d empty slots were delivered, expected the 24 failed slots and the %0d slots between them that were not read, %s",
+                     empty_slots, unread_between + unread_later, where));
+    end
+    check_register(ADDRESS_TDI_CELLS_LOST, 32'h0);
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) begin
@@ -3346,11 +3609,19 @@ module dint_tb;
         test_stream_restart();
         start_part("enable_edge_cell");
         test_enable_edge_cell();
+        start_part("clear_phases");
+        test_clear_phases();
       end
       "tdi_faults": begin
         test_tdi_faults();
         start_part("tdi_write_errors");
         test_tdi_write_errors();
+        start_part("tdi_error_lead");
+        test_error_lead();
+        start_part("tdi_error_between");
+        test_error_edges(1400, 12);
+        start_part("tdi_error_last_output");
+        test_error_edges(1448, 8);
         start_part("tdi_close_cells");
         test_tdi_close_cells();
         start_part("tdi_write_stall");

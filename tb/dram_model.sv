@@ -38,6 +38,7 @@ module dram_model (
     int done;
     longint ready_edge;
     bit error;
+    longint arrival;
   } burst_t;
 
   typedef struct {
@@ -45,6 +46,17 @@ module dram_model (
     longint ready_edge;
     bit error;
   } response_t;
+
+  typedef struct {
+    longint edge_number;
+    longint first;
+    longint last;
+  } failed_response_t;
+
+  typedef struct {
+    longint edge_number;
+    longint slot;
+  } read_record_t;
 
   // controls set by the test
   bit hold_write_address;
@@ -56,6 +68,17 @@ module dram_model (
   int read_latency;
   int read_depth = 4;
   int reads_in_flight_peak;
+
+  // A paired response is sent pair_gap edges after the response of the burst before it, which
+  // is held until the paired burst's own response is due.
+  longint pair_slot = -1;
+  int pair_gap;
+  longint pair_edge;
+
+  // error responses and reads of the current stream, kept while record_reads is set
+  bit record_reads;
+  failed_response_t failed_responses[$];
+  read_record_t read_records[$];
 
   logic [31:0] memory[logic [31:0]];
   longint slot_arrival[logic [31:0]];
@@ -81,6 +104,7 @@ module dram_model (
   longint range_first;
   longint range_last;
   longint read_key_seen;
+  int read_key_epoch = -1;
 
   logic [31:0] random_state = 32'h1234_5678;
   longint mem_edge;
@@ -136,6 +160,11 @@ module dram_model (
 
   function automatic void clear_transactions();
     write_bursts.delete();
+
+    // reads lost with a reset are never answered, so their slots are not waited for
+    foreach (read_bursts[i]) begin
+      read_returned(read_bursts[i]);
+    end
     read_bursts.delete();
     responses.delete();
     burst_slots.delete();
@@ -171,6 +200,9 @@ module dram_model (
 
     // A lost cell's slot is written whole, with zero data and the valid bit low.
     if (axi_wstrb == 4'hF) begin
+      if (address[2] == 1'b0) begin
+        check_overwrite(address);
+      end
       memory[address] = axi_wdata;
       if (address[2] == 1'b0) begin
         low_word = axi_wdata;
@@ -208,12 +240,23 @@ module dram_model (
     end
   endfunction
 
+  // A slot stays unread from its write until the last beat of its read has been taken, because
+  // the controller may fetch the data at any time before it sends the beats.
+  function automatic void check_overwrite(input logic [31:0] address);
+    if (slot_epoch.exists(address) && slot_epoch[address] == epoch_count && slot_unread[address]) begin
+      fail($sformatf("slot at %h overwritten before its read returned", address));
+    end
+  endfunction
+
+  function automatic void read_returned(input burst_t burst);
+    if (slot_arrival.exists(burst.address) && slot_arrival[burst.address] == burst.arrival) begin
+      slot_unread[burst.address] = 1'b0;
+    end
+  endfunction
+
   // one slot complete
   function automatic void store_slot(input logic [31:0] address, input logic [63:0] slot);
     longint arrival;
-    if (slot_epoch.exists(address) && slot_epoch[address] == epoch_count && slot_unread[address]) begin
-      fail($sformatf("slot at %h overwritten before it was read", address));
-    end
     slot_written(address, slot, arrival);
     slot_arrival[address] = arrival;
     slot_acknowledged[address] = 1'b0;
@@ -250,7 +293,7 @@ module dram_model (
     still_open = 1'b0;
     if (range_valid && range_epoch == epoch_count) begin
       for (longint j = range_first; j <= range_last; j++) begin
-        if (slot_key(j) >= read_key_seen) begin
+        if (slot_key(j) >= (read_key_epoch == epoch_count ? read_key_seen : 0)) begin
           still_open = 1'b1;
         end
       end
@@ -267,6 +310,21 @@ module dram_model (
     range_last = last;
   endfunction
 
+  function automatic bit response_free();
+    longint first;
+    if (pair_slot < 0 || responses[0].slots.size() == 0) begin
+      return 1'b1;
+    end
+    first = slot_of(responses[0].slots[0]);
+    if (first == pair_slot - 8) begin
+      return responses.size() > 1 && responses[1].ready_edge <= mem_edge;
+    end
+    if (first == pair_slot) begin
+      return mem_edge >= pair_edge + longint'(pair_gap);
+    end
+    return 1'b1;
+  endfunction
+
   // one read request
   function automatic void read_request();
     burst_t burst;
@@ -279,11 +337,18 @@ module dram_model (
     burst.done = 0;
     burst.ready_edge = mem_edge + longint'(read_latency > 0 ? read_latency : pick(2, latency_limit));
     burst.error = 1'b0;
+    burst.arrival = slot_arrival.exists(axi_araddr) ? slot_arrival[axi_araddr] : -1;
     if (read_errors_armed > 0) begin
       burst.error = 1'b1;
       read_errors_armed--;
     end
     reads_seen++;
+
+    // the keys of a restarted stream count from zero again
+    if (read_key_epoch != epoch_count) begin
+      read_key_seen = 0;
+      read_key_epoch = epoch_count;
+    end
     for (int beat = 0; beat < burst.beats; beat += 2) begin
       logic [31:0] address;
       address = axi_araddr + 32'(4 * beat);
@@ -301,7 +366,6 @@ module dram_model (
       if (slot_epoch[address] != epoch_count && (epoch_first_arrival >= 0 || $realtime - epoch_start_time > 300.0)) begin
         fail($sformatf("read of slot %h, which was written before the time deinterleaver restarted", address));
       end
-      slot_unread[address] = 1'b0;
       if (slot_epoch[address] == epoch_count && epoch_first_arrival >= 0 && slot_key(slot_of(address)) > read_key_seen) begin
         read_key_seen = slot_key(slot_of(address));
       end
@@ -357,6 +421,15 @@ module dram_model (
         fail("read address changed or withdrawn before axi_arready");
       end
 
+      // each read address once, at the first edge that shows it
+      if (record_reads && axi_arvalid && !(previous_arvalid && !previous_arready) && slot_arrival.exists(axi_araddr)
+          && epoch_first_arrival >= 0) begin
+        read_record_t record;
+        record.edge_number = mem_edge;
+        record.slot = slot_of(axi_araddr);
+        read_records.push_back(record);
+      end
+
       // Reads are checked before responses taken at the same edge, so a read issued
       // together with its slot's write response fails.
       if (axi_arvalid && axi_arready) begin
@@ -387,6 +460,16 @@ module dram_model (
       if (axi_bvalid && axi_bready) begin
         if (responses[0].error && responses[0].slots.size() > 0 && epoch_first_arrival >= 0) begin
           range_response(responses[0].slots);
+          if (record_reads) begin
+            failed_response_t failed;
+            failed.edge_number = mem_edge;
+            failed.first = slot_of(responses[0].slots[0]);
+            failed.last = slot_of(responses[0].slots[responses[0].slots.size() - 1]);
+            failed_responses.push_back(failed);
+          end
+        end
+        if (pair_slot >= 0 && responses[0].slots.size() > 0 && slot_of(responses[0].slots[0]) == pair_slot - 8) begin
+          pair_edge = mem_edge;
         end
         foreach (responses[0].slots[i]) begin
           slot_acknowledged[responses[0].slots[i]] = 1'b1;
@@ -401,6 +484,7 @@ module dram_model (
       if (axi_rvalid && axi_rready) begin
         read_bursts[0].done++;
         if (read_bursts[0].done == read_bursts[0].beats) begin
+          read_returned(read_bursts[0]);
           void'(read_bursts.pop_front());
         end
       end
@@ -431,7 +515,7 @@ module dram_model (
       axi_arready = !hold_read_address && read_bursts.size() < read_depth && chance(ready_percent);
       if (!axi_bvalid || response_taken) begin
         axi_bvalid = 1'b0;
-        if (responses.size() > 0 && responses[0].ready_edge <= mem_edge && chance(ready_percent)) begin
+        if (responses.size() > 0 && responses[0].ready_edge <= mem_edge && response_free() && chance(ready_percent)) begin
           axi_bvalid = 1'b1;
           axi_bresp = responses[0].error ? SLVERR : OKAY;
         end

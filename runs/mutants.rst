@@ -354,3 +354,25 @@ the design's own bench alone. Survivors 10, 30 and 31 stand as explained above.
 Not run after these tests: the default draw of the derivative, the draws of signoff/dint.toml, and
 a gate-level run of the new benches. On signoff/dint.toml only design, bench and coverage were run
 (commit e0b9b44, same export), and they pass with both new benches.
+
+Repair of the time deinterleaver and west port
+----------------------------------------------
+
+The default draw on the repaired RTL (runs/tdi_repair.rst), before the bench parts for the store
+model's faults, caught 28 of 30 and 19 of 20. Besides survivor 9 (above) it left two:
+
+::
+
+   survivor 29 (all): rtl/tdi_mem.sv:608: 'error_valid && error_unread == '0' stuck at 1 as the condition of 'error_valid <= 1'b0;', in the logic of deinterleaver_memory.reads_beyond
+   survivor 97 (control): rtl/tdi_core.sv:302: deinterleaver_core.clear stuck at 0 as the condition of 'end else if (clear) begin', in the logic of deinterleaver_core.low_ready
+
+The run tdi_faults then gained the parts tdi_error_lead, tdi_error_between and
+tdi_error_last_output, and tdi_stream the part clear_phases. With them the draw (commit 5458278)
+caught 29 of 30 and 19 of 20: every part with write errors fails on a copy with the range-closing
+condition set to 1 (read of slot 00600978, whose write response was an error), and survivor 29
+is caught. Survivor 97 remains. It leaves only low_ready uncleared at a clear of the prefetch read
+registers. low_word is used only when a cell is delivered, and each delivery loads it from its own
+low_ready one cycle earlier with no clear between, so a stray load after a clear is always
+overwritten before it is used, and no port shows the mutant. A copy with the whole block's clear
+removed fails the part stream_restart (STRAY_CELLS rose by 2116 after a rst_mem_n, expected 2050)
+and clear_phases at every phase. No further test is written for survivor 97.

@@ -2,6 +2,44 @@
 Zipaquira-DINT releases
 ===========================
 
+Repaired RTL, not yet released
+==============================
+
+The RTL on main mends five faults of the west port and the time deinterleaver that lost cells or
+delivered wrong frames in both configurations (runs/tdi_repair.rst). It also takes ECO 1's change
+into rtl/ itself, so that both configurations are laid out again from their RTL, dint from rtl/ as
+it stands and dint_two_tables from a copy with its own patch only. The candidates are release 1.3
+(dint) and release 2.0 (dint_two_tables). Neither is signed off. Their layouts are F18 and D5
+(runs/runs.rst), and the figures they reached are in the README.
+
+Release 1.2 stays signed off and is built from commit 4a5aed6, where ``make signoff`` rebuilds
+release 1.1's database F17 and applies ECO 1 to it. ECO 1's patches, its cone copy
+(flow/functional_eco.tcl, scripts/cone_copy.py) and its configuration signoff/dint_eco1.toml stay in
+the tree as the record of that release, and run only at that commit.
+
+What changed at the ports and registers
+---------------------------------------
+
+The ports, registers and figures of the specification are unchanged except for these behaviours,
+which hold for both configurations (interface specification, sections named):
+
+- The cell that the west port samples at the edge at which a CONTROL.tdi_enable write takes effect
+  goes only to the time deinterleaver after a set and only around it after a clear (AXI4-Lite slave
+  port). It was taken by both or by neither.
+- The frame in progress is discarded and counted in TRUNCATED when the enable changes and when the
+  time deinterleaver restarts after rst_mem_n. The cells of the new stream before its first frame
+  start are stray cells (Enable and disable, Resets). A cut frame could be completed with cells of
+  the other stream.
+- The slots of lost cells enter the write buffer ahead of every later cell, one per clk_core cycle,
+  so a cell four or more cycles after the previous one is lost only while the buffer is full
+  (Losses and overload). Each lost slot cost a later cell.
+- The empty cells of an unreadable range no longer wait for outstanding reads, so the read latency
+  tolerance of 2.0 us holds with write error responses (AXI4 master port). One failed burst lost
+  600 cells at 2.0 us in the bench part tdi_write_errors.
+- The unreadable range counts as read once the output of every slot in it has been issued, and only
+  then does a later error response start a new range (AXI4 master port). It was held open for up to
+  R(R - 1) outputs longer.
+
 Release 2.0
 ===========
 

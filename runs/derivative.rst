@@ -166,3 +166,40 @@ tree stage inserts, among the options, which would have left the cell as it was 
 The scan flush (8 chains, 13,202 flops), the four-state reset check (0 of 22 control outputs
 unknown) and the hold report (389 buffers, 6,352.4 um2, 0.30% of cell area, all bound at the fast
 corner) pass on D3. The sign-off run is recorded in signoff.rst, Release run of 2.0 (D3).
+
+D4: D3's RTL with the corrected clock ECO option
+------------------------------------------------
+
+D4 is the derivative built again from rtl/ at commit e6878e6, which holds ECO 1's change in rtl/
+itself, so that its copy needs only the level's patch and is the RTL of D3. It ran in main's build
+folder from 03:29 on 6 threads with ``make LEVEL=dint_two_tables ... layout``, to check the clock
+ECO setting and the LVS short on a second pass before the repaired RTL was laid out. Placement read
+the same figures as D3 (+0.703 / +3.137 / +0.447 ns), and the final extraction the same setup and
+hold (+0.172 ns slow, +0.017 ns fast), so the flow repeats D3 at 6 threads up to the clock ECO.
+
+With buf_4 among the options, the clock ECO now meets its targets:
+
+::
+
+   options clk_mem_delay082636 sg13g2_buf_4 sg13g2_buf_4 0.0 sg13g2_buf_8 -0.15043876292729846 sg13g2_buf_16 -0.2024513669565866
+   clk_mem gap -0.120 ns to clk_core, 0.120 ns left by the chosen delays
+   predicted pair clk_core/clk_cfg 0.032 all three 0.120
+   targets met
+
+and the own clock figure check on D4's final database passes in both modes:
+
+::
+
+   pass clock_figures worst skew 0.520 ns (shift slow clk_scan), insertion 2.461 ns (func slow
+   clk_core), pair 0.144 ns (shift fast clk_core/clk_cfg/clk_mem) against 0.6, 3.0 and 0.3 ns
+
+``signoff run signoff/dint_two_tables.toml --only lvs`` on D4's GDS reports the same short as on D3,
+between _023322_ (_084281_/Y, sg13g2_inv_1) and _023323_ (_084282_/Y, sg13g2_nand2_1), so the short
+is a property of the flow's result and not of one run. The two cells stand at x = 507.84 and
+505.44 um in the row at y = 797.58 um with a fill_1 between them. A trace of a 25 um square of the
+GDS around them, with the drawn Metal1 to Metal4, their vias, contacts, diffusion less gate poly and
+gate poly merged in KLayout, keeps the two outputs on separate nets, and the router reports no
+violation. Magic, reading a flat copy of the same square with one label added on each output's
+Metal1 pin, reports the two labels shorted. The short goes away when the Metal1 pin shape (layer
+8/2) of _084282_/Y is left out of the copy, or when the label is moved from that pin shape to the
+output's drawn Metal1 below it. The cause is not found.

@@ -192,14 +192,12 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: for release 1.x and the derivative side by side on six threads each, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database; beside them, on two threads, ECO 1's patched copy with `signoff run signoff/dint_eco1.toml --only lock,design,bench,coverage` and the cone copy's failing cases (`make ci-eco1`). It passed in 31 min 50 s on a clean clone while a flow ran on 12 threads beside it |
+| `make ci` | the test command: for release 1.x and the derivative side by side on six threads each, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. CI_TIME |
 | `make model` | the Murphi models of the time deinterleaver store and of the frame slots, and the exhaustive bank check |
 | `make place` | the flow through placement into `build/dint/`; with `LEVEL=dint_two_tables`, every flow target builds the derivative into `build/dint_two_tables/` from the copy that `make LEVEL=dint_two_tables source` writes |
 | `make cts`, `make grt`, `make route`, `make clock`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the clock ECO on the routed database (clock pin buffers, delays on early sinks, root delay cells matched again), the ECO loop on the extracted database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
 | `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
-| `make eco1`, `make eco1-layout` | ECO 1 on release 1.1's final database into `build/dint/eco1/` (15 minutes on 12 threads): the patches of eco/eco1 applied to a copy of the RTL and bench, the copy synthesized, the changed register's fan-in cone copied in with every other cell locked, the touched nets routed again, antennas, fill and GDS, then its extraction |
-| `make eco1-checks`, `make eco1-views` | the own checks and the hand-off views with `make check-views` on ECO 1's final database |
-| `make signoff` | `make layout`, the sign-off run of release 1.1's database (`signoff run signoff/dint.toml`) while ECO 1 is built on it, the sign-off run of ECO 1's database (`signoff run signoff/dint_eco1.toml`), the own checks on both and ECO 1's views; about 4 hours from an empty build/ on 12 threads (estimate from the release run of 1.2: 2 h 10 min to F17, then about 50 minutes for the sign-off of F17 with ECO 1 built beside it, 45 for the sign-off of X2 with F17's own checks beside it, 17 for X2's own checks and 9 for its views) |
+| `make signoff` | release 1.x in one invocation: `make layout`, `signoff run signoff/dint.toml` with the own checks beside it, then the views and `make check-views`; about 3 hours from an empty build/ on 12 threads (estimate from D3, the derivative's release run: flow 2 h 26 min, sign-off run about 35 min). Release 1.2 is `make signoff` at commit 4a5aed6, which rebuilds F17 and applies ECO 1 to it |
 | `make signoff-two-tables` | release 2.0 in one invocation on 12 threads: the derivative from its source copy to GDS and its final extraction, `signoff run signoff/dint_two_tables.toml` with the own checks beside it, then its views and `make check-views` (D3: flow 2 h 26 min, sign-off run about 35 min) |
 | `make views` | the hand-off views in `build/dint/views/`: GDS, LEF, netlist, Liberty and SPEF for the slow, typical and fast corners written one corner to a session, and the SDC of each mode |
 | `make pictures` | the unit-coloured placement and the global-routing congestion map of the pass in `build/dint/pictures/` |

@@ -172,7 +172,7 @@ D4: D3's RTL with the corrected clock ECO option
 
 D4 is the derivative built again from rtl/ at commit e6878e6, which holds ECO 1's change in rtl/
 itself, so that its copy needs only the level's patch and is the RTL of D3. It ran in main's build
-folder from 03:29 on 6 threads with ``make LEVEL=dint_two_tables ... layout``, to check the clock
+folder from 03:31 on 6 threads with ``make LEVEL=dint_two_tables ... layout``, to check the clock
 ECO setting and the LVS short on a second pass before the repaired RTL was laid out. Placement read
 the same figures as D3 (+0.703 / +3.137 / +0.447 ns), and the final extraction the same setup and
 hold (+0.172 ns slow, +0.017 ns fast), so the flow repeats D3 at 6 threads up to the clock ECO.

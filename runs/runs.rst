@@ -652,6 +652,46 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0
      - 0 router violations; 1 LVS short
      - 2,113,865
+   * - D4
+     - 413f3e0
+     - derivative on D3's RTL, 6 threads, clock ECO option with buf_4 (derivative.rst, D4): final
+       database; clock ECO targets met, own clock check passes; ``--only lvs`` repeats D3's short
+     - +0.172 (flow)
+     - 0
+     - +0.017 (fast corner, flow)
+     - 0
+     - 0 router violations; 1 LVS short
+     - not read
+   * - F18a, D5a
+     - e1854a5
+     - repaired RTL, first version of the tdi_mem change, 6 threads each (tdi_repair.rst): stopped
+       in global routing when the store model found three faults in that change
+     - F18a +0.182 / +3.145 / +0.193, D5a +0.161 / +3.127 / +0.151 (clock tree)
+     - 0
+     - +0.030 (clock tree, both)
+     - not reached
+     - not run
+     - 1,858,942 and 2,055,294 (clock tree)
+   * - F18b, D5b
+     - 8aa9ac0
+     - repaired RTL with the store model's faults mended (tdi_repair.rst): stopped after placement,
+       whose clk_mem paths through the range compare missed
+     - F18b +0.317 / +3.280 / -0.430, D5b +0.358 / +3.197 / -0.993 (placement)
+     - D5b -102.6 (clk_mem, repair log)
+     - -0.551 and -0.505 (placement, ideal hold)
+     - not reached
+     - not run
+     - not read
+   * - F18, D5
+     - 66fe044
+     - repaired RTL, range compare moved off the counter path, clean clones on 6 threads each from
+       06:09: reached detailed routing when the records were written; not signed off
+     - F18 -0.081 / +2.899 / +0.135, D5 +0.209 / +3.012 / +0.153 (global route)
+     - F18 -0.081, D5 0 (global route)
+     - +0.023 and +0.030 (global route)
+     - 0 and 0
+     - not run
+     - 1,924,436 and 2,142,630 (global route)
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

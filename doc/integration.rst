@@ -23,8 +23,8 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1 with ECO 1, which changes the next state of one register inside the
-block (Zipaquira-DINT releases, Release 1.2). Its views are built by ``make eco1-views`` into
-``build/dint/eco1/views`` from ECO 1's final database X2, in the same way as the views of F17. The
+block (Zipaquira-DINT releases, Release 1.2). Its views are built by ``make eco1-views`` at commit
+4a5aed6 into ``build/dint/eco1/views`` from ECO 1's final database X2, in the same way as the views of F17. The
 integrator must take these again:
 
 .. list-table:: Views of X2 against the views of F17

@@ -1420,29 +1420,28 @@ Configurations
      - source
      - build
      - sign-off configuration
-   * - release 1.1 (F17)
-     - rtl/ as frozen, GROUP_TABLES = 1
-     - ``make layout`` into build/dint
+   * - release 1.x (dint)
+     - rtl/ as it stands, GROUP_TABLES = 1, with ECO 1's change and the repair of the five west
+       port and time deinterleaver faults (runs/tdi_repair.rst)
+     - ``make layout`` into build/dint, or ``make signoff``
      - signoff/dint.toml
    * - release 1.2, ECO 1 (X2)
-     - a copy of rtl/ and the clock gate bench under build/dint/eco1 with eco/eco1/rtl.patch and
-       eco/eco1/tests.patch, applied as a functional ECO to F17's database
-     - ``make eco1-layout``
+     - at commit 4a5aed6: a copy of rtl/ and the clock gate bench under build/dint/eco1 with
+       eco/eco1/rtl.patch and eco/eco1/tests.patch, applied as a functional ECO to F17's database
+     - ``make eco1-layout`` at that commit
      - signoff/dint_eco1.toml
    * - release 2.0, dint_two_tables
-     - a copy of rtl/ and the clock gate bench under build/dint_two_tables/src with
-       eco/eco1/rtl.patch, eco/eco1/tests.patch and levels/dint_two_tables/rtl.patch
+     - a copy of rtl/ under build/dint_two_tables/src with levels/dint_two_tables/rtl.patch
        (GROUP_TABLES = 2), and its own design.json
      - ``make LEVEL=dint_two_tables source``, then ``synth`` to ``layout`` with the same LEVEL, or
        ``make signoff-two-tables``, into build/dint_two_tables
      - signoff/dint_two_tables.toml with the locked signoff/dint_two_tables.limits.toml
 
-rtl/ holds frozen release RTL, and a change to it would move release 1.1's database. The derivative
-is therefore built from a patched copy, as ECO 1 is, and make without LEVEL still builds F17 and X2
-unchanged. It cannot be an ECO on F17, because the second table adds 1,448 registers and about 6,900
-other cells that need their own floorplan, placement and clock trees, so it runs the whole flow from
-synthesis. It carries ECO 1's patches, so TDI_SYNC_DROPS counts as in release 1.2, and its own patch
-changes only the default of GROUP_TABLES in dint.sv. Each stage uses the settings of release 1.x
+The derivative is built from a patched copy of rtl/, so that make without LEVEL builds release 1.x
+from the same RTL. It cannot be an ECO on release 1.x's database, because the second table adds
+1,448 registers and about 6,900 other cells that need their own floorplan, placement and clock
+trees, so it runs the whole flow from synthesis. Its patch changes only the default of
+GROUP_TABLES in dint.sv. Each stage uses the settings of release 1.x
 (flow/dint_STAGE.tcl) unless a file flow/dint_two_tables_STAGE.tcl exists, and two such files exist.
 The setup file places the write-combining buffer's capture registers at their pins, because at the
 derivative's first placement two of them ended 680 um from their pins behind two repeaters and left

@@ -685,12 +685,13 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
    * - F18, D5
      - 66fe044
      - repaired RTL, range compare moved off the counter path, clean clones on 6 threads each from
-       06:09: reached detailed routing when the records were written; not signed off
-     - F18 -0.081 / +2.899 / +0.135, D5 +0.209 / +3.012 / +0.153 (global route)
+       06:09: detailed routing and its extraction when the records were written; not signed off
+     - F18 -0.012, D5 +0.200 (detailed route, extracted, slow corner); global route F18 -0.081 /
+       +2.899 / +0.135, D5 +0.209 / +3.012 / +0.153
      - F18 -0.081, D5 0 (global route)
-     - +0.023 and +0.030 (global route)
+     - F18 -0.060, D5 -0.006 (detailed route, before the clock ECO and ECO stages)
      - 0 and 0
-     - not run
+     - 0 router violations each
      - 1,924,436 and 2,142,630 (global route)
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics

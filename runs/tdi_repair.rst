@@ -174,8 +174,9 @@ one cycle earlier, so a stray load after a clear is always overwritten before us
 Not run
 -------
 
-The layouts of the repaired RTL, F18 (dint) and D5 (dint_two_tables) at commit 66fe044, had reached
-detailed routing when these records were written (runs/runs.rst). Neither has had its sign-off run,
+The layouts of the repaired RTL, F18 (dint) and D5 (dint_two_tables) at commit 66fe044, had finished
+detailed routing and its extraction when these records were written (setup -0.012 and +0.200 ns
+at the slow corner, before the clock ECO and ECO stages) (runs/runs.rst). Neither has had its sign-off run,
 its own checks or its views, so the timing of the new paths is known only from the flow's stage
 summaries. The gate-level simulation, equivalence and crossing checks of the repaired RTL have not
 run. The store model leaves out what its cuts name (runs/models.rst).

@@ -24,8 +24,8 @@ or delivered wrong frames are mended in both configurations, each with a bench p
 the RTL before and passes after, and ECO 1's change now stands in rtl/ itself
 ([runs/tdi_repair.rst](runs/tdi_repair.rst); [doc/release.rst](doc/release.rst), Repaired RTL).
 **The repaired RTL is not signed off in either configuration.** Its layouts, F18 (dint, release 1.3)
-and D5 (dint_two_tables, release 2.0), ran from clean clones on 6 threads each and had reached the
-stages in the table below; neither has had its sign-off run, own checks or views.
+and D5 (dint_two_tables, release 2.0), ran from clean clones on 6 threads each and had finished detailed
+routing (table below); neither has had its sign-off run, own checks or views.
 
 The two-table derivative has not been signed off on any RTL. Its last sign-off run, D3 on the RTL
 before the repair, read SIGNOFF FAIL on one LVS short between two cells' outputs, which D4 (the same
@@ -36,9 +36,9 @@ D4). D4 also shows the corrected clock ECO setting passing the own clock figure 
 
 | target | limit | dint (F18) | dint_two_tables (D5) | source |
 | --- | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | not signed off; flow, slow corner, clk_core / clk_cfg / clk_mem: placement +0.359 / +3.276 / +0.082 ns, clock tree +0.265 / +3.137 / +0.002, global route -0.081 / +2.899 / +0.135 | not signed off; placement +0.582 / +3.167 / +0.265 ns, clock tree +0.287 / +3.200 / +0.009, global route +0.209 / +3.012 / +0.153 | stage summaries of F18 and D5 |
-| hold | slack >= 0 in both modes at every corner | not signed off; +0.023 ns at global route (flow, slow and fast corners together) | not signed off; +0.030 ns at global route | stage summaries |
-| routing | no overflow | 0 overflow at global route | 0 overflow at global route | global route logs |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | not signed off; flow, slow corner, clk_core / clk_cfg / clk_mem: placement +0.359 / +3.276 / +0.082 ns, clock tree +0.265 / +3.137 / +0.002, global route -0.081 / +2.899 / +0.135; detailed route, extracted: -0.012 ns slow, +2.207 typical, +2.914 fast | not signed off; placement +0.582 / +3.167 / +0.265 ns, clock tree +0.287 / +3.200 / +0.009, global route +0.209 / +3.012 / +0.153; detailed route, extracted: +0.200 ns slow, +2.087 typical, +2.838 fast | stage summaries of F18 and D5 |
+| hold | slack >= 0 in both modes at every corner | not signed off; detailed route, extracted: -0.060 ns slow, -0.054 typical, -0.047 fast, before the clock ECO and ECO stages that repair hold | not signed off; detailed route: +0.059 slow, -0.005 typical, -0.006 fast | stage summaries |
+| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations | 0 overflow at global route, 0 router violations | route logs |
 | size | ceiling 62,000, synthesized netlist at most 93,000 | 78,348 synthesized cells | 87,292 synthesized cells | synthesis of F18 and D5 |
 | die area | 9.91 to 10.28 mm2 (dint), 10.14 to 10.53 mm2 (dint_two_tables), goals | 10.132 mm2, 3,890.40 x 2,604.42 um | 10.383 mm2, 3,940.80 x 2,634.66 um | floorplan of F18 and D5 |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | 7 cycles | bench workload ([runs/tdi_repair.rst](runs/tdi_repair.rst)) |

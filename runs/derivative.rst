@@ -203,3 +203,17 @@ violation. Magic, reading a flat copy of the same square with one label added on
 Metal1 pin, reports the two labels shorted. The short goes away when the Metal1 pin shape (layer
 8/2) of _084282_/Y is left out of the copy, or when the label is moved from that pin shape to the
 output's drawn Metal1 below it. The cause is not found.
+
+D5: the repaired RTL
+--------------------
+
+D5 is the derivative laid out from the repaired RTL at commit 66fe044 (runs.rst, F18 and D5). Its
+sign-off run (signoff.rst, D5) passes LVS: the cells and nets of D3's short do not meet in its
+placement, which differs from D3's and D4's. The short's cause therefore stays unfound, and the
+pending row that held it is removed, as the sign-off command asks when nothing fails under a row.
+
+D5's own clock figure check fails again in shift mode, at 0.717 ns against 0.6. The corrected
+option of D4 (buf_4 kept among the root delay sizes) did not suffice: clk_mem's register mean was
+0.263 ns before clk_core's after routing, and buf_4, the size in place, is the slowest that the
+option list allows, so the clock ECO left the gap and clk_mem's earliest registers (1.660 ns)
+against clk_core's latest (2.377 ns) set the skew.

@@ -684,15 +684,16 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - not read
    * - F18, D5
      - 66fe044
-     - repaired RTL, range compare moved off the counter path, clean clones on 6 threads each from
-       06:09: detailed routing and its extraction when the records were written; not signed off
-     - F18 -0.012, D5 +0.200 (detailed route, extracted, slow corner); global route F18 -0.081 /
-       +2.899 / +0.135, D5 +0.209 / +3.012 / +0.153
-     - F18 -0.081, D5 0 (global route)
-     - F18 -0.060, D5 -0.006 (detailed route, before the clock ECO and ECO stages)
+     - repaired RTL, range compare moved off the counter path, clean clones on 6 threads each
+       (signoff.rst, F18 and D5): final databases and sign-off runs; both fail electrical on bank
+       0's A_CLK clock slew and the own clock figure check in shift mode; not signed off
+     - F18 +0.103, D5 +0.168 (sign-off, func slow); global route F18 -0.081 / +2.899 / +0.135,
+       D5 +0.209 / +3.012 / +0.153
+     - 0 and 0 (sign-off)
+     - F18 +0.009, D5 +0.012 (sign-off, fast corner)
      - 0 and 0
-     - 0 router violations each
-     - 1,924,436 and 2,142,630 (global route)
+     - 0 router violations, 0 DRC markers, LVS clean each
+     - 1,926,468 and 2,145,592
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

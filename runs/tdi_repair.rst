@@ -171,12 +171,12 @@ low_word is used only when a cell is delivered, and each delivery loads it from 
 one cycle earlier, so a stray load after a clear is always overwritten before use
 (runs/mutants.rst).
 
-Not run
+Layouts
 -------
 
-The layouts of the repaired RTL, F18 (dint) and D5 (dint_two_tables) at commit 66fe044, had finished
-detailed routing and its extraction when these records were written (setup -0.012 and +0.200 ns
-at the slow corner, before the clock ECO and ECO stages) (runs/runs.rst). Neither has had its sign-off run,
-its own checks or its views, so the timing of the new paths is known only from the flow's stage
-summaries. The gate-level simulation, equivalence and crossing checks of the repaired RTL have not
-run. The store model leaves out what its cuts name (runs/models.rst).
+The layouts of the repaired RTL, F18 (dint) and D5 (dint_two_tables) at commit 66fe044, reached
+their final databases and their sign-off runs (runs/signoff.rst, F18 and D5). In both, the bench,
+gate-level simulation of the final netlist, equivalence, crossing, mutant, slack and LVS checks
+pass; setup slack is +0.103 and +0.168 ns at the slow corner. Neither is signed off: both fail on
+one SRAM clock pin's slew and on the own clock figure check in shift mode, two faults of the clock
+ECO stage and not of the repair. The store model leaves out what its cuts name (runs/models.rst).

@@ -24,31 +24,43 @@ or delivered wrong frames are mended in both configurations, each with a bench p
 the RTL before and passes after, and ECO 1's change now stands in rtl/ itself
 ([runs/tdi_repair.rst](runs/tdi_repair.rst); [doc/release.rst](doc/release.rst), Repaired RTL).
 **The repaired RTL is not signed off in either configuration.** Its layouts, F18 (dint, release 1.3)
-and D5 (dint_two_tables, release 2.0), ran from clean clones on 6 threads each and had finished detailed
-routing (table below); neither has had its sign-off run, own checks or views.
+and D5 (dint_two_tables, release 2.0), ran from clean clones of commit 66fe044 to their final
+databases, and each had its sign-off run with the own checks and the views
+([runs/signoff.rst](runs/signoff.rst), F18 and D5). Both read SIGNOFF FAIL on one item of the
+electrical check: bank 0's A_CLK has a clock slew over the SRAM's limit (F18 at all three corners,
+D5 at the fast corner), since it hangs on a trunk net of clk_core's tree far from its driver. Both
+also fail the own clock figure check in shift mode (skew 0.678 and 0.717 ns against 0.6), where one
+of the smaller trees stays early because the clock ECO can only resize its root delay cells. Every
+other check passes on both, LVS included, and the views pass their check. Both misses are clock ECO
+faults, listed in signoff/pending; a new layout is needed once the clock ECO is mended.
 
-The two-table derivative has not been signed off on any RTL. Its last sign-off run, D3 on the RTL
-before the repair, read SIGNOFF FAIL on one LVS short between two cells' outputs, which D4 (the same
-RTL) repeats; signoff/pending holds it with its traces ([runs/derivative.rst](runs/derivative.rst),
-D4). D4 also shows the corrected clock ECO setting passing the own clock figure check.
+The two-table derivative has not been signed off on any RTL. The LVS short of D3 and D4 (the RTL
+before the repair) does not occur on D5, whose placement differs; its cause was not found
+([runs/derivative.rst](runs/derivative.rst), D4).
 
 ## Repaired RTL
 
 | target | limit | dint (F18) | dint_two_tables (D5) | source |
 | --- | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | not signed off; flow, slow corner, clk_core / clk_cfg / clk_mem: placement +0.359 / +3.276 / +0.082 ns, clock tree +0.265 / +3.137 / +0.002, global route -0.081 / +2.899 / +0.135; detailed route, extracted: -0.012 ns slow, +2.207 typical, +2.914 fast | not signed off; placement +0.582 / +3.167 / +0.265 ns, clock tree +0.287 / +3.200 / +0.009, global route +0.209 / +3.012 / +0.153; detailed route, extracted: +0.200 ns slow, +2.087 typical, +2.838 fast | stage summaries of F18 and D5 |
-| hold | slack >= 0 in both modes at every corner | not signed off; detailed route, extracted: -0.060 ns slow, -0.054 typical, -0.047 fast, before the clock ECO and ECO stages that repair hold | not signed off; detailed route: +0.059 slow, -0.005 typical, -0.006 fast | stage summaries |
-| routing | no overflow, no DRC | 0 overflow at global route, 0 router violations | 0 overflow at global route, 0 router violations | route logs |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.103 ns slow, +2.143 typical, +2.925 fast; shift: +17.012 slow | func: +0.168 ns slow, +2.002 typical, +2.839 fast; shift: +16.830 slow | sign-off runs of F18 and D5 (not signed off) |
+| hold | slack >= 0 in both modes at every corner | func: +0.060 ns slow, +0.044 typical, +0.009 fast; shift: +0.009 fast | func: +0.076 ns slow, +0.038 typical, +0.012 fast; shift: +0.012 fast | sign-off runs of F18 and D5 |
+| routing, DRC, LVS, antennas | no overflow, no DRC marker, LVS clean, no antenna violation | 0 overflow at global route, 0 router violations, 0 DRC markers, LVS and antenna checks pass (strict antenna probe not run) | the same; LVS passes, the only lvs item failed is the stale pending row of D3's short | sign-off runs of F18 and D5 |
 | size | ceiling 62,000, synthesized netlist at most 93,000 | 78,348 synthesized cells | 87,292 synthesized cells | synthesis of F18 and D5 |
 | die area | 9.91 to 10.28 mm2 (dint), 10.14 to 10.53 mm2 (dint_two_tables), goals | 10.132 mm2, 3,890.40 x 2,604.42 um | 10.383 mm2, 3,940.80 x 2,634.66 um | floorplan of F18 and D5 |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | 7 cycles | bench workload ([runs/tdi_repair.rst](runs/tdi_repair.rst)) |
 | west cells accepted | 100% | 100% | 100% | bench workload |
 | code-rate change | rate_change_gap_cycles 0 (dint_two_tables) | 2,179 (one table, no goal) | 0 | bench run rate_change |
-| bench | every run passes | 17 of 17 items | 17 of 17 items | `make ci` at commit f878f89 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | `make ci` at f878f89 |
+| bench | every run passes | 17 of 17 items; 24 of 24 gate-level runs of the final netlist | 17 of 17 items; 24 of 24 gate-level runs of the final netlist | `make ci` at commit f878f89; sign-off runs of F18 and D5 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | `make ci` at f878f89; sign-off runs of F18 and D5 |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 29 of 30 and 19 of 20 | `make ci` at f878f89 |
 | protocol models | pass within five minutes each | slots, tdi_store parts 0 to 2 and the bank check pass (163, 139, 37 and 71 s) | same models | `make model` ([runs/models.rst](runs/models.rst)) |
-| power, IR drop, clocks, DRC, LVS, antennas, hold buffers | as in signoff/dint.limits.toml and the statement of work | not run | not run | the sign-off runs have not run |
+| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | **fail**: bank 0's A_CLK clock slew 0.607 / 0.518 / 0.439 ns against 0.595 / 0.476 / 0.38 at slow / typical / fast, in both modes; all else passes | **fail**: bank 0's A_CLK 0.397 ns against 0.38 at the fast corner in both modes; all else passes | sign-off runs of F18 and D5 |
+| clock skew / insertion / means of the three trees | 0.6 / 3.0 / 0.3 ns | **fail**: skew 0.678 ns in shift mode (slow); insertion 2.323 ns, means 0.247 ns apart | **fail**: skew 0.717 ns in shift mode (slow); insertion 2.377 ns, means 0.268 ns apart | own clock figure check on F18 and D5 |
+| power | at most 64 mW at the typical corner on the bench workload | 51.63 mW | 51.32 mW | sign-off runs of F18 and D5 |
+| static IR drop per rail | 3% | 0.075% (0.90 mV) | 0.083% (1.00 mV) | sign-off runs of F18 and D5 |
+| hold repair cells | < 10% of cell area | 416 buffers, 0.35% | 428 buffers, 0.33% | own hold report on F18 and D5 |
+| scan and reset | every chain shifts, no control output unknown after reset | 8 chains, 12,029 flops; 0 of 22 unknown | 8 chains, 13,477 flops; 0 of 22 unknown | own scan flush and reset checks on F18 and D5 |
+| views | the checks of `make check-views` | pass (614 ports, 51 VSS and 51 VDD straps) | pass (614 ports, 52 VSS and 52 VDD straps) | `make signoff` and `make signoff-two-tables` |
 
 ## Release 1.2
 

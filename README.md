@@ -31,8 +31,10 @@ electrical check: bank 0's A_CLK has a clock slew over the SRAM's limit (F18 at 
 D5 at the fast corner), since it hangs on a trunk net of clk_core's tree far from its driver. Both
 also fail the own clock figure check in shift mode (skew 0.678 and 0.717 ns against 0.6), where one
 of the smaller trees stays early because the clock ECO can only resize its root delay cells. Every
-other check passes on both, LVS included, and the views pass their check. Both misses are clock ECO
-faults, listed in signoff/pending; a new layout is needed once the clock ECO is mended.
+other check passes on both, with one exception: D5's lvs check fails only on the pending row of D3's
+short, under which nothing failed, and the row is now removed. The views pass their check. Both
+misses are faults of the clock ECO stage, listed in signoff/pending. Once it is mended, both
+configurations run again from that stage on the routed databases.
 
 The two-table derivative has not been signed off on any RTL. The LVS short of D3 and D4 (the RTL
 before the repair) does not occur on D5, whose placement differs; its cause was not found

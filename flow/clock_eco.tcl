@@ -1,9 +1,11 @@
 # clock ECO on the routed database
 # One round between detailed routing and the ECO loop. It buffers each clock
 # pin, delays the sinks that arrive too early, gives each register on a trunk
-# net a leaf buffer, and matches the clk_cfg and
-# clk_mem register means to clk_core's again by resizing their root delay
-# cells. Its changes are judged on the slow corner as a prediction: the
+# net and each SRAM clock pin far along one a leaf buffer, matches the clk_cfg
+# and clk_mem register means to clk_core's again by resizing their root delay
+# cells, and adds delay cells ahead of a chain while the shift-mode skew, from
+# the earliest register of the three trees to the latest, is over its
+# target. Its changes are judged on the slow corner as a prediction: the
 # extraction of the routed database plus the change that global-route
 # parasitics read for the edits. The ECO loop that follows repairs the timing
 # that the new clock arrivals move, from the extraction of this stage.
@@ -211,6 +213,56 @@ dict for {clock pins} $extracted {
   }
 }
 
+# SRAM clock pins on trunk nets
+# The same holds for an SRAM clock pin: in F18 bank 0's A_CLK hung on a trunk
+# net driven from about 1,120 um away, beside two tree buffers and five
+# antenna diodes, and read 0.607 ns of clock slew at the slow corner against
+# its limit of 0.595 ns in the sign-off run. Each such pin farther than
+# clock_macro_trunk_um from its driver gets a leaf buffer at the pin; the
+# others keep the arrival that the clock tree stage gave them.
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match *_CLK [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set trunk 0
+    set distance 0
+    set box [$iterm getBBox]
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isInputSignal] && [regexp {^sg13g2_buf_} [[[$other getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      }
+    }
+    if {!$trunk || [microns $distance] < $clock_macro_trunk_um} continue
+    set pin ""
+    foreach candidate [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set box [$iterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set name clock_macro_leaf_${count}_
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [list $pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}net
+    set new [inserted_cell $name]
+    [[$new findITerm X] getNet] setSigType CLOCK
+    lappend touched $new
+    puts $record [format "macro_leaf %s/%s %s on %s, %.0f um from its driver" [$inst getName] [[$iterm getMTerm] getName] $clock_leaf_buffer [$net getName] [microns $distance]]
+    incr count
+  }
+}
+
 # legal places for the new cells, global routes for their nets
 proc reroute_touched {touched} {
   foreach inst $touched {
@@ -349,6 +401,71 @@ if {[llength $resized]} {
 } else {
   global_route -end_incremental
 }
+# root delay cells added for the shift-mode skew
+# In shift mode one scan clock drives all three trees, so its skew runs from
+# the earliest register of any tree to the latest of any. Resizing cannot
+# delay a tree whose chain already holds its slowest size: in F18 clk_cfg's
+# earliest register stayed 0.678 ns before clk_core's latest in shift mode,
+# against a limit of 0.6 ns, and in D5 clk_mem's 0.717 ns. While the
+# predicted shift-mode skew is over the skew target and its earliest register
+# is on clk_cfg or clk_mem, one more delay cell goes in at that tree's pin
+# buffer output, and the prediction is read again: a cell there drives only
+# the short wire to the next one, so it adds less than the chain's own cells
+# (0.073 ns to the earliest register for an sg13g2_buf_4 whose delay in the
+# chain read 0.136 ns in a trial on F18).
+proc shift_skew {summary} {
+  set earliest ""
+  set minimum ""
+  set maximum ""
+  dict for {clock figures} $summary {
+    if {$minimum eq "" || [lindex $figures 0] < $minimum} {
+      set minimum [lindex $figures 0]
+      set earliest $clock
+    }
+    if {$maximum eq "" || [lindex $figures 2] > $maximum} {
+      set maximum [lindex $figures 2]
+    }
+  }
+  return [list [expr {$maximum - $minimum}] $earliest]
+}
+estimate_parasitics -global_routing
+set prediction [clock_summary [predicted $extracted $estimate_before [clock_arrivals]]]
+for {set index 0} {1} {incr index} {
+  lassign [shift_skew $prediction] skew earliest
+  puts $record [format "shift_skew %.3f earliest %s" $skew $earliest]
+  if {$skew <= $clock_eco_skew_target_ns} break
+  if {$earliest ni {clk_cfg clk_mem}} {
+    puts $record "shift_skew set by $earliest, which has no root delay chain"
+    break
+  }
+  if {$index >= $clock_delay_insert_limit} {
+    puts $record "shift_skew over the target after $clock_delay_insert_limit added delay cells"
+    break
+  }
+  # insert_buffer stops on EST-0104 while the nets hold global-route parasitics
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set pin_buffer [[[lindex [[[$block findBTerm $earliest] getNet] getITerms] 0] getInst] findITerm X]
+  set net [$pin_buffer getNet]
+  set first ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set first [$iterm getInst]
+    }
+  }
+  lassign [$first getLocation] x y
+  set name ${earliest}_delay_eco${index}_
+  insert_buffer -buffer_cell $clock_delay_insert_cell -net [get_nets [$net getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name $name
+  set new [inserted_cell $name]
+  [[$new findITerm X] getNet] setSigType CLOCK
+  [[$new findITerm A] getNet] setSigType CLOCK
+  set nets [dict merge $nets [reroute_touched [list $new]]]
+  lappend resized $new
+  estimate_parasitics -global_routing
+  set prediction [clock_summary [predicted $extracted $estimate_before [clock_arrivals]]]
+  puts $record [format "root_delay %s %s ahead of %s, %s min %.3f mean %.3f" $earliest $clock_delay_insert_cell [$first getName] $earliest {*}[lrange [dict get $prediction $earliest] 0 1]]
+}
 estimate_parasitics -global_routing
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -377,6 +494,10 @@ foreach clock $functional_clocks {
 set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
 if {$spread > $clock_eco_pair_target_ns} {
   lappend misses "mean spread [format %.3f $spread]"
+}
+set skew [lindex [shift_skew $prediction] 0]
+if {$skew > $clock_eco_skew_target_ns} {
+  lappend misses "shift-mode skew [format %.3f $skew]"
 }
 puts $record "targets [expr {[llength $misses] ? "missed: [join $misses {, }]" : "met"}]"
 

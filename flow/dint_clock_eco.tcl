@@ -20,3 +20,14 @@ set clock_eco_pair_target_ns 0.15
 # this many is a tree fault, not a tail.
 set clock_sink_delay_cell sg13g2_buf_2
 set clock_sink_delay_limit 16
+
+# cell added ahead of a root delay chain while the predicted shift-mode skew
+# is over the skew target (the size that the clock tree stage inserts), and
+# at most this many; each adds about 0.07 ns at the slow corner
+set clock_delay_insert_cell sg13g2_buf_4
+set clock_delay_insert_limit 6
+
+# an SRAM clock pin on a trunk net gets a leaf buffer when its driver lies
+# farther than this (Manhattan distance); bank 0's A_CLK lay about 1,120 um
+# from its driver in F18
+set clock_macro_trunk_um 500

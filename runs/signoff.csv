@@ -1,19 +1,20 @@
 name,figure,value
 dint,bench_frame_latency_cycles,7
+dint,bench_rate_change_gap_cycles,2179
 dint,bench_west_accept_pct,100
-dint,cell_area_um2,1.88568e+06
-dint,core_area_um2,9.96495e+06
-dint,die_area_um2,1.0105e+07
+dint,cell_area_um2,1.92698e+06
+dint,core_area_um2,9.99195e+06
+dint,die_area_um2,1.01322e+07
 dint,excepted_endpoints,260
 dint,exceptions,12
-dint,hold_slack_ns,0.010492
+dint,hold_slack_ns,0.011594
 dint,max_delays_ns,43.292
 dint,period_ns,11.764
-dint,power_mw,50.8872
-dint,setup_slack_ns,0.45693
-dint,synth_cells,78930
-dint,timed_endpoints,52072
-dint,wire_length_um,9.24767e+06
+dint,power_mw,51.6603
+dint,setup_slack_ns,0.063813
+dint,synth_cells,78348
+dint,timed_endpoints,53270
+dint,wire_length_um,9.53413e+06
 dint_eco1,bench_frame_latency_cycles,7
 dint_eco1,bench_west_accept_pct,100
 dint_eco1,cell_area_um2,1.88574e+06

@@ -898,6 +898,12 @@ sinks of clk_cfg and clk_mem (about 0.25 ns before the register mean in run C8).
 The clock ECO stage after detailed routing (flow/clock_eco.tcl) keeps the pin buffers, resizes the
 chain buffers among buf_2, buf_4 and buf_8 to trim the means on the routed extraction, and delays
 by a buffer on the clock pin the few sinks that arrive more than 0.5 ns before their clock's latest.
+A register on a net that also drives tree buffers, and an SRAM clock pin on such a net more than
+500 um from its driver, gets a leaf buffer of its own. Where the sizes leave the shift-mode skew,
+from the earliest register of the three trees to the latest, over 0.5 ns with its earliest register
+on clk_cfg or clk_mem, sg13g2_buf_4 cells go in one at a time between that tree's pin buffer and
+its chain, at most six, and the prediction is read again after each. A cell there drives only the
+short wire to the chain, so it adds 0.07 to 0.11 ns at the slow corner, less than a chain cell.
 
 The SRAM clock pins are sinks of their clock's tree. The clock tree stage joins each of them to the
 nearest leaf net, or to a net above it within 400 um, whose arrival lies closest to 0.3 ns before the

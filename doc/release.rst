@@ -9,10 +9,11 @@ The RTL on main mends five faults of the west port and the time deinterleaver th
 delivered wrong frames in both configurations (runs/tdi_repair.rst). It also takes ECO 1's change
 into rtl/ itself, so that both configurations are laid out again from their RTL, dint from rtl/ as
 it stands and dint_two_tables from a copy with its own patch only. The candidates are release 1.3
-(dint) and release 2.0 (dint_two_tables). Neither is signed off. Their layouts are F18 and D5
-(runs/runs.rst): both reached their sign-off runs, which fail on one clock slew at an SRAM clock pin,
-and both fail the own clock figure check in shift mode (runs/signoff.rst, F18 and D5). The figures
-are in the README.
+(dint) and release 2.0 (dint_two_tables). Their layouts F20 and D6 (runs/runs.rst) both read
+SIGNOFF PASS, and the own checks and the views pass on both (runs/signoff.rst, F20 and D6). They are
+F18 and D5, whose sign-off runs failed on one SRAM clock pin's slew and whose own clock figure check
+failed in shift mode, run again from the clock ECO stage with its mended rule. Neither candidate has
+had a release run from an empty build/. The figures are in the README.
 
 Release 1.2 stays signed off and is built from commit 4a5aed6, where ``make signoff`` rebuilds
 release 1.1's database F17 and applies ECO 1 to it. ECO 1's patches, its cone copy

@@ -217,3 +217,15 @@ option of D4 (buf_4 kept among the root delay sizes) did not suffice: clk_mem's 
 0.263 ns before clk_core's after routing, and buf_4, the size in place, is the slowest that the
 option list allows, so the clock ECO left the gap and clk_mem's earliest registers (1.660 ns)
 against clk_core's latest (2.377 ns) set the skew.
+
+D6: the mended clock ECO
+------------------------
+
+D6 is D5 run again from the clock ECO stage with the rule of commit 689b624 (runs.rst, F20 and D6).
+The stage buffered the A_CLK pins of banks 0 and 4 and of the combine buffer, which hung on trunk
+nets 720 to 974 um from their drivers, and added three sg13g2_buf_4 ahead of clk_mem's root delay
+chain and one ahead of clk_cfg's, each judged on the prediction read again. Its sign-off run reads
+SIGNOFF PASS with LVS clean, and the own clock figure check passes in shift mode at 0.532 ns against
+0.6 (signoff.rst, D6). clk_mem's register mean ended 0.150 ns after clk_core's, where the prediction
+gave 0.106 ns, so the added cells overshoot by about 0.05 ns.
+

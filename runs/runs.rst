@@ -694,6 +694,18 @@ and P3 also held uncommitted edits of the units that were committed shortly afte
      - 0 and 0
      - 0 router violations, 0 DRC markers, LVS clean each
      - 1,926,468 and 2,145,592
+   * - F20, D6
+     - 689b624
+     - F18 and D5 from the clock ECO stage on with its mended rule (SRAM clock pins on trunk nets
+       buffered, delay cells ahead of an early tree's chain), clean clones on 6 threads, build
+       folders copied through detailed routing (signoff.rst, F20 and D6): both SIGNOFF PASS, own
+       checks and views pass
+     - F20 +0.064, D6 +0.169 (sign-off, func slow)
+     - 0 and 0 (sign-off)
+     - F20 +0.012, D6 +0.012 (sign-off, fast corner)
+     - 0 and 0
+     - 0 router violations, 0 DRC markers, LVS clean each
+     - 1,926,976 and 2,145,728
 
 Rows C6 to F2 have built clock trees, and from R2 on the slack comes from extracted parasitics
 (records First pass to GDS and Second pass in routing.rst, with the sign-off runs in signoff.rst).

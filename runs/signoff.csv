@@ -33,16 +33,16 @@ dint_eco1,wire_length_um,9.24838e+06
 dint_two_tables,bench_frame_latency_cycles,7
 dint_two_tables,bench_rate_change_gap_cycles,0
 dint_two_tables,bench_west_accept_pct,100
-dint_two_tables,cell_area_um2,2.11386e+06
-dint_two_tables,core_area_um2,1.02008e+07
-dint_two_tables,die_area_um2,1.03425e+07
+dint_two_tables,cell_area_um2,2.14573e+06
+dint_two_tables,core_area_um2,1.02406e+07
+dint_two_tables,die_area_um2,1.03827e+07
 dint_two_tables,excepted_endpoints,260
 dint_two_tables,exceptions,12
-dint_two_tables,hold_slack_ns,0.016837
+dint_two_tables,hold_slack_ns,0.012022
 dint_two_tables,max_delays_ns,43.292
 dint_two_tables,period_ns,11.764
-dint_two_tables,power_mw,51.4833
-dint_two_tables,setup_slack_ns,0.171616
-dint_two_tables,synth_cells,86617
-dint_two_tables,timed_endpoints,57874
-dint_two_tables,wire_length_um,1.06199e+07
+dint_two_tables,power_mw,51.3387
+dint_two_tables,setup_slack_ns,0.169297
+dint_two_tables,synth_cells,87292
+dint_two_tables,timed_endpoints,59072
+dint_two_tables,wire_length_um,1.05698e+07

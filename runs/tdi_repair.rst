@@ -179,4 +179,6 @@ their final databases and their sign-off runs (runs/signoff.rst, F18 and D5). In
 gate-level simulation of the final netlist, equivalence, crossing, mutant, slack and LVS checks
 pass; setup slack is +0.103 and +0.168 ns at the slow corner. Neither is signed off: both fail on
 one SRAM clock pin's slew and on the own clock figure check in shift mode, two faults of the clock
-ECO stage and not of the repair. The store model leaves out what its cuts name (runs/models.rst).
+ECO stage and not of the repair. With that stage mended, F20 and D6, run again from it on F18's and
+D5's routed databases, read SIGNOFF PASS, and their own checks and views pass (runs/signoff.rst,
+F20 and D6). The store model leaves out what its cuts name (runs/models.rst).

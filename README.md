@@ -23,45 +23,41 @@ Main holds the repaired RTL: five faults of the west port and the time deinterle
 or delivered wrong frames are mended in both configurations, each with a bench part that fails on
 the RTL before and passes after, and ECO 1's change now stands in rtl/ itself
 ([runs/tdi_repair.rst](runs/tdi_repair.rst); [doc/release.rst](doc/release.rst), Repaired RTL).
-**The repaired RTL is not signed off in either configuration.** Its layouts, F18 (dint, release 1.3)
-and D5 (dint_two_tables, release 2.0), ran from clean clones of commit 66fe044 to their final
-databases, and each had its sign-off run with the own checks and the views
-([runs/signoff.rst](runs/signoff.rst), F18 and D5). Both read SIGNOFF FAIL on one item of the
-electrical check: bank 0's A_CLK has a clock slew over the SRAM's limit (F18 at all three corners,
-D5 at the fast corner), since it hangs on a trunk net of clk_core's tree far from its driver. Both
-also fail the own clock figure check in shift mode (skew 0.678 and 0.717 ns against 0.6), where one
-of the smaller trees stays early because the clock ECO can only resize its root delay cells. Every
-other check passes on both, with one exception: D5's lvs check fails only on the pending row of D3's
-short, under which nothing failed, and the row is now removed. The views pass their check. Both
-misses are faults of the clock ECO stage, listed in signoff/pending. Once it is mended, both
-configurations run again from that stage on the routed databases.
-
-The two-table derivative has not been signed off on any RTL. The LVS short of D3 and D4 (the RTL
-before the repair) does not occur on D5, whose placement differs; its cause was not found
-([runs/derivative.rst](runs/derivative.rst), D4).
+Its layouts F20 (dint, the candidate for release 1.3) and D6 (dint_two_tables, the candidate for
+release 2.0) both read **SIGNOFF PASS** at the locked limits, and the own checks and the views pass
+on both ([runs/signoff.rst](runs/signoff.rst), F20 and D6; table below). They are the layouts F18
+and D5 of commit 66fe044 run again from the clock ECO stage with the mended flow/clock_eco.tcl of
+commit 689b624, in clean clones on 6 threads, from copies of F18's and D5's build folders through
+detailed routing. F18 and D5 had failed sign-off on bank 0's A_CLK clock slew and the own clock
+figure check in shift mode; the clock ECO now gives such SRAM clock pins a leaf buffer and delays a
+tree that stays early. The stages before the clock ECO are the same at both commits, so from an
+empty build/ at this commit `make THREADS=6 layout` and `make THREADS=8 signoff` run F20's stages,
+and `make LEVEL=dint_two_tables OUT=build/dint_two_tables SETUP=flow/dint_two_tables_setup.tcl
+THREADS=6 layout` ahead of `make signoff-two-tables` runs D6's. That run from an empty build/ has not
+been made; its giving F20 and D6 exactly rests on runs repeating at a fixed thread count.
 
 ## Repaired RTL
 
-| target | limit | dint (F18) | dint_two_tables (D5) | source |
+| target | limit | dint (F20) | dint_two_tables (D6) | source |
 | --- | --- | --- | --- | --- |
-| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.103 ns slow, +2.143 typical, +2.925 fast; shift: +17.012 slow | func: +0.168 ns slow, +2.002 typical, +2.839 fast; shift: +16.830 slow | sign-off runs of F18 and D5 (not signed off) |
-| hold | slack >= 0 in both modes at every corner | func: +0.060 ns slow, +0.044 typical, +0.009 fast; shift: +0.009 fast | func: +0.076 ns slow, +0.038 typical, +0.012 fast; shift: +0.012 fast | sign-off runs of F18 and D5 |
-| routing, DRC, LVS, antennas | no overflow, no DRC marker, LVS clean, no antenna violation | 0 overflow at global route, 0 router violations, 0 DRC markers, LVS and antenna checks pass (strict antenna probe not run) | the same; LVS passes, the only lvs item failed is the stale pending row of D3's short | sign-off runs of F18 and D5 |
-| size | ceiling 62,000, synthesized netlist at most 93,000 | 78,348 synthesized cells | 87,292 synthesized cells | synthesis of F18 and D5 |
-| die area | 9.91 to 10.28 mm2 (dint), 10.14 to 10.53 mm2 (dint_two_tables), goals | 10.132 mm2, 3,890.40 x 2,604.42 um | 10.383 mm2, 3,940.80 x 2,634.66 um | floorplan of F18 and D5 |
+| setup, 85 MHz, 0.33 ns uncertainty | slack >= 0 in both modes at every corner | func: +0.064 ns slow, +2.143 typical, +2.925 fast; shift: +17.118 slow | func: +0.169 ns slow, +1.975 typical, +2.820 fast; shift: +16.790 slow | sign-off runs of F20 and D6 (SIGNOFF PASS) |
+| hold | slack >= 0 in both modes at every corner | func: +0.061 ns slow, +0.044 typical, +0.012 fast; shift: +0.012 fast | func: +0.086 ns slow, +0.045 typical, +0.012 fast; shift: +0.012 fast | sign-off runs of F20 and D6 |
+| routing, DRC, LVS, antennas | no overflow, no DRC marker, LVS clean, no antenna violation | 0 overflow at global route, 0 router violations, 0 DRC markers, LVS and antenna checks pass (strict antenna probe not run) | the same | sign-off runs of F20 and D6 |
+| size | ceiling 62,000, synthesized netlist at most 93,000 | 78,348 synthesized cells | 87,292 synthesized cells | synthesis of F18 and D5, which F20 and D6 keep |
+| die area | 9.91 to 10.28 mm2 (dint), 10.14 to 10.53 mm2 (dint_two_tables), goals | 10.132 mm2, 3,890.40 x 2,604.42 um | 10.383 mm2, 3,940.80 x 2,634.66 um | floorplan of F18 and D5, which F20 and D6 keep |
 | frame latency, TDI bypassed | at most 8 cycles | 7 cycles | 7 cycles | bench workload ([runs/tdi_repair.rst](runs/tdi_repair.rst)) |
 | west cells accepted | 100% | 100% | 100% | bench workload |
 | code-rate change | rate_change_gap_cycles 0 (dint_two_tables) | 2,179 (one table, no goal) | 0 | bench run rate_change |
-| bench | every run passes | 17 of 17 items; 24 of 24 gate-level runs of the final netlist | 17 of 17 items; 24 of 24 gate-level runs of the final netlist | `make ci` at commit f878f89; sign-off runs of F18 and D5 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | `make ci` at f878f89; sign-off runs of F18 and D5 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 29 of 30 and 19 of 20 | `make ci` at f878f89 |
+| bench | every run passes | 17 of 17 items; 24 of 24 gate-level runs of the final netlist | 17 of 17 items; 24 of 24 gate-level runs of the final netlist | `make ci` at commit f878f89; sign-off runs of F20 and D6 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | `make ci` at f878f89; sign-off runs of F20 and D6 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 ([runs/mutants.rst](runs/mutants.rst)) | 29 of 30 and 19 of 20 | `make ci` at f878f89; sign-off runs of F20 and D6 |
 | protocol models | pass within five minutes each | slots, tdi_store parts 0 to 2 and the bank check pass (163, 139, 37 and 71 s) | same models | `make model` ([runs/models.rst](runs/models.rst)) |
-| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | **fail**: bank 0's A_CLK clock slew 0.607 / 0.518 / 0.439 ns against 0.595 / 0.476 / 0.38 at slow / typical / fast, in both modes; all else passes | **fail**: bank 0's A_CLK 0.397 ns against 0.38 at the fast corner in both modes; all else passes | sign-off runs of F18 and D5 |
-| clock skew / insertion / means of the three trees | 0.6 / 3.0 / 0.3 ns | **fail**: skew 0.678 ns in shift mode (slow); insertion 2.323 ns, means 0.247 ns apart | **fail**: skew 0.717 ns in shift mode (slow); insertion 2.377 ns, means 0.268 ns apart | own clock figure check on F18 and D5 |
-| power | at most 64 mW at the typical corner on the bench workload | 51.63 mW | 51.32 mW | sign-off runs of F18 and D5 |
-| static IR drop per rail | 3% | 0.075% (0.90 mV) | 0.083% (1.00 mV) | sign-off runs of F18 and D5 |
-| hold repair cells | < 10% of cell area | 416 buffers, 0.35% | 428 buffers, 0.33% | own hold report on F18 and D5 |
-| scan and reset | every chain shifts, no control output unknown after reset | 8 chains, 12,029 flops; 0 of 22 unknown | 8 chains, 13,477 flops; 0 of 22 unknown | own scan flush and reset checks on F18 and D5 |
+| slew, capacitance, fanout | the kit's and the SRAMs' Liberty limits at every corner | all pass in both modes at all three corners | all pass in both modes at all three corners | sign-off runs of F20 and D6 |
+| clock skew / insertion / means of the three trees | 0.6 / 3.0 / 0.3 ns | skew 0.478 ns (shift, slow), insertion 2.332 ns, means 0.114 ns apart | skew 0.532 ns (shift, slow), insertion 2.417 ns, means 0.150 ns apart | own clock figure check on F20 and D6 |
+| power | at most 64 mW at the typical corner on the bench workload | 51.66 mW | 51.34 mW | sign-off runs of F20 and D6 |
+| static IR drop per rail | 3% | 0.075% (0.90 mV) | 0.083% (0.99 mV) | sign-off runs of F20 and D6 |
+| hold repair cells | < 10% of cell area | 442 buffers, 0.37% | 426 buffers, 0.32% | own hold report on F20 and D6 |
+| scan and reset | every chain shifts, no control output unknown after reset | 8 chains, 12,029 flops; 0 of 22 unknown | 8 chains, 13,477 flops; 0 of 22 unknown | own scan flush and reset checks on F20 and D6 |
 | views | the checks of `make check-views` | pass (614 ports, 51 VSS and 51 VDD straps) | pass (614 ports, 52 VSS and 52 VDD straps) | `make signoff` and `make signoff-two-tables` |
 
 ## Release 1.2
@@ -168,7 +164,7 @@ command `signoff`, which judges every result. `make model` also needs rumur (`ap
 | `make ci` | the test command: for release 1.x and the derivative side by side on six threads each, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan, scan, power grid and placement, the floorplan and scan check and its failing case, and `signoff run --early` on the placed database. At commit f878f89 it passed in 49 min 33 s on a clean clone with an empty HOME, while two flows ran on 6 threads each beside it |
 | `make model` | the Murphi models of the time deinterleaver store and of the frame slots, and the exhaustive bank check |
 | `make place` | the flow through placement into `build/dint/`; with `LEVEL=dint_two_tables`, every flow target builds the derivative into `build/dint_two_tables/` from the copy that `make LEVEL=dint_two_tables source` writes |
-| `make cts`, `make grt`, `make route`, `make clock`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the clock ECO on the routed database (clock pin buffers, delays on early sinks, root delay cells matched again), the ECO loop on the extracted database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
+| `make cts`, `make grt`, `make route`, `make clock`, `make eco`, `make final` | the clock trees, global routing with repair and antenna diodes, detailed routing, the clock ECO on the routed database (clock pin buffers, delays on early sinks, leaf buffers at registers and far SRAM clock pins on trunk nets, root delay cells matched again and added while the shift-mode skew is over 0.5 ns), the ECO loop on the extracted database (up to three rounds of repair, reroute and extraction), and the final database, netlist and GDS |
 | `make layout` | the flow to the final database and its extraction, with slack by corner in `build/dint/final/slack.txt` |
 | `make signoff` | release 1.x in one invocation: `make layout`, `signoff run signoff/dint.toml` with the own checks beside it, then the views and `make check-views`; about 3 hours from an empty build/ on 12 threads (estimate from D3, the derivative's release run: flow 2 h 26 min, sign-off run about 35 min). Release 1.2 is `make signoff` at commit 4a5aed6, which rebuilds F17 and applies ECO 1 to it |
 | `make signoff-two-tables` | release 2.0 in one invocation on 12 threads: the derivative from its source copy to GDS and its final extraction, `signoff run signoff/dint_two_tables.toml` with the own checks beside it, then its views and `make check-views` (D3: flow 2 h 26 min, sign-off run about 35 min) |

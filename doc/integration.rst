@@ -103,8 +103,10 @@ are not printed here.
 
 clk_cfg's mean lies within 0.036 ns (slow) and 0.043 ns (fast) of clk_core's. clk_mem's lies 0.323 ns
 before clk_core's at the slow corner, so in shift mode, where one clock drives all three trees, the
-scan clock's skew is 0.676 ns against the 0.6 ns of the plan (signoff/pending). The SoC's scan clock
-balance must allow for it until the next pass.
+scan clock's skew is 0.676 ns against the 0.6 ns of the plan. The SoC's scan clock balance must
+allow for it on release 2.0. On D6, the candidate laid out from the repaired RTL with the mended
+clock ECO, the skew is 0.532 ns and the three means lie within 0.150 ns of each other at the slow
+corner, clk_mem's latest (Zipaquira-DINT releases, Repaired RTL, not yet released).
 
 Software loads the tables as follows. Release 1.x answers every access to table 1 with DECERR, so
 one driver serves both configurations by reading TAG[1] first.

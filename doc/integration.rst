@@ -56,31 +56,36 @@ TDI_SYNC_DROPS now counts the cells discarded during the time deinterleaver's st
 Release 2.0, the two-table derivative
 =====================================
 
-Release 2.0 is the derivative ``dint_two_tables``, release 1.2's function with two group tables
+Release 2.0 is the derivative ``dint_two_tables``: the repaired RTL's function with two group tables
 (Zipaquira-DINT releases, Release 2.0). It has the ports, pin sides, clocks, modes, supply and SRAMs
-of release 1.2 on a larger outline, and it is not signed off. The figures below come from its
-release run D3 (commit 26b138e, 12 threads): the final DEF, the own clock figure check and the sign-off
-run. The hand-off views of D3 are built by the same ``make signoff-two-tables`` after the sign-off
-run, into ``build/dint_two_tables/views``; the pin, Liberty and port budget tables of those views
-are not printed here.
+of release 1.2 on a larger outline. Release 2.0 is a candidate and not yet released. Its layout D6,
+laid out by this commit's flow, reads SIGNOFF PASS at the locked limits of dint_two_tables, and the
+own checks and the views pass on it. D6 has not been rebuilt from an empty build/: there, ``make
+LEVEL=dint_two_tables OUT=build/dint_two_tables SETUP=flow/dint_two_tables_setup.tcl THREADS=6
+layout`` ahead of ``make signoff-two-tables`` runs D6's stages, while ``make signoff-two-tables``
+alone lays the derivative out on 12 threads, which need not give D6. The figures below come from D6:
+its final DEF, the own clock figure check and its sign-off run. Its hand-off views are built by the
+same ``make signoff-two-tables`` after the sign-off run, into ``build/dint_two_tables/views``, and
+``make check-views`` passes on them with 614 ports. The pin, Liberty and port budget tables of those
+views are not printed here.
 
-.. list-table:: Outline of D3
+.. list-table:: Outline of D6
    :header-rows: 1
    :widths: 40 60
 
    * - quantity
      - value
    * - die
-     - 3,931.20 by 2,630.88 um (10.343 mm2), origin at the lower left corner
+     - 3,940.80 by 2,634.66 um (10.383 mm2), origin at the lower left corner
    * - core
-     - 3,911.04 by 2,608.20 um, from (10.08, 11.34)
+     - 3,920.64 by 2,611.98 um, from (10.08, 11.34)
    * - channels between banks
-     - 257.28 um, with a spine of 1,354.80 um between the strips
+     - 260.64 um, with a spine of 1,358.58 um between the strips
    * - time deinterleaver buffers
-     - two 685.49 by 219.77 um macros at (108.96, 1,373.30) and (108.96, 1,683.07), 90 um apart and
+     - two 685.49 by 219.77 um macros at (108.96, 1,377.08) and (108.96, 1,686.85), 90 um apart and
        90 um below bank 0
 
-.. list-table:: Register clock insertion of D3 in ns (own clock figure check, extracted)
+.. list-table:: Register clock insertion of D6 in ns (own clock figure check, extracted)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -89,24 +94,26 @@ are not printed here.
      - fast, min / mean / max
      - registers
    * - clk_core
-     - 1.991 / 2.230 / 2.460
-     - 0.870 / 1.001 / 1.139
-     - 12,131
+     - 1.885 / 2.141 / 2.376
+     - 0.836 / 0.949 / 1.096
+     - 12,130
    * - clk_cfg
-     - 1.958 / 2.194 / 2.318
-     - 0.861 / 0.958 / 1.002
+     - 1.917 / 2.203 / 2.292
+     - 0.842 / 0.950 / 0.983
      - 147
    * - clk_mem
-     - 1.784 / 1.907 / 2.148
-     - 0.733 / 0.790 / 0.900
-     - 948
+     - 2.008 / 2.291 / 2.417
+     - 0.835 / 0.940 / 1.034
+     - 1,224
 
-clk_cfg's mean lies within 0.036 ns (slow) and 0.043 ns (fast) of clk_core's. clk_mem's lies 0.323 ns
-before clk_core's at the slow corner, so in shift mode, where one clock drives all three trees, the
-scan clock's skew is 0.676 ns against the 0.6 ns of the plan. The SoC's scan clock balance must
-allow for it on release 2.0. On D6, the candidate laid out from the repaired RTL with the mended
-clock ECO, the skew is 0.532 ns and the three means lie within 0.150 ns of each other at the slow
-corner, clk_mem's latest (Zipaquira-DINT releases, Repaired RTL, not yet released).
+clk_cfg's mean lies 0.062 ns after clk_core's at the slow corner and 0.001 ns after at the fast
+corner. clk_mem's is the latest at the slow corner, 0.150 ns after clk_core's, and the three means
+lie within 0.010 ns of each other at the fast corner. In shift mode, where one clock drives all
+three trees, the scan clock's skew over the three trees' registers is 0.532 ns at the slow corner
+(clk_core's earliest at 1.885 ns, clk_mem's latest at 2.417 ns), within the plan's 0.6 ns. This
+skew lies inside the block and is timed in its shift-mode sign-off. At the pins, release 2.0 needs
+the scan clock balance of release 1.2: the three pins get the tester clock from one source with
+matched arrival (section Clocks).
 
 Software loads the tables as follows. Release 1.x answers every access to table 1 with DECERR, so
 one driver serves both configurations by reading TAG[1] first.

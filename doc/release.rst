@@ -46,14 +46,19 @@ which hold for both configurations (interface specification, sections named):
 Release 2.0
 ===========
 
-Release 2.0 is the derivative ``dint_two_tables``: release 1.2's function, ECO 1's counting
-included, with GROUP_TABLES = 2, on an outline of its own at the same 54% starting utilization. It
-has its own sign-off level, signoff/dint_two_tables.toml, with the locked limits of
-signoff/dint_two_tables.limits.toml (the limits of dint without the die area goal, and a goal of 0 on
-bench_rate_change_gap_cycles), the project's power goal of 64 mW and its own die area goal. Releases
-1.x stay as they are and are still built from main. How each configuration is built is in the plan
-(Derivative with two group tables). Release 2.0 is not signed off: its release run reads SIGNOFF FAIL
-on one LVS short, and the own clock figure check fails in shift mode (Release run of 2.0 below).
+Release 2.0 is the derivative ``dint_two_tables``: the function of the repaired RTL (Repaired RTL,
+not yet released, above), ECO 1's counting included, with GROUP_TABLES = 2, on an outline of its own
+at the same 54% starting utilization. It has its own sign-off level, signoff/dint_two_tables.toml,
+with the locked limits of signoff/dint_two_tables.limits.toml (the limits of dint without the die
+area goal, and a goal of 0 on bench_rate_change_gap_cycles), the project's power goal of 64 mW and
+its own die area goal. How each configuration is built is in the plan (Derivative with two group
+tables). Release 1.2 is built at commit 4a5aed6; main builds only the candidates, release 1.3 with
+``make signoff`` and release 2.0 with ``make signoff-two-tables``.
+
+Release 2.0 refers to layout D6, laid out by this commit's flow on 6 threads. It is a candidate and
+not yet released. D6 reads **SIGNOFF PASS** at the locked limits of dint_two_tables, and the own
+checks and the views pass on it (Sign-off run of D6 below). No release run from an empty build/ has
+been made.
 
 What changed at the ports and registers
 ---------------------------------------
@@ -77,16 +82,16 @@ Outline and size
    :widths: 40 30 30
 
    * - figure
-     - release 2.0 (D3)
+     - release 2.0 (D6)
      - release 1.2 (X2)
    * - synthesized cells
-     - 86,617
+     - 87,292
      - 78,261
    * - cell area at synthesis (Liberty)
-     - 1,271,454 um2
+     - 1,299,663 um2
      - 1,144,203 um2 (release 1.1)
    * - die
-     - 3,931.20 x 2,630.88 um, 10.343 mm2
+     - 3,940.80 x 2,634.66 um, 10.383 mm2
      - 3,885.60 x 2,600.64 um, 10.105 mm2
    * - die area goal
      - 10.14 to 10.53 mm2
@@ -98,39 +103,56 @@ Outline and size
      - 0
      - 2,179 (reload stall, no goal)
 
-Release run of 2.0
+With one table, the repaired RTL synthesizes to 78,348 cells (F20, the candidate for release 1.3),
+87 more than X2's patched copy.
+
+Sign-off run of D6
 ------------------
 
-A clean clone in an empty build/, with the lock folder beside it, ran ``make signoff-two-tables
-SIGNOFF_ARGS=--record`` in one invocation on 12 threads, from 14:29 on 23 December at commit 26b138e.
-While the flow ran, the clone was brought to commit 9619c6e, whose later commits change only the
-bench, its run list, the extra benches and documents, so that the sign-off run judged the final
-bench (runs/derivative.rst, Release run). The flow reached the final extraction of D3 at about
-16:55. The sign-off command and the own checks then ran side by side.
+D6 was laid out on 6 threads, up to detailed routing and its extraction at commit 66fe044, whose
+inputs to those stages equal this commit's, and from the clock ECO stage on at commit 689b624
+(runs/runs.rst, F20 and D6). ``make signoff-two-tables SIGNOFF_ARGS=--record`` on its final
+database ran ``signoff run signoff/dint_two_tables.toml -j 12`` from 22:38 to 23:44 on 24 December,
+with the own checks beside it and the views after it (runs/signoff.rst, Run of D6).
 
-The sign-off command passes lock, design, size, bench, structure, equiv, coverage, placement,
-gatesim, grid, crossings, mutants, rtl, parasitics, electrical, slack, corners and macros, and fails
-lvs on one short between two abutting cells' outputs (signoff/pending). antenna, drc, ir, routing
-and goals pass too: power 51.48 mW against 64 mW, static IR drop 0.089%. The verdict is SIGNOFF
-FAIL with 28 checks passed. Setup and hold pass in both
-modes at all three corners. The own checks pass the scan flush, the reset check and the hold report
-(389 buffers, 0.30% of cell area) and fail the clock figures in shift mode: clk_scan skew 0.676 ns
-against 0.6 and the three trees' means 0.323 ns apart against 0.3. The cause is the clock ECO's new
-option set for the last root delay cell, which could only shorten clk_mem's one-cell chain; the
-setting is corrected for the next pass, which has not run. The run's lines and figures are in runs/signoff.rst
-(Release run of 2.0). The release 1.2
-line (``make signoff``) was not run again end to end; its synthesis, floorplan, scan and power grid
-databases rebuilt with the level-aware scripts equal the release run of 1.2 byte for byte.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step
+     - result
+   * - sign-off of D6 (signoff/dint_two_tables.toml)
+     - **SIGNOFF PASS**, 29 checks pass, LVS and goals among them. Setup +0.169 ns (func, slow),
+       +1.975 typical, +2.820 fast, +16.790 in shift mode (slow); hold +0.012 ns (func, fast),
+       +0.045 typical, +0.086 slow, +0.012 in shift mode (fast); power 51.34 mW at the typical
+       corner on the bench workload; static IR drop 0.083% (0.99 mV); 0 DRC markers; coverage 99.7%
+       of lines and 99.1% of branches; mutants 29 of 30 and 19 of 20
+   * - own checks on D6
+     - scan flush (13,477 flops in 8 chains), reset check (0 of 22 control outputs unknown), hold
+       report (426 buffers, 0.32% of cell area) and clock figures (skew 0.532 ns in shift mode,
+       insertion 2.417 ns, means 0.150 ns apart) pass
+   * - views of D6 and ``make check-views``
+     - check_views passes: 614 ports in the LEF, the Liberty views of three corners and the netlist,
+       antenna areas, the LEF's 3,940.80 by 2,634.66 um as the die, the SDC of both modes
+
+The run's --record wrote the rows of dint_two_tables in runs/signoff.csv.
 
 Open items and limitations of 2.0
 ---------------------------------
 
-- The LVS short and the shift-mode clock figures above (signoff/pending). Release 2.0 is not signed
-  off.
-- The hand-off views of D3 and ``make check-views`` on them come from the same make invocation after
-  the sign-off run, and the strict antenna probe ran beside it; runs/signoff.rst says what had ended.
-- The seed-2 mutation draw reaches its bar (26 of 30) only with the two extra benches, which do not
-  count at a release; the design's own bench alone catches 22 of 30 of that draw (runs/mutants.rst).
+- No release run from an empty build/ has been made. D6 was built from a copy of an earlier
+  build folder, in two parts on two commits. From an empty build/, ``make LEVEL=dint_two_tables
+  OUT=build/dint_two_tables SETUP=flow/dint_two_tables_setup.tcl THREADS=6 layout`` ahead of ``make
+  signoff-two-tables`` runs D6's stages; that it gives D6 exactly rests on runs repeating at a fixed
+  thread count.
+- The strict antenna probe was not run on D6's GDS.
+- Mutants 9 (cfg_rresp not reset) and 97 (low_ready left uncleared) survive the default draw
+  (runs/mutants.rst).
+- The seed-2 mutation draw reached its bar (26 of 30) on commit e0b9b44, before the repair, only
+  with the two extra benches, which do not count at a release; the design's own bench alone caught
+  22 of 30 of that draw. The draw was not repeated on the repaired RTL (runs/mutants.rst).
+- The cause of the LVS short between two abutting cells' outputs that the derivative's earlier
+  layouts D3 and D4 showed is not found; D6's placement does not have it (runs/derivative.rst).
 - The block reports no tag of a stored frame, and a frame whose table changes in the last edges
   before its first beat is read can be up to five edges late (design review D1 and D2; integration
   notes, Demapper and software).
